@@ -1,0 +1,31 @@
+# Tolima-OCT slice partition: limits from the specification
+kind = "block"
+kit = "asap7"
+
+# planned size ceiling: twice the 22,000-cell estimate
+cells = 44000
+
+# 1% of the 3% static drop budget; the top keeps 2%
+[limits]
+ir_drop_pct = 1.0
+
+[[timing.clock]]
+name = "core_clk"
+modes = ["func"]
+period_ns = 0.943
+uncertainty_ns = [0.008, 0.028]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.028]
+
+[routing]
+top_layer = "M5"
+top_supply_layer = "M5"
+
+# 3 mW per SRAM macro for power and drop
+[power]
+macro_mw.fakeregfile_128x64 = 3.0
+macro_mw.fakeregfile_64x64 = 3.0
