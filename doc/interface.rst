@@ -1,0 +1,317 @@
+Tolima-OCT interface
+====================
+
+Tolima-OCT sits between the receive parsers and the host queue engine of the NIC. The parsers hand it one header
+descriptor for every packet, in any order within a message, and the tracker hands the queue engine one release
+record whenever the oldest open message of an ordering domain, and possibly a run of messages behind it, may be
+delivered. Payload never passes through the block. This document describes everything that is visible at the
+ports and registers of ``oct_top``, and is meant to be complete enough to write a testbench from.
+
+Ports
+-----
+
+Every lane is valid/ready on the rising edge of ``core_clk``. A transfer happens on an edge where valid and ready
+are both high. Once valid is raised it stays high, with its data unchanged, until the transfer. Ready may rise and
+fall at any time and does not wait for valid.
+
+=================== ===== ======= ==========================================================================
+port                dir   width   description
+=================== ===== ======= ==========================================================================
+``core_clk``        in    1       core clock, 1.06 GHz (943 ps)
+``core_rst_n``      in    1       core reset, active low, asynchronous assertion
+``desc0_valid``     in    1       descriptor lane 0 valid
+``desc0_data``      in    128     descriptor lane 0 data
+``desc0_ready``     out   1       descriptor lane 0 ready
+``desc1_valid``     in    1       descriptor lane 1 valid
+``desc1_data``      in    128     descriptor lane 1 data
+``desc1_ready``     out   1       descriptor lane 1 ready
+``cmpl0_valid``     out   1       release lane 0 valid
+``cmpl0_data``      out   96      release lane 0 record
+``cmpl0_ready``     in    1       release lane 0 ready
+``cmpl1_valid``     out   1       release lane 1 valid
+``cmpl1_data``      out   96      release lane 1 record
+``cmpl1_ready``     in    1       release lane 1 ready
+``reg_clk``         in    1       register clock, 100 MHz, asynchronous to ``core_clk``
+``reg_rst_n``       in    1       register reset, active low, asynchronous assertion
+``reg_req``         in    1       register request
+``reg_we``          in    1       write when high, read when low
+``reg_addr``        in    12      word address
+``reg_wdata``       in    32      write data
+``reg_ack``         out   1       register acknowledge
+``reg_rdata``       out   32      read data, valid while ``reg_ack`` is high
+``scan_en``         in    1       scan shift enable, low in functional operation
+``scan_in``         in    36      scan chain inputs
+``scan_out``        out   36      scan chain outputs
+=================== ===== ======= ==========================================================================
+
+The descriptor lanes, the clock and the scan ports are on the south edge of the die. The release lanes and the
+register port are on the north edge.
+
+Descriptor
+----------
+
+Fields are listed from bit 0 upwards.
+
+========== ======== ============================================================================
+bits       field    meaning
+========== ======== ============================================================================
+8:0        domain   ordering domain, 0 to 511
+15:9       slot     message slot, 0 to 127, chosen by the sender for the whole message
+31:16      seq      message sequence number within the domain, modulo 2^16
+63:32      offset   byte offset of this packet in the message
+79:64      length   bytes in this packet, 1 or more
+80         last     this packet ends the message
+81         required the message must be delivered (see Flushing a message)
+105:82     cookie   sender's tag, returned in the release record
+127:106    reserved must be zero
+========== ======== ============================================================================
+
+Domain ``d`` is served by slice ``d % 8``. Slot numbers are private to a slice, so slot 9 of domain 3 and slot 9
+of domain 4 are different contexts, while slot 9 of domain 3 and slot 9 of domain 11 are one context.
+
+Release record
+--------------
+
+========== ========== ==============================================================================
+bits       field      meaning
+========== ========== ==============================================================================
+8:0        domain     ordering domain
+24:9       first_seq  sequence number of the first message released
+31:25      count      number of consecutive messages released, 1 to ``WINDOW``
+38:32      slot       slot of the first message
+70:39      bytes      length of the first message (its end, fixed by its last packet), or 0 for a
+                      flushed message whose last packet never arrived
+94:71      cookie     cookie of the first message
+95         error      the domain saw a drop or a flushed required message since its previous record
+========== ========== ==============================================================================
+
+A record releases messages ``first_seq`` to ``first_seq + count - 1`` of its domain. The slot, bytes and cookie
+fields describe the first of them only. The queue engine keeps the slot and cookie of the others from the
+descriptors it has seen.
+
+Messages
+--------
+
+A message is named by its domain, slot and sequence number. The first of its packets to arrive, in whatever order,
+opens the slot's context. A packet with ``last`` set fixes the message's end as its offset plus its length. The
+message is done when the sum of the lengths of its accepted packets equals its end, and at that moment its slot is
+free again.
+
+Each domain has a release position ``next_seq`` and a window of ``WINDOW`` positions starting there. Message
+``next_seq + i`` occupies position ``i``. The window moves only when the message at position 0 is done: the record
+then releases it together with every done message directly behind it, and ``next_seq`` advances by the record's
+count. A message is released only when it and every earlier message in its domain are done, so records of one
+domain come out in sequence order without gaps or overlaps. ``WINDOW`` is 64 in this build; the register
+``WINDOW`` reads it.
+
+Example, with ``next_seq`` = 5 in domain 3:
+
+#. Message 6 arrives whole in one packet (``last`` set, offset 0). It is done, and position 1 is marked.
+#. The first packet of message 5 arrives (offset 0, length 100). The context of its slot is opened.
+#. The last packet of message 5 arrives (offset 100, length 28, ``last``). Message 5 is done at position 0. The
+   record is domain 3, ``first_seq`` 5, ``count`` 2, with the slot, 128 bytes and cookie of message 5.
+   ``next_seq`` becomes 7.
+
+``required`` does not change the release order. Every message waits for every earlier one, which meets the rule
+that a message is released only after each earlier required message, and it keeps every record to a single run.
+The flag decides what happens when software flushes the message.
+
+Drops
+-----
+
+A descriptor is dropped if any of the conditions below holds. They are tested in this order, and the first that
+holds is counted in its own counter. A dropped descriptor changes no context, done position or open count. All but
+the first set the domain's error flag, which is reported in the domain's next record and then cleared.
+
+================ =================================================================================== =========
+class            condition                                                                           error
+================ =================================================================================== =========
+malformed        a reserved bit is set, or ``length`` is zero                                        no
+tag mismatch     the slot is open for another domain or another sequence number                      yes
+out of window    the message's position ``seq - next_seq`` (modulo 2^16) is ``WINDOW`` or more        yes
+duplicate        the packet would open a message whose position is already done                      yes
+overrun          the message's end is known and the packet would take its byte count past it,        yes
+                 or the packet has ``last`` set and its end would lie below the bytes counted so far
+================ =================================================================================== =========
+
+The window test applies to every packet, not only to the one that opens a message. An open message always lies
+inside the window, because the window never moves past a message that is not done, so the test only catches a
+message that the sender has put on two slots. The duplicate test catches a repeated packet of a message that is
+done but waits behind an earlier one. A repeat before the message is done is caught as an overrun once the end is
+known, and a repeat after release as out of window.
+
+A packet with ``last`` set for a message whose end is already known is counted like any other packet, and its own
+end is ignored.
+
+Flushing a message
+------------------
+
+``SLOT_FLUSH`` frees a slot whose message will not complete. The message's position is then marked done, so that
+later messages are not held behind it. If the message was required, the domain's error flag is also set. If the
+flushed message is at position 0, the flush releases the run at once, and the record carries the flushed
+message's slot and cookie, with ``bytes`` set to its end (0 if its last packet never arrived).
+
+Ordering where requests meet
+----------------------------
+
+=============================================== ================================================================
+case                                            outcome
+=============================================== ================================================================
+packets of one message back to back on a lane   processed in lane order, with no bubble between them
+packets of one domain on both lanes, same cycle both are accepted over two cycles. The order between the two
+                                                lanes is free, each is processed whole before the next.
+two lanes to one slice                          one per cycle, by round robin. The other lane waits.
+two lanes to different slices                   both accepted in the same cycle
+a command against traffic of its domain or slot the command is processed whole between two descriptors. Which
+                                                descriptors in flight come before it is free. Software that
+                                                needs a fixed outcome stops the domain's traffic first.
+two records of one domain                       leave in release order, across both lanes (see below)
+register accesses                               one at a time, in order
+=============================================== ================================================================
+
+Cross-lane order rule. A record is offered on either release lane only after every earlier record of its domain
+has been transferred. In practice a record of a slice never becomes valid on one lane while a record of the same
+slice waits unaccepted on the other lane, so the queue engine may take the two lanes independently. Records of
+different domains carry no order between them.
+
+Throughput
+----------
+
+The block accepts two descriptors in every cycle when they go to different slices, and one descriptor per slice
+per cycle, with no bubble between back-to-back descriptors of one domain. Each slice forms at most one record per
+cycle, and the two release lanes carry up to two records a cycle.
+
+Latency
+-------
+
+A descriptor that completes the message at position 0 of its domain produces its record at the top output 12
+cycles after it was accepted, counted from the edge that transfers the descriptor to the edge at which the record
+is first valid, when no other traffic contends for its slice or its lane. When the block has been idle long enough
+for its clocks to stop, the first descriptor waits two more cycles for ready, so 14. The specification's bound is
+16 cycles.
+
+Clocks and idle
+---------------
+
+When no descriptor, record, credit or register access is in flight, the block stops the clocks of its slices and
+spine. While the spine is stopped, ``desc0_ready`` and ``desc1_ready`` are low. A descriptor offered in that state
+wakes the block and is accepted after two cycles. No transfer is lost by this, and the release lanes keep their
+records valid across it.
+
+Resets
+------
+
+=============== ============= =============================================== ===================================
+reset           minimum       what it clears                                  ports while it acts
+=============== ============= =============================================== ===================================
+``core_rst_n``  16 cycles of  every context, domain, queue, record in flight, ``desc*_ready`` and ``cmpl*_valid``
+                ``core_clk``  counter and command register, then the clear   low from assertion until the clear
+                              of 128 contexts and 64 domains in each slice    ends. Register accesses wait.
+``reg_rst_n``   4 cycles of   the register clock side of the register port:  ``reg_ack`` low from assertion
+                ``reg_clk``   the request in flight and its acknowledge       until the reset is released
+=============== ============= =============================================== ===================================
+
+Both resets are asserted asynchronously and released through a synchronizer in their own clock domain. Each
+clock must run for the minimum length while its reset is low. From the moment a reset is asserted, every ready,
+valid and acknowledge that its domain drives is low, so no port accepts a transfer while the logic behind it is in
+reset.
+
+Core reset alone. All descriptors and records in flight are lost, every context and domain is cleared to free,
+``next_seq`` = 0, no done position, no error, and every counter to zero. After the release each slice clears its
+tables, one address a cycle. ``desc0_ready`` and ``desc1_ready`` rise once every slice has finished, within 200
+cycles of the release. A register access whose request is held during the reset or the clear is performed after
+the clear, on the cleared state. An access that was running when the reset came is performed again from the start
+once the clear ends, since ``reg_req`` is still high.
+
+Register reset alone. ``reg_ack`` drops at once and the register clock side forgets the request. An access that
+had already reached the core side is completed there: a write takes effect and read data is discarded. An access
+that had not yet reached it is never performed. Software therefore treats a write cut off by a register reset as
+done or not done. A new request, even in the first ``reg_clk`` cycle after the release, waits until the core side
+has finished the old one, and is then performed normally. A late acknowledge of the old access never answers it.
+
+Register port
+-------------
+
+The port uses a four-phase handshake on ``reg_clk``. The host raises ``reg_req`` with ``reg_we``, ``reg_addr`` and
+``reg_wdata`` and holds them until ``reg_ack`` rises. ``reg_rdata`` is valid while ``reg_ack`` is high. The host
+then drops ``reg_req``, and ``reg_ack`` falls after it. A new request may be raised once ``reg_ack`` is low. An
+access takes about ten ``reg_clk`` cycles, more while the core is in its clear. Reads of unmapped addresses return
+zero and writes to them are ignored, and both are acknowledged.
+
+Addresses are word addresses. ``reg_addr[11]`` = 0 selects the top registers. ``reg_addr[11]`` = 1 selects slice
+``reg_addr[10:8]``, and ``reg_addr[7:0]`` is the register within it.
+
+Top registers
+~~~~~~~~~~~~~
+
+=========== ================ ====== ===========================================================================
+address     name             access content
+=========== ================ ====== ===========================================================================
+0x000       ``ID``           RO     0x4F435401
+0x001       ``STATUS``       RO     [0] every slice has finished its clear, [15:8] busy flag of each slice
+0x002       ``WINDOW``       RO     [6:0] messages per domain window
+0x004       ``DESC0_COUNT``  RO     descriptors accepted on lane 0, modulo 2^32
+0x005       ``DESC1_COUNT``  RO     descriptors accepted on lane 1
+0x006       ``CMPL0_COUNT``  RO     records transferred on lane 0
+0x007       ``CMPL1_COUNT``  RO     records transferred on lane 1
+=========== ================ ====== ===========================================================================
+
+Slice registers
+~~~~~~~~~~~~~~~
+
+Offsets within a slice's space. Domains in commands are given by their local number ``domain / 8`` in the slice
+``domain % 8``.
+
+=========== ======================= ====== =================================================================
+offset      name                    access content
+=========== ======================= ====== =================================================================
+0x00        ``SLICE_STATUS``        RO     [0] the clear has finished, [1] the slice is busy
+0x01        ``CMD_ARG``             RW     [15:0] start sequence for ``DOMAIN_INIT``
+0x02        ``CMD``                 RW     [1:0] opcode, [13:8] local domain, [22:16] slot. A write runs
+                                           the command, reads return the last word written
+0x03        ``CMD_STATUS``          RO     [1:0] 0 done, 1 refused, 2 no match
+0x04        ``RESULT0``             RO     command result, see below
+0x05        ``RESULT1``             RO
+0x06        ``RESULT2``             RO
+0x07        ``RESULT3``             RO
+0x08        ``ACCEPTED``            RO     descriptors taken by the slice, dropped ones included
+0x09        ``RELEASED``            RO     records formed by the slice
+0x0A        ``DROP_MALFORMED``      RO     descriptors dropped as malformed
+0x0B        ``DROP_TAG_MISMATCH``   RO     descriptors dropped as tag mismatch
+0x0C        ``DROP_OUT_OF_WINDOW``  RO     descriptors dropped as out of window
+0x0D        ``DROP_DUPLICATE``      RO     descriptors dropped as duplicate
+0x0E        ``DROP_OVERRUN``        RO     descriptors dropped as overrun
+=========== ======================= ====== =================================================================
+
+Counters are 32 bits, wrap, and are cleared only by the core reset.
+
+Commands
+~~~~~~~~
+
+A write to ``CMD`` runs one command in the slice's pipeline. The register access is acknowledged after the command
+has been processed, so ``CMD_STATUS`` and the results may be read straight away. Results of an earlier command stay
+until the next one.
+
+====== ================= ================================ ===================================================
+opcode command           effect                           result
+====== ================= ================================ ===================================================
+0      ``DOMAIN_INIT``   if the domain has no open        status 0. If messages are open, status 1 (refused)
+                         message, ``next_seq`` =          and nothing changes
+                         ``CMD_ARG[15:0]``, no done
+                         position and no error
+1      ``DOMAIN_READ``   none                             ``RESULT0`` [15:0] ``next_seq``, [23:16] open
+                                                          messages, [24] error flag. ``RESULT1`` done
+                                                          positions 31 to 0, ``RESULT2`` 63 to 32
+2      ``SLOT_READ``     none                             ``RESULT0`` [0] open, [1] required, [2] end known,
+                                                          [13:8] local domain, [31:16] seq. ``RESULT1``
+                                                          bytes received. ``RESULT2`` end. ``RESULT3`` [23:0]
+                                                          cookie. Fields other than [0] are those of the last
+                                                          message of the slot when it is not open
+3      ``SLOT_FLUSH``    if the slot is open for the      status 0, or status 2 (no match) and nothing
+                         given domain, see Flushing a     changes
+                         message
+====== ================= ================================ ===================================================
+
+``DOMAIN_INIT`` is refused while the domain has open messages, because an old context would otherwise complete
+against the new window and mark a position that belongs to another message. Software flushes or completes the open
+slots first.
