@@ -1,6 +1,167 @@
 Tolima-OCT implementation plan
 ==============================
 
+Tolima-OCT is the receive ordered-completion tracker of an AI-fabric NIC. It sees header descriptors, counts the
+bytes that each message has received, and releases messages to the host queue engine in sequence order within
+each of 512 ordering domains. It is built in ASAP7 for a core clock of 1.06 GHz (943 ps) as one top level,
+``oct_top``, holding a shared spine and eight instances of one hardened partition, ``oct_slice``. Slice ``i``
+serves the 64 domains with ``domain[2:0] = i`` and owns 128 message contexts. What is seen at the ports and
+registers is specified in the interface document (*Tolima-OCT interface*). This plan covers how the block is
+built and why its sizes are what they are.
+
+Names
+-----
+
+============================== ============================================================================
+item                           names
+============================== ============================================================================
+levels                         ``oct_top``, ``oct_slice`` (instances ``u_slice0`` to ``u_slice7``)
+clocks                         ``core_clk`` (943 ps), ``reg_clk`` (10 ns, asynchronous to ``core_clk``)
+modes                          ``func``, ``shift`` (every clock at 10 ns, ``scan_en`` = 1)
+resets                         ``core_rst_n``, ``reg_rst_n`` at the top, ``rst_n`` at the slice
+top port prefixes              ``desc0_``, ``desc1_`` and ``scan_`` (south), ``cmpl0_``, ``cmpl1_`` and
+                               ``reg_`` (north)
+slice port prefixes            ``in_``, ``out_``, ``cfg_``, ``scan_``, plus ``core_clk``, ``rst_n``, ``busy``
+sizing parameter               ``WINDOW``, messages per domain window, 32 to 64
+============================== ============================================================================
+
+Slice
+-----
+
+Each slice holds three tables in four 1R1W register-file macros, each behind the wrapper ``oct_sram_1r1w``.
+
+============== ====================== ========== ================================================================
+instance       macro                  words      content
+============== ====================== ========== ================================================================
+``u_ctx_lo``   ``fakeregfile_128x64`` 128 x 64   message context by slot, first half
+``u_ctx_hi``   ``fakeregfile_128x64`` 128 x 64   message context by slot, second half
+``u_score``    ``fakeregfile_64x64``  64 x 64    domain scoreboard: ``next_seq``, open count, error flag
+``u_done``     ``fakeregfile_64x64``  64 x 64    done window, bit ``i`` is message ``next_seq + i``
+============== ====================== ========== ================================================================
+
+A context holds the open flag, the required flag, whether the end is known, the local domain, the sequence number,
+the byte count, the end and the cookie. The byte count field holds the bytes received until the last packet is
+seen, and the bytes still missing after that, so that done is a compare with the packet length and never needs an
+add behind the read data. The kit ships only a typical timing view of these macros (read data 218 ps after the
+clock, 50 ps setup and hold), so they carry a 10% derate, and every figure that depends on them is an estimate.
+The shipped behavioural model has other ports, so ``macros/`` holds models with the abstract's pins.
+
+Pipeline
+~~~~~~~~
+
+The pipeline takes one descriptor or maintenance operation a cycle and never stalls inside.
+
+========== =====================================================================================================
+stage      work
+========== =====================================================================================================
+port       ``in_valid`` and ``in_desc`` are registered at the pins
+queue      8 entries, bypassed when empty. A credit returns on ``in_credit`` for every descriptor that leaves it
+P0         decode and the malformed check, read addresses for all three tables, bypass compares against P1,
+           values that depend on the descriptor alone (its end, its local window limits)
+P1         read data, bypass select, tag match, byte count and done, window position, done-window update, run
+           length, scoreboard update. All three tables are written at the end of P1
+P2         the release record, the command results and the drop counters are registered
+out queue  records wait here for a credit and leave on ``out_valid`` and ``out_rec``
+========== =====================================================================================================
+
+Every table is read at the end of P0 and written at the end of P1, so each read-modify-write takes one cycle. The
+operation in P1 writes on the same edge as the next one reads, and the macro then returns the old word. One bypass
+register per table holds the P1 operation's address and the word it leaves there, and the next operation selects
+it when the addresses match. The register is loaded in every cycle, whether the table is written or not, so that
+a later operation never picks up a word of another address. The address compares use registered fields and are
+finished before the read data arrives, so only a 2:1 select stands on the read path.
+
+A release can only happen when the operation completes or flushes the message at position 0. The run length is
+then one plus the number of consecutive done bits from position 1 of the stored word, and the new done word is the
+stored word shifted right by the run. Both come from the read data alone, in parallel with the byte logic, and a
+late select on the done result picks between them and the plain update that sets one bit.
+
+P1 budget
+~~~~~~~~~
+
+================================================= ==========
+item                                              ps
+================================================= ==========
+period                                            943
+setup uncertainty                                 -28
+macro read data, 218 ps with 10% derate           -240
+macro setup at the write, 50 ps with 10% derate   -55
+left for logic and wire                           620
+================================================= ==========
+
+The 5% on-chip derate applies to the logic inside those 620 ps, so about 590 ps of nominal logic fit.
+
+Spine
+-----
+
+Descriptors are registered at the south edge in a two-entry skid per lane, steered by ``domain[2:0]`` and sent up
+the spine to a station register beside each slice's pins. When both lanes target one slice, a round-robin arbiter
+passes one and holds the other. Each slice has a credit counter in the spine. Records come back to a return
+station beside the slice, which holds eight records and returns ``out_credit``, and a merge at the north end takes
+up to two of the eight stations a cycle, round robin, into the two output skid registers. The merge never takes
+two records of one slice in a cycle, and never gives a slice's record to one lane while a record of that slice
+still waits in the other lane's skid. One domain's records therefore leave in order across both lanes.
+
+The register block sits at the north end. Its ``reg_clk`` side holds the request, and its core side runs the
+access on the slices' configuration buses. Two-flop synchronizers carry the request and acknowledge levels, and
+the address, data and read data are held stable across the crossing. The ``reg_clk`` side forwards a new request
+only when the core side reports idle through a synchronized level, so a late acknowledge of an access cut off by a
+register reset never answers a later request.
+
+Latency
+~~~~~~~
+
+=============================================== ========
+step                                            cycles
+=============================================== ========
+input skid, steering, slice station             3
+slice port, P0, P1, P2, out queue, out port     6
+return station, merge, output skid              3
+total, uncontended head message                 12
+after the spine has slept                       14
+=============================================== ========
+
+The specification's bound is 16 cycles.
+
+Clocks
+------
+
+``core_clk`` enters at the south edge on the spine's centre line and runs up the spine to a root at the die
+centre. Nine clock gates (the kit's ICG cell, test enable on ``scan_en``) sit at the root, one for each slice and
+one for the spine's registers, so every branch carries one gate. The registers that must always run, the reset and
+request synchronizers, the wake-up capture and the gate enables, hang from a clock buffer at the root sized to the
+gate's delay. A gate with its enable tied high passes no edge in static timing, which is why the always-on group
+has a buffer and not a tenth gate.
+
+A slice's gate is enabled during reset, while the spine has a descriptor, credit or configuration access on its
+way to the slice and while the slice's ``busy`` is high, and for a hold-off of the pipeline depth after the last of
+these. The spine's gate is enabled during reset, while any spine register holds a valid entry, while a credit
+counter is below full, while the register handshake is not idle, and while any slice is busy or has its gate
+enabled. The last condition keeps the spine running until every record and credit of a slice has been delivered.
+Before the spine sleeps it drops ``desc_ready``, and a lane valid or a synchronized register request captured in
+the always-on group wakes it.
+
+From the root an H-tree on M6 and M7 carries the eight gated branches to the clock pin at the middle of each
+slice's spine-facing edge. Every branch has the same length, layers and buffers. The spine's own tree is built by
+the clock tree tool below its gate and balanced to the mean arrival at the slices' port registers. The targets are
+595 ps of insertion at most, 100 ps of skew across the domain and the eight taps within 10 ps.
+
+Floorplan
+---------
+
+The first outline follows from the cell estimate.
+
+============================================== =========================================================
+figure                                         first estimate
+============================================== =========================================================
+slice standard cells                           22,000 cells, about 2,200 um2 synthesized, 2,530 um2 routed
+slice macros                                   2 x 280.9 + 2 x 234.1 = 1,030 um2
+slice outline at 53% of the routed area        6,717 um2, so 100 x 67 um
+die                                            about 262 x 314 um, spine about 54 um wide, 10 um channels
+============================================== =========================================================
+
+The outline is fixed at RTL freeze from the routed cell area of the trial layouts.
+
 Slice partition ports
 ---------------------
 

@@ -1,0 +1,120 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements
+and the plan. Each finding below comes with the case that fails. A second reading of the plan added the cases
+S1 to S5. The table gives the fix that the plan and the specification took, and the test or run that covers it.
+Bench runs are named by their ``+test=`` argument.
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 26 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Gate enables covered only wake-up events. After ``rst_n`` an idle slice closes its gate two cycles into the
+       128-address clear, never returns its credits, and the lanes never become ready. A gated slice also misses
+       ``out_credit`` pulses after host back-pressure and deadlocks after four bursts.
+     - serious
+     - ``busy`` covers the clear, queues, pipeline, outstanding output credits and open configuration accesses.
+       Gates are enabled during reset and while anything is in flight, with a hold-off of the pipeline depth.
+     - ``resets`` (ready after reset with idle lanes), ``backpressure`` (five bursts per slice with
+       ``cmpl_ready`` low past gate closure), ``latency`` (one descriptor then idle)
+   * - R2
+     - A bypass register that holds only the last write lets a middle packet of domain d pick up the done word
+       of domain e, which plants a phantom done bit.
+     - serious
+     - The bypass register is loaded in every cycle with the P1 operation's address and the word it leaves there.
+     - pipeline model (bypass loaded only on writes fails), ``ordering`` sequence Z, A, B on one slice
+   * - R3
+     - Record R1 of a domain waits in lane 0 under ``cmpl0_ready`` low while R2 leaves on lane 1.
+     - serious
+     - The merge never takes two records of one slice in a cycle, nor gives a slice's record to one lane while one
+       waits in the other lane's skid. The interface document states the cross-lane order rule.
+     - ``backpressure`` with independent random ready and a per-domain order check
+   * - R4
+     - A four-record return station just covers a four-cycle credit loop, one more register makes it 0.8 records
+       a cycle. A bypassed descriptor freed no queue entry and returned no credit.
+     - serious
+     - Queue and station depths are the counted credit loop plus two, eight each. A bypassed descriptor returns
+       its credit.
+     - ``workload`` (two descriptors a cycle, ``desc_per_cycle`` figure)
+   * - R5
+     - Ready, valid and ``reg_ack`` from registers with synchronous reset accept one more transfer on the first
+       edge after an asynchronous reset assertion.
+     - serious
+     - Every ready, valid and ``reg_ack`` is gated with the asynchronously asserted reset level after its register.
+     - ``resets`` (assertion at several phases with valid held high)
+   * - R6
+     - After ``reg_rst_n`` during a stalled access, the old acknowledge answers the next read.
+     - serious
+     - The ``reg_clk`` side forwards a new request only when the core side reports idle through a synchronized
+       level.
+     - ``resets`` (register reset in mid-access, in each cycle of the crossing, read in the first cycle after)
+   * - R7
+     - Waking the spine from ``desc_valid`` in the same cycle leaves a negative path to the gate enable, and
+       registering the valid loses the first descriptor.
+     - serious
+     - The spine drops ``desc_ready`` before it sleeps and wakes from a valid captured in the always-on group.
+     - ``latency`` (descriptor after sleep, 14 cycles), gating slack at sign-off
+   * - R8
+     - Registered ends of every slice-boundary path on different branches leave no hold margin at FF under OCV,
+       and repairing them at the top costs 10 to 15% of its area in hold buffers.
+     - serious
+     - The slice input and output constraints carry a minimum delay, so the slice pads its own boundary, the same
+       in all eight copies. Views are written from an SDC without a driving cell.
+     - flat hold across both levels, hold-buffer share per level
+   * - R9
+     - An outline of 92 x 64 um gives 54.9% before routing growth and 58 to 64% routed.
+     - serious
+     - Outline about 100 x 67 um from 53% of the routed area, fixed at RTL freeze.
+     - floorplan check in CI, utilization on the routed slice
+   * - R10
+     - A tenth gate with its enable tied high passes no edge in static timing, so the always-on registers are
+       untimed.
+     - minor
+     - The always-on group hangs from a clock buffer at the root sized to the gate's delay.
+     - unconstrained-endpoint check in CI, clock checks of sign-off
+   * - R11
+     - If not-required messages do not share the sequence, the next required message waits forever.
+     - serious
+     - Every message takes its position in the domain's window by sequence number.
+     - ``ordering`` (required and not-required messages in one domain)
+   * - S1
+     - With a not-required message released alone when complete, message 6 is released while required message 5
+       is missing, and a run can report an unfinished not-required message as released.
+     - serious
+     - A not-required message is done only when its bytes are complete and is released through the run like any
+       other. There are no records with ``count`` = 0.
+     - message model, ``ordering`` (not-required complete before the earlier required one, and not-required
+       incomplete when the head arrives)
+   * - S2
+     - The spine's gate can close while a slice still has a record or credit to deliver, and a sleeping spine can
+       freeze a slice's hold-off.
+     - serious
+     - The spine's gate stays enabled while any slice is busy or has its gate enabled.
+     - ``latency`` (one descriptor then idle, record delivered), ``workload`` idle tail, assertion in the spine
+   * - S3
+     - A repeated packet of a message that is done but not yet released reopens it, and blocks its slot for the
+       next message.
+     - serious
+     - An opening packet whose position is already done is dropped and counted as a duplicate.
+     - message model, ``ordering`` (repeat between done and release)
+   * - S4
+     - After ``DOMAIN_INIT``, an old open message completes against the new window and marks an unseen message as
+       done.
+     - serious
+     - ``DOMAIN_INIT`` is refused while the domain has open messages. The window is also tested on every packet.
+     - message model, ``ordering`` (``DOMAIN_INIT`` refused, then accepted after a flush)
+   * - S5
+     - One packet of a not-required head message needs both a run record and a ``count`` = 0 record.
+     - serious
+     - Removed with S1: every operation forms at most one record.
+     - ``workload`` (one record per slice per cycle), message model
