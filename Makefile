@@ -4,6 +4,7 @@ SHELL      := /bin/bash
 
 include tools/tools.mk
 -include model/model.mk
+-include flow/synth.mk
 -include flow/oct_slice/flow.mk
 -include flow/oct_top/flow.mk
 

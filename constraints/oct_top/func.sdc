@@ -1,0 +1,81 @@
+# Top level, functional mode (ps, fF)
+
+# Core clock
+create_clock -name core_clk -period 943 [get_ports core_clk]
+set_clock_uncertainty -setup 28 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# Register clock
+create_clock -name reg_clk -period 10000 [get_ports reg_clk]
+set_clock_uncertainty -setup 28 [get_clocks reg_clk]
+set_clock_uncertainty -hold 8 [get_clocks reg_clk]
+
+# Clock crossings
+# The register port passes its request and acknowledge levels through two-flop synchronizers and
+# holds address, write data and read data stable while they cross. Each direction is bounded to one
+# core period, so that a held word has settled before the level that qualifies it is taken.
+set_max_delay 943 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks core_clk]
+# The two clocks are unrelated, so a hold check between them has no meaning.
+set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
+# Acknowledge and read data back to the register clock, bounded as the other direction.
+set_max_delay 943 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks reg_clk]
+# No hold check between the unrelated clocks in this direction either.
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
+
+# Asynchronous resets
+# core_rst_n clears its synchronizer at once and is released through it, so the raw input is bounded
+# to one core period instead of a budget on a clock.
+set_max_delay 943 -ignore_clock_latency -from [get_ports core_rst_n]
+# The release is resynchronized, so the raw input has no hold check.
+set_false_path -hold -from [get_ports core_rst_n]
+# reg_rst_n acts on the register clock side in the same way and gets the same bound.
+set_max_delay 943 -ignore_clock_latency -from [get_ports reg_rst_n]
+# Its release is resynchronized too, so it has no hold check.
+set_false_path -hold -from [get_ports reg_rst_n]
+
+# On-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# Scan enable
+if {![info exists scan_en_free] || !$scan_en_free} {
+  # Shift has its own mode, so functional timing holds the scan enable low. The layout flow sets
+  # scan_en_free to time the shift paths at this clock as well, which gives them hold repair.
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+# Port drive and load
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [get_ports {desc0_ready desc1_ready reg_ack reg_rdata* scan_out*}]
+set_load 10 [get_ports {cmpl0_valid cmpl0_data* cmpl1_valid cmpl1_data*}]
+
+# Port budgets
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival core_clk]
+set register [at_mean_arrival reg_clk]
+
+# Descriptor lanes
+set_input_delay {*}$core -max 380 [get_ports {desc0_valid desc0_data* desc1_valid desc1_data*}]
+set_input_delay {*}$core -min 0 [get_ports {desc0_valid desc0_data* desc1_valid desc1_data*}]
+set_output_delay {*}$core -max 380 [get_ports {desc0_ready desc1_ready}]
+set_output_delay {*}$core -min 0 [get_ports {desc0_ready desc1_ready}]
+
+# Completion lanes
+set_output_delay {*}$core -max 470 [get_ports {cmpl0_valid cmpl0_data* cmpl1_valid cmpl1_data*}]
+set_output_delay {*}$core -min 0 [get_ports {cmpl0_valid cmpl0_data* cmpl1_valid cmpl1_data*}]
+set_input_delay {*}$core -max 470 [get_ports {cmpl0_ready cmpl1_ready}]
+set_input_delay {*}$core -min 0 [get_ports {cmpl0_ready cmpl1_ready}]
+
+# Register port
+set_input_delay {*}$register -max 5000 [get_ports {reg_req reg_we reg_addr* reg_wdata*}]
+set_input_delay {*}$register -min 0 [get_ports {reg_req reg_we reg_addr* reg_wdata*}]
+set_output_delay {*}$register -max 5000 [get_ports {reg_ack reg_rdata*}]
+set_output_delay {*}$register -min 0 [get_ports {reg_ack reg_rdata*}]
+
+# Scan chains
+set_input_delay {*}$core -max 380 [get_ports {scan_en scan_in*}]
+set_input_delay {*}$core -min 0 [get_ports {scan_en scan_in*}]
+set_output_delay {*}$core -max 380 [get_ports scan_out*]
+set_output_delay {*}$core -min 0 [get_ports scan_out*]
