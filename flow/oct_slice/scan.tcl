@@ -1,0 +1,14 @@
+# Scan insertion
+source $::env(FLOW_DIR)/setup.tcl
+
+source $::env(FLOW_DIR)/scan_swap.tcl
+global_connect
+
+# The first placement only orders the chains, so it goes by wire length alone.
+global_placement -density 0.70
+
+source $::env(FLOW_DIR)/scan_stitch.tcl
+global_connect
+
+save_stage $layout_dir scan
+report_stage $report_dir scan
