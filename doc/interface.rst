@@ -131,7 +131,7 @@ tag mismatch     the slot is open for another domain or another sequence number 
 out of window    the message's position ``seq - next_seq`` (modulo 2^16) is ``WINDOW`` or more        yes
 duplicate        the packet would open a message whose position is already done                      yes
 overrun          the message's end is known and the packet would take its byte count past it,        yes
-                 or the packet has ``last`` set and its end would lie below the bytes counted so far
+                 or the packet has ``last`` set and the bytes counted before it exceed its offset
 ================ =================================================================================== =========
 
 The window test applies to every packet, not only to the one that opens a message. An open message always lies
@@ -141,7 +141,7 @@ done but waits behind an earlier one. A repeat before the message is done is cau
 known, and a repeat after release as out of window.
 
 A packet with ``last`` set for a message whose end is already known is counted like any other packet, and its own
-end is ignored.
+end is ignored. The end is taken modulo 2^32, as is the byte count.
 
 Flushing a message
 ------------------
@@ -150,6 +150,10 @@ Flushing a message
 later messages are not held behind it. If the message was required, the domain's error flag is also set. If the
 flushed message is at position 0, the flush releases the run at once, and the record carries the flushed
 message's slot and cookie, with ``bytes`` set to its end (0 if its last packet never arrived).
+
+A message that the sender put on two slots can leave a context open whose position the window has already passed.
+Flushing such a context frees the slot, lowers the open count and sets the error flag if the message was required,
+but marks no position and releases nothing, because its position now belongs to another message.
 
 Ordering where requests meet
 ----------------------------
@@ -265,7 +269,8 @@ Offsets within a slice's space. Domains in commands are given by their local num
 =========== ======================= ====== =================================================================
 offset      name                    access content
 =========== ======================= ====== =================================================================
-0x00        ``SLICE_STATUS``        RO     [0] the clear has finished, [1] the slice is busy
+0x00        ``SLICE_STATUS``        RO     [0] the clear has finished, [1] the slice holds traffic, a
+                                           command or an outstanding credit (the read itself is not counted)
 0x01        ``CMD_ARG``             RW     [15:0] start sequence for ``DOMAIN_INIT``
 0x02        ``CMD``                 RW     [1:0] opcode, [13:8] local domain, [22:16] slot. A write runs
                                            the command, reads return the last word written
@@ -283,14 +288,16 @@ offset      name                    access content
 0x0E        ``DROP_OVERRUN``        RO     descriptors dropped as overrun
 =========== ======================= ====== =================================================================
 
-Counters are 32 bits, wrap, and are cleared only by the core reset.
+Counters are 32 bits, wrap, and are cleared only by the core reset. ``CMD_ARG`` keeps bits [15:0] and reads
+zero above them. ``CMD`` keeps the whole word written.
 
 Commands
 ~~~~~~~~
 
 A write to ``CMD`` runs one command in the slice's pipeline. The register access is acknowledged after the command
 has been processed, so ``CMD_STATUS`` and the results may be read straight away. Results of an earlier command stay
-until the next one.
+until the next one. Result words that a command does not define read zero, so ``DOMAIN_INIT`` and ``SLOT_FLUSH``
+leave all four at zero.
 
 ====== ================= ================================ ===================================================
 opcode command           effect                           result
