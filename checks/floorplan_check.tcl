@@ -45,14 +45,14 @@ set cells {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     lappend macros $inst
-  } elseif {![string match FILLER* [[$inst getMaster] getName]]} {
+  } elseif {![regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} {
     lappend cells $inst
   }
 }
 
 # Utilization
-# Cells, taps and macros over the core. The figure grows in the later stages, so a placed slice
-# already over the routed target fails.
+# Cells, taps and macros over the core, without fill and decap cells. The figure grows in the later
+# stages, so a placed slice already over the routed target fails, and so does a routed one.
 set area 0.0
 foreach inst [concat $macros $cells] {
   set master [$inst getMaster]

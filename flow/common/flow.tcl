@@ -96,8 +96,8 @@ proc save_stage {dir name} {
   write_def $dir/$name.def
 }
 
-# The summary counts cells without taps and puts cells, taps and macros over the core for the
-# utilization, as sign-off does.
+# The summary counts cells without taps, fillers and decaps, and puts cells, taps and macros over the
+# core for the utilization, as sign-off does.
 proc report_stage {dir name} {
   set file $dir/$name.rpt
   report_worst_slack -max > $file
@@ -116,6 +116,9 @@ proc report_stage {dir name} {
   set macro_area 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[regexp {^(FILLER|DECAP)} [$master getName]]} {
+      continue
+    }
     set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     if {[$master isBlock]} {
       set macro_area [expr {$macro_area + $area}]
@@ -141,4 +144,122 @@ proc report_stage {dir name} {
   puts $summary [join $lines \n]
   close $summary
   puts [join $lines \n]
+}
+
+# Clock arrival at a register clock pin, midway between its early and late edge, in ps
+proc clock_pin_arrival {pin} {
+  expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}
+}
+
+# Clock pins of the block instances, such as SRAMs
+proc macro_clock_pins {} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+        if {[get_property $pin is_clock]} {
+          lappend pins $pin
+        }
+      }
+    }
+  }
+  return $pins
+}
+
+# Clock arrivals at the flops, at the flops on port paths and at the macros, with the slowest edge
+# at a clock pin. The reset and scan inputs of a slice reach every flop, so they mark no port path.
+proc report_clock_arrivals {file} {
+  set data_inputs {}
+  foreach port [all_inputs -no_clocks] {
+    if {![regexp {^(rst_n|scan_en|scan_in.*)$} [get_full_name $port]]} {
+      lappend data_inputs $port
+    }
+  }
+  foreach cell [concat [get_fanout -from $data_inputs -endpoints_only -only_cells] \
+    [get_fanin -to [get_ports -filter "direction == output"] -startpoints_only -only_cells]] {
+    set at_port([get_full_name $cell]) 1
+  }
+  set groups {flops {} port_flops {} macros {}}
+  set slowest 0.0
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    set name [get_full_name [get_cells -of_objects $pin]]
+    if {![[[[ord::get_db_block] findInst $name] getMaster] isBlock]} {
+      dict lappend groups flops [clock_pin_arrival $pin]
+      if {[info exists at_port($name)]} {
+        dict lappend groups port_flops [clock_pin_arrival $pin]
+      }
+      set slowest [expr {max($slowest, [get_property $pin slew_max_rise])}]
+    }
+  }
+  foreach pin [macro_clock_pins] {
+    dict lappend groups macros [clock_pin_arrival $pin]
+    set slowest [expr {max($slowest, [get_property $pin slew_max_rise])}]
+  }
+  set channel [open $file w]
+  puts $channel [format "%-12s %6s %8s %8s %8s" group pins min_ps mean_ps max_ps]
+  dict for {group arrivals} $groups {
+    if {[llength $arrivals] == 0} {
+      continue
+    }
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    puts $channel [format "%-12s %6d %8.1f %8.1f %8.1f" $group [llength $arrivals] \
+      [tcl::mathfunc::min {*}$arrivals] $mean [tcl::mathfunc::max {*}$arrivals]]
+  }
+  puts $channel [format "slowest clock pin edge %.1f ps" $slowest]
+  close $channel
+  print_file $file
+}
+
+# Cells that a repair added, by master, with their share of the standard cell area
+proc report_added_cells {names_before file} {
+  foreach name $names_before {
+    set before($name) 1
+  }
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set added_area 0.0
+  set cell_area 0.0
+  set masters {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      continue
+    }
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    set cell_area [expr {$cell_area + $area}]
+    if {![info exists before([$inst getName])]} {
+      set added_area [expr {$added_area + $area}]
+      dict incr masters [$master getName]
+    }
+  }
+  set channel [open $file w]
+  dict for {master count} $masters {
+    puts $channel "$master $count"
+  }
+  set line [format "added %d cells, %.1f um2, %.1f%% of %.1f um2 of standard cells" \
+    [tcl::mathop::+ 0 {*}[dict values $masters]] $added_area [expr {100.0 * $added_area / $cell_area}] $cell_area]
+  puts $channel $line
+  close $channel
+  puts $line
+}
+
+# Setup and hold of each corner of the session
+proc report_corners {file} {
+  set channel [open $file w]
+  puts $channel [format "%-8s %10s %10s %10s %10s" corner setup_ps setup_tns hold_ps hold_tns]
+  foreach scene [sta::scenes] {
+    puts $channel [format "%-8s %10s %10s %10s %10s" [$scene name] \
+      [sta::format_time [sta::worst_slack_scene $scene max] 1] \
+      [sta::format_time [sta::total_negative_slack_scene_cmd $scene max] 1] \
+      [sta::format_time [sta::worst_slack_scene $scene min] 1] \
+      [sta::format_time [sta::total_negative_slack_scene_cmd $scene min] 1]]
+  }
+  close $channel
+  print_file $file
+}
+
+proc print_file {file} {
+  set channel [open $file]
+  puts -nonewline [read $channel]
+  close $channel
 }

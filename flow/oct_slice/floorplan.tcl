@@ -2,15 +2,54 @@
 source $::env(FLOW_DIR)/setup.tcl
 
 # Outline
-# 1832 sites by 244 rows make a core of 98.928 x 65.88 um, and the 0.54 um margin gives a die of
-# 100.008 x 66.96 um. The margin keeps the edge rails inside the die.
-initialize_floorplan -site asap7sc7p5t -sites 1832 -rows 244 -core_space 0.54
-source $platform/openRoad/make_tracks.tcl
+# The core is sized for the specification's 53% utilization, counted as sign-off counts it: cells,
+# taps and macros over the core. A trial layout in a core of 91.8 x 61.8 um routed 1,974 um2 of cells
+# without taps, and its taps covered 0.73% of the core. With the register files' 1,030 um2 the core
+# needs (1,974 + 1,030) / (0.53 - 0.0073) = 5,747 um2. The cell area grows as the core shrinks, by
+# about 19 um2 for each 100 um2 here, so the figures are taken from a layout close to the result.
+# The core is 1.49 times as wide as it is tall, the shape that gives the die its 1.2:1 with four
+# slices in each column beside the spine. Of the width, 65.4 um go to the register file row with its
+# pin channels, and the rest is the band along the pin edge, which holds the port registers and
+# queues. The 0.54 um margin keeps the edge rails inside the die.
+set routed_cell_area 1974.0
+set tap_share 0.0073
+set utilization 0.53
+set aspect 1.49
+set core_margin 0.54
+set pin_channel 8.0
 
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
+set macro_area 0.0
+set macro_row 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    set macro_row [expr {$macro_row + double([$master getWidth]) / $dbu + $pin_channel}]
+  }
+}
+foreach library [[ord::get_db] getLibs] {
+  if {[set site [$library findSite asap7sc7p5t]] ne "NULL"} {
+    break
+  }
+}
+set site_width [expr {double([$site getWidth]) / $dbu}]
+set row_height [expr {double([$site getHeight]) / $dbu}]
+set core_area [expr {($routed_cell_area + $macro_area) / ($utilization - $tap_share)}]
+set rows [expr {round(sqrt($core_area / $aspect) / $row_height)}]
+set sites [expr {int(ceil($core_area / ($rows * $row_height) / $site_width))}]
+# The port registers and both queues need a band of about 20 um along the pin edge.
+set pin_band [expr {$sites * $site_width - $macro_row}]
+if {$pin_band < 20.0} {
+  flow_error "a core of $sites sites leaves [format %.1f $pin_band] um beside the register file row"
+}
+puts [format "outline: %d sites by %d rows, core %.3f x %.3f um, pin band %.1f um" $sites $rows \
+  [expr {$sites * $site_width}] [expr {$rows * $row_height}] $pin_band]
+
+initialize_floorplan -site asap7sc7p5t -sites $sites -rows $rows -core_space $core_margin
+source $platform/openRoad/make_tracks.tcl
 set core [$block getCoreArea]
-set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 
 # Register files
 # They stand in one row along the north edge, the taller context files to the west, each with its
@@ -29,20 +68,25 @@ if {[llength $macros] != 4} {
   flow_error "expected four register files, found [llength $macros]"
 }
 
-# The pins sit 0.096 um apart on M4, so a macro is placed where its first pin lies on an M4 track.
-# That lowers it from the core's north edge by less than one track.
-set channel [expr {round(8.0 * $dbu)}]
+# The pins sit on a 0.048 um grid on M4, so a macro is placed where its first pin lies on an M4
+# track, which lowers it from the core's north edge by less than one track. The pin column also
+# lies on an M5 track, so that a via from M5 can land on each pin. Some context file pins touch a
+# supply bar of the macro on one side, and a via beside such a pin needs an M4 jog into the bar,
+# which the router could not clear.
+set channel [expr {round($pin_channel * $dbu)}]
 lassign [[$block findTrackGrid [[ord::get_db_tech] findLayer M4]] getGridPatternY 0] m4_origin m4_count m4_step
+lassign [[$block findTrackGrid [[ord::get_db_tech] findLayer M5]] getGridPatternX 0] m5_origin m5_count m5_step
 set east [$core xMax]
 foreach entry [lreverse $macros] {
   set inst [lindex $entry 2]
   set master [$inst getMaster]
   set pin_box [lindex [[lindex [[$master findMTerm {rdata_out[0]}] getMPins] 0] getGeometry] 0]
-  set pin_centre [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set pin_centre_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_centre_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
   set x [expr {$east - [$master getWidth]}]
-  set x [expr {$x - ($x - [$core xMin]) % $site_width}]
+  set x [expr {$x - ($x + $pin_centre_x - $m5_origin) % $m5_step}]
   set y [expr {[$core yMax] - [$master getHeight]}]
-  set y [expr {$y - ($y + $pin_centre - $m4_origin) % $m4_step}]
+  set y [expr {$y - ($y + $pin_centre_y - $m4_origin) % $m4_step}]
   place_macro -macro_name [$inst getName] -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
     -orientation R0 -exact
   $inst setPlacementStatus FIRM
@@ -64,6 +108,20 @@ foreach entry $macros {
   set region [list [expr {([$box xMin] - $channel) / double($dbu)}] [expr {([$box yMin] - $mouth) / double($dbu)}] \
     [expr {[$box xMin] / double($dbu)}] [expr {[$core yMax] / double($dbu)}]]
   create_blockage -region $region -soft
+}
+
+# Pin access
+# Each register file pin is reached on M4 from the west. A strip of M5 blockage along the pin column
+# keeps vias off the pins, because the short M4 piece under such a via takes a patch for its area,
+# and the router laid those patches into the macro's supply bars. The strip ends 0.5 um west of the
+# column, so the M4 wire to a pin is always long enough by itself.
+set m5 [[ord::get_db_tech] findLayer M5]
+set access_reach [expr {round(0.5 * $dbu)}]
+set access_cover [expr {round(0.1 * $dbu)}]
+foreach entry $macros {
+  set box [[lindex $entry 2] getBBox]
+  odb::dbObstruction_create $block $m5 [expr {[$box xMin] - $access_reach}] [$box yMin] \
+    [expr {[$box xMin] + $access_cover}] [$box yMax]
 }
 
 # Pins

@@ -7,15 +7,28 @@ set report_dir $::env(SLICE_REPORT_DIR)
 file mkdir $layout_dir $report_dir
 
 # Timing libraries
-# Each session times one corner, slow unless the stage asks for another.
+# Each session times one corner, slow unless the stage asks for another. A stage that repairs hold
+# names the slow and the fast corner together in SLICE_CORNERS, and then every library is read once
+# for each. The register files have one typical view, which serves all corners.
 set corner [expr {[info exists ::env(SLICE_CORNER)] ? $::env(SLICE_CORNER) : "SS"}]
-foreach vt {RVT LVT SLVT} {
-  foreach group {AO INVBUF OA SIMPLE SEQ} {
-    read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*]] end]
-  }
+set corners [expr {[info exists ::env(SLICE_CORNERS)] ? $::env(SLICE_CORNERS) : [list $corner]}]
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
 }
-foreach macro {fakeregfile_128x64 fakeregfile_64x64} {
-  read_liberty $platform/lib/NLDM/$macro.lib
+# Each group is named by the edition that synthesis and sign-off read. The kit's FF file of the RVT
+# SIMPLE group is a later edition, whose XNOR and XOR cells have an arc that the SS edition lacks,
+# so the timer passes that arc by (STA-1122) in sessions with both corners.
+set library_editions {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SIMPLE 211120.lib.gz SEQ 220123.lib}
+foreach library_corner $corners {
+  set scene [expr {[llength $corners] > 1 ? [list -corner $library_corner] : {}}]
+  foreach vt {RVT LVT SLVT} {
+    foreach {group edition} $library_editions {
+      read_liberty {*}$scene $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${library_corner}_nldm_$edition
+    }
+  }
+  foreach macro {fakeregfile_128x64 fakeregfile_64x64} {
+    read_liberty {*}$scene $platform/lib/NLDM/$macro.lib
+  }
 }
 
 # Design
@@ -51,8 +64,20 @@ if {![info exists timing_views]} {
 }
 
 # Parasitics
+# Clock wires are estimated on M5, where the tree's trunks run. The platform's own clock wire value
+# has almost three times the resistance of M5.
 source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
 
 # Cells kept out of repair
 # SLVT stays out until a path needs it, because the specification caps its share of cells.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4* *_ASAP7_75t_SL}
+
+# Hold repair takes the kit's delay cells, which the bar on weak cells above keeps out of every
+# other repair. They pad a path in about half the area that BUFx2 chains take.
+proc repair_hold_with_delay_cells {} {
+  set delay_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_R}]
+  unset_dont_use $delay_cells
+  repair_timing -hold
+  set_dont_use $delay_cells
+}

@@ -1,4 +1,4 @@
-# Abstract and timing view of the placed slice, one corner a session
+# Abstract and timing views of the routed slice, one corner a session
 # The constraints are read without their driving cells, since a driver on the clock port would be
 # counted into every arc of the model.
 set timing_views 1
@@ -6,7 +6,10 @@ source $::env(FLOW_DIR)/setup.tcl
 
 set view_dir $::env(SLICE_VIEW_DIR)
 file mkdir $view_dir
-estimate_parasitics -placement
+
+set ::clock_tree_built 1
+read_sdc_checked $::env(SLICE_SDC)
+read_spef $::env(SLICE_SPEF)
 
 set corner_name [string tolower $corner]
 write_timing_model -library_name oct_slice_$corner_name $view_dir/oct_slice_$corner_name.lib

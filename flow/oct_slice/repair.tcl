@@ -1,0 +1,37 @@
+# Slice timing repair behind the clock tree, setup at the slow corner and hold at both
+source $::env(FLOW_DIR)/setup.tcl
+source $::env(FLOW_COMMON)/checks.tcl
+set block [ord::get_db_block]
+
+set ::clock_tree_built 1
+read_sdc_checked $::env(SLICE_SDC)
+run_hook constraints
+estimate_parasitics -placement
+
+# Setup
+repair_design
+repair_timing -setup
+
+# Hold
+# The register files ask 50 ps of hold at every pin, which takes delay cells on their inputs, and
+# the minimum input delays make the slice pad its own input paths.
+set cells_before [lmap inst [$block getInsts] { $inst getName }]
+repair_hold_with_delay_cells
+report_added_cells $cells_before $report_dir/repair_hold_cells.rpt
+global_connect
+
+# Detailed placement
+detailed_placement
+improve_placement
+global_connect
+estimate_parasitics -placement
+
+# Checks
+check_constraints $report_dir/repair_constraints.rpt
+check_macros $report_dir/repair_macros.rpt
+check_cells $report_dir/repair_cells.rpt
+check_supplies {VDD VSS} $report_dir/repair_supplies.rpt
+
+save_stage $layout_dir repair
+report_stage $report_dir repair
+report_corners $report_dir/repair.corners
