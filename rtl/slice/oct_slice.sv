@@ -3,7 +3,7 @@
 // it back at the end of P1, and release records leave through a credited output queue. Register commands enter
 // the same pipeline as maintenance operations, so they are ordered against traffic like one more descriptor.
 module oct_slice #(
-  parameter int WINDOW = 64
+  parameter int WINDOW = oct_pkg::WINDOW
 ) (
   input  logic         core_clk,
   input  logic         rst_n,

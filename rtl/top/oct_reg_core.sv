@@ -5,9 +5,7 @@
 // slice register goes out as a one-cycle cfg_req pulse to that slice's station
 // and waits for its cfg_ack. The acknowledge level is then held until the
 // request level falls.
-module oct_reg_core #(
-  parameter int WINDOW = 64
-) (
+module oct_reg_core (
   input  logic              clk,
   input  logic              rst_n,
   input  logic              request_sync,
@@ -105,7 +103,7 @@ module oct_reg_core #(
       case (cfg_addr)
         8'h00: local_rdata = IDENTIFIER;
         8'h01: local_rdata = {16'd0, slice_busy, 7'd0, all_cleared};
-        8'h02: local_rdata = {25'd0, 7'(WINDOW)};
+        8'h02: local_rdata = {25'd0, 7'(oct_pkg::WINDOW)};
         8'h04: local_rdata = desc0_count;
         8'h05: local_rdata = desc1_count;
         8'h06: local_rdata = cmpl0_count;

@@ -6,9 +6,7 @@
 // the core side, which reads the top registers and runs slice registers over
 // the configuration buses. Every slice and the spine run behind their own
 // root clock gate, and a small always-on group decides when each gate opens.
-module oct_top #(
-  parameter int WINDOW = 64
-) (
+module oct_top (
   input  logic         core_clk,
   input  logic         core_rst_n,
   input  logic         desc0_valid,
@@ -355,9 +353,7 @@ module oct_top #(
   end
 
   // Slices
-  oct_slice #(
-    .WINDOW (WINDOW)
-  ) u_slice0 (
+  oct_slice u_slice0 (
     .core_clk   (slice_clk[0]),
     .rst_n      (slice_rst_n[0]),
     .busy       (slice_busy[0]),
@@ -378,9 +374,7 @@ module oct_top #(
     .scan_out   (scan_out[3:0])
   );
 
-  oct_slice #(
-    .WINDOW (WINDOW)
-  ) u_slice1 (
+  oct_slice u_slice1 (
     .core_clk   (slice_clk[1]),
     .rst_n      (slice_rst_n[1]),
     .busy       (slice_busy[1]),
@@ -401,9 +395,7 @@ module oct_top #(
     .scan_out   (scan_out[7:4])
   );
 
-  oct_slice #(
-    .WINDOW (WINDOW)
-  ) u_slice2 (
+  oct_slice u_slice2 (
     .core_clk   (slice_clk[2]),
     .rst_n      (slice_rst_n[2]),
     .busy       (slice_busy[2]),
@@ -424,9 +416,7 @@ module oct_top #(
     .scan_out   (scan_out[11:8])
   );
 
-  oct_slice #(
-    .WINDOW (WINDOW)
-  ) u_slice3 (
+  oct_slice u_slice3 (
     .core_clk   (slice_clk[3]),
     .rst_n      (slice_rst_n[3]),
     .busy       (slice_busy[3]),
@@ -447,9 +437,7 @@ module oct_top #(
     .scan_out   (scan_out[15:12])
   );
 
-  oct_slice #(
-    .WINDOW (WINDOW)
-  ) u_slice4 (
+  oct_slice u_slice4 (
     .core_clk   (slice_clk[4]),
     .rst_n      (slice_rst_n[4]),
     .busy       (slice_busy[4]),
@@ -470,9 +458,7 @@ module oct_top #(
     .scan_out   (scan_out[19:16])
   );
 
-  oct_slice #(
-    .WINDOW (WINDOW)
-  ) u_slice5 (
+  oct_slice u_slice5 (
     .core_clk   (slice_clk[5]),
     .rst_n      (slice_rst_n[5]),
     .busy       (slice_busy[5]),
@@ -493,9 +479,7 @@ module oct_top #(
     .scan_out   (scan_out[23:20])
   );
 
-  oct_slice #(
-    .WINDOW (WINDOW)
-  ) u_slice6 (
+  oct_slice u_slice6 (
     .core_clk   (slice_clk[6]),
     .rst_n      (slice_rst_n[6]),
     .busy       (slice_busy[6]),
@@ -516,9 +500,7 @@ module oct_top #(
     .scan_out   (scan_out[27:24])
   );
 
-  oct_slice #(
-    .WINDOW (WINDOW)
-  ) u_slice7 (
+  oct_slice u_slice7 (
     .core_clk   (slice_clk[7]),
     .rst_n      (slice_rst_n[7]),
     .busy       (slice_busy[7]),
@@ -617,9 +599,7 @@ module oct_top #(
     .core_rdata      (core_rdata)
   );
 
-  oct_reg_core #(
-    .WINDOW (WINDOW)
-  ) u_reg_core (
+  oct_reg_core u_reg_core (
     .clk            (spine_clk),
     .rst_n          (core_rst_sync_n),
     .request_sync   (request_sync),
