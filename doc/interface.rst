@@ -121,7 +121,9 @@ Drops
 
 A descriptor is dropped if any of the conditions below holds. They are tested in this order, and the first that
 holds is counted in its own counter. A dropped descriptor changes no context, done position or open count. All but
-the first set the domain's error flag, which is reported in the domain's next record and then cleared.
+the first set the error flag of the descriptor's own domain, also for a tag mismatch whose slot belongs to another
+domain. The flag is reported in the domain's next record and then cleared. A record carries the flag as it stands
+after the operation that forms it.
 
 ================ =================================================================================== =========
 class            condition                                                                           error
@@ -130,15 +132,23 @@ malformed        a reserved bit is set, or ``length`` is zero                   
 tag mismatch     the slot is open for another domain or another sequence number                      yes
 out of window    the message's position ``seq - next_seq`` (modulo 2^16) is ``WINDOW`` or more        yes
 duplicate        the packet would open a message whose position is already done                      yes
-overrun          the message's end is known and the packet would take its byte count past it,        yes
-                 or the packet has ``last`` set and the bytes counted before it exceed its offset
+overrun          the bytes counted so far plus the packet's length would pass the message's end.     yes
+                 For a packet that fixes the end, the end is its own offset plus length
 ================ =================================================================================== =========
 
 The window test applies to every packet, not only to the one that opens a message. An open message always lies
 inside the window, because the window never moves past a message that is not done, so the test only catches a
 message that the sender has put on two slots. The duplicate test catches a repeated packet of a message that is
-done but waits behind an earlier one. A repeat before the message is done is caught as an overrun once the end is
-known, and a repeat after release as out of window.
+done but waits behind an earlier one, and the window test a repeat after release.
+
+The tracker counts bytes and does not track which ranges it has seen, so a repeated packet of a message that is
+still open is counted again unless it passes the end. After the end is known, such a repeat can complete the
+message with bytes missing. Before the end is known, it can leave the count where it never meets the end, and the
+message then stalls until software flushes it. Senders therefore repeat a packet only after its message has been
+released, or flush the message first. Apart from such a repeat, a message whose packets have each been accepted
+once is released as soon as every earlier message of its domain is done.
+
+The cookie and the required flag of a message are those of the packet that opened its context.
 
 A packet with ``last`` set for a message whose end is already known is counted like any other packet, and its own
 end is ignored. The end is taken modulo 2^32, as is the byte count.
@@ -319,6 +329,8 @@ opcode command           effect                           result
                          message
 ====== ================= ================================ ===================================================
 
-``DOMAIN_INIT`` is refused while the domain has open messages, because an old context would otherwise complete
+``DOMAIN_INIT`` discards done positions that wait behind a missing message, without a record or an error, so
+software reads the domain with ``DOMAIN_READ`` first when it needs them. It is refused while the domain has open
+messages, because an old context would otherwise complete
 against the new window and mark a position that belongs to another message. Software flushes or completes the open
 slots first.
