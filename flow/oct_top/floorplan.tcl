@@ -171,8 +171,13 @@ foreach entry $root_cells {
   }
   set x [expr {$row_x0 + ($column eq "west" ? $root_site - 1 - $sites : $root_site + 1) * $site_width}]
   set y [expr {$root_y + $level * $row_height}]
+  # The west column is flipped about the vertical axis, so that both columns put their pins in
+  # mirror image about the centre line and the branches of the two sides load their gates alike.
   foreach row [$block getRows] {
-    if {[lindex [$row getOrigin] 1] == $y} { $inst setOrient [$row getOrient] }
+    if {[lindex [$row getOrigin] 1] == $y} {
+      set orient [$row getOrient]
+      $inst setOrient [expr {$column eq "west" ? [dict get {R0 MY MX R180} $orient] : $orient}]
+    }
   }
   $inst setLocation $x $y
   $inst setPlacementStatus FIRM

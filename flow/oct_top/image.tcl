@@ -1,4 +1,4 @@
-# Picture of the placed top
+# Picture of the placed or routed top
 set platform $::env(FLOW_HOME)/platforms/asap7
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {

@@ -7,14 +7,12 @@ set dbu [$block getDefUnits]
 
 # Constraint coverage
 # Every endpoint must be timed before the placer spends effort on timing.
-with_output_to_variable unconstrained { check_setup -verbose -unconstrained_endpoints }
-if {[regexp {There are (\d+) unconstrained endpoints} $unconstrained -> count]} {
-  flow_error "$count unconstrained endpoints:\n$unconstrained"
-}
+check_endpoints
 
 # Global placement
-# Timing-driven at the slow corner with the derates of the constraints.
-global_placement -timing_driven -routability_driven -density 0.6
+# Timing-driven at the slow corner with the derates of the constraints. It goes on from the
+# placement that ordered the scan chains, so the chains stay short.
+global_placement -timing_driven -routability_driven -incremental -density 0.6
 run_hook global_place
 save_stage $layout_dir global_place
 

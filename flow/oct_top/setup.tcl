@@ -6,13 +6,28 @@ set layout_dir $::env(TOP_LAYOUT_DIR)
 set report_dir $::env(TOP_REPORT_DIR)
 file mkdir $layout_dir $report_dir
 
-# Timing libraries, slow corner
-foreach vt {RVT LVT SLVT} {
-  foreach group {AO INVBUF OA SIMPLE SEQ} {
-    read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*]] end]
-  }
+# Timing libraries
+# Placement times the slow corner alone. The stages from the clock tree on set corners to ss ff,
+# so that hold is repaired and reported at the fast corner as well.
+if {![info exists corners]} {
+  set corners ss
 }
-read_liberty $::env(SLICE_LIB)
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+}
+# The kit also holds a later FF view of the RVT simple cells whose arcs differ from those of the
+# other corners, so the earliest file of each group is read, as the platform does.
+set slice_libs [dict create ss $::env(SLICE_LIB) ff $::env(SLICE_LIB_FF)]
+foreach corner $corners {
+  set corner_option [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+  foreach vt {RVT LVT SLVT} {
+    foreach group {AO INVBUF OA SIMPLE SEQ} {
+      read_liberty {*}$corner_option \
+        [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_[string toupper $corner]_nldm_*]] 0]
+    }
+  }
+  read_liberty {*}$corner_option [dict get $slice_libs $corner]
+}
 
 # Design
 if {$::env(TOP_DB_IN) eq ""} {
@@ -27,8 +42,24 @@ if {$::env(TOP_DB_IN) eq ""} {
   read_db $::env(TOP_DB_IN)
 
   # Routing layers
-  # The top routes signals on M2 to M7 and keeps M8 and M9 for the supply mesh.
-  set_routing_layers -signal M2-M7 -clock M4-M7
+  # The top routes signals on M2 to M7 and keeps M8 and M9 for the supply mesh. Clock nets that
+  # reach no register, that is the trunk, the H-tree and the upper levels of the trees, stay on
+  # M6 and M7 above the spine's signal wiring.
+  set_routing_layers -signal M2-M7 -clock M6-M7
+}
+
+# Scan ports
+# The scan ports carry shift data only, which moves at the 10 ns shift clock, while the layout
+# times them at the core clock. Their paths get ten core periods for setup (9.43 ns, a little under
+# the shift period) and keep their hold check on the launch edge. Chain 35 runs on reg_clk, where
+# the crossing bound of one core period would hold it instead, so it gets the same ten periods.
+proc scan_port_timing {} {
+  set_multicycle_path -setup 10 -from [get_ports scan_in*]
+  set_multicycle_path -hold 9 -from [get_ports scan_in*]
+  set_multicycle_path -setup 10 -to [get_ports scan_out*]
+  set_multicycle_path -hold 9 -to [get_ports scan_out*]
+  set_max_delay 9430 -ignore_clock_latency -from [get_ports {scan_in[35]}]
+  set_max_delay 9430 -ignore_clock_latency -to [get_ports {scan_out[35]}]
 }
 
 # Constraints
@@ -39,7 +70,30 @@ read_sdc_checked $::env(TOP_SDC)
 # scan_en is held low in functional mode and shift runs at 10 ns, so no mode times its setup at the
 # core clock. Only that check is dropped, so hold on its paths is still repaired.
 set_false_path -setup -from [get_ports scan_en]
+scan_port_timing
 run_hook constraints
+
+# Every endpoint must be timed. The resets are bounded by set_max_delay and have no input delay,
+# so only unconstrained endpoints count here.
+proc check_endpoints {} {
+  utl::teeStringBegin
+  check_setup -verbose -unconstrained_endpoints
+  set unconstrained [utl::teeStringEnd]
+  if {[regexp {There are (\d+) unconstrained endpoints} $unconstrained -> count]} {
+    flow_error "$count unconstrained endpoints:\n$unconstrained"
+  }
+}
+
+# Constraints behind the tree
+# The port budgets count from the mean clock arrival at the registers once the tree is built, so
+# the stages behind the tree read the constraints again with clock_tree_built set.
+proc read_tree_constraints {} {
+  set ::clock_tree_built 1
+  read_sdc_checked $::env(TOP_SDC)
+  set_false_path -setup -from [get_ports scan_en]
+  scan_port_timing
+  run_hook constraints
+}
 
 # Parasitics
 source $platform/setRC.tcl

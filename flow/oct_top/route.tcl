@@ -1,0 +1,31 @@
+# Top detailed route and filler cells
+set corners {ss ff}
+source $::env(TOP_FLOW_DIR)/setup.tcl
+source $::env(FLOW_COMMON)/checks.tcl
+source $::env(TOP_FLOW_DIR)/figures.tcl
+
+# H-tree nets
+# The router keeps the branches' layers and adds turns of wire where a branch is short.
+set htree_root_nets [htree_nets root]
+set htree_leg_nets [htree_nets leg]
+run_hook oct_top_htree
+
+# Detailed route
+detailed_route -output_drc $report_dir/route_drc.rpt -verbose 1
+save_stage $layout_dir detailed_route
+
+# Filler cells
+# Each gap takes fillers of the threshold voltage beside it, decap cells first and plain fillers
+# in what is left.
+set fillers {}
+foreach vt {R L} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fillers ${cell}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fillers
+global_connect
+check_cells $report_dir/route_fill_cells.rpt
+check_supplies {VDD VSS} $report_dir/route_supplies.rpt
+save_stage $layout_dir route
+write_verilog -remove_cells {TAPCELL_ASAP7_75t_R FILLER* DECAP*} $layout_dir/route.v

@@ -1,0 +1,13 @@
+# Scan insertion of the top's own flops
+source $::env(TOP_FLOW_DIR)/setup.tcl
+
+source $::env(TOP_FLOW_DIR)/scan_swap.tcl
+global_connect
+
+# The first placement only orders the chains, so it goes by wire length alone.
+global_placement -density 0.6
+
+source $::env(TOP_FLOW_DIR)/scan_stitch.tcl
+global_connect
+
+save_stage $layout_dir scan
