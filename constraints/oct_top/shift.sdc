@@ -71,7 +71,20 @@ set_output_delay {*}$register -max 5000 [get_ports {reg_ack reg_rdata*}]
 set_output_delay {*}$register -min 0 [get_ports {reg_ack reg_rdata*}]
 
 # Scan chains
-set_input_delay {*}$core -max 4000 [get_ports scan_in*]
-set_input_delay {*}$core -min 0 [get_ports scan_in*]
-set_output_delay {*}$core -max 4000 [get_ports scan_out*]
-set_output_delay {*}$core -min 0 [get_ports scan_out*]
+# Chains 0 to 34 shift on core_clk and chain 35 on reg_clk, so each port takes its chain's clock.
+set core_chains {}
+for {set chain 0} {$chain < 35} {incr chain} {
+  lappend core_chains $chain
+}
+set core_scan_in [get_ports [lmap chain $core_chains {format {scan_in[%d]} $chain}]]
+set core_scan_out [get_ports [lmap chain $core_chains {format {scan_out[%d]} $chain}]]
+set register_scan_in [get_ports {scan_in[35]}]
+set register_scan_out [get_ports {scan_out[35]}]
+set_input_delay {*}$core -max 4000 $core_scan_in
+set_input_delay {*}$core -min 0 $core_scan_in
+set_output_delay {*}$core -max 4000 $core_scan_out
+set_output_delay {*}$core -min 0 $core_scan_out
+set_input_delay {*}$register -max 4000 $register_scan_in
+set_input_delay {*}$register -min 0 $register_scan_in
+set_output_delay {*}$register -max 4000 $register_scan_out
+set_output_delay {*}$register -min 0 $register_scan_out
