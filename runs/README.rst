@@ -1,0 +1,31 @@
+Runs
+====
+
+Every run that decided something is listed here, failed ones too, with its record. Slack is in ps at the
+slow corner for setup and the worst corner for hold. Figures from the layout flow include its own sign-off
+margins, figures marked "sign-off" come from the sign-off command. Paths through the register files rest on
+their typical-only view and are estimates.
+
+======= ======== ===================== ========== ======= ======= ========= ========= ========== ==============================
+run     level    stage reached         setup WNS  TNS     hold    overflow  DRC       cell area  record
+                                                                                      (um2)
+======= ======== ===================== ========== ======= ======= ========= ========= ========== ==============================
+S1      slice    placement, 100 x 67   +49.0      0       n/a     n/a       n/a       1,888      placed in commit 513c50d
+S2      slice    detailed route        +18.9      0       +5.0    none      5         2,042      ``slice_route.rst``, record 1
+S3      slice    routed, 93.7 x 62.6   +30.3      0       +6.2    none      0         2,018      ``slice_route.rst``, records 2, 3
+S4      slice    routed, 91.8 x 61.8   +28.3      0       +5.6    none      0         1,974      ``slice_route.rst``, record 4
+S5      slice    GDS, 92.6 x 62.1      +32.9      0       +5.3    none      0         1,960      ``slice_route.rst``, record 4
+S5-so   slice    sign-off, whole       +106.7     0       +10.4   none      0         1,960      ``slice_signoff_1.rst``
+T1      top      placement             -77.8      -329.1  n/a     n/a       n/a       4,262      placed in commit 619aec9
+T2      top      routed, placed-slice  see record                                                ``top_slice_views.rst``
+                 views
+T3      top      placement, scan ports see record                                                ``top_scan_ports.rst``
+T4      top      clock tree            see record                                                ``top_clock_balance.rst``,
+                                                                                                 ``top_tap_spread.rst``
+T5      top      repair                see record                                                ``top_hold_budget.rst``
+T6      top      detailed route        see record                                                ``top_htree_wiring.rst``
+T7      top      GDS                   +32.8      0       -4.3    none      0         7,264      ``top_final.rst``,
+                                                                                                 ``top_gds.rst``
+======= ======== ===================== ========== ======= ======= ========= ========= ========== ==============================
+
+The slice runs S2 to S5 used the synthesized netlist of 10,020 cells. T7 read a copy of the slice views of S5.
