@@ -149,18 +149,48 @@ the clock tree tool below its gate and balanced to the mean arrival at the slice
 Floorplan
 ---------
 
-The first outline follows from the cell estimate.
+The plan's first outline assumed 22,000 cells per slice. Synthesis of the finished RTL gives far fewer, so
+the outline was derived again from the routed cell area of the trial layouts (run records in ``runs/``).
 
-============================================== =========================================================
-figure                                         first estimate
-============================================== =========================================================
-slice standard cells                           22,000 cells, about 2,200 um2 synthesized, 2,530 um2 routed
-slice macros                                   2 x 280.9 + 2 x 234.1 = 1,030 um2
-slice outline at 53% of the routed area        6,717 um2, so 100 x 67 um
-die                                            about 262 x 314 um, spine about 54 um wide, 10 um channels
-============================================== =========================================================
+============================================== ============================ ============================
+figure                                         first estimate               trial layouts (run S5)
+============================================== ============================ ============================
+slice standard cells, synthesized              22,000 cells, 2,200 um2      10,016 cells, 1,431 um2
+slice standard cells, routed without taps      2,530 um2                    1,960 um2 (13,364 cells)
+slice macros                                   1,030 um2                    1,030 um2
+slice core at 53% utilization                  6,717 um2, about 100 x 67 um 92.556 x 62.100 um
+slice die                                      about 100 x 67 um            93.636 x 63.180 um
+============================================== ============================ ============================
 
-The outline is fixed at RTL freeze from the routed cell area of the trial layouts.
+The slice core is (1,974 + 1,030) um2 / (0.53 - 0.0073), where 1,974 um2 is the routed cell area of a
+trial in a core of similar size and 0.73% of the core goes to tap cells. Its width is 1.49 times its height,
+the shape that gives the die about 1.2:1 with four slices in each column. Of the width, 65.4 um go to the row
+of register files with their pin channels, and the 27.1 um band along the pin edge holds the port registers
+and queues. The routed slice reaches 52.7%.
+
+The top takes the slice outline from its abstract. Two columns of four slices stand beside a 54 um spine,
+the west column mirrored (MY) so that every pin edge faces the spine. Channels between slices are 10.8 um,
+rounded up from 10 so that the slices' M4 pins land on tracks, and the script stops above 12 um. Slices
+``2k`` and ``2k+1`` share row ``k`` from the south, the even one on the west, so that a descriptor's row is
+``domain[2:1]`` and its side ``domain[0]``.
+
+Sizing
+------
+
+``WINDOW`` was to be set between 32 and 64 to come nearest 22,000 cells per slice. It is 64, the largest
+value, and the slice is still far below the estimate.
+
+=========================== ========= ========= =============
+build                       cells     registers area (um2)
+=========================== ========= ========= =============
+slice, ``WINDOW`` = 64      9,858     2,810     2,409 (with macros)
+slice, ``WINDOW`` = 32      9,245     2,768     2,351 (with macros)
+top, slices as blocks       28,092    9,484     4,262
+=========================== ========= ========= =============
+
+The top's own logic is almost twice its 15,000-cell estimate, mostly in the eight return stations of eight
+93-bit records each. The block as placed has about 8 x 13,400 + 52,800 cells, some 160,000 against the
+191,000 planned. Neither level was padded or cut to meet an estimate.
 
 Slice partition ports
 ---------------------
