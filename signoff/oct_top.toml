@@ -1,0 +1,52 @@
+include = ["signoff/oct_top.limits.toml", "signoff/oct_top_bumps.toml"]
+design = "design.json"
+
+[files]
+synth = "build/oct_top/synth/oct_top.v"
+def = "build/oct_top/layout/route.def"
+gds = "build/oct_top/final/oct_top.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/oct_top/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/oct_top/shift.sdc"]
+
+[[macro]]
+name = "oct_slice"
+lef = "build/oct_slice/views/oct_slice.lef"
+gds = "build/oct_slice/final/oct_slice.gds"
+lib = { slow = "build/oct_slice/views/oct_slice_ss.lib", fast = "build/oct_slice/views/oct_slice_ff.lib", typical = "build/oct_slice/views/oct_slice_tt.lib" }
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["macros/fakeregfile_64x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+# Ports outside the locked lane and register budgets: scan, resets and clocks
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.380]
+output_ns = [0.0, 0.380]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
