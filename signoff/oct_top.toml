@@ -50,3 +50,29 @@ input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
+
+# Register port crossing
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_host.request_level", "u_reg_core.ack_level", "u_reg_core.idle_level"]
+reason = "four-phase handshake levels, each through a two-flop synchronizer in the receiving domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_host.held_we", "u_reg_host.held_addr", "u_reg_host.held_wdata"]
+reason = "request fields held stable by the register side from before the request level rises until the acknowledge falls; the core side takes them only behind the synchronized request level"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_core.rdata"]
+reason = "read data held stable by the core side while its acknowledge level is high; the register side takes it only behind the synchronized acknowledge level"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+reason = "asserted asynchronously, released through the core-clock reset synchronizers"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+reason = "asserted asynchronously, released through the register-clock reset synchronizer"

@@ -94,3 +94,9 @@ set_input_delay {*}$register -max 5000 $register_scan_in
 set_input_delay {*}$register -min 0 $register_scan_in
 set_output_delay {*}$register -max 5000 $register_scan_out
 set_output_delay {*}$register -min 0 $register_scan_out
+# With scan_en held low the chain heads take their functional data, so nothing they capture comes from a
+# scan input, and the chain tails drive scan outputs that nothing reads in operation. The shift mode times
+# these paths at 10 ns, so functional mode keeps only their hold checks.
+set_false_path -setup -from [get_ports scan_in*]
+# The scan outputs carry no function while scan_en is low, as above.
+set_false_path -setup -to [get_ports scan_out*]
