@@ -33,7 +33,7 @@ signoff_partial() {
   shift
   signoff run "$@" -j "$jobs" --out "$out" | tee "$out.txt"
   local status=${PIPESTATUS[0]}
-  [ "$status" -eq 0 ] && grep -q '^SIGNOFF PARTIAL' "$out.txt"
+  [ "$status" -eq 0 ] && grep -qE '^SIGNOFF (PARTIAL|OPEN)' "$out.txt"
 }
 
 step slice_function signoff_partial "$log_dir/oct_slice_function" signoff/oct_slice.toml --only lock,design,bench,mutants

@@ -30,7 +30,19 @@ TOP_SYNTH := build/oct_top/synth
 # Slice
 synth-oct_slice: $(SLICE_SYNTH)/oct_slice.v $(SLICE_VIEWS)
 
-$(SLICE_SYNTH)/oct_slice.v: $(SLICE_SOURCES) constraints/oct_slice/func.sdc $(SYNTH_SCRIPT)
+# Checksum stamps
+# A stamp is rewritten only when the checksums of its inputs change, so synthesis runs again on new
+# content and not on a new time stamp.
+define synth_stamp
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+$(SLICE_SYNTH)/oct_slice.sum: $(SLICE_SOURCES) constraints/oct_slice/func.sdc $(SYNTH_SCRIPT) FORCE
+	$(synth_stamp)
+
+$(SLICE_SYNTH)/oct_slice.v: $(SLICE_SYNTH)/oct_slice.sum
 	rm -rf $(SLICE_SYNTH)/stages
 	SYNTH_TOP=oct_slice SYNTH_OUT=$(SLICE_SYNTH) SYNTH_THREADS=$(SYNTH_THREADS) \
 	SYNTH_LIBS="$(SLOW_LIBRARIES)" SYNTH_MACRO_LIBS="$(SLICE_MACRO_LIBRARIES)" \
@@ -64,7 +76,11 @@ $(SLICE_SYNTH)/oct_slice_%.lib: $(SLICE_SYNTH)/oct_slice.v constraints/oct_slice
 # Top
 synth-oct_top: $(TOP_SYNTH)/oct_top.v
 
-$(TOP_SYNTH)/oct_top.v: $(TOP_SOURCES) $(SLICE_DECLARATION) $(SLICE_SYNTH)/oct_slice_SS.lib constraints/oct_top/func.sdc $(SYNTH_SCRIPT)
+$(TOP_SYNTH)/oct_top.sum: $(TOP_SOURCES) $(SLICE_DECLARATION) $(SLICE_SYNTH)/oct_slice_SS.lib constraints/oct_top/func.sdc \
+  $(SYNTH_SCRIPT) FORCE
+	$(synth_stamp)
+
+$(TOP_SYNTH)/oct_top.v: $(TOP_SYNTH)/oct_top.sum
 	rm -rf $(TOP_SYNTH)/stages
 	SYNTH_TOP=oct_top SYNTH_OUT=$(TOP_SYNTH) SYNTH_THREADS=$(SYNTH_THREADS) \
 	SYNTH_LIBS="$(SLOW_LIBRARIES)" SYNTH_MACRO_LIBS="$(SLICE_SYNTH)/oct_slice_SS.lib" \
