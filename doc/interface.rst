@@ -237,7 +237,8 @@ cycles of the release. A register access whose request is held during the reset 
 the clear, on the cleared state. An access that was running when the reset came is performed again from the start
 once the clear ends, since ``reg_req`` is still high.
 
-Register reset alone. ``reg_ack`` drops at once and the register clock side forgets the request. An access that
+Register reset alone. The host drops ``reg_req`` while it asserts ``reg_rst_n``. ``reg_ack`` drops at once and
+the register clock side forgets the request. An access that
 had already reached the core side is completed there: a write takes effect and read data is discarded. An access
 that had not yet reached it is never performed. Software therefore treats a write cut off by a register reset as
 done or not done. A new request, even in the first ``reg_clk`` cycle after the release, waits until the core side
@@ -298,7 +299,8 @@ offset      name                    access content
 0x0E        ``DROP_OVERRUN``        RO     descriptors dropped as overrun
 =========== ======================= ====== =================================================================
 
-Counters are 32 bits, wrap, and are cleared only by the core reset. ``CMD_ARG`` keeps bits [15:0] and reads
+Writes to read-only registers are ignored. Counters are 32 bits, wrap, and are cleared only by the core reset,
+which also clears ``CMD_ARG``, ``CMD``, ``CMD_STATUS`` and the results. ``CMD_ARG`` keeps bits [15:0] and reads
 zero above them. ``CMD`` keeps the whole word written.
 
 Commands

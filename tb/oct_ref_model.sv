@@ -74,6 +74,8 @@ package oct_ref_model;
 
   function automatic logic [127:0] make_descriptor(int domain, int slot, int seq, longint offset, int length,
                                                    bit last, bit required, int cookie);
+    // Kept out of line, because the bench calls it from many places
+    /* verilator no_inline_task */
     descriptor_t descriptor;
 
     descriptor = '0;
@@ -100,12 +102,16 @@ package oct_ref_model;
   endfunction
 
   function automatic string record_text(record_t record);
+    // Kept out of line, because the bench calls it from many places
+    /* verilator no_inline_task */
     return $sformatf("domain %0d first_seq %0d count %0d slot %0d bytes %0d cookie 0x%06h error %0d",
                      record.domain, record.first_seq, record.count, record.slot, record.bytes, record.cookie,
                      record.error);
   endfunction
 
   function automatic string descriptor_text(logic [127:0] bits);
+    // Kept out of line, because the bench calls it from many places
+    /* verilator no_inline_task */
     descriptor_t descriptor;
 
     descriptor = bits;
@@ -346,6 +352,9 @@ package oct_ref_model;
       state.open_count--;
       released = 0;
       record = '0;
+
+      // Only a message put on two slots can lie outside the window, and closing it marks nothing
+      if (int'(position) >= window) return;
       if (position != 0) begin
         state.done[context_state.seq] = 1'b1;
         return;

@@ -142,7 +142,22 @@ module oct_top_tb;
     int           expect_count;
   } lane_item_t;
 
-  lane_item_t lane_queue[2][$];
+  // Descriptors waiting to be offered, in a class so that the many calls of send stay small
+  class lane_source;
+    lane_item_t items[2][$];
+
+    function void push(int lane, logic [127:0] bits, int gap, int expect_drop, int expect_count);
+      lane_item_t item;
+
+      item.bits = bits;
+      item.gap = gap;
+      item.expect_drop = expect_drop;
+      item.expect_count = expect_count;
+      items[lane].push_back(item);
+    endfunction
+  endclass
+
+  lane_source lane_queue = new();
   lane_item_t lane_current[2];
   bit         lane_holding[2];
   longint     lane_offer_cycle[2];
@@ -164,6 +179,7 @@ module oct_top_tb;
   bit         core_reset_since_edge;
   int         core_resets;
   bit         valid_at_reset[2];
+  real        core_reset_time;
 
   // Sampled core-side ports
   bit         sampled_desc_valid[2];
@@ -176,18 +192,12 @@ module oct_top_tb;
   record_t    previous_record[2];
 
   function automatic bit lanes_busy();
-    return lane_queue[0].size() != 0 || lane_queue[1].size() != 0 || lane_holding[0] || lane_holding[1];
+    return lane_queue.items[0].size() != 0 || lane_queue.items[1].size() != 0 || lane_holding[0] || lane_holding[1];
   endfunction
 
   function automatic void send(int lane, logic [127:0] bits, int gap = 0, int expect_drop = -1,
                                int expect_count = -1);
-    lane_item_t item;
-
-    item.bits = bits;
-    item.gap = gap;
-    item.expect_drop = expect_drop;
-    item.expect_count = expect_count;
-    lane_queue[lane].push_back(item);
+    lane_queue.push(lane, bits, gap, expect_drop, expect_count);
   endfunction
 
   function automatic int domain_of(int slice, int local_domain);
@@ -296,7 +306,7 @@ module oct_top_tb;
     end
 
     // Ports while the core reset acts
-    if (checks_armed && !core_rst_n) begin
+    if (checks_armed && !core_rst_n && $realtime > core_reset_time) begin
       for (int lane = 0; lane < 2; lane++) begin
         if (sampled_desc_ready[lane]) fail($sformatf("desc%0d_ready high during the core reset", lane));
         if (sampled_cmpl_valid[lane]) fail($sformatf("cmpl%0d_valid high during the core reset", lane));
@@ -365,11 +375,11 @@ module oct_top_tb;
     #(drive_ns);
 
     for (int lane = 0; lane < 2; lane++) begin
-      if (!lane_holding[lane] && lane_queue[lane].size() != 0) begin
-        if (lane_queue[lane][0].gap > 0) begin
-          lane_queue[lane][0].gap--;
+      if (!lane_holding[lane] && lane_queue.items[lane].size() != 0) begin
+        if (lane_queue.items[lane][0].gap > 0) begin
+          lane_queue.items[lane][0].gap--;
         end else begin
-          lane_current[lane] = lane_queue[lane].pop_front();
+          lane_current[lane] = lane_queue.items[lane].pop_front();
           lane_holding[lane] = 1;
           lane_offer_cycle[lane] = cycle + 1;
         end
@@ -421,7 +431,7 @@ module oct_top_tb;
   endtask
 
   // Everything sent is processed and every predicted record has left
-  task automatic drain(string label);
+  task automatic drain_body(string label);
     cmpl_ready_percent[0] = 100;
     cmpl_ready_percent[1] = 100;
     wait_lanes_empty(label);
@@ -433,6 +443,7 @@ module oct_top_tb;
   // Resets
   task automatic assert_core_reset(bit keep_pending);
     core_rst_n = 0;
+    core_reset_time = $realtime;
     core_resets++;
     valid_at_reset[0] = desc_valid[0];
     valid_at_reset[1] = desc_valid[1];
@@ -443,8 +454,8 @@ module oct_top_tb;
     expected_total = 0;
     foreach (sender_seq[domain]) sender_seq[domain] = 0;
     if (!keep_pending) begin
-      lane_queue[0].delete();
-      lane_queue[1].delete();
+      lane_queue.items[0].delete();
+      lane_queue.items[1].delete();
     end
 
     #0.001;
@@ -526,7 +537,7 @@ module oct_top_tb;
     reg_rdata_previous = reg_rdata;
   end
 
-  task automatic reg_access(input bit write, input bit [11:0] address, input bit [31:0] wdata,
+  task automatic reg_access_body(input bit write, input bit [11:0] address, input bit [31:0] wdata,
                             output bit [31:0] rdata, output bit completed);
     int aborts_at_start;
     int waited;
@@ -565,8 +576,8 @@ module oct_top_tb;
       if (reg_ack_sampled) break;
       waited++;
       if (waited > REG_TIMEOUT) begin
-        fail($sformatf("no reg_ack for a %s of 0x%03h after %0d register cycles", write ? "write" : "read",
-                       address, REG_TIMEOUT));
+        fail($sformatf("no reg_ack for an access of 0x%03h (write %0d) after %0d register cycles", address, write,
+                       REG_TIMEOUT));
         reg_req = 0;
         return;
       end
@@ -622,12 +633,13 @@ module oct_top_tb;
     reg_access(1, address, value, ignored, completed);
   endtask
 
-  task automatic check_register(bit [11:0] address, string label);
+  task automatic check_register_body(bit [11:0] address, string label);
     bit [31:0] value;
     bit [31:0] want;
     bit [31:0] mask;
+    bit completed;
 
-    reg_read(address, value);
+    reg_access_body(0, address, 0, value, completed);
     model.read_register(address, want, mask);
     if (((value ^ want) & mask) != 0) begin
       fail($sformatf("%s: register 0x%03h reads 0x%08h, the model expects 0x%08h under mask 0x%08h", label,
@@ -644,8 +656,8 @@ module oct_top_tb;
   endfunction
 
   // A command runs in the model when its request is raised, so that a flush record is predicted in time
-  task automatic run_command(int slice, int opcode, int local_domain, int slot, int want_status,
-                             bit check_results, string label);
+  task automatic run_command_body(int slice, int opcode, int local_domain, int slot, int want_status,
+                                  bit check_results, string label);
     bit [31:0] word;
     bit [31:0] ignored;
     bit released;
@@ -661,12 +673,12 @@ module oct_top_tb;
                      model.slices[slice].cmd_status, want_status));
     end
 
-    reg_access(1, slice_address(slice, 8'h02), word, ignored, completed);
-    check_register(slice_address(slice, 8'h03), {label, ", CMD_STATUS"});
+    reg_access_body(1, slice_address(slice, 8'h02), word, ignored, completed);
+    check_register_body(slice_address(slice, 8'h03), {label, ", CMD_STATUS"});
     if (check_results) begin
       for (int i = 0; i < 4; i++) begin
         if (model.slices[slice].result_mask[i] != 0) begin
-          check_register(slice_address(slice, 8'h04 + i), $sformatf("%s, RESULT%0d", label, i));
+          check_register_body(slice_address(slice, 8'h04 + i), $sformatf("%s, RESULT%0d", label, i));
         end
       end
     end
@@ -721,7 +733,7 @@ module oct_top_tb;
     return 0;
   endfunction
 
-  task automatic read_against_traffic(int slice, int opcode, int local_domain, int slot, string label);
+  task automatic read_against_traffic_body(int slice, int opcode, int local_domain, int slot, string label);
     bit [31:0] word;
     bit [31:0] value;
     bit [31:0] ignored;
@@ -736,21 +748,149 @@ module oct_top_tb;
     model.now = cycle;
     model.run_command(slice, word, released, record);
     from_cycle = cycle - 64;
-    reg_access(1, slice_address(slice, 8'h02), word, ignored, completed);
+    reg_access_body(1, slice_address(slice, 8'h02), word, ignored, completed);
     to_cycle = cycle;
     results = '0;
     for (int i = 0; i < (opcode == OP_SLOT_READ ? 4 : 3); i++) begin
-      reg_read(slice_address(slice, 8'h04 + i), value);
+      reg_access_body(0, slice_address(slice, 8'h04 + i), 0, value, completed);
       results[32 * i +: 32] = value;
     end
     if (!history_matches(opcode == OP_SLOT_READ, results, from_cycle, to_cycle)) begin
-      fail($sformatf("%s: results 0x%032h match no state of the %s between cycles %0d and %0d", label, results,
-                     opcode == OP_SLOT_READ ? "slot" : "domain", from_cycle, to_cycle));
+      fail($sformatf("%s: results 0x%032h match no state of the watched domain or slot between cycles %0d and %0d",
+                     label, results, from_cycle, to_cycle));
     end
   endtask
 
-  // Tests
+  // One thread runs the register accesses and the long waits. The tests hand it steps, so that the simulator
+  // compiles each of these routines once and not again at every call.
+  localparam int STEP_ACCESS = 0;
+  localparam int STEP_CHECK = 1;
+  localparam int STEP_COMMAND = 2;
+  localparam int STEP_AGAINST = 3;
+  localparam int STEP_SETTLE = 4;
+  localparam int STEP_DRAIN = 5;
+
+  typedef struct {
+    int        kind;
+    bit        write;
+    bit [11:0] address;
+    bit [31:0] data;
+    int        slice;
+    int        opcode;
+    int        local_domain;
+    int        slot;
+    int        want_status;
+    bit        check_results;
+    string     label;
+  } step_t;
+
+  step_t     step_queue[$];
+  int        steps_issued;
+  int        steps_done;
+  bit [31:0] step_rdata;
+  bit        step_completed;
+
+  task automatic do_step(step_t step);
+    int ticket;
+
+    step_queue.push_back(step);
+    steps_issued++;
+    ticket = steps_issued;
+    wait (steps_done >= ticket);
+  endtask
+
+  function automatic step_t new_step(int kind, string label);
+    step_t step;
+
+    step.kind = kind;
+    step.write = 0;
+    step.address = 0;
+    step.data = 0;
+    step.slice = 0;
+    step.opcode = 0;
+    step.local_domain = 0;
+    step.slot = 0;
+    step.want_status = -1;
+    step.check_results = 0;
+    step.label = label;
+    return step;
+  endfunction
+
+  initial begin
+    step_t step;
+
+    forever begin
+      wait (step_queue.size() != 0);
+      step = step_queue.pop_front();
+      case (step.kind)
+        STEP_ACCESS: reg_access_body(step.write, step.address, step.data, step_rdata, step_completed);
+        STEP_CHECK: check_register_body(step.address, step.label);
+        STEP_COMMAND: run_command_body(step.slice, step.opcode, step.local_domain, step.slot, step.want_status,
+                                       step.check_results, step.label);
+        STEP_AGAINST: read_against_traffic_body(step.slice, step.opcode, step.local_domain, step.slot, step.label);
+        STEP_SETTLE: settle_body(step.label);
+        default: drain_body(step.label);
+      endcase
+      steps_done++;
+    end
+  end
+
+  task automatic reg_access(input bit write, input bit [11:0] address, input bit [31:0] wdata,
+                            output bit [31:0] rdata, output bit completed);
+    step_t step;
+
+    step = new_step(STEP_ACCESS, "");
+    step.write = write;
+    step.address = address;
+    step.data = wdata;
+    do_step(step);
+    rdata = step_rdata;
+    completed = step_completed;
+  endtask
+
+  task automatic check_register(bit [11:0] address, string label);
+    step_t step;
+
+    step = new_step(STEP_CHECK, label);
+    step.address = address;
+    do_step(step);
+  endtask
+
+  task automatic run_command(int slice, int opcode, int local_domain, int slot, int want_status,
+                             bit check_results, string label);
+    step_t step;
+
+    step = new_step(STEP_COMMAND, label);
+    step.slice = slice;
+    step.opcode = opcode;
+    step.local_domain = local_domain;
+    step.slot = slot;
+    step.want_status = want_status;
+    step.check_results = check_results;
+    do_step(step);
+  endtask
+
+  task automatic read_against_traffic(int slice, int opcode, int local_domain, int slot, string label);
+    step_t step;
+
+    step = new_step(STEP_AGAINST, label);
+    step.slice = slice;
+    step.opcode = opcode;
+    step.local_domain = local_domain;
+    step.slot = slot;
+    do_step(step);
+  endtask
+
   task automatic settle(string label);
+    do_step(new_step(STEP_SETTLE, label));
+  endtask
+
+  task automatic drain(string label);
+    do_step(new_step(STEP_DRAIN, label));
+  endtask
+
+  // Tests
+  task automatic settle_body(string label);
     wait_lanes_empty(label);
     wait_cycles(24);
     wait_records(label);
@@ -811,7 +951,8 @@ module oct_top_tb;
     wait_cycles(1500);
     note_sleep();
     $display("FIGURE idle_end_ns %0.1f", $realtime);
-    $display("descriptor lanes %s after the idle period", sleeps_seen != 0 ? "not ready" : "still ready");
+    if (sleeps_seen != 0) $display("descriptor lanes not ready after the idle period");
+    else $display("descriptor lanes still ready after the idle period");
   endtask
 
   // Latency of uncontended head messages, awake and after sleeping
@@ -1507,9 +1648,9 @@ module oct_top_tb;
   endtask
 
   // A descriptor and a register access raised in the first cycle after a reset ends
+  // The descriptor uses a domain and slot that no other traffic of the run touches
   task automatic first_cycle_access(bit [11:0] address, string label);
-    send_whole(0, domain_of(3, 0), slot_base(domain_of(3, 0)) + slot_pointer[domain_of(3, 0)]);
-    slot_pointer[domain_of(3, 0)] = (slot_pointer[domain_of(3, 0)] + 1) % 32;
+    send_whole(0, domain_of(3, 4), 100, 0, 1);
     check_register(address, label);
   endtask
 
@@ -1686,6 +1827,8 @@ module oct_top_tb;
             release_reg_reset_after(REG_RESET_CYCLES);
           end
           1: begin
+            @(posedge core_clk);
+            #(period_ns * 0.37);
             assert_core_reset(0);
             repeat (CORE_RESET_CYCLES) @(posedge core_clk);
             #(drive_ns);
@@ -1694,6 +1837,8 @@ module oct_top_tb;
           default: begin
             fork
               begin
+                @(posedge core_clk);
+                #(period_ns * 0.37);
                 assert_core_reset(0);
                 repeat (CORE_RESET_CYCLES) @(posedge core_clk);
                 #(drive_ns);
@@ -1781,6 +1926,32 @@ module oct_top_tb;
     failures = 0;
     cycle = 0;
     checks_armed = 0;
+    expected_total = 0;
+    desc_transfers = 0;
+    steps_issued = 0;
+    steps_done = 0;
+    latency_max_offer = 0;
+    latency_max_accept = 0;
+    latency_samples = 0;
+    sleeps_seen = 0;
+    awake_seen = 0;
+    clear_pending = 0;
+    release_cycle = 0;
+    clear_cycles_last = 0;
+    core_reset_since_edge = 0;
+    core_resets = 0;
+    core_reset_time = 0.0;
+    reg_aborts = 0;
+    reg_accesses = 0;
+    reg_request_in_core_reset = 0;
+    reg_reset_recent = 0;
+    reg_ack_sampled = 0;
+    reg_ack_previous = 0;
+    reg_req_previous = 0;
+    foreach (sender_seq[domain]) begin
+      sender_seq[domain] = 0;
+      slot_pointer[domain] = 0;
+    end
     core_rst_n = 1;
     reg_rst_n = 1;
     reg_req = 0;
@@ -1796,11 +1967,16 @@ module oct_top_tb;
       cmpl_ready[lane] = 1;
       cmpl_ready_percent[lane] = 100;
       lane_holding[lane] = 0;
+      ready_seen[lane] = 0;
+      valid_at_reset[lane] = 0;
+      previous_presented[lane] = 0;
+      previous_taken[lane] = 0;
     end
     $display("test %s, seed %0d, core clock %0.3f ns", test_name, seed, period_ns);
 
     // Both resets together at their minimum lengths
-    #1.0;
+    @(posedge core_clk);
+    #(period_ns * 0.4);
     checks_armed = 1;
     fork
       begin

@@ -1,0 +1,202 @@
+Verification
+============
+
+Tolima-OCT is verified at the top level by a self-checking testbench, ``oct_top_tb``, that drives ``oct_top``
+through its ports alone and compares everything it sees with a reference model. The bench and the model were
+written from the interface document (*Tolima-OCT interface*), not from the RTL. The same bench runs on the RTL, on
+the synthesized netlist and on the final netlist, and one of its runs is the workload from which the power figures
+are taken.
+
+Testbench
+---------
+
+The bench drives ``core_clk`` at the period given by ``+period_ns`` and ``reg_clk`` at 10 ns with an unrelated
+phase. It samples every port at the rising edge of its clock and drives new values a short time after the edge,
+so the design never sees an input change on its own edge. The descriptor lanes take their descriptors from one
+queue per lane, and each descriptor is held valid with its data until it is transferred. The release lanes get a
+ready that can be held high, held low or drawn at random with a given probability, separately on each lane.
+
+Every descriptor that is transferred goes to the model in the edge of its transfer. When the model releases a
+record, the record is queued for its domain. The bench compares records per domain and in order, because records
+of different domains may interleave freely. Register accesses use the four-phase handshake of the specification,
+one at a time.
+
+The checks run in every run.
+
+====================================== ===========================================================================
+check                                  rule
+====================================== ===========================================================================
+record                                 every record offered on a lane equals the next record the model predicts
+                                       for its domain, and nothing is offered that the model does not predict
+hold                                   a record stays valid with unchanged data until it is transferred, except
+                                       across a core reset
+cross-lane order                       the two release lanes never hold records of the same slice at the same
+                                       edge, so a record is offered only after every earlier record of its domain
+                                       has left
+drain                                  every predicted record arrives, and every queued descriptor is taken
+core reset                             ``desc*_ready`` and ``cmpl*_valid`` are low 1 ps after ``core_rst_n``
+                                       falls and at every edge while it is low
+clear                                  after the release of ``core_rst_n`` each descriptor lane becomes ready no
+                                       sooner than 128 cycles (one context a cycle) and no later than 200 cycles
+register reset                         ``reg_ack`` is low 1 ps after ``reg_rst_n`` falls and while it is low
+handshake                              ``reg_ack`` never rises without a request, never falls while the request is
+                                       held, and ``reg_rdata`` does not change while ``reg_ack`` is high
+access in reset                        a request raised during the core reset is not acknowledged before the
+                                       reset is released
+registers                              every register read is compared with the model under the bits that the
+                                       specification fixes, and command status and results after each command
+counters                               at the end of each run, and after the resets, the lane counters and every
+                                       slice counter equal the model's
+latency                                in the ``latency`` run, a head record is valid exactly 12 cycles after its
+                                       descriptor is accepted and at most 14 cycles after it is offered
+====================================== ===========================================================================
+
+A run ends with ``BENCH PASS`` as its last line when no check failed. Each failure prints a line starting with
+``BENCH FAIL``, and the run stops after 20 of them. A watchdog ends the run as failed after 2 ms of simulated time.
+The bench overrides no parameter, reads no signal inside the design and writes no file.
+
+Runs
+----
+
+The runs are chosen with ``+test=`` and, where traffic is random, ``+seed=``. Each run first applies both resets
+together at their minimum lengths, checks that the lanes become ready within 200 cycles, and reads ``WINDOW``,
+``ID`` and ``STATUS``. It ends by draining every record and comparing all counters with the model.
+
+============== ================================================================ ===================================
+run            what it does                                                     covers
+============== ================================================================ ===================================
+workload       both lanes busy in every cycle for 2,400 cycles, each            Throughput, R4, S5. The power
+               descriptor a whole message at the head of its domain. Lane 0     workload.
+               serves slices 0 to 3 and lane 1 slices 4 to 7 in turn, then
+               each lane one slice, with one domain back to back on lane 0.
+               Prints ``desc_per_cycle`` over 2,000 cycles, then idles for
+               1,500 cycles so that the clocks can stop.
+latency        uncontended head messages on every slice from both lanes, a     Latency, Clocks and idle, R1, R7,
+               head completed by its second packet, a head that releases a     S2
+               run, descriptors after the block has slept, descriptors on one
+               or both lanes at every offset from 0 to 63 idle cycles,
+               register reads while asleep, and a record held by ``cmpl_ready``
+               low across a sleep. Prints ``head_latency_cycles``.
+ordering       the example of the specification, back-to-back packets on one    Messages, Drops, Flushing a
+               slot and on alternating slots, out-of-order arrival, runs up    message, Ordering where requests
+               to a full window, required and not-required messages (also at   meet, Commands, Registers, R2,
+               the head), every drop class with the error flag that follows,   R11, S1, S3, S4
+               ``SLOT_FLUSH`` of required and not-required messages at and
+               behind the head and of slots that match nothing,
+               ``DOMAIN_INIT`` refused and accepted, a run across the wrap of
+               the sequence numbers, both lanes on one slice in every cycle,
+               one message and one domain on both lanes in the same cycle,
+               commands against traffic of the same slice, the register map
+               with unmapped addresses and writes to read-only registers, and
+               the bypass sequence Z, A, B in four variants
+backpressure   four rounds of random traffic on 32 domains, each a batch of up  R1, R3, Drops, Flushing a message
+               to eight messages per domain in up to four packets, shuffled,
+               with faults injected (malformed, repeated, out of window, tag
+               mismatch), under independent random ``cmpl0_ready`` and
+               ``cmpl1_ready``. After each round the bench flushes stuck
+               messages and sends the missing ones. Then five bursts per slice
+               held by ``cmpl_ready`` low for 150 cycles, each followed by 150
+               idle cycles, and one descriptor then idle.
+resets         core reset alone, idle and in mid-traffic, with a descriptor    Resets, R1, R5, R6
+               and a register access in the first cycle after it; register
+               reset alone in mid-traffic and mid-access; core reset at eight
+               phases of the cycle with both lanes held valid; both resets
+               together at their minimum lengths during traffic and an
+               access; register reset while the access waits for the core
+               reset, then a read in the first register cycle after; a write
+               held through the core reset and performed after the clear
+crossing       each reset swept across a register access, starting in each of  Resets, Register port, R6
+               its 12 register cycles at a different phase, for the register
+               reset, the core reset and both together, with reads and writes
+               in turn and a read in the first register cycle after each
+============== ================================================================ ===================================
+
+Where the specification leaves an outcome free, the bench accepts each allowed outcome and nothing else. A write
+cut off by the register reset may have taken effect or not. A read or write that meets the core reset may have
+been performed before the reset or again after the clear. A ``DOMAIN_READ`` or ``SLOT_READ`` issued against
+traffic of its own domain or slot may show any state that the domain or slot held from 64 cycles before the
+request up to the acknowledge. Other commands are issued only when no descriptor of their domain or slot is in
+flight, and two lanes carry descriptors of one domain at the same time only where every order gives the same
+result.
+
+Reference model
+---------------
+
+The model, ``oct_ref_model``, keeps the abstract state of the tracker and no pipeline. Each domain has its
+``next_seq``, its open count, its error flag and a set of the sequence numbers that are done but not released.
+Each context has the open and required flags, whether its end is known, its domain, sequence number, bytes
+received, end and cookie. An operation takes one descriptor or one command and returns the drop class, the command
+status and results, and the record if one is released, as if the slice had processed it whole.
+
+The slice keeps the same state in its tables, and the two are matched as below, for local domain ``l`` =
+``domain / 8`` and slot ``k`` of slice ``s`` = ``domain % 8``.
+
+================================ ===================================================================================
+slice table                      abstract state
+================================ ===================================================================================
+scoreboard word ``l``            ``next_seq``, open count and error flag of domain ``8 * l + s``
+done-window word ``l``           bit ``i`` is set exactly when the done set holds ``next_seq + i``, for ``i`` below
+                                 ``WINDOW``. Bit 0 is clear between operations, because a done head is released
+                                 at once.
+context words ``k``              the context of slot ``k`` of slice ``s``, where the slice may hold the bytes still
+                                 missing (end less bytes received) once the end is known
+================================ ===================================================================================
+
+The model checks its own invariants at the end of each run and after each random round: the open count equals the
+number of open contexts of the domain, every open message lies inside the window and is not done, and no done
+message lies at position 0 or beyond the window. Directed descriptors also carry the drop class and record count
+that the test intends, and the bench fails when the model disagrees, which checks the model against the
+specification's examples as the runs go.
+
+Readings of the specification
+-----------------------------
+
+The bench takes these readings where the interface document could be read in more than one way.
+
+#. A packet is dropped as overrun when the bytes counted before it plus its length pass the end, where the end is
+   the known one or, for a last packet that fixes it, its own offset plus its length.
+#. A drop sets the error flag of the descriptor's domain, also for a tag mismatch on a slot that another domain
+   holds.
+#. A record carries the error flag as it stands after the operation that forms it, so the record released by the
+   flush of a required head reports that flush.
+#. The cookie and required flag of a message come from the packet that opened it. The bench sends the same values
+   in every packet of a message.
+#. ``CMD_STATUS`` reads 0 after ``DOMAIN_READ`` and ``SLOT_READ``. Results that a command does not define
+   (``RESULT3`` after ``DOMAIN_READ``, all results after ``DOMAIN_INIT`` and ``SLOT_FLUSH``) are not checked, and
+   neither are ``CMD_STATUS`` and the results before the first command after a core reset.
+#. ``CMD_ARG`` and ``CMD`` read 0 after a core reset. Only ``CMD_ARG[15:0]`` is compared. ``SLOT_READ`` fields of a
+   slot that has not been used since the core reset, and the end of a message whose end is not known, are not
+   compared.
+#. Writes to read-only registers are ignored. ``STATUS`` is compared on bit 0 only and ``SLICE_STATUS`` on bit 0
+   only, because the busy flags depend on timing that the specification does not fix.
+#. The latency of 12 cycles holds for every uncontended head message whose descriptor is accepted while the spine
+   runs, and the bound of 14 cycles after a sleep is counted from the edge at which the descriptor is first
+   offered.
+#. The host drops ``reg_req`` when it asserts ``reg_rst_n``, because the host belongs to the register clock
+   domain.
+
+Running the bench
+-----------------
+
+The sign-off configuration names the RTL and bench files and the runs. For a run of our own, from the root of the
+repository, Verilator builds the bench with
+
+::
+
+   verilator --binary --timing -Wno-fatal --top-module oct_top_tb CELL_MODELS macros/*.sv \
+       rtl/common/*.sv rtl/slice/*.sv rtl/top/*.sv tb/oct_ref_model.sv tb/oct_top_tb.sv
+
+where ``CELL_MODELS`` is a file with simulation models of ``ICGx1_ASAP7_75t_R`` and ``BUFx4_ASAP7_75t_R``, and each
+run is started as ``obj_dir/Voct_top_tb +test=ordering +period_ns=0.943``.
+
+Each run takes under a second of processor time on the RTL and simulates less than 60 us.
+
+What is not covered
+-------------------
+
+The bench does not check the busy flags, whether the clocks actually stop (it only reports whether the
+descriptor lanes were not ready after an idle period), scan, or timing. It never puts one message on two slots
+and never sends an offset near 2^32, where the end of a message would not fit in 32 bits. A ``SLOT_FLUSH`` or
+``DOMAIN_INIT`` against traffic of its own domain, whose outcome depends on when it runs, is not sent. Counter
+wrap at 2^32 is not reached. Records with ``WINDOW`` below 64 are predicted by the model but have only been run
+with the default of 64.
