@@ -208,7 +208,8 @@ Clocks and idle
 ---------------
 
 When no descriptor, record, credit or register access is in flight, the block stops the clocks of its slices and
-spine. While the spine is stopped, ``desc0_ready`` and ``desc1_ready`` are low. A descriptor offered in that state
+spine. It does so within 64 cycles of the last transfer on any port once nothing else is pending. While the spine
+is stopped, ``desc0_ready`` and ``desc1_ready`` are low. A descriptor offered in that state
 wakes the block and is accepted after two cycles. No transfer is lost by this, and the release lanes keep their
 records valid across it.
 
