@@ -36,8 +36,8 @@ signoff_partial() {
   [ "$status" -eq 0 ] && grep -qE '^SIGNOFF (PARTIAL|OPEN)' "$out.txt"
 }
 
-step slice_function signoff_partial "$log_dir/oct_slice_function" signoff/oct_slice.toml --only lock,design,bench,mutants
-step top_function signoff_partial "$log_dir/oct_top_function" signoff/oct_top.toml --only lock,design,bench,mutants
+step slice_function signoff_partial "$log_dir/oct_slice_function" signoff/oct_slice.toml --only lock,design,bench,coverage,mutants
+step top_function signoff_partial "$log_dir/oct_top_function" signoff/oct_top.toml --only lock,design,bench,coverage,mutants
 step slice_place make slice-place
 step slice_equivalence make equiv-oct_slice EQUIV_NETLIST=build/oct_slice/layout/place.v
 step slice_early signoff_partial "$log_dir/oct_slice_early" signoff/oct_slice.toml --early build/oct_slice/layout/place.def
