@@ -1,0 +1,263 @@
+# Project checks beyond the sign-off command
+include tools/checks_sim.mk
+
+CHECKS_BUILD  := build/checks
+CHECK_THREADS := 3
+CHECK_TARGETS := checks checks-faults check-slvt check-hold-buffers check-utilization check-flat-timing \
+                 check-flat-timing-estimate check-estimates check-clock-tree check-idle-power \
+                 check-idle-power-estimate check-scan-shift check-xprop
+.PHONY: $(CHECK_TARGETS)
+$(CHECK_TARGETS): override THREADS := $(CHECK_THREADS)
+
+# Kit views
+ASAP7           := $(FLOW_HOME)/platforms/asap7
+CHECK_MACROS    := fakeregfile_128x64 fakeregfile_64x64
+CHECK_CELL_LEFS := $(foreach vt,R L SL,$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CHECK_LEFS      := $(ASAP7)/lef/asap7_tech_1x_201209.lef $(CHECK_CELL_LEFS) \
+                   $(foreach macro,$(CHECK_MACROS),$(ASAP7)/lef/$(macro).lef)
+check_libraries = $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ, \
+                    $(lastword $(sort $(wildcard $(ASAP7)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_*))))) \
+                  $(foreach macro,$(CHECK_MACROS),$(ASAP7)/lib/NLDM/$(macro).lib)
+MACRO_MODELS    := $(foreach macro,$(CHECK_MACROS),macros/$(macro).sv)
+
+# Inputs from the flows
+# The checks read these files and never build them, so they stand in recipes and not as prerequisites.
+# ASAP7 has one set of wire values, so one extracted SPEF a level serves every corner.
+SLICE_PLACED_DB  ?= build/oct_slice/layout/place.odb
+SLICE_PLACED_NET ?= build/oct_slice/layout/place.v
+SLICE_SYNTH_NET  ?= build/oct_slice/synth/oct_slice.v
+SLICE_CHAINS     ?= build/oct_slice/layout/scan_chains.txt
+SLICE_VIEW_LEF   ?= build/oct_slice/views/oct_slice.lef
+SLICE_VIEW_SS    ?= build/oct_slice/views/oct_slice_ss.lib
+SLICE_FINAL_DEF  ?= build/oct_slice/final/oct_slice.def
+SLICE_FINAL_NET  ?= build/oct_slice/final/oct_slice.v
+SLICE_FINAL_SPEF ?= build/oct_slice/final/oct_slice.spef
+TOP_PLACED_DB    ?= build/oct_top/layout/place.odb
+TOP_SYNTH_NET    ?= build/oct_top/synth/oct_top.v
+TOP_CHAINS       ?= build/oct_top/layout/scan_chains.txt
+TOP_FINAL_DEF    ?= build/oct_top/final/oct_top.def
+TOP_FINAL_NET    ?= build/oct_top/final/oct_top.v
+TOP_FINAL_SPEF   ?= build/oct_top/final/oct_top.spef
+ROUTED_INPUTS    := $(SLICE_FINAL_DEF) $(SLICE_FINAL_NET) $(SLICE_FINAL_SPEF) \
+                    $(TOP_FINAL_DEF) $(TOP_FINAL_NET) $(TOP_FINAL_SPEF)
+
+# A check that needs routed levels stops here until both are routed.
+define routed_inputs
+	@for file in $(ROUTED_INPUTS); do \
+	  if [ ! -f $$file ]; then echo "not run: no routed layout ($$file is missing)"; exit 1; fi; \
+	done
+endef
+
+checks: check-slvt check-hold-buffers check-utilization check-flat-timing check-clock-tree check-idle-power \
+        check-scan-shift check-xprop
+
+# Cell and area shares
+# Each level is judged on its routed DEF, and a level that is not routed yet is reported as not run.
+check-slvt:
+	python3 checks/slvt_share.py --routed $(SLICE_FINAL_DEF) $(TOP_FINAL_DEF)
+
+check-hold-buffers:
+	python3 checks/hold_buffers.py --routed --lef "$(CHECK_LEFS) $(SLICE_VIEW_LEF)" $(SLICE_FINAL_DEF) $(TOP_FINAL_DEF)
+
+check-utilization:
+	python3 checks/utilization.py --routed --lef "$(CHECK_LEFS)" --slice $(SLICE_FINAL_DEF) --top $(TOP_FINAL_DEF) \
+	  --slice-lef $(SLICE_VIEW_LEF)
+
+# Estimated parasitics
+# Before routing, the flat checks read netlists and wire estimates written from the placed databases.
+ESTIMATE_DIR := $(CHECKS_BUILD)/estimate
+
+ESTIMATE_TOP_NET    := $(ESTIMATE_DIR)/oct_top.v
+ESTIMATE_SLICE_NET  := $(ESTIMATE_DIR)/oct_slice.v
+ESTIMATE_TOP_SPEF   := $(ESTIMATE_DIR)/oct_top.spef
+ESTIMATE_SLICE_SPEF := $(ESTIMATE_DIR)/oct_slice.spef
+
+# A file is replaced only when its content changes, so that the netlist simulations are not rebuilt.
+define estimate_run
+	@test -f $(2) || { echo "not run: $(2) is missing"; exit 1; }
+	@mkdir -p $(ESTIMATE_DIR)/new
+	@ESTIMATE_LIBS="$(call check_libraries,SS) $(3)" ESTIMATE_DB=$(2) ESTIMATE_OUT=$(ESTIMATE_DIR)/new/$(1) \
+	  $(PNR_RUN) checks/estimate_parasitics.tcl > $(ESTIMATE_DIR)/$(1).log 2>&1 \
+	  || { tail -20 $(ESTIMATE_DIR)/$(1).log; exit 1; }
+	@for kind in v spef; do cmp -s $(ESTIMATE_DIR)/new/$(1).$$kind $(ESTIMATE_DIR)/$(1).$$kind \
+	  || mv $(ESTIMATE_DIR)/new/$(1).$$kind $(ESTIMATE_DIR)/$(1).$$kind; done
+	@echo "estimate of $(1) from $(2)"
+endef
+
+check-estimates:
+	$(call estimate_run,oct_slice,$(SLICE_PLACED_DB))
+	$(call estimate_run,oct_top,$(TOP_PLACED_DB),$(SLICE_VIEW_SS))
+
+
+# Flat sessions
+# Each session reads one mode at one corner, as sign-off does. Arguments: script, log folder, stage,
+# modes, corners and the constraint files read for limits. The stage picks the netlists and SPEFs.
+TOP_NET_routed    = $(TOP_FINAL_NET)
+SLICE_NET_routed  = $(SLICE_FINAL_NET)
+TOP_SPEF_routed   = $(TOP_FINAL_SPEF)
+SLICE_SPEF_routed = $(SLICE_FINAL_SPEF)
+TOP_NET_placed    = $(ESTIMATE_TOP_NET)
+SLICE_NET_placed  = $(ESTIMATE_SLICE_NET)
+TOP_SPEF_placed   = $(ESTIMATE_TOP_SPEF)
+SLICE_SPEF_placed = $(ESTIMATE_SLICE_SPEF)
+FLAT_FUNC_SDC  ?= constraints/oct_top/func.sdc
+FLAT_SHIFT_SDC ?= constraints/oct_top/shift.sdc
+FLAT_SUMMARY = ESTIMATE|PASS|FAIL|flat timing|setup|hold|registers|flops|insertion|skew|clock-path|no constraint
+FLAT_ENV = FLAT_LEFS="$(CHECK_LEFS)" FLAT_TOP=oct_top FLAT_BLOCK=oct_slice FLAT_BLOCK_COUNT=8 FLAT_CLOCK=core_clk
+
+define flat_run
+	@mkdir -p $(CHECKS_BUILD)/$(2)
+	@status=0; for mode in $(4); do for corner in $(5); do \
+	  case $$corner in SS) libraries="$(call check_libraries,SS)";; TT) libraries="$(call check_libraries,TT)";; \
+	    *) libraries="$(call check_libraries,FF)";; esac; \
+	  log=$(CHECKS_BUILD)/$(2)/$(3)_$${mode}_$$corner.log; \
+	  $(FLAT_ENV) FLAT_LIBS="$$libraries" FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_STAGE=$(3) \
+	    FLAT_SDC=$$([ $$mode = func ] && echo $(FLAT_FUNC_SDC) || echo $(FLAT_SHIFT_SDC)) FLAT_LIMIT_SDCS="$(6)" \
+	    FLAT_TOP_NETLIST=$(TOP_NET_$(3)) FLAT_BLOCK_NETLIST=$(SLICE_NET_$(3)) FLAT_TOP_SPEF=$(TOP_SPEF_$(3)) \
+	    FLAT_BLOCK_SPEF=$(SLICE_SPEF_$(3)) \
+	    $(PNR_RUN) checks/$(1) > $$log 2>&1; \
+	  code=$$?; grep -E "^($(FLAT_SUMMARY))" $$log; \
+	  grep -qE '^(PASS|FAIL|ESTIMATE: .* meets)' $$log || tail -3 $$log; \
+	  [ $$code -eq 0 ] || status=1; \
+	done; done; exit $$status
+endef
+
+# Flat timing
+check-flat-timing:
+	$(routed_inputs)
+	$(call flat_run,flat_timing.tcl,flat,routed,func shift,SS FF,)
+
+check-flat-timing-estimate: check-estimates
+	$(call flat_run,flat_timing.tcl,flat,placed,func shift,SS FF,)
+
+# Clock tree
+# Insertion and skew at every corner in both modes, and the clock-path slew wherever a constraint file of
+# either level limits it.
+CLOCK_LIMIT_SDCS := $(wildcard constraints/*/*.sdc)
+
+check-clock-tree:
+	$(routed_inputs)
+	$(call flat_run,clock_tree.tcl,clock,routed,func shift,SS TT FF,$(CLOCK_LIMIT_SDCS))
+
+# Cell models for two-state netlist simulation
+# Liberty gives the function of every cell but the clock gates and the physical cells, whose models
+# stand in checks/cell_models.sv.
+CHECK_CELL_MODELS := $(CHECKS_BUILD)/cells/cells.v checks/cell_models.sv
+CELL_LIBRARIES     = $(filter-out $(foreach macro,$(CHECK_MACROS),%$(macro).lib),$(call check_libraries,TT))
+
+$(CHECKS_BUILD)/cells/cells.v: checks/checks.mk
+	@mkdir -p $(@D)
+	@yosys -q -p "$(foreach library,$(CELL_LIBRARIES),read_liberty -ignore_miss_func $(library);) \
+	  write_verilog -noattr $@" \
+	  > $(@D)/yosys.log 2>&1 || { tail -20 $(@D)/yosys.log; exit 1; }
+
+# Scan shift
+# The latest netlist of each level: the routed one once it exists, else the placed one.
+SCAN_SLICE_NET ?= $(firstword $(wildcard $(SLICE_FINAL_NET)) $(SLICE_PLACED_NET))
+SCAN_TOP_NET   ?= $(firstword $(wildcard $(TOP_FINAL_NET)) $(ESTIMATE_TOP_NET))
+SCAN_MODELS     = $(addprefix --model ,$(CHECK_CELL_MODELS) $(MACRO_MODELS))
+
+check-scan-shift: $(CHECKS_BUILD)/cells/cells.v $(if $(wildcard $(TOP_FINAL_NET)),,check-estimates)
+	python3 checks/scan_shift.py --top oct_slice --netlist $(SCAN_SLICE_NET) $(SCAN_MODELS) \
+	  --report $(SLICE_CHAINS) --build $(CHECKS_BUILD)/scan/oct_slice --threads $(CHECK_THREADS)
+	python3 checks/scan_shift.py --top oct_top --netlist $(SCAN_TOP_NET) --netlist $(SCAN_SLICE_NET) $(SCAN_MODELS) \
+	  --report $(SLICE_CHAINS)@0,4,8,12,16,20,24,28 --report $(TOP_CHAINS) \
+	  --build $(CHECKS_BUILD)/scan/oct_top --threads $(CHECK_THREADS)
+
+# Four-state run from an unknown start
+KIT_CELLS  := $(ASAP7)/verilog/stdcell
+KIT_MODELS := $(foreach group,AO INVBUF OA SEQ SIMPLE,$(wildcard $(KIT_CELLS)/asap7sc7p5t_$(group)_RVT_TT_*.v)) \
+              $(KIT_CELLS)/empty.v
+
+$(CHECKS_BUILD)/cells/kit.v: checks/kit_models.py
+	@mkdir -p $(@D)
+	python3 checks/kit_models.py $@ $(KIT_MODELS)
+
+# One level's harness: the simulator's exit and the harness's verdict both count. Arguments: level,
+# name of the run, its netlists.
+define xprop_run
+	@for file in $(3); do test -f $$file || { echo "not run: $$file is missing"; exit 1; }; done
+	@mkdir -p $(CHECKS_BUILD)/xprop
+	@printf '%s\n' $(CHECKS_BUILD)/cells/kit.v $(MACRO_MODELS) $(3) checks/xprop_$(1)_tb.sv > $(CHECKS_BUILD)/xprop/$(2).f
+	@$(call XPROP_SIM,$(CHECKS_BUILD)/xprop/$(2).f,xprop_$(1)_tb) > $(CHECKS_BUILD)/xprop/$(2).log 2>&1; \
+	  status=$$?; grep -E 'XPROP|unknown control|records' $(CHECKS_BUILD)/xprop/$(2).log; \
+	  grep -q '^XPROP PASS' $(CHECKS_BUILD)/xprop/$(2).log && [ $$status -eq 0 ] || \
+	  { tail -3 $(CHECKS_BUILD)/xprop/$(2).log; echo "FAIL xprop $(2) (exit $$status)"; exit 1; }
+endef
+
+check-xprop: $(CHECKS_BUILD)/cells/kit.v
+	$(call xprop_run,slice,slice,$(SLICE_SYNTH_NET))
+	$(call xprop_run,top,top,$(TOP_SYNTH_NET) $(SLICE_SYNTH_NET))
+
+# Idle power
+# The testbench's workload runs on both levels' netlists in the simulator, and the power of its steady
+# window and its idle tail is read at the typical corner in the functional mode.
+define power_run
+	@mkdir -p $(CHECKS_BUILD)/power/$(1)
+	@printf '%s\n' $(CHECKS_BUILD)/cells/kit.v $(MACRO_MODELS) $(TOP_NET_$(1)) $(SLICE_NET_$(1)) \
+	  tb/oct_ref_model.sv tb/oct_top_tb.sv checks/power_window.sv > $(CHECKS_BUILD)/power/$(1)/files.f
+	@$(FLAT_ENV) FLAT_LIBS="$(call check_libraries,TT)" FLAT_MODE=func FLAT_CORNER=TT FLAT_STAGE=$(1) \
+	  FLAT_SDC=constraints/oct_top/func.sdc FLAT_TOP_NETLIST=$(TOP_NET_$(1)) FLAT_BLOCK_NETLIST=$(SLICE_NET_$(1)) \
+	  FLAT_TOP_SPEF=$(TOP_SPEF_$(1)) FLAT_BLOCK_SPEF=$(SLICE_SPEF_$(1)) python3 checks/idle_power.py $(2) \
+	  --netlist $(TOP_NET_$(1)) --netlist $(SLICE_NET_$(1)) \
+	  --simulate "$(call POWER_SIM,$(CHECKS_BUILD)/power/$(1)/files.f)" --build $(CHECKS_BUILD)/power/$(1) \
+	  --power "$(PNR_RUN) checks/power_report.tcl" $(POWER_WINDOWS)
+endef
+
+check-idle-power: $(CHECKS_BUILD)/cells/kit.v
+	$(routed_inputs)
+	$(call power_run,routed)
+
+check-idle-power-estimate: $(CHECKS_BUILD)/cells/kit.v check-estimates
+	$(call power_run,placed,--estimate)
+
+# Bad inputs
+# Each check runs on its case in tests/cases/ and must fail with the expected line. The flat, scan and
+# power cases start from the placed levels, since a bad design of that size cannot be kept as a file.
+FAULTS := $(CHECKS_BUILD)/faults
+
+define expect_fail
+	@mkdir -p $(FAULTS)
+	@$(2) > $(FAULTS)/$(1).log 2>&1; status=$$?; \
+	  line=$$(grep -m1 -E '$(3)' $(FAULTS)/$(1).log); \
+	  if [ $$status -ne 0 ] && [ -n "$$line" ]; then echo "rejected $(1): $$line"; \
+	  else echo "NOT REJECTED $(1) (exit $$status), see $(FAULTS)/$(1).log"; exit 1; fi
+endef
+
+FAULT_SLVT        = python3 checks/slvt_share.py tests/cases/check_slvt_share.def
+FAULT_HOLD        = python3 checks/hold_buffers.py --lef "$(CHECK_LEFS)" tests/cases/check_hold_buffers.def
+FAULT_UTILIZATION = python3 checks/utilization.py --routed --lef "$(CHECK_LEFS)" --copies 4 \
+                      --slice tests/cases/check_utilization_slice.def --top tests/cases/check_utilization_top.def \
+                      --slice-lef tests/cases/check_utilization_block.lef
+FAULT_FLAT        = $(MAKE) --no-print-directory check-flat-timing-estimate \
+                      FLAT_FUNC_SDC=tests/cases/check_flat_timing.sdc
+FAULT_CLOCK       = $(MAKE) --no-print-directory fault-clock-tree
+FAULT_SCAN        = python3 tests/cases/check_scan_shift.py $(SLICE_PLACED_NET) $(SLICE_CHAINS) 2 100 \
+                      $(FAULTS)/scan_bypass.v && python3 checks/scan_shift.py --top oct_slice \
+                      --netlist $(FAULTS)/scan_bypass.v $(SCAN_MODELS) --report $(SLICE_CHAINS) \
+                      --build $(FAULTS)/scan --threads $(CHECK_THREADS)
+FAULT_XPROP       = python3 tests/cases/check_xprop_reset.py $(SLICE_SYNTH_NET) $(FAULTS)/xprop_reset.v && \
+                      $(MAKE) --no-print-directory fault-xprop
+FAULT_POWER       = $(MAKE) --no-print-directory check-idle-power-estimate \
+                      POWER_WINDOWS=--windows=tests/cases/check_idle_power_windows.txt 
+
+FAULT_LIMIT_SDCS  = $(CLOCK_LIMIT_SDCS) tests/cases/check_clock_slew.sdc
+
+.PHONY: fault-clock-tree fault-xprop
+fault-clock-tree: check-estimates
+	$(call flat_run,clock_tree.tcl,faults,placed,func,SS,$(FAULT_LIMIT_SDCS))
+
+fault-xprop: $(CHECKS_BUILD)/cells/kit.v
+	$(call xprop_run,slice,slice_reset,$(FAULTS)/xprop_reset.v)
+
+checks-faults: $(CHECKS_BUILD)/cells/cells.v $(CHECKS_BUILD)/cells/kit.v
+	$(call expect_fail,slvt,$(FAULT_SLVT),^FAIL slvt_share .*30.0%)
+	$(call expect_fail,hold_buffers,$(FAULT_HOLD),^FAIL hold_buffers .*18.67%)
+	$(call expect_fail,utilization,$(FAULT_UTILIZATION),^FAIL utilization .*9.0%)
+	$(call expect_fail,channels,$(FAULT_UTILIZATION),^FAIL channel u_slice0 u_slice2: 15.000 um)
+	$(call expect_fail,flat_timing,$(FAULT_FLAT),^FAIL flat_timing func SS: setup WNS .* hold WNS)
+	$(call expect_fail,clock_tree,$(FAULT_CLOCK),^FAIL clock_tree func SS: .*over the slew limit)
+	$(call expect_fail,scan_shift,$(FAULT_SCAN),^FAIL chain 2: .* in the chain report)
+	$(call expect_fail,xprop,$(FAULT_XPROP),XPROP FAIL slice)
+	$(call expect_fail,idle_power,$(FAULT_POWER),^FAIL idle_power: .*100.0%)
+	@echo "every check rejected its bad input"
