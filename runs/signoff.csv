@@ -1,0 +1,19 @@
+name,figure,value
+oct_slice,bench_desc_per_cycle,2
+oct_slice,bench_head_latency_cycles,14
+oct_slice,bench_idle_end_ns,4125.8
+oct_slice,bench_idle_start_ns,2709.8
+oct_slice,bench_workload_end_ns,2374.7
+oct_slice,bench_workload_start_ns,486.7
+oct_slice,cell_area_um2,1960.31
+oct_slice,core_area_um2,5747.73
+oct_slice,die_area_um2,5915.92
+oct_slice,excepted_endpoints,0
+oct_slice,exceptions,2
+oct_slice,hold_slack_ns,0.010364
+oct_slice,period_ns,0.943
+oct_slice,power_mw,17.323
+oct_slice,setup_slack_ns,0.106669
+oct_slice,synth_cells,10016
+oct_slice,timed_endpoints,12258
+oct_slice,wire_length_um,78009.3
