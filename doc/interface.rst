@@ -186,7 +186,8 @@ register accesses                               one at a time, in order
 Cross-lane order rule. A record is offered on either release lane only after every earlier record of its domain
 has been transferred. In practice a record of a slice never becomes valid on one lane while a record of the same
 slice waits unaccepted on the other lane, so the queue engine may take the two lanes independently. Records of
-different domains carry no order between them.
+different domains carry no order between them. While a release lane is ready, a slice with records waiting is
+passed over by that lane at most 16 times, unless the other lane holds one of its records.
 
 Throughput
 ----------

@@ -11,10 +11,13 @@ Testbench
 ---------
 
 The bench drives ``core_clk`` at the period given by ``+period_ns`` and ``reg_clk`` at 10 ns with an unrelated
-phase. It samples every port at the rising edge of its clock and drives new values a short time after the edge,
-so the design never sees an input change on its own edge. The descriptor lanes take their descriptors from one
-queue per lane, and each descriptor is held valid with its data until it is transferred. The release lanes get a
-ready that can be held high, held low or drawn at random with a given probability, separately on each lane.
+phase. It samples every port at the rising edge of its clock and drives new values a short time after the edge, so
+the design never sees an input change on its own edge. Both resets are low from time 0. The netlists start from a
+random state or from all ones, and a reset that is low from the start has no falling edge, so the bench judges the
+core ports only from the second ``core_clk`` edge and ``reg_ack`` only from the second ``reg_clk`` edge. The
+specification promises nothing before the first reset. The descriptor lanes take their descriptors from one queue
+per lane, and each descriptor is held valid with its data until it is transferred. The release lanes get a ready
+that can be held high, held low or drawn at random with a given probability, separately on each lane.
 
 Every descriptor that is transferred goes to the model in the edge of its transfer. When the model releases a
 record, the record is queued for its domain. The bench compares records per domain and in order, because records
@@ -36,6 +39,9 @@ cross-lane order                       the two release lanes never hold records 
 drain                                  every predicted record arrives, and every queued descriptor is taken
 core reset                             ``desc*_ready`` and ``cmpl*_valid`` are low 1 ps after ``core_rst_n``
                                        falls and at every edge while it is low
+idle                                   both descriptor lanes drop ready within 64 cycles once no descriptor or
+                                       record is offered, no record is due and no register request or
+                                       acknowledge is high
 clear                                  after the release of ``core_rst_n`` each descriptor lane becomes ready no
                                        sooner than 128 cycles (one context a cycle) and no later than 200 cycles
 register reset                         ``reg_ack`` is low 1 ps after ``reg_rst_n`` falls and while it is low
@@ -49,6 +55,13 @@ counters                               at the end of each run, and after the res
                                        slice counter equal the model's
 latency                                in the ``latency`` run, a head record is valid exactly 12 cycles after its
                                        descriptor is accepted and at most 14 cycles after it is offered
+back to back                           in the ``backpressure`` run, packets of one domain offered back to back on
+                                       each lane while both release lanes are ready half the time never wait
+                                       for ``desc*_ready``, because their records leave faster than they form
+merge fairness                         in the ``backpressure`` run, with every slice backlogged and only lane 0
+                                       ready, lane 0 transfers at most 16 records of other slices between two
+                                       records of a slice that has records due, unless lane 1 holds one of its
+                                       records
 ====================================== ===========================================================================
 
 A run ends with ``BENCH PASS`` as its last line when no check failed. Each failure prints a line starting with
@@ -58,8 +71,8 @@ The bench overrides no parameter, reads no signal inside the design and writes n
 Runs
 ----
 
-The runs are chosen with ``+test=`` and, where traffic is random, ``+seed=``. Each run first applies both resets
-together at their minimum lengths, checks that the lanes become ready within 200 cycles, and reads ``WINDOW``,
+The runs are chosen with ``+test=`` and, where traffic is random, ``+seed=``. Each run starts with both resets low
+from time 0 for their minimum lengths, checks that the lanes become ready within 200 cycles, and reads ``WINDOW``,
 ``ID`` and ``STATUS``. It ends by draining every record and comparing all counters with the model.
 
 ============== ================================================================ ===================================
@@ -87,8 +100,15 @@ ordering       the example of the specification, back-to-back packets on one    
                the sequence numbers, both lanes on one slice in every cycle,
                one message and one domain on both lanes in the same cycle,
                commands against traffic of the same slice, the register map
-               with unmapped addresses and writes to read-only registers, and
-               the bypass sequence Z, A, B in four variants
+               with unmapped addresses and writes to read-only registers, the
+               bypass sequence Z, A, B in four variants, and the six model
+               counterexamples. Then, on every slice, an overrun of a known
+               end by a length with one bit set for each of bits 1 to 15, and
+               a malformed packet that would have finished its message. Then
+               every one of the 512 domains releases a run of two, with local
+               domain 63 of each slice started at ``0xFFF0`` plus the slice
+               number and run across the wrap. Last, ``CMD_ARG`` is written
+               in every slice and read back with ``CMD`` and ``ACCEPTED``.
 backpressure   four rounds of random traffic on 32 domains, each a batch of up  R1, R3, Drops, Flushing a message
                to eight messages per domain in up to four packets, shuffled,
                with faults injected (malformed, repeated, out of window, tag
@@ -96,15 +116,27 @@ backpressure   four rounds of random traffic on 32 domains, each a batch of up  
                ``cmpl1_ready``. After each round the bench flushes stuck
                messages and sends the missing ones. Then five bursts per slice
                held by ``cmpl_ready`` low for 150 cycles, each followed by 150
-               idle cycles, and one descriptor then idle.
+               idle cycles, and one descriptor then idle. Then two slices at a
+               time, one on each lane, get 40 head messages each with both
+               release lanes held, until their input queues are full and the
+               lanes stop. Then all eight slices are backlogged and released
+               on lane 0 alone for the merge fairness check, after lane 0 has
+               been filled with records of slice 4 so that lane 1 holds
+               slices 5 to 7. Last, 400 packets of one domain on each lane,
+               four to a message, under random ``cmpl_ready``.
 resets         core reset alone, idle and in mid-traffic, with a descriptor    Resets, R1, R5, R6
-               and a register access in the first cycle after it; register
+               and a register access in the first cycle after it. Before the
+               idle one every slice holds an open message on slot 127, a done
+               message behind the head and an error flag in local domain 63,
+               which ``DOMAIN_READ`` and ``SLOT_READ`` show cleared after the
+               clear. Register
                reset alone in mid-traffic and mid-access; core reset at eight
                phases of the cycle with both lanes held valid; both resets
                together at their minimum lengths during traffic and an
                access; register reset while the access waits for the core
-               reset, then a read in the first register cycle after; a write
-               held through the core reset and performed after the clear
+               reset, then a read in the first register cycle after; a
+               ``SLOT_READ`` of a dirty slot and a write, each held through the
+               core reset and performed after the clear
 crossing       each reset swept across a register access, starting in each of  Resets, Register port, R6
                its 12 register cycles at a different phase, for the register
                reset, the core reset and both together, with reads and writes
@@ -148,6 +180,34 @@ message lies at position 0 or beyond the window. Directed descriptors also carry
 that the test intends, and the bench fails when the model disagrees, which checks the model against the
 specification's examples as the runs go.
 
+Model counterexamples
+---------------------
+
+Each counterexample of the protocol models (``tests/cases/model_cex_*.txt``) is replayed as a directed sequence at
+the end of the ``ordering`` run, on domains 166 and 174 of slice 6 and slots 110 to 119. The descriptors of each
+sequence follow one another on one lane with no gap, so that they reach the slice pipeline in consecutive cycles
+as in the pipeline model. Every descriptor carries the drop class and record count that the counterexample gives.
+
+=================================== ===========================================================================
+counterexample                      bench sequence
+=================================== ===========================================================================
+``repeat_completes_message``        last packet of message 0 twice, released with 2 bytes, then its first
+                                    packet dropped as out of window
+``repeat_stalls_message``           first packet of a required message twice, its last packet dropped as
+                                    overrun, ``SLOT_READ`` of the stuck slot, then ``SLOT_FLUSH`` releases it
+                                    with bytes 0 and the error flag
+``overrun_before_count``            first packet twice, then a last packet whose own end equals the bytes
+                                    counted, dropped as overrun, then ``SLOT_READ`` and ``SLOT_FLUSH``
+``flush_behind_window``             message 1 on two slots, the second whole and released, a packet of the
+                                    stale context dropped as out of window, ``DOMAIN_INIT`` refused,
+                                    ``SLOT_FLUSH`` of the stale context with no record, ``DOMAIN_READ`` before
+                                    and after it, and the next message released with the error flag
+``bypass_missing``                  two packets on one slot for messages 3 and 2 in consecutive cycles, the
+                                    second dropped as tag mismatch
+``bypass_on_write_only``            a packet of message 5, a packet out of window on another slot, then a
+                                    packet of message 4 on that slot, accepted
+=================================== ===========================================================================
+
 Readings of the specification
 -----------------------------
 
@@ -174,6 +234,12 @@ The bench takes these readings where the interface document could be read in mor
    offered.
 #. The host drops ``reg_req`` when it asserts ``reg_rst_n``, because the host belongs to the register clock
    domain.
+#. The clocks stop within 64 cycles of the last activity at the ports, counted from the last edge at which a
+   descriptor or record was offered, a record was still due from the model, or ``reg_req`` or ``reg_ack`` was
+   high. The bench sees the stop as both descriptor lanes not ready.
+#. The specification does not bound how long the merge may pass over a slice. The bench assumes that each
+   release lane serves the slices whose records wait by round robin, so that a slice with records due waits
+   for at most 16 records of other slices on a ready lane, unless the other lane holds one of its records.
 
 Running the bench
 -----------------
@@ -187,16 +253,20 @@ repository, Verilator builds the bench with
        rtl/common/*.sv rtl/slice/*.sv rtl/top/*.sv tb/oct_ref_model.sv tb/oct_top_tb.sv
 
 where ``CELL_MODELS`` is a file with simulation models of ``ICGx1_ASAP7_75t_R`` and ``BUFx4_ASAP7_75t_R``, and each
-run is started as ``obj_dir/Voct_top_tb +test=ordering +period_ns=0.943``.
+run is started as ``obj_dir/Voct_top_tb +test=ordering +period_ns=0.943``. A build with ``--x-initial unique``, run
+with ``+verilator+rand+reset+2`` (or ``+1`` for all ones), starts the design from a random state, as the netlist
+runs of sign-off do.
 
-Each run takes under a second of processor time on the RTL and simulates less than 60 us.
+Each run takes under a second of processor time on the RTL and simulates less than 60 us. The six runs together
+take about 2 s on the RTL and about 40 s on the final netlist.
 
 What is not covered
 -------------------
 
-The bench does not check the busy flags, whether the clocks actually stop (it only reports whether the
-descriptor lanes were not ready after an idle period), scan, or timing. It never puts one message on two slots
-and never sends an offset near 2^32, where the end of a message would not fit in 32 bits. A ``SLOT_FLUSH`` or
-``DOMAIN_INIT`` against traffic of its own domain, whose outcome depends on when it runs, is not sent. Counter
-wrap at 2^32 is not reached. Records with ``WINDOW`` below 64 are predicted by the model but have only been run
-with the default of 64.
+The bench does not check the busy flags, whether the clocks actually stop (it sees only that the descriptor lanes
+drop ready), scan, or timing. It puts one message on two slots only in the ``flush_behind_window`` sequence, and
+never sends an offset near 2^32, where the end of a message would not fit in 32 bits. A ``SLOT_FLUSH`` or
+``DOMAIN_INIT`` against traffic of its own domain, whose outcome depends on when it runs, is not sent. Counter wrap
+at 2^32 is not reached. Records with ``WINDOW`` below 64 are predicted by the model but have only been run with the
+default of 64. The fill of each slice checks the records that follow, not how many descriptors the slice holds,
+because the specification does not give its queue depths.

@@ -62,6 +62,7 @@ module oct_top_tb;
   localparam int HEAD_LATENCY_ASLEEP = 14;
   localparam int LATENCY_BOUND = 16;
   localparam int WAKE_CYCLES = 2;
+  localparam int IDLE_STOP_CYCLES = 64;
   localparam real REG_PERIOD_NS = 10.0;
 
   // Bench limits
@@ -69,6 +70,12 @@ module oct_top_tb;
   localparam int DRAIN_TIMEOUT = 20000;
   localparam int MAX_FAILURES = 20;
   localparam int SLEEP_CYCLES = 400;
+
+  // Both resets are asserted from time 0, before any edge
+  initial begin
+    core_rst_n = 0;
+    reg_rst_n = 0;
+  end
 
   // Run settings
   real         period_ns;
@@ -132,7 +139,19 @@ module oct_top_tb;
   tracker_model model;
   expected_t    expected[DOMAINS][$];
   int           expected_total;
+  int           expected_per_slice[SLICES];
   int           sender_seq[DOMAINS];
+
+  // Descriptor waits counted while a test needs back-to-back transfers
+  bit           count_lane_waits;
+  int           lane_waits[2];
+
+  // Merge fairness
+  localparam int FAIR_GAP = 16;
+  bit           fairness_window;
+  int           passed_over[SLICES];
+  int           passed_over_max[SLICES];
+  int           lane1_first_slices[$];
 
   // Descriptor lanes
   typedef struct {
@@ -224,6 +243,7 @@ module oct_top_tb;
     entry.check_latency = check_latency;
     expected[record.domain].push_back(entry);
     expected_total++;
+    expected_per_slice[record.domain % SLICES]++;
   endfunction
 
   function automatic void accept_descriptor(int lane);
@@ -287,11 +307,38 @@ module oct_top_tb;
   endfunction
 
   function automatic void take_record(int lane, record_t record);
+    int slice;
+
+    slice = int'(record.domain % SLICES);
     model.lane_records[lane]++;
     if (expected[record.domain].size() != 0) begin
       void'(expected[record.domain].pop_front());
       expected_total--;
+      expected_per_slice[slice]--;
     end
+
+    // Merge fairness: count how often lane 0 passes over each slice that still has records due
+    if (fairness_window && lane == 0) begin
+      for (int other = 0; other < SLICES; other++) begin
+        if (other == slice) begin
+          passed_over[other] = 0;
+        end else if (expected_per_slice[other] != 0) begin
+          passed_over[other]++;
+          if (passed_over[other] > passed_over_max[other]) passed_over_max[other] = passed_over[other];
+        end
+      end
+    end
+    if (!fairness_window && lane == 1 && lane1_first_slices.size() < 3) lane1_first_slices.push_back(slice);
+  endfunction
+
+  // Activity that keeps the clocks running, from the ports and the records still due
+  longint idle_since;
+  bit     idle_checked;
+  int     sleep_cycles_max;
+
+  function automatic bit port_active();
+    return sampled_desc_valid[0] || sampled_desc_valid[1] || sampled_cmpl_valid[0] || sampled_cmpl_valid[1] ||
+           reg_req || reg_ack || expected_total != 0;
   endfunction
 
   // Core clock edge: sample, check, then drive after a short delay
@@ -333,8 +380,22 @@ module oct_top_tb;
       end
     end
 
+    // Clocks stop when idle: both descriptor lanes drop ready within the bound after the last activity
+    if (!checks_armed || !core_rst_n || clear_pending || port_active()) begin
+      idle_since = cycle;
+      idle_checked = 0;
+    end else if (!idle_checked && !sampled_desc_ready[0] && !sampled_desc_ready[1]) begin
+      idle_checked = 1;
+      if (int'(cycle - idle_since) > sleep_cycles_max) sleep_cycles_max = int'(cycle - idle_since);
+    end else if (!idle_checked && cycle - idle_since > IDLE_STOP_CYCLES) begin
+      idle_checked = 1;
+      fail($sformatf("descriptor lanes still ready %0d cycles after the last activity at cycle %0d",
+                     IDLE_STOP_CYCLES, idle_since));
+    end
+
     // Descriptor transfers
     for (int lane = 0; lane < 2; lane++) begin
+      if (count_lane_waits && sampled_desc_valid[lane] && !sampled_desc_ready[lane]) lane_waits[lane]++;
       if (sampled_desc_valid[lane] && sampled_desc_ready[lane]) begin
         accept_descriptor(lane);
         lane_holding[lane] = 0;
@@ -343,7 +404,9 @@ module oct_top_tb;
 
     // Records: hold rule, order rules, then transfers
     for (int lane = 0; lane < 2; lane++) begin
-      if (sampled_cmpl_valid[lane]) begin
+      if (!checks_armed) begin
+        // Nothing is judged before the power-on reset has acted
+      end else if (sampled_cmpl_valid[lane]) begin
         if (previous_presented[lane] && !previous_taken[lane] && !core_reset_since_edge) begin
           if (sampled_record[lane] != previous_record[lane]) begin
             fail($sformatf("cmpl%0d_data changed before its transfer: %s became %s", lane,
@@ -358,15 +421,15 @@ module oct_top_tb;
       end
     end
 
-    if (sampled_cmpl_valid[0] && sampled_cmpl_valid[1] &&
+    if (checks_armed && sampled_cmpl_valid[0] && sampled_cmpl_valid[1] &&
         sampled_record[0].domain[2:0] == sampled_record[1].domain[2:0]) begin
       fail($sformatf("both release lanes hold records of slice %0d: %s and %s", sampled_record[0].domain[2:0],
                      record_text(sampled_record[0]), record_text(sampled_record[1])));
     end
 
     for (int lane = 0; lane < 2; lane++) begin
-      previous_presented[lane] = sampled_cmpl_valid[lane];
-      previous_taken[lane] = sampled_cmpl_valid[lane] && sampled_cmpl_ready[lane];
+      previous_presented[lane] = checks_armed && sampled_cmpl_valid[lane];
+      previous_taken[lane] = previous_presented[lane] && sampled_cmpl_ready[lane];
       previous_record[lane] = sampled_record[lane];
       if (previous_taken[lane]) take_record(lane, sampled_record[lane]);
     end
@@ -452,6 +515,7 @@ module oct_top_tb;
     model.reset();
     foreach (expected[domain]) expected[domain].delete();
     expected_total = 0;
+    foreach (expected_per_slice[slice]) expected_per_slice[slice] = 0;
     foreach (sender_seq[domain]) sender_seq[domain] = 0;
     if (!keep_pending) begin
       lane_queue.items[0].delete();
@@ -500,6 +564,7 @@ module oct_top_tb;
   endtask
 
   // Register port
+  bit     reg_checks_armed;
   bit     reg_ack_sampled;
   bit     reg_ack_previous;
   bit     reg_req_previous;
@@ -517,7 +582,7 @@ module oct_top_tb;
   always @(posedge reg_clk) begin
     reg_ack_sampled = reg_ack;
     reg_rdata_sampled = reg_rdata;
-    if (checks_armed) begin
+    if (reg_checks_armed) begin
       if (!reg_rst_n) begin
         if (reg_ack) fail("reg_ack high during the register reset");
       end else if (!reg_reset_recent) begin
@@ -1366,6 +1431,146 @@ module oct_top_tb;
     check_register(12'h004, "DESC0_COUNT after a write");
   endtask
 
+  // Model counterexamples, mapped onto domains 166 and 174 of slice 6
+  task automatic ordering_model_cases();
+    int d0;
+    int d1;
+
+    d0 = domain_of(6, 20);
+    d1 = domain_of(6, 21);
+
+    // Repeat completes a message: a repeated last packet supplies the missing bytes
+    send(0, make_descriptor(d0, 110, 0, 1, 1, 1, 1, 'hA60000), 0, int'(DROP_NONE), 0);
+    send(0, make_descriptor(d0, 110, 0, 1, 1, 1, 1, 'hA60000), 0, int'(DROP_NONE), 1);
+    send(0, make_descriptor(d0, 110, 0, 0, 1, 0, 1, 'hA60000), 0, int'(DROP_OUT_OF_WINDOW), 0);
+    settle("repeat completes message");
+    domain_read(d0, "repeat completes message");
+
+    // Repeat stalls a message: a repeated first packet leaves the count past the end
+    send(1, make_descriptor(d1, 111, 0, 0, 2, 0, 1, 'hAE0000), 0, int'(DROP_NONE), 0);
+    send(1, make_descriptor(d1, 111, 0, 0, 2, 0, 1, 'hAE0000), 0, int'(DROP_NONE), 0);
+    send(1, make_descriptor(d1, 111, 0, 2, 1, 1, 1, 'hAE0000), 0, int'(DROP_OVERRUN), 0);
+    settle("repeat stalls message");
+    slot_read(6, 111, "repeat stalls message, stuck slot");
+    slot_flush(d1, 111, STATUS_DONE, "repeat stalls message, flush");
+    settle("repeat stalls message");
+
+    // Overrun before count: the last packet's own end lies below the bytes counted plus its length
+    send(0, make_descriptor(d0, 112, 1, 0, 1, 0, 1, 'hA60001), 0, int'(DROP_NONE), 0);
+    send(0, make_descriptor(d0, 112, 1, 0, 1, 0, 1, 'hA60001), 0, int'(DROP_NONE), 0);
+    send(0, make_descriptor(d0, 112, 1, 1, 1, 1, 1, 'hA60001), 0, int'(DROP_OVERRUN), 0);
+    settle("overrun before count");
+    slot_read(6, 112, "overrun before count, open slot");
+    slot_flush(d0, 112, STATUS_DONE, "overrun before count, flush");
+    settle("overrun before count");
+
+    // Flush behind the window: message 1 of d1 on two slots, the first left behind the window
+    send(1, make_descriptor(d1, 113, 1, 0, 1, 0, 1, 'hAE0001), 0, int'(DROP_NONE), 0);
+    send(1, make_descriptor(d1, 114, 1, 0, 2, 1, 0, 'hAE0001), 0, int'(DROP_NONE), 1);
+    settle("flush behind the window");
+    send(1, make_descriptor(d1, 113, 1, 1, 1, 1, 1, 'hAE0001), 0, int'(DROP_OUT_OF_WINDOW), 0);
+    settle("flush behind the window");
+    domain_init(d1, 5, STATUS_REFUSED, "flush behind the window, DOMAIN_INIT");
+    domain_read(d1, "flush behind the window, stale context");
+    slot_flush(d1, 113, STATUS_DONE, "flush behind the window, flush");
+    domain_read(d1, "flush behind the window, after the flush");
+    slot_read(6, 113, "flush behind the window, flushed slot");
+    send(1, make_descriptor(d1, 115, 2, 0, 9, 1, 1, 'hAE0002), 0, int'(DROP_NONE), 1);
+    settle("flush behind the window");
+
+    // Bypass missing: two operations on one slot in consecutive cycles
+    send(0, make_descriptor(d0, 116, 3, 0, 1, 0, 1, 'hA60003), 0, int'(DROP_NONE), 0);
+    send(0, make_descriptor(d0, 116, 2, 0, 1, 0, 1, 'hA60002), 0, int'(DROP_TAG_MISMATCH), 0);
+    send(0, make_descriptor(d0, 116, 3, 1, 1, 1, 1, 'hA60003), 0, int'(DROP_NONE), 0);
+    send(0, make_descriptor(d0, 117, 2, 0, 4, 1, 1, 'hA60002), 0, int'(DROP_NONE), 2);
+    settle("bypass missing");
+    domain_read(d0, "bypass missing");
+
+    // Bypass on write only: a drop that writes no context sits between two operations on one slot
+    send(0, make_descriptor(d0, 118, 5, 0, 1, 0, 1, 'hA60005), 0, int'(DROP_NONE), 0);
+    send(0, make_descriptor(d0, 119, 4 + model.window, 0, 1, 0, 1, 'hA60044), 0, int'(DROP_OUT_OF_WINDOW), 0);
+    send(0, make_descriptor(d0, 119, 4, 0, 1, 0, 1, 'hA60004), 0, int'(DROP_NONE), 0);
+    send(0, make_descriptor(d0, 119, 4, 1, 1, 1, 1, 'hA60004), 0, int'(DROP_NONE), 1);
+    send(0, make_descriptor(d0, 118, 5, 1, 1, 1, 1, 'hA60005), 0, int'(DROP_NONE), 1);
+    settle("bypass on write only");
+    domain_read(d0, "bypass on write only");
+    sender_seq[d0] = model.domains[d0].next_seq;
+    sender_seq[d1] = model.domains[d1].next_seq;
+  endtask
+
+  // Overrun of a known end by a length with one bit set, and a malformed packet that would have finished the
+  // message, on every slice. Bit k of the length decides each overrun.
+  task automatic ordering_overrun_sweep();
+    logic [127:0] bits;
+    int domain;
+
+    for (int k = 1; k < 16; k++) begin
+      for (int slice = 0; slice < SLICES; slice++) begin
+        domain = domain_of(slice, 40);
+        send(slice / 4, make_descriptor(domain, 90, k - 1, (1 << k) - 1, 1, 1, k % 2, 'h280000 + k), 0,
+             int'(DROP_NONE), 0);
+        send(slice / 4, make_descriptor(domain, 90, k - 1, 0, 1 << k, 0, k % 2, 'h280000 + k), 0,
+             int'(DROP_OVERRUN), 0);
+        bits = make_descriptor(domain, 90, k - 1, 0, (1 << k) - 1, 0, k % 2, 'h280000 + k);
+        bits[106 + k] = 1'b1;
+        send(slice / 4, bits, 0, int'(DROP_MALFORMED), 0);
+        send(slice / 4, make_descriptor(domain, 90, k - 1, 0, (1 << k) - 1, 0, k % 2, 'h280000 + k), 0,
+             int'(DROP_NONE), 1);
+      end
+    end
+    settle("overrun sweep");
+    for (int slice = 0; slice < SLICES; slice++) sender_seq[domain_of(slice, 40)] = 15;
+  endtask
+
+  // Every domain once: a message behind the head, then the head, which releases both. Local domain 63 of
+  // each slice starts near the top of the sequence numbers and runs across the wrap.
+  task automatic ordering_all_domains();
+    int domain;
+    int seq;
+
+    for (int slice = 0; slice < SLICES; slice++) begin
+      domain_init(domain_of(slice, 63), 16'hFFF0 + slice, STATUS_DONE, "all domains, start near the wrap");
+      sender_seq[domain_of(slice, 63)] = 16'hFFF0 + slice;
+    end
+
+    for (int local_domain = 0; local_domain < 64; local_domain++) begin
+      for (int slice = 0; slice < SLICES; slice++) begin
+        domain = domain_of(slice, local_domain);
+        if (model.domains[domain].open_count != 0 || model.domains[domain].done.size() != 0) continue;
+        seq = int'(model.domains[domain].next_seq);
+        send(slice / 4, make_descriptor(domain, 126, seq + 1, 0, 1 + domain, 1, 1, 'h500000 + domain), 0,
+             int'(DROP_NONE), 0);
+        send(slice / 4, make_descriptor(domain, 127, seq, 0, 1000 + domain, 1, 0, 'h600000 + domain), 0,
+             int'(DROP_NONE), 2);
+        sender_seq[domain] = (seq + 2) % 65536;
+      end
+    end
+
+    // Runs across the wrap in local domain 63
+    for (int slice = 0; slice < SLICES; slice++) begin
+      domain = domain_of(slice, 63);
+      for (int i = 0; i < 24; i++) begin
+        send_whole(slice / 4, domain, 100 + i % 8);
+      end
+    end
+    settle("all domains");
+    for (int slice = 0; slice < SLICES; slice++) domain_read(domain_of(slice, 63), "all domains, after the wrap");
+  endtask
+
+  // Configuration writes to every slice with read back
+  task automatic ordering_slice_registers();
+    for (int round = 0; round < 2; round++) begin
+      for (int slice = 0; slice < SLICES; slice++) begin
+        reg_write(slice_address(slice, 8'h01), 32'h5A00_0000 + 32'(slice * 4097 + round * 771));
+      end
+      for (int slice = SLICES - 1; slice >= 0; slice--) begin
+        check_register(slice_address(slice, 8'h01), "CMD_ARG read back");
+        check_register(slice_address(slice, 8'h02), "CMD read back");
+        check_register(slice_address(slice, 8'h08), "ACCEPTED");
+      end
+    end
+  endtask
+
   task automatic test_ordering();
     ordering_registers();
     ordering_example();
@@ -1379,6 +1584,10 @@ module oct_top_tb;
     ordering_both_lanes();
     ordering_against_traffic();
     ordering_bypass();
+    ordering_model_cases();
+    ordering_overrun_sweep();
+    ordering_all_domains();
+    ordering_slice_registers();
     settle("ordering");
     check_counters("ordering");
   endtask
@@ -1596,6 +1805,133 @@ module oct_top_tb;
     end
   endtask
 
+  // One slice at a time on each lane, with the release lanes held, until the output queue, the credits and
+  // the input queue are full and the lane stops. Then the records are let out.
+  task automatic fill_slices();
+    int domain;
+    longint transfers;
+    longint start;
+    int stalled;
+
+    for (int pair = 0; pair < 4; pair++) begin
+      cmpl_ready_percent[0] = 0;
+      cmpl_ready_percent[1] = 0;
+      for (int i = 0; i < 40; i++) begin
+        for (int lane = 0; lane < 2; lane++) begin
+          domain = domain_of(pair + 4 * lane, 8 + i % 8);
+          send_whole(lane, domain, 64 + (i % 32));
+        end
+      end
+
+      // The lanes stop once the slices hold all they can
+      stalled = 0;
+      start = desc_transfers;
+      transfers = desc_transfers;
+      while (stalled < 40) begin
+        wait_cycles(1);
+        if (desc_transfers == transfers) stalled++;
+        else stalled = 0;
+        transfers = desc_transfers;
+      end
+      if (!lanes_busy()) fail($sformatf("fill of slices %0d and %0d: every descriptor was taken with the lanes held",
+                                        pair, pair + 4));
+      if (pair == 0) $display("slices 0 and 4 took %0d descriptors with the release lanes held", transfers - start);
+      cmpl_ready_percent[0] = (pair % 2 == 0) ? 100 : 60;
+      cmpl_ready_percent[1] = (pair % 2 == 0) ? 100 : 60;
+      wait_lanes_empty("fill slices");
+      wait_records("fill slices");
+    end
+  endtask
+
+  // Every slice holds a backlog while only lane 0 is ready. Each slice that lane 1 does not block must be
+  // served by lane 0 at least once in every FAIR_GAP of its transfers, from the round robin of eight stations.
+  // Lane 0 is first filled with records of slice 4, so that lane 1 takes slices 5 to 7 and leaves the low
+  // slices, where the round robin pointer starts, to lane 0.
+  task automatic merge_fairness();
+    int domain;
+    int worst;
+    int worst_slice;
+
+    cmpl_ready_percent[0] = 0;
+    cmpl_ready_percent[1] = 0;
+    for (int i = 0; i < 3; i++) send_whole(1, domain_of(4, 20), 48 + i);
+    wait_cycles(60);
+    for (int slice = 5; slice < SLICES; slice++) send_whole(1, domain_of(slice, 20), 48);
+    wait_cycles(60);
+    for (int i = 0; i < 16; i++) begin
+      for (int slice = 0; slice < SLICES; slice++) begin
+        domain = domain_of(slice, 16 + i % 4);
+        send_whole(slice / 4, domain, 32 + (i % 16));
+      end
+    end
+    wait_cycles(300);
+
+    foreach (passed_over[slice]) passed_over[slice] = 0;
+    foreach (passed_over_max[slice]) passed_over_max[slice] = 0;
+    lane1_first_slices.delete();
+    fairness_window = 1;
+    cmpl_ready_percent[0] = 100;
+    wait_cycles(120);
+    fairness_window = 0;
+    cmpl_ready_percent[1] = 100;
+    while (lane1_first_slices.size() < 3 && expected_total != 0) wait_cycles(1);
+    wait_lanes_empty("merge fairness");
+    wait_records("merge fairness");
+
+    // Slices whose records lane 1 held are blocked from lane 0 by the cross-lane rule
+    worst = 0;
+    worst_slice = -1;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      if (slice inside {lane1_first_slices}) continue;
+      if (passed_over_max[slice] > worst) begin
+        worst = passed_over_max[slice];
+        worst_slice = slice;
+      end
+    end
+    $display("merge fairness: lane 0 passed over a waiting slice at most %0d times (slice %0d), lane 1 held %p",
+             worst, worst_slice, lane1_first_slices);
+    if (worst > FAIR_GAP) begin
+      fail($sformatf("lane 0 passed over slice %0d %0d times while it had records waiting", worst_slice, worst));
+    end
+  endtask
+
+  // Packets of one domain back to back on each lane while the release lanes are held half the time. The
+  // records leave slower than they form only by a quarter, so no descriptor may wait for ready.
+  task automatic back_to_back_under_backpressure();
+    int domain[2];
+    int seq;
+    longint start;
+
+    domain[0] = domain_of(1, 30);
+    domain[1] = domain_of(6, 30);
+    cmpl_ready_percent[0] = 50;
+    cmpl_ready_percent[1] = 50;
+    for (int message = 0; message < 100; message++) begin
+      for (int lane = 0; lane < 2; lane++) begin
+        seq = sender_seq[domain[lane]];
+        for (int p = 0; p < 4; p++) begin
+          send(lane, make_descriptor(domain[lane], 64 + message % 16, seq, 100 * p, 100, p == 3, 1,
+                                     'h1E0000 + message), 0, int'(DROP_NONE), p == 3 ? 1 : 0);
+        end
+        sender_seq[domain[lane]] = (seq + 1) % 65536;
+      end
+    end
+
+    // Count from the first transfer, so that a wake-up after a sleep is not counted
+    start = desc_transfers;
+    while (desc_transfers < start + 2) wait_cycles(1);
+    lane_waits[0] = 0;
+    lane_waits[1] = 0;
+    count_lane_waits = 1;
+    wait_lanes_empty("back to back under back-pressure");
+    count_lane_waits = 0;
+    if (lane_waits[0] != 0 || lane_waits[1] != 0) begin
+      fail($sformatf("back to back under back-pressure: descriptors waited %0d cycles on lane 0 and %0d on lane 1",
+                     lane_waits[0], lane_waits[1]));
+    end
+    drain("back to back under back-pressure");
+  endtask
+
   task automatic test_backpressure();
     choose_active_domains(4);
 
@@ -1607,6 +1943,9 @@ module oct_top_tb;
 
     random_rounds(4, 8, "random round");
     release_bursts();
+    fill_slices();
+    merge_fairness();
+    back_to_back_under_backpressure();
 
     // One descriptor, then idle
     latency_checks = 1;
@@ -1654,6 +1993,32 @@ module oct_top_tb;
     check_register(address, label);
   endtask
 
+  // Dirty table words in every slice, including local domain 63 and slot 127
+  task automatic dirty_tables();
+    int domain;
+
+    for (int slice = 0; slice < SLICES; slice++) begin
+      domain = domain_of(slice, 63);
+      send(slice / 4, make_descriptor(domain, 127, 0, 0, 10, 0, 1, 'h3F0000), 0, int'(DROP_NONE), 0);
+      send(slice / 4, make_descriptor(domain, 126, 2, 0, 10, 1, 1, 'h3F0002), 0, int'(DROP_NONE), 0);
+      send(slice / 4, make_descriptor(domain, 125, 64, 0, 10, 1, 1, 'h3F0040), 0, int'(DROP_OUT_OF_WINDOW), 0);
+      domain = domain_of(slice, 2);
+      send(slice / 4, make_descriptor(domain, 64, 0, 0, 10, 0, 1, 'h020000), 0, int'(DROP_NONE), 0);
+      send(slice / 4, make_descriptor(domain, 65, 5, 0, 10, 1, 0, 'h020005), 0, int'(DROP_NONE), 0);
+    end
+    settle("dirty tables");
+  endtask
+
+  // After the clear every slice reads back free contexts and cleared domains
+  task automatic check_cleared_tables(string label);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      domain_read(domain_of(slice, 63), {label, ", local domain 63"});
+      slot_read(slice, 127, {label, ", slot 127"});
+    end
+    domain_read(domain_of(2, 2), {label, ", local domain 2"});
+    slot_read(2, 64, {label, ", slot 64"});
+  endtask
+
   task automatic test_resets();
     bit [31:0] value;
     bit completed;
@@ -1661,12 +2026,14 @@ module oct_top_tb;
 
     choose_active_domains(2);
 
-    // Core reset alone, idle
+    // Core reset alone, idle, with dirty tables
+    dirty_tables();
     reg_write(slice_address(2, 8'h01), 32'h0000_1234);
     core_reset_pulse(period_ns * 0.3, CORE_RESET_CYCLES, 0);
     first_cycle_access(slice_address(2, 8'h01), "CMD_ARG in the first cycle after the core reset");
     wait_clear("core reset alone");
     settle("core reset alone");
+    check_cleared_tables("tables after the core reset");
     check_counters("core reset alone");
 
     // Core reset in mid-traffic, records held back
@@ -1774,6 +2141,17 @@ module oct_top_tb;
       end
     join
     wait_clear("register reset while the core clears");
+
+    // A command held through the core reset runs on the cleared tables, after the clear
+    dirty_tables();
+    fork
+      core_reset_pulse(period_ns * 0.45, CORE_RESET_CYCLES, 0);
+      begin
+        #(REG_PERIOD_NS * 0.3);
+        run_command(2, OP_SLOT_READ, 0, 127, STATUS_DONE, 1, "SLOT_READ of a dirty slot held through the core reset");
+      end
+    join
+    wait_clear("command through the core reset");
 
     // A write held through the core reset is performed after the clear
     fork
@@ -1926,7 +2304,14 @@ module oct_top_tb;
     failures = 0;
     cycle = 0;
     checks_armed = 0;
+    reg_checks_armed = 0;
+    idle_since = 0;
+    idle_checked = 0;
+    sleep_cycles_max = 0;
     expected_total = 0;
+    foreach (expected_per_slice[slice]) expected_per_slice[slice] = 0;
+    fairness_window = 0;
+    count_lane_waits = 0;
     desc_transfers = 0;
     steps_issued = 0;
     steps_done = 0;
@@ -1952,8 +2337,6 @@ module oct_top_tb;
       sender_seq[domain] = 0;
       slot_pointer[domain] = 0;
     end
-    core_rst_n = 1;
-    reg_rst_n = 1;
     reg_req = 0;
     reg_we = 0;
     reg_addr = 0;
@@ -1974,20 +2357,24 @@ module oct_top_tb;
     end
     $display("test %s, seed %0d, core clock %0.3f ns", test_name, seed, period_ns);
 
-    // Both resets together at their minimum lengths
-    @(posedge core_clk);
-    #(period_ns * 0.4);
-    checks_armed = 1;
+    // Both resets from time 0 at their minimum lengths. The netlists start from any state and the resets have
+    // no falling edge here, so we judge the ports only from the second edge of each clock on.
     fork
       begin
-        assert_core_reset(0);
-        repeat (CORE_RESET_CYCLES) @(posedge core_clk);
+        repeat (2) @(posedge core_clk);
+        #(drive_ns);
+        checks_armed = 1;
+        core_resets++;
+        core_reset_time = $realtime;
+        repeat (CORE_RESET_CYCLES - 2) @(posedge core_clk);
         #(drive_ns);
         release_core_reset();
       end
       begin
-        assert_reg_reset();
-        release_reg_reset_after(REG_RESET_CYCLES);
+        repeat (2) @(posedge reg_clk);
+        #1.0;
+        reg_checks_armed = 1;
+        release_reg_reset_after(REG_RESET_CYCLES - 2);
       end
     join
     wait_clear("power-on reset");
@@ -2014,6 +2401,7 @@ module oct_top_tb;
     check_model("end of run");
     $display("core cycles %0d, descriptors %0d, register accesses %0d, core resets %0d", cycle, desc_transfers,
              reg_accesses, core_resets);
+    $display("descriptor lanes dropped ready at most %0d cycles after the last activity", sleep_cycles_max);
     if (failures == 0) $display("BENCH PASS");
     else $display("BENCH FAIL with %0d failures", failures);
     $finish;
