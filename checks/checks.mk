@@ -35,9 +35,9 @@ SLICE_FINAL_SPEF ?= build/oct_slice/final/oct_slice.spef
 TOP_PLACED_DB    ?= build/oct_top/layout/place.odb
 TOP_SYNTH_NET    ?= build/oct_top/synth/oct_top.v
 TOP_CHAINS       ?= build/oct_top/layout/scan_chains.txt
-TOP_FINAL_DEF    ?= build/oct_top/final/oct_top.def
-TOP_FINAL_NET    ?= build/oct_top/final/oct_top.v
-TOP_FINAL_SPEF   ?= build/oct_top/final/oct_top.spef
+TOP_FINAL_DEF    ?= build/oct_top/layout/eco.def
+TOP_FINAL_NET    ?= build/oct_top/layout/eco.v
+TOP_FINAL_SPEF   ?= build/oct_top/layout/eco.spef
 ROUTED_INPUTS    := $(SLICE_FINAL_DEF) $(SLICE_FINAL_NET) $(SLICE_FINAL_SPEF) \
                     $(TOP_FINAL_DEF) $(TOP_FINAL_NET) $(TOP_FINAL_SPEF)
 

@@ -3,7 +3,7 @@ design = "design.json"
 
 [files]
 synth = "build/oct_top/synth/oct_top.v"
-def = "build/oct_top/layout/route.def"
+def = "build/oct_top/layout/eco.def"
 gds = "build/oct_top/final/oct_top.gds"
 
 [[mode]]
