@@ -168,10 +168,25 @@ foreach blockage [$block getBlockages] {
 }
 
 # Clock cells
-# LVT buffers keep the insertion delay short. The H-tree buffers drive about 80 um of M7 each,
-# the tap buffer drives the slice's clock pin.
+# LVT buffers keep the insertion delay short. The H-tree buffers drive about 80 um of M7 each.
+# The tap buffer stands at the slice's clock pin and drives little else, so it is the buffer with
+# the least delay into that pin's load at the slow corner, by the linear model of its Liberty view.
 set tree_buffer BUFx12f_ASAP7_75t_L
-set tap_buffer BUFx24_ASAP7_75t_L
+set tap_load [tcl::mathfunc::max {*}[lmap pin [get_pins u_slice*/core_clk] {
+  get_property [get_property $pin liberty_port] capacitance
+}]]
+set tap_buffer ""
+foreach cell [get_lib_cells *_LVT_SS_*/BUF*_ASAP7_75t_L] {
+  set output [get_lib_pins [get_full_name $cell]/Y]
+  set delay [expr {[get_property $output intrinsic_delay] + [get_property $output drive_resistance] * $tap_load}]
+  if {$tap_buffer eq "" || $delay < $tap_delay} {
+    set tap_buffer [get_name $cell]
+    set tap_delay $delay
+  }
+}
+if {$tap_buffer eq ""} {
+  flow_error "no LVT buffer of the slow corner found for the tap"
+}
 set tree_width [[[ord::get_db] findMaster $tree_buffer] getWidth]
 set tap_width [[[ord::get_db] findMaster $tap_buffer] getWidth]
 set gap $site_width
@@ -283,6 +298,7 @@ global_connect
 set figures [open $report_dir/htree.txt w]
 puts $figures "root_um [um $root_x] [um $root_y] nodes_um [dict map {half y} $nodes { um $y }]"
 puts $figures "length_spread_um [um $spread]"
+puts $figures [format "tap_buffer %s load_ff %.3f delay_ps %.1f" $tap_buffer $tap_load $tap_delay]
 dict for {index branch} $branches {
   set cells {}
   foreach inst [concat [dict get $gates $index] [lrange $branch 0 2]] {

@@ -42,7 +42,7 @@ foreach index {0 1 2 3 4 5 6 7} {
 puts $figures [format "htree_length_spread_um %.2f" [um [expr {[tcl::mathfunc::max {*}$branch_lengths] - [tcl::mathfunc::min {*}$branch_lengths]}]]]
 
 # Router violations
-set channel [open $report_dir/route_drc.rpt]
+set channel [open $report_dir/eco_drc.rpt]
 set violations [regexp -all -line {^violation type:} [read $channel]]
 close $channel
 puts $figures "router_violations $violations"
@@ -53,12 +53,10 @@ dict for {name value} [hold_figures] {
 }
 
 # Timing on extracted parasitics
-# The extraction reaches the timer through a SPEF file. The kit has one set of rules, so both
-# corners read the same file.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $layout_dir/route.spef
+# The ECO stage extracted the final layout. The kit has one set of rules, so both corners read
+# the same file.
 foreach corner $corners {
-  read_spef -corner $corner $layout_dir/route.spef
+  read_spef -corner $corner $layout_dir/eco.spef
 }
 read_tree_constraints
 foreach corner $corners {

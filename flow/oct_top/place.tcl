@@ -5,6 +5,33 @@ source $::env(FLOW_COMMON)/checks.tcl
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
+# Port buffers
+# Repair buffers only the ports whose wires ask for it, so every other port that meets logic or a
+# slice pin directly gets a buffer here. The clock ports get theirs in the clock stage, from the
+# trunk and the tree builder.
+set clock_ports [lmap clock [all_clocks] { get_full_name [get_property $clock sources] }]
+set port_buffer BUFx4_ASAP7_75t_R
+set port_buffers {}
+foreach bterm [unbuffered_ports] {
+  set port [$bterm getName]
+  if {$port in $clock_ports} continue
+  if {[$bterm getNet] eq "NULL"} {
+    flow_error "port $port has no net"
+  }
+  set direction [string tolower [$bterm getIoType]]
+  set name ${direction}_buffer_[string trim [regsub -all {\W+} $port _] _]
+  if {$direction eq "input"} {
+    set buffer [insert_buffer -buffer_cell $port_buffer -net [[$bterm getNet] getName] -buffer_name $name \
+      -net_name ${name}_out]
+  } else {
+    set buffer [insert_buffer -buffer_cell $port_buffer -load_pins [get_ports $port] -buffer_name $name \
+      -net_name ${name}_out]
+  }
+  [$block findInst [get_full_name $buffer]] rename $name
+  lappend port_buffers $name
+}
+puts "port buffers: [llength $port_buffers] [lrange $port_buffers 0 9]"
+
 # Constraint coverage
 # Every endpoint must be timed before the placer spends effort on timing.
 check_endpoints

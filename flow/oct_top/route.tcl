@@ -15,17 +15,15 @@ detailed_route -output_drc $report_dir/route_drc.rpt -verbose 1
 save_stage $layout_dir detailed_route
 
 # Filler cells
-# Each gap takes fillers of the threshold voltage beside it, decap cells first and plain fillers
-# in what is left.
-set fillers {}
-foreach vt {R L} {
-  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    lappend fillers ${cell}_ASAP7_75t_$vt
-  }
-}
-filler_placement $fillers
+place_fillers
 global_connect
 check_cells $report_dir/route_fill_cells.rpt
 check_supplies {VDD VSS} $report_dir/route_supplies.rpt
 save_stage $layout_dir route
 write_verilog -remove_cells {TAPCELL_ASAP7_75t_R FILLER* DECAP*} $layout_dir/route.v
+
+# Parasitics
+# The extraction drops the router's patches, so it comes after the layout is saved. The kit has
+# one set of rules, so one file serves both corners.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $layout_dir/route.spef

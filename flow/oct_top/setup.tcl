@@ -48,29 +48,16 @@ if {$::env(TOP_DB_IN) eq ""} {
   set_routing_layers -signal M2-M7 -clock M6-M7
 }
 
-# Scan ports
-# The scan ports carry shift data only, which moves at the 10 ns shift clock, while the layout
-# times them at the core clock. Their paths get ten core periods for setup (9.43 ns, a little under
-# the shift period) and keep their hold check on the launch edge. Chain 35 runs on reg_clk, where
-# the crossing bound of one core period would hold it instead, so it gets the same ten periods.
-proc scan_port_timing {} {
-  set_multicycle_path -setup 10 -from [get_ports scan_in*]
-  set_multicycle_path -hold 9 -from [get_ports scan_in*]
-  set_multicycle_path -setup 10 -to [get_ports scan_out*]
-  set_multicycle_path -hold 9 -to [get_ports scan_out*]
-  set_max_delay 9430 -ignore_clock_latency -from [get_ports {scan_in[35]}]
-  set_max_delay 9430 -ignore_clock_latency -to [get_ports {scan_out[35]}]
-}
-
 # Constraints
 # The layout times the shift paths at the core clock as well, so scan_en gets its buffer tree and
-# the chains get hold repair.
+# the chains get hold repair. The SDC drops the setup checks of the scan ports in functional mode
+# and keeps their hold checks, which is all that the shift paths through them need at this clock,
+# so the flow adds no exception of its own for them.
 set scan_en_free 1
 read_sdc_checked $::env(TOP_SDC)
 # scan_en is held low in functional mode and shift runs at 10 ns, so no mode times its setup at the
 # core clock. Only that check is dropped, so hold on its paths is still repaired.
 set_false_path -setup -from [get_ports scan_en]
-scan_port_timing
 run_hook constraints
 
 # Every endpoint must be timed. The resets are bounded by set_max_delay and have no input delay,
@@ -91,7 +78,6 @@ proc read_tree_constraints {} {
   set ::clock_tree_built 1
   read_sdc_checked $::env(TOP_SDC)
   set_false_path -setup -from [get_ports scan_en]
-  scan_port_timing
   run_hook constraints
 }
 
@@ -104,3 +90,39 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 # Cells kept out of repair
 # SLVT stays out until a path needs it, because the specification caps its share of cells.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4* *_ASAP7_75t_SL}
+
+# Port buffers
+# Each signal port must meet exactly one buffer or inverter and nothing else, so that the outside
+# sees one small pin and the inside never sees the port's wire. This gives the ports that don't.
+proc unbuffered_ports {} {
+  set ports {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set net [$bterm getNet]
+    set buffered 0
+    if {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 1} {
+      set master [[[lindex [$net getITerms] 0] getInst] getMaster]
+      if {![$master isBlock]} {
+        set cell [lindex [get_lib_cells */[$master getName]] 0]
+        set buffered [expr {[get_property $cell is_buffer] || [get_property $cell is_inverter]}]
+      }
+    }
+    if {!$buffered} {
+      lappend ports $bterm
+    }
+  }
+  return $ports
+}
+
+# Filler cells
+# Each gap takes fillers of the threshold voltage beside it, decap cells first and plain fillers
+# in what is left.
+proc place_fillers {} {
+  set fillers {}
+  foreach vt {R L} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+      lappend fillers ${cell}_ASAP7_75t_$vt
+    }
+  }
+  filler_placement $fillers
+}
