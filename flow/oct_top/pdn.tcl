@@ -71,10 +71,11 @@ add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.078 -max_rows 2
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # Slice grid
-# The slices keep their supply pins on M5, so each M8 strap joins the pins of its net below it. No
-# top wire crosses a slice, so these stacks take the full width of the strap.
+# The slices keep their supply pins on M5, so each M8 strap joins the pins of its net below it. These
+# stacks keep to two rows of cuts as well: a stack under the full strap lands on M6 1.5 um tall, which
+# breaks the deck's 640 nm maximum width of M6 (M6.W.2).
 define_pdn_grid -name slice -macro -cells oct_slice -voltage_domains CORE
-add_pdn_connect -grid slice -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid slice -layers {M5 M8} -cut_pitch 0.078 -max_rows 2
 
 pdngen
 
