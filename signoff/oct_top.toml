@@ -76,3 +76,10 @@ reason = "asserted asynchronously, released through the core-clock reset synchro
 scheme = "reset"
 from = ["reg_rst_n"]
 reason = "asserted asynchronously, released through the register-clock reset synchronizer"
+
+# Scan inputs in functional mode
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+modes = ["func"]
+reason = "scan inputs reach only the scan pins of the chain heads, which functional mode leaves unselected with scan_en held at 0; shift mode times them on the chains' clocks"
