@@ -217,15 +217,22 @@ records valid across it.
 Resets
 ------
 
-=============== ============= =============================================== ===================================
-reset           minimum       what it clears                                  ports while it acts
-=============== ============= =============================================== ===================================
-``core_rst_n``  16 cycles of  every context, domain, queue, record in flight, ``desc*_ready`` and ``cmpl*_valid``
-                ``core_clk``  counter and command register, then the clear   low from assertion until the clear
-                              of 128 contexts and 64 domains in each slice    ends. Register accesses wait.
-``reg_rst_n``   4 cycles of   the register clock side of the register port:  ``reg_ack`` low from assertion
-                ``reg_clk``   the request in flight and its acknowledge       until the reset is released
-=============== ============= =============================================== ===================================
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum
+     - what it clears
+     - ports while it acts
+   * - ``core_rst_n``
+     - 16 cycles of ``core_clk``
+     - every context, domain, queue, record in flight, counter and command register, then the clear of 128
+       contexts and 64 domains in each slice
+     - ``desc*_ready`` and ``cmpl*_valid`` low from assertion until the clear ends. Register accesses wait.
+   * - ``reg_rst_n``
+     - 4 cycles of ``reg_clk``
+     - the register clock side of the register port: the request in flight and its acknowledge
+     - ``reg_ack`` low from assertion until the reset is released
 
 Both resets are asserted asynchronously and released through a synchronizer in their own clock domain. Each
 clock must run for the minimum length while its reset is low. From the moment a reset is asserted, every ready,

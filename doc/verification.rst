@@ -75,73 +75,30 @@ The runs are chosen with ``+test=`` and, where traffic is random, ``+seed=``. Ea
 from time 0 for their minimum lengths, checks that the lanes become ready within 200 cycles, and reads ``WINDOW``,
 ``ID`` and ``STATUS``. It ends by draining every record and comparing all counters with the model.
 
-============== ================================================================ ===================================
-run            what it does                                                     covers
-============== ================================================================ ===================================
-workload       both lanes busy in every cycle for 2,400 cycles, each            Throughput, R4, S5. The power
-               descriptor a whole message at the head of its domain. Lane 0     workload.
-               serves slices 0 to 3 and lane 1 slices 4 to 7 in turn, then
-               each lane one slice, with one domain back to back on lane 0.
-               Prints ``desc_per_cycle`` over 2,000 cycles, then idles for
-               1,500 cycles so that the clocks can stop.
-latency        uncontended head messages on every slice from both lanes, a     Latency, Clocks and idle, R1, R7,
-               head completed by its second packet, a head that releases a     S2
-               run, descriptors after the block has slept, descriptors on one
-               or both lanes at every offset from 0 to 63 idle cycles,
-               register reads while asleep, and a record held by ``cmpl_ready``
-               low across a sleep. Prints ``head_latency_cycles``.
-ordering       the example of the specification, back-to-back packets on one    Messages, Drops, Flushing a
-               slot and on alternating slots, out-of-order arrival, runs up    message, Ordering where requests
-               to a full window, required and not-required messages (also at   meet, Commands, Registers, R2,
-               the head), every drop class with the error flag that follows,   R11, S1, S3, S4
-               ``SLOT_FLUSH`` of required and not-required messages at and
-               behind the head and of slots that match nothing,
-               ``DOMAIN_INIT`` refused and accepted, a run across the wrap of
-               the sequence numbers, both lanes on one slice in every cycle,
-               one message and one domain on both lanes in the same cycle,
-               commands against traffic of the same slice, the register map
-               with unmapped addresses and writes to read-only registers, the
-               bypass sequence Z, A, B in four variants, and the six model
-               counterexamples. Then, on every slice, an overrun of a known
-               end by a length with one bit set for each of bits 1 to 15, and
-               a malformed packet that would have finished its message. Then
-               every one of the 512 domains releases a run of two, with local
-               domain 63 of each slice started at ``0xFFF0`` plus the slice
-               number and run across the wrap. Last, ``CMD_ARG`` is written
-               in every slice and read back with ``CMD`` and ``ACCEPTED``.
-backpressure   four rounds of random traffic on 32 domains, each a batch of up  R1, R3, Drops, Flushing a message
-               to eight messages per domain in up to four packets, shuffled,
-               with faults injected (malformed, repeated, out of window, tag
-               mismatch), under independent random ``cmpl0_ready`` and
-               ``cmpl1_ready``. After each round the bench flushes stuck
-               messages and sends the missing ones. Then five bursts per slice
-               held by ``cmpl_ready`` low for 150 cycles, each followed by 150
-               idle cycles, and one descriptor then idle. Then two slices at a
-               time, one on each lane, get 40 head messages each with both
-               release lanes held, until their input queues are full and the
-               lanes stop. Then all eight slices are backlogged and released
-               on lane 0 alone for the merge fairness check, after lane 0 has
-               been filled with records of slice 4 so that lane 1 holds
-               slices 5 to 7. Last, 400 packets of one domain on each lane,
-               four to a message, under random ``cmpl_ready``.
-resets         core reset alone, idle and in mid-traffic, with a descriptor    Resets, R1, R5, R6
-               and a register access in the first cycle after it. Before the
-               idle one every slice holds an open message on slot 127, a done
-               message behind the head and an error flag in local domain 63,
-               which ``DOMAIN_READ`` and ``SLOT_READ`` show cleared after the
-               clear. Register
-               reset alone in mid-traffic and mid-access; core reset at eight
-               phases of the cycle with both lanes held valid; both resets
-               together at their minimum lengths during traffic and an
-               access; register reset while the access waits for the core
-               reset, then a read in the first register cycle after; a
-               ``SLOT_READ`` of a dirty slot and a write, each held through the
-               core reset and performed after the clear
-crossing       each reset swept across a register access, starting in each of  Resets, Register port, R6
-               its 12 register cycles at a different phase, for the register
-               reset, the core reset and both together, with reads and writes
-               in turn and a read in the first register cycle after each
-============== ================================================================ ===================================
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it does
+     - covers
+   * - workload
+     - both lanes busy in every cycle for 2,400 cycles, each descriptor a whole message at the head of its domain. Lane 0 serves slices 0 to 3 and lane 1 slices 4 to 7 in turn, then each lane one slice, with one domain back to back on lane 0. Prints ``desc_per_cycle`` over 2,000 cycles, then idles for 1,500 cycles so that the clocks can stop.
+     - Throughput, R4, S5. The power workload.
+   * - latency
+     - uncontended head messages on every slice from both lanes, a     L head completed by its second packet, a head that releases a     S run, descriptors after the block has slept, descriptors on one or both lanes at every offset from 0 to 63 idle cycles, register reads while asleep, and a record held by ``cmpl_ready`` low across a sleep. Prints ``head_latency_cycles``.
+     - atency, Clocks and idle, R1, R7, 2
+   * - ordering
+     - the example of the specification, back-to-back packets on one slot and on alternating slots, out-of-order arrival, runs up    m to a full window, required and not-required messages (also at   m the head), every drop class with the error flag that follows,   R ``SLOT_FLUSH`` of required and not-required messages at and behind the head and of slots that match nothing, ``DOMAIN_INIT`` refused and accepted, a run across the wrap of the sequence numbers, both lanes on one slice in every cycle, one message and one domain on both lanes in the same cycle, commands against traffic of the same slice, the register map with unmapped addresses and writes to read-only registers, the bypass sequence Z, A, B in four variants, and the six model counterexamples. Then, on every slice, an overrun of a known end by a length with one bit set for each of bits 1 to 15, and a malformed packet that would have finished its message. Then every one of the 512 domains releases a run of two, with local domain 63 of each slice started at ``0xFFF0`` plus the slice number and run across the wrap. Last, ``CMD_ARG`` is written in every slice and read back with ``CMD`` and ``ACCEPTED``.
+     - Messages, Drops, Flushing a essage, Ordering where requests eet, Commands, Registers, R2, 11, S1, S3, S4
+   * - backpressure
+     - four rounds of random traffic on 32 domains, each a batch of up to eight messages per domain in up to four packets, shuffled, with faults injected (malformed, repeated, out of window, tag mismatch), under independent random ``cmpl0_ready`` and ``cmpl1_ready``. After each round the bench flushes stuck messages and sends the missing ones. Then five bursts per slice held by ``cmpl_ready`` low for 150 cycles, each followed by 150 idle cycles, and one descriptor then idle. Then two slices at a time, one on each lane, get 40 head messages each with both release lanes held, until their input queues are full and the lanes stop. Then all eight slices are backlogged and released on lane 0 alone for the merge fairness check, after lane 0 has been filled with records of slice 4 so that lane 1 holds slices 5 to 7. Last, 400 packets of one domain on each lane, four to a message, under random ``cmpl_ready``.
+     - R1, R3, Drops, Flushing a message
+   * - resets
+     - core reset alone, idle and in mid-traffic, with a descriptor    R and a register access in the first cycle after it. Before the idle one every slice holds an open message on slot 127, a done message behind the head and an error flag in local domain 63, which ``DOMAIN_READ`` and ``SLOT_READ`` show cleared after the clear. Register reset alone in mid-traffic and mid-access; core reset at eight phases of the cycle with both lanes held valid; both resets together at their minimum lengths during traffic and an access; register reset while the access waits for the core reset, then a read in the first register cycle after; a ``SLOT_READ`` of a dirty slot and a write, each held through the core reset and performed after the clear
+     - esets, R1, R5, R6
+   * - crossing
+     - each reset swept across a register access, starting in each of  R its 12 register cycles at a different phase, for the register reset, the core reset and both together, with reads and writes in turn and a read in the first register cycle after each
+     - esets, Register port, R6
 
 Where the specification leaves an outcome free, the bench accepts each allowed outcome and nothing else. A write
 cut off by the register reset may have taken effect or not. A read or write that meets the core reset may have

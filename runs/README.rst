@@ -16,6 +16,7 @@ S3      slice    routed, 93.7 x 62.6   +30.3      0       +6.2    none      0   
 S4      slice    routed, 91.8 x 61.8   +28.3      0       +5.6    none      0         1,974      ``slice_route.rst``, record 4
 S5      slice    GDS, 92.6 x 62.1      +32.9      0       +5.3    none      0         1,960      ``slice_route.rst``, record 4
 S5-so   slice    sign-off, whole       +106.7     0       +10.4   none      0         1,960      ``slice_signoff_1.rst``
+S5-so4  slice    SIGNOFF PASS          +106.7     0       +10.4   none      0         1,960      ``slice_signoff_2.rst``
 T1      top      placement             -77.8      -329.1  n/a     n/a       n/a       4,262      placed in commit 619aec9
 T2      top      routed, placed-slice  see record                                                ``top_slice_views.rst``
                  views
@@ -26,6 +27,12 @@ T5      top      repair                see record                               
 T6      top      detailed route        see record                                                ``top_htree_wiring.rst``
 T7      top      GDS                   +32.8      0       -4.3    none      0         7,264      ``top_final.rst``,
                                                                                                  ``top_gds.rst``
+T7-so   top      sign-off, whole       -597.3     n/a     +9.8    none      241       7,264      ``top_signoff_1.rst``
+T8      top      ECO, GDS              +62 (so)   0       +9.9    none      0         see record ``top_signoff_fixes.rst``,
+                                                                                                 ``top_eco.rst``,
+                                                                                                 ``top_gds_stream.rst``
+T9      top      ECO, GDS, power       -6.3       -6.3    +1.3    none      0         7,223      ``top_signoff_2.rst``
+                 stacks cut to 2 rows
 ======= ======== ===================== ========== ======= ======= ========= ========= ========== ==============================
 
 The slice runs S2 to S5 used the synthesized netlist of 10,020 cells. T7 read a copy of the slice views of S5.

@@ -26,26 +26,69 @@ BUFx2 long. The slice's own latency, from its view, is 139 to 157 ps at SS and 8
 
 Results, from extracted parasitics unless marked:
 
-=============================================== ============ ============ ==============
-figure                                          SS           FF           target
-=============================================== ============ ============ ==============
-setup WNS / TNS (ps)                            +32.8 / 0    +229.2 / 0   met
-hold WNS / TNS (ps)                             +6.9 / 0     -4.3 / -22.5 met
-insertion, core_clk pin to any register (ps)    418.9        241.1        595 at most
-skew over the domain, slices included (ps)      18.1         16.6         100 at most
-tap spread, layout timer (ps)                   2.7          1.6          10 at most
-tap spread, tap check (ps)                      2.8          1.8          10 at most
-routed H-tree branch lengths (um)               132.34 to 134.06 (1.72)   equal
-H-tree wire on M6 and M7                        99.2 to 99.4%
-overflow at global route                        none over the physical tracks (1,318 gcell
-                                                edges above the 25% reserve)
-router violations                               0                         none
-hold cells                                      1,667, 135.1 um2, 1.86%   under 10%
-standard cells                                  52,830, 7,263.9 um2 (fillers, decaps, taps
-                                                left out)
-SLVT share at placement                         0%                        28% at most
-wire                                            500,006 um, 567,683 vias
-=============================================== ============ ============ ==============
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - FF
+     - target
+   * - setup WNS / TNS (ps)
+     - +32.8 / 0
+     - +229.2 / 0
+     - met
+   * - hold WNS / TNS (ps)
+     - +6.9 / 0
+     - -4.3 / -22.5
+     - met
+   * - insertion, core_clk pin to any register (ps)
+     - 418.9
+     - 241.1
+     - 595 at most
+   * - skew over the domain, slices included (ps)
+     - 18.1
+     - 16.6
+     - 100 at most
+   * - tap spread, layout timer (ps)
+     - 2.7
+     - 1.6
+     - 10 at most
+   * - tap spread, tap check (ps)
+     - 2.8
+     - 1.8
+     - 10 at most
+   * - routed H-tree branch lengths (um)
+     - 132.34 to 134
+     - .06 (1.72)
+     - equal
+   * - H-tree wire on M6 and M7
+     - 99.2 to 99.4%
+     -
+     -
+   * - overflow at global route
+     - none over the edges above t
+     - physical tra he 25% reserv
+     - cks (1,318 gcell e)
+   * - router violations
+     - 0
+     -
+     - none
+   * - hold cells
+     - 1,667, 135.1
+     - um2, 1.86%
+     - under 10%
+   * - standard cells
+     - 52,830, 7,263 left out)
+     - .9 um2 (fille
+     - rs, decaps, taps
+   * - SLVT share at placement
+     - 0%
+     -
+     - 28% at most
+   * - wire
+     - 500,006 um, 5
+     - 67,683 vias
+     -
 
 At global route, after its repair: setup +29.7 ps (SS), hold +3.2 ps (SS) and +2.3 ps (FF).
 

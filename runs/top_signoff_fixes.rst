@@ -1,5 +1,5 @@
 Top layout after the first whole sign-off: port buffers, scan port exceptions and the tap buffer
-==============================================================================================
+================================================================================================
 
 The first whole sign-off of the routed top failed two items of the layout's own. Eight ports met
 a slice pin with nothing between::
