@@ -72,10 +72,11 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # Slice grid
 # The slices keep their supply pins on M5, so each M8 strap joins the pins of its net below it. These
-# stacks keep to two rows of cuts as well: a stack under the full strap lands on M6 1.5 um tall, which
-# breaks the deck's 640 nm maximum width of M6 (M6.W.2).
+# stacks keep to six rows of cuts, which land on M6 under 0.5 um tall: a stack under the full strap lands
+# 1.5 um tall, which breaks the deck's 640 nm maximum width of M6 (M6.W.2), and two rows left too few cuts
+# for the 2% drop budget.
 define_pdn_grid -name slice -macro -cells oct_slice -voltage_domains CORE
-add_pdn_connect -grid slice -layers {M5 M8} -cut_pitch 0.078 -max_rows 2
+add_pdn_connect -grid slice -layers {M5 M8} -cut_pitch 0.078 -max_rows 6
 
 pdngen
 
