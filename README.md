@@ -13,9 +13,12 @@ The picture is written by `make top-routed-image` from the routed top of run T7.
 
 ## Status
 
-The design is **not signed off**. Both levels reach GDS. The slice's whole sign-off run and the top's whole run
-each leave failing items, listed below and in `signoff/pending`, and the project's own checks of flat timing and
-idle power have not yet passed. The RTL is frozen (see below).
+The slice `oct_slice` is **signed off**: its whole sign-off run gave SIGNOFF PASS (run S5-so4, commit 4a1e53d,
+record in `runs/slice_signoff_2.rst`). The top `oct_top` is **not signed off**. Its last whole run (T9-so) passed 28 checks,
+every check up to the static IR drop, which missed its 2% share after a DRC fix cut the slices' power stacks; the
+stacks were widened again and the drop then read 0.42% (sign-off `ir` on the rebuilt layout, T10). A whole run
+of the top on T10 is the next step, and its items stand in `signoff/pending` until then. The project's own
+checks all pass on the routed layouts.
 
 RTL freeze: from commit 18b4526 on, an RTL change needs a reason from a report, a review or a failing test,
 written in its commit. The slice outline is 93.636 x 63.180 um (core 92.556 x 62.100 um, 52.7% routed), and the
@@ -28,31 +31,30 @@ figure, "flow" a figure from the layout flow's timer, "check" one of the project
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock | 943 ps | slice setup slack +106.7 ps at SS | sign-off, run S5-so |
-| | | top setup slack +32.8 ps at SS inside the block; scan ports failed, since fixed in the constraints | flow and sign-off, run T7 |
-| hold at SS and FF, 5% OCV | met | slice +10.4 ps, top +9.8 ps (worst corner) | sign-off, S5-so and T7 |
-| uncertainty, port budgets, derates | 28 / 8 ps, 380, 470, 5 ns | constraints held to the limits | sign-off sdc, both levels |
-| utilization per slice | 53% | 52.7% | flow, S5 |
-| channels between slices | at most 12 um | 10.8 um | flow, T7 |
-| SLVT share | at most 28% per level | 0% at both levels | flow, S5 and T7 |
-| insertion delay | at most 595 ps | 418.9 ps at SS, 241.1 ps at FF | flow, T7 |
-| skew | at most 100 ps | 18.1 ps at SS | flow, T7 |
-| tap arrivals | within 10 ps | 2.8 ps at SS, 1.8 ps at FF | check `tap_arrival`, T7 |
-| hold buffers | under 10% of cell area | slice 5.0%, top 1.86% | flow, S5 and T7 |
-| idle power | at most 15% of workload power | not measured yet | |
-| static IR drop | 3%: 2% top, 1% slice | top passed its 2% | sign-off ir, T7 |
+| core clock, setup at SS, 5% OCV | 943 ps | slice +106.7 ps; top +61.6 ps; flat across both levels +73.4 ps | sign-off S5-so4 and T8, check `flat_timing` on T9 |
+| hold at SS and FF | met | slice +10.4 ps, top +9.9 ps; flat +10.1 ps at FF | sign-off S5-so4 and T8, check `flat_timing` on T9 |
+| uncertainty, port budgets, derates | 28 / 8 ps, 380, 470, 5 ns | held to the limits | sign-off `sdc`, both levels |
+| utilization per slice | 53% | 52.7% | check `utilization`, S5 |
+| channels between slices | at most 12 um | 10.26 um | check `utilization`, T9 |
+| SLVT share | at most 28% per level | 0% at both levels | check `slvt_share`, S5 and T9 |
+| insertion delay, pin to any flop | at most 595 ps | 403.9 ps at SS, 236.0 ps at FF | check `clock_tree`, T9 |
+| skew across the domain | at most 100 ps | 17.8 ps at SS, 19.0 ps at FF | check `clock_tree`, T9 |
+| tap arrivals | within 10 ps | 2.6 ps at SS, 1.6 ps at FF | check `tap_arrival`, T8 |
+| hold buffers | under 10% of cell area | slice 5.74%, top 1.93% | check `hold_buffers`, S5 and T9 |
+| idle power | at most 15% of workload power | 0.4% (0.230 of 57.470 mW of cell power) | check `idle_power`, T9 |
+| static IR drop | 2% top, 1% slice | top 0.42% (VDD); slice 0.51% | sign-off `ir`, T10 and S5-so4 |
 | latency, uncontended head | at most 16 cycles | 14 cycles (12 while awake) | testbench, `bench_head_latency_cycles` |
 | throughput | 2 descriptors a cycle | 2.0 | testbench, `bench_desc_per_cycle` |
-| cells | 22,000 per slice, 15,000 top | 10,016 per slice, 28,084 top (synthesized) | sign-off size |
-| flat timing across both levels | met | not run on the routed layouts yet | |
+| cells | 22,000 per slice, 15,000 top | 10,016 per slice, 28,084 top (synthesized) | sign-off `size` |
+
+Every figure on a path through the register files rests on their typical-only timing view and is an estimate.
 
 ## Open items
 
-- Mutant bars at both levels (80% and 70% against 85%): the bench does not yet reach the survivors.
-- Top: gate-level runs failed because the bench judged the outputs before the first reset; DRC rule M6.W.2 at
-  the power grid's via stacks along the spine; a buffer is missing on eight scan input ports.
-- Flat timing, idle power and the other project checks in `checks/` have not yet run on the routed layouts.
-- Estimates: every figure on a path through the register files rests on their typical-only timing view.
+- The top's whole sign-off run on its final layout (T10).
+- The slice is about 10,000 cells against its 22,000 estimate, and the top 28,000 against 15,000. `WINDOW` is at
+  its largest value, 64.
+- The stream script of the GDS merge has no bad-input case kept in `tests/cases/`.
 
 ## Building
 
