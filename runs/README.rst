@@ -34,7 +34,7 @@ T8      top      ECO, GDS              +62 (so)   0       +9.9    none      0   
 T9      top      ECO, GDS, power       -6.3       -6.3    +1.3    none      0         7,223      ``top_signoff_2.rst``
                  stacks cut to 2 rows
 T9-so   top      sign-off, whole       +70.2      0       +9.8    none      0         7,223      ``top_signoff_2.rst``
-T10     top      ECO, GDS, six rows    +9.2       0       +0.5    none      pending   7,245      ``top_signoff_2.rst``
+T10     top      ECO, GDS, six rows    +9.2       0       +0.5    none      0         7,245      ``top_signoff_2.rst``
 ======= ======== ===================== ========== ======= ======= ========= ========= ========== ==============================
 
 The slice runs S2 to S5 used the synthesized netlist of 10,020 cells. T7 read a copy of the slice views of S5.

@@ -20,7 +20,8 @@ M6 width rule. The verdict was SIGNOFF FAIL with 28 checks passed and one failed
 Diagnosis. The worst points sit inside slices, where the top feeds each slice's M5 supply pins from its M8
 straps. Two rows of cuts per stack left too little via area between the mesh and the slices.
 
-Fix. Six rows of cuts (commit 90837b1). The stack then lands on M6 under 0.5 um tall, inside the 640 nm rule, and
+Fix. Six rows of cuts (commit 90837b1). The stack then lands on M6 under 0.5 um tall, inside the 640 nm rule (drc
+passed on T10 in the same run, on 155 of the 775 windows that the deck drew), and
 an ``--only ir,drc`` run on the rebuilt layout T10 read:
 
 ============== ================== ==================
