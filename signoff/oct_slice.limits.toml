@@ -2,8 +2,8 @@
 kind = "block"
 kit = "asap7"
 
-# planned size ceiling: twice the 22,000-cell estimate
-cells = 44000
+# planned size: twice the 10,000 cells of the slice at WINDOW 64
+cells = 20000
 
 # 1% of the 3% static drop budget; the top keeps 2%
 [limits]
@@ -29,3 +29,9 @@ top_supply_layer = "M5"
 [power]
 macro_mw.fakeregfile_128x64 = 3.0
 macro_mw.fakeregfile_64x64 = 3.0
+
+# slice outline at 53% utilization, fixed at RTL freeze: 93.636 x 63.180 um
+[[goal]]
+figure = "die_area_um2"
+min = 5890
+max = 5920

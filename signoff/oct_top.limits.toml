@@ -2,7 +2,7 @@
 kind = "block"
 kit = "asap7"
 
-# planned size ceiling for the top's own logic: twice the 15,000-cell estimate
+# planned size of the top's own logic, which synthesizes to about 28,000 cells
 cells = 30000
 
 # 2% of the 3% static drop budget; each slice keeps 1%
@@ -105,3 +105,9 @@ min = 2.0
 [[goal]]
 figure = "bench_head_latency_cycles"
 max = 16
+
+# die outline around the slice outlines, the spine and the channels, fixed at RTL freeze: 249.372 x 300.780 um
+[[goal]]
+figure = "die_area_um2"
+min = 74700
+max = 75010
