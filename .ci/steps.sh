@@ -45,6 +45,7 @@ step top_synthesis make synth-oct_top
 step top_early signoff_partial "$log_dir/oct_top_early" signoff/oct_top.toml --early build/oct_top/synth/oct_top.v
 step slice_floorplan_check make slice-check
 step slice_floorplan_check_fault make slice-check-fault
+step gds_stream_fault make gds-stream-fault
 
 echo "CI: $passed passed, $failed failed"
 if [ "$failed" -gt 0 ]; then
