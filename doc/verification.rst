@@ -58,10 +58,10 @@ latency                                in the ``latency`` run, a head record is 
 back to back                           in the ``backpressure`` run, packets of one domain offered back to back on
                                        each lane while both release lanes are ready half the time never wait
                                        for ``desc*_ready``, because their records leave faster than they form
-merge fairness                         in the ``backpressure`` run, with every slice backlogged and only lane 0
-                                       ready, lane 0 transfers at most 16 records of other slices between two
-                                       records of a slice that has records due, unless lane 1 holds one of its
-                                       records
+merge fairness                         in the ``backpressure`` run, with every slice backlogged and one release
+                                       lane ready, that lane transfers at most 16 records of other slices
+                                       between two records of a slice that has records due, unless the other
+                                       lane holds one of its records. It is checked once for each lane.
 ====================================== ===========================================================================
 
 A run ends with ``BENCH PASS`` as its last line when no check failed. Each failure prints a line starting with
@@ -85,20 +85,20 @@ from time 0 for their minimum lengths, checks that the lanes become ready within
      - both lanes busy in every cycle for 2,400 cycles, each descriptor a whole message at the head of its domain. Lane 0 serves slices 0 to 3 and lane 1 slices 4 to 7 in turn, then each lane one slice, with one domain back to back on lane 0. Prints ``desc_per_cycle`` over 2,000 cycles, then idles for 1,500 cycles so that the clocks can stop.
      - Throughput, R4, S5. The power workload.
    * - latency
-     - uncontended head messages on every slice from both lanes, a     L head completed by its second packet, a head that releases a     S run, descriptors after the block has slept, descriptors on one or both lanes at every offset from 0 to 63 idle cycles, register reads while asleep, and a record held by ``cmpl_ready`` low across a sleep. Prints ``head_latency_cycles``.
-     - atency, Clocks and idle, R1, R7, 2
+     - uncontended head messages on every slice from both lanes, a head completed by its second packet, a head that releases a run, descriptors after the block has slept, descriptors on one or both lanes at every offset from 0 to 63 idle cycles, register reads while asleep, and a record held by ``cmpl_ready`` low across a sleep. Prints ``head_latency_cycles``.
+     - Latency, Clocks and idle, R1, R7, S2
    * - ordering
-     - the example of the specification, back-to-back packets on one slot and on alternating slots, out-of-order arrival, runs up    m to a full window, required and not-required messages (also at   m the head), every drop class with the error flag that follows,   R ``SLOT_FLUSH`` of required and not-required messages at and behind the head and of slots that match nothing, ``DOMAIN_INIT`` refused and accepted, a run across the wrap of the sequence numbers, both lanes on one slice in every cycle, one message and one domain on both lanes in the same cycle, commands against traffic of the same slice, the register map with unmapped addresses and writes to read-only registers, the bypass sequence Z, A, B in four variants, and the six model counterexamples. Then, on every slice, an overrun of a known end by a length with one bit set for each of bits 1 to 15, and a malformed packet that would have finished its message. Then every one of the 512 domains releases a run of two, with local domain 63 of each slice started at ``0xFFF0`` plus the slice number and run across the wrap. Last, ``CMD_ARG`` is written in every slice and read back with ``CMD`` and ``ACCEPTED``.
-     - Messages, Drops, Flushing a essage, Ordering where requests eet, Commands, Registers, R2, 11, S1, S3, S4
+     - the example of the specification, back-to-back packets on one slot and on alternating slots, out-of-order arrival, runs up to a full window, required and not-required messages (also at the head), every drop class with the error flag that follows, ``SLOT_FLUSH`` of required and not-required messages at and behind the head and of slots that match nothing, ``DOMAIN_INIT`` refused and accepted, a run across the wrap of the sequence numbers, both lanes on one slice in every cycle, one message and one domain on both lanes in the same cycle, commands against traffic of the same slice, the register map with unmapped addresses and writes to read-only registers, the bypass sequence Z, A, B in four variants, and the six model counterexamples. Then, on every slice, an overrun of a known end by a length with one bit set for each of bits 1 to 15, and a malformed packet that would have finished its message. Then every one of the 512 domains releases a run of two, with local domain 63 of each slice started at ``0xFFF0`` plus the slice number and run across the wrap. Last, ``CMD_ARG`` is written in every slice and read back with ``CMD`` and ``ACCEPTED``.
+     - Messages, Drops, Flushing a message, Ordering where requests meet, Commands, Registers, R2, R11, S1, S3, S4
    * - backpressure
-     - four rounds of random traffic on 32 domains, each a batch of up to eight messages per domain in up to four packets, shuffled, with faults injected (malformed, repeated, out of window, tag mismatch), under independent random ``cmpl0_ready`` and ``cmpl1_ready``. After each round the bench flushes stuck messages and sends the missing ones. Then five bursts per slice held by ``cmpl_ready`` low for 150 cycles, each followed by 150 idle cycles, and one descriptor then idle. Then two slices at a time, one on each lane, get 40 head messages each with both release lanes held, until their input queues are full and the lanes stop. Then all eight slices are backlogged and released on lane 0 alone for the merge fairness check, after lane 0 has been filled with records of slice 4 so that lane 1 holds slices 5 to 7. Last, 400 packets of one domain on each lane, four to a message, under random ``cmpl_ready``.
+     - four rounds of random traffic on 32 domains, each a batch of up to eight messages per domain in up to four packets, shuffled, with faults injected (malformed, repeated, out of window, tag mismatch), under independent random ``cmpl0_ready`` and ``cmpl1_ready``. After each round the bench flushes stuck messages and sends the missing ones. Then five bursts per slice held by ``cmpl_ready`` low for 150 cycles, each followed by 150 idle cycles, and one descriptor then idle. Then two slices at a time, one on each lane, get 40 head messages each with both release lanes held, until their input queues are full and the lanes stop. Then all eight slices are backlogged and released on one lane alone for the merge fairness check, first on lane 0 and then on lane 1. Before each release the lane to be released holds records of slice 4 and the other lane records of slices 5 to 7, so that the released lane serves slices 0 to 4. Last, 400 packets of one domain on each lane, four to a message, under random ``cmpl_ready``.
      - R1, R3, Drops, Flushing a message
    * - resets
-     - core reset alone, idle and in mid-traffic, with a descriptor    R and a register access in the first cycle after it. Before the idle one every slice holds an open message on slot 127, a done message behind the head and an error flag in local domain 63, which ``DOMAIN_READ`` and ``SLOT_READ`` show cleared after the clear. Register reset alone in mid-traffic and mid-access; core reset at eight phases of the cycle with both lanes held valid; both resets together at their minimum lengths during traffic and an access; register reset while the access waits for the core reset, then a read in the first register cycle after; a ``SLOT_READ`` of a dirty slot and a write, each held through the core reset and performed after the clear
-     - esets, R1, R5, R6
+     - core reset alone, idle and in mid-traffic, with a descriptor and a register access in the first cycle after it. Before the idle one every slice holds an open message on slot 127, a done message behind the head and an error flag in local domain 63, which ``DOMAIN_READ`` and ``SLOT_READ`` show cleared after the clear. Register reset alone in mid-traffic and mid-access; core reset at eight phases of the cycle with both lanes held valid; both resets together at their minimum lengths during traffic and an access; register reset while the access waits for the core reset, then a read in the first register cycle after; a ``SLOT_READ`` of a dirty slot and a write, each held through the core reset and performed after the clear
+     - Resets, R1, R5, R6
    * - crossing
-     - each reset swept across a register access, starting in each of  R its 12 register cycles at a different phase, for the register reset, the core reset and both together, with reads and writes in turn and a read in the first register cycle after each
-     - esets, Register port, R6
+     - each reset swept across a register access, starting in each of its 12 register cycles at a different phase, for the register reset, the core reset and both together, with reads and writes in turn and a read in the first register cycle after each
+     - Resets, Register port, R6
 
 Where the specification leaves an outcome free, the bench accepts each allowed outcome and nothing else. A write
 cut off by the register reset may have taken effect or not. A read or write that meets the core reset may have
@@ -194,9 +194,9 @@ The bench takes these readings where the interface document could be read in mor
 #. The clocks stop within 64 cycles of the last activity at the ports, counted from the last edge at which a
    descriptor or record was offered, a record was still due from the model, or ``reg_req`` or ``reg_ack`` was
    high. The bench sees the stop as both descriptor lanes not ready.
-#. The specification does not bound how long the merge may pass over a slice. The bench assumes that each
-   release lane serves the slices whose records wait by round robin, so that a slice with records due waits
-   for at most 16 records of other slices on a ready lane, unless the other lane holds one of its records.
+#. A lane passes over a slice each time it transfers a record of another slice while the model still has a
+   record of that slice due. The records that the held lane holds are taken to be its first three transfers
+   once it is ready again, and the slices of those records are left out of the merge fairness check.
 
 Running the bench
 -----------------
@@ -214,6 +214,12 @@ run is started as ``obj_dir/Voct_top_tb +test=ordering +period_ns=0.943``. A bui
 with ``+verilator+rand+reset+2`` (or ``+1`` for all ones), starts the design from a random state, as the netlist
 runs of sign-off do.
 
+The merge fairness check must fail on a copy of the RTL with
+``tests/cases/bench_merge_lane1_fixed_priority.patch`` applied, in which lane 1 searches from station 0 in every
+cycle. The top's sign-off configuration plants it as a fault, so every whole run checks that the bench then fails.
+By hand, the ``backpressure`` run (seed 2) reported that lane 1 passed over slice 4 64 times, while the lane 0
+check still passed.
+
 Each run takes under a second of processor time on the RTL and simulates less than 60 us. The six runs together
 take about 2 s on the RTL and about 40 s on the final netlist.
 
@@ -224,6 +230,7 @@ The bench does not check the busy flags, whether the clocks actually stop (it se
 drop ready), scan, or timing. It puts one message on two slots only in the ``flush_behind_window`` sequence, and
 never sends an offset near 2^32, where the end of a message would not fit in 32 bits. A ``SLOT_FLUSH`` or
 ``DOMAIN_INIT`` against traffic of its own domain, whose outcome depends on when it runs, is not sent. Counter wrap
-at 2^32 is not reached. Records with ``WINDOW`` below 64 are predicted by the model but have only been run with the
+at 2^32 is not reached. Merge fairness is checked only with one release lane ready and every slice backlogged, not
+with both lanes ready. Records with ``WINDOW`` below 64 are predicted by the model but have only been run with the
 default of 64. The fill of each slice checks the records that follow, not how many descriptors the slice holds,
 because the specification does not give its queue depths.

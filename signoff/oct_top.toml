@@ -83,3 +83,8 @@ scheme = "static"
 from = ["scan_in"]
 modes = ["func"]
 reason = "scan inputs reach only the scan pins of the chain heads, which functional mode leaves unselected with scan_en held at 0; shift mode times them on the chains' clocks"
+
+# Bench faults
+[[fault]]
+patch = "tests/cases/bench_merge_lane1_fixed_priority.patch"
+fails = "bench"

@@ -146,12 +146,14 @@ module oct_top_tb;
   bit           count_lane_waits;
   int           lane_waits[2];
 
-  // Merge fairness
+  // Merge fairness, one lane at a time
   localparam int FAIR_GAP = 16;
   bit           fairness_window;
-  int           passed_over[SLICES];
-  int           passed_over_max[SLICES];
-  int           lane1_first_slices[$];
+  int           fairness_lane;
+  int           passed_over[2][SLICES];
+  int           passed_over_max[2][SLICES];
+  longint       passed_over_cycle[2][SLICES];
+  int           held_slices[$];
 
   // Descriptor lanes
   typedef struct {
@@ -317,18 +319,21 @@ module oct_top_tb;
       expected_per_slice[slice]--;
     end
 
-    // Merge fairness: count how often lane 0 passes over each slice that still has records due
-    if (fairness_window && lane == 0) begin
+    // Merge fairness: count how often the lane under test passes over each slice that still has records due
+    if (fairness_window && lane == fairness_lane) begin
       for (int other = 0; other < SLICES; other++) begin
         if (other == slice) begin
-          passed_over[other] = 0;
+          passed_over[lane][other] = 0;
         end else if (expected_per_slice[other] != 0) begin
-          passed_over[other]++;
-          if (passed_over[other] > passed_over_max[other]) passed_over_max[other] = passed_over[other];
+          passed_over[lane][other]++;
+          if (passed_over[lane][other] > passed_over_max[lane][other]) begin
+            passed_over_max[lane][other] = passed_over[lane][other];
+            passed_over_cycle[lane][other] = cycle;
+          end
         end
       end
     end
-    if (!fairness_window && lane == 1 && lane1_first_slices.size() < 3) lane1_first_slices.push_back(slice);
+    if (!fairness_window && lane != fairness_lane && held_slices.size() < 3) held_slices.push_back(slice);
   endfunction
 
   // Activity that keeps the clocks running, from the ports and the records still due
@@ -1843,21 +1848,28 @@ module oct_top_tb;
     end
   endtask
 
-  // Every slice holds a backlog while only lane 0 is ready. Each slice that lane 1 does not block must be
-  // served by lane 0 at least once in every FAIR_GAP of its transfers, from the round robin of eight stations.
-  // Lane 0 is first filled with records of slice 4, so that lane 1 takes slices 5 to 7 and leaves the low
-  // slices, where the round robin pointer starts, to lane 0.
-  task automatic merge_fairness();
+  // Every slice holds a backlog while only one release lane is ready. Each slice that the other lane does not
+  // block must be served by the ready lane at least once in every FAIR_GAP of its transfers, from the round
+  // robin of eight stations. The ready lane is first given three records of slice 4 and the held lane one
+  // record each of slices 5 to 7, so that the ready lane serves slices 0 to 4. A lone record goes to lane 0
+  // while lane 0 has room, so lane 0 is always filled first.
+  task automatic merge_fairness(int lane);
+    int other_lane;
     int domain;
     int worst;
     int worst_slice;
 
+    other_lane = 1 - lane;
     cmpl_ready_percent[0] = 0;
     cmpl_ready_percent[1] = 0;
-    for (int i = 0; i < 3; i++) send_whole(1, domain_of(4, 20), 48 + i);
-    wait_cycles(60);
-    for (int slice = 5; slice < SLICES; slice++) send_whole(1, domain_of(slice, 20), 48);
-    wait_cycles(60);
+    for (int step = 0; step < 2; step++) begin
+      if (step == lane) begin
+        for (int i = 0; i < 3; i++) send_whole(1, domain_of(4, 20), 48 + i);
+      end else begin
+        for (int slice = 5; slice < SLICES; slice++) send_whole(1, domain_of(slice, 20), 48);
+      end
+      wait_cycles(60);
+    end
     for (int i = 0; i < 16; i++) begin
       for (int slice = 0; slice < SLICES; slice++) begin
         domain = domain_of(slice, 16 + i % 4);
@@ -1866,32 +1878,37 @@ module oct_top_tb;
     end
     wait_cycles(300);
 
-    foreach (passed_over[slice]) passed_over[slice] = 0;
-    foreach (passed_over_max[slice]) passed_over_max[slice] = 0;
-    lane1_first_slices.delete();
+    for (int slice = 0; slice < SLICES; slice++) begin
+      passed_over[lane][slice] = 0;
+      passed_over_max[lane][slice] = 0;
+      passed_over_cycle[lane][slice] = 0;
+    end
+    held_slices.delete();
+    fairness_lane = lane;
     fairness_window = 1;
-    cmpl_ready_percent[0] = 100;
+    cmpl_ready_percent[lane] = 100;
     wait_cycles(120);
     fairness_window = 0;
-    cmpl_ready_percent[1] = 100;
-    while (lane1_first_slices.size() < 3 && expected_total != 0) wait_cycles(1);
-    wait_lanes_empty("merge fairness");
-    wait_records("merge fairness");
+    cmpl_ready_percent[other_lane] = 100;
+    while (held_slices.size() < 3 && expected_total != 0) wait_cycles(1);
+    wait_lanes_empty($sformatf("merge fairness on lane %0d", lane));
+    wait_records($sformatf("merge fairness on lane %0d", lane));
 
-    // Slices whose records lane 1 held are blocked from lane 0 by the cross-lane rule
+    // Slices whose records the held lane kept are blocked from the ready lane by the cross-lane rule
     worst = 0;
     worst_slice = -1;
     for (int slice = 0; slice < SLICES; slice++) begin
-      if (slice inside {lane1_first_slices}) continue;
-      if (passed_over_max[slice] > worst) begin
-        worst = passed_over_max[slice];
+      if (slice inside {held_slices}) continue;
+      if (passed_over_max[lane][slice] > worst) begin
+        worst = passed_over_max[lane][slice];
         worst_slice = slice;
       end
     end
-    $display("merge fairness: lane 0 passed over a waiting slice at most %0d times (slice %0d), lane 1 held %p",
-             worst, worst_slice, lane1_first_slices);
+    $display("merge fairness: lane %0d passed over a waiting slice at most %0d times (slice %0d), lane %0d held %p",
+             lane, worst, worst_slice, other_lane, held_slices);
     if (worst > FAIR_GAP) begin
-      fail($sformatf("lane 0 passed over slice %0d %0d times while it had records waiting", worst_slice, worst));
+      fail($sformatf("lane %0d passed over slice %0d %0d times in a row, up to cycle %0d, while it had records due",
+                     lane, worst_slice, worst, passed_over_cycle[lane][worst_slice]));
     end
   endtask
 
@@ -1944,7 +1961,8 @@ module oct_top_tb;
     random_rounds(4, 8, "random round");
     release_bursts();
     fill_slices();
-    merge_fairness();
+    merge_fairness(0);
+    merge_fairness(1);
     back_to_back_under_backpressure();
 
     // One descriptor, then idle
@@ -2311,6 +2329,7 @@ module oct_top_tb;
     expected_total = 0;
     foreach (expected_per_slice[slice]) expected_per_slice[slice] = 0;
     fairness_window = 0;
+    fairness_lane = 0;
     count_lane_waits = 0;
     desc_transfers = 0;
     steps_issued = 0;
