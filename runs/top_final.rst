@@ -58,36 +58,36 @@ Results, from extracted parasitics unless marked:
      - 1.8
      - 10 at most
    * - routed H-tree branch lengths (um)
-     - 132.34 to 134
-     - .06 (1.72)
+     - 132.34 to 134.06 (1.72)
+     -
      - equal
    * - H-tree wire on M6 and M7
      - 99.2 to 99.4%
      -
      -
    * - overflow at global route
-     - none over the edges above t
-     - physical tra he 25% reserv
-     - cks (1,318 gcell e)
+     - none over the physical tracks (1,318 gcell edges above the 25% reserve)
+     -
+     -
    * - router violations
      - 0
      -
      - none
    * - hold cells
-     - 1,667, 135.1
-     - um2, 1.86%
+     - 1,667, 135.1 um2, 1.86%
+     -
      - under 10%
    * - standard cells
-     - 52,830, 7,263 left out)
-     - .9 um2 (fille
-     - rs, decaps, taps
+     - 52,830, 7,263.9 um2 (fillers, decaps, taps left out)
+     -
+     -
    * - SLVT share at placement
      - 0%
      -
      - 28% at most
    * - wire
-     - 500,006 um, 5
-     - 67,683 vias
+     - 500,006 um, 567,683 vias
+     -
      -
 
 At global route, after its repair: setup +29.7 ps (SS), hold +3.2 ps (SS) and +2.3 ps (FF).
