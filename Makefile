@@ -6,6 +6,7 @@ include tools/tools.mk
 include flow/synth.mk
 include flow/oct_slice/flow.mk
 include flow/oct_top/flow.mk
+include flow/views.mk
 -include model/model.mk
 -include checks/checks.mk
 
