@@ -7,6 +7,7 @@ include flow/synth.mk
 include flow/oct_slice/flow.mk
 include flow/oct_top/flow.mk
 include flow/views.mk
+include flow/signoff.mk
 -include model/model.mk
 -include checks/checks.mk
 

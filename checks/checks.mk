@@ -157,7 +157,7 @@ SCAN_SLICE_NET ?= $(firstword $(wildcard $(SLICE_FINAL_NET)) $(SLICE_PLACED_NET)
 SCAN_TOP_NET   ?= $(firstword $(wildcard $(TOP_FINAL_NET)) $(ESTIMATE_TOP_NET))
 SCAN_MODELS     = $(addprefix --model ,$(CHECK_CELL_MODELS) $(MACRO_MODELS))
 
-check-scan-shift: $(CHECKS_BUILD)/cells/cells.v $(if $(wildcard $(TOP_FINAL_NET)),,check-estimates)
+check-scan-shift: $(CHECKS_BUILD)/cells/cells.v $(if $(filter $(ESTIMATE_TOP_NET),$(SCAN_TOP_NET)),check-estimates)
 	python3 checks/scan_shift.py --top oct_slice --netlist $(SCAN_SLICE_NET) $(SCAN_MODELS) \
 	  --report $(SLICE_CHAINS) --build $(CHECKS_BUILD)/scan/oct_slice --threads $(CHECK_THREADS)
 	python3 checks/scan_shift.py --top oct_top --netlist $(SCAN_TOP_NET) --netlist $(SCAN_SLICE_NET) $(SCAN_MODELS) \
@@ -185,9 +185,14 @@ define xprop_run
 	  { tail -3 $(CHECKS_BUILD)/xprop/$(2).log; echo "FAIL xprop $(2) (exit $$status)"; exit 1; }
 endef
 
+# The synthesized netlists by default. Sign-off names the routed ones, whose tap, fill and decap cells the
+# kit models cover too.
+XPROP_SLICE_NET ?= $(SLICE_SYNTH_NET)
+XPROP_TOP_NET   ?= $(TOP_SYNTH_NET)
+
 check-xprop: $(CHECKS_BUILD)/cells/kit.v
-	$(call xprop_run,slice,slice,$(SLICE_SYNTH_NET))
-	$(call xprop_run,top,top,$(TOP_SYNTH_NET) $(SLICE_SYNTH_NET))
+	$(call xprop_run,slice,slice,$(XPROP_SLICE_NET))
+	$(call xprop_run,top,top,$(XPROP_TOP_NET) $(XPROP_SLICE_NET))
 
 # Idle power
 # The testbench's workload runs on both levels' netlists in the simulator, and the power of its steady

@@ -1,0 +1,141 @@
+# Sign-off of both levels from the RTL
+SIGNOFF_DIR     := build/signoff
+SIGNOFF_LOGS    := $(SIGNOFF_DIR)/logs
+SIGNOFF_JOBS    := 8
+# A release run leaves nothing open: any row in signoff/pending fails it.
+SIGNOFF_FLAGS   := --release
+HANDOFF_REPORTS := build/handoff/reports
+
+# Parts run their targets one at a time, whatever -j the call was given, so that every tool keeps the
+# thread count that its own target pins.
+SIGNOFF_MAKE = $(MAKE) --no-print-directory -j1
+
+.PHONY: signoff signoff-build signoff-runs signoff-checks signoff-reports signoff-summary signoff-summary-fault
+
+# One step
+# Arguments: name, command, log file, and "stop" where a failure must end the part. The output goes to the
+# screen and the log, and the exit status and wall time to the step's status file, which the summary reads.
+define signoff_step
+	@mkdir -p $(SIGNOFF_LOGS) $(dir $(or $(3),$(SIGNOFF_LOGS)/$(1).log))
+	@rm -f $(SIGNOFF_LOGS)/$(1).status
+	@touch $(SIGNOFF_LOGS)/$(1).start
+	@echo "== $(1)"
+	@start=$$(date +%s); { $(2); } 2>&1 | tee $(or $(3),$(SIGNOFF_LOGS)/$(1).log); status=$${PIPESTATUS[0]}; \
+	  echo "exit $$status seconds $$(($$(date +%s) - start))" > $(SIGNOFF_LOGS)/$(1).status; \
+	  echo "== $(1): exit $$status"$(if $(4),; exit $$status)
+endef
+
+# Ends a part with a failure where one of its steps failed or left no status
+define signoff_part_result
+	@failed=""; for step in $(1); do grep -qx 'exit 0 seconds [0-9]*' $(SIGNOFF_LOGS)/$$step.status 2>/dev/null \
+	  || failed="$$failed $$step"; done; \
+	  if [ -n "$$failed" ]; then echo "failed steps:$$failed"; exit 1; fi
+endef
+
+# Whole run
+# A failed part is judged by the summary, so the recipe goes on to it in every case. The checks and the
+# sign-off runs need the new layouts, so a failed build leaves them out, and the summary shows them as not run.
+signoff:
+	@rm -rf $(SIGNOFF_LOGS) $(HANDOFF_REPORTS)
+	@mkdir -p $(SIGNOFF_LOGS) $(HANDOFF_REPORTS)
+	@touch $(SIGNOFF_LOGS)/signoff.start
+	@if $(SIGNOFF_MAKE) signoff-build; then \
+	  $(SIGNOFF_MAKE) signoff-runs; $(SIGNOFF_MAKE) signoff-checks; $(SIGNOFF_MAKE) signoff-reports; \
+	else echo "the build failed, so neither sign-off nor the checks ran"; fi; true
+	@$(SIGNOFF_MAKE) signoff-summary
+	$(MAKE) views
+
+# Build
+# Each level from its RTL to GDS, the slice's views from its routed layout, and the top with its ECO round.
+signoff-build:
+	$(call signoff_step,synth_oct_slice,$(SIGNOFF_MAKE) synth-oct_slice,,stop)
+	$(call signoff_step,synth_oct_top,$(SIGNOFF_MAKE) synth-oct_top,,stop)
+	$(call signoff_step,slice_flow,$(SIGNOFF_MAKE) slice-gds,,stop)
+	$(call signoff_step,slice_views,$(SIGNOFF_MAKE) slice-views,,stop)
+	$(call signoff_step,top_flow,$(SIGNOFF_MAKE) top-eco top-final,,stop)
+	$(call signoff_step,top_gds,$(SIGNOFF_MAKE) top-gds,,stop)
+
+# Bump feed points
+# The top's power-grid stage writes them, and the top's sign-off configuration reads this copy.
+TOP_BUMPS := signoff/oct_top_bumps.toml
+
+$(TOP_BUMPS): $(TOP_LAYOUT_DIR)/pdn.odb FORCE
+	@grep -q '^sources.VDD = ' $(TOP_REPORT_DIR)/power_sources.toml && grep -q '^sources.VSS = ' $(TOP_REPORT_DIR)/power_sources.toml \
+	  || { echo "no VDD and VSS feed points in $(TOP_REPORT_DIR)/power_sources.toml"; exit 1; }
+	@{ echo "# Bump feed points of the top's M8 and M9 mesh, written by flow/oct_top/pdn.tcl into"; \
+	  echo "# $(TOP_REPORT_DIR)/power_sources.toml and copied here by make signoff."; \
+	  echo "[power]"; cat $(TOP_REPORT_DIR)/power_sources.toml; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; echo "$@ matches the layout"; \
+	  else mv $@.new $@; echo "$@ rewritten from $(TOP_REPORT_DIR)/power_sources.toml"; fi
+
+# Sign-off runs
+# One level after the other, never side by side, since a whole run of the top takes most of the machine's
+# memory. The top's run waits for its bump file, which must match the layout.
+signoff-runs:
+	$(call signoff_step,signoff_oct_slice,signoff run signoff/oct_slice.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/oct_slice,$(HANDOFF_REPORTS)/signoff_oct_slice.txt)
+	$(call signoff_step,top_bumps,$(SIGNOFF_MAKE) $(TOP_BUMPS),,stop)
+	$(call signoff_step,signoff_oct_top,signoff run signoff/oct_top.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/oct_top,$(HANDOFF_REPORTS)/signoff_oct_top.txt)
+	$(call signoff_part_result,signoff_oct_slice top_bumps signoff_oct_top)
+
+# Project checks
+# Every check reads the final layouts and netlists of both levels.
+SIGNOFF_CHECK_STEPS := check_flat_timing check_clock_tree check_tap_arrival check_utilization check_slvt \
+                       check_hold_buffers check_idle_power check_scan_shift check_xprop
+
+signoff-checks:
+	$(call signoff_step,check_flat_timing,$(SIGNOFF_MAKE) check-flat-timing)
+	$(call signoff_step,check_clock_tree,$(SIGNOFF_MAKE) check-clock-tree)
+	$(call signoff_step,check_tap_arrival,$(SIGNOFF_MAKE) top-tap-check)
+	$(call signoff_step,check_utilization,$(SIGNOFF_MAKE) check-utilization)
+	$(call signoff_step,check_slvt,$(SIGNOFF_MAKE) check-slvt)
+	$(call signoff_step,check_hold_buffers,$(SIGNOFF_MAKE) check-hold-buffers)
+	$(call signoff_step,check_idle_power,$(SIGNOFF_MAKE) check-idle-power)
+	$(call signoff_step,check_scan_shift,$(SIGNOFF_MAKE) check-scan-shift SCAN_SLICE_NET=$(SLICE_FINAL_NET) SCAN_TOP_NET=$(TOP_FINAL_NET))
+	$(call signoff_step,check_xprop,$(SIGNOFF_MAKE) check-xprop XPROP_SLICE_NET=$(SLICE_FINAL_NET) XPROP_TOP_NET=$(TOP_FINAL_NET))
+	$(call signoff_part_result,$(SIGNOFF_CHECK_STEPS))
+
+# Hand-off reports
+lowercase = $(subst S,s,$(subst T,t,$(subst F,f,$(1))))
+
+# Entries are NAME=SOURCE=STEP. A source counts only when the step that writes it ran in this sign-off, so
+# an older copy never stands in for a missing one.
+HANDOFF_COPIES := tap_arrival.rpt=$(TOP_REPORT_DIR)/tap_arrival.rpt=check_tap_arrival \
+  idle_power.rpt=$(SIGNOFF_LOGS)/check_idle_power.log=check_idle_power \
+  $(foreach mode,func shift,$(foreach corner,SS FF, \
+    flat_$(mode)_$(call lowercase,$(corner)).rpt=$(CHECKS_BUILD)/flat/routed_$(mode)_$(corner).log=check_flat_timing)) \
+  $(foreach mode,func shift,$(foreach corner,SS TT FF, \
+    clock_tree_$(mode)_$(call lowercase,$(corner)).rpt=$(CHECKS_BUILD)/clock/routed_$(mode)_$(corner).log=check_clock_tree))
+
+handoff_copy = status=0; for entry in $(HANDOFF_COPIES); do \
+  IFS== read -r name source step <<< "$$entry"; \
+  if [ -s $$source ] && [ -f $(SIGNOFF_LOGS)/$$step.start ] && [ $$source -nt $(SIGNOFF_LOGS)/$$step.start ]; then \
+    cp $$source $(HANDOFF_REPORTS)/$$name && echo "copied $$name from $$source"; \
+  else echo "FAIL report $$name: $$source is missing or older than the step $$step of this run"; status=1; fi; \
+  done; exit $$status
+
+signoff-reports:
+	@mkdir -p $(HANDOFF_REPORTS)
+	$(call signoff_step,handoff_reports,$(handoff_copy))
+	$(call signoff_part_result,handoff_reports)
+
+# Summary
+signoff-summary:
+	@python3 flow/signoff_summary.py --logs $(SIGNOFF_LOGS) --reports $(HANDOFF_REPORTS) \
+	  --out $(HANDOFF_REPORTS)/checks_summary.txt
+
+# The summary must fail a check whose figure line is missing even where its PASS line is there. It runs on
+# the logs of the last sign-off, once as they are and once with one line taken out.
+SUMMARY_CASE := build/signoff/cases/missing_line
+
+signoff-summary-fault:
+	@test -f $(SIGNOFF_LOGS)/check_flat_timing.log || { echo "not run: no check logs in $(SIGNOFF_LOGS)"; exit 1; }
+	@python3 tests/cases/signoff_summary_missing_line.py $(SIGNOFF_LOGS) $(SUMMARY_CASE)/logs
+	@python3 flow/signoff_summary.py --logs $(SIGNOFF_LOGS) --reports $(HANDOFF_REPORTS) \
+	  --out $(SUMMARY_CASE)/unchanged.txt > /dev/null; \
+	  line=$$(grep -E '^flat_timing func FF +setup WNS .* hold WNS .* PASS$$' $(SUMMARY_CASE)/unchanged.txt) \
+	  && echo "unchanged: $$line" || { echo "the unchanged logs do not pass flat_timing func FF"; exit 1; }
+	@python3 flow/signoff_summary.py --logs $(SUMMARY_CASE)/logs --reports $(HANDOFF_REPORTS) \
+	  --out $(SUMMARY_CASE)/summary.txt > /dev/null; status=$$?; \
+	  line=$$(grep -E '^flat_timing func FF .* FAIL \(no hold WNS line\)$$' $(SUMMARY_CASE)/summary.txt); \
+	  if [ $$status -ne 0 ] && [ -n "$$line" ]; then echo "rejected: $$line"; grep '^SUMMARY' $(SUMMARY_CASE)/summary.txt; \
+	  else echo "NOT REJECTED (exit $$status), see $(SUMMARY_CASE)/summary.txt"; exit 1; fi

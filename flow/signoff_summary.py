@@ -1,0 +1,337 @@
+"""Summary of a make signoff run: the time and exit status of each step, and each check's figure and verdict."""
+
+import argparse
+import os
+import re
+import sys
+import time
+
+# Steps of make signoff, in the order it runs them
+BUILD_STEPS = ["synth_oct_slice", "synth_oct_top", "slice_flow", "slice_views", "top_flow", "top_gds"]
+RUN_STEPS = ["signoff_oct_slice", "top_bumps", "signoff_oct_top"]
+CHECK_STEPS = ["check_flat_timing", "check_clock_tree", "check_tap_arrival", "check_utilization", "check_slvt",
+               "check_hold_buffers", "check_idle_power", "check_scan_shift", "check_xprop"]
+REPORT_STEPS = ["handoff_reports"]
+PARTS = [("build", BUILD_STEPS), ("sign-off runs", RUN_STEPS), ("checks", CHECK_STEPS), ("reports", REPORT_STEPS)]
+
+LEVELS = ["oct_slice", "oct_top"]
+FLAT_SESSIONS = [(mode, corner) for mode in ("func", "shift") for corner in ("SS", "FF")]
+CLOCK_SESSIONS = [(mode, corner) for mode in ("func", "shift") for corner in ("SS", "TT", "FF")]
+HANDOFF_REPORTS = (["tap_arrival.rpt", "idle_power.rpt", "signoff_oct_slice.txt", "signoff_oct_top.txt"]
+                   + [f"flat_{mode}_{corner.lower()}.rpt" for mode, corner in FLAT_SESSIONS]
+                   + [f"clock_tree_{mode}_{corner.lower()}.rpt" for mode, corner in CLOCK_SESSIONS])
+
+# A check's log line that gives a verdict. Each one must be read by a rule below, or the summary fails.
+VERDICT = re.compile(r"^(PASS|FAIL|ESTIMATE|XPROP|ERROR|not run)\b")
+NUMBER = r"-?[0-9]+(?:\.[0-9]+)?"
+
+
+class Row:
+    def __init__(self, name, figure="", verdict="FAIL", reason=""):
+        self.name = name
+        self.figure = figure
+        self.verdict = verdict
+        self.reason = reason
+
+
+class Log:
+    """Lines of one step's log, with the ones a rule has read marked."""
+
+    def __init__(self, text):
+        self.lines = text.splitlines()
+        self.read = set()
+
+    def find(self, pattern, start=0, end=None, search=False):
+        expression = re.compile(pattern)
+        for index in range(start, len(self.lines) if end is None else end):
+            match = (expression.search if search else expression.match)(self.lines[index])
+            if match:
+                self.read.add(index)
+                return index, match
+        return None, None
+
+    def find_all(self, pattern, start=0, end=None):
+        expression = re.compile(pattern)
+        found = []
+        for index in range(start, len(self.lines) if end is None else end):
+            match = expression.match(self.lines[index])
+            if match:
+                self.read.add(index)
+                found.append(match)
+        return found
+
+    def unread(self):
+        return [line for index, line in enumerate(self.lines) if index not in self.read and VERDICT.match(line)]
+
+
+def judged(name, verdict_match, figure, missing):
+    """A row from a verdict line and the figure lines that go with it."""
+    if verdict_match is None:
+        return Row(name, figure, "FAIL", "no PASS or FAIL line")
+    if missing:
+        return Row(name, figure, "FAIL", f"no {missing} line")
+    verdict = verdict_match.group(1)
+    return Row(name, figure, verdict, verdict_match.string.strip() if verdict == "FAIL" else "")
+
+
+# Checks
+def flat_timing(log):
+    rows = []
+    for mode, corner in FLAT_SESSIONS:
+        label = f"{mode} {corner}"
+        end, verdict = log.find(rf"^(PASS|FAIL) flat_timing {label}(?:: (.*))?$")
+        start, header = log.find(rf"^flat timing {label}: ", 0, end)
+        setup = hold = None
+        if start is not None:
+            _, setup = log.find(rf"^setup WNS\s+({NUMBER}) ps\s+TNS\s+({NUMBER}) ps$", start, end)
+            _, hold = log.find(rf"^hold\s+WNS\s+({NUMBER}) ps\s+TNS\s+({NUMBER}) ps$", start, end)
+        figure = ", ".join(f"{side} WNS {match.group(1)} ps" for side, match in (("setup", setup), ("hold", hold))
+                           if match)
+        missing = "flat timing" if header is None else "setup WNS" if setup is None else "hold WNS" if hold is None else ""
+        rows.append(judged(f"flat_timing {label}", verdict, figure, missing))
+    return rows
+
+
+def clock_tree(log):
+    rows = []
+    for mode, corner in CLOCK_SESSIONS:
+        label = f"{mode} {corner}"
+        end, verdict = log.find(rf"^(PASS|FAIL) clock_tree {label}(?:: (.*))?$")
+        start, header = log.find(rf"^flops \d+ on \S+, {label}$", 0, end)
+        insertion = skew = slew = None
+        if start is not None:
+            _, insertion = log.find(rf"^insertion\s+({NUMBER}) ps at ", start, end)
+            _, skew = log.find(rf"^skew\s+({NUMBER}) ps, earliest ", start, end)
+            _, slew = log.find(rf"^(?:no constraint file limits the clock-path slew|clock-path slew: \d+ pins, "
+                               rf"worst ({NUMBER}) ps)", start, end)
+        parts = []
+        if insertion:
+            parts.append(f"insertion {insertion.group(1)} ps")
+        if skew:
+            parts.append(f"skew {skew.group(1)} ps")
+        if slew and slew.group(1):
+            parts.append(f"clock slew {slew.group(1)} ps")
+        missing = ("flops" if header is None else "insertion" if insertion is None else "skew" if skew is None
+                   else "clock-path slew" if slew is None else "")
+        rows.append(judged(f"clock_tree {label}", verdict, ", ".join(parts), missing))
+    return rows
+
+
+def tap_arrival(log):
+    rows = []
+    for corner in ("ss", "ff"):
+        _, match = log.find(rf"^(PASS|FAIL) {corner} tap spread ({NUMBER}) ps, limit {NUMBER} ps$")
+        figure = f"spread {match.group(2)} ps" if match else ""
+        rows.append(judged(f"tap_arrival {corner.upper()}", match, figure, ""))
+    return rows
+
+
+def utilization(log):
+    _, match = log.find(rf"^(PASS|FAIL) utilization \S+ \((routed|not routed)\): ({NUMBER})% ")
+    row = judged("utilization oct_slice", match, f"{match.group(3)}%" if match else "", "")
+    if match and match.group(2) != "routed":
+        row.verdict, row.reason = "FAIL", "not routed"
+    channels = log.find_all(rf"^(PASS|FAIL) channel \S+ \S+: ({NUMBER}) um \(limit")
+    if not channels:
+        return [row, Row("channels oct_top", "", "FAIL", "no channel line")]
+    widest = max(float(channel.group(2)) for channel in channels)
+    failed = [channel for channel in channels if channel.group(1) == "FAIL"]
+    verdict = "FAIL" if failed else "PASS"
+    reason = f"{len(failed)} channels over the limit" if failed else ""
+    return [row, Row("channels oct_top", f"{len(channels)} plain, widest {widest:.3f} um", verdict, reason)]
+
+
+def per_level(log, check, pattern, figure):
+    rows = []
+    found = {}
+    for match in log.find_all(rf"^(PASS|FAIL) {check} (\S+?)(?: \((routed|not routed)\))?: {pattern}"):
+        level = re.search(r"oct_(slice|top)", match.group(2))
+        if level:
+            found.setdefault(level.group(0), match)
+    for level in LEVELS:
+        match = found.get(level)
+        row = judged(f"{check} {level}", match, figure(match) if match else "", "")
+        if match and match.group(3) == "not routed":
+            row.verdict, row.reason = "FAIL", "not routed"
+        rows.append(row)
+    return rows
+
+
+def slvt(log):
+    return per_level(log, "slvt_share", rf"\d+ SLVT of \d+ cells, ({NUMBER})%", lambda match: f"{match.group(4)}%")
+
+
+def hold_buffers(log):
+    return per_level(log, "hold_buffers", rf"(\d+) hold cells, {NUMBER} of {NUMBER} um2, ({NUMBER})%",
+                     lambda match: f"{match.group(5)}% ({match.group(4)} cells)")
+
+
+def idle_power(log):
+    _, match = log.find(rf"^(PASS|FAIL) idle_power: (?:({NUMBER}) mW idle, ({NUMBER}) mW under the workload, "
+                        rf"({NUMBER})%|(.*))")
+    figure = f"{match.group(4)}% ({match.group(2)} of {match.group(3)} mW)" if match and match.group(2) else ""
+    row = judged("idle_power", match, figure, "")
+    if match and match.group(5):
+        row.verdict, row.reason = "FAIL", match.group(5)
+    return [row]
+
+
+def scan_shift(log):
+    rows = []
+    start = 0
+    for level in LEVELS:
+        head, header = log.find(rf"^{level}: (\d+) chains, (\d+) scan flops", start)
+        end, match = log.find(rf"^(PASS|FAIL) scan_shift {level}: (\d+) chains, (\d+) of (\d+) scan flops$", start)
+        if match is None:
+            rows.append(Row(f"scan_shift {level}", "", "FAIL", "no PASS or FAIL line"))
+            continue
+        figure = f"{match.group(2)} chains, {match.group(3)} of {match.group(4)} scan flops"
+        chains = log.find_all(r"^(PASS|FAIL) chain \d+: ", head if head is not None else start, end)
+        row = judged(f"scan_shift {level}", match, figure, "header" if header is None else "")
+        if row.verdict == "PASS" and len(chains) != int(match.group(2)):
+            row.verdict, row.reason = "FAIL", f"{len(chains)} chain lines for {match.group(2)} chains"
+        if row.verdict == "PASS" and any(chain.group(1) == "FAIL" for chain in chains):
+            row.verdict, row.reason = "FAIL", "a chain failed"
+        rows.append(row)
+        start = end + 1
+    return rows
+
+
+def xprop(log):
+    rows = []
+    for level in ("slice", "top"):
+        _, match = log.find(rf"XPROP (PASS|FAIL) {level}\b(.*)$", search=True)
+        _, counts = log.find(rf"^{level}: (.*) (\d+) cycles with an unknown control output$")
+        _, failed = log.find(rf"^FAIL xprop {level} \(exit (\d+)\)$")
+        figure = f"{counts.group(2)} cycles with an unknown control output" if counts else ""
+        row = judged(f"xprop {level}", match, figure, "" if counts else "unknown-output count")
+        if failed:
+            row.verdict, row.reason = "FAIL", f"exit {failed.group(1)}"
+        rows.append(row)
+    return rows
+
+
+CHECKS = {"check_flat_timing": flat_timing, "check_clock_tree": clock_tree, "check_tap_arrival": tap_arrival,
+          "check_utilization": utilization, "check_slvt": slvt, "check_hold_buffers": hold_buffers,
+          "check_idle_power": idle_power, "check_scan_shift": scan_shift, "check_xprop": xprop}
+
+
+# Steps
+def status(logs, step):
+    """Exit status and wall seconds of a step, or None where it did not run."""
+    path = os.path.join(logs, f"{step}.status")
+    if not os.path.exists(path):
+        return None
+    with open(path) as handle:
+        match = re.match(r"^exit (\d+) seconds (\d+)$", handle.read().strip())
+    if match is None:
+        raise SystemExit(f"unread status file {path}")
+    return int(match.group(1)), int(match.group(2))
+
+
+def read(path):
+    try:
+        with open(path, errors="replace") as handle:
+            return handle.read()
+    except OSError:
+        return None
+
+
+# The sign-off command's own verdict is its last line. Only SIGNOFF PASS with exit 0 passes.
+def verdict_row(level, text, code):
+    lines = [line for line in (text or "").splitlines() if line.strip()]
+    last = lines[-1].strip() if lines else ""
+    if not re.match(r"^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)\b", last):
+        return Row(f"signoff {level}", "", "FAIL", "no verdict line")
+    passed = re.match(r"^SIGNOFF PASS\b", last) is not None and code == 0
+    reason = "" if passed else f"exit {code}" if code else "only SIGNOFF PASS passes"
+    return Row(f"signoff {level}", last, "PASS" if passed else "FAIL", reason)
+
+
+def step_rows(step, logs, reports, result):
+    code = result[0] if result else None
+    if step.startswith("signoff_"):
+        level = step[len("signoff_"):]
+        if result is None:
+            return [Row(f"signoff {level}", "", "FAIL", "not run")]
+        return [verdict_row(level, read(os.path.join(reports, f"{step}.txt")), code)]
+    if step == "handoff_reports":
+        paths = {name: os.path.join(reports, name) for name in HANDOFF_REPORTS}
+        missing = [name for name, path in paths.items() if not os.path.isfile(path) or os.path.getsize(path) == 0]
+        present = [name for name in HANDOFF_REPORTS if name not in missing]
+        row = Row("handoff reports", f"{len(present)} of {len(HANDOFF_REPORTS)}", "PASS")
+        if missing:
+            row.verdict, row.reason = "FAIL", "missing " + " ".join(missing)
+        elif code != 0:
+            row.verdict, row.reason = "FAIL", "not run" if code is None else f"exit {code}"
+        return [row]
+    if step not in CHECKS:
+        return []
+    text = read(os.path.join(logs, f"{step}.log")) if result else None
+    log = Log(text or "")
+    rows = CHECKS[step](log)
+    if result is None:
+        for row in rows:
+            row.verdict, row.reason = "FAIL", "not run"
+        return rows
+    if text is None:
+        return rows + [Row(step, "", "FAIL", "no log")]
+    for line in log.unread():
+        rows.append(Row(step, "", "FAIL", f"unparsed line: {line.strip()}"))
+    if code != 0 and all(row.verdict == "PASS" for row in rows):
+        rows.append(Row(step, "", "FAIL", f"exit {code} with every line passing"))
+    return rows
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--logs", required=True, help="folder of the steps' logs and status files")
+    parser.add_argument("--reports", required=True, help="hand-off reports folder")
+    parser.add_argument("--out", required=True, help="summary file")
+    arguments = parser.parse_args()
+
+    lines = ["Sign-off summary", "", f"{'step':22} {'seconds':>8}  result"]
+    rows = []
+    failed_steps = 0
+    for part, steps in PARTS:
+        part_seconds = 0
+        for step in steps:
+            result = status(arguments.logs, step)
+            if result is None:
+                failed_steps += 1
+                lines.append(f"{step:22} {'':>8}  not run")
+            else:
+                code, seconds = result
+                part_seconds += seconds
+                failed_steps += code != 0
+                lines.append(f"{step:22} {seconds:8d}  {'PASS' if code == 0 else f'FAIL (exit {code})'}")
+            rows.extend(step_rows(step, arguments.logs, arguments.reports, result))
+        lines.append(f"{part + ' in all':22} {part_seconds:8d}")
+
+    start = os.path.join(arguments.logs, "signoff.start")
+    if os.path.exists(start):
+        lines.append(f"{'whole run':22} {round(time.time() - os.path.getmtime(start)):8d}")
+    else:
+        rows.append(Row("whole run", "", "FAIL", "no start stamp, so the wall time is not known"))
+
+    lines += ["", f"{'check':24} {'figure':44} result"]
+    for row in rows:
+        result = row.verdict + (f" ({row.reason})" if row.reason else "")
+        lines.append(f"{row.name:24} {row.figure:44} {result}")
+    failed = [row for row in rows if row.verdict != "PASS"]
+    lines.append("")
+    if failed or failed_steps:
+        lines.append(f"SUMMARY FAIL: {len(failed)} of {len(rows)} items and {failed_steps} steps failed or did not run")
+    else:
+        lines.append(f"SUMMARY PASS: {len(rows)} items passed")
+
+    text = "\n".join(lines) + "\n"
+    print(text, end="")
+    os.makedirs(os.path.dirname(os.path.abspath(arguments.out)), exist_ok=True)
+    with open(arguments.out, "w") as handle:
+        handle.write(text)
+    return 1 if failed or failed_steps else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
