@@ -1,67 +1,361 @@
 Integration notes
 =================
 
-These notes are for the chip team that places ``oct_top`` in the NIC. The behaviour at the ports is in the
-interface document (*Tolima-OCT interface*), and the reasons behind the sizes in the plan (*Tolima-OCT
-implementation plan*).
+``oct_top`` is a hard block of 249.372 x 300.780 um that sits between the receive parsers, south of it, and the
+host queue engine, north of it. It holds a spine of shared logic down its middle and eight copies of the hardened
+slice ``oct_slice``, four on each side. What the block does at its ports is specified in the interface document
+(*Tolima-OCT interface*), and the reasons behind its sizes are in the plan (*Tolima-OCT implementation plan*).
+These notes cover what the chip team needs to place it, clock it, reset it, test it and power it.
+
+Every figure below names the run that produced it. The runs are listed in the run table (*Runs*).
 
 Hand-off views
 --------------
 
-``make`` builds every view from the committed files. Nothing below is committed.
+``make views`` writes the views of both levels from the last build into ``build/handoff/``. ``make signoff``
+rebuilds both levels from the committed files, runs the sign-off command at each level and the project's own
+checks, writes their reports into ``build/handoff/reports/``, and then calls ``make views``. Nothing in
+``build/`` is committed.
 
-=============================================== ===============================================================
-view                                            file
-=============================================== ===============================================================
-top GDS, slices merged                          ``build/oct_top/final/oct_top.gds``
-top routed database, DEF and netlist            ``build/oct_top/layout/route.{odb,def,v}``
-top parasitics                                  ``build/oct_top/layout/route.spef``
-slice GDS, DEF, netlist and parasitics          ``build/oct_slice/final/oct_slice.{gds,def,v,spef}``
-slice abstract                                  ``build/oct_slice/views/oct_slice.lef``
-slice timing views, one corner each             ``build/oct_slice/views/oct_slice_{ss,tt,ff}.lib``
-constraints by mode                             ``constraints/oct_top/{func,shift}.sdc``,
-                                                ``constraints/oct_slice/{func,shift}.sdc``
-H-tree script                                   ``flow/oct_top/clock.tcl``
-tap-arrival report                              ``checks/tap_arrival.tcl``
-=============================================== ===============================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
 
-A top-level abstract and timing view of ``oct_top`` itself are not written yet.
+   * - folder
+     - contents
+   * - ``oct_top/``
+     - ``oct_top.gds`` (merged with the slice GDS), ``oct_top.lef``, ``oct_top_ss.lib``, ``oct_top_tt.lib``,
+       ``oct_top_ff.lib``, ``oct_top.v`` (no supply pins), ``oct_top_pg.v`` (with supply pins),
+       ``oct_top.spef``, ``oct_top_func.sdc``, ``oct_top_shift.sdc`` and ``clock_htree.tcl``, a copy of the
+       layout stage that builds the H-tree
+   * - ``oct_slice/``
+     - the same views of the slice: ``oct_slice.gds``, ``oct_slice.lef``, ``oct_slice_{ss,tt,ff}.lib``,
+       ``oct_slice.v``, ``oct_slice_pg.v``, ``oct_slice_func.sdc`` and ``oct_slice_shift.sdc``, and one
+       ``oct_slice.spef``, because the kit has a single set of extraction rules
+   * - ``readback/``
+     - one log for each session that reads the views back in, and ``readback_summary.txt``
+   * - ``reports/``
+     - ``tap_arrival.rpt`` (SS and FF), ``flat_<mode>_<corner>.rpt`` and ``clock_tree_<mode>_<corner>.rpt``
+       for ``func`` and ``shift`` at SS and FF, ``idle_power.rpt``, ``checks_summary.txt``, and the verdicts
+       of the two sign-off runs, ``signoff_oct_slice.txt`` and ``signoff_oct_top.txt``
 
-Placement in the chip
----------------------
+The SDC files of the hand-off are the block's own constraints by mode as the timer resolves them on the routed
+layout. The committed constraints count every port budget from the mean clock arrival at the port registers,
+which a procedure of the sign-off command measures on the built clock tree. The hand-off copies carry the
+resulting figures, so a chip tool reads them without that procedure.
 
-The die is a rectangle of about 1.2:1. The descriptor lanes, ``core_clk``, ``core_rst_n`` and the scan ports
-are on the south edge, with ``core_clk`` on the spine's centre line, because the receive parsers sit south of the
-block. The release lanes and the register port are on the north edge, toward the host queue engine. Pins are on
-M5. The block routes signals on M1 to M7 and leaves M8 and M9 to its power mesh, which the chip feeds from a
-regular bump array at a 40 um pitch. The feed points used for the drop analysis are listed in
-``signoff/oct_top_bumps.toml``.
+Pins
+----
+
+Every signal pin is on M5, on the south or north edge and within the 54 um width of the spine (x = 97.686 to
+151.686 um). Both clocks sit on the spine's centre line. Lane 0 takes the west half of each edge and lane 1 the
+east half. Within a bus the bits run from bit 0 in the west to the highest bit in the east. The positions below
+are the pin centres in the routed layout of run T10.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 8 52 30
+
+   * - edge
+     - layer
+     - pins, west to east
+     - x (um)
+   * - south
+     - M5
+     - ``scan_in`` and ``scan_out`` of chains 0 to 3, 8 to 11, 16 to 19, 24 to 27 and 32 to 35
+     - 98.268 to 104.268
+   * - south
+     - M5
+     - ``desc0_data``, ``desc0_valid``, ``desc0_ready``, ``core_rst_n``
+     - 104.412 to 124.380
+   * - south
+     - M5
+     - ``core_clk``
+     - 124.668
+   * - south
+     - M5
+     - ``scan_en``, ``desc1_ready``, ``desc1_valid``, ``desc1_data``
+     - 125.004 to 145.932
+   * - south
+     - M5
+     - ``scan_in`` and ``scan_out`` of chains 4 to 7, 12 to 15, 20 to 23 and 28 to 31
+     - 146.124 to 151.116
+   * - north
+     - M5
+     - ``cmpl0_data``, ``cmpl0_valid``, ``cmpl0_ready``, ``reg_rdata``, ``reg_ack``,
+       ``reg_rst_n``
+     - 98.316 to 124.332
+   * - north
+     - M5
+     - ``reg_clk``
+     - 124.668
+   * - north
+     - M5
+     - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``, ``cmpl1_ready``, ``cmpl1_valid``,
+       ``cmpl1_data``
+     - 125.004 to 151.116
+   * - die
+     - M9, M8
+     - ``VDD`` and ``VSS``: the M9 straps of the power mesh, with their ends on M8 at the die edge
+     - whole die
+
+That is 335 signal pins on the south edge and 277 on the north edge. The east and west edges carry none. The
+scan pins of a slice's chains stand at the end of the edge nearest that slice's column, and the spine's chains go
+west.
+
+The block's signals use M1 to M7, and its power mesh covers M8 and M9 over the whole die, so chip wiring must
+not cross the block below the bump layer.
+
+Clocks
+------
+
+``core_clk`` must enter at its pin on the south edge, on the spine's centre line. A buffer at the south end of
+the spine drives a trunk up the centre line to a root driver at the die centre, which feeds nine clock gates and
+one clock buffer. Each gate is the kit's ``ICGx1_ASAP7_75t_R`` with its test enable on ``scan_en``. Eight gates
+drive an H-tree on M6 and M7 to the clock pins of the eight slices, and the ninth drives the spine's own tree.
+The buffer (``BUFx4_ASAP7_75t_R``) clocks the few registers that must always run: the reset and request
+synchronizers and the gate control. The block closes the gates itself when it is idle, as the interface
+document describes, so the chip can deliver a free-running ``core_clk``.
+
+The chip's clock tree should treat the ``core_clk`` pin as a sink with the block's own latency behind it. The
+routed figures were:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - ``core_clk`` pin to the registers (ps)
+     - SS
+     - TT
+     - FF
+   * - earliest register
+     - 386.1
+     - 278.5
+     - 217.0
+   * - latest register (insertion)
+     - 403.9
+     - 296.2
+     - 236.0
+   * - skew over the domain
+     - 17.8
+     - 17.6
+     - 19.0
+
+These are from the project's clock-tree check on the routed layout of run T9, with extracted parasitics and the
+slices included. The specification allows 595 ps of insertion and 100 ps of skew.
+
+``reg_clk`` enters at its pin on the north edge, also on the centre line, and has a conventional tree of its
+own. It is asynchronous to ``core_clk``. The two clocks meet only in the register port, where the request and
+acknowledge levels pass two-flop synchronizers and the address and data are held stable while they cross. The
+constraints bound each crossing to one core period (943 ps).
 
 Timing at the boundary
 ----------------------
 
-The port budgets are the specification's: descriptor inputs and their ready 380 ps, release outputs and their
-ready 470 ps, register port 5 ns on ``reg_clk``, each counted from the mean clock arrival at the port registers.
-Every ready, valid and ``reg_ack`` comes from a register and drops asynchronously with its domain's reset.
+The port budgets are the specification's. Each is counted from the mean clock arrival at the block's own port
+registers, so a budget is the share of the period that the chip may use outside the block. Every input is
+assumed to be driven by a ``BUFx4_ASAP7_75t_R``, clocks included.
 
-The core clock's insertion delay from the ``core_clk`` pin to the registers is about 420 ps at SS and 240 ps
-at FF on run T7, so a chip clock tree that balances to the block should aim its pin at that latency before its own
-registers. The register clock has a conventional tree of its own.
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 14 14 12 14
 
-Flat timing across both levels is done with ``checks/flat_timing.tcl``, which reads each level's netlist and
-parasitics and annotates the slice parasitics on each of the eight instances.
+   * - ports
+     - clock
+     - input delay (ps)
+     - output delay (ps)
+     - output load (fF)
+     - shift mode (ps)
+   * - ``desc*_valid``, ``desc*_data``, ``desc*_ready``
+     - ``core_clk``
+     - 380
+     - 380
+     - 4
+     - 4,000
+   * - ``cmpl*_valid``, ``cmpl*_data``, ``cmpl*_ready``
+     - ``core_clk``
+     - 470
+     - 470
+     - 10
+     - 4,000
+   * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``, ``reg_ack``, ``reg_rdata``
+     - ``reg_clk``
+     - 5,000
+     - 5,000
+     - 4
+     - 5,000
+   * - ``scan_en``, ``scan_in[34:0]``, ``scan_out[34:0]`` (``scan_en`` is held high in shift mode)
+     - ``core_clk``
+     - 380
+     - 380
+     - 4
+     - 4,000
+   * - ``scan_in[35]``, ``scan_out[35]``
+     - ``reg_clk``
+     - 5,000
+     - 5,000
+     - 4
+     - 4,000
 
-Resets and clocks
------------------
+In functional mode ``scan_en`` is held low, and the scan data ports keep only their hold checks. The two resets are
+not timed against a clock. Each is bounded to 943 ps from its pin and has no hold check, because it is asserted
+asynchronously and released through a synchronizer.
 
-Both resets are asynchronous in assertion and synchronized inside, and their minimum lengths are given in the
-interface document. The core clock must run during the core reset, since the slices clear their tables after it
-with a running clock, and ``desc0_ready`` and ``desc1_ready`` rise only when that clear has finished.
+Hold at the boundary. Every top port has a minimum delay of 0 ps against the same reference. The block therefore
+meets hold when an input changes no earlier than the mean clock arrival at its port registers, and it promises no
+more than that for its own outputs. Any skew between the chip's clock at its registers and that arrival must be
+covered on the chip's side. Inside the block the same problem arises at every slice pin, because both ends of such
+a path are registers on different clock branches. Each slice's constraints make it meet hold for inputs that change
+up to 20 ps before its own mean clock arrival, and keep its outputs steady until 50 ps after it, the same in all
+eight positions. Flat timing across both levels checks the result.
 
-Test
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - flat timing, both levels, routed, ``func``
+     - setup (ps)
+     - hold (ps)
+     - run
+   * - SS
+     - +73.4
+     - +31.1
+     - T9
+   * - FF
+     - +243.7
+     - +10.1
+     - T9
+
+Resets
+------
+
+``core_rst_n`` and ``reg_rst_n`` are active low. Each is asserted asynchronously and released through a two-flop
+synchronizer in its own clock domain, so the chip may drive them from any clock. Each clock must run while its
+reset is low, for at least the minimum length below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - reset
+     - minimum length
+     - what the chip sees
+   * - ``core_rst_n``
+     - 16 cycles of ``core_clk``
+     - ``desc0_ready``, ``desc1_ready``, ``cmpl0_valid`` and ``cmpl1_valid`` low from assertion. After the
+       release every slice clears its 128 contexts and 64 domains, one address a cycle, and the descriptor
+       lanes become ready within 200 cycles of the release.
+   * - ``reg_rst_n``
+     - 4 cycles of ``reg_clk``
+     - ``reg_ack`` low from assertion until the release. The host drops ``reg_req`` while it asserts the reset.
+
+At power-on we start both clocks, assert both resets, hold each for its minimum length, and release them in
+either order. A register request raised during the core reset or the clear that follows it waits, and is
+performed on the cleared state. The outcome of each reset applied alone in mid-traffic is specified in the
+interface document.
+
+Scan
 ----
 
-``scan_en`` high shifts 36 chains at up to 100 MHz. Chains 0 to 31 run through the slices, four in each, chains
-32 to 34 through the spine's core-clock registers and chain 35 through the register-clock registers. The
-synchronizer stages are not on any chain. ``scan_en`` also holds the root clock gates open. Every chain passes its
-data without inversion.
+The block has 36 scan chains, each with its own ``scan_in`` and ``scan_out`` bit, and one ``scan_en``. Every
+register is on a chain except the twelve synchronizer stages, which keep their asynchronous clear. Chains stay
+within one clock and one level, and every chain passes its data without inversion.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 30 18 12
+
+   * - chains
+     - clock
+     - registers
+     - flops per chain
+     - run
+   * - ``4i`` to ``4i+3``
+     - ``core_clk``
+     - slice ``u_slice<i>`` (i = 0 to 7)
+     - 718, 716, 716, 717
+     - S5
+   * - 32 to 34
+     - ``core_clk``
+     - spine, core clock
+     - 3,132, 3,130, 3,131
+     - T10
+   * - 35
+     - ``reg_clk``
+     - register port, register clock side
+     - 79
+     - T10
+
+Shift mode is ``scan_en`` high with both clocks at 10 ns (100 MHz), and the port budgets in the last column of
+the port table. ``scan_en`` also holds all nine root gates open through their test enable, so the whole domain
+shifts. The project's scan shift simulation shifts every chain with both resets released and the two clocks in
+phase, and other conditions have not been simulated.
+
+Power
+-----
+
+The supply is one domain, ``VDD`` and ``VSS``. The block expects its bumps on a regular array over the die, and
+its drop analysis feeds the mesh from exactly that array.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - value
+   * - bump array
+     - 6 columns x 8 rows on a 40 um pitch, centred on the die, ``VDD`` and ``VSS`` alternating as on a
+       checkerboard, 16 um pads. Bump centres at x = 24.686 to 224.686 um and y = 10.390 to 290.390 um, with
+       ``VDD`` at the south-west corner
+   * - M9 and M8 mesh
+     - straps 1.5 um wide over the whole die, on each layer one of each net every 5 um, the two nets 2.5 um apart
+   * - feed points
+     - four points on each M9 strap of the bump's own net under each pad, 288 per net
+   * - spine
+     - M1 and M2 rails under the cell rows, M5 straps 0.12 um wide every 5.4 um, joined up to M8
+   * - slices
+     - each slice's supply pins on M5, joined to the M8 straps above them by via stacks of six rows of cuts
+
+The specification's static drop of 3% per rail is shared between the levels, 2% for the top's mesh and 1% inside
+each slice, because the two drops add. The analysis takes 3 mW for each of the 32 register files.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure
+     - value
+     - limit
+     - run
+   * - static drop, top, ``VDD`` / ``VSS``
+     - 0.42% / 0.37%
+     - 2%
+     - T10
+   * - static drop, slice
+     - 0.51%
+     - 1%
+     - S5-so4
+   * - power under the sustained workload
+     - 150.7 mW
+     -
+     - T9-so
+   * - standard-cell power, workload / ports idle
+     - 57.470 / 0.230 mW (0.4%)
+     - 15%
+     - T9
+
+The drop figures come from the sign-off command. The top's figure of run T10 is from a run of its drop check
+alone, not from a whole sign-off run. If the chip's bumps differ from this array, the drop must be analysed
+again with the chip's own feed points.
+
+Estimates and open points
+-------------------------
+
+The register files are the kit's ``fakeregfile_128x64`` and ``fakeregfile_64x64``. The kit gives them a typical
+timing view only (0.7 V, 25 C, read data 218 ps after the clock, 50 ps setup and hold), so we derate them by 10%
+at every corner, and every timing figure on a path through them, inside the slice and in flat timing, is an
+estimate. Their power is taken as the specification's 3 mW each. The kit has no layout for them, so they are
+empty cells in both GDS files and must be replaced by real macros with the same abstract.
+
+The top has not yet had a whole sign-off run on its final layout (T10). The state of sign-off at each level is
+given on the project's front page (*Tolima-OCT*, Status).

@@ -141,10 +141,148 @@ enabled. The last condition keeps the spine running until every record and credi
 Before the spine sleeps it drops ``desc_ready``, and a lane valid or a synchronized register request captured in
 the always-on group wakes it.
 
-From the root an H-tree on M6 and M7 carries the eight gated branches to the clock pin at the middle of each
-slice's spine-facing edge. Every branch has the same length, layers and buffers. The spine's own tree is built by
-the clock tree tool below its gate and balanced to the mean arrival at the slices' port registers. The targets are
-595 ps of insertion at most, 100 ps of skew across the domain and the eight taps within 10 ps.
+The targets are 595 ps of insertion at most, 100 ps of skew across the domain and the eight taps within 10 ps.
+Every slice-boundary path launches and captures on different branches, so we match the branches by construction
+and do not leave it to a tree builder.
+
+H-tree
+~~~~~~
+
+The floorplan puts the root cells at the die centre in two columns, with the gates of the even slices and the
+spine's gate in the west column, the gates of the odd slices and the always-on buffer in the east column, and
+the rows in slice order from south to north. From there an H-tree on M6 and M7 carries the eight gated branches
+to the slices' clock pins, each at the middle of the slice's spine-facing edge. We call these pins the taps.
+
+The tree is built by a stage of the layout flow of its own (``flow/oct_top/clock.tcl``), which runs between
+placement and the repair stage. It finds all that it works on by query. The gates and the
+always-on buffer are the cells on the ``core_clk`` port net, each slice's gate is the one whose output reaches
+that slice, and the tap is the slice's clock pin, which must be the only other pin on that net. The root is the
+middle of the two gate columns. The stage stops unless it finds nine gates and the buffer, four taps in each half
+of the die, and taps that lie symmetrically about the root to within 0.5 um. It then adds the buffers, fixes
+them in place and marks them and their nets so that no later step sizes, moves or buffers them.
+
+Every slice sees the same chain of cells from the ``core_clk`` pin:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 52
+
+   * - segment
+     - cell
+     - placement and wire
+   * - trunk
+     - ``BUFx12f_ASAP7_75t_L``, one at the south end of the spine and a repeater about every 80 um
+     - up the spine's centre line to the root (two buffers in run T10)
+   * - root driver
+     - ``BUFx12f_ASAP7_75t_L``
+     - one row below the gate columns, feeding the nine gates and the always-on buffer
+   * - gate
+     - ``ICGx1_ASAP7_75t_R``
+     - at the root, one per slice
+   * - root buffer
+     - ``BUFx12f_ASAP7_75t_L``
+     - beside its gate, driving a straight M7 wire north or south to its node
+   * - node buffer
+     - ``BUFx12f_ASAP7_75t_L``
+     - at the node of its half, driving the leg to its tap
+   * - tap buffer
+     - the LVT buffer with the least delay into the tap's load at SS, by its Liberty view
+       (``BUFx12f_ASAP7_75t_L`` in run T10)
+     - at the slice's pin edge, with a short wire into the pin
+
+We use LVT buffers to keep the insertion delay short. Each H-tree buffer drives about 80 um of M7. The node of each
+half lies midway between the half's two rows of taps, so every leg of a half rises or falls by the same height, and
+the two nodes stand the same distance from the root. The trunk, the root-to-node wires and the legs carry a rule of
+0.16 um width with the wide-metal spacing of 0.072 um on M6 and M7. That is the first width above the minimum in
+the layers' width table, and it cuts their resistance to a fifth. The router is asked to keep the root-to-node
+wires and the legs on M6 and M7 and to match their lengths within each level. It does not always manage (in run T10
+two of the sixteen wires missed the layers or lengths asked for), which is why the taps are checked again after
+routing.
+
+Two details keep the branches alike after routing. The west gates and the west H-tree buffers are flipped about the
+vertical axis, so that the two sides are mirror images and every gate's output pin faces its root buffer. Without
+this the west taps arrived 5 ps after the east ones (run T4). The outer branch of each side also stands one buffer
+further from the centre line than the inner one, so that every root-to-node wire has an M7 track of its own, and
+the outer branch gives back on its leg the length that it gains there. When two of these wires shared an x
+position, one had to jog and its tap came about 7 ps late (run T4). The stage measures each branch from the gate
+through its three buffers to the tap and stops if any two differ by more than two rows (0.54 um).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 30 20
+
+   * - figure
+     - value
+     - run
+   * - branch length as placed, gate to tap
+     - 136.27 to 136.54 um
+     - T10
+   * - branch length as routed
+     - 133.19 to 135.43 um
+     - T8
+   * - share of each routed branch on M6 and M7
+     - 98.9 to 99.4%
+     - T8
+   * - tap arrival, latest edge, SS / FF
+     - 232.4 to 235.0 / 130.0 to 131.7 ps
+     - T8
+   * - tap spread, SS / FF
+     - 2.6 / 1.6 ps
+     - T8
+
+The tap figures come from the project's tap-arrival check on the extracted routed layout.
+
+Trees below the gates
+~~~~~~~~~~~~~~~~~~~~~
+
+The same stage then has the clock tree builder build three trees: below the spine's gate, below the always-on
+buffer, and for ``reg_clk``. Only these three nets are given to it, so the trunk and the H-tree stay as built.
+It uses ``BUFx4_ASAP7_75t_L`` to ``BUFx12f_ASAP7_75t_L`` with a skew bound of 30 ps.
+
+The spine's registers and the always-on group exchange data with the slices and with each other, so both are
+brought to the mean clock arrival at the slices' port registers. A chain of ``BUFx2_ASAP7_75t_L`` cells right
+behind the spine's gate, and another behind the always-on buffer, adds the delay. The gap is taken as the mean of
+the SS and FF gaps, since setup across the boundary is decided at SS and hold at FF, and the H-tree and the
+chains do not scale alike between the two. Each round adds half of the buffers that the last round's delay per
+buffer asks for, until the gap is under half a buffer. The stage stops if a chain would need more than 60.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - chain (run T10)
+     - gap before (ps)
+     - buffers
+     - gap after (ps)
+   * - behind the spine's gate
+     - 53.6
+     - 4
+     - 5.4
+   * - behind the always-on buffer
+     - 153.7
+     - 11
+     - -2.1
+
+The insertion delay at SS then adds up as follows, well inside the 595 ps target.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 25 20
+
+   * - part of the path
+     - SS (ps)
+     - run
+   * - ``core_clk`` pin to the slice's clock pin, latest
+     - 235.0
+     - T8
+   * - slice's clock pin to its registers, early to late, from the slice's view
+     - 138.6 to 157.3
+     - S5
+   * - ``core_clk`` pin to any register, routed and extracted
+     - 386.1 to 403.9
+     - T9
+
+``reg_clk`` enters at the north edge on the centre line and gets its tree from the tree builder alone.
 
 Floorplan
 ---------
@@ -177,16 +315,21 @@ rounded up from 10 so that the slices' M4 pins land on tracks, and the script st
 Sizing
 ------
 
-``WINDOW`` was to be set between 32 and 64 to come nearest 22,000 cells per slice. It is 64, the largest
-value, and the slice is still far below the estimate.
+``WINDOW`` was to be set between 32 and 64 to come nearest the first estimate of 22,000 cells per slice. It is
+64, the largest value, and the slice synthesizes to about 10,000 cells. That estimate is therefore corrected: the
+slice's planned size is now 20,000 cells, twice what it synthesizes to at ``WINDOW`` = 64.
 
-=========================== ========= ========= =============
-build                       cells     registers area (um2)
-=========================== ========= ========= =============
-slice, ``WINDOW`` = 64      9,858     2,810     2,409 (with macros)
-slice, ``WINDOW`` = 32      9,245     2,768     2,351 (with macros)
-top, slices as blocks       28,092    9,484     4,262
-=========================== ========= ========= =============
+================================= ========= ========= =============
+build                             cells     registers area (um2)
+================================= ========= ========= =============
+slice, ``WINDOW`` = 64, trial     9,858     2,810     2,409 (with macros)
+slice, ``WINDOW`` = 32, trial     9,245     2,768     2,351 (with macros)
+slice, ``WINDOW`` = 64, frozen    10,016    2,867     2,440 (with macros)
+top, slices as blocks             28,092    9,484     4,262
+================================= ========= ========= =============
+
+The trial rows come from synthesis before registers were kept under their RTL names. The frozen row gives the
+sign-off size count and the synthesis summary of the RTL at freeze.
 
 The top's own logic is almost twice its 15,000-cell estimate, mostly in the eight return stations of eight
 93-bit records each. The block as placed has about 8 x 13,400 + 52,800 cells, some 160,000 against the
