@@ -17,8 +17,7 @@ clock_tree_synthesis {*}$clock_tree_options
 # The port budgets count from the mean arrival at the registers, which the SDC finds once the tree
 # is built.
 set ::clock_tree_built 1
-read_sdc_checked $::env(SLICE_SDC)
-run_hook constraints
+read_slice_constraints
 repair_clock_nets
 detailed_placement
 global_connect

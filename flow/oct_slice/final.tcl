@@ -20,13 +20,14 @@ write_def $final_dir/oct_slice.def
 write_verilog -remove_cells [get_lib_cells {*/TAPCELL_* */FILLER* */DECAP*}] $final_dir/oct_slice.v
 
 # Parasitics
-# The loads of the constraints are set before the parasitics are read, because a later set_load is
-# timed wrongly until the parasitics are read again.
-set ::clock_tree_built 1
-read_sdc_checked $::env(SLICE_SDC)
-run_hook constraints
+# The parasitics are read before and after the constraints, as sign-off reads them. The port
+# budgets take their reference register from the clock arrivals on the extracted wires, and a
+# set_load is timed wrongly until the parasitics are read again.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $final_dir/oct_slice.spef
+read_spef $final_dir/oct_slice.spef
+set ::clock_tree_built 1
+read_slice_constraints
 read_spef $final_dir/oct_slice.spef
 
 report_stage $report_dir final

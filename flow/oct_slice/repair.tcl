@@ -3,9 +3,12 @@ source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_COMMON)/checks.tcl
 set block [ord::get_db_block]
 
+# Constraints on the placed wires
+# The port budgets take their reference register from the clock arrivals that the session holds
+# when the constraints are read, so the wires are estimated first, as at the top.
 set ::clock_tree_built 1
-read_sdc_checked $::env(SLICE_SDC)
-run_hook constraints
+estimate_parasitics -placement
+read_slice_constraints
 estimate_parasitics -placement
 
 # Setup

@@ -4,13 +4,16 @@ source $::env(FLOW_COMMON)/checks.tcl
 set block [ord::get_db_block]
 
 set ::clock_tree_built 1
-read_sdc_checked $::env(SLICE_SDC)
-run_hook constraints
+read_slice_constraints
 
 # Global route
 # The pin channels west of the register files carry every macro pin's wire on M4 and M5, so the
 # route is judged by its congestion map before detailed routing. Overflow stops the stage.
 global_route -congestion_report_file $report_dir/route_congestion.rpt
+estimate_parasitics -global_routing
+
+# Port budgets on the global routes
+read_slice_constraints
 estimate_parasitics -global_routing
 
 # Repair on global routes

@@ -54,14 +54,18 @@ if {$::env(SLICE_DB_IN) eq ""} {
 
 # Constraints
 # The layout times the shift paths at the core clock as well, so scan_en gets its buffer tree and
-# the chains get hold repair.
+# the chains get hold repair. scan_en is held low in functional mode and shift runs at 10 ns, so no
+# mode times its setup at the core clock, and the layout drops only that check. The timing views
+# keep it, because the top's shift mode times the slice's scan_en pin through them.
 set scan_en_free 1
-read_sdc_checked $::env(SLICE_SDC)
-
-# The timing views carry the libraries' own delays, so the tool's sign-off margins stay out of them.
-if {![info exists timing_views]} {
+proc read_slice_constraints {} {
+  read_sdc_checked $::env(SLICE_SDC)
+  if {![info exists ::timing_views]} {
+    set_false_path -setup -from [get_ports scan_en]
+  }
   run_hook constraints
 }
+read_slice_constraints
 
 # Parasitics
 # Clock wires are estimated on M5, where the tree's trunks run. The platform's own clock wire value
@@ -73,11 +77,17 @@ set_wire_rc -clock -layer M5
 # SLVT stays out until a path needs it, because the specification caps its share of cells.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4* *_ASAP7_75t_SL}
 
+# Hold margin
+# Every hold repair, the one on extracted parasitics too, pads to 10 ps rather than 0, because the
+# slice's paths are timed again in flat timing across both levels, which the slice flow cannot see.
+# 10 ps keeps the +10.4 ps of hold that sign-off read on run S5.
+set hold_margin 10
+
 # Hold repair takes the kit's delay cells, which the bar on weak cells above keeps out of every
 # other repair. They pad a path in about half the area that BUFx2 chains take.
 proc repair_hold_with_delay_cells {} {
   set delay_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_R}]
   unset_dont_use $delay_cells
-  repair_timing -hold
+  repair_timing -hold -hold_margin $::hold_margin
   set_dont_use $delay_cells
 }

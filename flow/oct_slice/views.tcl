@@ -7,8 +7,10 @@ source $::env(FLOW_DIR)/setup.tcl
 set view_dir $::env(SLICE_VIEW_DIR)
 file mkdir $view_dir
 
+# Parasitics before and after the constraints, as in the final stage
+read_spef $::env(SLICE_SPEF)
 set ::clock_tree_built 1
-read_sdc_checked $::env(SLICE_SDC)
+read_slice_constraints
 read_spef $::env(SLICE_SPEF)
 
 set corner_name [string tolower $corner]

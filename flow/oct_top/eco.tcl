@@ -34,7 +34,7 @@ if {$hold_miss} {
   # Hold cells stay within the share that the repair on the global routes was given.
   remove_fillers
   global_route -start_incremental
-  repair_timing -hold -max_buffer_percent [hold_buffer_percent 0.095]
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent [hold_buffer_percent 0.095]
 
   # Legalizing
   # Cells that kept their master are locked, so only new and resized cells move.

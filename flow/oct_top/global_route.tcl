@@ -35,7 +35,7 @@ foreach corner $corners {
 global_route -start_incremental
 repair_design
 repair_timing -setup
-repair_timing -hold -max_buffer_percent [hold_buffer_percent 0.095]
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent [hold_buffer_percent 0.095]
 detailed_placement
 check_cells $report_dir/route_cells.rpt
 global_connect

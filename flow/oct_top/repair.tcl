@@ -17,7 +17,7 @@ save_stage $layout_dir repair_setup
 # Hold
 # The specification keeps hold cells under 10% of the standard-cell area. Repair here may take
 # them to 7%, which leaves room for the repair on the global routes.
-repair_timing -hold -max_buffer_percent [hold_buffer_percent 0.07]
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent [hold_buffer_percent 0.07]
 
 # Detailed placement
 detailed_placement

@@ -87,6 +87,12 @@ source $platform/setRC.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 
+# Hold margin
+# Every hold repair pads to 10 ps rather than 0, as in the slice, because the boundary paths that
+# are timed here through the slice views are timed again in flat timing across both levels. 10 ps
+# keeps about the +9.9 ps of hold that sign-off read on run T10.
+set hold_margin 10
+
 # Cells kept out of repair
 # SLVT stays out until a path needs it, because the specification caps its share of cells.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4* *_ASAP7_75t_SL}
