@@ -7,9 +7,9 @@ include flow/synth.mk
 include flow/oct_slice/flow.mk
 include flow/oct_top/flow.mk
 include flow/views.mk
+include model/model.mk
+include checks/checks.mk
 include flow/signoff.mk
--include model/model.mk
--include checks/checks.mk
 
 .PHONY: all ci FORCE
 FORCE:
