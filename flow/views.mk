@@ -111,6 +111,10 @@ $(VIEWS_WORK)/$(1)/model.sdc: constraints/$(1)/func.sdc
 endef
 
 # Timing model of one level at one corner, each in a session of its own
+# The layout tool writes the models, as it writes the slice views that the top was laid out and signed
+# off against. Its arcs take the clock pin's transition as a table index. OpenSTA's model writer gave
+# one-dimensional clock arcs from the same inputs, 20 to 30 ps slower to the outputs and 13 to 25 ps
+# smaller in the setup and hold constraints, and flat timing of both netlists agrees with the former.
 define level_model
 $(VIEWS_WORK)/$(1)/$(2).lib.sum: flow/views/timing_model.tcl flow/views/parasitics.tcl $(VIEWS_WORK)/$(1)/model.sdc \
   $$(VIEW_MODEL_INPUTS_$(1)) FORCE
@@ -120,7 +124,7 @@ $(HANDOFF)/$(1)/$(1)_$(2).lib: $(VIEWS_WORK)/$(1)/$(2).lib.sum
 	$$(call views_run,$(1)_model_$(2),VIEW_LIBS="$$(call view_libs,$(call upper,$(2)))" VIEW_TOP=$(1) \
 	  VIEW_NETLISTS="$$(VIEW_MODEL_NETLISTS_$(1))" VIEW_SDC=$(VIEWS_WORK)/$(1)/model.sdc \
 	  VIEW_SPEF=$(HANDOFF)/$(1)/$(1).spef VIEW_BLOCK=$$(VIEW_MODEL_BLOCK_$(1)) \
-	  VIEW_BLOCK_SPEF=$(HANDOFF)/oct_slice/oct_slice.spef VIEW_LIB=$$@ $$(VIEW_STA) flow/views/timing_model.tcl)
+	  VIEW_BLOCK_SPEF=$(HANDOFF)/oct_slice/oct_slice.spef VIEW_LIB=$$@ $$(PNR_RUN) flow/views/timing_model.tcl)
 endef
 
 # Constraints of one level and mode, as sign-off reads them on the routed level
