@@ -116,8 +116,8 @@ endef
 # one-dimensional clock arcs from the same inputs, 20 to 30 ps slower to the outputs and 13 to 25 ps
 # smaller in the setup and hold constraints, and flat timing of both netlists agrees with the former.
 define level_model
-$(VIEWS_WORK)/$(1)/$(2).lib.sum: flow/views/timing_model.tcl flow/views/parasitics.tcl $(VIEWS_WORK)/$(1)/model.sdc \
-  $$(VIEW_MODEL_INPUTS_$(1)) FORCE
+$(VIEWS_WORK)/$(1)/$(2).lib.sum: flow/views/timing_model.tcl flow/views/parasitics.tcl flow/views.mk tools/tools.mk \
+  $(VIEWS_WORK)/$(1)/model.sdc $$(VIEW_MODEL_INPUTS_$(1)) FORCE
 	$$(call views_stamp,$$(call view_libs,$(call upper,$(2))) /opt/signoff/sdc.tcl)
 
 $(HANDOFF)/$(1)/$(1)_$(2).lib: $(VIEWS_WORK)/$(1)/$(2).lib.sum
