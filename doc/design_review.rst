@@ -118,3 +118,51 @@ Findings
      - serious
      - Removed with S1: every operation forms at most one record.
      - ``workload`` (one record per slice per cycle), message model
+
+Closure findings
+----------------
+
+The closure of both levels added these cases. Each was found by a run or by reading a report, and each names
+the run or test that now covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 26 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - The layout flow's timer read setup 50 to 90 ps worse than sign-off (slice S5 +32.9 against +106.7 ps),
+       so the flow repaired paths that needed nothing and could not judge a layout at placement.
+     - serious
+     - The layout tool's own sign-off margins, which the database carried into every stage, are off. The slice
+       reads its constraints after the wires, in sign-off's order, and drops only the setup check of ``scan_en``.
+     - path comparison in the flow correlation record (runs S6 and T11), and the flow's last slack against
+       sign-off's in every later run
+   * - C2
+     - The slice's timing views carried the same margins (clock-to-output about 46 ps slower), although the
+       views stage skipped the hook, so the top was laid out against slow slice views.
+     - minor
+     - The views stage runs the hook and reads the SPEF before and after the constraints.
+     - ``make signoff`` rebuilds the views from the final slice, and the top's sign-off reads them
+   * - C3
+     - The merge fairness check covered lane 0 only. A lane-1 arbiter that searches from station 0 in every
+       cycle starved slice 4 (64 passes) and the bench still passed.
+     - serious
+     - The check runs on each lane with its own counters.
+     - ``backpressure``, and the fault that the top's sign-off configuration plants in every whole run
+   * - C4
+     - Hold at the fast corner was thin (slice +10.4 ps, top +9.9 ps), and flat timing reads a slice's paths 4 to
+       6 ps worse than the slice alone.
+     - minor
+     - Every hold repair at both levels pads to 10 ps.
+     - sign-off ``slack`` at both levels and flat timing at FF in ``make signoff``
+   * - C5
+     - The hand-off constraints sourced a procedure of the sign-off command, which a chip team does not have.
+     - minor
+     - The hand-off SDC files are written by the timer on the routed level, with the port budgets resolved.
+     - read-back of every view in ``make views``
+

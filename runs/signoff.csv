@@ -5,34 +5,34 @@ oct_slice,bench_idle_end_ns,4125.8
 oct_slice,bench_idle_start_ns,2709.8
 oct_slice,bench_workload_end_ns,2374.7
 oct_slice,bench_workload_start_ns,486.7
-oct_slice,cell_area_um2,1960.31
+oct_slice,cell_area_um2,1850.01
 oct_slice,core_area_um2,5747.73
 oct_slice,die_area_um2,5915.92
 oct_slice,excepted_endpoints,0
 oct_slice,exceptions,2
-oct_slice,hold_slack_ns,0.010364
+oct_slice,hold_slack_ns,0.01445
 oct_slice,period_ns,0.943
-oct_slice,power_mw,17.323
-oct_slice,setup_slack_ns,0.106669
+oct_slice,power_mw,17.3193
+oct_slice,setup_slack_ns,0.049299
 oct_slice,synth_cells,10016
 oct_slice,timed_endpoints,12258
-oct_slice,wire_length_um,78009.3
+oct_slice,wire_length_um,74595.6
 oct_top,bench_desc_per_cycle,2
 oct_top,bench_head_latency_cycles,14
 oct_top,bench_idle_end_ns,4125.8
 oct_top,bench_idle_start_ns,2709.8
 oct_top,bench_workload_end_ns,2374.7
 oct_top,bench_workload_start_ns,486.7
-oct_top,cell_area_um2,7222.77
+oct_top,cell_area_um2,7215.71
 oct_top,core_area_um2,14145.5
 oct_top,die_area_um2,75006.1
 oct_top,excepted_endpoints,440
 oct_top,exceptions,20
-oct_top,hold_slack_ns,0.00977
+oct_top,hold_slack_ns,0.008664
 oct_top,max_delays_ns,0.943
 oct_top,period_ns,0.943
-oct_top,power_mw,150.726
-oct_top,setup_slack_ns,0.070205
+oct_top,power_mw,150.626
+oct_top,setup_slack_ns,0.038042
 oct_top,synth_cells,28084
 oct_top,timed_endpoints,41190
-oct_top,wire_length_um,495754
+oct_top,wire_length_um,496497
