@@ -7,6 +7,8 @@ slice ``oct_slice``, four on each side. What the block does at its ports is spec
 (*Tolima-OCT interface*), and the reasons behind its sizes are in the plan (*Tolima-OCT implementation plan*).
 These notes cover what the chip team needs to place it, clock it, reset it, test it and power it.
 
+Both levels are signed off. The release run M2, ``make signoff`` from a clean checkout of commit 6ba583b, gave
+SIGNOFF PASS at both levels with nothing open, and every project check passed on its build (*Release 1.0*).
 Every figure below names the run that produced it. The runs are listed in the run table (*Runs*).
 
 Hand-off views
@@ -44,13 +46,33 @@ layout. The committed constraints count every port budget from the mean clock ar
 which a procedure of the sign-off command measures on the built clock tree. The hand-off copies carry the
 resulting figures, so a chip tool reads them without that procedure.
 
+The Liberty models of both levels are written by the layout tool from the routed netlist and SPEF, one corner in
+each session, with the functional constraints. The top's model is timed flat, with the slice netlist and its SPEF
+read for each of the eight copies. Every clock arc is a table indexed by the transition at the clock pin, so the
+clock-to-output delays and the setup and hold constraints follow the slew that the chip delivers. On the build of
+run M2 the slice's hand-off models match, arc for arc and within 0.01 ps at SS, TT and FF, the slice views that
+the top was laid out and signed off against. They differ only in that the hand-off models have no supply pins and
+no check on ``scan_en``, which the functional constraints hold low.
+
+When the layout tool was chosen to write the models (commit 3407b5f), OpenSTA's own model writer was run on the
+same inputs as well. It gave one-dimensional clock arcs, 20 to 30 ps slower to the outputs and 13 to 25 ps
+smaller in the setup and hold constraints. We know of this difference but have not explained it. Note also that
+the top's model leaves out the path exceptions that are given with ``-through`` or ``-to``, so it can be tighter
+than the block itself.
+
+Flat timing across both levels can be compared with the top's sign-off against the slice views. In run M2 the worst
+hold endpoint of that sign-off (``u_lane1_input.spare_data[98]``, FF) read +8.7 ps there and +9.6 ps in flat
+timing. Sign-off read its worst setup slack, +38.0 ps at SS, at ``u_merge.lane1_count[0][1]``, and flat timing read
++43.4 ps at its own worst endpoints, which lie inside the slices. Flat timing reads the layout flow's SPEF files,
+and sign-off reads its own extraction.
+
 Pins
 ----
 
 Every signal pin is on M5, on the south or north edge and within the 54 um width of the spine (x = 97.686 to
 151.686 um). Both clocks sit on the spine's centre line. Lane 0 takes the west half of each edge and lane 1 the
 east half. Within a bus the bits run from bit 0 in the west to the highest bit in the east. The positions below
-are the pin centres in the routed layout of run T10.
+are the pin centres in the routed layout of run M2.
 
 .. list-table::
    :header-rows: 1
@@ -129,19 +151,19 @@ routed figures were:
      - TT
      - FF
    * - earliest register
-     - 386.1
-     - 278.5
-     - 217.0
+     - 366.7
+     - 264.7
+     - 205.5
    * - latest register (insertion)
-     - 403.9
-     - 296.2
-     - 236.0
+     - 387.8
+     - 283.4
+     - 224.5
    * - skew over the domain
-     - 17.8
-     - 17.6
+     - 21.1
+     - 18.7
      - 19.0
 
-These are from the project's clock-tree check on the routed layout of run T9, with extracted parasitics and the
+These are from the project's clock-tree check on the routed layout of run M2, with extracted parasitics and the
 slices included. The specification allows 595 ps of insertion and 100 ps of skew.
 
 ``reg_clk`` enters at its pin on the north edge, also on the centre line, and has a conventional tree of its
@@ -218,13 +240,13 @@ eight positions. Flat timing across both levels checks the result.
      - hold (ps)
      - run
    * - SS
-     - +73.4
-     - +31.1
-     - T9
+     - +43.4
+     - +30.1
+     - M2
    * - FF
-     - +243.7
-     - +10.1
-     - T9
+     - +235.6
+     - +9.4
+     - M2
 
 Resets
 ------
@@ -274,17 +296,17 @@ within one clock and one level, and every chain passes its data without inversio
      - ``core_clk``
      - slice ``u_slice<i>`` (i = 0 to 7)
      - 718, 716, 716, 717
-     - S5
+     - M2
    * - 32 to 34
      - ``core_clk``
      - spine, core clock
      - 3,132, 3,130, 3,131
-     - T10
+     - M2
    * - 35
      - ``reg_clk``
      - register port, register clock side
      - 79
-     - T10
+     - M2
 
 Shift mode is ``scan_en`` high with both clocks at 10 ns (100 MHz), and the port budgets in the last column of
 the port table. ``scan_en`` also holds all nine root gates open through their test enable, so the whole domain
@@ -328,25 +350,32 @@ each slice, because the two drops add. The analysis takes 3 mW for each of the 3
      - limit
      - run
    * - static drop, top, ``VDD`` / ``VSS``
-     - 0.42% / 0.37%
+     - 1.91% / 1.76%
      - 2%
-     - T10
-   * - static drop, slice
-     - 0.51%
+     - M2
+   * - static drop, slice, ``VDD`` / ``VSS``
+     - 0.51% / 0.44%
      - 1%
-     - S5-so4
-   * - power under the sustained workload
-     - 150.7 mW
+     - M2
+   * - power over the workload test
+     - 150.6 mW
      -
-     - T9-so
-   * - standard-cell power, workload / ports idle
-     - 57.470 / 0.230 mW (0.4%)
+     - M2
+   * - standard-cell power, ports idle / workload
+     - 0.222 / 57.180 mW (0.4%)
      - 15%
-     - T9
+     - M2
 
-The drop figures come from the sign-off command. The top's figure of run T10 is from a run of its drop check
-alone, not from a whole sign-off run. If the chip's bumps differ from this array, the drop must be analysed
-again with the chip's own feed points.
+The drop figures and the power come from the whole sign-off runs of run M2. The power is the average over the whole
+workload test of the testbench (8,979 ns at TT), and the drop analysis takes it as its load. The top's worst drop
+is at the slice supply pins in the middle of the die (``u_slice2`` on ``VDD``, ``u_slice6`` on ``VSS``), and the
+slice's own is at its scoreboard register file (``u_score``). If the chip's bumps differ from this array, the drop
+must be analysed again with the chip's own feed points.
+
+The idle figure comes from the project's idle-power check on the same build. It compares standard-cell power in
+two windows of the workload test: under the sustained workload from 486.7 to 2374.7 ns, and with the ports idle
+from 2709.8 to 4125.8 ns. With the ports idle the standard cells must draw at most 15% of their power under the
+workload.
 
 Estimates and open points
 -------------------------
@@ -354,8 +383,8 @@ Estimates and open points
 The register files are the kit's ``fakeregfile_128x64`` and ``fakeregfile_64x64``. The kit gives them a typical
 timing view only (0.7 V, 25 C, read data 218 ps after the clock, 50 ps setup and hold), so we derate them by 10%
 at every corner, and every timing figure on a path through them, inside the slice and in flat timing, is an
-estimate. Their power is taken as the specification's 3 mW each. The kit has no layout for them, so they are
-empty cells in both GDS files and must be replaced by real macros with the same abstract.
+estimate. Their power is taken as the specification's 3 mW each, so the power and drop figures are estimates
+too. The kit has no layout for them, so they are empty cells in both GDS files and must be replaced by real
+macros with the same abstract.
 
-The top has not yet had a whole sign-off run on its final layout (T10). The state of sign-off at each level is
-given on the project's front page (*Tolima-OCT*, Status).
+The state of sign-off at each level is also given on the project's front page (*Tolima-OCT*, Status).

@@ -172,7 +172,7 @@ Every slice sees the same chain of cells from the ``core_clk`` pin:
      - placement and wire
    * - trunk
      - ``BUFx12f_ASAP7_75t_L``, one at the south end of the spine and a repeater about every 80 um
-     - up the spine's centre line to the root (two buffers in run T10)
+     - up the spine's centre line to the root (two buffers in run M2)
    * - root driver
      - ``BUFx12f_ASAP7_75t_L``
      - one row below the gate columns, feeding the nine gates and the always-on buffer
@@ -187,7 +187,7 @@ Every slice sees the same chain of cells from the ``core_clk`` pin:
      - at the node of its half, driving the leg to its tap
    * - tap buffer
      - the LVT buffer with the least delay into the tap's load at SS, by its Liberty view
-       (``BUFx12f_ASAP7_75t_L`` in run T10)
+       (``BUFx12f_ASAP7_75t_L`` in run M2)
      - at the slice's pin edge, with a short wire into the pin
 
 We use LVT buffers to keep the insertion delay short. Each H-tree buffer drives about 80 um of M7. The node of each
@@ -195,8 +195,8 @@ half lies midway between the half's two rows of taps, so every leg of a half ris
 the two nodes stand the same distance from the root. The trunk, the root-to-node wires and the legs carry a rule of
 0.16 um width with the wide-metal spacing of 0.072 um on M6 and M7. That is the first width above the minimum in
 the layers' width table, and it cuts their resistance to a fifth. The router is asked to keep the root-to-node
-wires and the legs on M6 and M7 and to match their lengths within each level. It does not always manage (in run T10
-two of the sixteen wires missed the layers or lengths asked for), which is why the taps are checked again after
+wires and the legs on M6 and M7 and to match their lengths within each level. It does not always manage (in run M2
+three of the sixteen wires missed the layers or lengths asked for), which is why the taps are checked again after
 routing.
 
 Two details keep the branches alike after routing. The west gates and the west H-tree buffers are flipped about the
@@ -216,19 +216,19 @@ through its three buffers to the tap and stops if any two differ by more than tw
      - run
    * - branch length as placed, gate to tap
      - 136.27 to 136.54 um
-     - T10
+     - M2
    * - branch length as routed
-     - 133.19 to 135.43 um
-     - T8
+     - 133.68 to 136.01 um
+     - M2
    * - share of each routed branch on M6 and M7
-     - 98.9 to 99.4%
-     - T8
+     - 98.4 to 99.4%
+     - M2
    * - tap arrival, latest edge, SS / FF
-     - 232.4 to 235.0 / 130.0 to 131.7 ps
-     - T8
+     - 232.3 to 234.8 / 130.6 to 131.7 ps
+     - M2
    * - tap spread, SS / FF
-     - 2.6 / 1.6 ps
-     - T8
+     - 2.5 / 1.1 ps
+     - M2
 
 The tap figures come from the project's tap-arrival check on the extracted routed layout.
 
@@ -250,18 +250,18 @@ buffer asks for, until the gap is under half a buffer. The stage stops if a chai
    :header-rows: 1
    :widths: 34 22 22 22
 
-   * - chain (run T10)
+   * - chain (run M2)
      - gap before (ps)
      - buffers
      - gap after (ps)
    * - behind the spine's gate
-     - 53.6
+     - 44.5
      - 4
-     - 5.4
+     - -4.1
    * - behind the always-on buffer
-     - 153.7
-     - 11
-     - -2.1
+     - 130.8
+     - 9
+     - 4.2
 
 The insertion delay at SS then adds up as follows, well inside the 595 ps target.
 
@@ -273,14 +273,14 @@ The insertion delay at SS then adds up as follows, well inside the 595 ps target
      - SS (ps)
      - run
    * - ``core_clk`` pin to the slice's clock pin, latest
-     - 235.0
-     - T8
-   * - slice's clock pin to its registers, early to late, from the slice's view
-     - 138.6 to 157.3
-     - S5
+     - 234.8
+     - M2
+   * - slice's clock pin to its registers, early to late, from the slice's view at the least clock transition
+     - 115.9 to 134.6
+     - M2
    * - ``core_clk`` pin to any register, routed and extracted
-     - 386.1 to 403.9
-     - T9
+     - 366.7 to 387.8
+     - M2
 
 ``reg_clk`` enters at the north edge on the centre line and gets its tree from the tree builder alone.
 
@@ -288,13 +288,14 @@ Floorplan
 ---------
 
 The plan's first outline assumed 22,000 cells per slice. Synthesis of the finished RTL gives far fewer, so
-the outline was derived again from the routed cell area of the trial layouts (run records in ``runs/``).
+the outline was derived again from the routed cell area of the trial layouts (run records in ``runs/``). The
+table compares the first estimate with the build of run M2.
 
 ============================================== ============================ ============================
-figure                                         first estimate               trial layouts (run S5)
+figure                                         first estimate               run M2
 ============================================== ============================ ============================
 slice standard cells, synthesized              22,000 cells, 2,200 um2      10,016 cells, 1,431 um2
-slice standard cells, routed without taps      2,530 um2                    1,960 um2 (13,364 cells)
+slice standard cells, routed without taps      2,530 um2                    1,850 um2 (12,306 cells)
 slice macros                                   1,030 um2                    1,030 um2
 slice core at 53% utilization                  6,717 um2, about 100 x 67 um 92.556 x 62.100 um
 slice die                                      about 100 x 67 um            93.636 x 63.180 um
@@ -304,11 +305,11 @@ The slice core is (1,974 + 1,030) um2 / (0.53 - 0.0073), where 1,974 um2 is the 
 trial in a core of similar size and 0.73% of the core goes to tap cells. Its width is 1.49 times its height,
 the shape that gives the die about 1.2:1 with four slices in each column. Of the width, 65.4 um go to the row
 of register files with their pin channels, and the 27.1 um band along the pin edge holds the port registers
-and queues. The routed slice reaches 52.7%.
+and queues. The routed slice of run M2 reaches 50.8%.
 
 The top takes the slice outline from its abstract. Two columns of four slices stand beside a 54 um spine,
-the west column mirrored (MY) so that every pin edge faces the spine. Channels between slices are 10.8 um,
-rounded up from 10 so that the slices' M4 pins land on tracks, and the script stops above 12 um. Slices
+the west column mirrored (MY) so that every pin edge faces the spine. Channels between slices are 10.26 um in
+run M2, rounded up from 10 so that the slices' M4 pins land on tracks, and the script stops above 12 um. Slices
 ``2k`` and ``2k+1`` share row ``k`` from the south, the even one on the west, so that a descriptor's row is
 ``domain[2:1]`` and its side ``domain[0]``.
 
@@ -332,7 +333,7 @@ The trial rows come from synthesis before registers were kept under their RTL na
 sign-off size count and the synthesis summary of the RTL at freeze.
 
 The top's own logic is almost twice its 15,000-cell estimate, mostly in the eight return stations of eight
-93-bit records each. The block as placed has about 8 x 13,400 + 52,800 cells, some 160,000 against the
+93-bit records each. The block as placed in run M2 has 8 x 12,306 + 52,643 cells, some 151,000 against the
 191,000 planned. Neither level was padded or cut to meet an estimate.
 
 Slice partition ports
