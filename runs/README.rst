@@ -35,12 +35,17 @@ T9      top      ECO, GDS, power       -6.3       -6.3    +1.3    none      0   
                  stacks cut to 2 rows
 T9-so   top      sign-off, whole       +70.2      0       +9.8    none      0         7,223      ``top_signoff_2.rst``
 T10     top      ECO, GDS, six rows    +9.2       0       +0.5    none      0         7,245      ``top_signoff_2.rst``
+T10-so  top      sign-off, whole       +61.6      0       +9.9    none      0         7,245      ``closure.rst``
 S6      slice    GDS, flow timing as   +43.4      0       +14.7   none      0         1,850      ``flow_correlation.rst``
                  sign-off reads it
 S6-so   slice    sign-off, slack only  +49.3      0       +14.4   n/a       n/a       1,850      ``flow_correlation.rst``
 T11     top      ECO, GDS, flow timing +41.2      0       +9.5    none      0         7,216      ``flow_correlation.rst``
                  as sign-off reads it
 T11-so  top      sign-off, slack only  +38.0      0       +8.7    n/a       n/a       7,216      ``flow_correlation.rst``
+M1      both     make signoff, record  +38.0      0       +8.7    none      0         7,216      ``closure.rst``
+                 runs, SIGNOFF PASS
+M2      both     release, SIGNOFF PASS +38.0      0       +8.7    none      0         7,216      ``release.rst``
 ======= ======== ===================== ========== ======= ======= ========= ========= ========== ==============================
 
-The slice runs S2 to S5 used the synthesized netlist of 10,020 cells. T7 read a copy of the slice views of S5.
+The slice runs S2 to S5 used the synthesized netlist of 10,020 cells. Rows M1 and M2 give the top's figures;
+the slice's in those runs are setup +49.3 ps, hold +14.5 ps and 1,850 um2 of cells. T7 read a copy of the slice views of S5.
