@@ -165,4 +165,11 @@ the run or test that now covers it.
      - minor
      - The hand-off SDC files are written by the timer on the routed level, with the port budgets resolved.
      - read-back of every view in ``make views``
-
+   * - C6
+     - A sign-off run of the drop check alone on T10 read 0.42% on VDD, where the whole run on the same layout
+       reads 1.91%, because the drop check then had no workload power from the power check. The lower figure was
+       quoted in the README and the integration notes until the whole run.
+     - minor
+     - Drop figures are quoted only from whole runs. The top keeps 0.09% of its 2% share, at the slice supply
+       pins in the middle of the die.
+     - sign-off ``ir`` in the whole runs of ``make signoff``
