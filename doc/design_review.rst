@@ -167,8 +167,9 @@ the run or test that now covers it.
      - read-back of every view in ``make views``
    * - C6
      - A sign-off run of the drop check alone on T10 read 0.42% on VDD, where the whole run on the same layout
-       reads 1.91%, because the drop check then had no workload power from the power check. The lower figure was
-       quoted in the README and the integration notes until the whole run.
+       read 1.91%. The lower figure was quoted in the README and the integration notes until the whole run. A
+       drop-only run on the release layout reads 1.91%, the same as its whole run, so the cause of the low reading
+       is not known; that run's build folder no longer exists.
      - minor
      - Drop figures are quoted only from whole runs. The top keeps 0.09% of its 2% share, at the slice supply
        pins in the middle of the die.

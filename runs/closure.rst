@@ -17,8 +17,9 @@ b991b44, ``signoff run signoff/oct_top.toml -j 4`` (51 min)::
 
 Every check passed, and the only failure was the pending row for the drop, which sign-off asks to remove once
 nothing fails under it. The row was removed (commit 6e1393f). The drop read 1.91% on VDD and 1.76% on VSS here.
-The 0.42% and 0.37% of the earlier ``--only ir,drc`` run on the same layout were read without the power check,
-whose workload power the drop analysis takes, so they are not comparable and are no longer quoted.
+The 0.42% and 0.37% of the earlier ``--only ir,drc`` run on the same layout are no longer quoted. A drop-only run
+on the release layout M2 (``--only ir``, 6 min) read 1.9073% and 1.764%, the same as that layout's whole run, so
+leaving out the other checks does not explain the low reading, and its cause is not known.
 
 First ``make signoff`` (run M1)
 -------------------------------
