@@ -120,6 +120,14 @@ slice                           bytes        top                               b
 
 The top's folder also holds ``clock_htree.tcl`` (18,741 bytes), the H-tree stage of the flow with its routing hook.
 
+After the run, on the same build, ``make views-fault`` saw the read-back reject a truncated top LEF and a slice SPEF
+with a renamed net, and ``make signoff-summary-fault`` saw the summary fail flat timing at FF once its hold line was
+taken out of the log::
+
+    FAIL oct_top.lef layout_top_lef: [WARNING ODB-0219] Error: ERROR (LEFPARS-1): the file ends too early ...
+    FAIL oct_slice.spef timing_oct_slice_func_ss: Warning 1650: ... net _00001__renamed not found. (and 39 more)
+    rejected: flat_timing func FF      setup WNS 235.6 ps                           FAIL (no hold WNS line)
+
 Not checked
 -----------
 
