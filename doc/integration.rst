@@ -56,9 +56,15 @@ no check on ``scan_en``, which the functional constraints hold low.
 
 When the layout tool was chosen to write the models (commit 3407b5f), OpenSTA's own model writer was run on the
 same inputs as well. It gave one-dimensional clock arcs, 20 to 30 ps slower to the outputs and 13 to 25 ps
-smaller in the setup and hold constraints. We know of this difference but have not explained it. Note also that
-the top's model leaves out the path exceptions that are given with ``-through`` or ``-to``, so it can be tighter
-than the block itself.
+smaller in the setup and hold constraints. Part of this is the on-chip variation. With the constraints' derates
+set to 1 on the release build, the layout tool's setup and hold constraints fell by 12 to 16 ps to OpenSTA's,
+while its clock-to-output arcs did not move. The layout tool therefore keeps the 5% derate inside the setup and
+hold constraints, where a chip tool cannot apply it, and leaves the delay arcs to the chip's own derate. OpenSTA's
+clock-to-output arcs stayed about 20 ps above the layout tool's at the same clock transition (0, 40 and 80 ps
+were tried) and with the derates at 1, and we have not explained that part.
+
+Note also that the top's model leaves out the path exceptions that are given with ``-through`` or ``-to``, so it
+can be tighter than the block itself.
 
 Flat timing across both levels can be compared with the top's sign-off against the slice views. In run M2 the worst
 hold endpoint of that sign-off (``u_lane1_input.spare_data[98]``, FF) read +8.7 ps there and +9.6 ps in flat
