@@ -61,9 +61,10 @@ and drop figures, which take the specification's 3 mW per register file.
 - The register files are the kit's abstracts with a typical-only timing view and no layout: they are empty cells
   in the GDS and must be replaced by real macros with the same abstract.
 - The merge fairness check runs with one release lane ready and every slice backlogged, not with both lanes ready.
-- OpenSTA's own timing-model writer gives one-dimensional clock arcs that differ from the layout tool's models by
-  20 to 30 ps. The hand-off models come from the layout tool, as did the slice views that the top was signed off
-  against. The cause of the difference is not known.
+- OpenSTA's own timing-model writer gives clock arcs that differ from the layout tool's models. The setup and hold
+  constraints differ by the 5% derate, which the layout tool keeps inside them, but OpenSTA's clock-to-output arcs
+  are about 20 ps slower for a reason not found. The hand-off models come from the layout tool, as did the slice
+  views that the top was signed off against.
 - The slice is about 10,000 cells and the top's own logic 28,000. `WINDOW` is at its largest value, 64, and no
   level was padded or cut.
 
