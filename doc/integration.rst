@@ -55,13 +55,18 @@ the top was laid out and signed off against. They differ only in that the hand-o
 no check on ``scan_en``, which the functional constraints hold low.
 
 When the layout tool was chosen to write the models (commit 3407b5f), OpenSTA's own model writer was run on the
-same inputs as well. It gave one-dimensional clock arcs, 20 to 30 ps slower to the outputs and 13 to 25 ps
-smaller in the setup and hold constraints. Part of this is the on-chip variation. With the constraints' derates
-set to 1 on the release build, the layout tool's setup and hold constraints fell by 12 to 16 ps to OpenSTA's,
-while its clock-to-output arcs did not move. The layout tool therefore keeps the 5% derate inside the setup and
-hold constraints, where a chip tool cannot apply it, and leaves the delay arcs to the chip's own derate. OpenSTA's
-clock-to-output arcs stayed about 20 ps above the layout tool's at the same clock transition (0, 40 and 80 ps
-were tried) and with the derates at 1, and we have not explained that part.
+same inputs as well. Its clock arcs were one-dimensional, 20 to 30 ps slower to the outputs and 13 to 25 ps smaller
+in the setup and hold constraints. Two things account for most of this. The layout tool keeps the 5% derate inside
+the setup and hold constraints, where a chip tool cannot apply it: with the derates set to 1 its constraints fell
+by 12 to 16 ps to OpenSTA's. It also carries the slice's clock latency in clock-tree-path arcs of their own (115.9
+to 134.6 ps at SS), so its clock-to-output figures cannot be compared one for one.
+
+What counts is the timing through the model, so we timed the release top three ways through three slice pins
+(``u_slice0/out_rec[5]``, ``u_slice3/out_valid``, ``u_slice5/busy``) at SS: flat with both netlists, with the
+layout tool's slice model, and with OpenSTA's. Flat timing ran in the layout tool. With the layout tool's model the
+arrivals at the spine registers were within 1.3 ps of flat timing for setup and 0.6 ps for hold in the layout tool,
+and the same in OpenSTA but for one hold path 6 ps late. With OpenSTA's model, read in OpenSTA, they were 3 to 5 ps
+early for setup and 17 to 22 ps late for hold, which would hide hold misses at the chip.
 
 Note also that the top's model leaves out the path exceptions that are given with ``-through`` or ``-to``, so it
 can be tighter than the block itself.

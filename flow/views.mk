@@ -112,10 +112,9 @@ endef
 
 # Timing model of one level at one corner, each in a session of its own
 # The layout tool writes the models, as it writes the slice views that the top was laid out and signed
-# off against. Its arcs take the clock pin's transition as a table index. OpenSTA's model writer gave
-# one-dimensional clock arcs from the same inputs, 20 to 30 ps slower to the outputs and 13 to 25 ps
-# smaller in the setup and hold constraints. The top's sign-off, which reads the layout tool's slice views,
-# and flat timing of both netlists read the worst hold endpoint within 1 ps of each other (run M1).
+# off against. Its arcs take the clock pin's transition as a table index. Through three slice pins of the
+# release top, the top timed with its slice model read within 1.3 ps of flat timing, and with OpenSTA's
+# model hold arrived 17 to 22 ps late, so OpenSTA's model writer is not used.
 define level_model
 $(VIEWS_WORK)/$(1)/$(2).lib.sum: flow/views/timing_model.tcl flow/views/parasitics.tcl flow/views.mk tools/tools.mk \
   $(VIEWS_WORK)/$(1)/model.sdc $$(VIEW_MODEL_INPUTS_$(1)) FORCE

@@ -61,10 +61,9 @@ and drop figures, which take the specification's 3 mW per register file.
 - The register files are the kit's abstracts with a typical-only timing view and no layout: they are empty cells
   in the GDS and must be replaced by real macros with the same abstract.
 - The merge fairness check runs with one release lane ready and every slice backlogged, not with both lanes ready.
-- OpenSTA's own timing-model writer gives clock arcs that differ from the layout tool's models. The setup and hold
-  constraints differ by the 5% derate, which the layout tool keeps inside them, but OpenSTA's clock-to-output arcs
-  are about 20 ps slower for a reason not found. The hand-off models come from the layout tool, as did the slice
-  views that the top was signed off against.
+- OpenSTA's own timing-model writer gives other clock arcs than the layout tool's. Timed through three slice pins
+  of the release top, the layout tool's slice model reads within 1.3 ps of flat timing and OpenSTA's reads hold 17
+  to 22 ps late, so the hand-off models are the layout tool's. Only three pins were compared.
 - The slice is about 10,000 cells and the top's own logic 28,000. `WINDOW` is at its largest value, 64, and no
   level was padded or cut.
 
