@@ -174,3 +174,10 @@ the run or test that now covers it.
      - Drop figures are quoted only from whole runs. The top keeps 0.09% of its 2% share, at the slice supply
        pins in the middle of the die.
      - sign-off ``ir`` in the whole runs of ``make signoff``
+   * - C7
+     - A slice timing model written by OpenSTA's model writer, read at the top, put the slice outputs' hold
+       arrivals 17 to 22 ps later than flat timing does, which would hide hold misses at the chip.
+     - serious
+     - The hand-off models are written by the layout tool, whose slice model read within 1.3 ps of flat timing
+       through the same pins.
+     - three slice pins of the release top timed flat and through each model (integration notes, hand-off views)
