@@ -12,7 +12,7 @@ The rule now asks for 0.16 um with the wide-metal spacing of 0.072 um. The final
 of taper, at the pins, and no router violation.
 
 Extraction. The first report of the routed top ran extract_parasitics and then timed the design,
-but the extraction reaches the timer only through a SPEF file (LPN-0014). The report showed eight
+but the extraction reaches the timer only through a SPEF file. The report showed eight
 identical tap arrivals (spread 0.0 ps) and SS setup and hold of +58.0 and -86.1 ps on wireless
 nets. The final stage now writes the SPEF and reads it for both corners. The tap check reads the
 same file.
