@@ -181,6 +181,8 @@ a command against traffic of its domain or slot the command is processed whole b
                                                 needs a fixed outcome stops the domain's traffic first.
 two records of one domain                       leave in release order, across both lanes (see below)
 register accesses                               one at a time, in order
+a drop and a clearing write to ``SLICE_STATUS`` ``DROP_SEEN`` reads set afterwards. The drop wins, because the
+in the same slice cycle                         write clears only what software has already seen.
 =============================================== ================================================================
 
 Cross-lane order rule. A record is offered on either release lane only after every earlier record of its domain
@@ -289,8 +291,10 @@ Offsets within a slice's space. Domains in commands are given by their local num
 =========== ======================= ====== =================================================================
 offset      name                    access content
 =========== ======================= ====== =================================================================
-0x00        ``SLICE_STATUS``        RO     [0] the clear has finished, [1] the slice holds traffic, a
-                                           command or an outstanding credit (the read itself is not counted)
+0x00        ``SLICE_STATUS``        RO/W1C [0] the clear has finished, [1] the slice holds traffic, a
+                                           command or an outstanding credit (the read itself is not counted),
+                                           [2] ``DROP_SEEN``, the slice has dropped a descriptor since the
+                                           bit was last cleared (release 1.1, see below)
 0x01        ``CMD_ARG``             RW     [15:0] start sequence for ``DOMAIN_INIT``
 0x02        ``CMD``                 RW     [1:0] opcode, [13:8] local domain, [22:16] slot. A write runs
                                            the command, reads return the last word written
@@ -311,6 +315,14 @@ offset      name                    access content
 Writes to read-only registers are ignored. Counters are 32 bits, wrap, and are cleared only by the core reset,
 which also clears ``CMD_ARG``, ``CMD``, ``CMD_STATUS`` and the results. ``CMD_ARG`` keeps bits [15:0] and reads
 zero above them. ``CMD`` keeps the whole word written.
+
+``DROP_SEEN`` lets software poll one word per slice instead of its five drop counters. It is set in the cycle in
+which the slice drops a descriptor of any class, that is, whenever one of ``DROP_MALFORMED`` to ``DROP_OVERRUN``
+counts. A write to ``SLICE_STATUS`` with bit [2] of the write data at 1 clears it. The other bits of that write
+are ignored, bits [1:0] stay read-only, and a write with bit [2] at 0 changes nothing. A drop in the same cycle as
+the clearing write leaves the bit set, so a drop is never lost between a read and the clear that follows it. The
+core reset clears the bit and the register reset does not. Bits [31:3] read zero. In release 1.0 bit [2] reads
+zero and the write is ignored. No port, pin or top register differs between the two releases.
 
 Commands
 ~~~~~~~~
