@@ -10,6 +10,7 @@ include flow/views.mk
 include model/model.mk
 include checks/checks.mk
 include flow/signoff.mk
+include flow/eco/eco.mk
 
 .PHONY: all ci FORCE
 FORCE:
