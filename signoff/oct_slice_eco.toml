@@ -1,4 +1,4 @@
-include = "signoff/oct_slice_eco.limits.toml"
+include = ["signoff/oct_slice_eco.limits.toml", "signoff/oct_slice_eco_frozen.toml"]
 design = "designs/oct_slice_eco.json"
 
 [files]
@@ -45,3 +45,14 @@ input_ns = [-0.020, 4.0]
 output_ns = [-0.050, 4.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
+
+# ECO targets
+# Every cell of 1.0 keeps its place. The patch needs 61 cells (60 gates and the new register) and no
+# buffer, and fill is not counted, so twice that bounds what the ECO may add.
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 122

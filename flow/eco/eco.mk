@@ -1,7 +1,8 @@
 # Release 1.1: the drop-flag ECO on the routed layouts of release 1.0
 ECO_BUILD   := build/eco
 ECO_SOURCES := $(ECO_BUILD)/src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+# RTL patches first, then the bench patches
+ECO_PATCHES := $(sort $(wildcard eco/*_rtl.patch)) $(sort $(filter-out %_rtl.patch,$(wildcard eco/*.patch)))
 
 .PHONY: eco-sources
 
@@ -17,3 +18,239 @@ $(ECO_SOURCES)/patches.sum: $(ECO_PATCHES) $(wildcard rtl/*/*.sv tb/*.sv) FORCE
 	  rm -rf $(ECO_SOURCES)/rtl $(ECO_SOURCES)/tb && cp -r rtl tb $(ECO_SOURCES)/ && \
 	  for patch in $(ECO_PATCHES); do echo "applying $$patch"; patch -p1 -s -d $(ECO_SOURCES) < $$patch || exit 1; done && \
 	  mv $@.new $@; fi
+
+# Synthesis of the patched slice
+# The same script and settings as release 1.0, on the patched copy. Its netlist is where the ECO takes the
+# changed registers' logic from.
+ECO_SLICE_SOURCES = $(patsubst %,$(ECO_SOURCES)/%,$(SLICE_SOURCES))
+ECO_SLICE_SYNTH  := $(ECO_BUILD)/oct_slice/synth
+
+.PHONY: eco-synth
+eco-synth: $(ECO_SLICE_SYNTH)/oct_slice.v
+
+$(ECO_SLICE_SYNTH)/oct_slice.sum: $(ECO_SOURCES)/patches.sum constraints/oct_slice/func.sdc $(SYNTH_SCRIPT) FORCE
+	$(synth_stamp)
+
+$(ECO_SLICE_SYNTH)/oct_slice.v: $(ECO_SLICE_SYNTH)/oct_slice.sum
+	rm -rf $(ECO_SLICE_SYNTH)/stages
+	SYNTH_TOP=oct_slice SYNTH_OUT=$(ECO_SLICE_SYNTH) SYNTH_THREADS=$(SYNTH_THREADS) \
+	SYNTH_LIBS="$(SLOW_LIBRARIES)" SYNTH_MACRO_LIBS="$(SLICE_MACRO_LIBRARIES)" \
+	SYNTH_BLACKBOXES="" SYNTH_SOURCES="$(ECO_SLICE_SOURCES)" SYNTH_SDC=constraints/oct_slice/func.sdc \
+	$(SYNTH_RUN) $(SYNTH_SCRIPT) > $(ECO_SLICE_SYNTH)/synth.log 2>&1 || (tail -20 $(ECO_SLICE_SYNTH)/synth.log; exit 1)
+	$(SYNTH_LOG_SUMMARY) $(ECO_SLICE_SYNTH)/synth.log
+	cat $(ECO_SLICE_SYNTH)/summary.rpt
+
+# Functional patch
+# The changed registers and their cones, from the 1.0 netlist and the patched one
+ECO_SLICE        := $(ECO_BUILD)/oct_slice
+ECO_SLICE_LAYOUT := $(ECO_SLICE)/layout
+ECO_SLICE_REPORT := $(ECO_SLICE)/reports
+ECO_SLICE_FINAL  := $(ECO_SLICE)/final
+ECO_SLICE_VIEWS  := $(ECO_SLICE)/views
+ECO_SLICE_LOGS   := $(ECO_SLICE)/logs
+ECO_LIBRARIES     = $(call asap7_libraries,SS)
+ECO_LEFS          = $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                    $(foreach macro,$(SLICE_MACROS),$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
+
+.PHONY: eco-patch eco-slice eco-slice-final eco-slice-gds eco-slice-views eco-top-gds eco-layouts
+
+eco-patch: $(ECO_SLICE)/patch.txt
+
+$(ECO_SLICE)/patch.sum: flow/eco/cone_patch.py $(SLICE_SYNTH)/oct_slice.v $(ECO_SLICE_SYNTH)/oct_slice.v FORCE
+	$(synth_stamp)
+
+$(ECO_SLICE)/patch.txt: $(ECO_SLICE)/patch.sum
+	@mkdir -p $(ECO_SLICE_REPORT)
+	python3 flow/eco/cone_patch.py --old $(SLICE_SYNTH)/oct_slice.v --new $(ECO_SLICE_SYNTH)/oct_slice.v \
+	  --module oct_slice --lefs $(ECO_LEFS) --libs $(ECO_LIBRARIES) --prefix eco_drop_ \
+	  --out $@ --report $(ECO_SLICE_REPORT)/patch.rpt
+
+# Layout
+# The ECO starts from the routed 1.0 slice that make builds, and runs at the slice's pinned thread count.
+ECO_SLICE_ENV = FLOW_COMMON=flow/common FLOW_DIR=$(SLICE_FLOW_DIR) FLOW_HOOKS=tools/hooks \
+                SLICE_LAYOUT_DIR=$(ECO_SLICE_LAYOUT) SLICE_REPORT_DIR=$(ECO_SLICE_REPORT) \
+                SLICE_NETLIST=$(ECO_SLICE_SYNTH)/oct_slice.v SLICE_SDC=$(SLICE_SDC)
+
+define eco_slice_run
+	@mkdir -p $(ECO_SLICE_LOGS)
+	$(ECO_SLICE_ENV) $(2) $(PNR_RUN) $(1) > $(ECO_SLICE_LOGS)/$(3).log 2>&1 \
+	  || { tail -20 $(ECO_SLICE_LOGS)/$(3).log; exit 1; }
+endef
+
+$(ECO_SLICE_LAYOUT)/%.odb $(ECO_SLICE_FINAL)/% $(ECO_SLICE_VIEWS)/%: override THREADS := 6
+
+eco-slice: $(ECO_SLICE_LAYOUT)/route.odb
+eco-slice-final: $(ECO_SLICE_FINAL)/oct_slice.odb
+eco-slice-gds: $(ECO_SLICE_FINAL)/oct_slice.gds
+eco-slice-views: $(ECO_SLICE_VIEWS)/oct_slice.lef $(foreach corner,ss tt ff,$(ECO_SLICE_VIEWS)/oct_slice_$(corner).lib)
+
+$(ECO_SLICE_LAYOUT)/route.sum: flow/eco/slice_eco.tcl $(ECO_SLICE)/patch.txt $(SLICE_FINAL_DIR)/oct_slice.odb \
+  $(SLICE_LAYOUT_DIR)/scan_chains.txt $(SLICE_SCRIPTS) $(SLICE_SDC) FORCE
+	$(slice_stamp)
+
+$(ECO_SLICE_LAYOUT)/route.odb: $(ECO_SLICE_LAYOUT)/route.sum
+	$(call eco_slice_run,flow/eco/slice_eco.tcl,SLICE_DB_IN=$(SLICE_FINAL_DIR)/oct_slice.odb SLICE_CORNERS="SS FF" \
+	  ECO_LAYOUT_DIR=$(ECO_SLICE_LAYOUT) ECO_REPORT_DIR=$(ECO_SLICE_REPORT) ECO_PATCH=$(ECO_SLICE)/patch.txt \
+	  ECO_CHAINS_IN=$(SLICE_LAYOUT_DIR)/scan_chains.txt,eco)
+	grep -E '^(patch|swept|took out|.* goes on chain|[0-9]+ nets to route)' $(ECO_SLICE_LOGS)/eco.log
+
+$(ECO_SLICE_LAYOUT)/scan_chains.txt: $(ECO_SLICE_LAYOUT)/route.odb
+
+# Final database, netlist and parasitics, by the 1.0 slice's final stage
+$(ECO_SLICE_FINAL)/final.sum: $(SLICE_FLOW_DIR)/final.tcl $(ECO_SLICE_LAYOUT)/route.odb $(SLICE_SCRIPTS) $(SLICE_SDC) FORCE
+	$(slice_stamp)
+
+$(ECO_SLICE_FINAL)/oct_slice.odb: $(ECO_SLICE_FINAL)/final.sum
+	$(call eco_slice_run,$(SLICE_FLOW_DIR)/final.tcl,SLICE_DB_IN=$(ECO_SLICE_LAYOUT)/route.odb \
+	  SLICE_FINAL_DIR=$(ECO_SLICE_FINAL) SLICE_CORNERS="SS TT FF",final)
+
+$(ECO_SLICE_FINAL)/oct_slice.def $(ECO_SLICE_FINAL)/oct_slice.v $(ECO_SLICE_FINAL)/oct_slice.spef: $(ECO_SLICE_FINAL)/oct_slice.odb
+
+# GDS
+$(ECO_SLICE_FINAL)/gds.sum: flow/common/stream_gds.py $(ECO_SLICE_FINAL)/oct_slice.def FORCE
+	$(slice_stamp)
+
+$(ECO_SLICE_FINAL)/oct_slice.gds: $(ECO_SLICE_FINAL)/gds.sum
+	@mkdir -p $(ECO_SLICE_LOGS)
+	klayout -zz -r flow/common/stream_gds.py -rd def_file=$(ECO_SLICE_FINAL)/oct_slice.def -rd gds_file=$@ \
+	  -rd lefs="$(SLICE_LEFS)" -rd cell_gds="$(SLICE_CELL_GDS)" -rd allow_empty='fakeregfile_.*' \
+	  -rd tech=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt > $(ECO_SLICE_LOGS)/gds.log 2>&1 \
+	  || { rm -f $@; tail -20 $(ECO_SLICE_LOGS)/gds.log; exit 1; }
+	tail -3 $(ECO_SLICE_LOGS)/gds.log
+
+# Views for the top, one corner a session as in 1.0
+ECO_VIEW_INPUTS = SLICE_DB_IN=$(ECO_SLICE_FINAL)/oct_slice.odb SLICE_SPEF=$(ECO_SLICE_FINAL)/oct_slice.spef \
+                  SLICE_VIEW_DIR=$(ECO_SLICE_VIEWS)
+
+$(ECO_SLICE_VIEWS)/views.sum: $(SLICE_FLOW_DIR)/views.tcl $(ECO_SLICE_FINAL)/oct_slice.odb $(ECO_SLICE_FINAL)/oct_slice.spef \
+  $(SLICE_SCRIPTS) $(SLICE_SDC) FORCE
+	$(slice_stamp)
+
+$(ECO_SLICE_VIEWS)/oct_slice.lef: $(ECO_SLICE_VIEWS)/views.sum
+	$(call eco_slice_run,$(SLICE_FLOW_DIR)/views.tcl,$(ECO_VIEW_INPUTS) SLICE_CORNER=SS,views_ss)
+
+$(ECO_SLICE_VIEWS)/oct_slice_ss.lib: $(ECO_SLICE_VIEWS)/oct_slice.lef
+
+$(ECO_SLICE_VIEWS)/oct_slice_tt.lib: $(ECO_SLICE_VIEWS)/views.sum
+	$(call eco_slice_run,$(SLICE_FLOW_DIR)/views.tcl,$(ECO_VIEW_INPUTS) SLICE_CORNER=TT,views_tt)
+
+$(ECO_SLICE_VIEWS)/oct_slice_ff.lib: $(ECO_SLICE_VIEWS)/views.sum
+	$(call eco_slice_run,$(SLICE_FLOW_DIR)/views.tcl,$(ECO_VIEW_INPUTS) SLICE_CORNER=FF,views_ff)
+
+# Top GDS
+# The top's own layout is that of 1.0. Its GDS is merged again with the ECO's slice.
+ECO_TOP_FINAL := $(ECO_BUILD)/oct_top/final
+
+$(ECO_TOP_FINAL)/gds.sum: flow/common/stream_gds.py $(TOP_LAYOUT_DIR)/eco.odb $(ECO_SLICE_VIEWS)/oct_slice.lef \
+  $(ECO_SLICE_FINAL)/oct_slice.gds FORCE
+	$(top_stamp)
+
+eco-top-gds: $(ECO_TOP_FINAL)/oct_top.gds
+
+$(ECO_TOP_FINAL)/oct_top.gds: $(ECO_TOP_FINAL)/gds.sum
+	@mkdir -p $(ECO_BUILD)/oct_top/logs
+	klayout -zz -r flow/common/stream_gds.py -rd def_file=$(TOP_LAYOUT_DIR)/eco.def -rd gds_file=$@ \
+	  -rd lefs="$(filter-out $(SLICE_LEF),$(TOP_LEFS)) $(ECO_SLICE_VIEWS)/oct_slice.lef" \
+	  -rd cell_gds="$(filter-out $(SLICE_GDS),$(TOP_CELL_GDS)) $(ECO_SLICE_FINAL)/oct_slice.gds" -rd allow_empty='fakeregfile_.*' \
+	  -rd tech=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt > $(ECO_BUILD)/oct_top/logs/gds.log 2>&1 \
+	  || { rm -f $@; tail -20 $(ECO_BUILD)/oct_top/logs/gds.log; exit 1; }
+	tail -3 $(ECO_BUILD)/oct_top/logs/gds.log
+
+eco-layouts: eco-slice-gds eco-slice-views eco-top-gds
+
+# Slice abstract
+# The ECO must leave the slice's pins and obstructions as they were, so its LEF must equal that of 1.0.
+ECO_LEF_CASE := $(ECO_BUILD)/cases/oct_slice_pin_moved.lef
+
+.PHONY: eco-lef-check eco-lef-check-fault
+define lef_compare
+if cmp -s $(SLICE_VIEW_DIR)/oct_slice.lef $(1); then \
+	  echo "PASS slice LEF: $(1) equals $(SLICE_VIEW_DIR)/oct_slice.lef ($$(grep -c '^  PIN ' $(1)) pins)"; \
+	else echo "FAIL slice LEF: $(1) differs from $(SLICE_VIEW_DIR)/oct_slice.lef"; \
+	  diff $(SLICE_VIEW_DIR)/oct_slice.lef $(1) | head -20; exit 1; fi
+endef
+
+eco-lef-check: $(ECO_SLICE_VIEWS)/oct_slice.lef $(SLICE_VIEW_DIR)/oct_slice.lef
+	@$(call lef_compare,$(ECO_SLICE_VIEWS)/oct_slice.lef)
+
+# The same comparison must reject a copy with one pin rectangle moved by one grid step.
+eco-lef-check-fault: $(SLICE_VIEW_DIR)/oct_slice.lef
+	@mkdir -p $(dir $(ECO_LEF_CASE))
+	python3 tests/cases/lef_move_pin.py $< $(ECO_LEF_CASE)
+	@if ( $(call lef_compare,$(ECO_LEF_CASE)) ); then echo "NOT REJECTED: the LEF check passed a moved pin"; exit 1; \
+	  else echo "the LEF check rejected the moved pin"; fi
+
+# Top
+# Its database is that of 1.0, written again under the ECO, with the 1.0 parasitics.
+ECO_TOP_ENV = TOP_DB_IN=$(TOP_LAYOUT_DIR)/eco.odb ECO_TOP_DIR=$(ECO_TOP_FINAL)
+
+.PHONY: eco-top
+eco-top: $(ECO_TOP_FINAL)/oct_top.spef
+
+$(ECO_TOP_FINAL)/top.sum: flow/eco/top_eco.tcl $(TOP_LAYOUT_DIR)/eco.odb $(TOP_LAYOUT_DIR)/eco.spef FORCE
+	$(top_stamp)
+
+$(ECO_TOP_FINAL)/oct_top.odb: $(ECO_TOP_FINAL)/top.sum
+	@mkdir -p $(ECO_BUILD)/oct_top/logs
+	$(ECO_TOP_ENV) $(PNR_RUN) flow/eco/top_eco.tcl > $(ECO_BUILD)/oct_top/logs/top.log 2>&1 \
+	  || { tail -20 $(ECO_BUILD)/oct_top/logs/top.log; exit 1; }
+	grep '^oct_slice abstract' $(ECO_BUILD)/oct_top/logs/top.log
+
+$(ECO_TOP_FINAL)/oct_top.def $(ECO_TOP_FINAL)/oct_top.v: $(ECO_TOP_FINAL)/oct_top.odb
+
+$(ECO_TOP_FINAL)/oct_top.spef: $(ECO_TOP_FINAL)/oct_top.odb
+	cp $(TOP_LAYOUT_DIR)/eco.spef $@
+
+# The top's own layout must be that of 1.0: its DEF, netlist and parasitics equal byte for byte.
+ECO_TOP_CASE := $(ECO_BUILD)/cases/oct_top_cell_moved.def
+
+.PHONY: eco-top-check eco-top-check-fault
+define top_compare
+status=0; for pair in $(TOP_LAYOUT_DIR)/eco.def=$(1) $(TOP_LAYOUT_DIR)/eco.v=$(ECO_TOP_FINAL)/oct_top.v \
+  $(TOP_LAYOUT_DIR)/eco.spef=$(ECO_TOP_FINAL)/oct_top.spef; do \
+  IFS== read -r before after <<< "$$pair"; \
+  if cmp -s $$before $$after; then echo "PASS top unchanged: $$after equals $$before"; \
+  else echo "FAIL top changed: $$after differs from $$before"; status=1; fi; \
+done; exit $$status
+endef
+
+eco-top-check: $(ECO_TOP_FINAL)/oct_top.spef
+	@$(call top_compare,$(ECO_TOP_FINAL)/oct_top.def)
+
+# The same comparison must reject a copy of the DEF with one cell moved by one site.
+eco-top-check-fault: $(ECO_TOP_FINAL)/oct_top.spef
+	@mkdir -p $(dir $(ECO_TOP_CASE))
+	python3 tests/cases/def_move_cell.py $(ECO_TOP_FINAL)/oct_top.def $(ECO_TOP_CASE)
+	@if ( $(call top_compare,$(ECO_TOP_CASE)) ); then echo "NOT REJECTED: the top check passed a moved cell"; exit 1; \
+	  else echo "the top check rejected the moved cell"; fi
+
+# Frozen table
+# The committed table must list what the ECO changed. A difference rewrites it and fails, so that the new
+# table is seen and committed.
+ECO_FROZEN_TABLE := signoff/oct_slice_eco_frozen.toml
+
+.PHONY: eco-frozen-table
+eco-frozen-table: $(ECO_SLICE_LAYOUT)/route.odb
+	@python3 flow/eco/frozen_table.py --changes $(ECO_SLICE_REPORT)/eco_changes.rpt \
+	  --start $(SLICE_FINAL_DIR)/oct_slice.def --out $(ECO_BUILD)/oct_slice_eco_frozen.toml
+	@if cmp -s $(ECO_BUILD)/oct_slice_eco_frozen.toml $(ECO_FROZEN_TABLE); then echo "$(ECO_FROZEN_TABLE) matches the ECO"; \
+	else cp $(ECO_BUILD)/oct_slice_eco_frozen.toml $(ECO_FROZEN_TABLE); \
+	  echo "FAIL $(ECO_FROZEN_TABLE) did not match the ECO's changes and was written again"; exit 1; fi
+
+# Tap arrivals of the top's tree, timed with the ECO's slice views
+eco-tap-check: $(ECO_TOP_FINAL)/oct_top.spef $(ECO_SLICE_VIEWS)/oct_slice_ff.lib
+	@mkdir -p $(ECO_BUILD)/oct_top/reports
+	CHECK_LEFS="$(TOP_LEFS)" CHECK_LIBS_SS="$(call top_libs,SS) $(ECO_SLICE_VIEWS)/oct_slice_ss.lib" \
+	  CHECK_LIBS_FF="$(call top_libs,FF) $(ECO_SLICE_VIEWS)/oct_slice_ff.lib" CHECK_SDC=$(TOP_SDC) CHECK_LIMIT_PS=10 \
+	  CHECK_DEF=$(ECO_TOP_FINAL)/oct_top.def CHECK_SPEF=$(ECO_TOP_FINAL)/oct_top.spef \
+	  CHECK_REPORT=$(ECO_BUILD)/oct_top/reports/tap_arrival.rpt openroad -no_splash -no_init -threads 4 -exit checks/tap_arrival.tcl \
+	  > $(ECO_BUILD)/oct_top/logs/tap_check.log 2>&1; status=$$?; grep -E '^(PASS|FAIL)' $(ECO_BUILD)/oct_top/logs/tap_check.log; exit $$status
+
+# Inputs of the project checks and of the hand-off views for the design as it now ships
+ECO_CHECK_VARS = SLICE_FINAL_DEF=$(ECO_SLICE_FINAL)/oct_slice.def SLICE_FINAL_NET=$(ECO_SLICE_FINAL)/oct_slice.v \
+  SLICE_FINAL_SPEF=$(ECO_SLICE_FINAL)/oct_slice.spef SLICE_VIEW_LEF=$(ECO_SLICE_VIEWS)/oct_slice.lef \
+  SLICE_VIEW_SS=$(ECO_SLICE_VIEWS)/oct_slice_ss.lib SLICE_CHAINS=$(ECO_SLICE_LAYOUT)/scan_chains.txt \
+  TOP_FINAL_DEF=$(ECO_TOP_FINAL)/oct_top.def TOP_FINAL_NET=$(ECO_TOP_FINAL)/oct_top.v TOP_FINAL_SPEF=$(ECO_TOP_FINAL)/oct_top.spef
+ECO_VIEW_VARS = VIEW_DB_oct_slice=$(ECO_SLICE_FINAL)/oct_slice.odb VIEW_DEF_oct_slice=$(ECO_SLICE_FINAL)/oct_slice.def \
+  VIEW_SPEF_oct_slice=$(ECO_SLICE_FINAL)/oct_slice.spef VIEW_DB_oct_top=$(ECO_TOP_FINAL)/oct_top.odb \
+  VIEW_DEF_oct_top=$(ECO_TOP_FINAL)/oct_top.def VIEW_SPEF_oct_top=$(ECO_TOP_FINAL)/oct_top.spef
