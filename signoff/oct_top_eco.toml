@@ -3,7 +3,7 @@ design = "designs/oct_top_eco.json"
 
 [files]
 synth = "build/oct_top/synth/oct_top.v"
-def = "build/oct_top/layout/eco.def"
+def = "build/eco/oct_top/final/oct_top.def"
 gds = "build/eco/oct_top/final/oct_top.gds"
 
 [[mode]]
@@ -83,3 +83,23 @@ scheme = "static"
 from = ["scan_in"]
 modes = ["func"]
 reason = "scan inputs reach only the scan pins of the chain heads, which functional mode leaves unselected with scan_en held at 0; shift mode times them on the chains' clocks"
+
+# Bench faults
+# The ECO's sources are patched copies under build/eco/src, so the fault patches that copy.
+[[fault]]
+patch = "tests/cases/eco_drop_seen_clear_wins.patch"
+fails = "bench:run/test=drop_seen,seed=5"
+
+# The top's own layout is that of 1.0: the ECO changes only the slice inside its unchanged abstract. Its
+# database is written again unchanged, and sign-off refuses a start DEF that equals the final one, so the
+# netlist, tree and ports are compared with the 1.0 netlist here, and make eco-top-check compares the DEF,
+# netlist and parasitics byte for byte.
+[frozen]
+start = "build/oct_top/layout/eco.v"
+keep = ["netlist", "clock_tree", "ports"]
+reason = "Nothing at the top is excepted."
+
+# ECO targets
+[[goal]]
+figure = "cells_moved"
+max = 0
