@@ -55,7 +55,9 @@
       "+test=ordering +seed=1",
       "+test=backpressure +seed=2",
       "+test=resets +seed=3",
-      "+test=crossing +seed=4"
+      "+test=crossing +seed=4",
+      "+test=drop_seen +seed=5",
+      "+test=fairness +seed=6"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_slice0"
