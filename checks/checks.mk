@@ -5,7 +5,7 @@ CHECKS_BUILD  := build/checks
 CHECK_THREADS := 3
 CHECK_TARGETS := checks checks-faults check-slvt check-hold-buffers check-utilization check-flat-timing \
                  check-flat-timing-estimate check-estimates check-clock-tree check-idle-power \
-                 check-idle-power-estimate check-scan-shift check-xprop
+                 check-idle-power-estimate check-scan-shift check-xprop check-timing-models fault-timing-models
 .PHONY: $(CHECK_TARGETS)
 $(CHECK_TARGETS): override THREADS := $(CHECK_THREADS)
 
@@ -246,6 +246,7 @@ FAULT_XPROP       = python3 tests/cases/check_xprop_reset.py $(SLICE_SYNTH_NET) 
 FAULT_POWER       = $(MAKE) --no-print-directory check-idle-power-estimate \
                       POWER_WINDOWS=--windows=tests/cases/check_idle_power_windows.txt 
 
+FAULT_MODELS      = $(MAKE) --no-print-directory fault-timing-models
 FAULT_LIMIT_SDCS  = $(CLOCK_LIMIT_SDCS) tests/cases/check_clock_slew.sdc
 
 .PHONY: fault-clock-tree fault-xprop
@@ -265,4 +266,72 @@ checks-faults: $(CHECKS_BUILD)/cells/cells.v $(CHECKS_BUILD)/cells/kit.v
 	$(call expect_fail,scan_shift,$(FAULT_SCAN),^FAIL chain 2: .* in the chain report)
 	$(call expect_fail,xprop,$(FAULT_XPROP),XPROP FAIL slice)
 	$(call expect_fail,idle_power,$(FAULT_POWER),^FAIL idle_power: .*100.0%)
+	$(call expect_fail,timing_models,$(FAULT_MODELS),^over: cmpl input hold optimistic by 1[01]\.[0-9] ps at cmpl0_ready)
 	@echo "every check rejected its bad input"
+
+# Timing models against flat timing
+# Each corner times the routed design flat, the top's model in a netlist of one copy, and the top netlist
+# with the slice's model in every copy, all with one set of port constraints. Slacks are compared through
+# every top port and every pin of one slice copy. A model may be 3 ps optimistic, which covers the
+# interpolation in its tables, and 10 ps pessimistic. The default views are the hand-off's; release 1.1
+# names its own netlists, parasitics and views through the same variables.
+TIMING_VIEWS_TOP         ?= build/handoff/oct_top
+TIMING_VIEWS_SLICE       ?= build/handoff/oct_slice
+TIMING_VIEWS_SDC         ?= checks/timing_models.sdc
+TIMING_VIEWS_CORNERS     ?= SS FF
+TIMING_VIEWS_COPY        ?= u_slice0
+TIMING_VIEWS_BUILD       ?= $(CHECKS_BUILD)/timing_models
+TIMING_VIEWS_OPTIMISTIC  := 3
+TIMING_VIEWS_PESSIMISTIC := 10
+TIMING_VIEWS_TOP_GROUPS   = resets='core_rst_n|reg_rst_n' desc='desc.*' cmpl='cmpl.*' reg='reg_.*' scan='scan_.*'
+TIMING_VIEWS_SLICE_GROUPS = descriptor='in_.*' record='out_.*' config='cfg_.*' reset=rst_n status=busy scan='scan_.*'
+
+define timing_views_session
+	$(FLAT_ENV) FLAT_LIBS="$(call check_libraries,$(2))" FLAT_MODE=func FLAT_CORNER=$(2) FLAT_STAGE=routed \
+	  FLAT_SDC=$(TIMING_VIEWS_SDC) FLAT_TOP_NETLIST=$(TOP_FINAL_NET) FLAT_BLOCK_NETLIST=$(SLICE_FINAL_NET) \
+	  FLAT_TOP_SPEF=$(TOP_FINAL_SPEF) FLAT_BLOCK_SPEF=$(SLICE_FINAL_SPEF) COMPARE_KIND=$(1) \
+	  COMPARE_INSTANCE=$(TIMING_VIEWS_COPY) COMPARE_CLOCK_PINS=core_clk COMPARE_OUT=$(3)/$(1)_$(2).tsv $(4) \
+	  $(PNR_RUN) checks/timing_model_ports.tcl > $(3)/$(1)_$(2).log 2>&1 \
+	  || { tail -5 $(3)/$(1)_$(2).log; echo "FAIL timing_models $(1) $(2): the session stopped"; exit 1; }
+endef
+
+# Arguments: corner, folder of the top's models, folder of the slice's models, work folder
+define timing_views_corner
+	@mkdir -p $(4)
+	@python3 flow/views/wrapper.py $(TOP_FINAL_NET) oct_top oct_top_chip $(4)/oct_top_chip.v > /dev/null
+	@$(call timing_views_session,flat,$(1),$(4))
+	@$(call timing_views_session,top_model,$(1),$(4),COMPARE_VIEW=$(2)/oct_top_$(call lowercase,$(1)).lib \
+	  COMPARE_VIEW_CELL=oct_top COMPARE_NETLIST=$(4)/oct_top_chip.v COMPARE_NETLIST_TOP=oct_top_chip)
+	@$(call timing_views_session,slice_model,$(1),$(4),COMPARE_VIEW=$(3)/oct_slice_$(call lowercase,$(1)).lib \
+	  COMPARE_VIEW_CELL=oct_slice COMPARE_NETLIST=$(TOP_FINAL_NET) COMPARE_NETLIST_TOP=oct_top)
+	@status=0; \
+	python3 checks/timing_model_compare.py --flat $(4)/flat_$(1).tsv --model $(4)/top_model_$(1).tsv --kind port \
+	  --label "oct_top $(1)" $(addprefix --group ,$(TIMING_VIEWS_TOP_GROUPS)) --optimistic $(TIMING_VIEWS_OPTIMISTIC) \
+	  --pessimistic $(TIMING_VIEWS_PESSIMISTIC) | tee $(4)/oct_top_$(1).rpt; [ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
+	python3 checks/timing_model_compare.py --flat $(4)/flat_$(1).tsv --model $(4)/slice_model_$(1).tsv --kind pin \
+	  --label "oct_slice $(1) at $(TIMING_VIEWS_COPY)" $(addprefix --group ,$(TIMING_VIEWS_SLICE_GROUPS)) \
+	  --optimistic $(TIMING_VIEWS_OPTIMISTIC) --pessimistic $(TIMING_VIEWS_PESSIMISTIC) \
+	  | tee $(4)/oct_slice_$(1).rpt; [ $${PIPESTATUS[0]} -eq 0 ] || status=1; exit $$status
+endef
+
+check-timing-models:
+	$(routed_inputs)
+	@status=0; for corner in $(TIMING_VIEWS_CORNERS); do \
+	  $(MAKE) --no-print-directory timing-models-$$corner || status=1; done; exit $$status
+
+define timing_views_target
+.PHONY: timing-models-$(1)
+timing-models-$(1): override THREADS := $(CHECK_THREADS)
+timing-models-$(1):
+	$$(call timing_views_corner,$(1),$$(TIMING_VIEWS_TOP),$$(TIMING_VIEWS_SLICE),$$(TIMING_VIEWS_BUILD))
+endef
+$(foreach corner,SS TT FF,$(eval $(call timing_views_target,$(corner))))
+
+# The top's SS model with the hold requirement of cmpl0_ready lowered by 10 ps must fail at that port.
+TIMING_VIEWS_FAULTS := $(FAULTS)/timing_models
+
+fault-timing-models:
+	@mkdir -p $(TIMING_VIEWS_FAULTS)/views
+	python3 tests/cases/timing_model_shifted.py $(TIMING_VIEWS_TOP)/oct_top_ss.lib $(TIMING_VIEWS_FAULTS)/views/oct_top_ss.lib \
+	  cmpl0_ready hold_rising -10
+	$(call timing_views_corner,SS,$(TIMING_VIEWS_FAULTS)/views,$(TIMING_VIEWS_SLICE),$(TIMING_VIEWS_FAULTS))

@@ -63,8 +63,11 @@ if {[llength $instances] != $expected} {
 }
 
 # Constraints
-# A routed design has its tree, so the port budgets follow the mean clock arrival.
-set clock_tree_built [expr {!$estimate}]
+# A routed design has its tree, so the port budgets follow the mean clock arrival, unless the caller
+# has set clock_tree_built to give them at the clock ports.
+if {![info exists clock_tree_built]} {
+  set clock_tree_built [expr {!$estimate}]
+}
 set sdc [readable [required FLAT_SDC]]
 utl::teeStringBegin
 set failed [catch {read_sdc $sdc} result]

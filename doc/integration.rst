@@ -71,6 +71,19 @@ early for setup and 17 to 22 ps late for hold, which would hide hold misses at t
 Note also that the top's model leaves out the path exceptions that are given with ``-through`` or ``-to``, so it
 can be tighter than the block itself.
 
+``make check-timing-models`` compares both models with flat timing through every top port and every pin of
+``u_slice0``, at SS and FF (*Timing models against flat timing*, run V1). Three rules follow for a chip that times
+the block by its model:
+
+- Derate the models by the chip's 5% like any other cell. Their clock-to-output arcs carry no derate, and without
+  it the model read the top's outputs 26 to 35 ps optimistic at SS for both setup and hold.
+- Time ``core_rst_n`` and ``reg_rst_n`` against their own clocks. A model holds each reset path as a setup arc
+  to its clock pin with the clock latency inside, so the 943 ps bound of the block constraints, which ignores
+  latency, passes that latency as slack (309 ps for ``core_rst_n`` at SS).
+- Keep 8 ps of hold margin at the descriptor inputs. Some of their wires inside the block reach 14 fF, which the
+  model gives as a lumped pin capacitance, so the driver's delay comes out longer than on the real wire and
+  hold reads up to 7.4 ps optimistic at SS and 4.8 ps at FF, with a ``BUFx4_ASAP7_75t_R`` driver.
+
 Flat timing across both levels can be compared with the top's sign-off against the slice views. In run M2 the worst
 hold endpoint of that sign-off (``u_lane1_input.spare_data[98]``, FF) read +8.7 ps there and +9.6 ps in flat
 timing. Sign-off read its worst setup slack, +38.0 ps at SS, at ``u_merge.lane1_count[0][1]``, and flat timing read

@@ -45,6 +45,8 @@ T11-so  top      sign-off, slack only  +38.0      0       +8.7    n/a       n/a 
 M1      both     make signoff, record  +38.0      0       +8.7    none      0         7,216      ``closure.rst``
                  runs, SIGNOFF PASS
 M2      both     release, SIGNOFF PASS +38.0      0       +8.7    none      0         7,216      ``release.rst``
+V1      both     M2's models against   see record                                                ``timing_models.rst``
+                 flat timing
 ======= ======== ===================== ========== ======= ======= ========= ========= ========== ==============================
 
 The slice runs S2 to S5 used the synthesized netlist of 10,020 cells. Rows M1 and M2 give the top's figures;
