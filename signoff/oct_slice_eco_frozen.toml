@@ -1,5 +1,5 @@
-# Frozen table of the drop-flag ECO on the slice, written by flow/eco/frozen_table.py from
-# build/eco/oct_slice/reports/eco_changes.rpt; make eco-frozen-table writes it again and says when it changed.
+# Frozen table of the slice ECO, written by flow/eco/frozen_table.py from
+# build/eco/oct_slice/reports/eco_changes.rpt; make eco-frozen-tables writes it again and says when it changed.
 [frozen]
 start = "build/oct_slice/final/oct_slice.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]

@@ -1,4 +1,4 @@
-include = ["signoff/oct_top_eco.limits.toml", "signoff/oct_top_bumps.toml"]
+include = ["signoff/oct_top_eco.limits.toml", "signoff/oct_top_bumps.toml", "signoff/oct_top_eco_frozen.toml"]
 design = "designs/oct_top_eco.json"
 
 [files]
@@ -90,16 +90,13 @@ reason = "scan inputs reach only the scan pins of the chain heads, which functio
 patch = "tests/cases/eco_drop_seen_clear_wins.patch"
 fails = "bench:run/test=drop_seen,seed=5"
 
-# The top's own layout is that of 1.0: the ECO changes only the slice inside its unchanged abstract. Its
-# database is written again unchanged, and sign-off refuses a start DEF that equals the final one, so the
-# netlist, tree and ports are compared with the 1.0 netlist here, and make eco-top-check compares the DEF,
-# netlist and parasitics byte for byte.
-[frozen]
-start = "build/oct_top/layout/eco.v"
-keep = ["netlist", "clock_tree", "ports"]
-reason = "Nothing at the top is excepted."
-
 # ECO targets
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+# The patch needs one buffer at each of the 258 descriptor input pins, so twice that bounds what the
+# ECO may add.
+[[goal]]
+figure = "cells_added"
+max = 516

@@ -28,7 +28,10 @@ ECO_SLICE_SYNTH  := $(ECO_BUILD)/oct_slice/synth
 .PHONY: eco-synth
 eco-synth: $(ECO_SLICE_SYNTH)/oct_slice.v
 
-$(ECO_SLICE_SYNTH)/oct_slice.sum: $(ECO_SOURCES)/patches.sum constraints/oct_slice/func.sdc $(SYNTH_SCRIPT) FORCE
+# Only the slice's patched sources count, so that a bench patch leaves synthesis as it is.
+$(ECO_SLICE_SOURCES): $(ECO_SOURCES)/patches.sum ;
+
+$(ECO_SLICE_SYNTH)/oct_slice.sum: $(ECO_SLICE_SOURCES) constraints/oct_slice/func.sdc $(SYNTH_SCRIPT) FORCE
 	$(synth_stamp)
 
 $(ECO_SLICE_SYNTH)/oct_slice.v: $(ECO_SLICE_SYNTH)/oct_slice.sum
@@ -181,61 +184,45 @@ eco-lef-check-fault: $(SLICE_VIEW_DIR)/oct_slice.lef
 	  else echo "the LEF check rejected the moved pin"; fi
 
 # Top
-# Its database is that of 1.0, written again under the ECO, with the 1.0 parasitics.
-ECO_TOP_ENV = TOP_DB_IN=$(TOP_LAYOUT_DIR)/eco.odb ECO_TOP_DIR=$(ECO_TOP_FINAL)
+# The 1.0 top with a buffer at each descriptor input pin, and the ECO's slice views
+ECO_TOP_ENV = FLOW_COMMON=flow/common FLOW_HOOKS=tools/hooks TOP_FLOW_DIR=$(TOP_FLOW_DIR) \
+              TOP_LAYOUT_DIR=$(ECO_TOP_FINAL) TOP_REPORT_DIR=$(ECO_BUILD)/oct_top/reports TOP_NETLIST=$(TOP_NETLIST) \
+              TOP_SDC=$(TOP_SDC) SLICE_LEF=$(ECO_SLICE_VIEWS)/oct_slice.lef SLICE_LIB=$(ECO_SLICE_VIEWS)/oct_slice_ss.lib \
+              SLICE_LIB_FF=$(ECO_SLICE_VIEWS)/oct_slice_ff.lib TOP_DB_IN=$(TOP_LAYOUT_DIR)/eco.odb \
+              TOP_SPEF_IN=$(TOP_LAYOUT_DIR)/eco.spef
 
 .PHONY: eco-top
-eco-top: $(ECO_TOP_FINAL)/oct_top.spef
+eco-top: $(ECO_TOP_FINAL)/oct_top.odb
 
-$(ECO_TOP_FINAL)/top.sum: flow/eco/top_eco.tcl $(TOP_LAYOUT_DIR)/eco.odb $(TOP_LAYOUT_DIR)/eco.spef FORCE
+$(ECO_TOP_FINAL)/oct_top.odb: override THREADS := 6
+
+$(ECO_TOP_FINAL)/top.sum: flow/eco/top_eco.tcl $(TOP_LAYOUT_DIR)/eco.odb $(TOP_LAYOUT_DIR)/eco.spef $(TOP_FLOW_DIR)/setup.tcl \
+  $(TOP_FLOW_DIR)/figures.tcl $(wildcard tools/hooks/*.tcl) $(TOP_SDC) $(ECO_SLICE_VIEWS)/oct_slice_ss.lib \
+  $(ECO_SLICE_VIEWS)/oct_slice_ff.lib FORCE
 	$(top_stamp)
 
 $(ECO_TOP_FINAL)/oct_top.odb: $(ECO_TOP_FINAL)/top.sum
 	@mkdir -p $(ECO_BUILD)/oct_top/logs
 	$(ECO_TOP_ENV) $(PNR_RUN) flow/eco/top_eco.tcl > $(ECO_BUILD)/oct_top/logs/top.log 2>&1 \
 	  || { tail -20 $(ECO_BUILD)/oct_top/logs/top.log; exit 1; }
-	grep '^oct_slice abstract' $(ECO_BUILD)/oct_top/logs/top.log
+	cat $(ECO_BUILD)/oct_top/reports/eco.txt
 
-$(ECO_TOP_FINAL)/oct_top.def $(ECO_TOP_FINAL)/oct_top.v: $(ECO_TOP_FINAL)/oct_top.odb
+$(ECO_TOP_FINAL)/oct_top.def $(ECO_TOP_FINAL)/oct_top.v $(ECO_TOP_FINAL)/oct_top.spef: $(ECO_TOP_FINAL)/oct_top.odb
 
-$(ECO_TOP_FINAL)/oct_top.spef: $(ECO_TOP_FINAL)/oct_top.odb
-	cp $(TOP_LAYOUT_DIR)/eco.spef $@
-
-# The top's own layout must be that of 1.0: its DEF, netlist and parasitics equal byte for byte.
-ECO_TOP_CASE := $(ECO_BUILD)/cases/oct_top_cell_moved.def
-
-.PHONY: eco-top-check eco-top-check-fault
-define top_compare
-status=0; for pair in $(TOP_LAYOUT_DIR)/eco.def=$(1) $(TOP_LAYOUT_DIR)/eco.v=$(ECO_TOP_FINAL)/oct_top.v \
-  $(TOP_LAYOUT_DIR)/eco.spef=$(ECO_TOP_FINAL)/oct_top.spef; do \
-  IFS== read -r before after <<< "$$pair"; \
-  if cmp -s $$before $$after; then echo "PASS top unchanged: $$after equals $$before"; \
-  else echo "FAIL top changed: $$after differs from $$before"; status=1; fi; \
-done; exit $$status
+# Frozen tables
+# The committed tables must list what the ECOs changed. A difference rewrites them and fails, so that the new
+# tables are seen and committed.
+.PHONY: eco-frozen-tables
+define frozen_table
+	@python3 flow/eco/frozen_table.py --level $(1) --changes $(2) --start $(3) $(4) --out $(ECO_BUILD)/$(notdir $(5))
+	@if cmp -s $(ECO_BUILD)/$(notdir $(5)) $(5); then echo "$(5) matches the ECO"; \
+	else cp $(ECO_BUILD)/$(notdir $(5)) $(5); echo "FAIL $(5) did not match the ECO's changes and was written again"; \
+	  exit 1; fi
 endef
 
-eco-top-check: $(ECO_TOP_FINAL)/oct_top.spef
-	@$(call top_compare,$(ECO_TOP_FINAL)/oct_top.def)
-
-# The same comparison must reject a copy of the DEF with one cell moved by one site.
-eco-top-check-fault: $(ECO_TOP_FINAL)/oct_top.spef
-	@mkdir -p $(dir $(ECO_TOP_CASE))
-	python3 tests/cases/def_move_cell.py $(ECO_TOP_FINAL)/oct_top.def $(ECO_TOP_CASE)
-	@if ( $(call top_compare,$(ECO_TOP_CASE)) ); then echo "NOT REJECTED: the top check passed a moved cell"; exit 1; \
-	  else echo "the top check rejected the moved cell"; fi
-
-# Frozen table
-# The committed table must list what the ECO changed. A difference rewrites it and fails, so that the new
-# table is seen and committed.
-ECO_FROZEN_TABLE := signoff/oct_slice_eco_frozen.toml
-
-.PHONY: eco-frozen-table
-eco-frozen-table: $(ECO_SLICE_LAYOUT)/route.odb
-	@python3 flow/eco/frozen_table.py --changes $(ECO_SLICE_REPORT)/eco_changes.rpt \
-	  --start $(SLICE_FINAL_DIR)/oct_slice.def --out $(ECO_BUILD)/oct_slice_eco_frozen.toml
-	@if cmp -s $(ECO_BUILD)/oct_slice_eco_frozen.toml $(ECO_FROZEN_TABLE); then echo "$(ECO_FROZEN_TABLE) matches the ECO"; \
-	else cp $(ECO_BUILD)/oct_slice_eco_frozen.toml $(ECO_FROZEN_TABLE); \
-	  echo "FAIL $(ECO_FROZEN_TABLE) did not match the ECO's changes and was written again"; exit 1; fi
+eco-frozen-tables: $(ECO_SLICE_LAYOUT)/route.odb $(ECO_TOP_FINAL)/oct_top.odb
+	$(call frozen_table,slice,$(ECO_SLICE_REPORT)/eco_changes.rpt,$(SLICE_FINAL_DIR)/oct_slice.def,,signoff/oct_slice_eco_frozen.toml)
+	$(call frozen_table,top,$(ECO_BUILD)/oct_top/reports/eco_changes.rpt,$(TOP_LAYOUT_DIR)/eco.def,--final $(ECO_TOP_FINAL)/oct_top.def,signoff/oct_top_eco_frozen.toml)
 
 # Tap arrivals of the top's tree, timed with the ECO's slice views
 eco-tap-check: $(ECO_TOP_FINAL)/oct_top.spef $(ECO_SLICE_VIEWS)/oct_slice_ff.lib
@@ -254,3 +241,11 @@ ECO_CHECK_VARS = SLICE_FINAL_DEF=$(ECO_SLICE_FINAL)/oct_slice.def SLICE_FINAL_NE
 ECO_VIEW_VARS = VIEW_DB_oct_slice=$(ECO_SLICE_FINAL)/oct_slice.odb VIEW_DEF_oct_slice=$(ECO_SLICE_FINAL)/oct_slice.def \
   VIEW_SPEF_oct_slice=$(ECO_SLICE_FINAL)/oct_slice.spef VIEW_DB_oct_top=$(ECO_TOP_FINAL)/oct_top.odb \
   VIEW_DEF_oct_top=$(ECO_TOP_FINAL)/oct_top.def VIEW_SPEF_oct_top=$(ECO_TOP_FINAL)/oct_top.spef
+
+# Hand-off views and timing models of the design as it now ships
+.PHONY: eco-views eco-timing-models
+eco-views:
+	$(MAKE) --no-print-directory views $(ECO_VIEW_VARS)
+
+eco-timing-models:
+	$(MAKE) --no-print-directory check-timing-models $(ECO_CHECK_VARS)
