@@ -1,10 +1,22 @@
 # Sign-off of both levels from the RTL
+# Release 1.1 builds 1.0, applies the drop-flag ECO to its layouts, and signs off the ECO's configurations.
+# RELEASE=1.0 signs off release 1.0 alone, as it was handed off.
+RELEASE         ?= 1.1
 SIGNOFF_DIR     := build/signoff
 SIGNOFF_LOGS    := $(SIGNOFF_DIR)/logs
 SIGNOFF_JOBS    := 8
-# A release run leaves nothing open: any row in signoff/pending fails it.
-SIGNOFF_FLAGS   := --release
 HANDOFF_REPORTS := build/handoff/reports
+ifeq ($(RELEASE),1.0)
+SIGNOFF_NAMES   := oct_slice oct_top
+else ifeq ($(RELEASE),1.1)
+SIGNOFF_NAMES   := oct_slice_eco oct_top_eco
+else
+$(error RELEASE is 1.0 or 1.1, not $(RELEASE))
+endif
+
+# A release run leaves nothing open, so a configuration with rows in signoff/pending is run without the
+# release bars, and its best verdict is SIGNOFF OPEN, which the summary fails.
+signoff_flags = $(if $(shell grep -s -E '^$(1)(:| )' signoff/pending),,--release)
 
 # Parts run their targets one at a time, whatever -j the call was given, so that every tool keeps the
 # thread count that its own target pins.
@@ -43,7 +55,7 @@ signoff:
 	  $(SIGNOFF_MAKE) signoff-runs; $(SIGNOFF_MAKE) signoff-checks; $(SIGNOFF_MAKE) signoff-reports; \
 	else echo "the build failed, so neither sign-off nor the checks ran"; fi; true
 	@$(SIGNOFF_MAKE) signoff-summary
-	$(MAKE) views
+	$(if $(filter 1.0,$(RELEASE)),$(MAKE) views)
 
 # Build
 # Each level from its RTL to GDS, the slice's views from its routed layout, and the top with its ECO round.
@@ -54,6 +66,14 @@ signoff-build:
 	$(call signoff_step,slice_views,$(SIGNOFF_MAKE) slice-views,,stop)
 	$(call signoff_step,top_flow,$(SIGNOFF_MAKE) top-eco top-final,,stop)
 	$(call signoff_step,top_gds,$(SIGNOFF_MAKE) top-gds,,stop)
+ifeq ($(RELEASE),1.1)
+	$(call signoff_step,eco_synth,$(SIGNOFF_MAKE) eco-sources eco-synth eco-patch,,stop)
+	$(call signoff_step,eco_slice,$(SIGNOFF_MAKE) eco-slice eco-slice-final eco-slice-gds,,stop)
+	$(call signoff_step,eco_slice_views,$(SIGNOFF_MAKE) eco-slice-views,,stop)
+	$(call signoff_step,eco_lef_check,$(SIGNOFF_MAKE) eco-lef-check,,stop)
+	$(call signoff_step,eco_top,$(SIGNOFF_MAKE) eco-top eco-top-gds,,stop)
+	$(call signoff_step,eco_frozen_tables,$(SIGNOFF_MAKE) eco-frozen-tables,,stop)
+endif
 
 # Bump feed points
 # The top's power-grid stage writes them, and the top's sign-off configuration reads this copy.
@@ -71,27 +91,51 @@ $(TOP_BUMPS): $(TOP_LAYOUT_DIR)/pdn.odb FORCE
 # Sign-off runs
 # One level after the other, never side by side, since a whole run of the top takes most of the machine's
 # memory. The top's run waits for its bump file, which must match the layout.
+SLICE_NAME := $(word 1,$(SIGNOFF_NAMES))
+TOP_NAME   := $(word 2,$(SIGNOFF_NAMES))
+
 signoff-runs:
-	$(call signoff_step,signoff_oct_slice,signoff run signoff/oct_slice.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/oct_slice,$(HANDOFF_REPORTS)/signoff_oct_slice.txt)
+	$(call signoff_step,signoff_$(SLICE_NAME),signoff run signoff/$(SLICE_NAME).toml $(call signoff_flags,$(SLICE_NAME)) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/$(SLICE_NAME),$(HANDOFF_REPORTS)/signoff_$(SLICE_NAME).txt)
 	$(call signoff_step,top_bumps,$(SIGNOFF_MAKE) $(TOP_BUMPS),,stop)
-	$(call signoff_step,signoff_oct_top,signoff run signoff/oct_top.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/oct_top,$(HANDOFF_REPORTS)/signoff_oct_top.txt)
-	$(call signoff_part_result,signoff_oct_slice top_bumps signoff_oct_top)
+	$(call signoff_step,signoff_$(TOP_NAME),signoff run signoff/$(TOP_NAME).toml $(call signoff_flags,$(TOP_NAME)) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/$(TOP_NAME),$(HANDOFF_REPORTS)/signoff_$(TOP_NAME).txt)
+	$(call signoff_part_result,signoff_$(SLICE_NAME) top_bumps signoff_$(TOP_NAME))
 
 # Project checks
-# Every check reads the final layouts and netlists of both levels.
+# Every check reads the final layouts and netlists of both levels, those of the ECO in release 1.1. There the
+# hand-off views are written first, since the timing models are compared with flat timing.
 SIGNOFF_CHECK_STEPS := check_flat_timing check_clock_tree check_tap_arrival check_utilization check_slvt \
                        check_hold_buffers check_idle_power check_scan_shift check_xprop
+ifeq ($(RELEASE),1.1)
+CHECK_VARS          := $(ECO_CHECK_VARS)
+CHECK_FINAL_SLICE   := $(ECO_SLICE_FINAL)/oct_slice.v
+CHECK_FINAL_TOP     := $(ECO_TOP_FINAL)/oct_top.v
+TAP_CHECK_TARGET    := eco-tap-check
+TAP_REPORT          := $(ECO_BUILD)/oct_top/reports/tap_arrival.rpt
+SIGNOFF_CHECK_STEPS := handoff_views $(SIGNOFF_CHECK_STEPS) check_timing_models
+else
+CHECK_VARS          :=
+CHECK_FINAL_SLICE   := $(SLICE_FINAL_NET)
+CHECK_FINAL_TOP     := $(TOP_FINAL_NET)
+TAP_CHECK_TARGET    := top-tap-check
+TAP_REPORT          := $(TOP_REPORT_DIR)/tap_arrival.rpt
+endif
 
 signoff-checks:
-	$(call signoff_step,check_flat_timing,$(SIGNOFF_MAKE) check-flat-timing)
-	$(call signoff_step,check_clock_tree,$(SIGNOFF_MAKE) check-clock-tree)
-	$(call signoff_step,check_tap_arrival,$(SIGNOFF_MAKE) top-tap-check)
-	$(call signoff_step,check_utilization,$(SIGNOFF_MAKE) check-utilization)
-	$(call signoff_step,check_slvt,$(SIGNOFF_MAKE) check-slvt)
-	$(call signoff_step,check_hold_buffers,$(SIGNOFF_MAKE) check-hold-buffers)
-	$(call signoff_step,check_idle_power,$(SIGNOFF_MAKE) check-idle-power)
-	$(call signoff_step,check_scan_shift,$(SIGNOFF_MAKE) check-scan-shift SCAN_SLICE_NET=$(SLICE_FINAL_NET) SCAN_TOP_NET=$(TOP_FINAL_NET))
-	$(call signoff_step,check_xprop,$(SIGNOFF_MAKE) check-xprop XPROP_SLICE_NET=$(SLICE_FINAL_NET) XPROP_TOP_NET=$(TOP_FINAL_NET))
+ifeq ($(RELEASE),1.1)
+	$(call signoff_step,handoff_views,$(SIGNOFF_MAKE) eco-views)
+endif
+	$(call signoff_step,check_flat_timing,$(SIGNOFF_MAKE) check-flat-timing $(CHECK_VARS))
+	$(call signoff_step,check_clock_tree,$(SIGNOFF_MAKE) check-clock-tree $(CHECK_VARS))
+	$(call signoff_step,check_tap_arrival,$(SIGNOFF_MAKE) $(TAP_CHECK_TARGET))
+	$(call signoff_step,check_utilization,$(SIGNOFF_MAKE) check-utilization $(CHECK_VARS))
+	$(call signoff_step,check_slvt,$(SIGNOFF_MAKE) check-slvt $(CHECK_VARS))
+	$(call signoff_step,check_hold_buffers,$(SIGNOFF_MAKE) check-hold-buffers $(CHECK_VARS))
+	$(call signoff_step,check_idle_power,$(SIGNOFF_MAKE) check-idle-power $(CHECK_VARS))
+	$(call signoff_step,check_scan_shift,$(SIGNOFF_MAKE) check-scan-shift $(CHECK_VARS) SCAN_SLICE_NET=$(CHECK_FINAL_SLICE) SCAN_TOP_NET=$(CHECK_FINAL_TOP))
+	$(call signoff_step,check_xprop,$(SIGNOFF_MAKE) check-xprop $(CHECK_VARS) XPROP_SLICE_NET=$(CHECK_FINAL_SLICE) XPROP_TOP_NET=$(CHECK_FINAL_TOP))
+ifeq ($(RELEASE),1.1)
+	$(call signoff_step,check_timing_models,$(SIGNOFF_MAKE) eco-timing-models)
+endif
 	$(call signoff_part_result,$(SIGNOFF_CHECK_STEPS))
 
 # Hand-off reports
@@ -99,12 +143,14 @@ lowercase = $(subst S,s,$(subst T,t,$(subst F,f,$(1))))
 
 # Entries are NAME=SOURCE=STEP. A source counts only when the step that writes it ran in this sign-off, so
 # an older copy never stands in for a missing one.
-HANDOFF_COPIES := tap_arrival.rpt=$(TOP_REPORT_DIR)/tap_arrival.rpt=check_tap_arrival \
+HANDOFF_COPIES := tap_arrival.rpt=$(TAP_REPORT)=check_tap_arrival \
   idle_power.rpt=$(SIGNOFF_LOGS)/check_idle_power.log=check_idle_power \
   $(foreach mode,func shift,$(foreach corner,SS FF, \
     flat_$(mode)_$(call lowercase,$(corner)).rpt=$(CHECKS_BUILD)/flat/routed_$(mode)_$(corner).log=check_flat_timing)) \
   $(foreach mode,func shift,$(foreach corner,SS TT FF, \
-    clock_tree_$(mode)_$(call lowercase,$(corner)).rpt=$(CHECKS_BUILD)/clock/routed_$(mode)_$(corner).log=check_clock_tree))
+    clock_tree_$(mode)_$(call lowercase,$(corner)).rpt=$(CHECKS_BUILD)/clock/routed_$(mode)_$(corner).log=check_clock_tree)) \
+  $(if $(filter 1.1,$(RELEASE)),$(foreach level,oct_top oct_slice,$(foreach corner,SS FF, \
+    timing_models_$(level)_$(call lowercase,$(corner)).rpt=$(CHECKS_BUILD)/timing_models/$(level)_$(corner).rpt=check_timing_models)))
 
 handoff_copy = status=0; for entry in $(HANDOFF_COPIES); do \
   IFS== read -r name source step <<< "$$entry"; \
@@ -120,7 +166,7 @@ signoff-reports:
 
 # Summary
 signoff-summary:
-	@python3 flow/signoff_summary.py --logs $(SIGNOFF_LOGS) --reports $(HANDOFF_REPORTS) \
+	@python3 flow/signoff_summary.py --release $(RELEASE) --logs $(SIGNOFF_LOGS) --reports $(HANDOFF_REPORTS) \
 	  --out $(HANDOFF_REPORTS)/checks_summary.txt
 
 # The summary must fail a check whose figure line is missing even where its PASS line is there. It runs on

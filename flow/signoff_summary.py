@@ -6,20 +6,36 @@ import re
 import sys
 import time
 
-# Steps of make signoff, in the order it runs them
+# Steps of make signoff, in the order it runs them. Release 1.1 builds 1.0, applies the ECO, signs off the
+# ECO's configurations, and writes the hand-off views before the checks, since one check reads them.
 BUILD_STEPS = ["synth_oct_slice", "synth_oct_top", "slice_flow", "slice_views", "top_flow", "top_gds"]
-RUN_STEPS = ["signoff_oct_slice", "top_bumps", "signoff_oct_top"]
+ECO_BUILD_STEPS = ["eco_synth", "eco_slice", "eco_slice_views", "eco_lef_check", "eco_top", "eco_frozen_tables"]
 CHECK_STEPS = ["check_flat_timing", "check_clock_tree", "check_tap_arrival", "check_utilization", "check_slvt",
                "check_hold_buffers", "check_idle_power", "check_scan_shift", "check_xprop"]
 REPORT_STEPS = ["handoff_reports"]
-PARTS = [("build", BUILD_STEPS), ("sign-off runs", RUN_STEPS), ("checks", CHECK_STEPS), ("reports", REPORT_STEPS)]
+RELEASES = {
+    "1.0": {"names": ["oct_slice", "oct_top"], "build": BUILD_STEPS, "checks": CHECK_STEPS},
+    "1.1": {"names": ["oct_slice_eco", "oct_top_eco"], "build": BUILD_STEPS + ECO_BUILD_STEPS,
+            "checks": ["handoff_views"] + CHECK_STEPS + ["check_timing_models"]},
+}
 
 LEVELS = ["oct_slice", "oct_top"]
 FLAT_SESSIONS = [(mode, corner) for mode in ("func", "shift") for corner in ("SS", "FF")]
 CLOCK_SESSIONS = [(mode, corner) for mode in ("func", "shift") for corner in ("SS", "TT", "FF")]
-HANDOFF_REPORTS = (["tap_arrival.rpt", "idle_power.rpt", "signoff_oct_slice.txt", "signoff_oct_top.txt"]
-                   + [f"flat_{mode}_{corner.lower()}.rpt" for mode, corner in FLAT_SESSIONS]
-                   + [f"clock_tree_{mode}_{corner.lower()}.rpt" for mode, corner in CLOCK_SESSIONS])
+
+
+def release_steps(release):
+    names = RELEASES[release]["names"]
+    runs = [f"signoff_{names[0]}", "top_bumps", f"signoff_{names[1]}"]
+    parts = [("build", RELEASES[release]["build"]), ("sign-off runs", runs), ("checks", RELEASES[release]["checks"]),
+             ("reports", REPORT_STEPS)]
+    reports = ([f"signoff_{name}.txt" for name in names] + ["tap_arrival.rpt", "idle_power.rpt"]
+               + [f"flat_{mode}_{corner.lower()}.rpt" for mode, corner in FLAT_SESSIONS]
+               + [f"clock_tree_{mode}_{corner.lower()}.rpt" for mode, corner in CLOCK_SESSIONS])
+    if release == "1.1":
+        reports += [f"timing_models_{level}_{corner.lower()}.rpt" for level in ("oct_top", "oct_slice")
+                    for corner in ("SS", "FF")]
+    return parts, reports
 
 # A check's log line that gives a verdict. Each one must be read by a rule below, or the summary fails.
 VERDICT = re.compile(r"^(PASS|FAIL|ESTIMATE|XPROP|ERROR|not run)\b")
@@ -211,9 +227,19 @@ def xprop(log):
     return rows
 
 
+def timing_models(log):
+    rows = []
+    for level in ("oct_top", "oct_slice"):
+        for corner in ("SS", "FF"):
+            _, match = log.find(rf"^(PASS|FAIL) timing_models {level} {corner}\b(.*)$")
+            rows.append(judged(f"timing_models {level} {corner}", match, "", ""))
+    return rows
+
+
 CHECKS = {"check_flat_timing": flat_timing, "check_clock_tree": clock_tree, "check_tap_arrival": tap_arrival,
           "check_utilization": utilization, "check_slvt": slvt, "check_hold_buffers": hold_buffers,
-          "check_idle_power": idle_power, "check_scan_shift": scan_shift, "check_xprop": xprop}
+          "check_idle_power": idle_power, "check_scan_shift": scan_shift, "check_xprop": xprop,
+          "check_timing_models": timing_models}
 
 
 # Steps
@@ -248,7 +274,7 @@ def verdict_row(level, text, code):
     return Row(f"signoff {level}", last, "PASS" if passed else "FAIL", reason)
 
 
-def step_rows(step, logs, reports, result):
+def step_rows(step, logs, reports, result, handoff_reports):
     code = result[0] if result else None
     if step.startswith("signoff_"):
         level = step[len("signoff_"):]
@@ -256,10 +282,10 @@ def step_rows(step, logs, reports, result):
             return [Row(f"signoff {level}", "", "FAIL", "not run")]
         return [verdict_row(level, read(os.path.join(reports, f"{step}.txt")), code)]
     if step == "handoff_reports":
-        paths = {name: os.path.join(reports, name) for name in HANDOFF_REPORTS}
+        paths = {name: os.path.join(reports, name) for name in handoff_reports}
         missing = [name for name, path in paths.items() if not os.path.isfile(path) or os.path.getsize(path) == 0]
-        present = [name for name in HANDOFF_REPORTS if name not in missing]
-        row = Row("handoff reports", f"{len(present)} of {len(HANDOFF_REPORTS)}", "PASS")
+        present = [name for name in handoff_reports if name not in missing]
+        row = Row("handoff reports", f"{len(present)} of {len(handoff_reports)}", "PASS")
         if missing:
             row.verdict, row.reason = "FAIL", "missing " + " ".join(missing)
         elif code != 0:
@@ -288,12 +314,14 @@ def main():
     parser.add_argument("--logs", required=True, help="folder of the steps' logs and status files")
     parser.add_argument("--reports", required=True, help="hand-off reports folder")
     parser.add_argument("--out", required=True, help="summary file")
+    parser.add_argument("--release", default="1.1", choices=sorted(RELEASES), help="release that make signoff built")
     arguments = parser.parse_args()
+    parts, handoff_reports = release_steps(arguments.release)
 
-    lines = ["Sign-off summary", "", f"{'step':22} {'seconds':>8}  result"]
+    lines = [f"Sign-off summary of release {arguments.release}", "", f"{'step':22} {'seconds':>8}  result"]
     rows = []
     failed_steps = 0
-    for part, steps in PARTS:
+    for part, steps in parts:
         part_seconds = 0
         for step in steps:
             result = status(arguments.logs, step)
@@ -305,7 +333,7 @@ def main():
                 part_seconds += seconds
                 failed_steps += code != 0
                 lines.append(f"{step:22} {seconds:8d}  {'PASS' if code == 0 else f'FAIL (exit {code})'}")
-            rows.extend(step_rows(step, arguments.logs, arguments.reports, result))
+            rows.extend(step_rows(step, arguments.logs, arguments.reports, result, handoff_reports))
         lines.append(f"{part + ' in all':22} {part_seconds:8d}")
 
     start = os.path.join(arguments.logs, "signoff.start")
