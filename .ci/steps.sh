@@ -36,8 +36,12 @@ signoff_partial() {
   [ "$status" -eq 0 ] && grep -qE '^SIGNOFF (PARTIAL|OPEN)' "$out.txt"
 }
 
-step slice_function signoff_partial "$log_dir/oct_slice_function" signoff/oct_slice.toml --only lock,design,bench,coverage,mutants
-step top_function signoff_partial "$log_dir/oct_top_function" signoff/oct_top.toml --only lock,design,bench,coverage,mutants
+# Release 1.0 keeps its bench; coverage and mutants are judged on the design as it now ships.
+step slice_function signoff_partial "$log_dir/oct_slice_function" signoff/oct_slice.toml --only lock,design,bench
+step top_function signoff_partial "$log_dir/oct_top_function" signoff/oct_top.toml --only lock,design,bench
+step eco_sources make eco-sources
+step slice_eco_function signoff_partial "$log_dir/oct_slice_eco_function" signoff/oct_slice_eco.toml --only lock,design,bench,coverage,mutants
+step top_eco_function signoff_partial "$log_dir/oct_top_eco_function" signoff/oct_top_eco.toml --only lock,design,bench,coverage,mutants
 step slice_place make slice-place
 step slice_equivalence make equiv-oct_slice EQUIV_NETLIST=build/oct_slice/layout/place.v
 step slice_early signoff_partial "$log_dir/oct_slice_early" signoff/oct_slice.toml --early build/oct_slice/layout/place.def

@@ -106,18 +106,18 @@ signoff-runs:
 SIGNOFF_CHECK_STEPS := check_flat_timing check_clock_tree check_tap_arrival check_utilization check_slvt \
                        check_hold_buffers check_idle_power check_scan_shift check_xprop
 ifeq ($(RELEASE),1.1)
-CHECK_VARS          := $(ECO_CHECK_VARS)
-CHECK_FINAL_SLICE   := $(ECO_SLICE_FINAL)/oct_slice.v
-CHECK_FINAL_TOP     := $(ECO_TOP_FINAL)/oct_top.v
+CHECK_VARS           = $(ECO_CHECK_VARS)
+CHECK_FINAL_SLICE    = $(ECO_SLICE_FINAL)/oct_slice.v
+CHECK_FINAL_TOP      = $(ECO_TOP_FINAL)/oct_top.v
 TAP_CHECK_TARGET    := eco-tap-check
-TAP_REPORT          := $(ECO_BUILD)/oct_top/reports/tap_arrival.rpt
+TAP_REPORT           = $(ECO_BUILD)/oct_top/reports/tap_arrival.rpt
 SIGNOFF_CHECK_STEPS := handoff_views $(SIGNOFF_CHECK_STEPS) check_timing_models
 else
 CHECK_VARS          :=
-CHECK_FINAL_SLICE   := $(SLICE_FINAL_NET)
-CHECK_FINAL_TOP     := $(TOP_FINAL_NET)
+CHECK_FINAL_SLICE    = $(SLICE_FINAL_NET)
+CHECK_FINAL_TOP      = $(TOP_FINAL_NET)
 TAP_CHECK_TARGET    := top-tap-check
-TAP_REPORT          := $(TOP_REPORT_DIR)/tap_arrival.rpt
+TAP_REPORT           = $(TOP_REPORT_DIR)/tap_arrival.rpt
 endif
 
 signoff-checks:
