@@ -17,6 +17,24 @@ oct_slice,setup_slack_ns,0.049299
 oct_slice,synth_cells,10016
 oct_slice,timed_endpoints,12258
 oct_slice,wire_length_um,74595.6
+oct_slice_eco,bench_desc_per_cycle,2
+oct_slice_eco,bench_head_latency_cycles,14
+oct_slice_eco,bench_idle_end_ns,4125.8
+oct_slice_eco,bench_idle_start_ns,2709.8
+oct_slice_eco,bench_workload_end_ns,2374.7
+oct_slice_eco,bench_workload_start_ns,486.7
+oct_slice_eco,cell_area_um2,1853.96
+oct_slice_eco,core_area_um2,5747.73
+oct_slice_eco,die_area_um2,5915.92
+oct_slice_eco,excepted_endpoints,0
+oct_slice_eco,exceptions,2
+oct_slice_eco,hold_slack_ns,0.014457
+oct_slice_eco,period_ns,0.943
+oct_slice_eco,power_mw,17.3199
+oct_slice_eco,setup_slack_ns,0.048136
+oct_slice_eco,synth_cells,10044
+oct_slice_eco,timed_endpoints,12262
+oct_slice_eco,wire_length_um,75333.3
 oct_top,bench_desc_per_cycle,2
 oct_top,bench_head_latency_cycles,14
 oct_top,bench_idle_end_ns,4125.8
@@ -36,3 +54,22 @@ oct_top,setup_slack_ns,0.038042
 oct_top,synth_cells,28084
 oct_top,timed_endpoints,41190
 oct_top,wire_length_um,496497
+oct_top_eco,bench_desc_per_cycle,2
+oct_top_eco,bench_head_latency_cycles,14
+oct_top_eco,bench_idle_end_ns,4125.8
+oct_top_eco,bench_idle_start_ns,2709.8
+oct_top_eco,bench_workload_end_ns,2374.7
+oct_top_eco,bench_workload_start_ns,486.7
+oct_top_eco,cell_area_um2,7242.05
+oct_top_eco,core_area_um2,14145.5
+oct_top_eco,die_area_um2,75006.1
+oct_top_eco,excepted_endpoints,440
+oct_top_eco,exceptions,20
+oct_top_eco,hold_slack_ns,0.008984
+oct_top_eco,max_delays_ns,0.943
+oct_top_eco,period_ns,0.943
+oct_top_eco,power_mw,150.658
+oct_top_eco,setup_slack_ns,0.03819
+oct_top_eco,synth_cells,28084
+oct_top_eco,timed_endpoints,41190
+oct_top_eco,wire_length_um,497099

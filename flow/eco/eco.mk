@@ -141,10 +141,10 @@ $(ECO_SLICE_VIEWS)/oct_slice_ff.lib: $(ECO_SLICE_VIEWS)/views.sum
 	$(call eco_slice_run,$(SLICE_FLOW_DIR)/views.tcl,$(ECO_VIEW_INPUTS) SLICE_CORNER=FF,views_ff)
 
 # Top GDS
-# The top's own layout is that of 1.0. Its GDS is merged again with the ECO's slice.
+# The ECO's top DEF, merged with the ECO's slice
 ECO_TOP_FINAL := $(ECO_BUILD)/oct_top/final
 
-$(ECO_TOP_FINAL)/gds.sum: flow/common/stream_gds.py $(TOP_LAYOUT_DIR)/eco.odb $(ECO_SLICE_VIEWS)/oct_slice.lef \
+$(ECO_TOP_FINAL)/gds.sum: flow/common/stream_gds.py $(ECO_TOP_FINAL)/oct_top.def $(ECO_SLICE_VIEWS)/oct_slice.lef \
   $(ECO_SLICE_FINAL)/oct_slice.gds FORCE
 	$(top_stamp)
 
@@ -152,7 +152,7 @@ eco-top-gds: $(ECO_TOP_FINAL)/oct_top.gds
 
 $(ECO_TOP_FINAL)/oct_top.gds: $(ECO_TOP_FINAL)/gds.sum
 	@mkdir -p $(ECO_BUILD)/oct_top/logs
-	klayout -zz -r flow/common/stream_gds.py -rd def_file=$(TOP_LAYOUT_DIR)/eco.def -rd gds_file=$@ \
+	klayout -zz -r flow/common/stream_gds.py -rd def_file=$(ECO_TOP_FINAL)/oct_top.def -rd gds_file=$@ \
 	  -rd lefs="$(filter-out $(SLICE_LEF),$(TOP_LEFS)) $(ECO_SLICE_VIEWS)/oct_slice.lef" \
 	  -rd cell_gds="$(filter-out $(SLICE_GDS),$(TOP_CELL_GDS)) $(ECO_SLICE_FINAL)/oct_slice.gds" -rd allow_empty='fakeregfile_.*' \
 	  -rd tech=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt > $(ECO_BUILD)/oct_top/logs/gds.log 2>&1 \
