@@ -181,3 +181,18 @@ the run or test that now covers it.
      - The hand-off models are written by the layout tool, whose slice model read within 1.3 ps of flat timing
        through the same pins.
      - three slice pins of the release top timed flat and through each model (integration notes, hand-off views)
+   * - C8
+     - The top's model, timed through every port against flat timing, read hold 7.4 ps optimistic at SS at the
+       descriptor inputs, whose wires ran up to 70 um to a small inverter and reach the model as a lumped pin
+       capacitance.
+     - serious
+     - Release 1.1 buffers each descriptor input beside its pin by a scripted top ECO. The largest optimism there
+       is now 0.7 ps.
+     - ``make check-timing-models`` (runs V1 and EC1)
+   * - C9
+     - With both release lanes ready and six busy slices, the two round robins of the completion merge settle on
+       disjoint halves of the slices, and each lane passes over the other's slices 46 to 48 times, against the
+       bound of 16 of the cross-lane order rule.
+     - serious
+     - None in release 1.1: the merge is 1.0 logic. The failing run stays in as a listed miss.
+     - testbench run ``fairness`` of the ECO's configurations (``signoff/pending``)

@@ -7,9 +7,31 @@ slice ``oct_slice``, four on each side. What the block does at its ports is spec
 (*Tolima-OCT interface*), and the reasons behind its sizes are in the plan (*Tolima-OCT implementation plan*).
 These notes cover what the chip team needs to place it, clock it, reset it, test it and power it.
 
-Both levels are signed off. The release run M2, ``make signoff`` from a clean checkout of commit 6ba583b, gave
-SIGNOFF PASS at both levels with nothing open, and every project check passed on its build (*Release 1.0*).
-Every figure below names the run that produced it. The runs are listed in the run table (*Runs*).
+Release 1.0 is signed off at both levels. The release run M2, ``make signoff`` from a clean checkout of commit
+6ba583b, gave SIGNOFF PASS at both levels with nothing open, and every project check passed on its build
+(*Release 1.0*). Release 1.1 adds the ``DROP_SEEN`` bit of ``SLICE_STATUS`` by an ECO on the 1.0 layouts and buffers
+the descriptor inputs at the top. It is not signed off: its sign-off runs E1 and E2 are open on the merge fairness
+miss described in *Drop-flag ECO*, and E2 failed DRC and LVS on a stale GDS that was then merged again. Every figure
+below names the run that produced it. The runs are listed in the run table (*Runs*).
+
+What changed for the chip in release 1.1:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - view
+     - change from 1.0
+   * - slice LEF, top LEF
+     - none. The ECO's slice LEF equals that of 1.0 byte for byte (``make eco-lef-check``), and the top's pins and
+       outline are unchanged (sign-off ``frozen``, run E2)
+   * - GDS, netlists, SPEF of both levels
+     - new. The slice has 61 cells more and 9 fewer, the top 258 pin buffers more
+   * - Liberty models of both levels
+     - new. The slice's arcs moved by the ECO's timing, and the top's descriptor inputs now show a buffer's pin
+       capacitance instead of up to 15 fF of wire
+   * - SDC, H-tree script
+     - written again from the new layouts, with the same constraints
 
 Hand-off views
 --------------
@@ -80,9 +102,11 @@ the block by its model:
 - Time ``core_rst_n`` and ``reg_rst_n`` against their own clocks. A model holds each reset path as a setup arc
   to its clock pin with the clock latency inside, so the 943 ps bound of the block constraints, which ignores
   latency, passes that latency as slack (309 ps for ``core_rst_n`` at SS).
-- Keep 8 ps of hold margin at the descriptor inputs. Some of their wires inside the block reach 14 fF, which the
-  model gives as a lumped pin capacitance, so the driver's delay comes out longer than on the real wire and
-  hold reads up to 7.4 ps optimistic at SS and 4.8 ps at FF, with a ``BUFx4_ASAP7_75t_R`` driver.
+- In release 1.0, keep 8 ps of hold margin at the descriptor inputs. Some of their wires inside the block reach
+  14 fF, which the model gives as a lumped pin capacitance, so the driver's delay comes out longer than on the
+  real wire and hold reads up to 7.4 ps optimistic at SS and 4.8 ps at FF, with a ``BUFx4_ASAP7_75t_R`` driver.
+  Release 1.1 puts a buffer beside each descriptor pin, and the same comparison on its views (run EC1) reads at
+  most 0.7 ps optimistic there, within the 3 ps of every other port.
 
 Flat timing across both levels can be compared with the top's sign-off against the slice views. In run M2 the worst
 hold endpoint of that sign-off (``u_lane1_input.spare_data[98]``, FF) read +8.7 ps there and +9.6 ps in flat
@@ -389,6 +413,15 @@ each slice, because the two drops add. The analysis takes 3 mW for each of the 3
      - 0.222 / 57.180 mW (0.4%)
      - 15%
      - M2
+
+Run E2 read the same top drop on the layouts of release 1.1 (1.907% on ``VDD``, 13.4 mV at ``u_slice2``, and
+1.764% on ``VSS``). The top keeps 0.09% of its 2% share, 0.65 mV. That share is spent in the M9 and M8 mesh and
+the via stacks that carry the current of the four slices of each column from the bump feed points down to the
+slices' M5 supply pins, and the worst point is at the pins of the middle slices, farthest from the bump rows. The
+block's 3% assumes that every feed point under the bump array sits at the nominal supply. A chip grid must
+therefore deliver the 48 bumps at the nominal voltage, with its own package and redistribution drop counted
+outside the block's 3%, and must keep the bump array and pad size given above: a bump moved off a strap, or a
+smaller pad, takes feed points away, and the top has no margin to absorb that.
 
 The drop figures and the power come from the whole sign-off runs of run M2. The power is the average over the whole
 workload test of the testbench (8,979 ns at TT), and the drop analysis takes it as its load. The top's worst drop

@@ -2,9 +2,10 @@ Runs
 ====
 
 Every run that decided something is listed here, failed ones too, with its record. Slack is in ps at the
-slow corner for setup and the worst corner for hold. Figures from the layout flow include its own sign-off
-margins, figures marked "sign-off" come from the sign-off command. Paths through the register files rest on
-their typical-only view and are estimates.
+slow corner for setup and the worst corner for hold. Figures of the layout flow up to runs S5 and T10 include
+the layout tool's own sign-off margins, which the flow switched off from runs S6 and T11 on
+(``flow_correlation.rst``). Figures marked "sign-off" or "so" come from the sign-off command. Paths through the
+register files rest on their typical-only view and are estimates.
 
 ======= ======== ===================== ========== ======= ======= ========= ========= ========== ==============================
 run     level    stage reached         setup WNS  TNS     hold    overflow  DRC       cell area  record
@@ -47,6 +48,15 @@ M1      both     make signoff, record  +38.0      0       +8.7    none      0   
 M2      both     release, SIGNOFF PASS +38.0      0       +8.7    none      0         7,216      ``release.rst``
 V1      both     M2's models against   see record                                                ``timing_models.rst``
                  flat timing
+E0      slice    drop-flag ECO, GDS    +37.9      0       +14.7   none      0         1,854      ``eco.rst``
+E1      slice    ECO sign-off, whole,  +48.1      0       +14.5   none      0         1,854      ``eco.rst``
+                 OPEN on fairness
+E2      top      pin-buffer ECO,       +38.2      0       +9.0    none      stale GDS 7,242      ``eco.rst``
+                 sign-off, whole
+E3      top      E2's drc and lvs on   see record                                                ``eco.rst``
+                 the merged GDS
+EC1     both     project checks on     +37.9 flat 0       +9.4    n/a       n/a       n/a        ``eco.rst``
+                 the ECO's layouts
 ======= ======== ===================== ========== ======= ======= ========= ========= ========== ==============================
 
 The slice runs S2 to S5 used the synthesized netlist of 10,020 cells. Rows M1 and M2 give the top's figures;
