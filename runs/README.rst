@@ -51,11 +51,11 @@ V1      both     M2's models against   see record                               
 E0      slice    drop-flag ECO, GDS    +37.9      0       +14.7   none      0         1,854      ``eco.rst``
 E1      slice    ECO sign-off, whole,  +48.1      0       +14.5   none      0         1,854      ``eco.rst``
                  OPEN on fairness
-E2      top      pin-buffer ECO,       +38.2      0       +9.0    none      stale GDS 7,242      ``eco.rst``
-                 sign-off, whole
-E3      top      E2's drc and lvs on   see record                                                ``eco.rst``
-                 the merged GDS
-EC1     both     project checks on     +37.9 flat 0       +9.4    n/a       n/a       n/a        ``eco.rst``
+E2      top      pin-buffer ECO,       +38.2      0       +9.0    none      see E3    7,242      ``eco.rst``, drc and lvs failed
+                 sign-off, whole                                                                 on a stale GDS
+E3      top      E2's drc and lvs on   n/a        n/a     n/a     n/a       0         7,242      ``eco.rst``, drc 3 of 3 and
+                 the merged GDS                                                                  lvs 7 of 7 passed
+EC1     both     project checks on     +37.9      0       +9.4    n/a       n/a       n/a        ``eco.rst``, flat timing
                  the ECO's layouts
 ======= ======== ===================== ========== ======= ======= ========= ========= ========== ==============================
 

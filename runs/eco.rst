@@ -152,7 +152,13 @@ What failed or stays open
   mutant fell in the ``DROP_SEEN`` logic. A planted fault that lets a clearing write win over a same-cycle drop is
   caught by the RTL's assertion in the ``drop_seen`` run.
 - Run E2 failed DRC and LVS because the top's GDS had been streamed from the 1.0 DEF, without the 258 buffers and
-  their wires. The GDS rule was corrected (commit 32110c9) and the GDS merged again; run E3 repeats ``drc`` and
-  ``lvs`` on it (see the run table). E2's ``levels`` failed since it reads the slice's verdict, which E1 left open.
+  their wires. The GDS rule was corrected (commit 32110c9) and the GDS merged again. Run E3
+  (``signoff run signoff/oct_top_eco.toml --only drc,lvs``) then passed both on it::
+
+     PASS  lvs          7 of 7 items passed, 288 s
+     PASS  drc          3 of 3 items passed, 1319 s
+             note: the deck ran on 155 of the die's 775 windows; --seed draws others
+
+  No whole run of the top followed the fix. E2's ``levels`` failed since it reads the slice's verdict, which E1 left open.
 - The three-busy-slice case of the fairness run showed lane 1 carrying nothing while lane 0 holds all three
   slices. This breaks no stated rule, but it halves the release rate in that case.

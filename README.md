@@ -32,8 +32,8 @@ before the pending rows for coverage, mutants and gate-level simulation were add
   passes over the other lane's slices 46 to 48 times against the specification's 16. It stays in as a listed miss
   in `signoff/pending`, and because it fails, the sign-off command runs neither coverage nor mutants on the ECO's
   configurations (their figures on a copy without that run are in the pending rows).
-- Run E2's DRC and LVS failed on a top GDS streamed from the 1.0 DEF. The rule was corrected and the GDS merged
-  again; run E3 repeats those two checks (`runs/README.rst`).
+- Run E2's DRC and LVS failed on a top GDS streamed from the 1.0 DEF. The rule was corrected, the GDS merged
+  again, and run E3 passed DRC (3 of 3) and LVS (7 of 7) on it; no whole run of the top followed.
 - No `make signoff` from a clean checkout has been run for release 1.1.
 
 The frozen checks and the ECO's goals passed at both levels (E1, E2): no cell of 1.0 moved, 61 cells were added
@@ -78,7 +78,7 @@ is an estimate, and so do the power and drop figures, which take the specificati
 
 - The completion merge misses the fairness bound with both release lanes ready (above). With three busy slices
   lane 1 also carried nothing while lane 0 held them all, which breaks no stated rule but halves the release rate.
-- Release 1.1 has had no clean-checkout `make signoff`, and its top DRC and LVS rest on run E3.
+- Release 1.1 has had no clean-checkout `make signoff`, and its top DRC and LVS rest on the partial run E3.
 - The top's drop keeps only 0.09% of its 2% share, at the slice supply pins in the middle of the die; the
   integration notes say what a chip grid must give.
 - Top hold at FF is +9.0 ps, under the flow's 10 ps repair margin.
