@@ -189,7 +189,11 @@ Cross-lane order rule. A record is offered on either release lane only after eve
 has been transferred. In practice a record of a slice never becomes valid on one lane while a record of the same
 slice waits unaccepted on the other lane, so the queue engine may take the two lanes independently. Records of
 different domains carry no order between them. While a release lane is ready, a slice with records waiting is
-passed over by that lane at most 16 times, unless the other lane holds one of its records.
+passed over by that lane at most 16 times, unless the other lane holds one of its records. A lane passes over a
+slice each time it transfers a record of another slice, and the other lane holds a record of the slice while its
+port shows one. Release 1.0 meets the bound only while one lane alone is ready: with both lanes ready, its two round
+robins can settle on disjoint sets of busy slices, so that each lane passes over the other's slices without bound.
+Release 1.1 meets it with both lanes ready as well.
 
 Throughput
 ----------
