@@ -148,9 +148,10 @@ def pin_direction(directions, master, pin):
 
 
 class Netlist:
-    def __init__(self, path, module, directions):
+    def __init__(self, path, module, directions, blocks=()):
         self.ports, self.widths, self.cells = read_netlist(path, module, directions)
         self.directions = directions
+        self.blocks = set(blocks)
         self.driver = {}
         for name, (master, pins) in self.cells.items():
             for pin, net in pins.items():
@@ -161,7 +162,11 @@ class Netlist:
         self.memo = {}
 
     def sequential(self, name):
-        return bool(SEQUENTIAL.match(self.cells[name][0]))
+        return bool(SEQUENTIAL.match(self.cells[name][0])) or self.cells[name][0] in self.blocks
+
+    def macro(self, name):
+        """A register file or a hardened block, whose outputs each get values of their own."""
+        return self.cells[name][0].startswith("fakeregfile") or self.cells[name][0] in self.blocks
 
     def inputs(self, name):
         master, pins = self.cells[name]
@@ -213,6 +218,7 @@ def main():
     parser.add_argument("--lefs", required=True, nargs="+")
     parser.add_argument("--libs", required=True, nargs="+")
     parser.add_argument("--prefix", required=True)
+    parser.add_argument("--blocks", nargs="*", default=[], help="hardened blocks, taken as macros")
     parser.add_argument("--out", required=True)
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
@@ -220,8 +226,8 @@ def main():
 
     directions = read_directions(args.lefs)
     functions = read_functions(args.libs)
-    old = Netlist(args.old, args.module, directions)
-    new = Netlist(args.new, args.module, directions)
+    old = Netlist(args.old, args.module, directions, args.blocks)
+    new = Netlist(args.new, args.module, directions, args.blocks)
 
     # Random values at the boundary, the same in both netlists
     generator = random.Random(1)
@@ -232,7 +238,7 @@ def main():
             return 0 if bound[1] == "1'b0" else MASK
         if bound[0] == "port":
             key = bound
-        elif bound[1] in new.cells and new.cells[bound[1]][0].startswith("fakeregfile"):
+        elif bound[1] in new.cells and new.macro(bound[1]):
             key = bound
         else:
             key = ("register", bound[1])

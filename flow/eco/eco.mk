@@ -43,6 +43,29 @@ $(ECO_SLICE_SYNTH)/oct_slice.v: $(ECO_SLICE_SYNTH)/oct_slice.sum
 	$(SYNTH_LOG_SUMMARY) $(ECO_SLICE_SYNTH)/synth.log
 	cat $(ECO_SLICE_SYNTH)/summary.rpt
 
+# Synthesis of the patched top
+# The same script, settings and estimated slice view as the 1.0 top, on the patched copy.
+ECO_TOP_SOURCES = $(patsubst %,$(ECO_SOURCES)/%,$(TOP_SOURCES) $(SLICE_DECLARATION))
+ECO_TOP_SYNTH  := $(ECO_BUILD)/oct_top/synth
+
+.PHONY: eco-top-synth
+eco-top-synth: $(ECO_TOP_SYNTH)/oct_top.v
+
+$(filter-out $(ECO_SLICE_SOURCES),$(ECO_TOP_SOURCES)): $(ECO_SOURCES)/patches.sum ;
+
+$(ECO_TOP_SYNTH)/oct_top.sum: $(ECO_TOP_SOURCES) $(SLICE_SYNTH)/oct_slice_SS.lib constraints/oct_top/func.sdc \
+  $(SYNTH_SCRIPT) FORCE
+	$(synth_stamp)
+
+$(ECO_TOP_SYNTH)/oct_top.v: $(ECO_TOP_SYNTH)/oct_top.sum
+	rm -rf $(ECO_TOP_SYNTH)/stages
+	SYNTH_TOP=oct_top SYNTH_OUT=$(ECO_TOP_SYNTH) SYNTH_THREADS=$(SYNTH_THREADS) \
+	SYNTH_LIBS="$(SLOW_LIBRARIES)" SYNTH_MACRO_LIBS="$(SLICE_SYNTH)/oct_slice_SS.lib" \
+	SYNTH_BLACKBOXES=oct_slice SYNTH_SOURCES="$(ECO_TOP_SOURCES)" SYNTH_SDC=constraints/oct_top/func.sdc \
+	$(SYNTH_RUN) $(SYNTH_SCRIPT) > $(ECO_TOP_SYNTH)/synth.log 2>&1 || (tail -20 $(ECO_TOP_SYNTH)/synth.log; exit 1)
+	$(SYNTH_LOG_SUMMARY) $(ECO_TOP_SYNTH)/synth.log
+	cat $(ECO_TOP_SYNTH)/summary.rpt
+
 # Functional patch
 # The changed registers and their cones, from the 1.0 netlist and the patched one
 ECO_SLICE        := $(ECO_BUILD)/oct_slice
@@ -67,6 +90,23 @@ $(ECO_SLICE)/patch.txt: $(ECO_SLICE)/patch.sum
 	python3 flow/eco/cone_patch.py --old $(SLICE_SYNTH)/oct_slice.v --new $(ECO_SLICE_SYNTH)/oct_slice.v \
 	  --module oct_slice --lefs $(ECO_LEFS) --libs $(ECO_LIBRARIES) --prefix eco_drop_ \
 	  --out $@ --report $(ECO_SLICE_REPORT)/patch.rpt
+
+# The top's patch, with the slices taken as hardened blocks
+ECO_TOP_PATCH   := $(ECO_BUILD)/oct_top/patch.txt
+ECO_TOP_REPORT  := $(ECO_BUILD)/oct_top/reports
+ECO_TOP_LEFS     = $(ECO_LEFS) $(SLICE_LEF)
+
+.PHONY: eco-top-patch
+eco-top-patch: $(ECO_TOP_PATCH)
+
+$(ECO_BUILD)/oct_top/patch.sum: flow/eco/cone_patch.py $(TOP_SYNTH)/oct_top.v $(ECO_TOP_SYNTH)/oct_top.v FORCE
+	$(synth_stamp)
+
+$(ECO_TOP_PATCH): $(ECO_BUILD)/oct_top/patch.sum
+	@mkdir -p $(ECO_TOP_REPORT)
+	python3 flow/eco/cone_patch.py --old $(TOP_SYNTH)/oct_top.v --new $(ECO_TOP_SYNTH)/oct_top.v \
+	  --module oct_top --lefs $(ECO_TOP_LEFS) --libs $(ECO_LIBRARIES) --blocks oct_slice --prefix eco_merge_ \
+	  --out $@ --report $(ECO_TOP_REPORT)/patch.rpt
 
 # Layout
 # The ECO starts from the routed 1.0 slice that make builds, and runs at the slice's pinned thread count.
@@ -189,14 +229,16 @@ ECO_TOP_ENV = FLOW_COMMON=flow/common FLOW_HOOKS=tools/hooks TOP_FLOW_DIR=$(TOP_
               TOP_LAYOUT_DIR=$(ECO_TOP_FINAL) TOP_REPORT_DIR=$(ECO_BUILD)/oct_top/reports TOP_NETLIST=$(TOP_NETLIST) \
               TOP_SDC=$(TOP_SDC) SLICE_LEF=$(ECO_SLICE_VIEWS)/oct_slice.lef SLICE_LIB=$(ECO_SLICE_VIEWS)/oct_slice_ss.lib \
               SLICE_LIB_FF=$(ECO_SLICE_VIEWS)/oct_slice_ff.lib TOP_DB_IN=$(TOP_LAYOUT_DIR)/eco.odb \
-              TOP_SPEF_IN=$(TOP_LAYOUT_DIR)/eco.spef
+              TOP_SPEF_IN=$(TOP_LAYOUT_DIR)/eco.spef ECO_PATCH=$(ECO_TOP_PATCH) \
+              ECO_CHAINS_IN=$(TOP_LAYOUT_DIR)/scan_chains.txt
 
 .PHONY: eco-top
 eco-top: $(ECO_TOP_FINAL)/oct_top.odb
 
 $(ECO_TOP_FINAL)/oct_top.odb: override THREADS := 6
 
-$(ECO_TOP_FINAL)/top.sum: flow/eco/top_eco.tcl $(TOP_LAYOUT_DIR)/eco.odb $(TOP_LAYOUT_DIR)/eco.spef $(TOP_FLOW_DIR)/setup.tcl \
+$(ECO_TOP_FINAL)/top.sum: flow/eco/top_eco.tcl flow/eco/patch.tcl $(ECO_TOP_PATCH) $(TOP_LAYOUT_DIR)/scan_chains.txt \
+  $(TOP_LAYOUT_DIR)/eco.odb $(TOP_LAYOUT_DIR)/eco.spef $(TOP_FLOW_DIR)/setup.tcl \
   $(TOP_FLOW_DIR)/figures.tcl $(wildcard tools/hooks/*.tcl) $(TOP_SDC) $(ECO_SLICE_VIEWS)/oct_slice_ss.lib \
   $(ECO_SLICE_VIEWS)/oct_slice_ff.lib FORCE
 	$(top_stamp)
@@ -207,7 +249,8 @@ $(ECO_TOP_FINAL)/oct_top.odb: $(ECO_TOP_FINAL)/top.sum
 	  || { tail -20 $(ECO_BUILD)/oct_top/logs/top.log; exit 1; }
 	cat $(ECO_BUILD)/oct_top/reports/eco.txt
 
-$(ECO_TOP_FINAL)/oct_top.def $(ECO_TOP_FINAL)/oct_top.v $(ECO_TOP_FINAL)/oct_top.spef: $(ECO_TOP_FINAL)/oct_top.odb
+$(ECO_TOP_FINAL)/oct_top.def $(ECO_TOP_FINAL)/oct_top.v $(ECO_TOP_FINAL)/oct_top.spef \
+  $(ECO_TOP_FINAL)/scan_chains.txt: $(ECO_TOP_FINAL)/oct_top.odb
 
 # Frozen tables
 # The committed tables must list what the ECOs changed. A difference rewrites them and fails, so that the new
@@ -237,6 +280,8 @@ eco-tap-check: $(ECO_TOP_FINAL)/oct_top.spef $(ECO_SLICE_VIEWS)/oct_slice_ff.lib
 ECO_CHECK_VARS = SLICE_FINAL_DEF=$(ECO_SLICE_FINAL)/oct_slice.def SLICE_FINAL_NET=$(ECO_SLICE_FINAL)/oct_slice.v \
   SLICE_FINAL_SPEF=$(ECO_SLICE_FINAL)/oct_slice.spef SLICE_VIEW_LEF=$(ECO_SLICE_VIEWS)/oct_slice.lef \
   SLICE_VIEW_SS=$(ECO_SLICE_VIEWS)/oct_slice_ss.lib SLICE_CHAINS=$(ECO_SLICE_LAYOUT)/scan_chains.txt \
+  TOP_CHAINS=$(ECO_TOP_FINAL)/scan_chains.txt XPROP_SLICE_NET=$(ECO_SLICE_FINAL)/oct_slice.v \
+  XPROP_TOP_NET=$(ECO_TOP_FINAL)/oct_top.v \
   TOP_FINAL_DEF=$(ECO_TOP_FINAL)/oct_top.def TOP_FINAL_NET=$(ECO_TOP_FINAL)/oct_top.v TOP_FINAL_SPEF=$(ECO_TOP_FINAL)/oct_top.spef
 ECO_VIEW_VARS = VIEW_DB_oct_slice=$(ECO_SLICE_FINAL)/oct_slice.odb VIEW_DEF_oct_slice=$(ECO_SLICE_FINAL)/oct_slice.def \
   VIEW_SPEF_oct_slice=$(ECO_SLICE_FINAL)/oct_slice.spef VIEW_DB_oct_top=$(ECO_TOP_FINAL)/oct_top.odb \

@@ -2,8 +2,8 @@
 """Writes the [frozen] table of an ECO's sign-off configuration from the ECO's change report.
 
 For the slice, fill and decap cells are left out, since the frozen check does not count them. For the top, the
-nets whose wires the router changed besides the touched ones are found by comparing the routing of each net in
-the start and the final DEF.
+nets that are gone or new, and those whose connections or wires changed, are found by comparing each net in the
+start and the final DEF.
 """
 import argparse
 import re
@@ -20,7 +20,7 @@ def names(items):
 
 
 def def_nets(path):
-    """Routing text of each regular net of a DEF, connections left out."""
+    """Connections and routing of each regular net of a DEF."""
     nets = {}
     text = open(path).read()
     start = text.find("\nNETS ")
@@ -29,8 +29,7 @@ def def_nets(path):
         fail(f"{path} has no NETS section")
     for record in text[start:end].split("\n    - ")[1:]:
         name = record.split(None, 1)[0]
-        routing = record.find("+ ROUTED")
-        nets[name] = record[routing:] if routing >= 0 else ""
+        nets[name] = record
     return nets
 
 
@@ -68,24 +67,44 @@ def top_table(args, out):
     buffers = []
     loads = []
     ports = []
+    patch_cells = []
+    patch_registers = []
+    swept = []
+    patch_rewired = []
+    chain_rewired = []
+    rerouted = set()
     with open(args.changes) as report:
         for line in report:
             words = line.split()
-            if words and words[0] == "added":
+            if not words:
+                continue
+            if words[0] == "added":
                 buffers.append(words[1])
                 ports.append(words[3])
-            elif words and words[0] == "rewired":
+            elif words[0] == "rewired":
                 loads.append(unescape(words[1]))
+            elif words[0] == "patch_added":
+                (patch_registers if words[2].startswith("SDF") else patch_cells).append(unescape(words[1]))
+            elif words[0] == "patch_removed":
+                swept.append(unescape(words[1]))
+            elif words[0] == "patch_rewired":
+                patch_rewired.append(unescape(words[1]))
+            elif words[0] == "chain_rewired":
+                chain_rewired.append(unescape(words[1]))
+            elif words[0] == "rerouted":
+                rerouted.add(words[1])
     if not buffers:
         fail(f"{args.changes} lists no added buffer")
+    if not patch_registers:
+        fail(f"{args.changes} lists no added register of the merge patch")
     start = def_nets(args.start)
     final = def_nets(args.final)
+    removed_nets = sorted(unescape(name) for name in set(start) - set(final))
+    new_nets = sorted(unescape(name) for name in set(final) - set(start))
     touched = set(ports) | {f"eco_desc_in_net_{index}" for index in range(len(buffers))}
-    neighbours = sorted(unescape(name) for name in final
-                        if name not in touched and start.get(name) != final[name])
-    removed = sorted(set(start) - set(final))
-    if removed:
-        fail(f"nets of the start are gone from the final DEF: {removed[:5]}")
+    changed = sorted(unescape(name) for name in final
+                     if name in start and name not in touched and start[name] != final[name])
+    patterned = ("eco_desc_in_", "eco_merge_", "desc")
     layers = [f"M{index}" for index in range(1, 10)] + [f"V{index}" for index in range(1, 9)]
     out.write('keep = ["netlist", "placement", "clock_tree", "pins", "pin_order", "outline"]\n')
     out.write("layers = [" + ", ".join(f'"{layer}"' for layer in layers) + "]\n")
@@ -96,14 +115,33 @@ def top_table(args, out):
     out.write('  "desc*",\n')
     out.write("  # the first gates of the descriptor inputs, which now take the buffers' outputs\n")
     out.write(names(loads))
-    out.write("  # nets beside the new wires whose own wires the router moved to make room\n")
-    out.write(names(neighbours))
+    out.write("  # the merge patch's gates and nets\n")
+    out.write('  "eco_merge_*",\n')
+    out.write(f"  # the {len(patch_registers)} new merge registers, new sinks on the nearest leaves of the tree\n")
+    out.write(names(patch_registers))
+    out.write("  # buffers and gates that the repair of the patch's logic added\n")
+    out.write(names(name for name in patch_cells if not name.startswith(patterned)))
+    out.write("  # gates of the merge's old cones, which nothing reads after the change\n")
+    out.write(names(swept))
+    out.write("  # the merge registers whose inputs now take the new cones\n")
+    out.write(names(patch_rewired))
+    out.write("  # chain flops whose scan input now comes from a new register\n")
+    out.write(names(chain_rewired))
+    out.write("  # nets of the old cones that are gone, and new nets of the repair\n")
+    out.write(names(name for name in removed_nets + new_nets if not name.startswith(patterned)))
+    out.write("  # nets whose pins or wires changed: the patch's boundary nets, and neighbours whose wires the router\n")
+    out.write("  # moved to make room\n")
+    out.write(names(name for name in changed if not name.startswith(patterned)))
     out.write("]\n")
-    out.write(f'reason = "The top ECO adds a buffer at each of the {len(buffers)} descriptor input pins, so that '
-              "the top's timing model no longer gives the wire to the first gate as a lumped pin capacitance. "
-              "Each first gate takes the buffer's output, each input net is routed again from its pin to its "
-              "buffer, and the router moved wires of the listed neighbouring nets. Every other cell, net and "
-              'wire is as in 1.0."\n')
+    out.write(f'reason = "The top ECO makes the completion merge meet the cross-lane order rule with both release '
+              f'lanes ready: it adds {len(patch_registers)} merge registers (pass counts, bars, pointer holds and a '
+              "copy of the release ports of the cycle before), new sinks on the nearest leaves of the tree and on "
+              "the nearest scan chains of the merge, copies the changed registers' cones "
+              "of the resynthesised netlist with the buffers and sizes of their repair, and removes the merge's "
+              f"dead old gates. It adds a buffer at each of the {len(buffers)} descriptor input pins, so that the "
+              "top's timing model no longer gives the wire to the first gate as a lumped pin capacitance. The "
+              "touched nets are routed again and the router moved wires of the listed neighbouring nets. Every "
+              'other cell, net and wire is as in 1.0."\n')
 
 
 def main():
