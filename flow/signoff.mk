@@ -67,7 +67,7 @@ signoff-build:
 	$(call signoff_step,top_flow,$(SIGNOFF_MAKE) top-eco top-final,,stop)
 	$(call signoff_step,top_gds,$(SIGNOFF_MAKE) top-gds,,stop)
 ifeq ($(RELEASE),1.1)
-	$(call signoff_step,eco_synth,$(SIGNOFF_MAKE) eco-sources eco-synth eco-patch,,stop)
+	$(call signoff_step,eco_synth,$(SIGNOFF_MAKE) eco-sources eco-synth eco-patch eco-top-synth eco-top-patch,,stop)
 	$(call signoff_step,eco_slice,$(SIGNOFF_MAKE) eco-slice eco-slice-final eco-slice-gds,,stop)
 	$(call signoff_step,eco_slice_views,$(SIGNOFF_MAKE) eco-slice-views,,stop)
 	$(call signoff_step,eco_lef_check,$(SIGNOFF_MAKE) eco-lef-check,,stop)

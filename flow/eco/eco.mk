@@ -280,8 +280,7 @@ eco-tap-check: $(ECO_TOP_FINAL)/oct_top.spef $(ECO_SLICE_VIEWS)/oct_slice_ff.lib
 ECO_CHECK_VARS = SLICE_FINAL_DEF=$(ECO_SLICE_FINAL)/oct_slice.def SLICE_FINAL_NET=$(ECO_SLICE_FINAL)/oct_slice.v \
   SLICE_FINAL_SPEF=$(ECO_SLICE_FINAL)/oct_slice.spef SLICE_VIEW_LEF=$(ECO_SLICE_VIEWS)/oct_slice.lef \
   SLICE_VIEW_SS=$(ECO_SLICE_VIEWS)/oct_slice_ss.lib SLICE_CHAINS=$(ECO_SLICE_LAYOUT)/scan_chains.txt \
-  TOP_CHAINS=$(ECO_TOP_FINAL)/scan_chains.txt XPROP_SLICE_NET=$(ECO_SLICE_FINAL)/oct_slice.v \
-  XPROP_TOP_NET=$(ECO_TOP_FINAL)/oct_top.v \
+  TOP_CHAINS=$(ECO_TOP_FINAL)/scan_chains.txt \
   TOP_FINAL_DEF=$(ECO_TOP_FINAL)/oct_top.def TOP_FINAL_NET=$(ECO_TOP_FINAL)/oct_top.v TOP_FINAL_SPEF=$(ECO_TOP_FINAL)/oct_top.spef
 ECO_VIEW_VARS = VIEW_DB_oct_slice=$(ECO_SLICE_FINAL)/oct_slice.odb VIEW_DEF_oct_slice=$(ECO_SLICE_FINAL)/oct_slice.def \
   VIEW_SPEF_oct_slice=$(ECO_SLICE_FINAL)/oct_slice.spef VIEW_DB_oct_top=$(ECO_TOP_FINAL)/oct_top.odb \

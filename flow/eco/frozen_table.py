@@ -20,7 +20,7 @@ def names(items):
 
 
 def def_nets(path):
-    """Connections and routing of each regular net of a DEF."""
+    """Connections, use and routing of each regular net of a DEF."""
     nets = {}
     text = open(path).read()
     start = text.find("\nNETS ")
@@ -29,8 +29,24 @@ def def_nets(path):
         fail(f"{path} has no NETS section")
     for record in text[start:end].split("\n    - ")[1:]:
         name = record.split(None, 1)[0]
-        nets[name] = record
+        head = record.split("+", 1)[0]
+        pins = [(inst, pin) for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head) if inst != "PIN"]
+        # The wires as a set of segments, since the router may write the same wires in another order
+        routing = record.find("+ ROUTED")
+        segments = re.split(r"\+ ROUTED|\n\s*NEW ", record[routing:]) if routing >= 0 else []
+        nets[name] = {"pins": pins, "clock": "+ USE CLOCK" in record,
+                      "routing": frozenset(segment.strip().rstrip(";").strip() for segment in segments
+                                           if segment.strip())}
     return nets
+
+
+def instance_pins(nets):
+    """The net on each pin of each instance."""
+    pins = {}
+    for name, net in nets.items():
+        for inst, pin in net["pins"]:
+            pins.setdefault(inst, {})[pin] = name
+    return pins
 
 
 def unescape(name):
@@ -99,11 +115,19 @@ def top_table(args, out):
         fail(f"{args.changes} lists no added register of the merge patch")
     start = def_nets(args.start)
     final = def_nets(args.final)
-    removed_nets = sorted(unescape(name) for name in set(start) - set(final))
+    # A net counts where its wires changed, and a net that is gone where it had wires.
+    removed_nets = sorted(unescape(name) for name in set(start) - set(final) if start[name]["routing"])
     new_nets = sorted(unescape(name) for name in set(final) - set(start))
     touched = set(ports) | {f"eco_desc_in_net_{index}" for index in range(len(buffers))}
     changed = sorted(unescape(name) for name in final
-                     if name in start and name not in touched and start[name] != final[name])
+                     if name in start and name not in touched and start[name]["routing"] != final[name]["routing"])
+    # Cells of 1.0 whose pins now reach other nets
+    start_pins = instance_pins(start)
+    final_pins = instance_pins(final)
+    listed = set(loads) | set(patch_rewired) | set(chain_rewired) | set(swept)
+    reconnected = sorted(unescape(inst) for inst in start_pins
+                         if inst in final_pins and start_pins[inst] != final_pins[inst]
+                         and unescape(inst) not in listed)
     patterned = ("eco_desc_in_", "eco_merge_", "desc")
     layers = [f"M{index}" for index in range(1, 10)] + [f"V{index}" for index in range(1, 9)]
     out.write('keep = ["netlist", "placement", "clock_tree", "pins", "pin_order", "outline"]\n')
@@ -127,10 +151,12 @@ def top_table(args, out):
     out.write(names(patch_rewired))
     out.write("  # chain flops whose scan input now comes from a new register\n")
     out.write(names(chain_rewired))
+    out.write("  # cells of 1.0 whose inputs now take a buffer of the repair\n")
+    out.write(names(name for name in reconnected if not name.startswith(patterned)))
     out.write("  # nets of the old cones that are gone, and new nets of the repair\n")
     out.write(names(name for name in removed_nets + new_nets if not name.startswith(patterned)))
-    out.write("  # nets whose pins or wires changed: the patch's boundary nets, and neighbours whose wires the router\n")
-    out.write("  # moved to make room\n")
+    out.write("  # nets whose wires changed: the patch's boundary nets, and neighbours whose wires the router moved to\n")
+    out.write("  # make room\n")
     out.write(names(name for name in changed if not name.startswith(patterned)))
     out.write("]\n")
     out.write(f'reason = "The top ECO makes the completion merge meet the cross-lane order rule with both release '

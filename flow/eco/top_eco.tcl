@@ -33,6 +33,19 @@ set cells_before {}
 foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
+# No cell of 1.0 may move: each placement step is followed by this check.
+proc check_old_places {step} {
+  set moved {}
+  dict for {name entry} $::cells_before {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst ne "NULL" && [$inst getLocation] ne [lindex $entry 1]} {
+      lappend moved "$name [lindex $entry 1] -> [$inst getLocation]"
+    }
+  }
+  if {[llength $moved] > 0} {
+    flow_error "$step moved [llength $moved] cells of 1.0, such as [lrange $moved 0 4]"
+  }
+}
 remove_fillers
 # The router's layer adjustment of 1.0's global route
 set_global_routing_layer_adjustment M2-M7 0.25
@@ -63,6 +76,7 @@ global_placement -incremental -density 0.6 -skip_io
 dict for {name status} $placed_status {
   [$block findInst $name] setPlacementStatus $status
 }
+check_old_places "the spreading of the patch's cells"
 
 # Pin buffers
 # Each buffer takes over every load of its pin's net and is placed on the pin, in the core's first row. The
@@ -123,6 +137,7 @@ check_placement -verbose
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+check_old_places "the legalization of the new cells"
 
 # Scan and clock of the new registers
 lassign [stitch_new_flops $cone_flops $::env(ECO_CHAINS_IN) $layout_dir/scan_chains.txt] chain_inserts chain_neighbours
@@ -132,8 +147,9 @@ check_cells $report_dir/eco_cells.rpt
 # Repair of the new logic
 # The patch's gates come from synthesis at its own sizes and without buffers, and some of them drive wires
 # across the spine. Every cell and net of 1.0 that the patch did not touch is marked do-not-touch, so that
-# the repair sizes only new cells and buffers only nets that the patch touched or made. The buffers it adds
-# are new cells, placed with the old cells locked.
+# the repair sizes only new cells and buffers only nets that the patch touched or made. The cells of 1.0 are
+# locked as well, since the repair's own legalizing moved one of them by a site. The buffers it adds are new
+# cells, placed with the old cells locked.
 set new_names [dict create]
 foreach name $cone_cells {
   dict set new_names $name 1
@@ -154,20 +170,21 @@ foreach net [$block getNets] {
     $net setDoNotTouch 1
   }
 }
+foreach inst $locked {
+  $inst setPlacementStatus LOCKED
+}
 estimate_parasitics -placement
 puts "estimated worst setup slack at ss before the repair: [sta::format_time [sta::worst_slack_scene [sta::find_scene ss] max] 1] ps"
 repair_design
+check_old_places "the repair of the design rules"
 repair_timing -setup -setup_margin 0.010 -repair_tns 100
-foreach inst [$block getInsts] {
-  if {[dict exists $cells_before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-  }
-}
+check_old_places "the repair of setup"
 detailed_placement
 check_placement -verbose
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+check_old_places "the legalization of the repair's cells"
 foreach inst [$block getInsts] {
   $inst setDoNotTouch 0
 }
