@@ -194,5 +194,7 @@ the run or test that now covers it.
        disjoint halves of the slices, and each lane passes over the other's slices 46 to 48 times, against the
        bound of 16 of the cross-lane order rule.
      - serious
-     - None in release 1.1: the merge is 1.0 logic. The failing run stays in as a listed miss.
-     - testbench run ``fairness`` of the ECO's configurations (``signoff/pending``)
+     - Release 1.1 gives each lane a pass count for each slice. At four passes the lane is urgent on the slice:
+       its pointer goes to that station, and the other lane leaves the slice to it. The merge is patched into
+       the routed top by a scripted ECO. The fairness run passes with at most 13 passes.
+     - testbench run ``fairness`` of the ECO's configurations; a planted fault without urgency fails it

@@ -2,7 +2,7 @@ include = ["signoff/oct_top_eco.limits.toml", "signoff/oct_top_bumps.toml", "sig
 design = "designs/oct_top_eco.json"
 
 [files]
-synth = "build/oct_top/synth/oct_top.v"
+synth = "build/eco/oct_top/synth/oct_top.v"
 def = "build/eco/oct_top/final/oct_top.def"
 gds = "build/eco/oct_top/final/oct_top.gds"
 
@@ -90,13 +90,18 @@ reason = "scan inputs reach only the scan pins of the chain heads, which functio
 patch = "tests/cases/eco_drop_seen_clear_wins.patch"
 fails = "bench:run/test=drop_seen,seed=5"
 
+[[fault]]
+patch = "tests/cases/eco_merge_no_urgency.patch"
+fails = "bench:run/test=fairness,seed=6"
+
 # ECO targets
 [[goal]]
 figure = "cells_moved"
 max = 0
 
-# The patch needs one buffer at each of the 258 descriptor input pins, so twice that bounds what the
-# ECO may add.
+# The ECO needs one buffer at each of the 258 descriptor input pins and the 961 cells of the merge patch
+# (913 gates and 48 registers), 1,219 cells; twice that bounds what the ECO may add with the repair of the
+# patch's logic.
 [[goal]]
 figure = "cells_added"
-max = 516
+max = 2438
