@@ -6,23 +6,20 @@ cd "$(dirname "$0")/.."
 jobs="${CI_JOBS:-8}"
 log_dir=build/ci
 mkdir -p "$log_dir"
-passed=0
-failed=0
-failures=()
 
+# Each step leaves its result in a file, so that steps may run in groups side by side.
 step() {
   local name="$1"
   shift
   local start=$SECONDS
   echo "== $name"
   if "$@" > "$log_dir/$name.log" 2>&1; then
-    passed=$((passed + 1))
-    echo "   passed in $((SECONDS - start)) s"
+    echo "passed" > "$log_dir/$name.result"
+    echo "   $name passed in $((SECONDS - start)) s"
   else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "   FAILED in $((SECONDS - start)) s, last lines of $log_dir/$name.log:"
-    tail -15 "$log_dir/$name.log" | sed 's/^/   | /'
+    echo "failed" > "$log_dir/$name.result"
+    echo "   $name FAILED in $((SECONDS - start)) s, last lines of $log_dir/$name.log:"
+    tail -15 "$log_dir/$name.log" | sed "s/^/   $name | /"
   fi
 }
 
@@ -36,23 +33,43 @@ signoff_partial() {
   [ "$status" -eq 0 ] && grep -qE '^SIGNOFF (PARTIAL|OPEN)' "$out.txt"
 }
 
-# Release 1.0 keeps its bench; coverage and mutants are judged on the design as it now ships.
-step slice_function signoff_partial "$log_dir/oct_slice_function" signoff/oct_slice.toml --only lock,design,bench
-step top_function signoff_partial "$log_dir/oct_top_function" signoff/oct_top.toml --only lock,design,bench
-step eco_sources make eco-sources
-step slice_eco_function signoff_partial "$log_dir/oct_slice_eco_function" signoff/oct_slice_eco.toml --only lock,design,bench,coverage,mutants
-step top_eco_function signoff_partial "$log_dir/oct_top_eco_function" signoff/oct_top_eco.toml --only lock,design,bench,coverage,mutants
-step slice_place make slice-place
-step slice_equivalence make equiv-oct_slice EQUIV_NETLIST=build/oct_slice/layout/place.v
-step slice_early signoff_partial "$log_dir/oct_slice_early" signoff/oct_slice.toml --early build/oct_slice/layout/place.def
-step top_synthesis make synth-oct_top
-step top_early signoff_partial "$log_dir/oct_top_early" signoff/oct_top.toml --early build/oct_top/synth/oct_top.v
-step slice_floorplan_check make slice-check
-step slice_floorplan_check_fault make slice-check-fault
-step gds_stream_fault make gds-stream-fault
+rm -f "$log_dir"/*.result
 
-echo "CI: $passed passed, $failed failed"
-if [ "$failed" -gt 0 ]; then
-  echo "failed steps: ${failures[*]}"
+# Release 1.0 keeps its bench; coverage and mutants are judged on the design as it now ships. The ECO's
+# function runs, whose mutants take most of the time, run beside the layout steps.
+eco_jobs=$(( (jobs + 1) / 2 ))
+layout_jobs=$(( jobs - eco_jobs > 0 ? jobs - eco_jobs : 1 ))
+(
+  jobs=$eco_jobs
+  step eco_sources make eco-sources
+  step slice_eco_function signoff_partial "$log_dir/oct_slice_eco_function" signoff/oct_slice_eco.toml \
+    --only lock,design,bench,coverage,mutants
+  step top_eco_function signoff_partial "$log_dir/oct_top_eco_function" signoff/oct_top_eco.toml \
+    --only lock,design,bench,coverage,mutants
+) &
+eco_group=$!
+(
+  jobs=$layout_jobs
+  step slice_function signoff_partial "$log_dir/oct_slice_function" signoff/oct_slice.toml --only lock,design,bench
+  step top_function signoff_partial "$log_dir/oct_top_function" signoff/oct_top.toml --only lock,design,bench
+  step slice_place make slice-place
+  step slice_equivalence make equiv-oct_slice EQUIV_NETLIST=build/oct_slice/layout/place.v
+  step slice_early signoff_partial "$log_dir/oct_slice_early" signoff/oct_slice.toml --early build/oct_slice/layout/place.def
+  step top_synthesis make synth-oct_top
+  step top_early signoff_partial "$log_dir/oct_top_early" signoff/oct_top.toml --early build/oct_top/synth/oct_top.v
+  step slice_floorplan_check make slice-check
+  step slice_floorplan_check_fault make slice-check-fault
+  step gds_stream_fault make gds-stream-fault
+) &
+layout_group=$!
+wait $eco_group $layout_group
+
+expected=13
+passed=$(grep -lx passed "$log_dir"/*.result 2>/dev/null | wc -l)
+failures=$(grep -Lx passed "$log_dir"/*.result 2>/dev/null | xargs -r -n1 basename | sed 's/\.result$//' | tr '\n' ' ')
+results=$(ls "$log_dir"/*.result 2>/dev/null | wc -l)
+echo "CI: $passed passed, $((results - passed)) failed, of $results steps ($expected expected)"
+if [ "$passed" -ne "$expected" ] || [ "$results" -ne "$expected" ]; then
+  echo "failed or missing steps: $failures"
   exit 1
 fi
