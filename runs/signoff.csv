@@ -60,16 +60,16 @@ oct_top_eco,bench_idle_end_ns,4125.8
 oct_top_eco,bench_idle_start_ns,2709.8
 oct_top_eco,bench_workload_end_ns,2374.7
 oct_top_eco,bench_workload_start_ns,486.7
-oct_top_eco,cell_area_um2,7302.82
+oct_top_eco,cell_area_um2,7302.76
 oct_top_eco,core_area_um2,14145.5
 oct_top_eco,die_area_um2,75006.1
 oct_top_eco,excepted_endpoints,440
 oct_top_eco,exceptions,20
-oct_top_eco,hold_slack_ns,0.008499
+oct_top_eco,hold_slack_ns,0.008565
 oct_top_eco,max_delays_ns,0.943
 oct_top_eco,period_ns,0.943
-oct_top_eco,power_mw,150.759
-oct_top_eco,setup_slack_ns,0.027497
+oct_top_eco,power_mw,150.758
+oct_top_eco,setup_slack_ns,0.02731
 oct_top_eco,synth_cells,28480
 oct_top_eco,timed_endpoints,41494
-oct_top_eco,wire_length_um,500362
+oct_top_eco,wire_length_um,500366
