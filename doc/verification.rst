@@ -223,6 +223,27 @@ check still passed.
 Each run takes under a second of processor time on the RTL and simulates less than 60 us. The six runs together
 take about 2 s on the RTL and about 40 s on the final netlist.
 
+Release 1.1
+-----------
+
+The bench patch of release 1.1 (``eco/drop_flag_bench.patch``, applied by ``make eco-sources``) adds two runs,
+which the ECO's sign-off configurations list:
+
+- ``drop_seen`` (seed 5): drops of each class in some slices, then ``SLICE_STATUS`` of all eight slices, a clearing
+  write and a read; a clearing write while one slice is sent a malformed descriptor every cycle; a write with bit
+  [2] at 0; a core reset, and a register reset alone. The exact same-cycle case of a drop and a clearing write is
+  asserted in the RTL patch (``drop_wins_over_clear``), since the bench cannot place a write on a given core cycle.
+  The top's configuration plants ``tests/cases/eco_drop_seen_clear_wins.patch``, and the run must fail on it.
+- ``fairness`` (seed 6): the busy slices (eight, six, then three) build a backlog with both release lanes held, and
+  then both lanes are always ready. For each lane and slice the bench counts the lane's transfers of other slices
+  while the slice has records due and the other lane's port shows none of them; serving the slice, or its running
+  out of records, starts the count again. Every count must stay at 16 or under. The top's configuration plants
+  ``tests/cases/eco_merge_no_urgency.patch``, which leaves the merge's pass counts without effect, and the run must
+  fail on it.
+
+With the ``fairness`` run, release 1.1 checks merge fairness with both lanes ready as well; the last point on merge
+fairness under *What is not covered* holds for release 1.0's bench only.
+
 What is not covered
 -------------------
 
