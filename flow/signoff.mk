@@ -143,7 +143,7 @@ lowercase = $(subst S,s,$(subst T,t,$(subst F,f,$(1))))
 
 # Entries are NAME=SOURCE=STEP. A source counts only when the step that writes it ran in this sign-off, so
 # an older copy never stands in for a missing one.
-HANDOFF_COPIES := tap_arrival.rpt=$(TAP_REPORT)=check_tap_arrival \
+HANDOFF_COPIES  = tap_arrival.rpt=$(TAP_REPORT)=check_tap_arrival \
   idle_power.rpt=$(SIGNOFF_LOGS)/check_idle_power.log=check_idle_power \
   $(foreach mode,func shift,$(foreach corner,SS FF, \
     flat_$(mode)_$(call lowercase,$(corner)).rpt=$(CHECKS_BUILD)/flat/routed_$(mode)_$(corner).log=check_flat_timing)) \

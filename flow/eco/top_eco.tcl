@@ -124,7 +124,7 @@ puts $figures "pin_buffers $index"
 puts "[llength $inputs] descriptor inputs buffered"
 
 # Legalizing
-# Every cell of 1.0 is locked, so only the new buffers move.
+# Every cell of 1.0 is locked, so only the pin buffers and the patch's cells move.
 set locked {}
 foreach inst [$block getInsts] {
   if {[dict exists $cells_before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
