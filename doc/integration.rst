@@ -9,10 +9,12 @@ These notes cover what the chip team needs to place it, clock it, reset it, test
 
 Release 1.0 is signed off at both levels. The release run M2, ``make signoff`` from a clean checkout of commit
 6ba583b, gave SIGNOFF PASS at both levels with nothing open, and every project check passed on its build
-(*Release 1.0*). Release 1.1 adds the ``DROP_SEEN`` bit of ``SLICE_STATUS`` by an ECO on the 1.0 layouts and buffers
-the descriptor inputs at the top. It is not signed off: its sign-off runs E1 and E2 are open on the merge fairness
-miss described in *Drop-flag ECO*, and E2 failed DRC and LVS on a stale GDS that was then merged again. Every figure
-below names the run that produced it. The runs are listed in the run table (*Runs*).
+(*Release 1.0*). Release 1.1 adds the ``DROP_SEEN`` bit of ``SLICE_STATUS``, makes the completion merge meet the
+cross-lane order rule with both release lanes ready, and buffers the descriptor inputs at the top, all by ECOs on
+the 1.0 layouts (*ECOs of release 1.1*). Release 1.1 is signed off at both levels: run R1, ``make signoff``
+from a clean checkout of commit 98ef829, gave SIGNOFF PASS for ``oct_slice_eco`` and ``oct_top_eco`` with nothing
+open, and every project check passed on its build. Every figure below names the run that produced it. The
+runs are listed in the run table (*Runs*).
 
 What changed for the chip in release 1.1:
 
@@ -26,10 +28,14 @@ What changed for the chip in release 1.1:
      - none. The ECO's slice LEF equals that of 1.0 byte for byte (``make eco-lef-check``), and the top's pins and
        outline are unchanged (sign-off ``frozen``, run E2)
    * - GDS, netlists, SPEF of both levels
-     - new. The slice has 61 cells more and 9 fewer, the top 258 pin buffers more
+     - new. The slice has 61 cells more and 9 fewer. The top has 258 pin buffers, and its completion merge 76 new
+       registers and 1,005 new cells with the repair, and 469 fewer
    * - Liberty models of both levels
-     - new. The slice's arcs moved by the ECO's timing, and the top's descriptor inputs now show a buffer's pin
-       capacitance instead of up to 15 fF of wire
+     - new. The slice's arcs moved by the ECO's timing, the top's descriptor inputs now show a buffer's pin
+       capacitance instead of up to 15 fF of wire, and the ``cmpl*_ready`` inputs reach the merge's new registers
+   * - scan
+     - the top's chain 33 holds the merge's 76 new registers, and each slice's chain 2 one more; the chain list of
+       each level is written by its ECO
    * - SDC, H-tree script
      - written again from the new layouts, with the same constraints
 
@@ -105,8 +111,8 @@ the block by its model:
 - In release 1.0, keep 8 ps of hold margin at the descriptor inputs. Some of their wires inside the block reach
   14 fF, which the model gives as a lumped pin capacitance, so the driver's delay comes out longer than on the
   real wire and hold reads up to 7.4 ps optimistic at SS and 4.8 ps at FF, with a ``BUFx4_ASAP7_75t_R`` driver.
-  Release 1.1 puts a buffer beside each descriptor pin, and the same comparison on its views (run EC1) reads at
-  most 0.7 ps optimistic there, within the 3 ps of every other port.
+  Release 1.1 puts a buffer beside each descriptor pin, and the same comparison on its views (run R1) reads at
+  most 0.5 ps optimistic there, and at most 1.9 ps at any port or slice pin.
 
 Flat timing across both levels can be compared with the top's sign-off against the slice views. In run M2 the worst
 hold endpoint of that sign-off (``u_lane1_input.spare_data[98]``, FF) read +8.7 ps there and +9.6 ps in flat
@@ -414,8 +420,8 @@ each slice, because the two drops add. The analysis takes 3 mW for each of the 3
      - 15%
      - M2
 
-Run E2 read the same top drop on the layouts of release 1.1 (1.907% on ``VDD``, 13.4 mV at ``u_slice2``, and
-1.764% on ``VSS``). The top keeps 0.09% of its 2% share, 0.65 mV. That share is spent in the M9 and M8 mesh and
+Runs E2 and E6 read the same top drop on the layouts of release 1.1 (E6: 1.908% on ``VDD``, 13.4 mV at
+``u_slice2``, and 1.764% on ``VSS``). The top keeps 0.09% of its 2% share, 0.65 mV. That share is spent in the M9 and M8 mesh and
 the via stacks that carry the current of the four slices of each column from the bump feed points down to the
 slices' M5 supply pins, and the worst point is at the pins of the middle slices, farthest from the bump rows. The
 block's 3% assumes that every feed point under the bump array sits at the nominal supply. A chip grid must

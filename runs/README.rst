@@ -57,6 +57,23 @@ E3      top      E2's drc and lvs on   n/a        n/a     n/a     n/a       0   
                  the merged GDS                                                                  lvs 7 of 7 passed
 EC1     both     project checks on     +37.9      0       +9.4    n/a       n/a       n/a        ``eco.rst``, flat timing
                  the ECO's layouts
+F1      top      merge ECO trial,      see record                 4,689               n/a        ``eco.rst``, detailed route
+                 cells at targets                                                                stopped at about 4,000 markers
+F2      top      merge ECO trial,      -41.1      -149.1  +7.3    10 edges  0         n/a        ``eco.rst``, flow timer
+                 cells spread
+F3      top      merge ECO trial,      +17.9      0       +8.9    1 edge    0         n/a        ``eco.rst``, flow timer
+                 registered choice
+E4      slice    ECO sign-off, whole,  +48.1      0       +14.5   none      0         1,854      ``eco.rst``
+                 record, SIGNOFF PASS
+E5      top      F3's layout,          +27.5      0       +8.5    none      0         7,303      ``eco.rst``, failed frozen and
+                 sign-off, whole                                                                 goals (one 1.0 cell moved)
+EC2     both     project checks on     see record                                                ``eco.rst``, all passed
+                 F3's layout
+E6      top      merge and pin-buffer  +27.3      0       +8.6    none      0         7,303      ``eco.rst``
+                 ECO, sign-off, whole,
+                 record, SIGNOFF PASS
+R1      both     release 1.1, make     +27.3      0       +8.6    none      0         7,303      ``eco.rst``, both SIGNOFF PASS,
+                 signoff, clean clone                                                            summary failed on a report path
 ======= ======== ===================== ========== ======= ======= ========= ========= ========== ==============================
 
 The slice runs S2 to S5 used the synthesized netlist of 10,020 cells. Rows M1 and M2 give the top's figures;

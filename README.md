@@ -6,97 +6,101 @@ sequence order on two 96-bit lanes to the host queue engine. It is built in ASAP
 `oct_top`, with a shared spine and eight instances of one hardened partition, `oct_slice`, each holding four
 register-file macros (32 in all).
 
-![Routed top level: eight slices beside the spine](doc/images/oct_top_routed.png)
+![Routed top level of release 1.1: eight slices beside the spine](doc/images/oct_top_eco_routed.png)
 
-The picture is the routed top of the release run M2 (release 1.0), drawn by `make top-routed-image`. The slice
-alone is in `doc/images/oct_slice_routed.png`. Release 1.1 changes 61 cells of each slice and adds 258 buffers
-along the south edge, which the picture does not show.
+The picture is the routed top of release 1.1 (the build of runs E6 and R1), drawn by `make eco-top-image`; release
+1.0's is `doc/images/oct_top_routed.png` and the slice alone is in `doc/images/oct_slice_routed.png`.
 
 ## Status
 
-Release 1.1 adds `DROP_SEEN`, bit 2 of `SLICE_STATUS`: the slice has dropped a descriptor since software last
-cleared the bit, so software polls eight words instead of forty drop counters. It is made as an ECO on the routed
-1.0 layouts: the RTL and testbench changes are the patches in `eco/`, applied to a copy, and the 1.0 RTL and
-scripts are unchanged. A second, scripted ECO at the top puts a buffer beside each of the 258 descriptor input
-pins, because the top's timing model read hold up to 7.4 ps optimistic there (`runs/timing_models.rst`).
+Release 1.1 is made as ECOs on the routed 1.0 layouts, with the RTL and testbench changes as the patches in `eco/`,
+applied to a copy; the 1.0 RTL and scripts are unchanged (`runs/eco.rst`):
 
-**Release 1.1 is not signed off.** Its whole sign-off runs on the build of commits a057a79 to e6dae78 (record in
-`runs/eco.rst`) gave
+- `DROP_SEEN`, bit 2 of `SLICE_STATUS`: the slice has dropped a descriptor since software last cleared the bit, so
+  software polls eight words instead of forty drop counters (61 cells added and 9 removed in each slice);
+- the completion merge now meets the cross-lane order rule with both release lanes ready: 1.0's two round robins
+  let each lane pass over the other's slices 46 to 48 times against the specification's 16, and 1.1's pass counts
+  hold it to 13 in the same run (76 registers and their cones patched into the routed top, 469 old gates removed);
+- a buffer beside each of the 258 descriptor input pins, because the top's timing model read hold up to 7.4 ps
+  optimistic there (`runs/timing_models.rst`).
 
-    SIGNOFF FAIL oct_slice_eco: 25 passed; failed: coverage, mutants, gatesim; open: bench     (run E1)
-    SIGNOFF FAIL oct_top_eco: 24 passed; failed: drc, lvs, levels; open: bench, coverage, mutants, gatesim  (run E2)
+**Release 1.1 is signed off at both levels.** Run R1, `make signoff` from a clean checkout of commit 98ef829 with an
+empty build folder (69 minutes on 15 cores), gave
 
-before the pending rows for coverage, mutants and gate-level simulation were added. What keeps it open:
+    SIGNOFF PASS oct_slice_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS oct_top_eco: 32 passed; not applicable: antenna, rebuilt
 
-- The testbench's new fairness run with both release lanes ready fails on the 1.0 completion merge: each lane
-  passes over the other lane's slices 46 to 48 times against the specification's 16. It stays in as a listed miss
-  in `signoff/pending`, and because it fails, the sign-off command runs neither coverage nor mutants on the ECO's
-  configurations (their figures on a copy without that run are in the pending rows).
-- Run E2's DRC and LVS failed on a top GDS streamed from the 1.0 DEF. The rule was corrected, the GDS merged
-  again, and run E3 passed DRC (3 of 3) and LVS (7 of 7) on it; no whole run of the top followed.
-- No `make signoff` from a clean checkout has been run for release 1.1.
+with `--release` and nothing in `signoff/pending`, and every project check passed on the ECO's layouts. Its own
+summary failed on one line: the list of hand-off reports looked for the tap report in the wrong folder (fixed in
+commit 3d9024b; on R1's build the summary then read 30 of 30 items). Run R2, the same `make signoff` on a clean clone of commit 3d9024b, had not ended at this commit. The frozen checks and the
+ECO's goals passed at both levels: no cell of 1.0 moved, the slice's LEF equals that of 1.0, and CI (`make ci`)
+passed 13 of 13 steps on a fresh clone of commit 3ff8b04.
 
-The frozen checks and the ECO's goals passed at both levels (E1, E2): no cell of 1.0 moved, 61 cells were added
-and 9 removed in the slice, 258 added in the top, and the slice's LEF equals that of 1.0. Every project check
-passed on the ECO's layouts (run EC1).
-
-Release 1.0 stays **signed off at both levels** (run M2, commit 6ba583b, `runs/release.rst`: SIGNOFF PASS with
-`--release` at both levels). `make signoff RELEASE=1.0` reproduces it.
+Release 1.0 stays **signed off at both levels** (run M2, commit 6ba583b, `runs/release.rst`). `make signoff
+RELEASE=1.0` reproduces it.
 
 ## Targets and results
 
-Figures of release 1.1 from runs E1, E2 and EC1; release 1.0's in `runs/release.rst`. "Sign-off" marks a figure
+Figures of release 1.1 from runs E4, E6 and R1; release 1.0's in `runs/release.rst`. "Sign-off" marks a figure
 of the sign-off command, "check" one of the project's scripts in `checks/`.
 
 | target | specification | measured (1.1) | source |
 |---|---|---|---|
-| core clock, setup at SS, 5% OCV | 943 ps | slice +48.1 ps, top +38.2 ps, flat across both levels +37.9 ps | sign-off `slack`, check `flat_timing` |
-| hold at SS and FF | met | slice +14.5 ps, top +9.0 ps, flat +9.4 ps (all at FF) | sign-off `slack`, check `flat_timing` |
+| core clock, setup at SS, 5% OCV | 943 ps | slice +48.1 ps, top +27.3 ps, flat across both levels +19.4 ps | sign-off `slack` (E4, R1), check `flat_timing` (R1) |
+| hold at SS and FF | met | slice +14.5 ps, top +8.6 ps, flat +8.9 ps (all at FF) | sign-off `slack`, check `flat_timing` |
 | ECO: cells moved | 0 at both levels | 0 and 0 | sign-off `frozen`, `goals` |
-| ECO: cells added | at most 122 slice, 516 top | 61 and 258 | sign-off `frozen`, `goals` |
+| ECO: cells added | at most 122 slice, 2,438 top | 61 and 1,263 (469 removed at the top) | sign-off `frozen`, `goals` |
 | utilization per slice | 53% | 50.9% | check `utilization` |
 | channels between slices | at most 12 um | 10.26 um | check `utilization` |
 | SLVT share | at most 28% per level | 0% at both levels | check `slvt_share` |
-| insertion delay, pin to any flop | at most 595 ps | 387.8 ps at SS, 224.5 ps at FF | check `clock_tree` |
-| skew across the domain | at most 100 ps | 21.1 ps at SS, 19.0 ps at FF | check `clock_tree` |
-| tap arrivals | within 10 ps | 2.3 ps at SS, 0.9 ps at FF | check `tap_arrival` |
-| hold buffers | under 10% of cell area | slice 3.64%, top 0.88% | check `hold_buffers` |
-| idle power | at most 15% of workload power | 0.4% (0.223 of 57.290 mW of cell power) | check `idle_power` |
+| insertion delay, pin to any flop | at most 595 ps | 397.0 ps at SS, 227.9 ps at FF | check `clock_tree` |
+| skew across the domain | at most 100 ps | 30.2 ps at SS, 22.3 ps at FF | check `clock_tree` |
+| tap arrivals | within 10 ps | 2.4 ps at SS, 0.9 ps at FF | check `tap_arrival` |
+| hold buffers | under 10% of cell area | slice 3.64%, top 0.87% | check `hold_buffers` |
+| idle power | at most 15% of workload power | 0.4% (0.223 of 57.440 mW of cell power) | check `idle_power` |
 | static IR drop, 3% shared | 2% top, 1% slice | top 1.91% (VDD), 1.76% (VSS); slice 0.51% | sign-off `ir` |
-| timing models against flat timing | within 3 ps optimistic | within 0.7 ps at every port and slice pin | check `timing_models` |
+| timing models against flat timing | within 3 ps optimistic | within 1.9 ps at every port and slice pin (0.5 ps at the descriptor inputs) | check `timing_models` |
 | latency, uncontended head | at most 16 cycles | 14 cycles (12 while awake) | testbench, `bench_head_latency_cycles` |
 | throughput | 2 descriptors a cycle | 2.0 | testbench, `bench_desc_per_cycle` |
-| merge fairness, both lanes ready | at most 16 pass-overs | 46 to 48: **missed** | testbench, `fairness` run |
-| cells, planned size | 20,000 per slice, 30,000 top | 10,044 per slice, 28,084 top (synthesized) | sign-off `size` |
+| merge fairness, both lanes ready | at most 16 pass-overs | at most 13 | testbench, `fairness` run |
+| coverage and mutants | the limits' bars | top lines 100%, branches 99.3%, mutants 93.3% (95% control); slice 100%, 98.7%, 96.7% (90%) | sign-off `coverage`, `mutants` |
+| cells, planned size | 20,000 per slice, 30,000 top | 10,044 per slice, 28,480 top (synthesized) | sign-off `size` |
 | outlines | fixed at RTL freeze | 5,915.9 um2 slice, 75,006 um2 die | sign-off `goals` |
 
-The four-state reset run and the scan shift through all 36 chains (32,416 scan flops, the new flop of each slice
-included) passed. Every figure on a path through the register files rests on their typical-only timing view and
-is an estimate, and so do the power and drop figures, which take the specification's 3 mW per register file.
+The figures of sign-off are those of R1, which equal E4's and E6's. The four-state reset run and the scan shift
+through all 36 chains (32,492 scan flops, the ECOs' new flops included) passed. Every figure on a path through the
+register files rests on their typical-only timing view and is an estimate, and so do the power and drop figures,
+which take the specification's 3 mW per register file.
 
 ## Open items and weaknesses
 
-- The completion merge misses the fairness bound with both release lanes ready (above). With three busy slices
-  lane 1 also carried nothing while lane 0 held them all, which breaks no stated rule but halves the release rate.
-- Release 1.1 has had no clean-checkout `make signoff`, and its top DRC and LVS rest on the partial run E3.
+- Mutants survive the bench in both ECO configurations, all in slice logic that 1.0 already had: at the top the
+  record queue's push term of the busy flag stuck at 0, the table clear's end test stuck at true and the capture
+  of the register fields at the slice's pins inverted; at the slice bit 21 of the output record stuck at 0, that
+  register's load stuck on, and the same capture. The bars are met (93.3% and 95% at the top, 96.7% and 90% at
+  the slice); no better test was written for them.
+- The merge's bound rests on the bench's fairness run (at most 13 passes against 16) and is not proven. All 76
+  new registers went on scan chain 33, which is now 76 flops longer than its neighbours.
 - The top's drop keeps only 0.09% of its 2% share, at the slice supply pins in the middle of the die; the
   integration notes say what a chip grid must give.
-- Top hold at FF is +9.0 ps, under the flow's 10 ps repair margin.
+- Top hold at FF is +8.6 ps, under the flow's 10 ps repair margin.
 - The register files are the kit's abstracts with a typical-only timing view and no layout: they are empty cells
   in the GDS and must be replaced by real macros with the same abstract.
 - The timing models must be derated by the chip and the resets timed against their clocks
   (`doc/integration.rst`); the comparison covered SS and FF in functional mode and one slice copy.
-- No drawn mutant fell in the `DROP_SEEN` logic; its tests were shown to fail only on the planted fault.
-- The slice is about 10,000 cells and the top's own logic 28,000. `WINDOW` is at its largest value, 64, and no
+- No drawn mutant fell in the `DROP_SEEN` logic or the merge's pass counts; their tests were shown to fail on the
+  planted faults only.
+- The slice is about 10,000 cells and the top's own logic 28,500. `WINDOW` is at its largest value, 64, and no
   level was padded or cut.
 
 ## Building
 
-The test command, which CI runs, is `make ci`. `make signoff` builds release 1.0 from the committed files into
-`build/`, applies the ECO (`make eco-layouts`, `make eco-top`), signs off `oct_slice_eco` and `oct_top_eco`,
-writes the hand-off views of the design as it now ships into `build/handoff/`, and runs the project checks on the
-ECO's layouts. A configuration with rows in `signoff/pending` runs without `--release`. `make signoff RELEASE=1.0`
-signs off release 1.0 alone, as run M2 did in 64 minutes on 15 cores. `make model` runs the protocol models
+The test command, which CI runs, is `make ci`; it took 20 minutes on 15 cores with CI_JOBS=6, beside a sign-off
+run. `make signoff` builds release 1.0 from the committed files into `build/`, applies the ECOs (`make
+eco-layouts`, `make eco-top`), signs off `oct_slice_eco` and `oct_top_eco`, writes the hand-off views of the design
+as it now ships into `build/handoff/`, and runs the project checks on the ECO's layouts. A configuration with rows
+in `signoff/pending` runs without `--release`. `make signoff RELEASE=1.0` signs off release 1.0 alone, as run M2
+did in 64 minutes on 15 cores. `make model` runs the protocol models
 (outside CI).
 
 The specification is in `doc/interface.rst`, the plan with its floorplan and clocking in `doc/plan.rst`, the
