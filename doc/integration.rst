@@ -13,7 +13,8 @@ Release 1.0 is signed off at both levels. The release run M2, ``make signoff`` f
 cross-lane order rule with both release lanes ready, and buffers the descriptor inputs at the top, all by ECOs on
 the 1.0 layouts (*ECOs of release 1.1*). Release 1.1 is signed off at both levels: run R1, ``make signoff``
 from a clean checkout of commit 98ef829, gave SIGNOFF PASS for ``oct_slice_eco`` and ``oct_top_eco`` with nothing
-open, and every project check passed on its build. Every figure below names the run that produced it. The
+open, and every project check passed on its build; run R2, the same on commit 3d9024b, also passed its whole
+summary, hand-off reports included. Every figure below names the run that produced it. The
 runs are listed in the run table (*Runs*).
 
 What changed for the chip in release 1.1:

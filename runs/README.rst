@@ -74,6 +74,9 @@ E6      top      merge and pin-buffer  +27.3      0       +8.6    none      0   
                  record, SIGNOFF PASS
 R1      both     release 1.1, make     +27.3      0       +8.6    none      0         7,303      ``eco.rst``, both SIGNOFF PASS,
                  signoff, clean clone                                                            summary failed on a report path
+R2      both     release 1.1 after the +27.3      0       +8.6    none      0         7,303      ``eco.rst``, both SIGNOFF PASS,
+                 report fix, make                                                                SUMMARY PASS
+                 signoff, clean clone
 ======= ======== ===================== ========== ======= ======= ========= ========= ========== ==============================
 
 The slice runs S2 to S5 used the synthesized netlist of 10,020 cells. Rows M1 and M2 give the top's figures;

@@ -242,4 +242,11 @@ The one failure is the project's own: the list of hand-off reports was expanded 
 set, so it looked for ``/oct_top/reports/tap_arrival.rpt``. Commit 3d9024b expands it at use; the summary on R1's
 build then read ``SUMMARY PASS: 30 items passed``.
 
-Run R2, the same on a clean clone of commit 3d9024b, had not ended when this record was written.
+Run R2, ``make signoff`` on a clean clone of commit 3d9024b with an empty build folder, took 65 minutes and ended::
+
+   SIGNOFF PASS oct_slice_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS oct_top_eco: 32 passed; not applicable: antenna, rebuilt
+   handoff reports          18 of 18                                     PASS
+   SUMMARY PASS: 30 items passed
+
+with the same figures as R1 in every sign-off and project check.

@@ -32,7 +32,8 @@ empty build folder (69 minutes on 15 cores), gave
 
 with `--release` and nothing in `signoff/pending`, and every project check passed on the ECO's layouts. Its own
 summary failed on one line: the list of hand-off reports looked for the tap report in the wrong folder (fixed in
-commit 3d9024b; on R1's build the summary then read 30 of 30 items). Run R2, the same `make signoff` on a clean clone of commit 3d9024b, had not ended at this commit. The frozen checks and the
+commit 3d9024b; on R1's build the summary then read 30 of 30 items). Run R2, the same `make signoff` on a clean clone of commit 3d9024b (65 minutes), gave the same two SIGNOFF PASS
+lines, every project check the same figures, and `SUMMARY PASS: 30 items passed`. The frozen checks and the
 ECO's goals passed at both levels: no cell of 1.0 moved, the slice's LEF equals that of 1.0, and CI (`make ci`)
 passed 13 of 13 steps on a fresh clone of commit 3ff8b04.
 
