@@ -11,6 +11,7 @@ include model/model.mk
 include checks/checks.mk
 include flow/signoff.mk
 include flow/eco/eco.mk
+include flow/eco/eco2.mk
 
 .PHONY: all ci FORCE
 FORCE:

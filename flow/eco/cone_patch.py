@@ -1,14 +1,5 @@
 #!/usr/bin/env python3
-"""Functional patch of a netlist: the logic that a resynthesised netlist has and the old one lacks.
-
-Both netlists are simulated with the same random values on every register output, macro output and input port,
-which are paired by name, and each register and macro input is compared between them. An input whose values
-differ, and every register that is new, is changed. Inputs with equal values are taken as unchanged, and the
-equivalence proof of the final netlist against the new RTL confirms that. The patch holds the changed registers
-and the gates of their cones in the new netlist, down to the outputs of registers and macros and to the ports,
-with each boundary named by the register, macro or port that drives it, since gate and net names of two
-synthesis runs don't match.
-"""
+"""Functional patch of a netlist: the logic that a resynthesised netlist has and the old one lacks."""
 import argparse
 import gzip
 import random
@@ -248,6 +239,11 @@ def main():
         return (~value & MASK) if bound[0] == "register" and bound[2] == "QN" else value
 
     # Changed registers
+    # Both netlists see the same random values on every register output, macro output and input port, paired
+    # by name, and each register and macro input is compared between them. An input whose values differ, and
+    # every new register, is changed. Inputs with equal values count as unchanged, which the equivalence proof
+    # of the final netlist against the new RTL confirms. Gate and net names of two synthesis runs don't match,
+    # so the patch names each boundary of a cone by the register, macro or port that drives it.
     new_registers = sorted(name for name in new.cells if new.sequential(name))
     changed = []
     added = []
@@ -262,8 +258,9 @@ def main():
             if pin not in old_pins or old.values(old_pins[pin], functions, source) != new.values(net, functions, source):
                 changed.append((name, pin, net))
     removed = sorted(name for name in old.cells if old.sequential(name) and name not in new.cells)
-    if removed:
-        fail(f"registers removed by the change, which this script does not handle: {removed}")
+    for name in removed:
+        if old.macro(name):
+            fail(f"macro {name} removed by the change, which this script does not handle")
 
     # Gates of the changed cones
     gates = []
@@ -325,6 +322,9 @@ def main():
                 lines.append(f"connect {{{names[cell]}}} {pin} {reference(net)}")
     for name, pin, net in changed:
         lines.append(f"rewire {{{name}}} {pin} {reference(net)}")
+    # Registers that the new netlist lacks leave their chains, and their cones go with the dead gates.
+    for name in removed:
+        lines.append(f"remove {{{name}}}")
 
     with open(args.out, "w") as out:
         out.write(f"# Functional patch from {args.old} to {args.new}, written by flow/eco/cone_patch.py\n")
@@ -333,6 +333,10 @@ def main():
         report.write(f"registers added {len(added)}\n")
         for name in added:
             report.write(f"  added {name}\n")
+        if removed:
+            report.write(f"registers removed {len(removed)}\n")
+            for name in removed:
+                report.write(f"  removed {name}\n")
         report.write(f"register inputs changed {len(changed)}\n")
         for name, pin, _ in changed:
             report.write(f"  changed {name}/{pin}\n")

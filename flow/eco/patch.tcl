@@ -1,8 +1,6 @@
-# Functional patch of a routed top: the procedures that the top ECO runs
-# The patch from flow/eco/cone_patch.py names new cells and nets, the pins that they connect to, and the
-# register inputs that take the new cones. Names in the patch are those of the netlist; the database escapes
-# their brackets.
+# Procedures of the functional ECOs on a routed top
 
+# Names in the patch are those of the netlist, and the database escapes their brackets.
 proc db_name {name} {
   return [string map {[ \\[ ] \\]} $name]
 }
@@ -70,6 +68,7 @@ proc apply_patch {path} {
   set new_cells {}
   set new_flops {}
   set rewired {}
+  set removed {}
   set channel [open $path]
   while {[gets $channel line] >= 0} {
     if {[string match "#*" $line] || [string trim $line] eq ""} {
@@ -104,13 +103,122 @@ proc apply_patch {path} {
       }
       clock {
       }
+      remove {
+        lappend removed [lindex $words 0]
+      }
       default {
         flow_error "unknown patch line: $line"
       }
     }
   }
   close $channel
-  return [list $new_cells $new_flops $rewired]
+  return [list $new_cells $new_flops $rewired $removed]
+}
+
+# Registers that the patch removes. Each leaves its scan chain, whose next flop takes over its scan input;
+# its output nets must have no other load once the dead gates are swept. Writes the chain list without them
+# and returns the removed registers with their masters and the chain flops whose scan input changed.
+proc remove_chain_flops {names chains_in chains_out} {
+  set block [ord::get_db_block]
+  set chains {}
+  set place [dict create]
+  set channel [open $chains_in]
+  while {[gets $channel line] >= 0} {
+    if {![string match "#*" $line]} {
+      lassign $line chain position name
+      dict set place $name [list $chain $position]
+      dict set chains $chain $position $name
+    }
+  }
+  close $channel
+
+  set entries {}
+  foreach name $names {
+    set inst [find_inst $name]
+    set key [string map {\\[ [ \\] ]} [$inst getName]]
+    if {![dict exists $place $key]} {
+      flow_error "removed register $name is on no chain"
+    }
+    lappend entries [concat [dict get $place $key] [list $key]]
+  }
+  set removed {}
+  set neighbours {}
+  set gone [dict create]
+  foreach entry [lsort -integer -index 1 [lsort -integer -index 0 $entries]] {
+    lassign $entry chain position name
+    set inst [find_inst $name]
+    set next [expr {$position + 1}]
+    if {![dict exists $chains $chain $next]} {
+      flow_error "removed register $name ends chain $chain"
+    }
+    set scan_in [find_iterm $inst SI]
+    set chain_net [$scan_in getNet]
+    set next_in [find_iterm [find_inst [dict get $chains $chain $next]] SI]
+    $next_in disconnect
+    $next_in connect $chain_net
+    lappend ::touched_nets $chain_net
+    if {![dict exists $gone [dict get $chains $chain $next]]} {
+      lappend neighbours [dict get $chains $chain $next]
+    }
+    dict set gone $name 1
+  }
+  foreach entry $entries {
+    set name [lindex $entry 2]
+    set inst [find_inst $name]
+    set outputs {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        continue
+      }
+      if {[$iterm isOutputSignal]} {
+        lappend outputs [$net getName]
+      } elseif {[$net getSigType] ni {POWER GROUND}} {
+        lappend ::touched_nets $net
+      }
+    }
+    lappend removed [list [$inst getName] [[$inst getMaster] getName] $outputs]
+    odb::dbInst_destroy $inst
+  }
+  set kept {}
+  foreach name $neighbours {
+    if {![dict exists $gone $name]} {
+      lappend kept $name
+    }
+  }
+  set neighbours $kept
+
+  set channel [open $chains_out w]
+  puts $channel "# chain position flop, from scan_in; QN at position k carries the shifted bit inverted k + 1 times"
+  foreach chain [lsort -integer [dict keys $chains]] {
+    set index 0
+    foreach position [lsort -integer [dict keys [dict get $chains $chain]]] {
+      set name [dict get $chains $chain $position]
+      if {![dict exists $gone $name]} {
+        puts $channel "$chain $index $name"
+        incr index
+      }
+    }
+  }
+  close $channel
+  return [list $removed $neighbours]
+}
+
+# Output nets of removed registers: once the dead gates are swept, none may have a load left.
+proc check_removed_outputs {removed} {
+  set block [ord::get_db_block]
+  foreach entry $removed {
+    foreach name [lindex $entry 2] {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        continue
+      }
+      if {[llength [$net getITerms]] > 0 || [llength [$net getBTerms]] > 0} {
+        flow_error "[lindex $entry 0] is removed, but its output $name still has [llength [$net getITerms]] loads"
+      }
+      odb::dbNet_destroy $net
+    }
+  }
 }
 
 # Dead gates: a gate whose outputs reach no pin and no port is removed with its output nets, until none is
