@@ -1,10 +1,5 @@
 #!/usr/bin/env python3
-"""Writes the [frozen] table of an ECO's sign-off configuration from the ECO's change report.
-
-For the slice, fill and decap cells are left out, since the frozen check does not count them. For the top, the
-nets that are gone or new, and those whose connections or wires changed, are found by comparing each net in the
-start and the final DEF.
-"""
+"""Writes the [frozen] table of an ECO's sign-off configuration from the ECO's change report."""
 import argparse
 import re
 import sys
@@ -53,6 +48,7 @@ def unescape(name):
     return name.replace("\\[", "[").replace("\\]", "]")
 
 
+# Fill and decap cells are left out of the slice's table, since the frozen check does not count them.
 def slice_table(args, out):
     removed_gates = []
     added_registers = []
@@ -79,6 +75,8 @@ def slice_table(args, out):
               'Every other cell keeps its place, and the tree keeps its cells and its other sinks."\n')
 
 
+# At the top, the nets that are gone or new, and those whose connections or wires changed, are found by
+# comparing each net of the start and the final DEF.
 def top_table(args, out):
     buffers = []
     loads = []
@@ -170,23 +168,110 @@ def top_table(args, out):
               'other cell, net and wire is as in 1.0."\n')
 
 
+def slice_keep_table(args, out):
+    out.write('keep = ["ports", "netlist", "placement", "base_layers", "clock_tree", "pins", "pin_order", "outline"]\n')
+    out.write("layers = [" + ", ".join(f'"{layer}"' for layer in SLICE_LAYERS) + "]\n")
+    out.write('reason = "Release 1.2 changes only the top, so the slice is the routed 1.1 slice: every cell, net, '
+              'wire, pin and the clock tree are kept, with no exception."\n')
+
+
+def top_merge_table(args, out):
+    added = []
+    removed = []
+    removed_registers = []
+    patch_rewired = []
+    chain_rewired = []
+    with open(args.changes) as report:
+        for line in report:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "patch_added":
+                added.append(unescape(words[1]))
+            elif words[0] == "patch_removed":
+                (removed_registers if words[2].startswith("SDF") else removed).append(unescape(words[1]))
+            elif words[0] == "patch_rewired":
+                patch_rewired.append(unescape(words[1]))
+            elif words[0] == "chain_rewired":
+                chain_rewired.append(unescape(words[1]))
+    if not removed_registers:
+        fail(f"{args.changes} lists no removed register of the merge patch")
+    start = def_nets(args.start)
+    final = def_nets(args.final)
+    removed_nets = sorted(unescape(name) for name in set(start) - set(final) if start[name]["routing"])
+    new_nets = sorted(unescape(name) for name in set(final) - set(start))
+    changed = sorted(unescape(name) for name in final
+                     if name in start and start[name]["routing"] != final[name]["routing"])
+    start_pins = instance_pins(start)
+    final_pins = instance_pins(final)
+    listed = set(patch_rewired) | set(chain_rewired) | set(removed) | set(removed_registers)
+    reconnected = sorted(unescape(inst) for inst in start_pins
+                         if inst in final_pins and start_pins[inst] != final_pins[inst]
+                         and unescape(inst) not in listed)
+    patterned = ("eco_rules_", "eco_merge_")
+    out.write('keep = ["netlist", "placement", "clock_tree", "pins", "pin_order", "outline"]\n')
+    out.write("layers = [" + ", ".join(f'"{layer}"' for layer in LAYERS) + "]\n")
+    out.write("except = [\n")
+    out.write("  # the patch's gates and nets\n")
+    out.write('  "eco_rules_*",\n')
+    out.write("  # buffers and gates that the repair of the patch's logic added\n")
+    out.write(names(name for name in added if not name.startswith(patterned)))
+    out.write("  # gates of the 1.1 merge, now dead, and those of the 1.0 merge that 1.1 had kept\n")
+    out.write('  "eco_merge_*",\n')
+    out.write(names(name for name in removed if not name.startswith(patterned)))
+    out.write(f"  # the {len(removed_registers)} merge registers of 1.1 that the patch removes, sinks of the tree\n")
+    out.write(names(removed_registers))
+    out.write("  # the merge registers whose inputs now take the new cones\n")
+    out.write(names(patch_rewired))
+    out.write("  # chain flops whose scan input now comes from the flop ahead of a removed register\n")
+    out.write(names(chain_rewired))
+    out.write("  # cells of 1.1 whose inputs now take a buffer of the repair or a new gate\n")
+    out.write(names(name for name in reconnected if not name.startswith(patterned)))
+    out.write("  # nets that are gone, and new nets of the repair\n")
+    out.write(names(name for name in removed_nets + new_nets if not name.startswith(patterned)))
+    out.write("  # nets whose wires changed: the patch's boundary nets, and neighbours whose wires the router moved to\n")
+    out.write("  # make room\n")
+    out.write(names(name for name in changed if not name.startswith(patterned)))
+    out.write("]\n")
+    out.write(f'reason = "The top ECO of 1.2 returns the completion merge to plain round robin, which meets the '
+              f"merge's rules as the specification now states them: it removes the {len(removed_registers)} "
+              "registers of the 1.1 pass counts, bars and pointer holds, sinks of the tree and flops of one scan "
+              "chain, whose next flops take over their scan inputs; copies the cones of the merge's grant, "
+              "pointer and count registers from the resynthesised netlist with the buffers and sizes of their "
+              "repair; and removes the dead gates of the 1.1 cones. The touched nets are routed again and the "
+              'router moved wires of the listed neighbouring nets. Every other cell, net and wire is as in 1.1."\n')
+
+
+LAYERS = [f"M{index}" for index in range(1, 10)] + [f"V{index}" for index in range(1, 9)]
+SLICE_LAYERS = [f"M{index}" for index in range(1, 6)] + [f"V{index}" for index in range(1, 5)]
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--level", choices=["slice", "top"], required=True)
-    parser.add_argument("--changes", required=True)
+    parser.add_argument("--level", choices=["slice", "top", "slice_keep", "top_merge"], required=True)
+    parser.add_argument("--changes", help="the ECO's change report, for a table with exceptions")
     parser.add_argument("--start", required=True)
     parser.add_argument("--final", help="final DEF, for the top")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--target", default="eco-frozen-tables", help="the make target that writes the table")
     args = parser.parse_args()
-    if args.level == "top" and not args.final:
+    if args.level in ("top", "top_merge") and not args.final:
         fail("the top's table needs --final")
+    if args.level != "slice_keep" and not args.changes:
+        fail(f"the {args.level} table needs --changes")
+    tables = {"slice": slice_table, "top": top_table, "slice_keep": slice_keep_table, "top_merge": top_merge_table}
 
     with open(args.out, "w") as out:
-        out.write(f"# Frozen table of the {args.level} ECO, written by flow/eco/frozen_table.py from\n")
-        out.write(f"# {args.changes}; make eco-frozen-tables writes it again and says when it changed.\n")
+        level = args.level.split("_")[0]
+        if args.changes:
+            out.write(f"# Frozen table of the {level} ECO, written by flow/eco/frozen_table.py from\n")
+            out.write(f"# {args.changes}; make {args.target} writes it again and says when it changed.\n")
+        else:
+            out.write(f"# Frozen table of the {level}, written by flow/eco/frozen_table.py; make {args.target} writes\n")
+            out.write("# it again and says when it changed.\n")
         out.write("[frozen]\n")
         out.write(f'start = "{args.start}"\n')
-        (slice_table if args.level == "slice" else top_table)(args, out)
+        tables[args.level](args, out)
 
 
 if __name__ == "__main__":

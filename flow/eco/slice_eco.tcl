@@ -1,7 +1,4 @@
 # Drop-flag ECO on the routed 1.0 slice
-# The patch from flow/eco/cone_patch.py adds the changed registers' cones of the resynthesised netlist, and
-# the old cones that nothing reads any more are swept. Only new cells are placed, every other cell stays
-# locked, and only the nets whose pins changed get new wires.
 source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_COMMON)/checks.tcl
 set block [ord::get_db_block]
@@ -74,6 +71,7 @@ proc patch_net {kind args} {
 }
 
 # Patch
+# The patch from flow/eco/cone_patch.py adds the changed registers' cones of the resynthesised netlist.
 set touched_nets {}
 set new_cells {}
 set new_flops {}

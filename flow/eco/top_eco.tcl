@@ -1,13 +1,4 @@
 # Top ECO of release 1.1: the merge fairness patch and a buffer at each descriptor input pin
-# The completion merge of 1.0 let each release lane pass over a slice without bound while the other lane
-# served it, against the cross-lane order rule. The patch from flow/eco/cone_patch.py adds the merge's pass
-# counters and copies the changed registers' cones of the resynthesised netlist; the old cones that nothing
-# reads any more are swept. The new registers are scan flops on the nearest chain of their module.
-# In 1.0 each descriptor input runs up to 70 um from its pin to the first gate of its lane's input stage. The
-# top's timing model gives that wire to the chip as a lumped pin capacitance, which reads hold up to 7.4 ps
-# optimistic at SS. A buffer beside each pin leaves the chip only its input pin and a short wire to drive.
-# Only new cells are placed, every other cell stays locked, and only the nets whose pins changed get new
-# wires.
 set corners {ss ff}
 source $::env(TOP_FLOW_DIR)/setup.tcl
 source $::env(FLOW_COMMON)/checks.tcl
@@ -52,6 +43,8 @@ set_global_routing_layer_adjustment M2-M7 0.25
 global_route -start_incremental
 
 # Merge fairness patch
+# The patch from flow/eco/cone_patch.py adds the merge's pass counters and copies the changed registers' cones
+# of the resynthesised netlist. The old cones that nothing reads any more are swept.
 set touched_nets {}
 lassign [apply_patch $::env(ECO_PATCH)] cone_cells cone_flops cone_rewired
 set swept [sweep_dead_gates]
@@ -79,6 +72,9 @@ dict for {name status} $placed_status {
 check_old_places "the spreading of the patch's cells"
 
 # Pin buffers
+# In 1.0 each descriptor input runs up to 70 um from its pin to the first gate of its lane's input stage, and
+# the top's timing model gives that wire to the chip as a lumped pin capacitance, which reads hold up to
+# 7.4 ps optimistic at SS. A buffer beside each pin leaves the chip only its pin and a short wire to drive.
 # Each buffer takes over every load of its pin's net and is placed on the pin, in the core's first row. The
 # constraints' chip driver is a BUFx4, and the same cell drives the old wire here.
 set buffer_master [$db findMaster BUFx4_ASAP7_75t_R]
