@@ -12,6 +12,7 @@ include checks/checks.mk
 include flow/signoff.mk
 include flow/eco/eco.mk
 include flow/eco/eco2.mk
+include formal/formal.mk
 
 .PHONY: all ci FORCE
 FORCE:

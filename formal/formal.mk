@@ -1,0 +1,65 @@
+# Completion merge proof
+include tools/formal_sim.mk
+
+FORMAL_BUILD  := build/formal
+MERGE_SBY     := formal/merge/merge.sby
+MERGE_REPLAY  := tests/cases/merge_counterexample_1_1.txt
+
+.PHONY: merge-proof merge-proof-fault
+
+# One task of the merge proof
+# Arguments: task, and PASS or a pattern of the assertions of which one must fail.
+# A proof passes only with its DONE (PASS) line, so a timeout or an undecided induction fails. A search that
+# must fail writes its trace as a table, cut at the failing step.
+define merge_task
+	@mkdir -p $(FORMAL_BUILD)
+	@sby -f -d $(FORMAL_BUILD)/$(1) $(MERGE_SBY) $(1) > $(FORMAL_BUILD)/$(1).log 2>&1; \
+	  done_line=$$(grep -m1 'DONE (' $(FORMAL_BUILD)/$(1).log); \
+	  if [ "$(2)" = PASS ]; then \
+	    if echo "$$done_line" | grep -q 'DONE (PASS'; then echo "PASS merge_proof $(1): $$(grep -m1 'successful proof' $(FORMAL_BUILD)/$(1).log | sed 's/.*summary: //')"; \
+	    else echo "FAIL merge_proof $(1): not proved, $${done_line:-no result}, see $(FORMAL_BUILD)/$(1).log"; exit 1; fi; \
+	  else \
+	    failed=$$(grep -m1 'summary: *failed assertion' $(FORMAL_BUILD)/$(1).log); \
+	    step=$$(echo "$$failed" | sed -n 's/.* step \([0-9]*\)$$/\1/p'); \
+	    if echo "$$done_line" | grep -q 'DONE (FAIL' && echo "$$failed" | grep -Eq 'merge_proof\.($(2)) ' && [ -n "$$step" ]; then \
+	      name=$$(echo "$$failed" | sed -n 's/.*merge_proof\.\([a-z0-9_]*\) .*/\1/p'); \
+	      python3 formal/merge/trace_table.py $(FORMAL_BUILD)/$(1)/engine_0/trace.vcd --steps $$((step + 1)) \
+	        --failed "$$name in cycle $$step" --extra watched_slice > $(FORMAL_BUILD)/$(1)/trace_table.txt || exit 1; \
+	      echo "PASS merge_proof $(1): $$name fails in cycle $$step as expected, trace in $(FORMAL_BUILD)/$(1)/trace_table.txt"; \
+	    else echo "FAIL merge_proof $(1): no expected failure, $${done_line:-no result} $${failed:+($$failed)}, see $(FORMAL_BUILD)/$(1).log"; exit 1; fi; \
+	  fi
+endef
+
+# Replay of the 1.1 counterexample
+# Arguments: task, sources, defines and the line that the run must print. The table in tests/cases is a copy of
+# the counterexample that the search of the 1.1 merge wrote, so the replay stays fixed when a solver finds
+# another trace. The merge's own assertions are read as well, and a replay that must pass fails on any.
+define merge_replay
+	@mkdir -p $(FORMAL_BUILD)/$(1)
+	@python3 formal/merge/trace_vectors.py $(MERGE_REPLAY) $(FORMAL_BUILD)/$(1)/vectors.txt > /dev/null
+	@printf '%s\n' $(2)/rtl/top/oct_cmpl_output.sv $(2)/rtl/top/oct_cmpl_merge.sv formal/merge/merge_harness.sv \
+	  formal/merge/merge_replay_tb.sv > $(FORMAL_BUILD)/$(1)/files.f
+	@$(call REPLAY_SIM,$(FORMAL_BUILD)/$(1)/files.f,merge_replay_tb,$(3)) +vectors=$(FORMAL_BUILD)/$(1)/vectors.txt \
+	  > $(FORMAL_BUILD)/$(1).log 2>&1; status=$$?; \
+	  result=$$(grep -m1 '^REPLAY ' $(FORMAL_BUILD)/$(1).log); expected=$$(grep -m1 -E '$(4)' $(FORMAL_BUILD)/$(1).log); \
+	  asserted=$$(grep -c 'assertion failed' $(FORMAL_BUILD)/$(1).log); \
+	  if [ $$status -eq 0 ] && [ -n "$$expected" ] && { [ "$(4)" != "REPLAY PASS" ] || [ $$asserted -eq 0 ]; }; then \
+	    echo "PASS merge_proof $(1): $$expected"; \
+	  else echo "FAIL merge_proof $(1): exit $$status, $${result:-no REPLAY line}, see $(FORMAL_BUILD)/$(1).log"; exit 1; fi
+endef
+
+# The 1.0 and 1.2 merges meet every rule, and a lane of 1.2 reaches six passes. The 1.1 merge must fail work
+# conservation, since its bars hold back a lane that has space.
+merge-proof: eco2-sources
+	$(call merge_task,prove_1_2,PASS)
+	$(call merge_task,reach_lane0_1_2,reach_passes_lane0)
+	$(call merge_task,reach_lane1_1_2,reach_passes_lane1)
+	$(call merge_task,prove_1_0,PASS)
+	$(call merge_replay,replay_1_2,build/eco2/src,,REPLAY PASS)
+
+merge-proof-fault: eco-sources
+	$(call merge_task,search_1_1,(work_conservation|pass_bound)_lane[01])
+	$(call merge_replay,replay_1_1,build/eco/src,-DMERGE_PASS_COUNTS,work_conservation_lane[01] broken)
+	@mkdir -p $(FORMAL_BUILD)/merge_1.1
+	@cp $(FORMAL_BUILD)/search_1_1/trace_table.txt $(FORMAL_BUILD)/merge_1.1/counterexample.txt
+	@echo "counterexample of the 1.1 merge in $(FORMAL_BUILD)/merge_1.1/counterexample.txt"
