@@ -1,7 +1,7 @@
 # Sign-off of both levels from the RTL
-# Release 1.1 builds 1.0, applies the drop-flag ECO to its layouts, and signs off the ECO's configurations.
-# RELEASE=1.0 signs off release 1.0 alone, as it was handed off.
-RELEASE         ?= 1.1
+# Release 1.2 builds 1.0, applies the 1.1 ECOs to its layouts and the 1.2 ECO to the 1.1 top, and signs off
+# the 1.2 configurations. RELEASE=1.1 and RELEASE=1.0 sign off the earlier releases as they were handed off.
+RELEASE         ?= 1.2
 SIGNOFF_DIR     := build/signoff
 SIGNOFF_LOGS    := $(SIGNOFF_DIR)/logs
 SIGNOFF_JOBS    := 8
@@ -10,9 +10,12 @@ ifeq ($(RELEASE),1.0)
 SIGNOFF_NAMES   := oct_slice oct_top
 else ifeq ($(RELEASE),1.1)
 SIGNOFF_NAMES   := oct_slice_eco oct_top_eco
+else ifeq ($(RELEASE),1.2)
+SIGNOFF_NAMES   := oct_slice_eco2 oct_top_eco2
 else
-$(error RELEASE is 1.0 or 1.1, not $(RELEASE))
+$(error RELEASE is 1.0, 1.1 or 1.2, not $(RELEASE))
 endif
+ECO_RELEASE     := $(filter 1.1 1.2,$(RELEASE))
 
 # A release run leaves nothing open, so a configuration with rows in signoff/pending is run without the
 # release bars, and its best verdict is SIGNOFF OPEN, which the summary fails.
@@ -66,13 +69,18 @@ signoff-build:
 	$(call signoff_step,slice_views,$(SIGNOFF_MAKE) slice-views,,stop)
 	$(call signoff_step,top_flow,$(SIGNOFF_MAKE) top-eco top-final,,stop)
 	$(call signoff_step,top_gds,$(SIGNOFF_MAKE) top-gds,,stop)
-ifeq ($(RELEASE),1.1)
+ifneq ($(ECO_RELEASE),)
 	$(call signoff_step,eco_synth,$(SIGNOFF_MAKE) eco-sources eco-synth eco-patch eco-top-synth eco-top-patch,,stop)
 	$(call signoff_step,eco_slice,$(SIGNOFF_MAKE) eco-slice eco-slice-final eco-slice-gds,,stop)
 	$(call signoff_step,eco_slice_views,$(SIGNOFF_MAKE) eco-slice-views,,stop)
 	$(call signoff_step,eco_lef_check,$(SIGNOFF_MAKE) eco-lef-check,,stop)
 	$(call signoff_step,eco_top,$(SIGNOFF_MAKE) eco-top eco-top-gds,,stop)
 	$(call signoff_step,eco_frozen_tables,$(SIGNOFF_MAKE) eco-frozen-tables,,stop)
+endif
+ifeq ($(RELEASE),1.2)
+	$(call signoff_step,eco2_synth,$(SIGNOFF_MAKE) eco2-sources eco2-top-synth eco2-top-patch,,stop)
+	$(call signoff_step,eco2_top,$(SIGNOFF_MAKE) eco2-top eco2-top-gds,,stop)
+	$(call signoff_step,eco2_frozen_tables,$(SIGNOFF_MAKE) eco2-frozen-tables,,stop)
 endif
 
 # Bump feed points
@@ -101,16 +109,28 @@ signoff-runs:
 	$(call signoff_part_result,signoff_$(SLICE_NAME) top_bumps signoff_$(TOP_NAME))
 
 # Project checks
-# Every check reads the final layouts and netlists of both levels, those of the ECO in release 1.1. There the
-# hand-off views are written first, since the timing models are compared with flat timing.
+# Every check reads the final layouts and netlists of both levels, those of the ECOs in releases 1.1 and 1.2.
+# There the hand-off views are written first, since the timing models are compared with flat timing. In 1.2
+# the merge's proof runs as well.
 SIGNOFF_CHECK_STEPS := check_flat_timing check_clock_tree check_tap_arrival check_utilization check_slvt \
                        check_hold_buffers check_idle_power check_scan_shift check_xprop
-ifeq ($(RELEASE),1.1)
+ifeq ($(RELEASE),1.2)
+CHECK_VARS           = $(ECO2_CHECK_VARS)
+CHECK_FINAL_SLICE    = $(ECO_SLICE_FINAL)/oct_slice.v
+CHECK_FINAL_TOP      = $(ECO2_TOP_FINAL)/oct_top.v
+TAP_CHECK_TARGET    := eco2-tap-check
+TAP_REPORT           = $(ECO2_TOP_REPORT)/tap_arrival.rpt
+VIEWS_TARGET        := eco2-views
+TIMING_MODELS_TARGET := eco2-timing-models
+SIGNOFF_CHECK_STEPS := handoff_views $(SIGNOFF_CHECK_STEPS) check_timing_models check_merge_proof
+else ifeq ($(RELEASE),1.1)
 CHECK_VARS           = $(ECO_CHECK_VARS)
 CHECK_FINAL_SLICE    = $(ECO_SLICE_FINAL)/oct_slice.v
 CHECK_FINAL_TOP      = $(ECO_TOP_FINAL)/oct_top.v
 TAP_CHECK_TARGET    := eco-tap-check
 TAP_REPORT           = $(ECO_BUILD)/oct_top/reports/tap_arrival.rpt
+VIEWS_TARGET        := eco-views
+TIMING_MODELS_TARGET := eco-timing-models
 SIGNOFF_CHECK_STEPS := handoff_views $(SIGNOFF_CHECK_STEPS) check_timing_models
 else
 CHECK_VARS          :=
@@ -121,8 +141,8 @@ TAP_REPORT           = $(TOP_REPORT_DIR)/tap_arrival.rpt
 endif
 
 signoff-checks:
-ifeq ($(RELEASE),1.1)
-	$(call signoff_step,handoff_views,$(SIGNOFF_MAKE) eco-views)
+ifneq ($(ECO_RELEASE),)
+	$(call signoff_step,handoff_views,$(SIGNOFF_MAKE) $(VIEWS_TARGET))
 endif
 	$(call signoff_step,check_flat_timing,$(SIGNOFF_MAKE) check-flat-timing $(CHECK_VARS))
 	$(call signoff_step,check_clock_tree,$(SIGNOFF_MAKE) check-clock-tree $(CHECK_VARS))
@@ -133,8 +153,11 @@ endif
 	$(call signoff_step,check_idle_power,$(SIGNOFF_MAKE) check-idle-power $(CHECK_VARS))
 	$(call signoff_step,check_scan_shift,$(SIGNOFF_MAKE) check-scan-shift $(CHECK_VARS) SCAN_SLICE_NET=$(CHECK_FINAL_SLICE) SCAN_TOP_NET=$(CHECK_FINAL_TOP))
 	$(call signoff_step,check_xprop,$(SIGNOFF_MAKE) check-xprop $(CHECK_VARS) XPROP_SLICE_NET=$(CHECK_FINAL_SLICE) XPROP_TOP_NET=$(CHECK_FINAL_TOP))
-ifeq ($(RELEASE),1.1)
-	$(call signoff_step,check_timing_models,$(SIGNOFF_MAKE) eco-timing-models)
+ifneq ($(ECO_RELEASE),)
+	$(call signoff_step,check_timing_models,$(SIGNOFF_MAKE) $(TIMING_MODELS_TARGET))
+endif
+ifeq ($(RELEASE),1.2)
+	$(call signoff_step,check_merge_proof,$(SIGNOFF_MAKE) merge-proof merge-proof-fault)
 endif
 	$(call signoff_part_result,$(SIGNOFF_CHECK_STEPS))
 
@@ -149,7 +172,7 @@ HANDOFF_COPIES  = tap_arrival.rpt=$(TAP_REPORT)=check_tap_arrival \
     flat_$(mode)_$(call lowercase,$(corner)).rpt=$(CHECKS_BUILD)/flat/routed_$(mode)_$(corner).log=check_flat_timing)) \
   $(foreach mode,func shift,$(foreach corner,SS TT FF, \
     clock_tree_$(mode)_$(call lowercase,$(corner)).rpt=$(CHECKS_BUILD)/clock/routed_$(mode)_$(corner).log=check_clock_tree)) \
-  $(if $(filter 1.1,$(RELEASE)),$(foreach level,oct_top oct_slice,$(foreach corner,SS FF, \
+  $(if $(ECO_RELEASE),$(foreach level,oct_top oct_slice,$(foreach corner,SS FF, \
     timing_models_$(level)_$(call lowercase,$(corner)).rpt=$(CHECKS_BUILD)/timing_models/$(level)_$(corner).rpt=check_timing_models)))
 
 handoff_copy = status=0; for entry in $(HANDOFF_COPIES); do \

@@ -6,17 +6,20 @@ import re
 import sys
 import time
 
-# Steps of make signoff, in the order it runs them. Release 1.1 builds 1.0, applies the ECO, signs off the
-# ECO's configurations, and writes the hand-off views before the checks, since one check reads them.
+# Steps of make signoff, in the order it runs them. Releases 1.1 and 1.2 build 1.0, apply their ECOs, sign off
+# the ECOs' configurations, and write the hand-off views before the checks, since one check reads them.
 BUILD_STEPS = ["synth_oct_slice", "synth_oct_top", "slice_flow", "slice_views", "top_flow", "top_gds"]
 ECO_BUILD_STEPS = ["eco_synth", "eco_slice", "eco_slice_views", "eco_lef_check", "eco_top", "eco_frozen_tables"]
 CHECK_STEPS = ["check_flat_timing", "check_clock_tree", "check_tap_arrival", "check_utilization", "check_slvt",
                "check_hold_buffers", "check_idle_power", "check_scan_shift", "check_xprop"]
+ECO2_BUILD_STEPS = ["eco2_synth", "eco2_top", "eco2_frozen_tables"]
 REPORT_STEPS = ["handoff_reports"]
 RELEASES = {
     "1.0": {"names": ["oct_slice", "oct_top"], "build": BUILD_STEPS, "checks": CHECK_STEPS},
     "1.1": {"names": ["oct_slice_eco", "oct_top_eco"], "build": BUILD_STEPS + ECO_BUILD_STEPS,
             "checks": ["handoff_views"] + CHECK_STEPS + ["check_timing_models"]},
+    "1.2": {"names": ["oct_slice_eco2", "oct_top_eco2"], "build": BUILD_STEPS + ECO_BUILD_STEPS + ECO2_BUILD_STEPS,
+            "checks": ["handoff_views"] + CHECK_STEPS + ["check_timing_models", "check_merge_proof"]},
 }
 
 LEVELS = ["oct_slice", "oct_top"]
@@ -32,7 +35,7 @@ def release_steps(release):
     reports = ([f"signoff_{name}.txt" for name in names] + ["tap_arrival.rpt", "idle_power.rpt"]
                + [f"flat_{mode}_{corner.lower()}.rpt" for mode, corner in FLAT_SESSIONS]
                + [f"clock_tree_{mode}_{corner.lower()}.rpt" for mode, corner in CLOCK_SESSIONS])
-    if release == "1.1":
+    if release in ("1.1", "1.2"):
         reports += [f"timing_models_{level}_{corner.lower()}.rpt" for level in ("oct_top", "oct_slice")
                     for corner in ("SS", "FF")]
     return parts, reports
@@ -236,10 +239,23 @@ def timing_models(log):
     return rows
 
 
+# The merge proof's tasks: the 1.2 and 1.0 proofs, the searches that reach six passes on 1.2, the replay of the
+# 1.1 counterexample on 1.2, and on 1.1 the search that must find a counterexample and the replay that must fail
+MERGE_TASKS = ["prove_1_2", "reach_lane0_1_2", "reach_lane1_1_2", "prove_1_0", "replay_1_2", "search_1_1", "replay_1_1"]
+
+
+def merge_proof(log):
+    rows = []
+    for task in MERGE_TASKS:
+        _, match = log.find(rf"^(PASS|FAIL) merge_proof {task}: (.*)$")
+        rows.append(judged(f"merge_proof {task}", match, match.group(2) if match else "", ""))
+    return rows
+
+
 CHECKS = {"check_flat_timing": flat_timing, "check_clock_tree": clock_tree, "check_tap_arrival": tap_arrival,
           "check_utilization": utilization, "check_slvt": slvt, "check_hold_buffers": hold_buffers,
           "check_idle_power": idle_power, "check_scan_shift": scan_shift, "check_xprop": xprop,
-          "check_timing_models": timing_models}
+          "check_timing_models": timing_models, "check_merge_proof": merge_proof}
 
 
 # Steps
@@ -314,7 +330,7 @@ def main():
     parser.add_argument("--logs", required=True, help="folder of the steps' logs and status files")
     parser.add_argument("--reports", required=True, help="hand-off reports folder")
     parser.add_argument("--out", required=True, help="summary file")
-    parser.add_argument("--release", default="1.1", choices=sorted(RELEASES), help="release that make signoff built")
+    parser.add_argument("--release", default="1.2", choices=sorted(RELEASES), help="release that make signoff built")
     arguments = parser.parse_args()
     parts, handoff_reports = release_steps(arguments.release)
 
