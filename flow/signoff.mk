@@ -122,7 +122,7 @@ TAP_CHECK_TARGET    := eco2-tap-check
 TAP_REPORT           = $(ECO2_TOP_REPORT)/tap_arrival.rpt
 VIEWS_TARGET        := eco2-views
 TIMING_MODELS_TARGET := eco2-timing-models
-SIGNOFF_CHECK_STEPS := handoff_views $(SIGNOFF_CHECK_STEPS) check_timing_models check_merge_proof
+SIGNOFF_CHECK_STEPS := handoff_views $(SIGNOFF_CHECK_STEPS) check_timing_models check_merge_proof check_slice_kept
 else ifeq ($(RELEASE),1.1)
 CHECK_VARS           = $(ECO_CHECK_VARS)
 CHECK_FINAL_SLICE    = $(ECO_SLICE_FINAL)/oct_slice.v
@@ -158,6 +158,7 @@ ifneq ($(ECO_RELEASE),)
 endif
 ifeq ($(RELEASE),1.2)
 	$(call signoff_step,check_merge_proof,$(SIGNOFF_MAKE) merge-proof merge-proof-fault)
+	$(call signoff_step,check_slice_kept,$(SIGNOFF_MAKE) eco2-slice-kept)
 endif
 	$(call signoff_part_result,$(SIGNOFF_CHECK_STEPS))
 

@@ -19,7 +19,7 @@ RELEASES = {
     "1.1": {"names": ["oct_slice_eco", "oct_top_eco"], "build": BUILD_STEPS + ECO_BUILD_STEPS,
             "checks": ["handoff_views"] + CHECK_STEPS + ["check_timing_models"]},
     "1.2": {"names": ["oct_slice_eco2", "oct_top_eco2"], "build": BUILD_STEPS + ECO_BUILD_STEPS + ECO2_BUILD_STEPS,
-            "checks": ["handoff_views"] + CHECK_STEPS + ["check_timing_models", "check_merge_proof"]},
+            "checks": ["handoff_views"] + CHECK_STEPS + ["check_timing_models", "check_merge_proof", "check_slice_kept"]},
 }
 
 LEVELS = ["oct_slice", "oct_top"]
@@ -252,10 +252,27 @@ def merge_proof(log):
     return rows
 
 
+# Stand-in for the slice's frozen check in 1.2: one line for each file, and a count
+def slice_kept(log):
+    items = log.find_all(r"^(PASS|FAIL) slice_kept (.+?): (.*)$")
+    _, count = log.find(r"^(\d+) of (\d+) slice files kept$")
+    if count is None:
+        return [Row("slice_kept", "", "FAIL", "no count line")]
+    failed = [match.group(2) for match in items if match.group(1) == "FAIL"]
+    kept, named = int(count.group(1)), int(count.group(2))
+    figure = f"{kept} of {named} files equal to 1.1's"
+    if failed:
+        return [Row("slice_kept", figure, "FAIL", "differ: " + ", ".join(failed))]
+    if not items or kept != named or named != len(items):
+        return [Row("slice_kept", figure, "FAIL", "count and lines disagree")]
+    return [Row("slice_kept", figure, "PASS")]
+
+
 CHECKS = {"check_flat_timing": flat_timing, "check_clock_tree": clock_tree, "check_tap_arrival": tap_arrival,
           "check_utilization": utilization, "check_slvt": slvt, "check_hold_buffers": hold_buffers,
           "check_idle_power": idle_power, "check_scan_shift": scan_shift, "check_xprop": xprop,
-          "check_timing_models": timing_models, "check_merge_proof": merge_proof}
+          "check_timing_models": timing_models, "check_merge_proof": merge_proof,
+          "check_slice_kept": slice_kept}
 
 
 # Steps
