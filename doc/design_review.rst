@@ -198,3 +198,61 @@ the run or test that now covers it.
        its pointer goes to that station, and the other lane leaves the slice to it. The merge is patched into
        the routed top by a scripted ECO. The fairness run passes with at most 13 passes.
      - testbench run ``fairness`` of the ECO's configurations; a planted fault without urgency fails it
+
+Review of the 1.1 completion merge
+----------------------------------
+
+The 1.1 merge change (pass counts, urgency and bars) was reviewed against the requirements, the specification's
+ordering section and the plan's spine section, with cases worked through the RTL cycle by cycle. The review found
+no fault in the order rule, in record loss or duplication, with both lanes urgent on one slice, or in a core reset
+in mid-traffic. Release 1.2 takes these cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 26 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - Slices 0, 1 and 2 busy, 1 and 2 deep, lane 0's host ready on odd cycles only and lane 1 always ready.
+       Lane 0's transfers meet lane 1's port showing slice 1, so they count as passes of slice 2, and the bar
+       that lane 0's urgency sets on lane 1 is high only in cycles in which lane 1 would not take slice 2 anyway.
+       Lane 0 passes slice 2 without bound.
+     - serious
+     - A pass is counted at a take, only where the lane could take the slice, so the bound holds for any host
+       ready. Release 1.2 returns to the round robin, whose bound of 7 the specification derives.
+     - ``merge_toggle`` (one lane's ready toggling every cycle, at periods of 2 to 5 and at random); the merge
+       proof's pass bound
+   * - M2
+     - Stations 0, 1 and 2 deep, both lanes ready. Lane 0 alternates 0 and 2 and lane 1 takes 1. Both of lane
+       0's slices are barred in the same two cycles while lane 1 holds slice 1, so lane 0 takes nothing with
+       three stations full, and the pattern can recur.
+     - serious
+     - The specification states work conservation with no exception, and release 1.2 has no bars.
+     - ``merge_deep`` (three to eight deep stations, idle cycles of a lane that could take a record); the merge
+       proof's work conservation
+   * - M3
+     - The urgency threshold was 4 in the RTL and six in the plan, the plan gave a service bound of 12, the RTL
+       comment 13 measured and the specification 16 met, and none was derived.
+     - minor
+     - One derivation of the bound, 7, from the round robin, in the specification (*Completion merge*), with the
+       same figure in the plan and the RTL comment.
+     - the merge proof's pass bound
+   * - M4
+     - The specification said that 1.0 meets the bound while one lane alone is ready. That fails when the
+       stalled lane holds a record of slice C behind another slice's head: its port does not show C, so the ready
+       lane's transfers count as passes of C, while the order rule keeps the ready lane from C.
+     - serious
+     - The pass is restated so that it counts only where the lane could take the slice, and the claims about
+       1.0 and 1.1 are corrected. The same count was behind C9: the 46 to 48 passes of 1.0 were records that the
+       order rule kept from the lane.
+     - ``merge_held`` (the stalled lane holding a record of C behind another slice's head)
+   * - M5
+     - The exemption was stated two ways, "holds one of its records" and "while its port shows one", and the RTL
+       followed the narrower.
+     - minor
+     - One definition of *holds*, stated once in the table of terms.
+     - the merge proof, which uses that definition

@@ -186,14 +186,77 @@ in the same slice cycle                         write clears only what software 
 =============================================== ================================================================
 
 Cross-lane order rule. A record is offered on either release lane only after every earlier record of its domain
-has been transferred. In practice a record of a slice never becomes valid on one lane while a record of the same
-slice waits unaccepted on the other lane, so the queue engine may take the two lanes independently. Records of
-different domains carry no order between them. While a release lane is ready, a slice with records waiting is
-passed over by that lane at most 16 times, unless the other lane holds one of its records. A lane passes over a
-slice each time it transfers a record of another slice, and the other lane holds a record of the slice while its
-port shows one. Release 1.0 meets the bound only while one lane alone is ready: with both lanes ready, its two round
-robins can settle on disjoint sets of busy slices, so that each lane passes over the other's slices without bound.
-Release 1.1 meets it with both lanes ready as well.
+has been transferred. Records of different domains carry no order between them, so the queue engine may take the
+two lanes independently. The completion merge below keeps this rule and spreads the slices' records over both
+lanes.
+
+Completion merge
+~~~~~~~~~~~~~~~~
+
+Each slice's return station holds up to eight of the slice's records in order. In each cycle the merge may move
+one record from a station into each release lane. A lane holds up to three records, the one at its port and two
+behind it, and transfers them in the order it took them. A lane *takes* a record in the cycle in which the merge
+grants it the record's station. The record enters the lane's queue in the next cycle and, in an empty lane, is
+valid at the port one cycle after that. The merge's rules use these terms, each for one cycle:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - term
+     - meaning
+   * - waits
+     - A record of slice C waits while C's station holds it and no lane has taken it.
+   * - holds
+     - A lane holds a record from the cycle after it took it up to the cycle in which the host transfers it.
+   * - space
+     - A lane has space while it holds at most two records, counting a record that it took in the cycle before
+       and a record that the host transfers in this cycle. Host ready never reaches the merge.
+   * - may take
+     - Lane 0 may take a record of C while lane 1 holds none of C's records. Lane 1 may take one while lane 0
+       holds none and does not take one in the same cycle.
+   * - could take
+     - Lane L could take C when a record of C waits, L has space, and L may take C.
+   * - pass
+     - Lane L passes over C when it takes a record of another slice in a cycle in which it could take C. The
+       passes of L over C are counted from the last cycle in which either lane took a record of C.
+
+The merge meets four rules, for any pattern of host ready on either lane:
+
+1. Order. A lane takes a record only where it may. The records of a slice are therefore never held by both lanes,
+   and they are transferred in the order in which they entered the station.
+2. Conservation. Every record that enters a station is transferred exactly once, on one lane.
+3. Work conservation. In every cycle in which a lane could take a record of some slice, it takes one. There is no
+   exception: a lane with space never waits while a record that it may take waits.
+4. Pass bound. A lane passes over a slice at most 7 times before a record of the slice is taken. The
+   specification's bound is 16.
+
+The bound follows from the round robin. Each lane has a pointer, takes the first station at or after it that it
+could take, and then moves the pointer to the station after the one it took. Once lane L could take C, it can
+until a record of C is taken, because the record keeps waiting and the other lane starts to hold C's records only
+by taking one. A cycle in which L has no space is no pass. Each pass moves L's pointer past the station taken but
+never past C, so after at most seven passes the pointer is at C. For example, with L's pointer at station 3 and
+stations 3 to 7 and 0 to 2 all busy, a record of slice 2 that L could take is passed over by takes of 3, 4, 5,
+6, 7, 0 and 1, and taken next. A lane transfers its records in the order it took them, so the count is also one of
+the lane's own transfers, whatever the host's ready does. A pass is only counted where the lane could take the
+slice: while the other lane holds a record of C, the order rule keeps L from C, and C is being served.
+
+The rules also bound what the host sees. A lane whose host has been ready for two cycles holds at most two
+records, the ones it took in the two cycles before. So once both hosts have been ready for two cycles, and while
+records of four or more slices wait, lane 0 may take a slice that lane 1 does not hold, lane 1 one that lane 0
+neither holds nor takes, and each lane takes a record in every cycle and transfers one in every cycle two cycles
+later.
+
+What each release meets:
+
+* Release 1.0 uses the plain round robin and meets all four rules. This section used to count a pass whenever the
+  lane transferred a record of another slice and the other lane's port did not show one of the slice. That count
+  took in records that the order rule kept from the lane, for example a record of C queued in the other lane
+  behind its port, and it is why 1.0 was said to fail the bound with both lanes ready.
+* Release 1.1 added pass counts, urgency and bars to the merge. It meets the order rule and conservation, and it
+  fails work conservation: a lane barred from the slices it could take takes nothing for two cycles while their
+  records wait, with both lanes ready and three busy stations.
+* Release 1.2 returns the merge to the round robin of 1.0 and meets all four rules.
 
 Throughput
 ----------

@@ -101,11 +101,11 @@ station beside the slice, which holds eight records and returns ``out_credit``, 
 up to two of the eight stations a cycle, round robin, into the two output skid registers. The merge never takes
 two records of one slice in a cycle, and never gives a slice's record to one lane while a record of that slice
 still waits in the other lane's skid. One domain's records therefore leave in order across both lanes.
-Release 1.1 adds a pass count for each lane and slice: a lane counts the records that it transfers of other
-slices while the other lane's port shows no record of the slice. At six passes the lane is urgent on the slice:
-its round robin prefers the slice, and while the lane has space the other lane takes no new record of the slice,
-so that its records drain and the urgent lane takes the next one. A lane so serves each waiting slice within 12
-of its transfers, against the 16 of the cross-lane order rule.
+Each lane's round robin passes over a slice that it could take at most seven times before a record of the
+slice is taken, and a lane with space takes a record whenever the order rule lets it, so no slice waits on a
+lane that could serve it. The specification's *Completion merge* states and derives these rules against its bound
+of 16. Release 1.1 added pass counts, urgency and bars to the merge, which broke the second rule. Release 1.2
+returns to the round robin.
 
 The register block sits at the north end. Its ``reg_clk`` side holds the request, and its core side runs the
 access on the slices' configuration buses. Two-flop synchronizers carry the request and acknowledge levels, and

@@ -244,6 +244,120 @@ which the ECO's sign-off configurations list:
 With the ``fairness`` run, release 1.1 checks merge fairness with both lanes ready as well; the last point on merge
 fairness under *What is not covered* holds for release 1.0's bench only.
 
+Release 1.2
+-----------
+
+The bench patch of release 1.2 (``eco/release_1.2/merge_rules_bench.patch``, applied by ``make eco2-sources``
+after the 1.1 patches) checks the merge's rules as the specification's *Completion merge* states them. The bench
+sees only the ports, so it places each take of a lane in an interval of cycles: no later than two cycles before
+the record first shows at the port, no earlier than one cycle before the last cycle in which the port was empty,
+after the lane's previous take and after the transfer three records back. A pass over slice C is counted only
+where, all through that interval, a record of C certainly waits (the model has at least eight records of C due)
+and the other lane can neither hold C nor, for lane 1, take it in the same cycle. Any take of C by the other lane
+that might fall in between starts the count again. The bench's count is therefore never above the
+specification's, and the bound it checks is 7. For work conservation, a lane whose port is empty in a cycle had
+space and took nothing two cycles before, and a slice that it could then certainly take is a miss.
+
+"Certainly waits" rests on the return station's depth and on the slice refilling its station at one record a
+cycle, which the ports do not show. A probe of the merge's internal signals, run outside the bench on the 1.1 and
+1.2 RTL, found every real grant inside its interval, no slice with eight or more records due and an empty station,
+and the bench's count never above the exact count in 8,255 comparisons.
+
+- ``fairness`` (seed 6) keeps the 1.1 traffic (eight, six and then three busy slices, backlog built with both
+  lanes held, then both lanes always ready) and now counts passes and idle cycles as above.
+- ``merge_toggle`` (seed 7): three or more busy slices with one lane's ready toggling every cycle, then at periods
+  of 2 to 5 cycles, then at random, and the other lane always ready (review case M1).
+- ``merge_deep`` (seed 8): three to eight deep stations, backlog built with both lanes held, then both lanes always
+  ready. It counts the cycles in which a lane takes nothing while it could take a record (review case M2).
+- ``merge_held`` (seed 9): lane 1 held with records of slice A and then slice C queued, while lane 0 is ready and
+  busy with other slices. C must not count as passed while lane 1 holds it, and must be transferred soon after
+  lane 1 is released (review case M4).
+
+The top's 1.2 configuration plants ``tests/cases/eco2_merge_fixed_pointer.patch`` (lane 1 searches from station 0
+in every cycle), which must fail ``merge_toggle``, and ``tests/cases/eco2_merge_release_1_1.patch`` (the 1.1 merge
+itself), which must fail ``merge_deep``. The 1.1 fault without urgency has no counterpart, since 1.2 has no
+urgency. Each run prints its figures in lines that begin with ``merge``. The 1.1 fault that turns urgency off
+leaves the two plain round robins of 1.0, which meet every rule of the specification as it now stands, so no
+bench may fail it. A bounded search of the proof below on that merge found no broken rule in 30 cycles.
+
+Merge proof
+~~~~~~~~~~~
+
+The merge's rules are also proved with SBY (``make merge-proof``, under two minutes). The harness
+(``formal/merge/merge_harness.sv``) connects the merge to its two release lanes as the top does and drives them
+from eight return stations with free pushes and free host ready on both lanes. A station is modelled with two
+entries: the merge sees only whether a station holds one record or two or more, and a two-entry station with a
+free push can give every such sequence that an eight-entry one gives. The records of one watched slice, free and
+fixed after reset, carry a sequence number, so the proof covers every slice.
+
+The harness keeps its own count of the records that each lane holds and computes *could take* and *pass* as the
+specification's *Completion merge* defines them. The assertions are the four rules and the bookkeeping behind
+them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - rule
+     - assertions
+   * - order
+     - A lane takes only where it may, at most one station a cycle, and only with space. The watched slice's
+       records leave in sequence, and never on both lanes in one cycle.
+   * - conservation
+     - Every pop follows a take, every push into a lane follows its take, and the records pushed into the
+       watched station equal those waiting, held and transferred.
+   * - work conservation
+     - A lane that could take any slice takes one.
+   * - pass bound
+     - A lane never passes the watched slice an eighth time.
+
+Invariants on the station counts, the lanes' queues and the pointers (each pass leaves the pointer no further
+from the watched slice than seven less the passes) make the rules inductive. The tasks and what they gave in run P1 of
+the runs record:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - task
+     - engine
+     - result
+   * - ``prove_1_2``
+     - k-induction, depth 3 (Yices)
+     - proved, 5 s
+   * - ``prove_1_0``
+     - k-induction, depth 3 (Yices)
+     - proved, 5 s
+   * - ``reach_lane0_1_2``, ``reach_lane1_1_2``
+     - bounded search to 24 cycles (ABC ``bmc3``)
+     - each lane reaches six passes in cycle 9, so the harness's assumptions leave the pass rules
+       something to check
+   * - ``search_1_1``
+     - bounded search to 30 cycles (ABC ``bmc3``)
+     - work conservation of lane 0 fails in cycle 10
+   * - ``replay_1_2``, ``replay_1_1``
+     - simulator
+     - the 1.1 counterexample replayed: 1.2 keeps every rule, 1.1 breaks work conservation in cycle 10
+
+A proof that times out (600 s a task) or ends undecided fails. Seven passes were not reached by a search to 25
+cycles, so the bound of 7 may not be tight. The 1.1 merge cannot be proved by induction (its forced pointers
+break the pointer invariant), so ``make merge-proof-fault`` runs the bounded search on it and must find a
+failure. On the fixed-pointer fault of the 1.2 bench, ``prove_1_2`` ends with its induction failing on the pointer
+invariant, which the make rule reports as not proved.
+
+The counterexample of the 1.1 merge, as ``make merge-proof-fault`` writes it and as
+``tests/cases/merge_counterexample_1_1.txt`` keeps it for the replay:
+
+.. code-block:: text
+
+   cycle rst_n   valid deep  push grant0 grant1 pop push0 push1 ready0 ready1 slice0 slice1 backlog0 backlog1
+       8     1 0,2,3,4    -     -      2      3   0     0     1      1      1      6      0        1        0
+       9     1   2,3,4    - 0,3,6      4      -  2,3    1     1      1      0      7      0        0        0
+      10     1 0,3,4,6    -     -      -      6   4     1     0      0      0      2      0        0        1
+
+In cycle 10 lane 0 has space, and station 6 holds a record that lane 0 may take, since lane 1 holds slices 0 and 3
+only. The 1.1 bars keep lane 0 from slice 6, so it takes nothing and lane 1 takes slice 6 instead.
+
 What is not covered
 -------------------
 
@@ -251,7 +365,7 @@ The bench does not check the busy flags, whether the clocks actually stop (it se
 drop ready), scan, or timing. It puts one message on two slots only in the ``flush_behind_window`` sequence, and
 never sends an offset near 2^32, where the end of a message would not fit in 32 bits. A ``SLOT_FLUSH`` or
 ``DOMAIN_INIT`` against traffic of its own domain, whose outcome depends on when it runs, is not sent. Counter wrap
-at 2^32 is not reached. Merge fairness is checked only with one release lane ready and every slice backlogged, not
-with both lanes ready. Records with ``WINDOW`` below 64 are predicted by the model but have only been run with the
+at 2^32 is not reached. In the 1.0 and 1.1 benches, merge fairness is checked only with one release lane ready and
+every slice backlogged, and with both lanes ready in 1.1 under the old pass count. Records with ``WINDOW`` below 64 are predicted by the model but have only been run with the
 default of 64. The fill of each slice checks the records that follow, not how many descriptors the slice holds,
 because the specification does not give its queue depths.
