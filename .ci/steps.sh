@@ -35,16 +35,18 @@ signoff_partial() {
 
 rm -f "$log_dir"/*.result
 
-# Release 1.0 keeps its bench; coverage and mutants are judged on the design as it now ships. The ECO's
-# function runs, whose mutants take most of the time, run beside the layout steps.
+# The function of release 1.2 is judged whole: bench, coverage and mutants of both configurations, and the
+# merge's proof. Releases 1.0 and 1.1 keep their lock and design checks, and 1.0 its bench. The 1.2 function
+# runs, whose mutants take most of the time, run beside the layout steps.
+step eco_sources make eco-sources eco2-sources
 eco_jobs=$(( (jobs + 1) / 2 ))
 layout_jobs=$(( jobs - eco_jobs > 0 ? jobs - eco_jobs : 1 ))
 (
   jobs=$eco_jobs
-  step eco_sources make eco-sources
-  step slice_eco_function signoff_partial "$log_dir/oct_slice_eco_function" signoff/oct_slice_eco.toml \
+  step merge_proof make merge-proof merge-proof-fault
+  step slice_eco2_function signoff_partial "$log_dir/oct_slice_eco2_function" signoff/oct_slice_eco2.toml \
     --only lock,design,bench,coverage,mutants
-  step top_eco_function signoff_partial "$log_dir/oct_top_eco_function" signoff/oct_top_eco.toml \
+  step top_eco2_function signoff_partial "$log_dir/oct_top_eco2_function" signoff/oct_top_eco2.toml \
     --only lock,design,bench,coverage,mutants
 ) &
 eco_group=$!
@@ -52,6 +54,8 @@ eco_group=$!
   jobs=$layout_jobs
   step slice_function signoff_partial "$log_dir/oct_slice_function" signoff/oct_slice.toml --only lock,design,bench
   step top_function signoff_partial "$log_dir/oct_top_function" signoff/oct_top.toml --only lock,design,bench
+  step slice_eco_design signoff_partial "$log_dir/oct_slice_eco_design" signoff/oct_slice_eco.toml --only lock,design
+  step top_eco_design signoff_partial "$log_dir/oct_top_eco_design" signoff/oct_top_eco.toml --only lock,design
   step slice_place make slice-place
   step slice_equivalence make equiv-oct_slice EQUIV_NETLIST=build/oct_slice/layout/place.v
   step slice_early signoff_partial "$log_dir/oct_slice_early" signoff/oct_slice.toml --early build/oct_slice/layout/place.def
@@ -64,7 +68,7 @@ eco_group=$!
 layout_group=$!
 wait $eco_group $layout_group
 
-expected=13
+expected=16
 passed=$(grep -lx passed "$log_dir"/*.result 2>/dev/null | wc -l)
 failures=$(grep -Lx passed "$log_dir"/*.result 2>/dev/null | xargs -r -n1 basename | sed 's/\.result$//' | tr '\n' ' ')
 results=$(ls "$log_dir"/*.result 2>/dev/null | wc -l)
