@@ -40,6 +40,34 @@ What changed for the chip in release 1.1:
    * - SDC, H-tree script
      - written again from the new layouts, with the same constraints
 
+Release 1.2 returns the completion merge to the round robin of 1.0, which meets the merge's rules as the
+interface document now states them (*Completion merge*), by a second functional ECO on the routed 1.1 top
+(*ECO of release 1.2*). The slice is the 1.1 slice, file for file.
+
+What changed for the chip in release 1.2:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - view
+     - change from 1.1
+   * - slice: every view
+     - none. The 1.2 configurations name the 1.1 slice's netlist, DEF, GDS, LEF and Liberty views, and each
+       equals 1.1's byte for byte (``make eco2-slice-kept``)
+   * - top LEF
+     - none in pins and outline (sign-off ``frozen``, run E8)
+   * - top GDS, netlists, SPEF
+     - new. The merge has 406 new cells and 36 repair cells, and 1,000 fewer, among them the 76 pass-count
+       registers of 1.1
+   * - top Liberty models
+     - new. The ``cmpl*_ready`` inputs no longer reach pass-count registers, only the lanes' queues and the
+       merge's lane counts
+   * - top scan
+     - chain 33 is 76 flops shorter; the chain list is written by the ECO
+   * - SDC, H-tree script
+     - written again from the new layout, with the same constraints
+
 Hand-off views
 --------------
 
@@ -362,6 +390,34 @@ within one clock and one level, and every chain passes its data without inversio
      - register port, register clock side
      - 79
      - M2
+
+In release 1.2 the top's chains 32 to 35 hold 3,132, 3,130, 3,131 and 79 flops, and each slice's 718, 716, 717
+and 717 (the ECO's chain lists). Every chain shifts at once, so a pattern takes as many shift cycles as the longest
+chain:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - chains
+     - longest
+     - shift cycles per pattern they would need alone
+   * - slice chains 0 to 31
+     - 718
+     - 718
+   * - top chains 32 to 34
+     - 3,132
+     - 3,132
+   * - top chain 35 (``reg_clk``)
+     - 79
+     - 79
+   * - all 36 together
+     - 3,132
+     - 3,132, that is 31.3 us at 100 MHz
+
+The 32,416 scan flops over 36 chains would give about 900 flops a chain, so the top's three long chains make each
+pattern 3.5 times longer than balanced chains would. The chain ports are fixed by the 1.0 pins, and an ECO keeps
+them, so releases 1.1 and 1.2 do not rebalance. This is a known weakness for test time.
 
 Shift mode is ``scan_en`` high with both clocks at 10 ns (100 MHz), and the port budgets in the last column of
 the port table. ``scan_en`` also holds all nine root gates open through their test enable, so the whole domain

@@ -77,6 +77,15 @@ R1      both     release 1.1, make     +27.3      0       +8.6    none      0   
 R2      both     release 1.1 after the +27.3      0       +8.6    none      0         7,303      ``eco.rst``, both SIGNOFF PASS,
                  report fix, make                                                                SUMMARY PASS
                  signoff, clean clone
+P1      top      merge proof on 1.0,   n/a        n/a     n/a     n/a       n/a       n/a        ``eco2.rst``, 1.0 and 1.2
+                 1.1 and 1.2 RTL                                                                 proved, 1.1 fails in cycle 10
+E7      slice    release 1.2, sign-off +48.1      0       +14.5   none      0         1,854      ``eco2.rst``, failed only frozen
+                 whole, record                                                                   and goals (tool)
+E8      top      merge ECO of 1.2,     +27.4      0       +8.9    none      0         7,237      ``eco2.rst``, failed only levels
+                 sign-off whole,                                                                 (reads E7)
+                 record
+E9      slice    1.1 slice on the 1.2  +48.1      0       +14.5   none      0         1,854      ``eco2.rst``, SIGNOFF PASS;
+                 build, whole, release                                                           top levels then passed
 ======= ======== ===================== ========== ======= ======= ========= ========= ========== ==============================
 
 The slice runs S2 to S5 used the synthesized netlist of 10,020 cells. Rows M1 and M2 give the top's figures;

@@ -35,6 +35,24 @@ oct_slice_eco,setup_slack_ns,0.048136
 oct_slice_eco,synth_cells,10044
 oct_slice_eco,timed_endpoints,12262
 oct_slice_eco,wire_length_um,75333.3
+oct_slice_eco2,bench_desc_per_cycle,2
+oct_slice_eco2,bench_head_latency_cycles,14
+oct_slice_eco2,bench_idle_end_ns,4125.8
+oct_slice_eco2,bench_idle_start_ns,2709.8
+oct_slice_eco2,bench_workload_end_ns,2374.7
+oct_slice_eco2,bench_workload_start_ns,486.7
+oct_slice_eco2,cell_area_um2,1853.96
+oct_slice_eco2,core_area_um2,5747.73
+oct_slice_eco2,die_area_um2,5915.92
+oct_slice_eco2,excepted_endpoints,0
+oct_slice_eco2,exceptions,2
+oct_slice_eco2,hold_slack_ns,0.014457
+oct_slice_eco2,period_ns,0.943
+oct_slice_eco2,power_mw,17.3199
+oct_slice_eco2,setup_slack_ns,0.048136
+oct_slice_eco2,synth_cells,10044
+oct_slice_eco2,timed_endpoints,12262
+oct_slice_eco2,wire_length_um,75333.3
 oct_top,bench_desc_per_cycle,2
 oct_top,bench_head_latency_cycles,14
 oct_top,bench_idle_end_ns,4125.8
@@ -73,3 +91,22 @@ oct_top_eco,setup_slack_ns,0.02731
 oct_top_eco,synth_cells,28480
 oct_top_eco,timed_endpoints,41494
 oct_top_eco,wire_length_um,500366
+oct_top_eco2,bench_desc_per_cycle,2
+oct_top_eco2,bench_head_latency_cycles,14
+oct_top_eco2,bench_idle_end_ns,4125.8
+oct_top_eco2,bench_idle_start_ns,2709.8
+oct_top_eco2,bench_workload_end_ns,2374.7
+oct_top_eco2,bench_workload_start_ns,486.7
+oct_top_eco2,cell_area_um2,7237.42
+oct_top_eco2,core_area_um2,14145.5
+oct_top_eco2,die_area_um2,75006.1
+oct_top_eco2,excepted_endpoints,440
+oct_top_eco2,exceptions,20
+oct_top_eco2,hold_slack_ns,0.008892
+oct_top_eco2,max_delays_ns,0.943
+oct_top_eco2,period_ns,0.943
+oct_top_eco2,power_mw,150.66
+oct_top_eco2,setup_slack_ns,0.027435
+oct_top_eco2,synth_cells,28084
+oct_top_eco2,timed_endpoints,41190
+oct_top_eco2,wire_length_um,497837

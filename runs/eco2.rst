@@ -1,0 +1,123 @@
+ECO of release 1.2
+==================
+
+Release 1.2 corrects the completion merge of release 1.1 by a second functional ECO on the routed 1.1 top. The
+review of the 1.1 merge (design review, *Review of the 1.1 completion merge*) found that its pass counts, urgency
+and bars could pass a slice without bound (M1, M4) and hold back a lane that had space (M2). The specification
+now states the merge's rules once (interface document, *Completion merge*), and under them the plain round robin
+of 1.0 meets every rule. So ``eco/release_1.2/merge_rules_rtl.patch``, applied after the 1.1 patches by ``make
+eco2-sources``, returns the merge to that round robin and corrects its comment. The synthesized 1.2 top netlist
+equals the 1.0 top netlist byte for byte. The slice does not change.
+
+The figures below name their runs (table *Runs* in the run index). E7 and E8 are whole sign-off runs with
+``--record`` on the 1.2 build, with the sign-off configurations as commit 6137c1e holds them, P1 is ``make merge-proof merge-proof-fault``, E9 is the 1.1 slice's sign-off on the same build,
+and EC3 runs the project checks on the 1.2 layouts.
+
+Top ECO
+-------
+
+``flow/eco/cone_patch.py`` compares the 1.1 and the patched top netlists by random simulation, as for 1.1, and
+names the grant, pointer and count cones of the merge: 406 gates of the patched synthesis, with no new register.
+The 76 pass-count registers of 1.1 drive nothing once the cones are moved, so they are removed with the 924 gates
+that only fed them. ``flow/eco/top_eco2.tcl`` works on the routed 1.1 database:
+
+- the 406 cells are created on the existing register and port nets, and the dead cells are swept;
+- new cells are placed at the mean of their pins with every 1.1 cell locked, and the detailed placer legalizes
+  only them;
+- repair runs on the new cells and the touched nets only, with a setup margin of 50 ps. It resized 205 of the
+  new cells and added 36 cells, 17 of them buffers (3 for slew, 14 for setup);
+- the 76 removed registers leave scan chain 33, and each gap is closed by giving the next flop the removed one's
+  scan input. The patch adds no register, so no new flop needs a chain;
+- the 541 touched nets lose their wires and are routed again by incremental global and detailed routing. Global
+  routing left an overflow of 21 after the first pass and none after the reroute of the nets around it. Detailed
+  routing went from 201 markers to 0 in six rounds, and 45,484 fill cells close the gaps.
+
+The 1.1 final, GDS and view stages then write the database, netlist, parasitics and merged GDS.
+
+========================================= ============== ============== =======================
+figure                                    1.1            1.2            source
+========================================= ============== ============== =======================
+top setup WNS at SS (flow timer)          +19.4 ps       +25.2 ps       ECO stage log
+top hold WNS at FF (flow timer)           +8.9 ps        +9.5 ps        ECO stage log
+top setup WNS at SS (sign-off)            +27.3 ps       +27.4 ps       E6, E8 ``slack``
+top hold WNS (sign-off, FF)               +8.6 ps        +8.9 ps        E6, E8 ``slack``
+slice setup and hold (sign-off)           +48.1, +14.5   +48.1, +14.5   E4, E7 ``slack``
+flat setup at SS, func                    +19.4 ps       see EC3        check ``flat_timing``
+flat hold at FF, func                     +8.9 ps        see EC3        check ``flat_timing``
+top cells added, removed, moved           1,263, 469, 0  442, 1,000, 0  E6, E8 ``frozen``
+top cell area                             7,303 um2      7,237.4 um2    E6, E8
+top power (workload)                      150.8 mW       150.7 mW       E6, E8 ``power``
+top synthesized cells                     28,480         28,084         E6, E8 ``size``
+========================================= ============== ============== =======================
+
+The flow timer reads setup 2 to 8 ps worse than sign-off, as for 1.1. The arbitration is the 1.0 one, whose
+worst path was 38.0 ps positive at the 1.0 top, so its depth stays within the 1.1 margin.
+
+Frozen check and goals
+~~~~~~~~~~~~~~~~~~~~~~
+
+The top's frozen table (``signoff/oct_top_eco2_frozen.toml``, written by ``flow/eco/frozen_table.py``) starts
+from the routed 1.1 top and keeps ports, netlist, placement, clock tree, pins, pin order, outline and every
+wiring layer, except the patch's cells and nets, each group with its reason. Run E8 passed it, 24 of 24 items::
+
+    PASS  frozen       24 of 24 items passed, 187 s
+            note: netlist: frozen.except allows 1501 changes
+            note: placement: frozen.except allows 1000 changes
+            note: clock_tree: frozen.except allows 76 changes
+            note: layer/M2: frozen.except allows 1754 changes
+            note: layer/M7: frozen.except allows 138 changes
+
+Goals: ``cells_moved`` 0 (at most 0), ``cells_added`` 442 (at most 812, twice the 406 cells that the patch
+needs), ``cells_removed`` 1,000, ``cells_resized`` 0 and ``nets_rerouted`` 1,855. The 76 clock-tree changes are
+the removed registers' clock pins.
+
+The slice's frozen table starts from the 1.1 slice and keeps all of it with no exception. Run E7 stopped it:
+``error run: frozen.start is the final layout itself``, because the 1.2 slice is the 1.1 slice's own files, and
+a DEF written again from the 1.1 database is the same file byte for byte. Without the frozen check the slice's
+goals ``cells_moved`` and ``cells_added`` have no figure. The three items are listed in ``signoff/pending`` as
+tool items, and ``make eco2-slice-kept`` stands in: it compares each slice file that the 1.2 configurations name
+(synthesis netlist, DEF, GDS, frozen start, and the top's slice LEF and three Liberty views) with the 1.1
+configurations' files, and passed 8 of 8. Pointed at the 1.0 configurations it fails on 7 files
+(``make eco2-slice-kept-fault``).
+
+Merge runs on 1.1 and 1.2
+-------------------------
+
+The 1.2 bench runs ``fairness``, ``merge_toggle``, ``merge_deep`` and ``merge_held`` (verification document,
+*Release 1.2*). On the 1.1 merge, planted as ``tests/cases/eco2_merge_release_1_1.patch`` in run E8's faults
+check, all four fail::
+
+    fail run/test=fairness,seed=6: ... fairness, three busy slices: lane 0 took nothing in 3 cycles in which it could take a record
+    fail run/test=merge_toggle,seed=7: ... toggle, lane 0 ready 2 cycles in 4, slices 0 to 5: lane 1 passed over slice 1 8 times
+    fail run/test=merge_deep,seed=8: ... deep, stations 0 to 2: lane 0 took nothing in 2 cycles in which it could take a record
+    fail run/test=merge_held,seed=9: ... held, lane 1 on slices 5 and 6: lane 0 passed over slice 2 9 times
+
+The fixed-pointer fault fails ``merge_toggle`` (lane 1 passed over slice 3 eight times) and ``backpressure`` (64
+passes in a row). On 1.2 every run passes (E8 ``bench``, 15 of 15). The runs print, for example::
+
+    merge fairness: lane 0 passed over a waiting slice at most 6 times (slice 3), lane 1 held '{'h5, 'h6, 'h7}
+    merge toggle, lane 0 ready every other cycle, slices 0 to 2: lane 0 idle 0 cycles with records due, 0 of them with a slice it could take
+
+The proof (run P1) proved all four rules on 1.2 and on 1.0 by k-induction in 5 s each, and its bounded search of
+the 1.1 merge broke work conservation in cycle 10; the counterexample and its replay are in the verification
+document (*Merge proof*). The 1.1 fault that turns urgency off leaves 1.0's round robin, so no bench may fail it
+in 1.2, and a search of 30 cycles on it broke no rule.
+
+Scan chains
+-----------
+
+The ECO keeps the pins, so the chains are not rebalanced. After it the top's chains hold 3,132, 3,130, 3,131 and
+79 flops (chains 32 to 35), and each slice's 718, 716, 717 and 717. The top's chain 32 sets the shift of every
+pattern at 3,132 cycles, 4.4 times the longest slice chain. The integration notes give the figures.
+
+What failed or stays open
+-------------------------
+
+- The slice's frozen check and its two goals are open as tool items (above), so ``oct_slice_eco2`` can reach
+  SIGNOFF OPEN at best.
+- In run E8 the top's ``levels`` check failed, since it read the slice run E7, which failed on the frozen check.
+  The top's slice is the 1.1 slice file for file, so its macro entry now names the 1.1 slice's own report, and
+  ``make signoff`` runs that slice's sign-off first. Run E9, the 1.1 slice's whole run with ``--release``
+  (SIGNOFF PASS, 30 passed), and then the top's ``levels`` check alone on it, passed.
+- Top hold at FF is +8.9 ps, under the flow's 10 ps repair margin.
+- Mutants: see the verification document for the survivors of E7 and E8 and their tests.
