@@ -339,8 +339,8 @@ the runs record:
      - simulator
      - the 1.1 counterexample replayed: 1.2 keeps every rule, 1.1 breaks work conservation in cycle 10
 
-A proof that times out (600 s a task) or ends undecided fails. Seven passes were not reached by a search to 25
-cycles, so the bound of 7 may not be tight. The 1.1 merge cannot be proved by induction (its forced pointers
+A proof that times out (600 s a task) or ends undecided fails. Seven passes were not reached in 34 cycles by a
+search that its 50-minute limit stopped, so the bound of 7 may not be tight. The 1.1 merge cannot be proved by induction (its forced pointers
 break the pointer invariant), so ``make merge-proof-fault`` runs the bounded search on it and must find a
 failure. On the fixed-pointer fault of the 1.2 bench, ``prove_1_2`` ends with its induction failing on the pointer
 invariant, which the make rule reports as not proved.

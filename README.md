@@ -89,7 +89,7 @@ and so do the power and drop figures, which take the specification's 3 mW per re
   (`doc/integration.rst`, Scan).
 - The bench infers a lane's takes from its ports; "certainly waits" rests on the station's depth and the slice's
   refill rate, which the ports do not show (`doc/verification.rst`, Release 1.2).
-- The proof reached six passes; a search to 25 cycles did not reach seven, so the bound of 7 may not be tight.
+- The proof reached six passes; a search of 34 cycles did not reach seven, so the bound of 7 may not be tight.
 - The 1.1 fault without urgency cannot fail the 1.2 bench: with urgency off the 1.1 merge is 1.0's round robin,
   which meets every rule.
 - The top's drop keeps only 0.09% of its 2% share, at the slice supply pins in the middle of the die; the
