@@ -1025,6 +1025,108 @@ module oct_top_tb;
     else $display("descriptor lanes still ready after the idle period");
   endtask
 
+  // Busy flag against one record
+  // A read of SLICE_STATUS meets one whole message to its slice at each offset around the read, counted in core
+  // edges from the register clock edge that takes the request. From the descriptor's arrival to the return of
+  // its record's credit the slice holds traffic in every cycle, so bit [1] must read 1 without a gap. Malformed
+  // descriptors to another slice keep the spine's clock running, so that every trial meets the same wake-up.
+  localparam int BUSY_FIRST_OFFSET = -10;
+  localparam int BUSY_LAST_OFFSET = 7;
+  localparam real EDGE_MARGIN_NS = 0.02;
+
+  real core_edge_time;
+  real core_edge_period;
+
+  always @(posedge core_clk) begin
+    core_edge_period = $realtime - core_edge_time;
+    core_edge_time = $realtime;
+  end
+
+  task automatic busy_against_record(int slice);
+    bit           busy_at[int];
+    bit [31:0]    value;
+    bit           completed;
+    logic [127:0] filler;
+    longint       taken_cycle;
+    real          taken_margin;
+    real          start_time;
+    int           edges_to_take;
+    int           offset;
+    int           trials;
+    int           first_busy;
+    int           last_busy;
+    int           other_slice;
+
+    other_slice = (slice + 4) % SLICES;
+    filler = make_descriptor(domain_of(other_slice, 13), 13, 0, 0, 10, 1, 1, 'h0D0000);
+    filler[106] = 1'b1;
+    trials = 0;
+    offset = BUSY_FIRST_OFFSET;
+    while (offset <= BUSY_LAST_OFFSET) begin
+      if (busy_at.exists(offset)) begin
+        offset++;
+        continue;
+      end
+      trials++;
+      if (trials > 3 * (BUSY_LAST_OFFSET - BUSY_FIRST_OFFSET + 1)) begin
+        fail($sformatf("bench: the busy flag sweep of slice %0d never met offset %0d", slice, offset));
+        return;
+      end
+
+      for (int i = 0; i < 7; i++) send(1, filler, 7, int'(DROP_MALFORMED), 0);
+      wait_cycles(16);
+      // The request rises one register cycle after this edge and is taken at the next
+      @(posedge reg_clk);
+      start_time = $realtime;
+      #0.5;
+      edges_to_take = int'($floor((start_time + 2.0 * REG_PERIOD_NS - core_edge_time) / core_edge_period));
+      fork
+        reg_access(0, slice_address(slice, 8'h00), 0, value, completed);
+        begin
+          wait (reg_req === 1'b1);
+          @(posedge reg_clk);
+          taken_cycle = cycle;
+          taken_margin = $realtime - core_edge_time;
+        end
+        begin
+          repeat (offset + edges_to_take - 1) @(posedge core_clk);
+          #(drive_ns / 2.0);
+          send_whole(0, domain_of(slice, 12), 12, 0, 1);
+        end
+      join
+      wait_cycles(8);
+
+      // A trial whose register edge meets a core edge is not used, since the synchronizer may take either cycle.
+      // One that missed its offset is kept, and the offset is tried again.
+      if (completed && taken_margin > EDGE_MARGIN_NS && taken_margin < period_ns - EDGE_MARGIN_NS) begin
+        busy_at[int'(lane_offer_cycle[0] - taken_cycle)] = value[1];
+      end
+    end
+
+    settle("busy flag against one record");
+    first_busy = BUSY_LAST_OFFSET + 1;
+    last_busy = BUSY_FIRST_OFFSET - 1;
+    foreach (busy_at[at]) begin
+      if (busy_at[at] && at < first_busy) first_busy = at;
+      if (busy_at[at] && at > last_busy) last_busy = at;
+    end
+    if (last_busy < first_busy) begin
+      fail($sformatf("slice %0d: SLICE_STATUS[1] never reads 1 with a record in the slice", slice));
+    end else if (first_busy <= BUSY_FIRST_OFFSET || last_busy >= BUSY_LAST_OFFSET) begin
+      fail($sformatf("bench: SLICE_STATUS[1] of slice %0d reads 1 from offset %0d to %0d, up to an end of the sweep",
+                     slice, first_busy, last_busy));
+    end else begin
+      for (int at = first_busy; at <= last_busy; at++) begin
+        if (!busy_at[at]) begin
+          fail($sformatf("slice %0d: SLICE_STATUS[1] reads 0 at offset %0d, between reads of 1 at %0d and %0d",
+                         slice, at, first_busy, last_busy));
+        end
+      end
+    end
+    $display("SLICE_STATUS[1] of slice %0d reads 1 from offset %0d to %0d, in %0d trials", slice, first_busy, last_busy,
+             trials);
+  endtask
+
   // Latency of uncontended head messages, awake and after sleeping
   task automatic test_latency();
     latency_checks = 1;
@@ -1084,6 +1186,9 @@ module oct_top_tb;
     cmpl_ready_percent[0] = 100;
     cmpl_ready_percent[1] = 100;
     settle("record held across a sleep");
+
+    // SLICE_STATUS against one record in each slice
+    for (int slice = 0; slice < SLICES; slice++) busy_against_record(slice);
 
     $display("FIGURE head_latency_cycles %0d", latency_max_offer);
     $display("latency over %0d head records: at most %0d cycles from acceptance, %0d from offer",
