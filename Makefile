@@ -13,6 +13,7 @@ include flow/signoff.mk
 include flow/eco/eco.mk
 include flow/eco/eco2.mk
 include formal/formal.mk
+include formal/mutants/mutants.mk
 
 .PHONY: all ci FORCE
 FORCE:
