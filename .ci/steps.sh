@@ -35,8 +35,8 @@ signoff_partial() {
 
 rm -f "$log_dir"/*.result
 
-# The function of release 1.2 is judged whole: bench, coverage and mutants of both configurations, and the
-# merge's proof. Releases 1.0 and 1.1 keep their lock and design checks, and 1.0 its bench. The 1.2 function
+# The function of release 1.2 is judged whole: bench, coverage and mutants of both configurations, the
+# merge's proof and the proofs of the mutants that no test can catch. Releases 1.0 and 1.1 keep their lock and design checks, and 1.0 its bench. The 1.2 function
 # runs, whose mutants take most of the time, run beside the layout steps.
 step eco_sources make eco-sources eco2-sources
 eco_jobs=$(( (jobs + 1) / 2 ))
@@ -44,6 +44,7 @@ layout_jobs=$(( jobs - eco_jobs > 0 ? jobs - eco_jobs : 1 ))
 (
   jobs=$eco_jobs
   step merge_proof make merge-proof merge-proof-fault
+  step mutant_proofs make mutant-proofs
   step slice_eco2_function signoff_partial "$log_dir/oct_slice_eco2_function" signoff/oct_slice_eco2.toml \
     --only lock,design,bench,coverage,mutants
   step top_eco2_function signoff_partial "$log_dir/oct_top_eco2_function" signoff/oct_top_eco2.toml \
@@ -68,7 +69,7 @@ eco_group=$!
 layout_group=$!
 wait $eco_group $layout_group
 
-expected=16
+expected=17
 passed=$(grep -lx passed "$log_dir"/*.result 2>/dev/null | wc -l)
 failures=$(grep -Lx passed "$log_dir"/*.result 2>/dev/null | xargs -r -n1 basename | sed 's/\.result$//' | tr '\n' ' ')
 results=$(ls "$log_dir"/*.result 2>/dev/null | wc -l)

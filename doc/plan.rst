@@ -360,10 +360,12 @@ port            dir   width  protocol
                              included. After its clear the slice sends eight pulses, its initial credits
 ``out_valid``   out   1      a record in this cycle. The slice starts with eight credits after reset
 ``out_rec``     out   93     record without ``domain[2:0]``: [5:0] local domain, [21:6] first_seq,
-                             [28:22] count, [35:29] slot, [67:36] bytes, [91:68] cookie, [92] error
+                             [28:22] count, [35:29] slot, [67:36] bytes, [91:68] cookie, [92] error.
+                             It holds the last record until the next one
 ``out_credit``  in    1      one-cycle pulse for each record that leaves the spine's return station
 ``cfg_req``     in    1      one-cycle pulse, with ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` valid with it.
-                             No new request before the acknowledge
+                             No new request before the acknowledge. The spine holds the fields until its
+                             next access
 ``cfg_we``      in    1      write when high
 ``cfg_addr``    in    8      register offset in the slice space
 ``cfg_wdata``   in    32     write data

@@ -62,6 +62,10 @@ merge fairness                         in the ``backpressure`` run, with every s
                                        lane ready, that lane transfers at most 16 records of other slices
                                        between two records of a slice that has records due, unless the other
                                        lane holds one of its records. It is checked once for each lane.
+busy flag                              in the ``latency`` run, a read of ``SLICE_STATUS`` is swept across one
+                                       whole message to each slice. Bit [1] must read 1 without a gap from the
+                                       first offset at which the read finds the descriptor in the slice to the
+                                       last at which it finds the record's credit outstanding
 ====================================== ===========================================================================
 
 A run ends with ``BENCH PASS`` as its last line when no check failed. Each failure prints a line starting with
@@ -185,7 +189,8 @@ The bench takes these readings where the interface document could be read in mor
    slot that has not been used since the core reset, and the end of a message whose end is not known, are not
    compared.
 #. Writes to read-only registers are ignored. ``STATUS`` is compared on bit 0 only and ``SLICE_STATUS`` on bit 0
-   only, because the busy flags depend on timing that the specification does not fix.
+   only, because the busy flags depend on timing that the specification does not fix. The busy flag check
+   above reads bit [1] only for a gap while one message passes.
 #. The latency of 12 cycles holds for every uncontended head message whose descriptor is accepted while the spine
    runs, and the bound of 14 cycles after a sleep is counted from the edge at which the descriptor is first
    offered.
@@ -358,11 +363,77 @@ The counterexample of the 1.1 merge, as ``make merge-proof-fault`` writes it and
 In cycle 10 lane 0 has space, and station 6 holds a record that lane 0 may take, since lane 1 holds slices 0 and 3
 only. The 1.1 bars keep lane 0 from slice 6, so it takes nothing and lane 1 takes slice 6 instead.
 
+Mutants
+~~~~~~~
+
+Each sign-off configuration draws its mutants from the RTL as it stands. At the top every slice instance is a
+separate copy of the slice logic, so a mutant there changes one slice only, while the slice configuration
+changes the slice module and so all eight slices at once. The top bench serves both.
+
+The busy flag in ``SLICE_STATUS`` [1] is checked in the ``latency`` run. For each slice the bench offers one
+whole message at every offset from 10 cycles before to 7 cycles after the register edge that takes a read of
+``SLICE_STATUS``, keeping the spine awake with malformed descriptors to another slice so that every trial sees
+the same wake-up. A trial whose register edge falls within 20 ps of a core edge is repeated, since the
+synchronizer may then take either cycle. From the cycle in which the descriptor reaches the slice until its
+record's credit comes back, the slice holds traffic, so the reads of 1 must form one run without a gap. In the
+RTL they run from offset -6 to 3 in every slice. The check was added for a surviving mutant that drops the record
+stage from the busy term, which leaves the flag low for the one cycle in which a lone record moves from the
+pipeline into the output queue. It reads 0 at offset 0 in every slice and fails the run.
+
+Four mutants change nothing that the top's ports can show. Each has proofs with SBY (ABC ``pdr``) in the context
+that hides it, run by ``make mutant-proofs`` in about a minute and a half, in CI as well. The 1.1 tasks also
+cover 1.2, which keeps the 1.1 slice, register core, stations and return stations.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - mutant
+     - why no test can show it
+     - proof
+   * - end test of the table clear stuck at true for ``clear_done`` alone, in one slice (top)
+     - the slice reports its clear done after the first address and returns its initial credits early, but it
+       still clears all 128 addresses, and the spine waits for every slice's credits before it lets any access
+       or descriptor through
+     - ``clear_done``: behind a spine that sends nothing until an unmutated slice has returned its eighth
+       credit, the slice holds no traffic and no access in that window, so only the initial credits read
+       ``clear_done``. After the window the clear is done, no credit is pending and eight were returned. Both
+       hold for the slice as written and for the mutant
+   * - capture of ``cfg_we`` (top) or ``cfg_addr`` (slice) at the slice's pins inverted
+     - the mutated pin register loads the field one cycle late and then through the access, and the spine holds
+       every field from the request until its next access
+     - ``cfg_capture``: the spine's register core and station hold the fields at the slice's pins from the
+       request to the acknowledge, and the mutated slice equals the slice as written on a bus that does so
+   * - bit 21 of ``out_rec`` cleared in cycles without ``out_valid`` (slice)
+     - the return station takes ``out_rec`` only with ``out_valid``
+     - ``out_record``: the mutated slice equals the slice as written where ``out_valid`` is high, and two
+       return stations whose records differ only where ``out_valid`` is low stay equal
+   * - load of ``out_rec`` in every cycle (slice)
+     - as above
+     - as above
+
+The ``clear_done`` proofs are lemmas on each slice alone, not an equivalence. The rest of the argument is read
+from the RTL: ``clear_done`` is used only by the issue enable, the access serve and the ``SLICE_STATUS`` read,
+which an idle slice does not act on, and by the initial credits. The direct equivalence of the two slices
+behind the same window (``make mutant-proofs-open``, outside CI) does not decide within its
+20 minutes and counts as failed. The solver stalls a few frames past the 140 cycles of the window.
+
+Each proof was also seen to fail: without the record mask, without the held fields, with eight credits claimed
+as seven, with no credit allowed in the window, and, for the equivalence, with the window one cycle short, where
+the busy flag differs in the cycle after the last credit.
+
+The bench reads no signal inside the design, so the hold of ``out_rec`` between records, which the slice meets,
+is not checked by any run. The two ``out_rec`` mutants and the ``cfg_addr`` one therefore stay survivors of the
+slice configuration, and the ``clear_done`` and ``cfg_we`` ones of the top. The bars allow for them: in runs E7
+and E8 the slice configuration caught 29 of 30 mutants and 18 of 20 in control logic, and the top 29 of 30 and
+19 of 20 (1.1: 28 of 30 and 19 of 20 at the top).
+
 What is not covered
 -------------------
 
-The bench does not check the busy flags, whether the clocks actually stop (it sees only that the descriptor lanes
-drop ready), scan, or timing. It puts one message on two slots only in the ``flush_behind_window`` sequence, and
+The bench checks the busy flag of ``SLICE_STATUS`` only around a single message in each slice, and the busy bits
+of ``STATUS`` not at all. It does not check whether the clocks actually stop (it sees only that the descriptor
+lanes drop ready), scan, or timing. It puts one message on two slots only in the ``flush_behind_window`` sequence, and
 never sends an offset near 2^32, where the end of a message would not fit in 32 bits. A ``SLOT_FLUSH`` or
 ``DOMAIN_INIT`` against traffic of its own domain, whose outcome depends on when it runs, is not sent. Counter wrap
 at 2^32 is not reached. In the 1.0 and 1.1 benches, merge fairness is checked only with one release lane ready and

@@ -90,6 +90,13 @@ and so do the power and drop figures, which take the specification's 3 mW per re
 - The bench infers a lane's takes from its ports; "certainly waits" rests on the station's depth and the slice's
   refill rate, which the ports do not show (`doc/verification.rst`, Release 1.2).
 - The proof reached six passes; a search of 34 cycles did not reach seven, so the bound of 7 may not be tight.
+- Five mutants survive the bench, none in the merge: at the top the table clear's end test stuck at true for
+  `clear_done` in one slice and the capture of `cfg_we` inverted, at the slice bit 21 of `out_rec` cleared
+  between records, `out_rec` loaded in every cycle, and the capture of `cfg_addr` inverted. No test at the
+  ports can show them. Proofs in the context that hides them (`make mutant-proofs`) cover four; for the clear
+  mutant only lemmas are proved, and its direct equivalence times out (`make mutant-proofs-open`, a listed
+  miss). A new busy-flag check kills 1.1's third top survivor. The bars are met (`doc/verification.rst`,
+  Mutants).
 - The 1.1 fault without urgency cannot fail the 1.2 bench: with urgency off the 1.1 merge is 1.0's round robin,
   which meets every rule.
 - The top's drop keeps only 0.09% of its 2% share, at the slice supply pins in the middle of the die; the
@@ -104,8 +111,8 @@ and so do the power and drop figures, which take the specification's 3 mW per re
 ## Building
 
 The test command, which CI runs, is `make ci`. It judges release 1.2's function whole (lock, design, bench,
-coverage and mutants of `oct_slice_eco2` and `oct_top_eco2`, and the merge proof), the lock and design of the 1.1
-configurations, and the lock, design and bench of 1.0, beside the layout steps up to placement. The 1.1 run took
+coverage and mutants of `oct_slice_eco2` and `oct_top_eco2`, the merge proof and the mutant proofs), the lock and
+design of the 1.1 configurations, and the lock, design and bench of 1.0, beside the layout steps up to placement. The 1.1 run took
 20 minutes on 15 cores with CI_JOBS=6.
 
 `make signoff` builds release 1.0 from the committed files into `build/`, applies the 1.1 ECOs and the 1.2 ECO,
