@@ -54,9 +54,11 @@ What changed for the chip in release 1.2:
      - change from 1.1
    * - slice: every view
      - none. The 1.2 configurations name the 1.1 slice's netlist, DEF, GDS, LEF and Liberty views, and each
-       equals 1.1's byte for byte (``make eco2-slice-kept``)
+       equals 1.1's byte for byte (``make eco2-slice-kept``), and so do the slice's hand-off GDS, LEF, netlist,
+       SPEF and Liberty views
    * - top LEF
-     - none in pins and outline (sign-off ``frozen``, run E8)
+     - none. The 1.2 hand-off LEF equals 1.1's byte for byte, and sign-off's ``frozen`` kept pins, pin order
+       and outline (run E8)
    * - top GDS, netlists, SPEF
      - new. The merge has 406 new cells and 36 repair cells, and 1,000 fewer, among them the 76 pass-count
        registers of 1.1
