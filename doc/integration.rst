@@ -42,7 +42,10 @@ What changed for the chip in release 1.1:
 
 Release 1.2 returns the completion merge to the round robin of 1.0, which meets the merge's rules as the
 interface document now states them (*Completion merge*), by a second functional ECO on the routed 1.1 top
-(*ECO of release 1.2*). The slice is the 1.1 slice, file for file.
+(*ECO of release 1.2*). The slice is the 1.1 slice, file for file. Run R3, ``make signoff`` from a clean checkout
+of commit 4799899, gave SIGNOFF PASS for ``oct_top_eco2`` with ``--release`` and for the 1.1 slice it holds, and
+every project check passed on the 1.2 layouts. ``oct_slice_eco2`` is SIGNOFF OPEN, only because sign-off's frozen
+check refuses a slice that has not changed.
 
 What changed for the chip in release 1.2:
 

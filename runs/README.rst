@@ -86,6 +86,10 @@ E8      top      merge ECO of 1.2,     +27.4      0       +8.9    none      0   
                  record
 E9      slice    1.1 slice on the 1.2  +48.1      0       +14.5   none      0         1,854      ``eco2.rst``, SIGNOFF PASS;
                  build, whole, release                                                           top levels then passed
+R3      both     release 1.2, make     +27.4      0       +8.9    none      0         7,237      ``eco2.rst``, top and 1.1 slice
+                 signoff, clean clone                                                            PASS, 1.2 slice OPEN (tool)
+C1      both     CI on a clean clone,  n/a        n/a     n/a     n/a       n/a       n/a        ``eco2.rst``, 17 of 17 steps
+                 empty HOME
 ======= ======== ===================== ========== ======= ======= ========= ========= ========== ==============================
 
 The slice runs S2 to S5 used the synthesized netlist of 10,020 cells. Rows M1 and M2 give the top's figures;

@@ -110,14 +110,43 @@ The ECO keeps the pins, so the chains are not rebalanced. After it the top's cha
 79 flops (chains 32 to 35), and each slice's 718, 716, 717 and 717. The top's chain 32 sets the shift of every
 pattern at 3,132 cycles, 4.4 times the longest slice chain. The integration notes give the figures.
 
+Release run
+-----------
+
+Run R3, ``make signoff`` on a clean clone of commit 4799899 with an empty build folder, took 69 minutes on 15
+cores (build 275 s, sign-off runs 2,739 s, checks 1,138 s). It rebuilt 1.0, applied the 1.1 ECOs and the 1.2 ECO
+with the same results as the runs above, signed off the 1.1 slice and the two 1.2 configurations, ran every
+project check on the 1.2 layouts and wrote the hand-off views and their 19 reports. Its summary ends::
+
+    signoff oct_slice_eco    SIGNOFF PASS oct_slice_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults PASS
+    signoff oct_slice_eco2   SIGNOFF OPEN oct_slice_eco2 (not signed off): 28 passed; open: frozen, goals; ... FAIL (only SIGNOFF PASS passes)
+    signoff oct_top_eco2     SIGNOFF PASS oct_top_eco2: 32 passed; not applicable: antenna, rebuilt PASS
+    flat_timing func SS      setup WNS 22.4 ps, hold WNS 30.1 ps          PASS
+    flat_timing func FF      setup WNS 223.8 ps, hold WNS 9.4 ps          PASS
+    scan_shift oct_top       36 chains, 32416 of 32416 scan flops         PASS
+    merge_proof prove_1_2    successful proof by k-induction.             PASS
+    merge_proof search_1_1   work_conservation_lane0 fails in cycle 10 as expected, ... PASS
+    slice_kept               8 of 8 files equal to 1.1's                  PASS
+    SUMMARY FAIL: 1 of 39 items and 0 steps failed or did not run
+
+The top ran with ``--release`` and passed its record (21 of 21 figures). The flat timing, clock tree, taps,
+utilization, SLVT, hold buffer, idle power, scan, four-state and timing-model checks gave the figures of EC3:
+flat setup +22.4 ps at SS and hold +9.4 ps at FF in both modes, insertion 387.8 ps and skew 21.0 ps at SS, tap
+spread 2.3 ps, hold buffers 3.64% and 0.88%, idle power 0.4%, all 32,416 scan flops shifted, no unknown control
+output, and both timing models within 1.9 ps optimistic. CI, ``make ci`` on a fresh clone of the same commit with
+an empty HOME (run C1), passed 17 of 17 steps in 1,178 s.
+
 What failed or stays open
 -------------------------
 
 - The slice's frozen check and its two goals are open as tool items (above), so ``oct_slice_eco2`` can reach
-  SIGNOFF OPEN at best.
+  SIGNOFF OPEN at best, and ``make signoff``'s summary fails on that item alone (R3).
 - In run E8 the top's ``levels`` check failed, since it read the slice run E7, which failed on the frozen check.
   The top's slice is the 1.1 slice file for file, so its macro entry now names the 1.1 slice's own report, and
   ``make signoff`` runs that slice's sign-off first. Run E9, the 1.1 slice's whole run with ``--release``
   (SIGNOFF PASS, 30 passed), and then the top's ``levels`` check alone on it, passed.
 - Top hold at FF is +8.9 ps, under the flow's 10 ps repair margin.
-- Mutants: see the verification document for the survivors of E7 and E8 and their tests.
+- Mutants: five survive, two at the top and three at the slice, the same in R3 as in E7 and E8. A new busy-flag
+  check kills 1.1's third top survivor. Proofs in the context that hides them cover four, and the clear mutant
+  rests on proved lemmas and a reading of the RTL, since its direct equivalence times out (verification
+  document, *Mutants*).

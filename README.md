@@ -31,24 +31,29 @@ Release 1.2 corrects the completion merge of release 1.1 by a second functional 
   as a test. New bench runs `merge_toggle`, `merge_deep` and `merge_held` (cases M1, M2, M4) fail on the 1.1
   merge and pass on 1.2. The proof runs in CI and in `make signoff`.
 
-**State of sign-off (runs E7 to E9, EC3; the release run R3 is recorded in `runs/eco2.rst`).**
+**State of sign-off: the 1.2 top is signed off, the 1.2 slice is open on a tool item.** Run R3, `make signoff`
+from a clean clone of commit 4799899 with an empty build folder (69 minutes on 15 cores), gave
 
-    SIGNOFF PASS oct_slice_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults      (E9, --release)
-    oct_slice_eco2: every check passed but frozen and goals                                      (E7)
-    oct_top_eco2: 30 passed, frozen 24 of 24 and goals 6 of 6; levels failed on E7's report      (E8)
+    SIGNOFF PASS oct_slice_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF OPEN oct_slice_eco2 (not signed off): 28 passed; open: frozen, goals; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS oct_top_eco2: 32 passed; not applicable: antenna, rebuilt
+    SUMMARY FAIL: 1 of 39 items and 0 steps failed or did not run
 
-The 1.2 slice is not signed off: sign-off's frozen check stops with "frozen.start is the final layout itself",
-because 1.2 ships the 1.1 slice's own files, so the slice's frozen check and its goals `cells_moved` and
-`cells_added` are open as tool items in `signoff/pending`. `make eco2-slice-kept` stands in and finds all 8 slice
-files of the 1.2 configurations equal to 1.1's. The top's `levels` check now reads the 1.1 slice's run (E9), which
-signs off exactly the files that the top holds. Every project check passed on the 1.2 layouts (EC3).
+The top passed with `--release`, its frozen check 24 of 24, its goals 6 of 6 and its record 21 of 21. The one
+failing item of the summary is `oct_slice_eco2`: sign-off's frozen check stops with "frozen.start is the final
+layout itself", because 1.2 ships the 1.1 slice's own files, so the slice's frozen check and its goals
+`cells_moved` and `cells_added` are open as tool items in `signoff/pending`, and that configuration runs without
+`--release`. `make eco2-slice-kept` stands in and finds all 8 slice files of the 1.2 configurations equal to
+1.1's. The top's `levels` check reads the 1.1 slice's run (`oct_slice_eco` above), which signs off exactly the
+files that the top holds. Every project check passed on the 1.2 layouts, the merge proof included, and CI
+(`make ci`) passed 17 of 17 steps in 20 minutes on a fresh clone of the same commit with an empty HOME.
 
 Release 1.1 stays signed off (runs R1 and R2, commit 3d9024b, `runs/eco.rst`), and so does release 1.0 (run M2,
 commit 6ba583b, `runs/release.rst`). `make signoff RELEASE=1.1` and `RELEASE=1.0` reproduce them.
 
 ## Targets and results
 
-Figures of release 1.2 from runs E7, E8 and EC3; 1.1's are in `runs/eco.rst` and 1.0's in `runs/release.rst`.
+Figures of release 1.2 from run R3, which equal those of runs E7, E8 and EC3; 1.1's are in `runs/eco.rst` and 1.0's in `runs/release.rst`.
 "Sign-off" marks a figure of the sign-off command, "check" one of the project's scripts in `checks/`.
 
 | target | specification | measured (1.2) | source |
@@ -82,7 +87,7 @@ and so do the power and drop figures, which take the specification's 3 mW per re
 ## Open items and weaknesses
 
 - The 1.2 slice's frozen check and goals are open as tool items (above), so `oct_slice_eco2` reaches SIGNOFF
-  OPEN at best, and `make signoff`'s summary fails on it.
+  OPEN at best, and `make signoff`'s summary fails on that one item.
 - Top hold at FF is +8.9 ps, under the flow's 10 ps repair margin.
 - The top's scan chains hold about 3,130 flops each against 718 in a slice chain, so every pattern shifts 3,132
   cycles, 3.5 times what balanced chains would need. An ECO keeps the pins, so 1.2 does not rebalance
