@@ -381,7 +381,7 @@ stage from the busy term, which leaves the flag low for the one cycle in which a
 pipeline into the output queue. It reads 0 at offset 0 in every slice and fails the run.
 
 Four mutants change nothing that the top's ports can show. Each has proofs with SBY (ABC ``pdr``) in the context
-that hides it, run by ``make mutant-proofs`` in about a minute and a half, in CI as well. The 1.1 tasks also
+that hides it, run by ``make mutant-proofs`` in about two minutes, in CI as well. The 1.1 tasks also
 cover 1.2, which keeps the 1.1 slice, register core, stations and return stations.
 
 .. list-table::
@@ -396,9 +396,9 @@ cover 1.2, which keeps the 1.1 slice, register core, stations and return station
        still clears all 128 addresses, and the spine waits for every slice's credits before it lets any access
        or descriptor through
      - ``clear_done``: behind a spine that sends nothing until an unmutated slice has returned its eighth
-       credit, the slice holds no traffic and no access in that window, so only the initial credits read
-       ``clear_done``. After the window the clear is done, no credit is pending and eight were returned. Both
-       hold for the slice as written and for the mutant
+       credit, the mutated slice equals the slice as written at every output in every cycle, over any sequence
+       of resets. Lemmas on each slice alone show that the slice holds no traffic and no access in that window,
+       and that the clear and the credits are complete after it
    * - capture of ``cfg_we`` (top) or ``cfg_addr`` (slice) at the slice's pins inverted
      - the mutated pin register loads the field one cycle late and then through the access, and the spine holds
        every field from the request until its next access
@@ -412,15 +412,24 @@ cover 1.2, which keeps the 1.1 slice, register core, stations and return station
      - as above
      - as above
 
-The ``clear_done`` proofs are lemmas on each slice alone, not an equivalence. The rest of the argument is read
-from the RTL: ``clear_done`` is used only by the issue enable, the access serve and the ``SLICE_STATUS`` read,
-which an idle slice does not act on, and by the initial credits. The direct equivalence of the two slices
-behind the same window (``make mutant-proofs-open``, outside CI) does not decide within its
-20 minutes and counts as failed. The solver stalls a few frames past the 140 cycles of the window.
+The ``clear_done`` equivalence is an induction over the two slices (depth 4), which takes about 20 seconds for
+each release. The tables, the update and record stages, the counters and the output queue are left out of the
+pair: both slices share their outputs, and their inputs are compared. Every other register of the two slices is
+compared in every cycle except the six that the mutation changes, which are ``clear_done``, the initial credit
+count, the issue enable, the credit and busy pin registers and the window's credit count. These are compared
+outside the window only. Inside it, each slice's values are given as a function of the reference clear, since
+the mutant returns its credits at clear addresses 1 to 8. That the slice is idle in the window is taken from the
+lemma tasks. It cannot be proved in the pair itself, because the stages left out of the pair are free there. The
+pair starts from the all-zero state with the reset asserted, as every other proof here does, and the stages left
+out are taken to start equal in both slices.
 
 Each proof was also seen to fail: without the record mask, without the held fields, with eight credits claimed
-as seven, with no credit allowed in the window, and, for the equivalence, with the window one cycle short, where
-the busy flag differs in the cycle after the last credit.
+as seven, with no credit allowed in the window, and, for the ``clear_done`` equivalence, with the window one cycle
+short and with ``clear_done`` stuck at 0 as the mutant. With the short window the induction step fails, and a
+search of 150 cycles from reset finds the busy flag high in the slice as written and low in the mutant in the
+cycle after the last credit. With ``clear_done`` stuck the base case fails in cycle 3, and a search of the plain
+pair finds the window's credit count at 8 against 0 when the window closes. These failing inputs were run by hand
+on copies of the task and are not make targets.
 
 The bench reads no signal inside the design, so the hold of ``out_rec`` between records, which the slice meets,
 is not checked by any run. The two ``out_rec`` mutants and the ``cfg_addr`` one therefore stay survivors of the

@@ -148,5 +148,6 @@ What failed or stays open
 - Top hold at FF is +8.9 ps, under the flow's 10 ps repair margin.
 - Mutants: five survive, two at the top and three at the slice, the same in R3 as in E7 and E8. A new busy-flag
   check kills 1.1's third top survivor. Proofs in the context that hides them cover four, and the clear mutant
-  rests on proved lemmas and a reading of the RTL, since its direct equivalence times out (verification
-  document, *Mutants*).
+  rested on proved lemmas and a reading of the RTL in R3, since its direct equivalence timed out. After R3 an
+  induction over the mutated and the unmutated slice replaced that equivalence and proves the clear mutant
+  equal as well, in about 20 seconds a release (verification document, *Mutants*).

@@ -1,19 +1,15 @@
 # Proofs for the mutants that no bench run can catch
 MUTANT_PROOF_DIR := build/formal/mutants
 MUTANT_TASKS     := clear_done.gold_1_0 clear_done.gold_1_1 clear_done.mutant_1_0 clear_done.mutant_1_1 \
+                    clear_done.equiv_1_0 clear_done.equiv_1_1 \
                     cfg_capture.we_1_0 cfg_capture.we_1_1 cfg_capture.addr_1_0 cfg_capture.addr_1_1 \
                     cfg_capture.spine_1_0 cfg_capture.spine_1_1 \
                     out_record.bit21_1_0 out_record.bit21_1_1 out_record.load_1_0 out_record.load_1_1 \
                     out_record.station
 
-# The whole-slice equivalence of the clear mutant does not decide within its time limit, so it runs apart
-MUTANT_OPEN_TASKS := clear_done.equiv_1_0 clear_done.equiv_1_1
-
-.PHONY: mutant-proofs mutant-proofs-open mutant-sources
+.PHONY: mutant-proofs mutant-sources
 
 mutant-proofs: $(MUTANT_TASKS:%=mutant-proof-%)
-
-mutant-proofs-open: $(MUTANT_OPEN_TASKS:%=mutant-proof-%)
 
 # Mutated copies
 # Each patch in formal/mutants makes one mutant of a file under rtl/. It is applied to the 1.0 sources and to

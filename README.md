@@ -98,9 +98,9 @@ and so do the power and drop figures, which take the specification's 3 mW per re
 - Five mutants survive the bench, none in the merge: at the top the table clear's end test stuck at true for
   `clear_done` in one slice and the capture of `cfg_we` inverted, at the slice bit 21 of `out_rec` cleared
   between records, `out_rec` loaded in every cycle, and the capture of `cfg_addr` inverted. No test at the
-  ports can show them. Proofs in the context that hides them (`make mutant-proofs`) cover four; for the clear
-  mutant only lemmas are proved, and its direct equivalence times out (`make mutant-proofs-open`, a listed
-  miss). A new busy-flag check kills 1.1's third top survivor. The bars are met (`doc/verification.rst`,
+  ports can show them. Proofs in the context that hides them (`make mutant-proofs`, in CI) cover all five,
+  the clear mutant by an induction over the mutated and the unmutated slice. A new busy-flag check kills 1.1's
+  third top survivor. The bars are met (`doc/verification.rst`,
   Mutants).
 - The 1.1 fault without urgency cannot fail the 1.2 bench: with urgency off the 1.1 merge is 1.0's round robin,
   which meets every rule.
