@@ -240,7 +240,7 @@ in mid-traffic. Release 1.2 takes these cases.
      - minor
      - One derivation of the bound, 7, from the round robin, in the specification (*Completion merge*), with the
        same figure in the plan and the RTL comment.
-     - the merge proof's pass bound
+     - the merge proof's pass bound, and run P2, which proves six passes at most on each lane
    * - M4
      - The specification said that 1.0 meets the bound while one lane alone is ready. That fails when the
        stalled lane holds a record of slice C behind another slice's head: its port does not show C, so the ready

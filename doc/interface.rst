@@ -236,8 +236,11 @@ could take, and then moves the pointer to the station after the one it took. Onc
 until a record of C is taken, because the record keeps waiting and the other lane starts to hold C's records only
 by taking one. A cycle in which L has no space is no pass. Each pass moves L's pointer past the station taken but
 never past C, so after at most seven passes the pointer is at C. For example, with L's pointer at station 3 and
-stations 3 to 7 and 0 to 2 all busy, a record of slice 2 that L could take is passed over by takes of 3, 4, 5,
-6, 7, 0 and 1, and taken next. A lane transfers its records in the order it took them, so the count is also one of
+a record of slice 2 that L could take, L can take at most stations 3, 4, 5, 6, 7, 0 and 1 before it comes to 2.
+Seven passes are not reached, though. The merge proof shows that neither lane passes over a slice a seventh time,
+while a search reaches six on each lane. We read the cause from the traces: to keep the other lane from taking C
+all that time, that lane must hold records of a station that L then cannot take. Six is therefore the exact figure of this merge, and 7 the bound that
+the rule states. A lane transfers its records in the order it took them, so the count is also one of
 the lane's own transfers, whatever the host's ready does. A pass is only counted where the lane could take the
 slice: while the other lane holds a record of C, the order rule keeps L from C, and C is being served.
 

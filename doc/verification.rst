@@ -337,6 +337,9 @@ the runs record:
      - bounded search to 24 cycles (ABC ``bmc3``)
      - each lane reaches six passes in cycle 9, so the harness's assumptions leave the pass rules
        something to check
+   * - ``bound_lane0_1_2``, ``bound_lane1_1_2``
+     - ABC ``pdr``, with every rule's assertion as well
+     - proved, 491 s and 497 s: no lane reaches seven passes, so six is exact
    * - ``search_1_1``
      - bounded search to 30 cycles (ABC ``bmc3``)
      - work conservation of lane 0 fails in cycle 10
@@ -344,8 +347,10 @@ the runs record:
      - simulator
      - the 1.1 counterexample replayed: 1.2 keeps every rule, 1.1 breaks work conservation in cycle 10
 
-A proof that times out (600 s a task) or ends undecided fails. Seven passes were not reached in 34 cycles by a
-search that its 50-minute limit stopped, so the bound of 7 may not be tight. The 1.1 merge cannot be proved by induction (its forced pointers
+A proof that times out (600 s a task, 1,500 s for the bound tasks) or ends undecided fails. The bound tasks
+assert what the reach tasks assert, one pass higher, so the reach tasks are the failing input that shows the
+assertion can fail. They take about eight minutes each and run side by side in ``make merge-bound-proof``, which
+``make signoff`` runs and CI leaves out. The 1.1 merge cannot be proved by induction (its forced pointers
 break the pointer invariant), so ``make merge-proof-fault`` runs the bounded search on it and must find a
 failure. On the fixed-pointer fault of the 1.2 bench, ``prove_1_2`` ends with its induction failing on the pointer
 invariant, which the make rule reports as not proved.

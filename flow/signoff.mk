@@ -161,7 +161,7 @@ ifneq ($(ECO_RELEASE),)
 	$(call signoff_step,check_timing_models,$(SIGNOFF_MAKE) $(TIMING_MODELS_TARGET))
 endif
 ifeq ($(RELEASE),1.2)
-	$(call signoff_step,check_merge_proof,$(SIGNOFF_MAKE) merge-proof merge-proof-fault)
+	$(call signoff_step,check_merge_proof,$(SIGNOFF_MAKE) merge-proof && $(SIGNOFF_MAKE) -j2 merge-bound-proof && $(SIGNOFF_MAKE) merge-proof-fault)
 	$(call signoff_step,check_slice_kept,$(SIGNOFF_MAKE) eco2-slice-kept)
 endif
 	$(call signoff_part_result,$(SIGNOFF_CHECK_STEPS))

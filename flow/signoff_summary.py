@@ -241,9 +241,11 @@ def timing_models(log):
     return rows
 
 
-# The merge proof's tasks: the 1.2 and 1.0 proofs, the searches that reach six passes on 1.2, the replay of the
-# 1.1 counterexample on 1.2, and on 1.1 the search that must find a counterexample and the replay that must fail
-MERGE_TASKS = ["prove_1_2", "reach_lane0_1_2", "reach_lane1_1_2", "prove_1_0", "replay_1_2", "search_1_1", "replay_1_1"]
+# The merge proof's tasks: the 1.2 and 1.0 proofs, the searches that reach six passes on 1.2 and the proofs that
+# no lane reaches seven, the replay of the 1.1 counterexample on 1.2, and on 1.1 the search that must find a
+# counterexample and the replay that must fail
+MERGE_TASKS = ["prove_1_2", "reach_lane0_1_2", "reach_lane1_1_2", "bound_lane0_1_2", "bound_lane1_1_2", "prove_1_0",
+               "replay_1_2", "search_1_1", "replay_1_1"]
 
 
 def merge_proof(log):

@@ -5,7 +5,7 @@ FORMAL_BUILD  := build/formal
 MERGE_SBY     := formal/merge/merge.sby
 MERGE_REPLAY  := tests/cases/merge_counterexample_1_1.txt
 
-.PHONY: merge-proof merge-proof-fault
+.PHONY: merge-proof merge-bound-proof merge-bound-lane0 merge-bound-lane1 merge-proof-fault
 
 # One task of the merge proof
 # Arguments: task, and PASS or a pattern of the assertions of which one must fail.
@@ -16,7 +16,7 @@ define merge_task
 	@sby -f -d $(FORMAL_BUILD)/$(1) $(MERGE_SBY) $(1) > $(FORMAL_BUILD)/$(1).log 2>&1; \
 	  done_line=$$(grep -m1 'DONE (' $(FORMAL_BUILD)/$(1).log); \
 	  if [ "$(2)" = PASS ]; then \
-	    if echo "$$done_line" | grep -q 'DONE (PASS'; then echo "PASS merge_proof $(1): $$(grep -m1 'successful proof' $(FORMAL_BUILD)/$(1).log | sed 's/.*summary: //')"; \
+	    if echo "$$done_line" | grep -q 'DONE (PASS'; then echo "PASS merge_proof $(1): $$(grep -m1 -E 'successful proof|returned PASS' $(FORMAL_BUILD)/$(1).log | sed 's/.*summary: //')"; \
 	    else echo "FAIL merge_proof $(1): not proved, $${done_line:-no result}, see $(FORMAL_BUILD)/$(1).log"; exit 1; fi; \
 	  else \
 	    failed=$$(grep -m1 'summary: *failed assertion' $(FORMAL_BUILD)/$(1).log); \
@@ -56,6 +56,16 @@ merge-proof: eco2-sources
 	$(call merge_task,reach_lane1_1_2,reach_passes_lane1)
 	$(call merge_task,prove_1_0,PASS)
 	$(call merge_replay,replay_1_2,build/eco2/src,,REPLAY PASS)
+
+# No lane reaches seven passes on 1.2. PDR takes about eight minutes a lane, so make signoff runs the two lanes
+# side by side, and CI leaves them out.
+merge-bound-proof: merge-bound-lane0 merge-bound-lane1
+
+merge-bound-lane0: eco2-sources
+	$(call merge_task,bound_lane0_1_2,PASS)
+
+merge-bound-lane1: eco2-sources
+	$(call merge_task,bound_lane1_1_2,PASS)
 
 merge-proof-fault: eco-sources
 	$(call merge_task,search_1_1,(work_conservation|pass_bound)_lane[01])

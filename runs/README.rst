@@ -79,6 +79,8 @@ R2      both     release 1.1 after the +27.3      0       +8.6    none      0   
                  signoff, clean clone
 P1      top      merge proof on 1.0,   n/a        n/a     n/a     n/a       n/a       n/a        ``eco2.rst``, 1.0 and 1.2
                  1.1 and 1.2 RTL                                                                 proved, 1.1 fails in cycle 10
+P2      top      merge pass bound on   n/a        n/a     n/a     n/a       n/a       n/a        ``eco2.rst``, no lane reaches
+                 1.2, PDR                                                                        seven passes, six exact
 E7      slice    release 1.2, sign-off +48.1      0       +14.5   none      0         1,854      ``eco2.rst``, failed only frozen
                  whole, record                                                                   and goals (tool)
 E8      top      merge ECO of 1.2,     +27.4      0       +8.9    none      0         7,237      ``eco2.rst``, failed only levels

@@ -103,6 +103,19 @@ the 1.1 merge broke work conservation in cycle 10; the counterexample and its re
 document (*Merge proof*). The 1.1 fault that turns urgency off leaves 1.0's round robin, so no bench may fail it
 in 1.2, and a search of 30 cycles on it broke no rule.
 
+Run P1 reached six passes on each lane and left open whether seven can be reached, since a search of 34 cycles
+found none before its limit. Run P2, ``make -j2 merge-bound-proof`` on the 1.2 RTL of commit 44e724b with the
+two bound tasks that the merge proof now holds, settled it. ABC's ``pdr`` proved on each lane that the pass count
+never reaches seven, with every rule's assertion held as well, in 491 s (lane 0) and 497 s (lane 1)::
+
+    PASS merge_proof bound_lane0_1_2: engine_0 (abc pdr) returned PASS
+    PASS merge_proof bound_lane1_1_2: engine_0 (abc pdr) returned PASS
+
+Six is therefore the exact figure of the 1.2 merge, against the rule's 7 and the specification's 16. A search
+with lane 0's host always ready, lane 1's never, and every station pushed in every cycle gave only four passes on
+slice 0, because lane 1 first takes records that lane 0's pointer then skips. The specification's *Completion
+merge* now says so. The two tasks run in ``make signoff`` and not in CI.
+
 Scan chains
 -----------
 

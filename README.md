@@ -28,7 +28,8 @@ Release 1.2 corrects the completion merge of release 1.1 by a second functional 
   and +8.6), flat +22.4 ps and +9.4 ps (1.1: +19.4 and +8.9).
 - An SBY proof (`make merge-proof`, 72 s) proves the four rules on the 1.2 and 1.0 merges by k-induction, and
   finds the 1.1 merge breaking work conservation in cycle 10; that counterexample is replayed in the simulator
-  as a test. New bench runs `merge_toggle`, `merge_deep` and `merge_held` (cases M1, M2, M4) fail on the 1.1
+  as a test. A further proof (`make merge-bound-proof`, 8 minutes, outside CI) shows that no lane reaches seven
+  passes, and a search reaches six, so six is exact. New bench runs `merge_toggle`, `merge_deep` and `merge_held` (cases M1, M2, M4) fail on the 1.1
   merge and pass on 1.2. The proof runs in CI and in `make signoff`.
 
 **State of sign-off: the 1.2 top is signed off, the 1.2 slice is open on a tool item.** Run R3, `make signoff`
@@ -62,7 +63,7 @@ Figures of release 1.2 from run R3, which equal those of runs E7, E8 and EC3; 1.
 | hold at SS and FF | met | slice +14.5 ps, top +8.9 ps, flat +9.4 ps (all at FF) | sign-off `slack`, check `flat_timing` |
 | ECO: cells moved | 0 at both levels | top 0; slice unchanged, 8 of 8 files equal to 1.1's | sign-off `frozen`, `goals`; check `slice_kept` |
 | ECO: cells added at the top | at most 812, twice the patch's 406 | 442 (1,000 removed) | sign-off `frozen`, `goals` |
-| merge rules | order, conservation, work conservation, at most 7 passes | proved on 1.2 and 1.0; 1.1 breaks work conservation | check `merge_proof` (P1) |
+| merge rules | order, conservation, work conservation, at most 7 passes | proved on 1.2 and 1.0, and at most 6 passes on 1.2; 1.1 breaks work conservation | check `merge_proof` (P1, P2) |
 | merge passes and idle cycles in the bench | at most 7, no idle cycle | at most 6 passes, 0 idle cycles | testbench, merge runs |
 | utilization per slice | 53% | 50.9% | check `utilization` |
 | channels between slices | at most 12 um | 10.26 um | check `utilization` |
@@ -94,7 +95,6 @@ and so do the power and drop figures, which take the specification's 3 mW per re
   (`doc/integration.rst`, Scan).
 - The bench infers a lane's takes from its ports; "certainly waits" rests on the station's depth and the slice's
   refill rate, which the ports do not show (`doc/verification.rst`, Release 1.2).
-- The proof reached six passes; a search of 34 cycles did not reach seven, so the bound of 7 may not be tight.
 - Five mutants survive the bench, none in the merge: at the top the table clear's end test stuck at true for
   `clear_done` in one slice and the capture of `cfg_we` inverted, at the slice bit 21 of `out_rec` cleared
   between records, `out_rec` loaded in every cycle, and the capture of `cfg_addr` inverted. No test at the
@@ -125,7 +125,8 @@ signs off the 1.1 slice (the block that the 1.2 top holds), `oct_slice_eco2` and
 checks on the 1.2 layouts, the merge proof and the slice comparison, and writes the hand-off views of 1.2 and
 their reports into `build/handoff/`. A configuration with rows in `signoff/pending` runs without `--release`.
 `make signoff RELEASE=1.1` and `RELEASE=1.0` sign off the earlier releases. `make merge-proof merge-proof-fault`
-runs the merge proof alone (under two minutes), and `make model` the protocol models (outside CI).
+runs the merge proof alone (under two minutes), `make merge-bound-proof` the proof that six passes are exact (8
+minutes, in `make signoff`, outside CI), and `make model` the protocol models (outside CI).
 
 The specification is in `doc/interface.rst`, the plan with its floorplan and clocking in `doc/plan.rst`, the
 integration notes and the hand-off folder in `doc/integration.rst`, the review findings in `doc/design_review.rst`,
