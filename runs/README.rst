@@ -92,6 +92,14 @@ R3      both     release 1.2, make     +27.4      0       +8.9    none      0   
                  signoff, clean clone                                                            PASS, 1.2 slice OPEN (tool)
 C1      both     CI on a clean clone,  n/a        n/a     n/a     n/a       n/a       n/a        ``eco2.rst``, 17 of 17 steps
                  empty HOME
+R4      both     release 1.1 again,    +27.3      0       +8.6    none      0         7,303      ``eco2.rst``, both SIGNOFF PASS,
+                 make signoff                                                                    SUMMARY PASS
+                 RELEASE=1.1, clean
+                 clone of d439fe5
+R5      both     release 1.0 again,    +38.0      0       +8.7    none      0         7,216      ``eco2.rst``, both SIGNOFF PASS,
+                 make signoff                                                                    SUMMARY PASS
+                 RELEASE=1.0, clean
+                 clone of d439fe5
 ======= ======== ===================== ========== ======= ======= ========= ========= ========== ==============================
 
 The slice runs S2 to S5 used the synthesized netlist of 10,020 cells. Rows M1 and M2 give the top's figures;

@@ -149,6 +149,21 @@ spread 2.3 ps, hold buffers 3.64% and 0.88%, idle power 0.4%, all 32,416 scan fl
 output, and both timing models within 1.9 ps optimistic. CI, ``make ci`` on a fresh clone of the same commit with
 an empty HOME (run C1), passed 17 of 17 steps in 1,178 s.
 
+The earlier releases were signed off again from the 1.2 tree. Runs R4 and R5, ``make signoff RELEASE=1.1`` and
+``make signoff RELEASE=1.0``, each on its own clean clone of commit d439fe5 with an empty build folder, one after
+the other, took 58 and 52 minutes. Each rebuilt its release and gave the figures of its first sign-off::
+
+    R4  signoff oct_slice_eco    SIGNOFF PASS oct_slice_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults PASS
+    R4  signoff oct_top_eco      SIGNOFF PASS oct_top_eco: 32 passed; not applicable: antenna, rebuilt PASS
+    R4  flat_timing func SS      setup WNS 19.4 ps, hold WNS 29.7 ps          PASS
+    R4  flat_timing func FF      setup WNS 223.8 ps, hold WNS 8.9 ps          PASS
+    R4  SUMMARY PASS: 30 items passed
+    R5  signoff oct_slice        SIGNOFF PASS oct_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults PASS
+    R5  signoff oct_top          SIGNOFF PASS oct_top: 31 passed; not applicable: frozen, antenna, rebuilt PASS
+    R5  flat_timing func SS      setup WNS 43.4 ps, hold WNS 30.1 ps          PASS
+    R5  flat_timing func FF      setup WNS 235.6 ps, hold WNS 9.4 ps          PASS
+    R5  SUMMARY PASS: 26 items passed
+
 What failed or stays open
 -------------------------
 

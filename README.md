@@ -50,7 +50,9 @@ files that the top holds. Every project check passed on the 1.2 layouts, the mer
 (`make ci`) passed 17 of 17 steps in 20 minutes on a fresh clone of the same commit with an empty HOME.
 
 Release 1.1 stays signed off (runs R1 and R2, commit 3d9024b, `runs/eco.rst`), and so does release 1.0 (run M2,
-commit 6ba583b, `runs/release.rst`). `make signoff RELEASE=1.1` and `RELEASE=1.0` reproduce them.
+commit 6ba583b, `runs/release.rst`). `make signoff RELEASE=1.1` and `RELEASE=1.0` reproduce them: runs R4 and R5,
+each on a clean clone of commit d439fe5, gave SIGNOFF PASS at both levels and SUMMARY PASS with the figures of
+their first sign-off (`runs/eco2.rst`).
 
 ## Targets and results
 
