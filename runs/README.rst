@@ -100,6 +100,11 @@ R5      both     release 1.0 again,    +38.0      0       +8.7    none      0   
                  make signoff                                                                    SUMMARY PASS
                  RELEASE=1.0, clean
                  clone of d439fe5
+R6      both     release 1.2, make     +27.4      0       +8.9    none      0         7,237      ``eco2.rst``, as R3, with the
+                 signoff, clean clone                                                            bound tasks; 1.2 slice OPEN
+                 of 8ae2f76                                                                      (tool)
+C2      both     CI on a clean clone   n/a        n/a     n/a     n/a       n/a       n/a        ``eco2.rst``, 17 of 17 steps
+                 of 8ae2f76, beside R6
 ======= ======== ===================== ========== ======= ======= ========= ========= ========== ==============================
 
 The slice runs S2 to S5 used the synthesized netlist of 10,020 cells. Rows M1 and M2 give the top's figures;

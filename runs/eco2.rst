@@ -149,6 +149,21 @@ spread 2.3 ps, hold buffers 3.64% and 0.88%, idle power 0.4%, all 32,416 scan fl
 output, and both timing models within 1.9 ps optimistic. CI, ``make ci`` on a fresh clone of the same commit with
 an empty HOME (run C1), passed 17 of 17 steps in 1,178 s.
 
+Run R6 repeated R3 on a clean clone of commit 8ae2f76, which adds the merge proof's bound tasks and the clear
+mutant's equivalence, with an empty build folder. It took 79 minutes (build 249 s, sign-off runs 2,904 s, checks
+1,558 s), and CI ran beside it for the first 21. Its top DEF equals R3's byte for byte, every figure equals R3's,
+and the summary holds two more items, the bound tasks::
+
+    merge_proof bound_lane0_1_2 engine_0 (abc pdr) returned PASS             PASS
+    merge_proof bound_lane1_1_2 engine_0 (abc pdr) returned PASS             PASS
+    slice_kept               8 of 8 files equal to 1.1's                  PASS
+    handoff reports          19 of 19                                     PASS
+    SUMMARY FAIL: 1 of 41 items and 0 steps failed or did not run
+
+The failing item is again ``oct_slice_eco2``, SIGNOFF OPEN on its frozen check and goals. Run C2, ``make ci`` on
+a fresh clone of the same commit with an empty HOME, passed 17 of 17 steps in 1,270 s beside R6, the mutant
+proofs in 104 s.
+
 The earlier releases were signed off again from the 1.2 tree. Runs R4 and R5, ``make signoff RELEASE=1.1`` and
 ``make signoff RELEASE=1.0``, each on its own clean clone of commit d439fe5 with an empty build folder, one after
 the other, took 58 and 52 minutes. Each rebuilt its release and gave the figures of its first sign-off::

@@ -8,7 +8,7 @@ register-file macros (32 in all).
 
 ![Routed top level of release 1.2: eight slices beside the spine](doc/images/oct_top_eco2_routed.png)
 
-The picture is the routed top of release 1.2 (the build of runs E8 and R3), drawn by `make eco2-top-image`;
+The picture is the routed top of release 1.2 (the build of runs E8, R3 and R6), drawn by `make eco2-top-image`;
 release 1.1's is `doc/images/oct_top_eco_routed.png`, 1.0's `doc/images/oct_top_routed.png`, and the slice alone
 is in `doc/images/oct_slice_routed.png`.
 
@@ -32,13 +32,14 @@ Release 1.2 corrects the completion merge of release 1.1 by a second functional 
   passes, and a search reaches six, so six is exact. New bench runs `merge_toggle`, `merge_deep` and `merge_held` (cases M1, M2, M4) fail on the 1.1
   merge and pass on 1.2. The proof runs in CI and in `make signoff`.
 
-**State of sign-off: the 1.2 top is signed off, the 1.2 slice is open on a tool item.** Run R3, `make signoff`
-from a clean clone of commit 4799899 with an empty build folder (69 minutes on 15 cores), gave
+**State of sign-off: the 1.2 top is signed off, the 1.2 slice is open on a tool item.** Run R6, `make signoff`
+from a clean clone of commit 8ae2f76 with an empty build folder (79 minutes on 15 cores, the first 21 of them
+beside a CI run), gave
 
     SIGNOFF PASS oct_slice_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
     SIGNOFF OPEN oct_slice_eco2 (not signed off): 28 passed; open: frozen, goals; not applicable: antenna, rebuilt, levels, faults
     SIGNOFF PASS oct_top_eco2: 32 passed; not applicable: antenna, rebuilt
-    SUMMARY FAIL: 1 of 39 items and 0 steps failed or did not run
+    SUMMARY FAIL: 1 of 41 items and 0 steps failed or did not run
 
 The top passed with `--release`, its frozen check 24 of 24, its goals 6 of 6 and its record 21 of 21. The one
 failing item of the summary is `oct_slice_eco2`: sign-off's frozen check stops with "frozen.start is the final
@@ -46,8 +47,10 @@ layout itself", because 1.2 ships the 1.1 slice's own files, so the slice's froz
 `cells_moved` and `cells_added` are open as tool items in `signoff/pending`, and that configuration runs without
 `--release`. `make eco2-slice-kept` stands in and finds all 8 slice files of the 1.2 configurations equal to
 1.1's. The top's `levels` check reads the 1.1 slice's run (`oct_slice_eco` above), which signs off exactly the
-files that the top holds. Every project check passed on the 1.2 layouts, the merge proof included, and CI
-(`make ci`) passed 17 of 17 steps in 20 minutes on a fresh clone of the same commit with an empty HOME.
+files that the top holds. Every project check passed on the 1.2 layouts, the merge proof and its bound tasks
+included, with the figures of run R3 (commit 4799899). CI (`make ci`, run C2) passed 17 of 17 steps in 21
+minutes on a fresh clone of the same commit with an empty HOME, beside run R6. The sign-off command refused the
+slice's frozen check again in this session with the same message.
 
 Release 1.1 stays signed off (runs R1 and R2, commit 3d9024b, `runs/eco.rst`), and so does release 1.0 (run M2,
 commit 6ba583b, `runs/release.rst`). `make signoff RELEASE=1.1` and `RELEASE=1.0` reproduce them: runs R4 and R5,
@@ -56,7 +59,7 @@ their first sign-off (`runs/eco2.rst`).
 
 ## Targets and results
 
-Figures of release 1.2 from run R3, which equal those of runs E7, E8 and EC3; 1.1's are in `runs/eco.rst` and 1.0's in `runs/release.rst`.
+Figures of release 1.2 from runs R3 and R6, which equal those of runs E7, E8 and EC3; 1.1's are in `runs/eco.rst` and 1.0's in `runs/release.rst`.
 "Sign-off" marks a figure of the sign-off command, "check" one of the project's scripts in `checks/`.
 
 | target | specification | measured (1.2) | source |
@@ -101,9 +104,9 @@ and so do the power and drop figures, which take the specification's 3 mW per re
   `clear_done` in one slice and the capture of `cfg_we` inverted, at the slice bit 21 of `out_rec` cleared
   between records, `out_rec` loaded in every cycle, and the capture of `cfg_addr` inverted. No test at the
   ports can show them. Proofs in the context that hides them (`make mutant-proofs`, in CI) cover all five,
-  the clear mutant by an induction over the mutated and the unmutated slice. A new busy-flag check kills 1.1's
-  third top survivor. The bars are met (`doc/verification.rst`,
-  Mutants).
+  the clear mutant by an induction over the mutated and the unmutated slice, which takes the slice's idle
+  window from lemmas proved on each slice alone and starts the stages left out of the pair equal. A new
+  busy-flag check kills 1.1's third top survivor. The bars are met (`doc/verification.rst`, Mutants).
 - The 1.1 fault without urgency cannot fail the 1.2 bench: with urgency off the 1.1 merge is 1.0's round robin,
   which meets every rule.
 - The top's drop keeps only 0.09% of its 2% share, at the slice supply pins in the middle of the die; the
@@ -119,8 +122,8 @@ and so do the power and drop figures, which take the specification's 3 mW per re
 
 The test command, which CI runs, is `make ci`. It judges release 1.2's function whole (lock, design, bench,
 coverage and mutants of `oct_slice_eco2` and `oct_top_eco2`, the merge proof and the mutant proofs), the lock and
-design of the 1.1 configurations, and the lock, design and bench of 1.0, beside the layout steps up to placement. The 1.1 run took
-20 minutes on 15 cores with CI_JOBS=6.
+design of the 1.1 configurations, and the lock, design and bench of 1.0, beside the layout steps up to placement. Run C1 took
+20 minutes on 15 cores with CI_JOBS=6, and run C2 21 minutes beside a whole `make signoff`.
 
 `make signoff` builds release 1.0 from the committed files into `build/`, applies the 1.1 ECOs and the 1.2 ECO,
 signs off the 1.1 slice (the block that the 1.2 top holds), `oct_slice_eco2` and `oct_top_eco2`, runs the project
