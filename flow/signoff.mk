@@ -98,19 +98,15 @@ $(TOP_BUMPS): $(TOP_LAYOUT_DIR)/pdn.odb FORCE
 
 # Sign-off runs
 # One level after the other, never side by side, since a whole run of the top takes most of the machine's
-# memory. The top's run waits for its bump file, which must match the layout. The 1.2 top holds the 1.1
-# slice, whose own run comes first.
+# memory. The top's run waits for its bump file, which must match the layout.
 SLICE_NAME := $(word 1,$(SIGNOFF_NAMES))
 TOP_NAME   := $(word 2,$(SIGNOFF_NAMES))
 
 signoff-runs:
-ifeq ($(RELEASE),1.2)
-	$(call signoff_step,signoff_oct_slice_eco,signoff run signoff/oct_slice_eco.toml $(call signoff_flags,oct_slice_eco) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/oct_slice_eco,$(HANDOFF_REPORTS)/signoff_oct_slice_eco.txt)
-endif
 	$(call signoff_step,signoff_$(SLICE_NAME),signoff run signoff/$(SLICE_NAME).toml $(call signoff_flags,$(SLICE_NAME)) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/$(SLICE_NAME),$(HANDOFF_REPORTS)/signoff_$(SLICE_NAME).txt)
 	$(call signoff_step,top_bumps,$(SIGNOFF_MAKE) $(TOP_BUMPS),,stop)
 	$(call signoff_step,signoff_$(TOP_NAME),signoff run signoff/$(TOP_NAME).toml $(call signoff_flags,$(TOP_NAME)) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/$(TOP_NAME),$(HANDOFF_REPORTS)/signoff_$(TOP_NAME).txt)
-	$(call signoff_part_result,$(if $(filter 1.2,$(RELEASE)),signoff_oct_slice_eco) signoff_$(SLICE_NAME) top_bumps signoff_$(TOP_NAME))
+	$(call signoff_part_result,signoff_$(SLICE_NAME) top_bumps signoff_$(TOP_NAME))
 
 # Project checks
 # Every check reads the final layouts and netlists of both levels, those of the ECOs in releases 1.1 and 1.2.

@@ -18,7 +18,7 @@ RELEASES = {
     "1.0": {"names": ["oct_slice", "oct_top"], "build": BUILD_STEPS, "checks": CHECK_STEPS},
     "1.1": {"names": ["oct_slice_eco", "oct_top_eco"], "build": BUILD_STEPS + ECO_BUILD_STEPS,
             "checks": ["handoff_views"] + CHECK_STEPS + ["check_timing_models"]},
-    "1.2": {"names": ["oct_slice_eco2", "oct_top_eco2"], "blocks": ["oct_slice_eco"],
+    "1.2": {"names": ["oct_slice_eco2", "oct_top_eco2"],
             "build": BUILD_STEPS + ECO_BUILD_STEPS + ECO2_BUILD_STEPS,
             "checks": ["handoff_views"] + CHECK_STEPS + ["check_timing_models", "check_merge_proof", "check_slice_kept"]},
 }
@@ -30,11 +30,10 @@ CLOCK_SESSIONS = [(mode, corner) for mode in ("func", "shift") for corner in ("S
 
 def release_steps(release):
     names = RELEASES[release]["names"]
-    blocks = RELEASES[release].get("blocks", [])
-    runs = [f"signoff_{name}" for name in blocks] + [f"signoff_{names[0]}", "top_bumps", f"signoff_{names[1]}"]
+    runs = [f"signoff_{names[0]}", "top_bumps", f"signoff_{names[1]}"]
     parts = [("build", RELEASES[release]["build"]), ("sign-off runs", runs), ("checks", RELEASES[release]["checks"]),
              ("reports", REPORT_STEPS)]
-    reports = ([f"signoff_{name}.txt" for name in blocks + names] + ["tap_arrival.rpt", "idle_power.rpt"]
+    reports = ([f"signoff_{name}.txt" for name in names] + ["tap_arrival.rpt", "idle_power.rpt"]
                + [f"flat_{mode}_{corner.lower()}.rpt" for mode, corner in FLAT_SESSIONS]
                + [f"clock_tree_{mode}_{corner.lower()}.rpt" for mode, corner in CLOCK_SESSIONS])
     if release in ("1.1", "1.2"):

@@ -47,11 +47,13 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
 # ECO targets
-# Release 1.2 leaves the slice as 1.1 routed it: no cell may move or be added.
+# The slice is the 1.0 slice with the 1.1 ECO, so the targets are that ECO's: every cell of 1.0 keeps its
+# place, and the patch needs 61 cells (60 gates and the new register) and no buffer, with fill not counted,
+# so twice that bounds what may be added.
 [[goal]]
 figure = "cells_moved"
 max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 0
+max = 122

@@ -18,9 +18,7 @@ sdc = ["constraints/oct_top/shift.sdc"]
 name = "oct_slice"
 lef = "build/eco/oct_slice/views/oct_slice.lef"
 gds = "build/eco/oct_slice/final/oct_slice.gds"
-# The slice is the 1.1 slice, file for file, so its level is judged by the 1.1 slice's own run, which make
-# signoff runs before the top. The 1.2 slice configuration stays open on its frozen check alone.
-report = "build/signoff/oct_slice_eco/report.json"
+report = "build/signoff/oct_slice_eco2/report.json"
 lib = { slow = "build/eco/oct_slice/views/oct_slice_ss.lib", fast = "build/eco/oct_slice/views/oct_slice_ff.lib", typical = "build/eco/oct_slice/views/oct_slice_tt.lib" }
 
 [[macro]]

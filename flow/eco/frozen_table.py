@@ -70,9 +70,13 @@ def slice_table(args, out):
     out.write("  # gates of the old read-data cone of cfg_rdata[2], which nothing reads after the change\n")
     out.write(names(removed_gates))
     out.write("]\n")
-    out.write('reason = "The ECO adds the DROP_SEEN register and its cone, and the register is a new sink on '
-              'the nearest leaf of the clock tree. It removes the dead gates of the old cone of cfg_rdata[2]. '
-              'Every other cell keeps its place, and the tree keeps its cells and its other sinks."\n')
+    reason = ("The ECO adds the DROP_SEEN register and its cone, and the register is a new sink on the nearest "
+              "leaf of the clock tree. It removes the dead gates of the old cone of cfg_rdata[2]. Every other cell "
+              "keeps its place, and the tree keeps its cells and its other sinks.")
+    if args.level == "slice_release":
+        reason = ("Release 1.2 leaves the slice as the 1.1 ECO made it, so the table is the 1.1 ECO's, started "
+                  "from the routed 1.0 slice. " + reason)
+    out.write(f'reason = "{reason}"\n')
 
 
 # At the top, the nets that are gone or new, and those whose connections or wires changed, are found by
@@ -168,13 +172,6 @@ def top_table(args, out):
               'other cell, net and wire is as in 1.0."\n')
 
 
-def slice_keep_table(args, out):
-    out.write('keep = ["ports", "netlist", "placement", "base_layers", "clock_tree", "pins", "pin_order", "outline"]\n')
-    out.write("layers = [" + ", ".join(f'"{layer}"' for layer in SLICE_LAYERS) + "]\n")
-    out.write('reason = "Release 1.2 changes only the top, so the slice is the routed 1.1 slice: every cell, net, '
-              'wire, pin and the clock tree are kept, with no exception."\n')
-
-
 def top_merge_table(args, out):
     added = []
     removed = []
@@ -243,13 +240,12 @@ def top_merge_table(args, out):
 
 
 LAYERS = [f"M{index}" for index in range(1, 10)] + [f"V{index}" for index in range(1, 9)]
-SLICE_LAYERS = [f"M{index}" for index in range(1, 6)] + [f"V{index}" for index in range(1, 5)]
 
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--level", choices=["slice", "top", "slice_keep", "top_merge"], required=True)
-    parser.add_argument("--changes", help="the ECO's change report, for a table with exceptions")
+    parser.add_argument("--level", choices=["slice", "slice_release", "top", "top_merge"], required=True)
+    parser.add_argument("--changes", required=True, help="the ECO's change report")
     parser.add_argument("--start", required=True)
     parser.add_argument("--final", help="final DEF, for the top")
     parser.add_argument("--out", required=True)
@@ -257,18 +253,12 @@ def main():
     args = parser.parse_args()
     if args.level in ("top", "top_merge") and not args.final:
         fail("the top's table needs --final")
-    if args.level != "slice_keep" and not args.changes:
-        fail(f"the {args.level} table needs --changes")
-    tables = {"slice": slice_table, "top": top_table, "slice_keep": slice_keep_table, "top_merge": top_merge_table}
+    tables = {"slice": slice_table, "slice_release": slice_table, "top": top_table, "top_merge": top_merge_table}
 
     with open(args.out, "w") as out:
         level = args.level.split("_")[0]
-        if args.changes:
-            out.write(f"# Frozen table of the {level} ECO, written by flow/eco/frozen_table.py from\n")
-            out.write(f"# {args.changes}; make {args.target} writes it again and says when it changed.\n")
-        else:
-            out.write(f"# Frozen table of the {level}, written by flow/eco/frozen_table.py; make {args.target} writes\n")
-            out.write("# it again and says when it changed.\n")
+        out.write(f"# Frozen table of the {level} ECO, written by flow/eco/frozen_table.py from\n")
+        out.write(f"# {args.changes}; make {args.target} writes it again and says when it changed.\n")
         out.write("[frozen]\n")
         out.write(f'start = "{args.start}"\n')
         tables[args.level](args, out)

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
-# Stand-in for the slice's frozen check in release 1.2: the files that the 1.2 configurations name for the
-# slice must equal those of the 1.1 configurations byte for byte
+# Release 1.2 changes no slice file: the files that the 1.2 configurations name for the slice must equal
+# those of the 1.1 configurations byte for byte
 import argparse
 import hashlib
 import sys
@@ -42,8 +42,7 @@ def main():
     old, new = (load(path) for path in arguments.slice)
     for key, path in sorted(old.get("files", {}).items()):
         pairs.append((f"slice {key}", path, new.get("files", {}).get(key)))
-    start = new.get("frozen", {}).get("start")
-    pairs.append(("slice frozen start", old.get("files", {}).get("def"), start))
+    pairs.append(("slice frozen start", old.get("frozen", {}).get("start"), new.get("frozen", {}).get("start")))
     old_top, new_top = (slice_macro(load(path)) for path in arguments.top)
     if old_top is None or new_top is None:
         sys.exit("FAIL slice_kept: a top configuration has no single oct_slice macro")
