@@ -10,6 +10,7 @@ include flow/views.mk
 include model/model.mk
 include checks/checks.mk
 include flow/signoff.mk
+include checks/release.mk
 include flow/eco/eco.mk
 include flow/eco/eco2.mk
 include formal/formal.mk

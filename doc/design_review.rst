@@ -256,3 +256,72 @@ in mid-traffic. Release 1.2 takes these cases.
      - minor
      - One definition of *holds*, stated once in the table of terms.
      - the merge proof, which uses that definition
+
+Review of the 1.2 GHz speed grade plan
+--------------------------------------
+
+The plan's section on release 2.0 was reviewed against the requirements, the locked limits of 2.0 and 1.x and the
+released design's figures, by a reviewer who had no part in it, who recomputed its budgets and worked cases
+through it. The review found sound: the slice loop's budget (about +12 ps in RVT once its hold cell is off the long
+branch), the rounding of the scaled port budgets, the 833 ps bound on crossings, the scaling of the register
+files' power, the scan arithmetic, and the stitching of top flops into the slice chains. The plan and the limits
+were corrected as below. Where the covering run has not been made yet, the entry says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 26 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - The plan let 1.x be rebuilt from its release commits. Every sign-off run compares the one current lock, and
+       the 1.2 commit lacks the 2.0 limits files (the 1.0 and 1.1 commits also lack the 1.2 bench patch), so no
+       release commit can pass sign-off again. Meanwhile the grid, flavours, stitching and placement of 2.0
+       would land in the 1.0 per-block scripts that ``make signoff`` rebuilds 1.0 from, and the bump file would
+       be rewritten from whichever grid was built last.
+     - serious
+     - 2.0 has its own per-block flow files, settings and bump file on the common flow library, and the 1.x
+       per-block scripts stay as they are. The sha256 of each 1.x final netlist and DEF is recorded
+       (``flow/release_digests/``, from the clean builds of runs R5, R4 and R6) and compared for each release.
+     - ``make check-release-digests RELEASE=1.0``, ``1.1`` and ``1.2``: 4 of 4 files equal on the build of
+       1.2; ``make check-release-digests-fault`` rejects a DEF with one byte changed, a record with one digest
+       changed, a missing DEF and a release with no record. ``make signoff RELEASE=1.2``, ``1.1`` and ``1.0``
+       after 2.0 lands: planned
+   * - G2
+     - The plan redesigned the M8 and M9 straps for the 2.0 current. The M9 straps are the block's supply pins
+       (1.5 um, one per net every 5 um), where a 1.x chip lands four feed points per strap under each bump, and
+       another pitch or offset lands a bump on the other net or in a gap. The top's drop would reach about 2.16%
+       of its 2% share.
+     - serious
+     - M9 strap centres, pitch and net order stay. The drop is recovered below M9. The gaps between the M9
+       straps are 1.0 um, already the kit's spacing for wide M9, so no M9 strap can widen into them, and the
+       recovery is in the via stacks and M8.
+     - ``make check-top-abstract`` (the 2.0 top's abstract against 1.2's: signal pins, outline, routing
+       obstructions, M9 straps), which rejects a copy with one strap moved by 0.08 um, one widened by 0.2 um and
+       one pin moved (``make check-top-abstract-fault``); on the 2.0 abstract, and sign-off ``ir`` on
+       ``oct_top_1200``: planned
+   * - G3
+     - The completion budget was scaled whole, to 416 ps. Its 90 ps above the parsers' budget is wire across the
+       chip, which a 1.x floorplan keeps in picoseconds, so the chip needs 426 ps. At 426 ps the ready cone has
+       379 ps against the 418 ps that it uses in 1.2, a miss of about 40 ps, not 18.
+     - serious
+     - ``cmpl*`` locked at 426 ps. The ready cone is planned for a 40 ps miss from the first layout, with the
+       output queue registers placed at the north pins and faster cells on the cone.
+     - placed timing at SS of the first 2.0 top within 5% of the period, and sign-off ``slack`` and ``sdc`` on
+       ``oct_top_1200``: planned
+   * - G4
+     - The top's planned cells were raised to 56,000. The ``size`` check allows 1.5 times that, 84,000, against
+       28,084 synthesized, and the planned total passes the requirements' 191,000. Flavour swaps and repair add
+       no synthesized cells.
+     - minor
+     - The top's planned cells stay 30,000, as in 1.x, in its locked limits.
+     - sign-off ``size`` on ``oct_top_1200``: planned
+   * - G5
+     - The plan allowed an RTL patch within the 16-cycle bound, but the locked testbench fails any head latency
+       other than exactly 12 cycles after acceptance, so a patch that adds a stage fails the testbench.
+     - minor
+     - An RTL patch adds no pipeline stage.
+     - the locked testbench's ``latency`` run on the 2.0 netlists: planned

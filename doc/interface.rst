@@ -17,7 +17,7 @@ fall at any time and does not wait for valid.
 =================== ===== ======= ==========================================================================
 port                dir   width   description
 =================== ===== ======= ==========================================================================
-``core_clk``        in    1       core clock, 1.06 GHz (943 ps)
+``core_clk``        in    1       core clock, 943 ps in releases 1.0 to 1.2, 833 ps in release 2.0
 ``core_rst_n``      in    1       core reset, active low, asynchronous assertion
 ``desc0_valid``     in    1       descriptor lane 0 valid
 ``desc0_data``      in    128     descriptor lane 0 data
@@ -46,6 +46,70 @@ port                dir   width   description
 
 The descriptor lanes, the clock and the scan ports are on the south edge of the die. The release lanes and the
 register port are on the north edge.
+
+Port timing
+-----------
+
+The block comes in two speed grades with the same ports, pins and function: releases 1.0 to 1.2 for a core clock
+of 943 ps (1.06 GHz), and release 2.0 for 833 ps (1.2 GHz). Each budget below is the share of the period that the
+chip may use outside the block, counted from the mean clock arrival at the block's own port registers on the
+rising edge of the port's clock. An input budget is how late after that edge an input may arrive, and an output
+budget how much of the period before the next edge the chip needs after an output. Every top port also has a minimum
+delay of 0 ps against the same reference. The block therefore meets hold for inputs that change no earlier than
+that arrival, and promises no more for its outputs. Inputs are taken as driven by a ``BUFx4_ASAP7_75t_R``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 15 15 10 20
+
+   * - ports
+     - clock
+     - 1.x, 943 ps: input / output (ps)
+     - 2.0, 833 ps: input / output (ps)
+     - output load (fF)
+     - shift mode, both grades (ps)
+   * - ``desc*_valid``, ``desc*_data``, ``desc*_ready``
+     - ``core_clk``
+     - 380 / 380
+     - 336 / 336
+     - 4
+     - 4,000
+   * - ``cmpl*_valid``, ``cmpl*_data``, ``cmpl*_ready``
+     - ``core_clk``
+     - 470 / 470
+     - 426 / 426
+     - 10
+     - 4,000
+   * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``, ``reg_ack``, ``reg_rdata``
+     - ``reg_clk``
+     - 5,000 / 5,000
+     - 5,000 / 5,000
+     - 4
+     - 5,000
+   * - ``scan_en``, ``scan_in[34:0]``, ``scan_out[34:0]``
+     - ``core_clk``
+     - 380 / 380
+     - 336 / 336
+     - 4
+     - 4,000
+   * - ``scan_in[35]``, ``scan_out[35]``
+     - ``reg_clk``
+     - 5,000 / 5,000
+     - 5,000 / 5,000
+     - 4
+     - 4,000
+   * - ``core_rst_n``, ``reg_rst_n``
+     - none
+     - at most 943 from the pin
+     - at most 833 from the pin
+     -
+     - as in functional mode
+
+``reg_clk`` is 10 ns in both grades, and shift mode runs every clock at 10 ns with ``scan_en`` high. In functional
+mode ``scan_en`` is held low and the scan data ports keep only their hold checks. The resets are asserted
+asynchronously, so they have no hold check. The completion budget is the descriptor budget plus 90 ps of wire
+across the chip, which does not scale with the clock, so a chip floorplan built for 1.x keeps its route to the
+queue engine with a 2.0 block.
 
 Descriptor
 ----------

@@ -378,3 +378,253 @@ port            dir   width  protocol
 
 The spine forms the full record as ``{out_rec[92:6], out_rec[5:0], slice}``, so that ``domain[2:0]`` is the slice
 index. Scan ports stand in the RTL with ``scan_out`` tied low. The chains are inserted and stitched in the layout.
+
+Release 2.0: the 1.2 GHz speed grade
+------------------------------------
+
+Release 2.0 is a faster speed grade of the same block. It takes the sources of release 1.2 (the 1.0 RTL with the
+drop-flag and merge patches) and implements them afresh for a core clock of 1.2 GHz (833 ps). The function, the
+testbench and the port list are those of 1.2, and the block is a drop-in for 1.x: a chip floorplan built around a
+1.x block takes a 2.0 block without change. What is new is the implementation: synthesis and repair at the new
+period with several threshold-voltage flavours, the placement of the critical logic, the power grid below M9 and
+scan chains balanced across the two levels. Each level has its own sign-off configuration, ``oct_slice_1200`` and
+``oct_top_1200``, and the modules keep their names. Releases 1.0 to 1.2 keep their own flow files and stay
+buildable from the same tree.
+
+What stays as in 1.x
+~~~~~~~~~~~~~~~~~~~~
+
+These are fixed by the drop-in, or by the specification's limits, which 2.0 keeps:
+
+- the die outline (249.372 x 300.780 um), the slice outline (93.636 x 63.180 um), the slice positions and
+  channels, and the register files' positions inside the slice
+- every top signal pin with its layer and rectangle, and every slice pin
+- the M9 supply straps (below) and the bump array that the mesh is fed from
+- the clock structure: the nine root gates, the always-on buffer, the H-tree to the eight taps and the trees
+  below the gates, with the same targets of 595 ps insertion, 100 ps skew and 10 ps between taps
+- ``reg_clk`` at 10 ns, and shift mode at 10 ns on every clock
+- setup uncertainty 28 ps, hold uncertainty 8 ps and 5% OCV, with the register files' 10% derate
+- the latency of 12 cycles after acceptance for an uncontended head message, 14 after the spine has slept,
+  because no pipeline stage is added (an RTL change is made only where no cell, placement or wiring fix closes
+  a path, as a patch after those of 1.2, and must keep the stage count)
+- the static drop shares of 2% at the top and 1% in each slice, at most 28% SLVT cells per level, hold buffers
+  under 10% of the standard-cell area per level, 53% utilization per slice and channels of 12 um at most
+- the planned sizes of 20,000 cells per slice and 30,000 at the top
+
+Port budgets at 833 ps
+~~~~~~~~~~~~~~~~~~~~~~
+
+The receive parsers and the queue engine run on the same core clock as the block, so the logic that they
+spend outside it scales with the period. The descriptor budget of 380 ps (parsers adjacent) is all logic and
+becomes 380 x 833 / 943 = 336 ps. The completion budget of 470 ps is the parsers' 380 ps plus 90 ps of wire
+across the chip to the queue engine. A chip floorplan built for 1.x keeps that wire, and with it the 90 ps, so
+only the logic share scales: 336 + 90 = 426 ps. The ready of each lane carries the lane's budget, in the other
+direction. The register port is on its own 10 ns clock and keeps 5 ns. Crossings and asynchronous inputs stay
+bounded to one core period, now 833 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 16 17 17
+
+   * - interface
+     - budget, 1.x (ps)
+     - budget, 2.0 (ps)
+     - left inside, 1.x (ps)
+     - left inside, 2.0 (ps)
+   * - descriptor lanes and ``desc*_ready``
+     - 380
+     - 336
+     - 563
+     - 497
+   * - completion lanes and ``cmpl*_ready``
+     - 470
+     - 426
+     - 473
+     - 407
+   * - slice pins, in all eight positions
+     - 400
+     - 353
+     - 543
+     - 480
+   * - register port, on ``reg_clk``
+     - 5,000
+     - 5,000
+     - 5,000
+     - 5,000
+   * - crossings and asynchronous inputs
+     - 943
+     - 833
+     -
+     -
+
+A block that meets the 2.0 budgets also meets those of 1.x, because at 943 ps the chip's share is larger and so
+is the time left inside: 563 ps against the 497 ps that 2.0 is built for, and 473 ps against 407 ps. The slice
+pins keep their 1.x share of the period, since both ends of every boundary path are registers, a spine station
+and the slice's port register: 400 ps of 943 becomes 353 ps of 833. Their minimum delays cover the offset between
+clock branches, which does not scale, and stay at 20 ps before and 50 ps after the mean clock arrival.
+
+Slice loop
+~~~~~~~~~~
+
+The scoreboard read-modify-write stays one cycle. Its budget at 833 ps:
+
+================================================= ========== ==========
+item                                              1.x (ps)   2.0 (ps)
+================================================= ========== ==========
+period                                            943        833
+setup uncertainty                                 -28        -28
+macro read data, 218 ps with 10% derate           -240       -240
+macro setup at the write, 50 ps with 10% derate   -55        -55
+left for logic and wire                           620        510
+================================================= ========== ==========
+
+With the 5% on-chip derate, about 485 ps of nominal logic fit, against 590 ps at 943 ps. The slice's worst path
+in 1.0 runs from the read port of ``u_score`` through the scoreboard update to its write data, and ends on a
+78.9 ps hold cell in front of the register file's write-data pin, at +43.4 ps (flat timing, runs M2 and R5).
+At 833 ps the same path would miss by 110 - 43.4 = 66.6 ps. Its logic alone would reach about +12 ps in RVT
+cells, so the hold cell is what breaks it. The hold delay that the register file's 50 ps hold time asks for
+therefore moves off the shared endpoint, onto the short branches that need it, and the update cone gets LVT
+cells. SLVT goes only where LVT leaves a miss. Clock skew cannot help here, since the loop launches and captures
+at the same macro.
+
+Ready cone at the top
+~~~~~~~~~~~~~~~~~~~~~
+
+The top's worst paths in 1.2 start at ``cmpl0_ready`` and ``cmpl1_ready`` and end at the output queues' backlog
+and head registers, at +27.4 ps (run R6). With the 470 ps budget and 28 ps of uncertainty that cone uses
+943 - 470 - 28 - 27.4 = 418 ps. At 833 ps, with 426 ps of budget, it has 833 - 426 - 28 = 379 ps, a miss of
+about 39 ps as built. The worst of these paths spends 325 ps from the pin to the register's data input, 136 ps
+of it in four buffers that carry the ready across the spine, and 9 of its 12 cells are already LVT. Faster cells
+alone will therefore not close it. We plan for it from the first layout: the output queue registers are placed
+at the north pins next to ``cmpl*_ready``, which takes most of the buffered wire off the cone, and the remaining
+cells are swapped to faster flavours. The descriptor lanes to the farthest slice keep their stations, so their
+budget is spent only at the south edge, as in 1.x.
+
+Hold
+~~~~
+
+Hold does not scale with the period. The uncertainty stays 8 ps, and the boundary budget stays as in 1.x: each
+slice meets hold for inputs that change 20 ps before its mean clock arrival and keeps its outputs steady for
+50 ps after it, the same in all eight positions, and the top repairs only what flat timing still shows. LVT and
+SLVT cells make short paths faster, so more of them need padding at FF. Hold is repaired at FF with the 8 ps
+uncertainty included, with RVT hold buffers only. In 1.2 the hold buffers took 3.64% of the slice's and 0.88%
+of the top's standard-cell area against the limit of 10% (run R6), and flat hold at FF was +9.4 ps. The 2.0
+figures are planned to stay within the same limits and have not been measured yet.
+
+Power and drop
+~~~~~~~~~~~~~~
+
+Dynamic power rises with the clock by 943 / 833 = 1.132. The specification's 3 mW per register file becomes
+3.4 mW in the power and drop analyses (3 x 943 / 833 = 3.40). The top's power over the workload test was
+150.7 mW in 1.2 (run R6), so 2.0 is planned at about 171 mW before the extra leakage of its LVT and SLVT cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 25 15
+
+   * - figure
+     - 1.x, measured
+     - 2.0, scaled
+     - limit
+   * - static drop, top, ``VDD``
+     - 1.91% (runs M2, E6)
+     - about 2.16%
+     - 2%
+   * - static drop, slice, ``VDD``
+     - 0.51% (run M2)
+     - about 0.58%
+     - 1%
+   * - power over the workload test
+     - 150.7 mW (run R6)
+     - about 171 mW, planned
+     -
+   * - standard-cell power, ports idle / workload
+     - 0.4% (run M2)
+     - planned
+     - 15%
+
+The slice keeps its grid and stays within its share. The top would pass its share by 0.16%, so the resistance
+from the feed points to the slices' supply pins must fall by at least 1 - 2.00 / 2.16 = 7.4%, and by more to
+leave a margin. The grid below M9 provides it (next section). Leakage rises with LVT, and the idle power of the
+standard cells is measured again on the 2.0 layout. Its figure is planned.
+
+Threshold-voltage flavours
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Synthesis maps the RTL to RVT cells only, at 833 ps with the SS libraries, so that the netlist sets no flavour
+that the layout has not asked for. Repair after placement, after the clock tree and after routing may swap a cell
+to LVT, and to SLVT only where LVT leaves a miss. Every flavour that repair may use is read at SS, TT and FF in
+the flow, as sign-off reads them, so that setup is repaired at SS and hold at FF on the same cells that sign-off
+times.
+
+========================================= ====================================================================
+cells                                     flavour
+========================================= ====================================================================
+logic from synthesis                      RVT
+repair on setup                           LVT, SLVT only where LVT leaves a miss, at most 28% of cells per level
+hold buffers                              RVT
+clock tree (H-tree, trees below gates)    LVT, as in 1.x
+========================================= ====================================================================
+
+1.2 already used LVT where its repair asked for it: 1,391 of the slice's 12,358 cells and 5,350 of the top's
+52,879, with no SLVT (run R6).
+
+Power grid below M9
+~~~~~~~~~~~~~~~~~~~
+
+The M9 straps are the block's supply pins, where a 1.x chip lands its bumps with four feed points on each strap
+under each pad. They stay exactly as in 1.x: 47 ``VDD`` and 48 ``VSS`` straps, 1.5 um wide, running the full
+height of the die, one of each net every 5 um with the nets 2.5 um apart, ``VSS`` first from the west edge
+(centre x = 7.936 um). Another pitch or offset would land a bump on the other net or in a gap.
+
+The plan allowed M9 to widen only inside the gap between the nets. That gap is 1.0 um, which is the kit's M9
+spacing for shapes 1.0 um wide or more that run side by side for more than 1.8 um. A strap can therefore not
+widen at all without breaking the spacing to its neighbours, so M9 stays at 1.5 um. M8 has the same 1.5 um width
+and 1.0 um gaps today, and the kit caps its width at 2.0 um, so at most 2.0 um every 6.0 um per net. That is 33%
+of the layer for each net against 30% now, about 10% less sheet resistance on M8. The drop is therefore
+recovered below M9, in this order:
+
+- the via stacks from M8 to the slices' M5 supply pins, which carry the current of each column of four slices
+  (six rows of cuts in 1.x, limited by the M6 landing, which must stay under the deck's 0.64 um maximum width)
+- the vias between M8 and M9
+- the M8 width and pitch, within the kit's 2.0 um maximum width
+
+The split of the 1.91% between the mesh and the stacks has not been measured, and the gain of each step is
+planned. The sign-off ``ir`` check on ``oct_top_1200`` gives the figure, with 3.4 mW for each register file. The
+M8 shapes are supply pin shapes in the top's abstract as well, but no chip lands on them, so they may change.
+
+Scan chains
+~~~~~~~~~~~
+
+The top's ports stay ``scan_in[35:0]`` and ``scan_out[35:0]``, with chain 35 on ``reg_clk``. In 1.2, 32 slice
+chains of 716 to 718 flops and three top chains of about 3,131 share the 35 core-clock ports, so a pattern takes
+3,132 shift cycles, 3.4 times what balanced chains need. The 32,337 core-clock scan flops of 1.2 over 35 chains
+give a mean of 924, and in 2.0 every core-clock chain is within 10% of the mean, 832 to 1,016 flops.
+
+Each slice chain is extended at the top through about 207 top flops nearest its slice pins, and the remaining
+top flops, about 923 each, go to chains 32 to 34. A chain then crosses the slice boundary, as the functional
+``in_`` and ``out_`` paths do, and its hops are timed in shift mode and padded for hold at the partition pins
+like them. The slice's four chains keep their pins, so the slice's own scan is unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - chains
+     - 1.2, measured
+     - 2.0, planned
+   * - 0 to 31, ``core_clk``
+     - one slice chain each, 716 to 718 flops
+     - a slice chain and about 207 top flops, about 924
+   * - 32 to 34, ``core_clk``
+     - top flops, 3,130 to 3,132
+     - top flops, about 923
+   * - 35, ``reg_clk``
+     - register port flops, 79
+     - register port flops, 79
+   * - shift cycles per pattern
+     - 3,132 (31.3 us at 100 MHz)
+     - at most 1,016 (10.2 us), about 924
+
+The flop counts of 2.0 follow from its own synthesis and may differ by a few flops from 1.2's. The chain
+order and lengths of the built layout go to the integration notes.
