@@ -5,6 +5,7 @@ SHELL      := /bin/bash
 include tools/tools.mk
 include flow/synth.mk
 include flow/oct_slice/flow.mk
+include flow/oct_slice_1200/flow.mk
 include flow/oct_top/flow.mk
 include flow/views.mk
 include model/model.mk

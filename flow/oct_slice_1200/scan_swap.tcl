@@ -1,0 +1,2 @@
+# Scan flop swap of 1.x, unchanged
+source flow/oct_slice/scan_swap.tcl
