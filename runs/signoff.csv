@@ -17,6 +17,24 @@ oct_slice,setup_slack_ns,0.049299
 oct_slice,synth_cells,10016
 oct_slice,timed_endpoints,12258
 oct_slice,wire_length_um,74595.6
+oct_slice_1200,bench_desc_per_cycle,2
+oct_slice_1200,bench_head_latency_cycles,14
+oct_slice_1200,bench_idle_end_ns,3670.9
+oct_slice_1200,bench_idle_start_ns,2419.9
+oct_slice_1200,bench_workload_end_ns,2123.8
+oct_slice_1200,bench_workload_start_ns,455.8
+oct_slice_1200,cell_area_um2,1920.04
+oct_slice_1200,core_area_um2,5747.73
+oct_slice_1200,die_area_um2,5915.92
+oct_slice_1200,excepted_endpoints,0
+oct_slice_1200,exceptions,2
+oct_slice_1200,hold_slack_ns,0.015392
+oct_slice_1200,period_ns,0.833
+oct_slice_1200,power_mw,19.1897
+oct_slice_1200,setup_slack_ns,0.02379
+oct_slice_1200,synth_cells,10680
+oct_slice_1200,timed_endpoints,12262
+oct_slice_1200,wire_length_um,77613.2
 oct_slice_eco,bench_desc_per_cycle,2
 oct_slice_eco,bench_head_latency_cycles,14
 oct_slice_eco,bench_idle_end_ns,4125.8
