@@ -105,6 +105,9 @@ R6      both     release 1.2, make     +27.4      0       +8.9    none      0   
                  of 8ae2f76                                                                      (tool)
 C2      both     CI on a clean clone   n/a        n/a     n/a     n/a       n/a       n/a        ``eco2.rst``, 17 of 17 steps
                  of 8ae2f76, beside R6
+R7      both     release 1.2, make     +27.4      0       +8.9    none      0         7,237      ``eco2.rst``, slice frozen
+                 signoff, clean clone                                                            from 1.0, both SIGNOFF PASS,
+                 of 4a4e71b                                                                      SUMMARY PASS
 ======= ======== ===================== ========== ======= ======= ========= ========= ========== ==============================
 
 The slice runs S2 to S5 used the synthesized netlist of 10,020 cells. Rows M1 and M2 give the top's figures;

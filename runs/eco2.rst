@@ -80,6 +80,42 @@ tool items, and ``make eco2-slice-kept`` stands in: it compares each slice file 
 configurations' files, and passed 8 of 8. Pointed at the 1.0 configurations it fails on 7 files
 (``make eco2-slice-kept-fault``).
 
+The refusal was right, and the table was wrong. The frozen check compares a final layout with the database that
+an ECO changed, and 1.2 changes nothing in the slice, so a start equal to the final layout states a comparison
+that could never fail. The slice that 1.2 ships is the routed 1.0 slice with the 1.1 ECO on it, and its table
+must say so. ``flow/eco/frozen_table.py`` now writes the 1.2 slice table from the 1.1 slice ECO's change report:
+it starts from the routed 1.0 slice (``build/oct_slice/final/oct_slice.def``), keeps what the 1.1 table keeps,
+with the same ``except`` groups and reasons, and its reason says that 1.2 leaves the slice as that ECO made it.
+The goals of ``oct_slice_eco2`` are the 1.1 ECO's: ``cells_moved`` at most 0 and ``cells_added`` at most 122,
+twice the 61 cells that the drop-flag patch needs. The three tool rows came off ``signoff/pending``, the 1.2 top's
+slice macro reads the 1.2 slice's own run, and ``make signoff`` no longer runs the 1.1 slice configuration in
+the 1.2 build. ``make eco2-slice-kept`` stays as a check that 1.2 changes no slice file beyond 1.1, and now
+compares the two frozen starts.
+
+On the build of commit ebd9743 with the new table, ``signoff run signoff/oct_slice_eco2.toml --only
+lock,frozen,goals`` read::
+
+    PASS  frozen       7 of 7 items passed, 18 s
+            pass listed: 0 frozen.except names that match no change
+            note: placement: frozen.except allows 9 changes
+            note: clock_tree: frozen.except allows 1 changes
+            pass cells_moved: 0 (at most 0)
+            pass cells_added: 61 (at most 122)
+
+(``die_area_um2``, the third goal, is measured by the layout checks, which that run left out.) Run R7, ``make
+signoff`` on a clean clone of commit 4a4e71b with an empty build folder (64 minutes, beside the first 2.0 layout
+work), then signed off both 1.2 configurations with ``--release``::
+
+    signoff oct_slice_eco2   SIGNOFF PASS oct_slice_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults PASS
+    signoff oct_top_eco2     SIGNOFF PASS oct_top_eco2: 32 passed; not applicable: antenna, rebuilt PASS
+    SUMMARY PASS: 40 items passed
+
+The slice's frozen check passed 7 of 7 and its goals 4 of 4 (``cells_moved`` 0, ``cells_added`` 61), the top's
+frozen check 24 of 24. Every figure equals run R6's: slice setup +48.1 ps and hold +14.5 ps, top +27.4 ps and
++8.9 ps, flat +22.4 ps at SS and +9.4 ps at FF, 442 cells added at the top and none moved. The final netlists and
+DEFs of 1.0, 1.1 and 1.2 in R7's build equal the recorded digests (``flow/release_digests``), and the top DEF
+equals R6's. The summary has 40 items where R6 had 41, because the 1.1 slice's run is no longer part of it.
+
 Merge runs on 1.1 and 1.2
 -------------------------
 
@@ -182,8 +218,9 @@ the other, took 58 and 52 minutes. Each rebuilt its release and gave the figures
 What failed or stays open
 -------------------------
 
-- The slice's frozen check and its two goals are open as tool items (above), so ``oct_slice_eco2`` can reach
-  SIGNOFF OPEN at best, and ``make signoff``'s summary fails on that item alone (R3).
+- Until run R7 the slice's frozen check and its two goals were open as tool items (above), so
+  ``oct_slice_eco2`` reached SIGNOFF OPEN at best and the summary failed on that item alone (R3, R6). The
+  command was right to refuse the table, and R7 closed them with the table started from the routed 1.0 slice.
 - In run E8 the top's ``levels`` check failed, since it read the slice run E7, which failed on the frozen check.
   The top's slice is the 1.1 slice file for file, so its macro entry now names the 1.1 slice's own report, and
   ``make signoff`` runs that slice's sign-off first. Run E9, the 1.1 slice's whole run with ``--release``

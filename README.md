@@ -32,25 +32,20 @@ Release 1.2 corrects the completion merge of release 1.1 by a second functional 
   passes, and a search reaches six, so six is exact. New bench runs `merge_toggle`, `merge_deep` and `merge_held` (cases M1, M2, M4) fail on the 1.1
   merge and pass on 1.2. The proof runs in CI and in `make signoff`.
 
-**State of sign-off: the 1.2 top is signed off, the 1.2 slice is open on a tool item.** Run R6, `make signoff`
-from a clean clone of commit 8ae2f76 with an empty build folder (79 minutes on 15 cores, the first 21 of them
-beside a CI run), gave
+**State of sign-off: release 1.2 is signed off at both levels.** Run R7, `make signoff` from a clean clone of
+commit 4a4e71b with an empty build folder (64 minutes on 15 cores), gave
 
-    SIGNOFF PASS oct_slice_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
-    SIGNOFF OPEN oct_slice_eco2 (not signed off): 28 passed; open: frozen, goals; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS oct_slice_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
     SIGNOFF PASS oct_top_eco2: 32 passed; not applicable: antenna, rebuilt
-    SUMMARY FAIL: 1 of 41 items and 0 steps failed or did not run
+    SUMMARY PASS: 40 items passed
 
-The top passed with `--release`, its frozen check 24 of 24, its goals 6 of 6 and its record 21 of 21. The one
-failing item of the summary is `oct_slice_eco2`: sign-off's frozen check stops with "frozen.start is the final
-layout itself", because 1.2 ships the 1.1 slice's own files, so the slice's frozen check and its goals
-`cells_moved` and `cells_added` are open as tool items in `signoff/pending`, and that configuration runs without
-`--release`. `make eco2-slice-kept` stands in and finds all 8 slice files of the 1.2 configurations equal to
-1.1's. The top's `levels` check reads the 1.1 slice's run (`oct_slice_eco` above), which signs off exactly the
-files that the top holds. Every project check passed on the 1.2 layouts, the merge proof and its bound tasks
-included, with the figures of run R3 (commit 4799899). CI (`make ci`, run C2) passed 17 of 17 steps in 21
-minutes on a fresh clone of the same commit with an empty HOME, beside run R6. The sign-off command refused the
-slice's frozen check again in this session with the same message.
+Both configurations ran with `--release`. The slice's frozen check starts from the routed 1.0 slice with the
+1.1 ECO's exceptions, since 1.2 ships that slice unchanged, and passed 7 of 7 with its goals `cells_moved` 0 and
+`cells_added` 61 (at most 122); the top's frozen check passed 24 of 24. Every figure equals run R6's (commit
+8ae2f76), and `make eco2-slice-kept` finds all 8 slice files of the 1.2 configurations equal to 1.1's
+(`runs/eco2.rst`). Up to R6 the slice's table started from the 1.1 slice itself, which the sign-off command
+rightly refused as a comparison that could not fail. CI (`make ci`, run C2) last passed 17 of 17 steps on
+commit 8ae2f76.
 
 Release 1.1 stays signed off (runs R1 and R2, commit 3d9024b, `runs/eco.rst`), and so does release 1.0 (run M2,
 commit 6ba583b, `runs/release.rst`). `make signoff RELEASE=1.1` and `RELEASE=1.0` reproduce them: runs R4 and R5,
@@ -66,7 +61,7 @@ Figures of release 1.2 from runs R3 and R6, which equal those of runs E7, E8 and
 |---|---|---|---|
 | core clock, setup at SS, 5% OCV | 943 ps | slice +48.1 ps, top +27.4 ps, flat across both levels +22.4 ps | sign-off `slack` (E7, E8), check `flat_timing` (EC3) |
 | hold at SS and FF | met | slice +14.5 ps, top +8.9 ps, flat +9.4 ps (all at FF) | sign-off `slack`, check `flat_timing` |
-| ECO: cells moved | 0 at both levels | top 0; slice unchanged, 8 of 8 files equal to 1.1's | sign-off `frozen`, `goals`; check `slice_kept` |
+| ECO: cells moved | 0 at both levels | top 0; slice 0 against the routed 1.0 slice (61 added), 8 of 8 files equal to 1.1's | sign-off `frozen`, `goals`; check `slice_kept` |
 | ECO: cells added at the top | at most 812, twice the patch's 406 | 442 (1,000 removed) | sign-off `frozen`, `goals` |
 | merge rules | order, conservation, work conservation, at most 7 passes | proved on 1.2 and 1.0, and at most 6 passes on 1.2; 1.1 breaks work conservation | check `merge_proof` (P1, P2) |
 | merge passes and idle cycles in the bench | at most 7, no idle cycle | at most 6 passes, 0 idle cycles | testbench, merge runs |
@@ -92,8 +87,6 @@ and so do the power and drop figures, which take the specification's 3 mW per re
 
 ## Open items and weaknesses
 
-- The 1.2 slice's frozen check and goals are open as tool items (above), so `oct_slice_eco2` reaches SIGNOFF
-  OPEN at best, and `make signoff`'s summary fails on that one item.
 - Top hold at FF is +8.9 ps, under the flow's 10 ps repair margin.
 - The top's scan chains hold about 3,130 flops each against 718 in a slice chain, so every pattern shifts 3,132
   cycles, 3.5 times what balanced chains would need. An ECO keeps the pins, so 1.2 does not rebalance
@@ -126,7 +119,7 @@ design of the 1.1 configurations, and the lock, design and bench of 1.0, beside 
 20 minutes on 15 cores with CI_JOBS=6, and run C2 21 minutes beside a whole `make signoff`.
 
 `make signoff` builds release 1.0 from the committed files into `build/`, applies the 1.1 ECOs and the 1.2 ECO,
-signs off the 1.1 slice (the block that the 1.2 top holds), `oct_slice_eco2` and `oct_top_eco2`, runs the project
+signs off `oct_slice_eco2` and `oct_top_eco2`, runs the project
 checks on the 1.2 layouts, the merge proof and the slice comparison, and writes the hand-off views of 1.2 and
 their reports into `build/handoff/`. A configuration with rows in `signoff/pending` runs without `--release`.
 `make signoff RELEASE=1.1` and `RELEASE=1.0` sign off the earlier releases. `make merge-proof merge-proof-fault`
