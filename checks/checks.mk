@@ -132,8 +132,8 @@ check-flat-timing-estimate: check-estimates
 
 # Clock tree
 # Insertion and skew at every corner in both modes, and the clock-path slew wherever a constraint file of
-# either level limits it.
-CLOCK_LIMIT_SDCS := $(wildcard constraints/*/*.sdc)
+# either level limits it. Release 2.0 names its own constraint files.
+CLOCK_LIMIT_SDCS ?= $(wildcard constraints/oct_slice/*.sdc constraints/oct_top/*.sdc)
 
 check-clock-tree:
 	$(routed_inputs)
@@ -156,13 +156,15 @@ $(CHECKS_BUILD)/cells/cells.v: checks/checks.mk
 SCAN_SLICE_NET ?= $(firstword $(wildcard $(SLICE_FINAL_NET)) $(SLICE_PLACED_NET))
 SCAN_TOP_NET   ?= $(firstword $(wildcard $(TOP_FINAL_NET)) $(ESTIMATE_TOP_NET))
 SCAN_MODELS     = $(addprefix --model ,$(CHECK_CELL_MODELS) $(MACRO_MODELS))
+# Release 2.0 also holds its core-clock chains within a bar of their mean.
+SCAN_BALANCE   ?=
 
 check-scan-shift: $(CHECKS_BUILD)/cells/cells.v $(if $(filter $(ESTIMATE_TOP_NET),$(SCAN_TOP_NET)),check-estimates)
 	python3 checks/scan_shift.py --top oct_slice --netlist $(SCAN_SLICE_NET) $(SCAN_MODELS) \
 	  --report $(SLICE_CHAINS) --build $(CHECKS_BUILD)/scan/oct_slice --threads $(CHECK_THREADS)
 	python3 checks/scan_shift.py --top oct_top --netlist $(SCAN_TOP_NET) --netlist $(SCAN_SLICE_NET) $(SCAN_MODELS) \
 	  --report $(SLICE_CHAINS)@0,4,8,12,16,20,24,28 --report $(TOP_CHAINS) \
-	  --build $(CHECKS_BUILD)/scan/oct_top --threads $(CHECK_THREADS)
+	  --build $(CHECKS_BUILD)/scan/oct_top --threads $(CHECK_THREADS) $(SCAN_BALANCE)
 
 # Four-state run from an unknown start
 KIT_CELLS  := $(ASAP7)/verilog/stdcell
@@ -197,13 +199,18 @@ check-xprop: $(CHECKS_BUILD)/cells/kit.v
 # Idle power
 # The testbench's workload runs on both levels' netlists in the simulator, and the power of its steady
 # window and its idle tail is read at the typical corner in the functional mode.
+# Release 2.0 names its own constraints and clock period.
+POWER_SDC      ?= constraints/oct_top/func.sdc
+POWER_PLUSARGS ?= +test=workload +period_ns=0.943
+
 define power_run
 	@mkdir -p $(CHECKS_BUILD)/power/$(1)
 	@printf '%s\n' $(CHECKS_BUILD)/cells/kit.v $(MACRO_MODELS) $(TOP_NET_$(1)) $(SLICE_NET_$(1)) \
 	  tb/oct_ref_model.sv tb/oct_top_tb.sv checks/power_window.sv > $(CHECKS_BUILD)/power/$(1)/files.f
 	@$(FLAT_ENV) FLAT_LIBS="$(call check_libraries,TT)" FLAT_MODE=func FLAT_CORNER=TT FLAT_STAGE=$(1) \
-	  FLAT_SDC=constraints/oct_top/func.sdc FLAT_TOP_NETLIST=$(TOP_NET_$(1)) FLAT_BLOCK_NETLIST=$(SLICE_NET_$(1)) \
+	  FLAT_SDC=$(POWER_SDC) FLAT_TOP_NETLIST=$(TOP_NET_$(1)) FLAT_BLOCK_NETLIST=$(SLICE_NET_$(1)) \
 	  FLAT_TOP_SPEF=$(TOP_SPEF_$(1)) FLAT_BLOCK_SPEF=$(SLICE_SPEF_$(1)) python3 checks/idle_power.py $(2) \
+	  --plusargs "$(POWER_PLUSARGS)" \
 	  --netlist $(TOP_NET_$(1)) --netlist $(SLICE_NET_$(1)) \
 	  --simulate "$(call POWER_SIM,$(CHECKS_BUILD)/power/$(1)/files.f)" --build $(CHECKS_BUILD)/power/$(1) \
 	  --power "$(PNR_RUN) checks/power_report.tcl" $(POWER_WINDOWS)

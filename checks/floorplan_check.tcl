@@ -13,6 +13,7 @@ set core [$block getCoreArea]
 # Targets
 set utilization_target 53.0
 set chain_count 4
+set chain_balance 10.0
 set pin_layers {M4 M5}
 set top_layer M5
 set supply_layer M5
@@ -350,6 +351,44 @@ if {[array size enabled] != $scan_flops} {
   lappend faults "[expr {$scan_flops - [array size enabled]}] of $scan_flops scan flops have no scan enable from scan_en"
 }
 result scan_chains $faults "[llength $lengths] chains of [join $lengths {, }] flops"
+
+# Chain balance
+# Where the top goes on with the slice's chains, CHECK_TOP_CHAINS names the top's chain report, and
+# port chain c runs through chain c mod 4 of slice copy c / 4 for the first CHECK_BLOCK_COPIES copies,
+# then through its top part. The port chains of CHECK_BALANCED_CHAINS (FIRST-LAST, all on one clock)
+# must then each hold within chain_balance percent of their mean. Without a top report the slice's
+# chains are judged alone, as above.
+if {[info exists ::env(CHECK_TOP_CHAINS)]} {
+  set faults {}
+  set top_parts {}
+  set channel [open $::env(CHECK_TOP_CHAINS)]
+  foreach line [split [read $channel] \n] {
+    if {$line eq "" || [string index $line 0] eq "#"} continue
+    if {![regexp {^(\d+) \d+ \S+$} $line -> chain]} {
+      close $channel
+      error "unread line in $::env(CHECK_TOP_CHAINS): $line"
+    }
+    dict incr top_parts $chain
+  }
+  close $channel
+  lassign [split $::env(CHECK_BALANCED_CHAINS) -] first last
+  set totals {}
+  for {set port $first} {$port <= $last} {incr port} {
+    set total [expr {[dict exists $top_parts $port] ? [dict get $top_parts $port] : 0}]
+    if {$port < $::env(CHECK_BLOCK_COPIES) * $chain_count} {
+      incr total [lindex $lengths [expr {$port % $chain_count}]]
+    }
+    dict set totals $port $total
+  }
+  set mean [expr {[tcl::mathop::+ {*}[dict values $totals]] / double([dict size $totals])}]
+  dict for {port total} $totals {
+    if {abs($total - $mean) > $chain_balance / 100.0 * $mean} {
+      lappend faults "port chain $port holds $total flops, [format %.1f [expr {100.0 * ($total / $mean - 1)}]]% from the mean"
+    }
+  }
+  result scan_balance $faults "port chains $first to $last of [tcl::mathfunc::min {*}[dict values $totals]] to\
+    [tcl::mathfunc::max {*}[dict values $totals]] flops, mean [format %.1f $mean], at most $chain_balance% from it"
+}
 
 puts "$passed passed, $failed failed"
 if {$failed > 0} {

@@ -79,7 +79,11 @@ define abstract_reference
 	  "(make eco2-views writes it)"; exit 1; }
 endef
 
-.PHONY: check-top-abstract check-top-abstract-fault
+.PHONY: check-top-abstract check-top-abstract-fault top-abstract-reference
+
+# The 1.2 hand-off abstract alone, from the routed 1.2 top, for runs that need no other 1.2 view
+top-abstract-reference:
+	$(MAKE) --no-print-directory $(TOP_ABSTRACT_REFERENCE) $(ECO2_VIEW_VARS)
 
 check-top-abstract:
 	$(abstract_reference)
@@ -106,3 +110,86 @@ check-top-abstract-fault:
 	$(call expect_fail,abstract_wide_strap,$(FAULT_ABSTRACT_WIDE),^FAIL m9_straps: .* under the 1.000 um spacing of M9)
 	$(call expect_fail,abstract_moved_pin,$(FAULT_ABSTRACT_PIN),^FAIL signal_pins: pin cmpl0_data\[0\]: shapes)
 	@echo "the abstract comparison rejected every bad copy"
+
+# Release 2.0
+# The speed grade's final layouts, constraints and hand-off views, for the project checks and the views rules.
+# Its views go to a folder of their own, because the abstract comparison reads the 1.2 top abstract from
+# build/handoff. The slice and top flows define the folders named here.
+HANDOFF_1200    := build/handoff_1200
+VIEWS_WORK_1200 := build/views_1200
+SDCS_1200        = $(wildcard constraints/oct_slice_1200/*.sdc constraints/oct_top_1200/*.sdc)
+
+CHECK_VARS_1200 = SLICE_FINAL_DEF=$(SLICE1200_FINAL_DIR)/oct_slice.def SLICE_FINAL_NET=$(SLICE1200_FINAL_DIR)/oct_slice.v \
+  SLICE_FINAL_SPEF=$(SLICE1200_FINAL_DIR)/oct_slice.spef SLICE_VIEW_LEF=$(SLICE1200_VIEW_DIR)/oct_slice.lef \
+  SLICE_VIEW_SS=$(SLICE1200_VIEW_DIR)/oct_slice_ss.lib SLICE_CHAINS=$(SLICE1200_LAYOUT_DIR)/scan_chains.txt \
+  SLICE_PLACED_DB=$(SLICE1200_LAYOUT_DIR)/place.odb SLICE_PLACED_NET=$(SLICE1200_LAYOUT_DIR)/place.v \
+  SLICE_SYNTH_NET=$(SLICE1200_NETLIST) TOP_PLACED_DB=$(TOP1200_LAYOUT_DIR)/place.odb \
+  TOP_SYNTH_NET=$(TOP1200_SYNTH)/oct_top.v TOP_CHAINS=$(TOP1200_LAYOUT_DIR)/scan_chains.txt \
+  TOP_FINAL_DEF=$(TOP1200_LAYOUT_DIR)/eco.def TOP_FINAL_NET=$(TOP1200_LAYOUT_DIR)/eco.v \
+  TOP_FINAL_SPEF=$(TOP1200_LAYOUT_DIR)/eco.spef FLAT_FUNC_SDC=constraints/oct_top_1200/func.sdc \
+  FLAT_SHIFT_SDC=constraints/oct_top_1200/shift.sdc CLOCK_LIMIT_SDCS="$(SDCS_1200)" \
+  POWER_SDC=constraints/oct_top_1200/func.sdc POWER_PLUSARGS="+test=workload +period_ns=0.833" \
+  TIMING_VIEWS_TOP=$(HANDOFF_1200)/oct_top TIMING_VIEWS_SLICE=$(HANDOFF_1200)/oct_slice \
+  TIMING_VIEWS_SDC=checks/timing_models_1200.sdc SCAN_BALANCE="$(TOP1200_SCAN_BALANCE)"
+
+VIEW_VARS_1200 = HANDOFF=$(HANDOFF_1200) VIEWS_WORK=$(VIEWS_WORK_1200) \
+  VIEW_DB_oct_slice=$(SLICE1200_FINAL_DIR)/oct_slice.odb VIEW_DEF_oct_slice=$(SLICE1200_FINAL_DIR)/oct_slice.def \
+  VIEW_SPEF_oct_slice=$(SLICE1200_FINAL_DIR)/oct_slice.spef VIEW_DB_oct_top=$(TOP1200_LAYOUT_DIR)/eco.odb \
+  VIEW_DEF_oct_top=$(TOP1200_LAYOUT_DIR)/eco.def VIEW_SPEF_oct_top=$(TOP1200_LAYOUT_DIR)/eco.spef \
+  VIEW_CONSTRAINTS_oct_slice=constraints/oct_slice_1200 VIEW_CONSTRAINTS_oct_top=constraints/oct_top_1200
+
+.PHONY: views-1200 check-timing-models-1200 check-top-abstract-1200 check-tap-arrival-1200 equiv-oct_slice_1200 \
+  check-floorplan-1200-fault
+
+views-1200:
+	$(MAKE) --no-print-directory views $(VIEW_VARS_1200)
+
+check-timing-models-1200:
+	$(MAKE) --no-print-directory check-timing-models $(CHECK_VARS_1200)
+
+check-top-abstract-1200:
+	$(MAKE) --no-print-directory check-top-abstract TOP_ABSTRACT=$(HANDOFF_1200)/oct_top/oct_top.lef
+
+# Tap arrivals of the 2.0 top's tree, timed with the 2.0 slice views
+check-tap-arrival-1200:
+	@mkdir -p $(TOP1200_REPORT_DIR) $(TOP1200_LOG_DIR)
+	@for file in $(TOP1200_LAYOUT_DIR)/eco.def $(TOP1200_LAYOUT_DIR)/eco.spef $(TOP1200_SLICE_LIBS); do \
+	  test -f $$file || { echo "not run: $$file is missing"; exit 1; }; done
+	CHECK_LEFS="$(TOP1200_LEFS)" CHECK_LIBS_SS="$(call top_libs,SS) $(word 1,$(TOP1200_SLICE_LIBS))" \
+	  CHECK_LIBS_FF="$(call top_libs,FF) $(word 3,$(TOP1200_SLICE_LIBS))" CHECK_SDC=$(TOP1200_SDC) CHECK_LIMIT_PS=10 \
+	  CHECK_DEF=$(TOP1200_LAYOUT_DIR)/eco.def CHECK_SPEF=$(TOP1200_LAYOUT_DIR)/eco.spef \
+	  CHECK_REPORT=$(TOP1200_REPORT_DIR)/tap_arrival.rpt openroad -no_splash -no_init -threads 4 -exit checks/tap_arrival.tcl \
+	  > $(TOP1200_LOG_DIR)/tap_check.log 2>&1; status=$$?; grep -E '^(PASS|FAIL)' $(TOP1200_LOG_DIR)/tap_check.log; exit $$status
+
+# Equivalence of a 2.0 slice netlist with the 1.2 sources
+# Repair may use every flavour, so all three are read.
+EQUIV_1200_NETLIST ?= $(SLICE1200_LAYOUT_DIR)/place.v
+
+equiv-oct_slice_1200:
+	@for file in $(EQUIV_1200_NETLIST) $(SLICE1200_NETLIST); do \
+	  test -f $$file || { echo "not run: $$file is missing"; exit 1; }; done
+	SYNTH_RUN="$(SYNTH_RUN)" EQUIV_RUN="$(EQUIV_RUN)" EQUIV_TOP=oct_slice EQUIV_NETLIST=$(EQUIV_1200_NETLIST) \
+	EQUIV_FOLDER=build/equiv/oct_slice_1200 EQUIV_STAGES=$(SLICE1200_SYNTH)/stages EQUIV_THREADS=$(EQUIV_THREADS) \
+	EQUIV_WALL_SECONDS=$(EQUIV_WALL_SECONDS) EQUIV_CLOCKS=core_clk \
+	EQUIV_LIBS="$(filter-out $(SLICE_MACRO_LIBRARIES),$(call check_libraries,SS))" \
+	EQUIV_MACRO_LIBS="$(SLICE_MACRO_LIBRARIES)" EQUIV_MACROS="$(SLICE_MACROS)" EQUIV_MACRO_MODELS="$(SLICE_MACRO_MODELS)" \
+	EQUIV_SOURCES="$(SLICE1200_SOURCES)" tclsh $(EQUIV_SCRIPT)
+
+# Bad case of the floorplan and scan check on the placed 2.0 slice
+# The check itself, with the chains of the 2.0 top, is make top1200-chain-check.
+FLOORPLAN_1200_CASE := $(SLICE1200_BUILD)/cases
+
+check-floorplan-1200-fault:
+	@test -f $(SLICE1200_LAYOUT_DIR)/place.def || { echo "not run: $(SLICE1200_LAYOUT_DIR)/place.def is missing"; exit 1; }
+	@mkdir -p $(SLICE1200_LOG_DIR) $(FLOORPLAN_1200_CASE)
+	CASE_LEFS="$(SLICE_LEFS)" CASE_DEF=$(SLICE1200_LAYOUT_DIR)/place.def CASE_OUT=$(FLOORPLAN_1200_CASE)/place_bad.def \
+	  openroad -no_splash -no_init -threads 4 -exit tests/cases/floorplan_bad.tcl > $(SLICE1200_LOG_DIR)/check_case.log 2>&1 \
+	  || { tail -20 $(SLICE1200_LOG_DIR)/check_case.log; exit 1; }
+	CHECK_LEFS="$(SLICE_LEFS)" CHECK_DEF=$(FLOORPLAN_1200_CASE)/place_bad.def \
+	  CHECK_SETTINGS=tests/cases/floorplan_bad_settings.txt \
+	  openroad -no_splash -no_init -threads 4 -exit checks/floorplan_check.tcl > $(SLICE1200_LOG_DIR)/check_fault.log 2>&1; \
+	  status=$$?; grep -E '^(FAIL|PASS)|passed' $(SLICE1200_LOG_DIR)/check_fault.log; \
+	  if [ $$status -eq 0 ]; then echo "the floorplan check passed a bad layout"; exit 1; fi; \
+	  for fault in macro_orientation pin_sides scan_chains routing_layers keep_outs; do \
+	    grep -q "^FAIL $$fault" $(SLICE1200_LOG_DIR)/check_fault.log || { echo "fault $$fault not found"; exit 1; }; \
+	  done; echo "the floorplan check rejected the bad case"

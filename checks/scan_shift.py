@@ -42,6 +42,7 @@ def scan_flops(name, netlist, cache):
     return cache[name]
 
 
+# A chain that runs through both levels is listed in the reports of both, so its parts add up.
 def expected_lengths(reports):
     lengths = {}
     for entry in reports:
@@ -57,7 +58,7 @@ def expected_lengths(reports):
             counts[int(fields[0])] = counts.get(int(fields[0]), 0) + 1
         for offset in offsets:
             for chain, count in counts.items():
-                lengths[offset + chain] = count
+                lengths[offset + chain] = lengths.get(offset + chain, 0) + count
     return lengths
 
 
@@ -116,17 +117,38 @@ def measure(sent, seen, longest):
     return None, None
 
 
+# Shift cycles per pattern follow the longest chain, so the chains of one clock are held near their mean.
+def balance(measured, percent, span):
+    first, _, last = span.partition("-")
+    if not first.isdigit() or not last.isdigit():
+        raise CheckError(f"--balanced {span} is not FIRST-LAST")
+    chains = range(int(first), int(last) + 1)
+    missing = [chain for chain in chains if chain not in measured]
+    if missing:
+        print(f"FAIL balance: chains {missing} were not measured")
+        return False
+    mean = sum(measured[chain] for chain in chains) / len(chains)
+    worst = max(chains, key=lambda chain: abs(measured[chain] - mean))
+    spread = 100.0 * abs(measured[worst] - mean) / mean
+    verdict = "PASS" if spread <= percent else "FAIL"
+    print(f"{verdict} balance: chains {span} hold {mean:.1f} flops on average, chain {worst} with {measured[worst]} "
+          f"is {spread:.1f}% from it (at most {percent:g}%)")
+    return verdict == "PASS"
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--top", required=True)
     parser.add_argument("--netlist", action="append", required=True, help="netlist files, the top's first")
     parser.add_argument("--model", action="append", default=[], help="cell and macro models")
     parser.add_argument("--report", action="append", default=[],
-                        help="chain report FILE[@OFFSET,...]: chain c of FILE is port chain OFFSET + c")
+                        help="chain report FILE[@OFFSET,...]: chain c of FILE is (part of) port chain OFFSET + c")
     parser.add_argument("--build", required=True)
     parser.add_argument("--threads", type=int, default=3)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--verilator", default="verilator")
+    parser.add_argument("--balance", type=float, help="most percent by which a chain may differ from the mean")
+    parser.add_argument("--balanced", default="", help="chains FIRST-LAST held to --balance, on one clock")
     arguments = parser.parse_args()
     try:
         return run(arguments)
@@ -185,6 +207,7 @@ def run(arguments):
     # Chains
     passed = True
     total = 0
+    measured = {}
     for chain in range(chains):
         seen = [(value >> chain) & 1 for value in values]
         length, polarity = measure(sent[chain], seen, longest)
@@ -193,6 +216,7 @@ def run(arguments):
             passed = False
             continue
         total += length
+        measured[chain] = length
         want = expected.get(chain)
         verdict = "PASS" if want is None or want == length else "FAIL"
         passed = passed and verdict == "PASS"
@@ -201,6 +225,8 @@ def run(arguments):
     if expected and sorted(expected) != list(range(chains)):
         print(f"FAIL scan_shift: the chain reports cover chains {sorted(expected)}")
         passed = False
+    if arguments.balance is not None:
+        passed = balance(measured, arguments.balance, arguments.balanced) and passed
     if passed and total != flops:
         print(f"FAIL scan_shift: the chains hold {total} flops, the netlist has {flops} scan flops")
         passed = False

@@ -1,7 +1,9 @@
 # Sign-off of both levels from the RTL
-# Release 1.2 builds 1.0, applies the 1.1 ECOs to its layouts and the 1.2 ECO to the 1.1 top, and signs off
-# the 1.2 configurations. RELEASE=1.1 and RELEASE=1.0 sign off the earlier releases as they were handed off.
-RELEASE         ?= 1.2
+# Release 2.0 builds the 1.2 GHz speed grade from the 1.2 sources, and then release 1.2 as the reference that
+# its top abstract must match. Release 1.2 builds 1.0, applies the 1.1 ECOs to its layouts and the 1.2 ECO to
+# the 1.1 top, and signs off the 1.2 configurations. RELEASE=1.1 and RELEASE=1.0 sign off the earlier releases
+# as they were handed off.
+RELEASE         ?= 2.0
 SIGNOFF_DIR     := build/signoff
 SIGNOFF_LOGS    := $(SIGNOFF_DIR)/logs
 SIGNOFF_JOBS    := 8
@@ -12,10 +14,14 @@ else ifeq ($(RELEASE),1.1)
 SIGNOFF_NAMES   := oct_slice_eco oct_top_eco
 else ifeq ($(RELEASE),1.2)
 SIGNOFF_NAMES   := oct_slice_eco2 oct_top_eco2
+else ifeq ($(RELEASE),2.0)
+SIGNOFF_NAMES   := oct_slice_1200 oct_top_1200
+HANDOFF_REPORTS  = $(HANDOFF_1200)/reports
 else
-$(error RELEASE is 1.0, 1.1 or 1.2, not $(RELEASE))
+$(error RELEASE is 2.0, 1.2, 1.1 or 1.0, not $(RELEASE))
 endif
 ECO_RELEASE     := $(filter 1.1 1.2,$(RELEASE))
+VIEWS_RELEASE   := $(filter 1.1 1.2 2.0,$(RELEASE))
 
 # A release run leaves nothing open, so a configuration with rows in signoff/pending is run without the
 # release bars, and its best verdict is SIGNOFF OPEN, which the summary fails.
@@ -25,7 +31,8 @@ signoff_flags = $(if $(shell grep -s -E '^$(1)(:| )' signoff/pending),,--release
 # thread count that its own target pins.
 SIGNOFF_MAKE = $(MAKE) --no-print-directory -j1
 
-.PHONY: signoff signoff-build signoff-runs signoff-checks signoff-reports signoff-summary signoff-summary-fault
+.PHONY: signoff signoff-build signoff-reference signoff-runs signoff-checks signoff-reports signoff-summary \
+  signoff-summary-fault
 
 # One step
 # Arguments: name, command, log file, and "stop" where a failure must end the part. The output goes to the
@@ -55,6 +62,7 @@ signoff:
 	@mkdir -p $(SIGNOFF_LOGS) $(HANDOFF_REPORTS)
 	@touch $(SIGNOFF_LOGS)/signoff.start
 	@if $(SIGNOFF_MAKE) signoff-build; then \
+	  $(if $(filter 2.0,$(RELEASE)),$(SIGNOFF_MAKE) signoff-reference;) \
 	  $(SIGNOFF_MAKE) signoff-runs; $(SIGNOFF_MAKE) signoff-checks; $(SIGNOFF_MAKE) signoff-reports; \
 	else echo "the build failed, so neither sign-off nor the checks ran"; fi; true
 	@$(SIGNOFF_MAKE) signoff-summary
@@ -62,6 +70,15 @@ signoff:
 
 # Build
 # Each level from its RTL to GDS, the slice's views from its routed layout, and the top with its ECO round.
+ifeq ($(RELEASE),2.0)
+signoff-build:
+	$(call signoff_step,synth_oct_slice_1200,$(SIGNOFF_MAKE) eco2-sources synth-oct_slice_1200,,stop)
+	$(call signoff_step,synth_oct_top_1200,$(SIGNOFF_MAKE) synth-oct_top_1200,,stop)
+	$(call signoff_step,slice_1200_flow,$(SIGNOFF_MAKE) slice1200-gds,,stop)
+	$(call signoff_step,slice_1200_views,$(SIGNOFF_MAKE) slice1200-views,,stop)
+	$(call signoff_step,top_1200_flow,$(SIGNOFF_MAKE) top1200-final,,stop)
+	$(call signoff_step,top_1200_gds,$(SIGNOFF_MAKE) top1200-gds,,stop)
+else
 signoff-build:
 	$(call signoff_step,synth_oct_slice,$(SIGNOFF_MAKE) synth-oct_slice,,stop)
 	$(call signoff_step,synth_oct_top,$(SIGNOFF_MAKE) synth-oct_top,,stop)
@@ -82,6 +99,17 @@ ifeq ($(RELEASE),1.2)
 	$(call signoff_step,eco2_top,$(SIGNOFF_MAKE) eco2-top eco2-top-gds,,stop)
 	$(call signoff_step,eco2_frozen_tables,$(SIGNOFF_MAKE) eco2-frozen-tables,,stop)
 endif
+endif
+
+# Reference of release 2.0
+# The 2.0 top abstract is compared with the one that 1.2 hands off, so a 2.0 run builds release 1.2 with its
+# own steps and writes its top abstract to build/handoff. The 1.2 build adds a few minutes to a run, and the
+# comparison then reads the abstract that 1.2 ships, whose digest is recorded, with no copy of it kept in the
+# tree. The same build holds the layouts of 1.0, 1.1 and 1.2, whose digests the checks compare.
+signoff-reference:
+	@$(SIGNOFF_MAKE) signoff-build RELEASE=1.2 || echo "the 1.2 build failed"
+	$(call signoff_step,top_abstract_1_2,$(SIGNOFF_MAKE) top-abstract-reference RELEASE=1.2)
+	$(call signoff_part_result,top_abstract_1_2)
 
 # Bump feed points
 # The top's power-grid stage writes them, and the top's sign-off configuration reads this copy.
@@ -102,19 +130,35 @@ $(TOP_BUMPS): $(TOP_LAYOUT_DIR)/pdn.odb FORCE
 SLICE_NAME := $(word 1,$(SIGNOFF_NAMES))
 TOP_NAME   := $(word 2,$(SIGNOFF_NAMES))
 
+BUMPS_TARGET = $(if $(filter 2.0,$(RELEASE)),top1200-bumps,$(TOP_BUMPS))
+
 signoff-runs:
 	$(call signoff_step,signoff_$(SLICE_NAME),signoff run signoff/$(SLICE_NAME).toml $(call signoff_flags,$(SLICE_NAME)) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/$(SLICE_NAME),$(HANDOFF_REPORTS)/signoff_$(SLICE_NAME).txt)
-	$(call signoff_step,top_bumps,$(SIGNOFF_MAKE) $(TOP_BUMPS),,stop)
+	$(call signoff_step,top_bumps,$(SIGNOFF_MAKE) $(BUMPS_TARGET),,stop)
 	$(call signoff_step,signoff_$(TOP_NAME),signoff run signoff/$(TOP_NAME).toml $(call signoff_flags,$(TOP_NAME)) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/$(TOP_NAME),$(HANDOFF_REPORTS)/signoff_$(TOP_NAME).txt)
 	$(call signoff_part_result,signoff_$(SLICE_NAME) top_bumps signoff_$(TOP_NAME))
 
 # Project checks
 # Every check reads the final layouts and netlists of both levels, those of the ECOs in releases 1.1 and 1.2.
-# There the hand-off views are written first, since the timing models are compared with flat timing. In 1.2
-# the merge's proof runs as well.
+# There and in 2.0 the hand-off views are written first, since the timing models are compared with flat
+# timing. In 1.2 and 2.0, whose sources are those of 1.2, the merge's proof runs as well. Each release
+# compares the digests of its shipped netlists and DEFs with its record, and 2.0, whose build holds every
+# 1.x layout, those of all three. 2.0 also compares its top abstract with 1.2's.
 SIGNOFF_CHECK_STEPS := check_flat_timing check_clock_tree check_tap_arrival check_utilization check_slvt \
                        check_hold_buffers check_idle_power check_scan_shift check_xprop
-ifeq ($(RELEASE),1.2)
+DIGESTS_TARGET      := check-release-digests RELEASE=$(RELEASE)
+ifeq ($(RELEASE),2.0)
+CHECK_VARS           = $(CHECK_VARS_1200)
+CHECK_FINAL_SLICE    = $(SLICE1200_FINAL_DIR)/oct_slice.v
+CHECK_FINAL_TOP      = $(TOP1200_LAYOUT_DIR)/eco.v
+TAP_CHECK_TARGET    := check-tap-arrival-1200
+TAP_REPORT           = $(TOP1200_REPORT_DIR)/tap_arrival.rpt
+VIEWS_TARGET        := views-1200
+TIMING_MODELS_TARGET := check-timing-models-1200
+DIGESTS_TARGET      := check-release-digests-all
+SIGNOFF_CHECK_STEPS := handoff_views $(SIGNOFF_CHECK_STEPS) check_timing_models check_merge_proof \
+                       check_release_digests check_top_abstract
+else ifeq ($(RELEASE),1.2)
 CHECK_VARS           = $(ECO2_CHECK_VARS)
 CHECK_FINAL_SLICE    = $(ECO_SLICE_FINAL)/oct_slice.v
 CHECK_FINAL_TOP      = $(ECO2_TOP_FINAL)/oct_top.v
@@ -122,7 +166,8 @@ TAP_CHECK_TARGET    := eco2-tap-check
 TAP_REPORT           = $(ECO2_TOP_REPORT)/tap_arrival.rpt
 VIEWS_TARGET        := eco2-views
 TIMING_MODELS_TARGET := eco2-timing-models
-SIGNOFF_CHECK_STEPS := handoff_views $(SIGNOFF_CHECK_STEPS) check_timing_models check_merge_proof check_slice_kept
+SIGNOFF_CHECK_STEPS := handoff_views $(SIGNOFF_CHECK_STEPS) check_timing_models check_merge_proof check_slice_kept \
+                       check_release_digests
 else ifeq ($(RELEASE),1.1)
 CHECK_VARS           = $(ECO_CHECK_VARS)
 CHECK_FINAL_SLICE    = $(ECO_SLICE_FINAL)/oct_slice.v
@@ -131,8 +176,9 @@ TAP_CHECK_TARGET    := eco-tap-check
 TAP_REPORT           = $(ECO_BUILD)/oct_top/reports/tap_arrival.rpt
 VIEWS_TARGET        := eco-views
 TIMING_MODELS_TARGET := eco-timing-models
-SIGNOFF_CHECK_STEPS := handoff_views $(SIGNOFF_CHECK_STEPS) check_timing_models
+SIGNOFF_CHECK_STEPS := handoff_views $(SIGNOFF_CHECK_STEPS) check_timing_models check_release_digests
 else
+SIGNOFF_CHECK_STEPS := $(SIGNOFF_CHECK_STEPS) check_release_digests
 CHECK_VARS          :=
 CHECK_FINAL_SLICE    = $(SLICE_FINAL_NET)
 CHECK_FINAL_TOP      = $(TOP_FINAL_NET)
@@ -141,7 +187,7 @@ TAP_REPORT           = $(TOP_REPORT_DIR)/tap_arrival.rpt
 endif
 
 signoff-checks:
-ifneq ($(ECO_RELEASE),)
+ifneq ($(VIEWS_RELEASE),)
 	$(call signoff_step,handoff_views,$(SIGNOFF_MAKE) $(VIEWS_TARGET))
 endif
 	$(call signoff_step,check_flat_timing,$(SIGNOFF_MAKE) check-flat-timing $(CHECK_VARS))
@@ -153,12 +199,18 @@ endif
 	$(call signoff_step,check_idle_power,$(SIGNOFF_MAKE) check-idle-power $(CHECK_VARS))
 	$(call signoff_step,check_scan_shift,$(SIGNOFF_MAKE) check-scan-shift $(CHECK_VARS) SCAN_SLICE_NET=$(CHECK_FINAL_SLICE) SCAN_TOP_NET=$(CHECK_FINAL_TOP))
 	$(call signoff_step,check_xprop,$(SIGNOFF_MAKE) check-xprop $(CHECK_VARS) XPROP_SLICE_NET=$(CHECK_FINAL_SLICE) XPROP_TOP_NET=$(CHECK_FINAL_TOP))
-ifneq ($(ECO_RELEASE),)
+ifneq ($(VIEWS_RELEASE),)
 	$(call signoff_step,check_timing_models,$(SIGNOFF_MAKE) $(TIMING_MODELS_TARGET))
 endif
-ifeq ($(RELEASE),1.2)
+ifneq ($(filter 1.2 2.0,$(RELEASE)),)
 	$(call signoff_step,check_merge_proof,$(SIGNOFF_MAKE) merge-proof && $(SIGNOFF_MAKE) -j2 merge-bound-proof && $(SIGNOFF_MAKE) merge-proof-fault)
+endif
+ifeq ($(RELEASE),1.2)
 	$(call signoff_step,check_slice_kept,$(SIGNOFF_MAKE) eco2-slice-kept)
+endif
+	$(call signoff_step,check_release_digests,$(SIGNOFF_MAKE) $(DIGESTS_TARGET))
+ifeq ($(RELEASE),2.0)
+	$(call signoff_step,check_top_abstract,$(SIGNOFF_MAKE) check-top-abstract-1200)
 endif
 	$(call signoff_part_result,$(SIGNOFF_CHECK_STEPS))
 
@@ -173,7 +225,7 @@ HANDOFF_COPIES  = tap_arrival.rpt=$(TAP_REPORT)=check_tap_arrival \
     flat_$(mode)_$(call lowercase,$(corner)).rpt=$(CHECKS_BUILD)/flat/routed_$(mode)_$(corner).log=check_flat_timing)) \
   $(foreach mode,func shift,$(foreach corner,SS TT FF, \
     clock_tree_$(mode)_$(call lowercase,$(corner)).rpt=$(CHECKS_BUILD)/clock/routed_$(mode)_$(corner).log=check_clock_tree)) \
-  $(if $(ECO_RELEASE),$(foreach level,oct_top oct_slice,$(foreach corner,SS FF, \
+  $(if $(VIEWS_RELEASE),$(foreach level,oct_top oct_slice,$(foreach corner,SS FF, \
     timing_models_$(level)_$(call lowercase,$(corner)).rpt=$(CHECKS_BUILD)/timing_models/$(level)_$(corner).rpt=check_timing_models)))
 
 handoff_copy = status=0; for entry in $(HANDOFF_COPIES); do \

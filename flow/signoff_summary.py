@@ -8,19 +8,33 @@ import time
 
 # Steps of make signoff, in the order it runs them. Releases 1.1 and 1.2 build 1.0, apply their ECOs, sign off
 # the ECOs' configurations, and write the hand-off views before the checks, since one check reads them.
+# Release 2.0 builds its own levels, then release 1.2 and its top abstract, which the 2.0 one is compared
+# with. Each 1.x release compares the digests of the files that it ships with its record, and 2.0 those of all
+# three.
 BUILD_STEPS = ["synth_oct_slice", "synth_oct_top", "slice_flow", "slice_views", "top_flow", "top_gds"]
 ECO_BUILD_STEPS = ["eco_synth", "eco_slice", "eco_slice_views", "eco_lef_check", "eco_top", "eco_frozen_tables"]
 CHECK_STEPS = ["check_flat_timing", "check_clock_tree", "check_tap_arrival", "check_utilization", "check_slvt",
                "check_hold_buffers", "check_idle_power", "check_scan_shift", "check_xprop"]
 ECO2_BUILD_STEPS = ["eco2_synth", "eco2_top", "eco2_frozen_tables"]
+BUILD_1200_STEPS = ["synth_oct_slice_1200", "synth_oct_top_1200", "slice_1200_flow", "slice_1200_views",
+                    "top_1200_flow", "top_1200_gds"]
 REPORT_STEPS = ["handoff_reports"]
 RELEASES = {
-    "1.0": {"names": ["oct_slice", "oct_top"], "build": BUILD_STEPS, "checks": CHECK_STEPS},
+    "1.0": {"names": ["oct_slice", "oct_top"], "build": BUILD_STEPS,
+            "checks": CHECK_STEPS + ["check_release_digests"], "digests": ["1.0"]},
     "1.1": {"names": ["oct_slice_eco", "oct_top_eco"], "build": BUILD_STEPS + ECO_BUILD_STEPS,
-            "checks": ["handoff_views"] + CHECK_STEPS + ["check_timing_models"]},
+            "checks": ["handoff_views"] + CHECK_STEPS + ["check_timing_models", "check_release_digests"],
+            "digests": ["1.1"]},
     "1.2": {"names": ["oct_slice_eco2", "oct_top_eco2"],
             "build": BUILD_STEPS + ECO_BUILD_STEPS + ECO2_BUILD_STEPS,
-            "checks": ["handoff_views"] + CHECK_STEPS + ["check_timing_models", "check_merge_proof", "check_slice_kept"]},
+            "checks": ["handoff_views"] + CHECK_STEPS + ["check_timing_models", "check_merge_proof", "check_slice_kept",
+                                                         "check_release_digests"],
+            "digests": ["1.2"]},
+    "2.0": {"names": ["oct_slice_1200", "oct_top_1200"], "build": BUILD_1200_STEPS,
+            "reference": BUILD_STEPS + ECO_BUILD_STEPS + ECO2_BUILD_STEPS + ["top_abstract_1_2"],
+            "checks": ["handoff_views"] + CHECK_STEPS + ["check_timing_models", "check_merge_proof",
+                                                         "check_release_digests", "check_top_abstract"],
+            "digests": ["1.0", "1.1", "1.2"], "balanced": True},
 }
 
 LEVELS = ["oct_slice", "oct_top"]
@@ -31,12 +45,14 @@ CLOCK_SESSIONS = [(mode, corner) for mode in ("func", "shift") for corner in ("S
 def release_steps(release):
     names = RELEASES[release]["names"]
     runs = [f"signoff_{names[0]}", "top_bumps", f"signoff_{names[1]}"]
-    parts = [("build", RELEASES[release]["build"]), ("sign-off runs", runs), ("checks", RELEASES[release]["checks"]),
-             ("reports", REPORT_STEPS)]
+    parts = [("build", RELEASES[release]["build"])]
+    if "reference" in RELEASES[release]:
+        parts.append(("1.2 reference", RELEASES[release]["reference"]))
+    parts += [("sign-off runs", runs), ("checks", RELEASES[release]["checks"]), ("reports", REPORT_STEPS)]
     reports = ([f"signoff_{name}.txt" for name in names] + ["tap_arrival.rpt", "idle_power.rpt"]
                + [f"flat_{mode}_{corner.lower()}.rpt" for mode, corner in FLAT_SESSIONS]
                + [f"clock_tree_{mode}_{corner.lower()}.rpt" for mode, corner in CLOCK_SESSIONS])
-    if release in ("1.1", "1.2"):
+    if release in ("1.1", "1.2", "2.0"):
         reports += [f"timing_models_{level}_{corner.lower()}.rpt" for level in ("oct_top", "oct_slice")
                     for corner in ("SS", "FF")]
     return parts, reports
@@ -196,7 +212,7 @@ def idle_power(log):
     return [row]
 
 
-def scan_shift(log):
+def scan_shift(log, balanced=False):
     rows = []
     start = 0
     for level in LEVELS:
@@ -214,6 +230,17 @@ def scan_shift(log):
             row.verdict, row.reason = "FAIL", "a chain failed"
         rows.append(row)
         start = end + 1
+    # Chain balance: 2.0 holds its core-clock port chains to their mean, and 1.x has no such line
+    found = log.find_all(r"^(PASS|FAIL) balance: (.*)$")
+    if found or balanced:
+        row = judged("scan_shift balance", found[-1] if found else None, "", "")
+        figure = re.match(rf"chains \S+ hold ({NUMBER}) flops on average, chain (\d+) with \d+ is ({NUMBER})% from it",
+                          found[-1].group(2)) if found else None
+        if figure:
+            row.figure = f"mean {figure.group(1)}, worst chain {figure.group(2)} at {figure.group(3)}%"
+        if len(found) > 1:
+            row.verdict, row.reason = "FAIL", f"{len(found)} balance lines"
+        rows.append(row)
     return rows
 
 
@@ -271,11 +298,62 @@ def slice_kept(log):
     return [Row("slice_kept", figure, "PASS")]
 
 
+# Digests of the files that each release ships: one verdict line for each release, and a line for each file that
+# differs, is missing or has no record
+def release_digests(log, releases):
+    rows = []
+    for release in releases:
+        label = f"release_digests {re.escape(release)}"
+        failures = log.find_all(rf"^FAIL {label}[: ](.*)$")
+        _, match = log.find(rf"^PASS {label}: (\d+) of (\d+) files equal to \S+$")
+        row = Row(f"release_digests {release}", f"{match.group(1)} of {match.group(2)} files" if match else "")
+        if failures:
+            row.reason = failures[-1].group(1).strip()
+        elif match is None:
+            row.reason = "no PASS or FAIL line"
+        elif match.group(1) != match.group(2):
+            row.reason = "not every file counted"
+        else:
+            row.verdict = "PASS"
+        rows.append(row)
+    return rows
+
+
+# Top abstract against 1.2's: the reference's digest, then one verdict for each item and one for the whole
+ABSTRACT_ITEMS = ["outline", "signal_pins", "supply_pins", "obstructions", "m9_straps"]
+
+
+def top_abstract(log):
+    rows = release_digests(log, ["1.2"])
+    rows[0].name = "abstract reference"
+    stopped = log.find_all(r"^FAIL abstract_compare: (.*)$")
+    for item in ABSTRACT_ITEMS:
+        failures = log.find_all(rf"^FAIL {item}: (.*)$")
+        _, match = log.find(rf"^PASS {item}: (.*)$")
+        row = Row(f"abstract {item}")
+        if failures:
+            row.reason = f"{len(failures)} lines, first: {failures[0].group(1)}"
+        elif stopped:
+            row.reason = stopped[0].group(1)
+        elif match is None:
+            row.reason = "no PASS or FAIL line"
+        else:
+            clauses = match.group(1).split("; ")[0].split(", ")
+            row.figure, row.verdict = ", ".join(clauses[:2] if item == "m9_straps" else clauses[:1]), "PASS"
+        rows.append(row)
+    _, whole = log.find(r"^(PASS|FAIL) abstract_compare \S+: (.*)$")
+    if whole is None and stopped:
+        rows.append(Row("abstract_compare", "", "FAIL", stopped[0].group(1)))
+    else:
+        rows.append(judged("abstract_compare", whole, "", ""))
+    return rows
+
+
 CHECKS = {"check_flat_timing": flat_timing, "check_clock_tree": clock_tree, "check_tap_arrival": tap_arrival,
           "check_utilization": utilization, "check_slvt": slvt, "check_hold_buffers": hold_buffers,
           "check_idle_power": idle_power, "check_scan_shift": scan_shift, "check_xprop": xprop,
           "check_timing_models": timing_models, "check_merge_proof": merge_proof,
-          "check_slice_kept": slice_kept}
+          "check_slice_kept": slice_kept, "check_top_abstract": top_abstract}
 
 
 # Steps
@@ -310,7 +388,7 @@ def verdict_row(level, text, code):
     return Row(f"signoff {level}", last, "PASS" if passed else "FAIL", reason)
 
 
-def step_rows(step, logs, reports, result, handoff_reports):
+def step_rows(step, logs, reports, result, handoff_reports, release):
     code = result[0] if result else None
     if step.startswith("signoff_"):
         level = step[len("signoff_"):]
@@ -327,11 +405,17 @@ def step_rows(step, logs, reports, result, handoff_reports):
         elif code != 0:
             row.verdict, row.reason = "FAIL", "not run" if code is None else f"exit {code}"
         return [row]
-    if step not in CHECKS:
+    if step == "check_release_digests":
+        check = lambda log: release_digests(log, RELEASES[release]["digests"])
+    elif step == "check_scan_shift":
+        check = lambda log: scan_shift(log, RELEASES[release].get("balanced", False))
+    elif step in CHECKS:
+        check = CHECKS[step]
+    else:
         return []
     text = read(os.path.join(logs, f"{step}.log")) if result else None
     log = Log(text or "")
-    rows = CHECKS[step](log)
+    rows = check(log)
     if result is None:
         for row in rows:
             row.verdict, row.reason = "FAIL", "not run"
@@ -350,7 +434,7 @@ def main():
     parser.add_argument("--logs", required=True, help="folder of the steps' logs and status files")
     parser.add_argument("--reports", required=True, help="hand-off reports folder")
     parser.add_argument("--out", required=True, help="summary file")
-    parser.add_argument("--release", default="1.2", choices=sorted(RELEASES), help="release that make signoff built")
+    parser.add_argument("--release", default="2.0", choices=sorted(RELEASES), help="release that make signoff built")
     arguments = parser.parse_args()
     parts, handoff_reports = release_steps(arguments.release)
 
@@ -369,7 +453,7 @@ def main():
                 part_seconds += seconds
                 failed_steps += code != 0
                 lines.append(f"{step:22} {seconds:8d}  {'PASS' if code == 0 else f'FAIL (exit {code})'}")
-            rows.extend(step_rows(step, arguments.logs, arguments.reports, result, handoff_reports))
+            rows.extend(step_rows(step, arguments.logs, arguments.reports, result, handoff_reports, arguments.release))
         lines.append(f"{part + ' in all':22} {part_seconds:8d}")
 
     start = os.path.join(arguments.logs, "signoff.start")

@@ -30,6 +30,11 @@ VIEW_MODES   := func shift
 upper = $(shell echo $(1) | tr a-z A-Z)
 
 # Per level
+# Constraints of each level by mode, and the scripts that build the top's H-tree. Release 2.0 names its own.
+VIEW_CONSTRAINTS_oct_slice ?= constraints/oct_slice
+VIEW_CONSTRAINTS_oct_top   ?= constraints/oct_top
+VIEW_HTREE_SCRIPTS         ?= flow/oct_top/clock.tcl tools/hooks/oct_top_htree.tcl
+
 # The slice keeps its supply on M5 under its obstructions. The top's supply straps on M8 and M9
 # become pin shapes of its abstract, and those layers leave its obstructions.
 VIEW_SUPPLY_oct_slice :=
@@ -104,7 +109,7 @@ $(HANDOFF)/$(1)/$(1).gds: $(VIEWS_WORK)/$(1)/gds.sum
 
 # Timing models read the functional constraints without their driving cells, because a driver on
 # the clock port would be counted into every arc of the model.
-$(VIEWS_WORK)/$(1)/model.sdc: constraints/$(1)/func.sdc
+$(VIEWS_WORK)/$(1)/model.sdc: $$(VIEW_CONSTRAINTS_$(1))/func.sdc
 	@mkdir -p $$(@D)
 	@grep -v '^\s*set_driving_cell' $$< > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
@@ -129,14 +134,14 @@ endef
 
 # Constraints of one level and mode, as sign-off reads them on the routed level
 define level_constraints
-$(VIEWS_WORK)/$(1)/$(2).sdc.sum: flow/views/constraints.tcl constraints/$(1)/$(2).sdc $(HANDOFF)/$(1)/$(1).v \
+$(VIEWS_WORK)/$(1)/$(2).sdc.sum: flow/views/constraints.tcl $$(VIEW_CONSTRAINTS_$(1))/$(2).sdc $(HANDOFF)/$(1)/$(1).v \
   $(HANDOFF)/$(1)/$(1).spef $$(VIEW_SDC_LIBS_$(1)) FORCE
 	$$(call views_stamp,$$(call view_libs,SS) $$(call view_libs,FF) /opt/signoff/sdc.tcl)
 
 $(HANDOFF)/$(1)/$(1)_$(2).sdc: $(VIEWS_WORK)/$(1)/$(2).sdc.sum
 	$$(call views_run,$(1)_sdc_$(2),VIEW_LIBS_SS="$$(call view_libs,SS) $$(filter %_ss.lib,$$(VIEW_SDC_LIBS_$(1)))" \
 	  VIEW_LIBS_FF="$$(call view_libs,FF) $$(filter %_ff.lib,$$(VIEW_SDC_LIBS_$(1)))" VIEW_TOP=$(1) \
-	  VIEW_NETLIST=$(HANDOFF)/$(1)/$(1).v VIEW_SPEF=$(HANDOFF)/$(1)/$(1).spef VIEW_SDC=constraints/$(1)/$(2).sdc \
+	  VIEW_NETLIST=$(HANDOFF)/$(1)/$(1).v VIEW_SPEF=$(HANDOFF)/$(1)/$(1).spef VIEW_SDC=$$(VIEW_CONSTRAINTS_$(1))/$(2).sdc \
 	  VIEW_OUT=$$@ $$(VIEW_STA) flow/views/constraints.tcl)
 endef
 
@@ -146,7 +151,7 @@ $(foreach level,oct_slice oct_top,$(foreach mode,$(VIEW_MODES),$(eval $(call lev
 
 # H-tree script
 # The top's clock stage builds the tree, and its hook keeps the branches on M6 and M7.
-$(HANDOFF)/oct_top/clock_htree.tcl: flow/oct_top/clock.tcl tools/hooks/oct_top_htree.tcl
+$(HANDOFF)/oct_top/clock_htree.tcl: $(VIEW_HTREE_SCRIPTS)
 	@mkdir -p $(@D)
 	@for file in $^; do echo "# $$file"; cat $$file; echo; done > $@
 

@@ -1,0 +1,177 @@
+# ECO round of the 2.0 top on the routed layout: pin buffers, and hold repair in RVT cells on extracted parasitics
+set corners {ss ff}
+source $::env(TOP_FLOW_DIR)/setup.tcl
+source $::env(FLOW_COMMON)/checks.tcl
+source $::env(TOP_FLOW_DIR)/figures.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+
+# Timing of the routed layout
+foreach corner $corners {
+  read_spef -corner $corner $layout_dir/route.spef
+}
+read_tree_constraints
+set figures [open $report_dir/eco.txt w]
+set hold_miss 0
+foreach corner $corners {
+  dict for {name value} [timing_figures $corner] {
+    puts $figures "$corner before $name $value"
+  }
+  if {[sta::worst_slack_scene [sta::find_scene $corner] min] < 0} {
+    set hold_miss 1
+  }
+}
+report_checks -path_delay min -group_path_count 10 -format end -scene ff > $report_dir/eco_hold_before.rpt
+
+# Cells before the round
+set cells_before {}
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+remove_fillers
+global_route -start_incremental
+
+# Pin buffers
+# Placement leaves the first cell of an input up to 90 um from its pin, and the top's timing model
+# gives that wire to the chip as a lumped pin capacitance, so the chip's driver reads up to 15 ps
+# slower than on the real wire and hold through the model up to 13 ps optimistic. Every input but
+# the clocks and resets therefore gets a buffer in the spine row next to its pin. A completion
+# lane's ready input has 407 ps inside the top, and a new buffer there left setup 25 ps short at SS,
+# so its own port buffer moves to the pin instead. The others get a BUFx4, the constraints' chip driver.
+set clock_ports [lmap clock [all_clocks] { get_full_name [get_property $clock sources] }]
+set pin_buffer BUFx4_ASAP7_75t_R
+set core [$block getCoreArea]
+set row_left [lindex [lsort -integer [lmap row [$block getRows] { [$row getBBox] xMin }]] 0]
+set row_right [lindex [lsort -integer [lmap row [$block getRows] { [$row getBBox] xMax }]] end]
+set row_height [[[lindex [$block getRows] 0] getBBox] dy]
+set pin_buffers {}
+foreach bterm [$block getBTerms] {
+  set port [$bterm getName]
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND} || $port in $clock_ports ||
+      [string match *_rst_n $port]} continue
+  lassign [$bterm getFirstPinLocation] found x y
+  if {!$found} {
+    flow_error "input $port has no pin shape"
+  }
+  if {[string match cmpl*_ready $port]} {
+    set loads [[$bterm getNet] getITerms]
+    if {[llength $loads] != 1} {
+      flow_error "input $port meets [llength $loads] cells, not its port buffer alone"
+    }
+    set inst [[lindex $loads 0] getInst]
+  } else {
+    set name pin_buffer_[string trim [regsub -all {\W+} $port _] _]
+    set buffer [insert_buffer -buffer_cell $pin_buffer -net [[$bterm getNet] getName] -buffer_name $name \
+      -net_name ${name}_out]
+    set inst [$block findInst [get_full_name $buffer]]
+    $inst rename $name
+  }
+  set width [[$inst getMaster] getWidth]
+  set x [expr {max($row_left, min($x - $width / 2, $row_right - $width))}]
+  set y [expr {$y < ([$core yMin] + [$core yMax]) / 2 ? [$core yMin] : [$core yMax] - $row_height}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  lappend pin_buffers [list [$inst getName] $port]
+}
+puts $figures "pin_buffers [llength $pin_buffers]"
+
+# Hold repair
+# Hold cells stay within the share that the repair on the global routes was given.
+if {$hold_miss} {
+  repair_hold -hold_margin $hold_margin -max_buffer_percent [hold_buffer_percent 0.095]
+}
+
+# Legalizing
+# Cells that kept their master and place are locked, so only new, resized and moved cells move.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells_before $name] && [$inst getPlacementStatus] eq "PLACED" &&
+      [lrange [dict get $cells_before $name] 0 1] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_cells $report_dir/eco_cells.rpt
+
+# Pin buffer distance
+set worst 0.0
+foreach entry $pin_buffers {
+  lassign $entry name port
+  lassign [[$block findBTerm $port] getFirstPinLocation] found x y
+  set box [[$block findInst $name] getBBox]
+  set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+  set distance [expr {$distance / double($dbu)}]
+  set worst [expr {max($worst, $distance)}]
+}
+puts $figures "pin_buffer_distance_um [format %.2f $worst]"
+
+# Wires of the touched nets
+# Every signal net on a cell that is new, moved or resized loses its wire and is routed again.
+set touched {}
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq $now} continue
+  incr changed
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts $figures "changed_cells $changed touched_nets [dict size $touched]"
+global_route -end_incremental
+
+# Detailed route
+set htree_root_nets [htree_nets root]
+set htree_leg_nets [htree_nets leg]
+run_hook oct_top_htree
+detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
+
+# Filler cells
+place_fillers
+global_connect
+check_cells $report_dir/eco_fill_cells.rpt
+check_supplies {VDD VSS} $report_dir/eco_supplies.rpt
+
+# Port buffers
+set unbuffered [lmap bterm [unbuffered_ports] { $bterm getName }]
+if {[llength $unbuffered] > 0} {
+  flow_error "[llength $unbuffered] ports meet logic without a buffer: [lrange $unbuffered 0 9]"
+}
+
+# Results
+# The database and the DEF are written before the extraction, which drops the router's patches.
+save_stage $layout_dir eco
+write_verilog -remove_cells {TAPCELL_ASAP7_75t_R FILLER* DECAP*} $layout_dir/eco.v
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $layout_dir/eco.spef
+foreach corner $corners {
+  read_spef -corner $corner $layout_dir/eco.spef
+}
+read_tree_constraints
+foreach corner $corners {
+  dict for {name value} [timing_figures $corner] {
+    puts $figures "$corner $name $value"
+  }
+}
+dict for {name value} [hold_figures] {
+  puts $figures "$name [format %.6g $value]"
+}
+close $figures
+report_checks -path_delay min -group_path_count 10 -format end -scene ff > $report_dir/eco_hold.rpt
+print_file $report_dir/eco.txt

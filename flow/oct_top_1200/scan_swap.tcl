@@ -1,0 +1,2 @@
+# Scan flop swap of the top's own flops, the same as in 1.x
+source flow/oct_top/scan_swap.tcl
