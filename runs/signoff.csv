@@ -90,6 +90,24 @@ oct_top,setup_slack_ns,0.038042
 oct_top,synth_cells,28084
 oct_top,timed_endpoints,41190
 oct_top,wire_length_um,496497
+oct_top_1200,bench_desc_per_cycle,2
+oct_top_1200,bench_head_latency_cycles,14
+oct_top_1200,bench_idle_end_ns,3670.9
+oct_top_1200,bench_idle_start_ns,2419.9
+oct_top_1200,bench_workload_end_ns,2123.8
+oct_top_1200,bench_workload_start_ns,455.8
+oct_top_1200,cell_area_um2,6303.05
+oct_top_1200,core_area_um2,14145.5
+oct_top_1200,die_area_um2,75006.1
+oct_top_1200,excepted_endpoints,440
+oct_top_1200,exceptions,20
+oct_top_1200,hold_slack_ns,0.009735
+oct_top_1200,max_delays_ns,0.833
+oct_top_1200,period_ns,0.833
+oct_top_1200,power_mw,167.44
+oct_top_1200,setup_slack_ns,0.018348
+oct_top_1200,synth_cells,28770
+oct_top_1200,wire_length_um,609745
 oct_top_eco,bench_desc_per_cycle,2
 oct_top_eco,bench_head_latency_cycles,14
 oct_top_eco,bench_idle_end_ns,4125.8
