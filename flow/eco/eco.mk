@@ -11,13 +11,13 @@ ECO_PATCHES := $(sort $(wildcard eco/*_rtl.patch)) $(sort $(filter-out %_rtl.pat
 # they are. The copy is made again whenever a patch or a source changes.
 eco-sources: $(ECO_SOURCES)/patches.sum
 
+# Each make compares through a stamp file of its own, because CI runs makes side by side.
 $(ECO_SOURCES)/patches.sum: $(ECO_PATCHES) $(wildcard rtl/*/*.sv tb/*.sv) FORCE
-	@mkdir -p $(@D)
-	@sha256sum $(filter-out FORCE,$^) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else \
+	@mkdir -p $(@D); new=$@.new.$$$$; sha256sum $(filter-out FORCE,$^) > $$new; \
+	if cmp -s $$new $@; then rm $$new; else \
 	  rm -rf $(ECO_SOURCES)/rtl $(ECO_SOURCES)/tb && cp -r rtl tb $(ECO_SOURCES)/ && \
 	  for patch in $(ECO_PATCHES); do echo "applying $$patch"; patch -p1 -s -d $(ECO_SOURCES) < $$patch || exit 1; done && \
-	  mv $@.new $@; fi
+	  mv $$new $@; fi
 
 # Synthesis of the patched slice
 # The same script and settings as release 1.0, on the patched copy. Its netlist is where the ECO takes the

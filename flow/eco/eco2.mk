@@ -10,14 +10,14 @@ ECO2_PATCHES := $(sort $(wildcard eco/release_1.2/*_rtl.patch)) \
 # The 1.2 patches apply after those of 1.1, to a copy of rtl/ and tb/ of its own.
 eco2-sources: $(ECO2_SOURCES)/patches.sum
 
+# Each make compares through a stamp file of its own, because CI runs makes side by side.
 $(ECO2_SOURCES)/patches.sum: $(ECO_PATCHES) $(ECO2_PATCHES) $(wildcard rtl/*/*.sv tb/*.sv) FORCE
-	@mkdir -p $(@D)
-	@sha256sum $(filter-out FORCE,$^) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else \
+	@mkdir -p $(@D); new=$@.new.$$$$; sha256sum $(filter-out FORCE,$^) > $$new; \
+	if cmp -s $$new $@; then rm $$new; else \
 	  rm -rf $(ECO2_SOURCES)/rtl $(ECO2_SOURCES)/tb && cp -r rtl tb $(ECO2_SOURCES)/ && \
 	  for patch in $(ECO_PATCHES) $(ECO2_PATCHES); do echo "applying $$patch"; \
 	    patch -p1 -s -d $(ECO2_SOURCES) < $$patch || exit 1; done && \
-	  mv $@.new $@; fi
+	  mv $$new $@; fi
 
 # Synthesis of the patched top
 # The same script, settings and estimated slice view as the 1.0 and 1.1 tops
