@@ -73,6 +73,60 @@ What changed for the chip in release 1.2:
    * - SDC, H-tree script
      - written again from the new layout, with the same constraints
 
+Release 2.0
+-----------
+
+Release 2.0 is the 1.2 GHz speed grade: the 1.2 design laid out afresh for a ``core_clk`` of 833 ps. It is a
+drop-in for 1.x, so a chip floorplan built for a 1.x block takes it unchanged. Its sign-off configurations are
+``oct_slice_1200`` and ``oct_top_1200`` (*Release 2.0: the 1.2 GHz speed grade* in the run records).
+
+What stays as in 1.2:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - in 2.0
+   * - die and slice outlines
+     - 249.372 x 300.780 um and 93.636 x 63.180 um, the slices in the same places
+   * - signal pins
+     - every top pin with its layer, rectangle and position, and every slice pin (the abstract comparison of
+       ``make check-top-abstract``, and the slice LEF's 311 pins)
+   * - M9 supply straps
+     - the same centres, 1.5 um width, 5 um pitch per net and net order, and the same bump array and feed points
+   * - function and ports
+     - the 1.2 RTL, bench and port list; 2 descriptors a cycle and a head latency of 12 cycles after acceptance,
+       14 after an offer to a sleeping spine
+   * - ``reg_clk``, shift mode
+     - 10 ns, and shift at 10 ns on every clock
+
+What differs for the chip:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - view
+     - change from 1.2
+   * - port timing
+     - ``core_clk`` 833 ps, descriptor lanes 336 ps and completion lanes 426 ps outside the block, crossings
+       bounded to 833 ps (interface document, *Port timing*)
+   * - GDS, netlists, SPEF, Liberty models of both levels
+     - new layouts. LVT cells where repair needed them and no SLVT. The top's descriptor, register and scan
+       inputs each go through a ``BUFx4`` beside the pin, so the models give a buffer's pin capacitance at
+       every data input
+   * - power and current
+     - about 167 mW over the workload test at TT (150.7 mW in 1.2), so about 240 mA at 0.7 V, with 3.4 mW per
+       register file
+   * - M8 mesh
+     - 0.96 um straps every 3 um per net in place of 1.5 um every 5 um, with more via stacks down to the slices
+   * - scan chains
+     - the 32 slice chains continue through top flops beside their slice's pins, so chains 0 to 34 hold 922 to
+       924 flops (below, *Scan*)
+   * - hand-off folder
+     - ``build/handoff_1200/``, with the same files as 1.x's ``build/handoff/``
+
 Hand-off views
 --------------
 
@@ -423,6 +477,40 @@ chain:
 The 32,416 scan flops over 36 chains would give about 900 flops a chain, so the top's three long chains make each
 pattern 3.5 times longer than balanced chains would. The chain ports are fixed by the 1.0 pins, and an ECO keeps
 them, so releases 1.1 and 1.2 do not rebalance. This is a known weakness for test time.
+
+Release 2.0 balances the chains across the two levels. Each slice chain leaves the slice at its ``scan_out``
+pin and continues through the top flops nearest that slice's pins before it reaches the top's ``scan_out`` port.
+The three spine chains take the remaining top flops. The chain report of the top layout
+(``reports/scan_chains.rpt`` of the top's build) gives the order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 30 18 12
+
+   * - chains
+     - clock
+     - registers, in shift order
+     - flops per chain
+     - run
+   * - ``4i`` to ``4i+3``
+     - ``core_clk``
+     - chains 0 to 3 of slice ``u_slice<i>`` (718, 718, 716, 716), then 206, 206, 208 and 208 spine flops
+     - 924
+     - V2
+   * - 32 to 34
+     - ``core_clk``
+     - spine
+     - 924, 922, 923
+     - V2
+   * - 35
+     - ``reg_clk``
+     - register port, register clock side
+     - 79
+     - V2
+
+A pattern of 2.0 shifts 924 cycles (9.2 us at 100 MHz), against 3,132 in 1.2. The hops from a slice's
+``scan_out`` pin to the first top flop of its chain cross the slice boundary like the functional outputs and take
+the same shares of the shift period.
 
 Shift mode is ``scan_en`` high with both clocks at 10 ns (100 MHz), and the port budgets in the last column of
 the port table. ``scan_en`` also holds all nine root gates open through their test enable, so the whole domain

@@ -108,6 +108,35 @@ C2      both     CI on a clean clone   n/a        n/a     n/a     n/a       n/a 
 R7      both     release 1.2, make     +27.4      0       +8.9    none      0         7,237      ``eco2.rst``, slice frozen
                  signoff, clean clone                                                            from 1.0, both SIGNOFF PASS,
                  of 4a4e71b                                                                      SUMMARY PASS
+U1      slice    2.0 synthesis and     +40.1      0       n/a     n/a       n/a       n/a        ``speed_grade.rst``, 833 ps met
+                 placement, 833 ps                                                               at placement, no SLVT
+U2      slice    2.0 routed            +18.2      0       +15.5   none      0         1,920      ``speed_grade.rst``, 616 LVT,
+                                                                                                 976 RVT hold cells
+U3      slice    2.0 sign-off whole,   +23.8      0       +15.4   none      0         1,920      ``speed_grade.rst``, failed only
+                 release                                                                         record (no row yet)
+V1      slice    2.0 sign-off whole,   +23.8      0       +15.4   none      0         1,920      ``speed_grade.rst``, SIGNOFF PASS
+                 record
+W1      top      2.0 placement, 1.2    +48.7      0       n/a     n/a       n/a       n/a        ``speed_grade.rst``, output
+                 slice views                                                                     queues at the north pins
+W2      top      2.0 global route      +2.2       0       +10.7   none      n/a       n/a        ``speed_grade.rst``, -41.3 before
+                                                                                                 repair, ready cone read
+W3      top      merge registers in a  -81.1      n/a     n/a     9,068     n/a       n/a        ``speed_grade.rst``, dropped
+                 north region, GR                                 edges
+W4      top      2.0 routed, 1.2       +11.2      0       +9.9    none      0         6,251      ``speed_grade.rst``
+                 slice views
+W5      top      2.0 routed, 2.0       +8.5       0       +9.9    none      0         6,268      ``speed_grade.rst``, structure
+                 slice views                                                                     failed on scan_out names
+W6      top      pass counters in the  -65.9      -549    n/a     11,322    n/a       n/a        ``speed_grade.rst``, dropped
+                 queue regions, GR                                edges
+W7      top      H-tree legs at double +5.3       0       +8.2    none      0         n/a        ``speed_grade.rst``, taps 4.8 ps,
+                 spacing                                                                         not taken
+W8      top      2.0 sign-off whole    +8.1       0       +9.85   none      0         6,268      ``speed_grade.rst``, failed only
+                                                                                                 levels and record (no rows)
+W9      top      timing model against  n/a        n/a     n/a     n/a       n/a       n/a        ``speed_grade.rst``, 12.9 ps
+                 flat timing on W8                                                               over; pin buffers fixed it
+V2      top      2.0 with pin          +18.3      0       +9.7    none      n/a       6,303      ``speed_grade.rst``, 10 groups
+                 buffers, sign-off                                                               passed, figures recorded
+                 record
 ======= ======== ===================== ========== ======= ======= ========= ========= ========== ==============================
 
 The slice runs S2 to S5 used the synthesized netlist of 10,020 cells. Rows M1 and M2 give the top's figures;
