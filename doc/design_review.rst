@@ -260,9 +260,8 @@ in mid-traffic. Release 1.2 takes these cases.
 Review of the 1.2 GHz speed grade plan
 --------------------------------------
 
-The plan's section on release 2.0 was reviewed against the requirements, the locked limits of 2.0 and 1.x and the
-released design's figures, by a reviewer who had no part in it, who recomputed its budgets and worked cases
-through it. The review found sound: the slice loop's budget (about +12 ps in RVT once its hold cell is off the long
+The plan's section on release 2.0 was checked against the requirements, the locked limits of 2.0 and 1.x and the
+released design's figures: its budgets were recomputed and cases worked through it. The review found sound: the slice loop's budget (about +12 ps in RVT once its hold cell is off the long
 branch), the rounding of the scaled port budgets, the 833 ps bound on crossings, the scaling of the register
 files' power, the scan arithmetic, and the stitching of top flops into the slice chains. The plan and the limits
 were corrected as below. Where the covering run has not been made yet, the entry says so.

@@ -2,17 +2,55 @@
 
 Tolima-OCT is the receive ordered-completion tracker of an AI-fabric NIC. It takes two 128-bit header-descriptor
 lanes from the receive parsers, counts the bytes of each message in 512 ordering domains, and releases messages in
-sequence order on two 96-bit lanes to the host queue engine. It is built in ASAP7 for 1.06 GHz as a top level,
-`oct_top`, with a shared spine and eight instances of one hardened partition, `oct_slice`, each holding four
-register-file macros (32 in all).
+sequence order on two 96-bit lanes to the host queue engine. It is built in ASAP7 as a top level, `oct_top`, with
+a shared spine and eight instances of one hardened partition, `oct_slice`, each holding four register-file macros
+(32 in all). Releases 1.0 to 1.2 run at 1.06 GHz (943 ps); release 2.0 is the 1.2 GHz speed grade (833 ps) of the
+1.2 design, a drop-in for 1.x.
 
-![Routed top level of release 1.2: eight slices beside the spine](doc/images/oct_top_eco2_routed.png)
+![Routed top level of release 2.0: eight slices beside the spine](doc/images/oct_top_1200_routed.png)
 
-The picture is the routed top of release 1.2 (the build of runs E8, R3 and R6), drawn by `make eco2-top-image`;
-release 1.1's is `doc/images/oct_top_eco_routed.png`, 1.0's `doc/images/oct_top_routed.png`, and the slice alone
-is in `doc/images/oct_slice_routed.png`.
+The picture is the routed top of release 2.0 (the layout of run V2), drawn by `make top1200-routed-image`. The
+output queues sit in the two regions at the north pins. Release 1.2's top is `doc/images/oct_top_eco2_routed.png`,
+1.1's `doc/images/oct_top_eco_routed.png`, 1.0's `doc/images/oct_top_routed.png`, and the 1.x slice alone is in
+`doc/images/oct_slice_routed.png`.
 
-## Status
+## Release 2.0: the 1.2 GHz speed grade
+
+Release 2.0 lays out the 1.2 sources afresh at 833 ps with their own flow files (`flow/oct_slice_1200`,
+`flow/oct_top_1200`), keeps the 1.x die and slice outlines, every top signal pin and the M9 supply straps, and
+balances the scan chains across the two levels (`runs/speed_grade.rst`, `doc/integration.rst`, Release 2.0). No
+RTL change was needed.
+
+**State of sign-off: each level has passed its own sign-off runs; the clean release run is in progress.**
+
+The slice passed a whole sign-off run (V1, `--record`, SIGNOFF PASS, 28 passed). The top's whole run W8 on the
+layout before its pin buffers passed every check but `levels` and `record`, which wanted the first recorded
+runs, and run V2 on the final layout passed the ten groups that give the recorded figures (lock, design, bench,
+size, placement, routing, power, slack, exceptions, goals). Run R8, `make signoff` on a clean clone of commit
+c5adbe4, signs off both levels with `--release` and runs every project check on the 2.0 layouts; its result is
+not in yet. CI for 2.0 (run C3) is running on commit eb378ab.
+
+Targets and measured figures of 2.0. "Sign-off" marks a figure of the sign-off command, "check" one of the
+project's scripts in `checks/`.
+
+| target | 2.0 | measured | source |
+|---|---|---|---|
+| core clock, setup at SS, 5% OCV, 28 ps | 833 ps | slice +23.8 ps, top +18.3 ps, flat +16.8 ps | sign-off `slack` (V1, V2), check `flat_timing` (W9) |
+| hold at SS and FF, 8 ps | met | slice +15.4 ps, top +9.7 ps, flat +10.1 ps (all at FF) | sign-off `slack` (V1, V2), check `flat_timing` (W9) |
+| descriptor and completion lanes | 336 ps and 426 ps outside | met; the ready cone is the top's worst path | sign-off `slack` |
+| function | the 1.2 bench, 2 descriptors a cycle, head 12 after acceptance | 15 of 15 bench runs, 2.0 a cycle, 14 cycles (12 while awake) | sign-off `bench`, `goals` (V2) |
+| outline, pins, M9 straps | those of 1.2 | 612 signal pins, outline, obstructions and 95 straps equal to 1.2's; 75,006 um2, slice 5,915.9 um2 | check `abstract_compare` (W8), sign-off `goals` |
+| static IR drop at 3.4 mW per macro | top 2%, slice 1% | top 1.59% / 1.60%, slice 0.56% | sign-off `ir` (W8, V1) |
+| SLVT share | at most 28% per level | 0% at both levels (LVT: slice 616, top about 7,070 cells) | check `slvt_share` (W8) |
+| insertion, skew, taps | 595, 100, 10 ps | 392.2 ps, 23.9 ps at SS; taps 6.0 ps at SS, 3.2 ps at FF | checks `clock_tree`, `tap_arrival` (W8) |
+| hold buffers, RVT | under 10% of cell area | slice 3.47%, top 1.01%, all RVT | check `hold_buffers` (W8) |
+| idle power | at most 15% of workload power | 0.4% (0.261 of 65.670 mW of cell power) | check `idle_power` (W8) |
+| utilization, channels | 53% per slice, at most 12 um | 52.0%, 10.26 um | check `utilization` |
+| scan | 36 chains, core-clock chains within 10% of their mean | 922 to 924 flops (0.2%), 79 on `reg_clk`; 924 shift cycles a pattern | check `scan_shift` (W8) |
+| coverage and mutants | the limits' bars | slice 96.7% mutants (90% control); top 96.7% | sign-off `mutants` (V1, W8) |
+| cells, planned size | 20,000 per slice, 30,000 top | 10,680 per slice, 28,770 top (synthesized) | sign-off `size` (V1, V2) |
+
+## Release 1.2 and earlier
 
 Release 1.2 corrects the completion merge of release 1.1 by a second functional ECO on the routed 1.1 top
 (`runs/eco2.rst`). The slice is the 1.1 slice, file for file.
@@ -52,7 +90,7 @@ commit 6ba583b, `runs/release.rst`). `make signoff RELEASE=1.1` and `RELEASE=1.0
 each on a clean clone of commit d439fe5, gave SIGNOFF PASS at both levels and SUMMARY PASS with the figures of
 their first sign-off (`runs/eco2.rst`).
 
-## Targets and results
+### Targets and results of 1.2
 
 Figures of release 1.2 from runs R3 and R6, which equal those of runs E7, E8 and EC3; 1.1's are in `runs/eco.rst` and 1.0's in `runs/release.rst`.
 "Sign-off" marks a figure of the sign-off command, "check" one of the project's scripts in `checks/`.
@@ -87,10 +125,21 @@ and so do the power and drop figures, which take the specification's 3 mW per re
 
 ## Open items and weaknesses
 
-- Top hold at FF is +8.9 ps, under the flow's 10 ps repair margin.
-- The top's scan chains hold about 3,130 flops each against 718 in a slice chain, so every pattern shifts 3,132
-  cycles, 3.5 times what balanced chains would need. An ECO keeps the pins, so 1.2 does not rebalance
-  (`doc/integration.rst`, Scan).
+- 2.0: setup at the top is +18.3 ps at SS on the completion ready cone, the thinnest margin of the block; TT and
+  FF keep over 100 ps. Moving the merge north to shorten the cone was tried twice and dropped for the congestion of
+  the record buses (`runs/speed_grade.rst`).
+- 2.0: top hold is +9.7 ps at FF, under the flow's 10 ps repair margin, as in 1.x.
+- 2.0: the pin buffers of the top's data inputs stand 21 to 31 um from their pins, because the spine rows under
+  the pins are full; the timing-model comparison still passes with 2 ps to spare. Placing the port buffers at
+  the pins before the clock tree would treat the cause at the next base layout.
+- 2.0: the slice's short-branch hold rule has placed no cell in a real run, since no register file input missed
+  hold with too little setup slack to pay for its own delay cell.
+- 2.0: five of the top's stage scripts are close copies of the 1.x ones, which must stay byte for byte.
+- 2.0: `make signoff RELEASE=1.2`, `1.1` and `1.0` have not been run since 2.0 landed. CI and run R8 compare the
+  1.x netlists and DEFs with their recorded digests on a fresh build of 1.2.
+- 1.2: top hold at FF is +8.9 ps, under the flow's 10 ps repair margin.
+- 1.2: the top's scan chains hold about 3,130 flops each against 718 in a slice chain, so every pattern shifts
+  3,132 cycles. An ECO keeps the pins, so 1.2 does not rebalance; 2.0 does (`doc/integration.rst`, Scan).
 - The bench infers a lane's takes from its ports; "certainly waits" rests on the station's depth and the slice's
   refill rate, which the ports do not show (`doc/verification.rst`, Release 1.2).
 - Five mutants survive the bench, none in the merge: at the top the table clear's end test stuck at true for
@@ -108,23 +157,30 @@ and so do the power and drop figures, which take the specification's 3 mW per re
   in the GDS and must be replaced by real macros with the same abstract.
 - The timing models must be derated by the chip and the resets timed against their clocks
   (`doc/integration.rst`).
-- The slice is about 10,000 cells and the top's own logic 28,000. `WINDOW` is at its largest value, 64, and no
-  level was padded or cut.
+- The slice is about 10,000 cells and the top's own logic 28,000 (in 2.0 10,680 and 28,770 synthesized, about
+  114,000 at all levels), against the 191,000 of the block's first estimate. `WINDOW` is at its largest value, 64,
+  and no level was padded or cut.
 
 ## Building
 
-The test command, which CI runs, is `make ci`. It judges release 1.2's function whole (lock, design, bench,
-coverage and mutants of `oct_slice_eco2` and `oct_top_eco2`, the merge proof and the mutant proofs), the lock and
-design of the 1.1 configurations, and the lock, design and bench of 1.0, beside the layout steps up to placement. Run C1 took
-20 minutes on 15 cores with CI_JOBS=6, and run C2 21 minutes beside a whole `make signoff`.
+The test command, which CI runs, is `make ci`. It judges release 2.0's function whole (lock, design, bench,
+coverage and mutants of `oct_slice_1200` and `oct_top_1200`, the merge proof and the mutant proofs on the 1.2
+sources, which 2.0 builds from), takes the 2.0 slice through placement with its equivalence check and early
+sign-off, synthesizes the 2.0 top for its early sign-off, runs the 2.0 top's scan stage and the slice's floorplan
+and chain-balance check with their bad cases, builds release 1.2 and compares the digests of 1.0, 1.1 and 1.2 with
+their records, runs the bad cases of the digest and abstract checks, and checks the lock and design of every 1.x
+configuration (and the 1.0 bench). Run C2 (release 1.2's CI) took 21 minutes on 15 cores with CI_JOBS=6.
 
-`make signoff` builds release 1.0 from the committed files into `build/`, applies the 1.1 ECOs and the 1.2 ECO,
-signs off `oct_slice_eco2` and `oct_top_eco2`, runs the project
-checks on the 1.2 layouts, the merge proof and the slice comparison, and writes the hand-off views of 1.2 and
-their reports into `build/handoff/`. A configuration with rows in `signoff/pending` runs without `--release`.
-`make signoff RELEASE=1.1` and `RELEASE=1.0` sign off the earlier releases. `make merge-proof merge-proof-fault`
-runs the merge proof alone (under two minutes), `make merge-bound-proof` the proof that six passes are exact (8
-minutes, in `make signoff`, outside CI), and `make model` the protocol models (outside CI).
+`make signoff` builds release 2.0 from the committed files into `build/`: both levels from synthesis to GDS and
+views, then release 1.2 as the reference for the abstract comparison. It signs off `oct_slice_1200` and
+`oct_top_1200`, runs the project checks on the 2.0 layouts (flat timing, clock tree, taps, utilization, SLVT, hold
+buffers, idle power, scan shift through all 36 chains with the 10% balance bar, the four-state reset run, the
+timing models, the merge proof, the 1.x digests and the abstract comparison), and writes the 2.0 hand-off views
+and reports into `build/handoff_1200/`. `make signoff RELEASE=1.2`, `1.1` and `1.0` sign off the earlier releases
+into `build/handoff/`, each with its digest check. A configuration with rows in `signoff/pending` runs without
+`--release`. `make merge-proof merge-proof-fault` runs the merge proof alone (under two minutes), `make
+merge-bound-proof` the proof that six passes are exact (8 minutes, in `make signoff`, outside CI), and `make
+model` the protocol models (outside CI).
 
 The specification is in `doc/interface.rst`, the plan with its floorplan and clocking in `doc/plan.rst`, the
 integration notes and the hand-off folder in `doc/integration.rst`, the review findings in `doc/design_review.rst`,
