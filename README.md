@@ -158,7 +158,7 @@ and so do the power and drop figures, which take the specification's 3 mW per re
 - The timing models must be derated by the chip and the resets timed against their clocks
   (`doc/integration.rst`).
 - The slice is about 10,000 cells and the top's own logic 28,000 (in 2.0 10,680 and 28,770 synthesized, about
-  114,000 at all levels), against the 191,000 of the block's first estimate. `WINDOW` is at its largest value, 64,
+  114,000 at all levels), against the specification's about 191,000 cells as placed. `WINDOW` is at its largest value, 64,
   and no level was padded or cut.
 
 ## Building
