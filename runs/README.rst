@@ -137,6 +137,8 @@ W9      top      timing model against  n/a        n/a     n/a     n/a       n/a 
 V2      top      2.0 with pin          +18.3      0       +9.7    none      n/a       6,303      ``speed_grade.rst``, 10 groups
                  buffers, sign-off                                                               passed, figures recorded
                  record
+C3      both     CI of 2.0 on a clean  n/a        n/a     n/a     n/a       n/a       n/a        ``speed_grade.rst``, 26 of 26
+                 clone of eb378ab                                                                steps in 1,311 s
 ======= ======== ===================== ========== ======= ======= ========= ========= ========== ==============================
 
 The slice runs S2 to S5 used the synthesized netlist of 10,020 cells. Rows M1 and M2 give the top's figures;

@@ -131,6 +131,16 @@ The 1.x H-tree script runs unchanged. Insertion reads 392 ps at SS and the tap s
 FF. The outer legs run about 5 ps later than the inner ones, because their wires carry 19.7 to 20.1 fF against
 16.0 to 16.6 fF from the lane wiring near both ends of the die.
 
+CI
+--
+
+Run C3, ``make ci`` on a fresh clone of commit eb378ab with an empty HOME and ``CI_JOBS=6``, passed 26 of 26 steps
+in 1,311 s beside the release run R8. The 2.0 top's bench, coverage and mutants took 749 s, the 2.0 slice's 371 s,
+and the build of release 1.2 for the digest and abstract checks 283 s. The first attempt on commit c5adbe4 failed
+in its first second: two makes side by side compared the patched sources' stamp through one temporary file, and
+one of them copied and patched the sources again under the other's synthesis. Each make now uses a file of its
+own (commit eb378ab).
+
 What failed or stays open
 -------------------------
 

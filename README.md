@@ -28,7 +28,7 @@ layout before its pin buffers passed every check but `levels` and `record`, whic
 runs, and run V2 on the final layout passed the ten groups that give the recorded figures (lock, design, bench,
 size, placement, routing, power, slack, exceptions, goals). Run R8, `make signoff` on a clean clone of commit
 c5adbe4, signs off both levels with `--release` and runs every project check on the 2.0 layouts; its result is
-not in yet. CI for 2.0 (run C3) is running on commit eb378ab.
+not in yet. CI for 2.0 (`make ci`, run C3, on a fresh clone of commit eb378ab with an empty HOME) passed 26 of 26 steps in 22 minutes, beside R8.
 
 Targets and measured figures of 2.0. "Sign-off" marks a figure of the sign-off command, "check" one of the
 project's scripts in `checks/`.
@@ -169,7 +169,7 @@ sources, which 2.0 builds from), takes the 2.0 slice through placement with its 
 sign-off, synthesizes the 2.0 top for its early sign-off, runs the 2.0 top's scan stage and the slice's floorplan
 and chain-balance check with their bad cases, builds release 1.2 and compares the digests of 1.0, 1.1 and 1.2 with
 their records, runs the bad cases of the digest and abstract checks, and checks the lock and design of every 1.x
-configuration (and the 1.0 bench). Run C2 (release 1.2's CI) took 21 minutes on 15 cores with CI_JOBS=6.
+configuration (and the 1.0 bench). Run C3 took 22 minutes on 15 cores with CI_JOBS=6, beside a whole `make signoff`.
 
 `make signoff` builds release 2.0 from the committed files into `build/`: both levels from synthesis to GDS and
 views, then release 1.2 as the reference for the abstract comparison. It signs off `oct_slice_1200` and
