@@ -107,6 +107,7 @@ oct_top_1200,period_ns,0.833
 oct_top_1200,power_mw,167.44
 oct_top_1200,setup_slack_ns,0.018348
 oct_top_1200,synth_cells,28770
+oct_top_1200,timed_endpoints,41190
 oct_top_1200,wire_length_um,609745
 oct_top_eco,bench_desc_per_cycle,2
 oct_top_eco,bench_head_latency_cycles,14
