@@ -139,6 +139,11 @@ V2      top      2.0 with pin          +18.3      0       +9.7    none      n/a 
                  record
 C3      both     CI of 2.0 on a clean  n/a        n/a     n/a     n/a       n/a       n/a        ``speed_grade.rst``, 26 of 26
                  clone of eb378ab                                                                steps in 1,311 s
+R8      both     release 2.0, make     +18.3      0       +9.7    none      0         6,303      ``speed_grade.rst``, slice PASS,
+                 signoff, clean clone                                                            top failed record (one figure
+                 of c5adbe4                                                                      not recorded)
+V3      top      record of the timed   n/a        n/a     n/a     n/a       n/a       n/a        ``speed_grade.rst``, 41,190
+                 endpoints
 ======= ======== ===================== ========== ======= ======= ========= ========= ========== ==============================
 
 The slice runs S2 to S5 used the synthesized netlist of 10,020 cells. Rows M1 and M2 give the top's figures;

@@ -108,7 +108,7 @@ standard cells                     36,647            36,988
 ================================== ================= =================
 
 The comparison on the patched layout was run on a copy of W8's files; the flat figures of V2's column come from
-that copy too. Run V2, the top's sign-off with ``--record`` on the patched layout, limited to the groups that give
+that copy too, and the release run R8 read the same on the rebuilt layout (0.9 ps at SS, 0.8 ps at FF). Run V2, the top's sign-off with ``--record`` on the patched layout, limited to the groups that give
 the recorded figures (lock, design, bench, size, placement, routing, power, slack, exceptions, goals), passed all
 ten and wrote them.
 
@@ -130,6 +130,31 @@ obstructions and the 95 M9 straps of the 2.0 top equal to 1.2's.
 The 1.x H-tree script runs unchanged. Insertion reads 392 ps at SS and the tap spread 6.0 ps at SS and 3.2 ps at
 FF. The outer legs run about 5 ps later than the inner ones, because their wires carry 19.7 to 20.1 fF against
 16.0 to 16.6 fF from the lane wiring near both ends of the die.
+
+Release runs
+------------
+
+Run R8, ``make signoff`` on a clean clone of commit c5adbe4 with an empty build folder, took 85 minutes beside
+CI run C3. It built both 2.0 levels and the 1.2 reference and signed off the slice::
+
+    signoff oct_slice_1200   SIGNOFF PASS oct_slice_1200: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults PASS
+    signoff oct_top_1200     SIGNOFF FAIL oct_top_1200 (not signed off): 30 passed; failed: record; not applicable: frozen, antenna, rebuilt FAIL (exit 1)
+    SUMMARY FAIL: 1 of 50 items and 1 steps failed or did not run
+
+The top failed its record check on one figure, ``1 figures are not in runs/signoff.csv (--record writes them):
+timed_endpoints``. Run V2 had recorded the top's figures from ten groups only, to save the hour of a whole run,
+and the timed endpoints come from the ``constrained`` check, which it left out. Run V3, ``--record`` with that
+check alone on a layout byte-identical to R8's (the final DEFs of both levels have the same digests), wrote the
+figure (41,190). Every other item of R8 passed, and its figures are those of the README's table::
+
+    flat_timing func SS      setup WNS 16.8 ps, hold WNS 31.8 ps          PASS
+    flat_timing func FF      setup WNS 178.0 ps, hold WNS 10.1 ps         PASS
+    tap_arrival SS           spread 6.0 ps                                PASS
+    hold_buffers oct_top     1.00% (744 cells)                            PASS
+    scan_shift balance       mean 923.9, worst chain 33 at 0.2%           PASS
+    timing_models oct_top SS                                              PASS
+    release_digests 1.2      4 of 4 files                                 PASS
+    abstract m9_straps       47 VDD, 48 VSS                               PASS
 
 CI
 --

@@ -21,34 +21,40 @@ Release 2.0 lays out the 1.2 sources afresh at 833 ps with their own flow files 
 balances the scan chains across the two levels (`runs/speed_grade.rst`, `doc/integration.rst`, Release 2.0). No
 RTL change was needed.
 
-**State of sign-off: each level has passed its own sign-off runs; the clean release run is in progress.**
-
-The slice passed a whole sign-off run (V1, `--record`, SIGNOFF PASS, 28 passed). The top's whole run W8 on the
-layout before its pin buffers passed every check but `levels` and `record`, which wanted the first recorded
-runs, and run V2 on the final layout passed the ten groups that give the recorded figures (lock, design, bench,
-size, placement, routing, power, slack, exceptions, goals). Run R8, `make signoff` on a clean clone of commit
-c5adbe4, signs off both levels with `--release` and runs every project check on the 2.0 layouts; its result is
-not in yet. CI for 2.0 (`make ci`, run C3, on a fresh clone of commit eb378ab with an empty HOME) passed 26 of 26 steps in 22 minutes, beside R8.
+**State of sign-off: the 2.0 slice is signed off; the 2.0 top passed every check but its record in run R8.**
+Run R8, `make signoff` on a clean clone of commit c5adbe4 (85 minutes), gave SIGNOFF PASS on `oct_slice_1200`
+with `--release` (29 passed) and SIGNOFF FAIL on `oct_top_1200` with 30 passed and only `record` failed: the
+top's recorded figures lacked the timed endpoints, because its recording run V2 left out the check that counts
+them. Run V3 recorded that figure, and the release run R9 on commit 3f6c2cb is in progress. Every project check
+of R8 passed on the 2.0 layouts (SUMMARY FAIL: 1 of 50 items, the top's sign-off). CI for 2.0 (`make ci`, run C3,
+on a fresh clone of commit eb378ab with an empty HOME) passed 26 of 26 steps in 22 minutes, beside R8.
 
 Targets and measured figures of 2.0. "Sign-off" marks a figure of the sign-off command, "check" one of the
 project's scripts in `checks/`.
 
 | target | 2.0 | measured | source |
 |---|---|---|---|
-| core clock, setup at SS, 5% OCV, 28 ps | 833 ps | slice +23.8 ps, top +18.3 ps, flat +16.8 ps | sign-off `slack` (V1, V2), check `flat_timing` (W9) |
-| hold at SS and FF, 8 ps | met | slice +15.4 ps, top +9.7 ps, flat +10.1 ps (all at FF) | sign-off `slack` (V1, V2), check `flat_timing` (W9) |
-| descriptor and completion lanes | 336 ps and 426 ps outside | met; the ready cone is the top's worst path | sign-off `slack` |
-| function | the 1.2 bench, 2 descriptors a cycle, head 12 after acceptance | 15 of 15 bench runs, 2.0 a cycle, 14 cycles (12 while awake) | sign-off `bench`, `goals` (V2) |
-| outline, pins, M9 straps | those of 1.2 | 612 signal pins, outline, obstructions and 95 straps equal to 1.2's; 75,006 um2, slice 5,915.9 um2 | check `abstract_compare` (W8), sign-off `goals` |
-| static IR drop at 3.4 mW per macro | top 2%, slice 1% | top 1.59% / 1.60%, slice 0.56% | sign-off `ir` (W8, V1) |
-| SLVT share | at most 28% per level | 0% at both levels (LVT: slice 616, top about 7,070 cells) | check `slvt_share` (W8) |
-| insertion, skew, taps | 595, 100, 10 ps | 392.2 ps, 23.9 ps at SS; taps 6.0 ps at SS, 3.2 ps at FF | checks `clock_tree`, `tap_arrival` (W8) |
-| hold buffers, RVT | under 10% of cell area | slice 3.47%, top 1.01%, all RVT | check `hold_buffers` (W8) |
-| idle power | at most 15% of workload power | 0.4% (0.261 of 65.670 mW of cell power) | check `idle_power` (W8) |
+| core clock, setup at SS, 5% OCV, 28 ps | 833 ps | slice +23.8 ps, top +18.3 ps, flat across both levels +16.8 ps | sign-off `slack`, check `flat_timing` |
+| hold at SS and FF, 8 ps | met | slice +15.4 ps, top +9.7 ps, flat +10.1 ps (all at FF) | sign-off `slack`, check `flat_timing` |
+| descriptor and completion lanes | 336 ps and 426 ps outside | met; the completion ready cone is the top's worst path | sign-off `slack` |
+| register port, crossings | 5 ns on `reg_clk`, 833 ps | met | sign-off `slack`, `crossings` |
+| shift mode | 10 ns on every clock | met; flat setup +571.6 ps, hold +10.1 ps | sign-off `slack`, check `flat_timing` |
+| function | the 1.2 bench on RTL and netlists, 2 descriptors a cycle, head 12 after acceptance | 15 of 15 bench runs, gate-level 22 of 22, 2.0 a cycle, 14 cycles (12 while awake); 3 of 3 planted faults fail the bench | sign-off `bench`, `gatesim`, `goals`, `faults` |
+| outline, pins, M9 straps | those of 1.2 | 612 signal pins, outline, obstructions and 95 straps equal to 1.2's; die 75,006 um2, slice 5,915.9 um2 | check `abstract_compare`, sign-off `goals` |
+| static IR drop at 3.4 mW per macro | top 2%, slice 1% | top 1.59% (`VDD`) and 1.60% (`VSS`), slice 0.56% | sign-off `ir` |
+| SLVT share | at most 28% per level | 0% at both levels | check `slvt_share` |
+| insertion, skew, taps | 595, 100, 10 ps | 392.4 ps and 24.2 ps at SS, 227.7 ps and 17.7 ps at FF; taps 6.0 ps at SS, 3.2 ps at FF | checks `clock_tree`, `tap_arrival` |
+| hold buffers, RVT | under 10% of cell area | slice 3.47%, top 1.00%, all RVT | check `hold_buffers` |
+| idle power | at most 15% of workload power | 0.4% (0.261 of 65.790 mW of cell power); block 167.4 mW under the workload | check `idle_power`, sign-off `power` |
 | utilization, channels | 53% per slice, at most 12 um | 52.0%, 10.26 um | check `utilization` |
-| scan | 36 chains, core-clock chains within 10% of their mean | 922 to 924 flops (0.2%), 79 on `reg_clk`; 924 shift cycles a pattern | check `scan_shift` (W8) |
-| coverage and mutants | the limits' bars | slice 96.7% mutants (90% control); top 96.7% | sign-off `mutants` (V1, W8) |
-| cells, planned size | 20,000 per slice, 30,000 top | 10,680 per slice, 28,770 top (synthesized) | sign-off `size` (V1, V2) |
+| scan | 36 chains, core-clock chains within 10% of their mean | 922 to 924 flops (0.2%), 79 on `reg_clk`; 924 shift cycles a pattern against 3,132 in 1.2 | check `scan_shift` |
+| timing models against flat timing | within 3 ps optimistic, 10 ps pessimistic | top within 0.9 ps, slice within 1.9 ps | check `timing_models` |
+| coverage and mutants | the limits' bars | top lines 100%, branches 99.2%, mutants 96.7% (95% control); slice 100%, 98.7%, 96.7% (90%) | sign-off `coverage`, `mutants` |
+| cells, planned size | 20,000 per slice, 30,000 top | 10,680 per slice, 28,770 top (synthesized), 114,122 at all levels | sign-off `size`, `levels` |
+
+Every figure is from run R8, `make signoff` on a clean clone of commit c5adbe4. Every figure on a path through
+the register files rests on their typical-only timing view and is an estimate, and so do the power and drop
+figures, which take the specification's 3 mW per register file scaled to 3.4 mW at 833 ps.
 
 ## Release 1.2 and earlier
 
