@@ -287,8 +287,9 @@ were corrected as below. Where the covering run has not been made yet, the entry
        (``flow/release_digests/``, from the clean builds of runs R5, R4 and R6) and compared for each release.
      - ``make check-release-digests RELEASE=1.0``, ``1.1`` and ``1.2``: 4 of 4 files equal on the build of
        1.2; ``make check-release-digests-fault`` rejects a DEF with one byte changed, a record with one digest
-       changed, a missing DEF and a release with no record. ``make signoff RELEASE=1.2``, ``1.1`` and ``1.0``
-       after 2.0 lands: planned
+       changed, a missing DEF and a release with no record. The 2.0 release run R8 built 1.2 afresh and found
+       all 12 files equal to their records. ``make signoff RELEASE=1.2``, ``1.1`` and ``1.0`` after 2.0
+       lands: not run yet
    * - G2
      - The plan redesigned the M8 and M9 straps for the 2.0 current. The M9 straps are the block's supply pins
        (1.5 um, one per net every 5 um), where a 1.x chip lands four feed points per strap under each bump, and
@@ -300,8 +301,8 @@ were corrected as below. Where the covering run has not been made yet, the entry
        recovery is in the via stacks and M8.
      - ``make check-top-abstract`` (the 2.0 top's abstract against 1.2's: signal pins, outline, routing
        obstructions, M9 straps), which rejects a copy with one strap moved by 0.08 um, one widened by 0.2 um and
-       one pin moved (``make check-top-abstract-fault``); on the 2.0 abstract, and sign-off ``ir`` on
-       ``oct_top_1200``: planned
+       one pin moved (``make check-top-abstract-fault``). On the 2.0 abstract it passed in run R8, and sign-off
+       ``ir`` on ``oct_top_1200`` read 1.59% on ``VDD`` and 1.60% on ``VSS`` (R8)
    * - G3
      - The completion budget was scaled whole, to 416 ps. Its 90 ps above the parsers' budget is wire across the
        chip, which a 1.x floorplan keeps in picoseconds, so the chip needs 426 ps. At 426 ps the ready cone has
@@ -309,18 +310,20 @@ were corrected as below. Where the covering run has not been made yet, the entry
      - serious
      - ``cmpl*`` locked at 426 ps. The ready cone is planned for a 40 ps miss from the first layout, with the
        output queue registers placed at the north pins and faster cells on the cone.
-     - placed timing at SS of the first 2.0 top within 5% of the period, and sign-off ``slack`` and ``sdc`` on
-       ``oct_top_1200``: planned
+     - placed timing at SS of the 2.0 top: +48.7 ps on the first layout and +44.1 ps on the 2.0 slice views
+       (runs W1, W5); sign-off ``slack`` (+18.3 ps at SS, on the cone) and ``sdc`` on ``oct_top_1200`` passed
+       in run R8
    * - G4
      - The top's planned cells were raised to 56,000. The ``size`` check allows 1.5 times that, 84,000, against
        28,084 synthesized, and the planned total passes the requirements' 191,000. Flavour swaps and repair add
        no synthesized cells.
      - minor
      - The top's planned cells stay 30,000, as in 1.x, in its locked limits.
-     - sign-off ``size`` on ``oct_top_1200``: planned
+     - sign-off ``size`` on ``oct_top_1200``: 28,730 cells of at most 45,000, 30,000 planned (R8)
    * - G5
      - The plan allowed an RTL patch within the 16-cycle bound, but the locked testbench fails any head latency
        other than exactly 12 cycles after acceptance, so a patch that adds a stage fails the testbench.
      - minor
      - An RTL patch adds no pipeline stage.
-     - the locked testbench's ``latency`` run on the 2.0 netlists: planned
+     - the locked testbench's ``latency`` run on the 2.0 RTL and synthesized netlists passed in run R8 (sign-off
+       ``bench`` and ``gatesim``); no RTL patch was needed
