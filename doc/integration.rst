@@ -570,6 +570,12 @@ each slice, because the two drops add. The analysis takes 3 mW for each of the 3
      - 15%
      - M2
 
+In release 2.0 the M8 straps are 0.96 um wide, one of each net every 3 um, and the M9 straps, bump array and feed
+points are those above. The analysis takes 3.4 mW for each register file (3 mW scaled to 833 ps). Run R8 read a
+drop of 1.59% on ``VDD`` (11.2 mV at ``u_slice5``) and 1.60% on ``VSS`` at the top, 0.56% and 0.49% in the
+slice, 167.4 mW over the workload test, and standard-cell power of 0.261 mW with the ports idle against
+65.790 mW under the workload (0.4%).
+
 Runs E2 and E6 read the same top drop on the layouts of release 1.1 (E6: 1.908% on ``VDD``, 13.4 mV at
 ``u_slice2``, and 1.764% on ``VSS``). The top keeps 0.09% of its 2% share, 0.65 mV. That share is spent in the M9 and M8 mesh and
 the via stacks that carry the current of the four slices of each column from the bump feed points down to the
