@@ -78,7 +78,9 @@ Release 2.0
 
 Release 2.0 is the 1.2 GHz speed grade: the 1.2 design laid out afresh for a ``core_clk`` of 833 ps. It is a
 drop-in for 1.x, so a chip floorplan built for a 1.x block takes it unchanged. Its sign-off configurations are
-``oct_slice_1200`` and ``oct_top_1200`` (*Release 2.0: the 1.2 GHz speed grade* in the run records).
+``oct_slice_1200`` and ``oct_top_1200``. Run R9, ``make signoff`` from a clean checkout of commit 3f6c2cb, gave
+SIGNOFF PASS for both with ``--release``, and every project check passed on the 2.0 layouts (*Release 2.0: the
+1.2 GHz speed grade* in the run records).
 
 What stays as in 1.2:
 

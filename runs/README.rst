@@ -144,6 +144,9 @@ R8      both     release 2.0, make     +18.3      0       +9.7    none      0   
                  of c5adbe4                                                                      not recorded)
 V3      top      record of the timed   n/a        n/a     n/a     n/a       n/a       n/a        ``speed_grade.rst``, 41,190
                  endpoints
+R9      both     release 2.0, make     +18.3      0       +9.7    none      0         6,303      ``speed_grade.rst``, both SIGNOFF
+                 signoff, clean clone                                                            PASS, SUMMARY PASS (50 items)
+                 of 3f6c2cb
 ======= ======== ===================== ========== ======= ======= ========= ========= ========== ==============================
 
 The slice runs S2 to S5 used the synthesized netlist of 10,020 cells. Rows M1 and M2 give the top's figures;

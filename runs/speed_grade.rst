@@ -156,6 +156,16 @@ figure (41,190). Every other item of R8 passed, and its figures are those of the
     release_digests 1.2      4 of 4 files                                 PASS
     abstract m9_straps       47 VDD, 48 VSS                               PASS
 
+Run R9, ``make signoff`` on a clean clone of commit 3f6c2cb with an empty build folder, took 78 minutes and
+signed off release 2.0::
+
+    signoff oct_slice_1200   SIGNOFF PASS oct_slice_1200: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults PASS
+    signoff oct_top_1200     SIGNOFF PASS oct_top_1200: 31 passed; not applicable: frozen, antenna, rebuilt PASS
+    SUMMARY PASS: 50 items passed
+
+Both ran with ``--release``. The final DEFs equal R8's, every check line of the summary equals R8's, and the
+top's record check passed 21 of 21.
+
 CI
 --
 
@@ -169,6 +179,8 @@ own (commit eb378ab).
 What failed or stays open
 -------------------------
 
+- ``make signoff RELEASE=1.2``, ``1.1`` and ``1.0`` have not been run since 2.0 landed. R8 and R9 built 1.2 afresh
+  and found all 12 final netlists and DEFs of 1.x equal to their recorded digests.
 - Setup at the top is thin: +18.3 ps at SS on the ready cone after the pin buffers. TT and FF have over 100 ps.
 - The top's hold is +9.7 ps at FF, under the flow's 10 ps repair margin, as in 1.2.
 - The short-branch hold rule of the slice has placed no cell in a real run.

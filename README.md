@@ -21,13 +21,19 @@ Release 2.0 lays out the 1.2 sources afresh at 833 ps with their own flow files 
 balances the scan chains across the two levels (`runs/speed_grade.rst`, `doc/integration.rst`, Release 2.0). No
 RTL change was needed.
 
-**State of sign-off: the 2.0 slice is signed off; the 2.0 top passed every check but its record in run R8.**
-Run R8, `make signoff` on a clean clone of commit c5adbe4 (85 minutes), gave SIGNOFF PASS on `oct_slice_1200`
-with `--release` (29 passed) and SIGNOFF FAIL on `oct_top_1200` with 30 passed and only `record` failed: the
-top's recorded figures lacked the timed endpoints, because its recording run V2 left out the check that counts
-them. Run V3 recorded that figure, and the release run R9 on commit 3f6c2cb is in progress. Every project check
-of R8 passed on the 2.0 layouts (SUMMARY FAIL: 1 of 50 items, the top's sign-off). CI for 2.0 (`make ci`, run C3,
-on a fresh clone of commit eb378ab with an empty HOME) passed 26 of 26 steps in 22 minutes, beside R8.
+**State of sign-off: release 2.0 is signed off at both levels.** Run R9, `make signoff` on a clean clone of
+commit 3f6c2cb with an empty build folder (78 minutes on 15 cores), gave
+
+    SIGNOFF PASS oct_slice_1200: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS oct_top_1200: 31 passed; not applicable: frozen, antenna, rebuilt
+    SUMMARY PASS: 50 items passed
+
+Both configurations ran with `--release`, and every project check passed on the 2.0 layouts: flat timing, clock
+tree, taps, utilization, SLVT, hold buffers, idle power, scan shift through all 36 chains with the balance bar,
+the four-state reset run, the timing models, the merge proof, the digests of every 1.x netlist and DEF, and the
+comparison of the 2.0 top abstract with 1.2's. The run before it, R8 on commit c5adbe4, failed only the top's
+record check, on a figure that its recording run had left out (`runs/speed_grade.rst`). CI for 2.0 (`make ci`,
+run C3, on a fresh clone of commit eb378ab with an empty HOME) passed 26 of 26 steps in 22 minutes.
 
 Targets and measured figures of 2.0. "Sign-off" marks a figure of the sign-off command, "check" one of the
 project's scripts in `checks/`.
@@ -52,7 +58,7 @@ project's scripts in `checks/`.
 | coverage and mutants | the limits' bars | top lines 100%, branches 99.2%, mutants 96.7% (95% control); slice 100%, 98.7%, 96.7% (90%) | sign-off `coverage`, `mutants` |
 | cells, planned size | 20,000 per slice, 30,000 top | 10,680 per slice, 28,770 top (synthesized), 114,122 at all levels | sign-off `size`, `levels` |
 
-Every figure is from run R8, `make signoff` on a clean clone of commit c5adbe4. Every figure on a path through
+Every figure is from run R9 (commit 3f6c2cb), and equals run R8's. Every figure on a path through
 the register files rests on their typical-only timing view and is an estimate, and so do the power and drop
 figures, which take the specification's 3 mW per register file scaled to 3.4 mW at 833 ps.
 
