@@ -288,8 +288,9 @@ were corrected as below. Where the covering run has not been made yet, the entry
      - ``make check-release-digests RELEASE=1.0``, ``1.1`` and ``1.2``: 4 of 4 files equal on the build of
        1.2; ``make check-release-digests-fault`` rejects a DEF with one byte changed, a record with one digest
        changed, a missing DEF and a release with no record. The 2.0 release run R8 built 1.2 afresh and found
-       all 12 files equal to their records. ``make signoff RELEASE=1.2``, ``1.1`` and ``1.0`` after 2.0
-       lands: not run yet
+       all 12 files equal to their records. After 2.0 landed, runs R10, R11 and R12 (``make signoff
+       RELEASE=1.2``, ``1.1`` and ``1.0``, each on a clean clone of commit cdec3c3) gave SIGNOFF PASS at both
+       levels, SUMMARY PASS and 4 of 4 files equal to their records for each release
    * - G2
      - The plan redesigned the M8 and M9 straps for the 2.0 current. The M9 straps are the block's supply pins
        (1.5 um, one per net every 5 um), where a 1.x chip lands four feed points per strap under each bump, and

@@ -147,6 +147,18 @@ V3      top      record of the timed   n/a        n/a     n/a     n/a       n/a 
 R9      both     release 2.0, make     +18.3      0       +9.7    none      0         6,303      ``speed_grade.rst``, both SIGNOFF
                  signoff, clean clone                                                            PASS, SUMMARY PASS (50 items)
                  of 3f6c2cb
+R10     both     release 1.2 after     +27.4      0       +8.9    none      0         7,237      ``speed_grade.rst``, both SIGNOFF
+                 2.0, make signoff                                                               PASS, SUMMARY PASS (41 items),
+                 RELEASE=1.2, clean                                                              digests equal
+                 clone of cdec3c3
+R11     both     release 1.1 after     +27.3      0       +8.6    none      0         7,303      ``speed_grade.rst``, both SIGNOFF
+                 2.0, make signoff                                                               PASS, SUMMARY PASS (31 items),
+                 RELEASE=1.1, clean                                                              digests equal
+                 clone of cdec3c3
+R12     both     release 1.0 after     +38.0      0       +8.7    none      0         7,216      ``speed_grade.rst``, both SIGNOFF
+                 2.0, make signoff                                                               PASS, SUMMARY PASS (27 items),
+                 RELEASE=1.0, clean                                                              digests equal
+                 clone of cdec3c3
 ======= ======== ===================== ========== ======= ======= ========= ========= ========== ==============================
 
 The slice runs S2 to S5 used the synthesized netlist of 10,020 cells. Rows M1 and M2 give the top's figures;

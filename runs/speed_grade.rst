@@ -166,6 +166,40 @@ signed off release 2.0::
 Both ran with ``--release``. The final DEFs equal R8's, every check line of the summary equals R8's, and the
 top's record check passed 21 of 21.
 
+Earlier releases after 2.0
+--------------------------
+
+Once 2.0 had landed, runs R10, R11 and R12, ``make signoff RELEASE=1.2``, ``RELEASE=1.1`` and ``RELEASE=1.0``,
+each on its own clean clone of commit cdec3c3 with an empty build folder and one after the other, took 68, 54 and
+48 minutes. Each rebuilt its release from the committed files, signed off both of its configurations with
+``--release``, compared its final netlists and DEFs with the recorded digests and gave the figures of its last
+sign-off (R7, R4 and R5)::
+
+    R10 signoff oct_slice_eco2   SIGNOFF PASS oct_slice_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults PASS
+    R10 signoff oct_top_eco2     SIGNOFF PASS oct_top_eco2: 32 passed; not applicable: antenna, rebuilt PASS
+    R10 flat_timing func SS      setup WNS 22.4 ps, hold WNS 30.1 ps          PASS
+    R10 flat_timing func FF      setup WNS 223.8 ps, hold WNS 9.4 ps          PASS
+    R10 release_digests 1.2      4 of 4 files                                 PASS
+    R10 SUMMARY PASS: 41 items passed
+    R11 signoff oct_slice_eco    SIGNOFF PASS oct_slice_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults PASS
+    R11 signoff oct_top_eco      SIGNOFF PASS oct_top_eco: 32 passed; not applicable: antenna, rebuilt PASS
+    R11 flat_timing func SS      setup WNS 19.4 ps, hold WNS 29.7 ps          PASS
+    R11 flat_timing func FF      setup WNS 223.8 ps, hold WNS 8.9 ps          PASS
+    R11 release_digests 1.1      4 of 4 files                                 PASS
+    R11 SUMMARY PASS: 31 items passed
+    R12 signoff oct_slice        SIGNOFF PASS oct_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults PASS
+    R12 signoff oct_top          SIGNOFF PASS oct_top: 31 passed; not applicable: frozen, antenna, rebuilt PASS
+    R12 flat_timing func SS      setup WNS 43.4 ps, hold WNS 30.1 ps          PASS
+    R12 flat_timing func FF      setup WNS 235.6 ps, hold WNS 9.4 ps          PASS
+    R12 release_digests 1.0      4 of 4 files                                 PASS
+    R12 SUMMARY PASS: 27 items passed
+
+Sign-off's own slack is unchanged as well: the slice of 1.1, which 1.2 ships, +48.1 ps at SS and +14.5 ps at FF
+with ``cells_moved`` 0 and ``cells_added`` 61 in R10 and R11, the 1.2 top +27.4 and +8.9 ps, the 1.1 top +27.3 and
++8.6 ps, the 1.0 slice +49.3 and +14.5 ps and the 1.0 top +38.0 and +8.7 ps. Each summary holds one item more than
+its run before 2.0 (R7 40, R4 30, R5 26): the digest comparison, which 2.0 added to every release. Each run
+compared the four files of its own release on its own build; R8 and R9 had compared all 12 on their builds of 1.2.
+
 CI
 --
 
@@ -179,8 +213,6 @@ own (commit eb378ab).
 What failed or stays open
 -------------------------
 
-- ``make signoff RELEASE=1.2``, ``1.1`` and ``1.0`` have not been run since 2.0 landed. R8 and R9 built 1.2 afresh
-  and found all 12 final netlists and DEFs of 1.x equal to their recorded digests.
 - Setup at the top is thin: +18.3 ps at SS on the ready cone after the pin buffers. TT and FF have over 100 ps.
 - The top's hold is +9.7 ps at FF, under the flow's 10 ps repair margin, as in 1.2.
 - The short-branch hold rule of the slice has placed no cell in a real run.

@@ -102,6 +102,11 @@ commit 6ba583b, `runs/release.rst`). `make signoff RELEASE=1.1` and `RELEASE=1.0
 each on a clean clone of commit d439fe5, gave SIGNOFF PASS at both levels and SUMMARY PASS with the figures of
 their first sign-off (`runs/eco2.rst`).
 
+After 2.0 landed, runs R10, R11 and R12, `make signoff RELEASE=1.2`, `1.1` and `1.0`, each on its own clean clone
+of commit cdec3c3 (68, 54 and 48 minutes, one after the other), gave SIGNOFF PASS with `--release` at both levels
+of each release, SUMMARY PASS (41, 31 and 27 items) with every figure of R7, R4 and R5, and final netlists and DEFs
+equal to their recorded digests (`runs/speed_grade.rst`, Earlier releases after 2.0).
+
 ### Targets and results of 1.2
 
 Figures of release 1.2 from runs R3 and R6, which equal those of runs E7, E8 and EC3; 1.1's are in `runs/eco.rst` and 1.0's in `runs/release.rst`.
@@ -147,8 +152,6 @@ and so do the power and drop figures, which take the specification's 3 mW per re
 - 2.0: the slice's short-branch hold rule has placed no cell in a real run, since no register file input missed
   hold with too little setup slack to pay for its own delay cell.
 - 2.0: five of the top's stage scripts are close copies of the 1.x ones, which must stay byte for byte.
-- 2.0: `make signoff RELEASE=1.2`, `1.1` and `1.0` have not been run since 2.0 landed. CI and run R8 compare the
-  1.x netlists and DEFs with their recorded digests on a fresh build of 1.2.
 - 1.2: top hold at FF is +8.9 ps, under the flow's 10 ps repair margin.
 - 1.2: the top's scan chains hold about 3,130 flops each against 718 in a slice chain, so every pattern shifts
   3,132 cycles. An ECO keeps the pins, so 1.2 does not rebalance; 2.0 does (`doc/integration.rst`, Scan).
