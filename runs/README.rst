@@ -159,6 +159,8 @@ R12     both     release 1.0 after     +38.0      0       +8.7    none      0   
                  2.0, make signoff                                                               PASS, SUMMARY PASS (27 items),
                  RELEASE=1.0, clean                                                              digests equal
                  clone of cdec3c3
+C4      both     CI of 2.0 on a clean  n/a        n/a     n/a     n/a       n/a       n/a        ``speed_grade.rst``, 26 of 26
+                 clone of 5eb2e44                                                                steps in 1,016 s
 ======= ======== ===================== ========== ======= ======= ========= ========= ========== ==============================
 
 The slice runs S2 to S5 used the synthesized netlist of 10,020 cells. Rows M1 and M2 give the top's figures;

@@ -210,6 +210,9 @@ in its first second: two makes side by side compared the patched sources' stamp 
 one of them copied and patched the sources again under the other's synthesis. Each make now uses a file of its
 own (commit eb378ab).
 
+Run C4, the same on a fresh clone of commit 5eb2e44 (the record of R10 to R12) with no other run on the machine,
+passed 26 of 26 steps in 1,016 s, within CI's 20-minute aim.
+
 What failed or stays open
 -------------------------
 

@@ -184,7 +184,8 @@ sources, which 2.0 builds from), takes the 2.0 slice through placement with its 
 sign-off, synthesizes the 2.0 top for its early sign-off, runs the 2.0 top's scan stage and the slice's floorplan
 and chain-balance check with their bad cases, builds release 1.2 and compares the digests of 1.0, 1.1 and 1.2 with
 their records, runs the bad cases of the digest and abstract checks, and checks the lock and design of every 1.x
-configuration (and the 1.0 bench). Run C3 took 22 minutes on 15 cores with CI_JOBS=6, beside a whole `make signoff`.
+configuration (and the 1.0 bench). Run C3 took 22 minutes on 15 cores with CI_JOBS=6, beside a whole `make signoff`;
+run C4, alone on the machine with a fresh clone of commit 5eb2e44, passed 26 of 26 steps in 17 minutes.
 
 `make signoff` builds release 2.0 from the committed files into `build/`: both levels from synthesis to GDS and
 views, then release 1.2 as the reference for the abstract comparison. It signs off `oct_slice_1200` and
