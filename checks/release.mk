@@ -1,4 +1,4 @@
-# Releases side by side: recorded digests of 1.x and the speed grade's top abstract against 1.2's
+# Releases side by side: recorded digests of every release and the speed grade's top abstract against 1.2's
 RELEASE_DIGESTS := flow/release_digests
 RELEASE_FAULTS  := $(CHECKS_BUILD)/faults/release
 RELEASE         ?= 1.2
@@ -6,13 +6,16 @@ RELEASE         ?= 1.2
 # Files that each release ships
 # The final netlist and DEF of each level, as the release's sign-off configurations and ECO rules name them.
 # The 1.0 top's last layout step is its ECO round in the layout folder; its final folder holds only the GDS.
-# Release 1.2 ships the 1.1 slice unchanged.
+# Release 1.2 ships the 1.1 slice unchanged. The 2.0 top, like the 1.0 top, ends with its ECO round in the
+# layout folder.
 RELEASE_FILES_1.0 := build/oct_slice/final/oct_slice.v build/oct_slice/final/oct_slice.def \
                      build/oct_top/layout/eco.v build/oct_top/layout/eco.def
 RELEASE_FILES_1.1 := build/eco/oct_slice/final/oct_slice.v build/eco/oct_slice/final/oct_slice.def \
                      build/eco/oct_top/final/oct_top.v build/eco/oct_top/final/oct_top.def
 RELEASE_FILES_1.2 := build/eco/oct_slice/final/oct_slice.v build/eco/oct_slice/final/oct_slice.def \
                      build/eco2/oct_top/final/oct_top.v build/eco2/oct_top/final/oct_top.def
+RELEASE_FILES_2.0 := build/oct_slice_1200/final/oct_slice.v build/oct_slice_1200/final/oct_slice.def \
+                     build/oct_top_1200/layout/eco.v build/oct_top_1200/layout/eco.def
 
 release_digests = python3 checks/release_digests.py check --release $(1) --record $(RELEASE_DIGESTS)/$(1).sha256
 
@@ -22,9 +25,12 @@ release_digests = python3 checks/release_digests.py check --release $(1) --recor
 check-release-digests:
 	$(call release_digests,$(RELEASE)) $(RELEASE_FILES_$(RELEASE))
 
-# A build of 1.2 holds the layouts of all three releases.
+# A build of 1.2 holds the layouts of 1.0, 1.1 and 1.2. A 2.0 sign-off builds 1.2 beside 2.0, so its build holds
+# every release: DIGEST_RELEASES="1.0 1.1 1.2 2.0".
+DIGEST_RELEASES ?= 1.0 1.1 1.2
+
 check-release-digests-all:
-	@status=0; for release in 1.0 1.1 1.2; do \
+	@status=0; for release in $(DIGEST_RELEASES); do \
 	  $(MAKE) --no-print-directory check-release-digests RELEASE=$$release || status=1; done; exit $$status
 
 # A record is written once, from the clean build of the release's own sign-off run, and then committed.

@@ -143,7 +143,7 @@ signoff-runs:
 # There and in 2.0 the hand-off views are written first, since the timing models are compared with flat
 # timing. In 1.2 and 2.0, whose sources are those of 1.2, the merge's proof runs as well. Each release
 # compares the digests of its shipped netlists and DEFs with its record, and 2.0, whose build holds every
-# 1.x layout, those of all three. 2.0 also compares its top abstract with 1.2's.
+# 1.x layout as well, those of all four releases. 2.0 also compares its top abstract with 1.2's.
 SIGNOFF_CHECK_STEPS := check_flat_timing check_clock_tree check_tap_arrival check_utilization check_slvt \
                        check_hold_buffers check_idle_power check_scan_shift check_xprop
 DIGESTS_TARGET      := check-release-digests RELEASE=$(RELEASE)
@@ -155,7 +155,7 @@ TAP_CHECK_TARGET    := check-tap-arrival-1200
 TAP_REPORT           = $(TOP1200_REPORT_DIR)/tap_arrival.rpt
 VIEWS_TARGET        := views-1200
 TIMING_MODELS_TARGET := check-timing-models-1200
-DIGESTS_TARGET      := check-release-digests-all
+DIGESTS_TARGET      := check-release-digests-all DIGEST_RELEASES="1.0 1.1 1.2 2.0"
 SIGNOFF_CHECK_STEPS := handoff_views $(SIGNOFF_CHECK_STEPS) check_timing_models check_merge_proof \
                        check_release_digests check_top_abstract
 else ifeq ($(RELEASE),1.2)

@@ -1,4 +1,4 @@
-# Bump feed points of the 2.0 top's M8 and M9 mesh, written by flow/oct_top_1200/pdn.tcl into
+# Bump feed points of the 2.0 top's M8 and M9 mesh, written by flow/oct_top/pdn.tcl into
 # build/oct_top_1200/reports/power_sources.toml and copied here by make top1200-bumps.
 [power]
 sources.VDD = [["M9", 230.436, 44.390], ["M9", 230.436, 48.390], ["M9", 230.436, 52.390], ["M9", 230.436, 56.390], ["M9", 230.436, 124.390], ["M9", 230.436, 128.390], ["M9", 230.436, 132.390], ["M9", 230.436, 136.390], ["M9", 230.436, 204.390], ["M9", 230.436, 208.390], ["M9", 230.436, 212.390], ["M9", 230.436, 216.390], ["M9", 230.436, 284.390], ["M9", 230.436, 288.390], ["M9", 230.436, 292.390], ["M9", 230.436, 296.390], ["M9", 225.436, 44.390], ["M9", 225.436, 48.390], ["M9", 225.436, 52.390], ["M9", 225.436, 56.390], ["M9", 225.436, 124.390], ["M9", 225.436, 128.390], ["M9", 225.436, 132.390], ["M9", 225.436, 136.390], ["M9", 225.436, 204.390], ["M9", 225.436, 208.390], ["M9", 225.436, 212.390], ["M9", 225.436, 216.390], ["M9", 225.436, 284.390], ["M9", 225.436, 288.390], ["M9", 225.436, 292.390], ["M9", 225.436, 296.390], ["M9", 220.436, 44.390], ["M9", 220.436, 48.390], ["M9", 220.436, 52.390], ["M9", 220.436, 56.390], ["M9", 220.436, 124.390], ["M9", 220.436, 128.390], ["M9", 220.436, 132.390], ["M9", 220.436, 136.390], ["M9", 220.436, 204.390], ["M9", 220.436, 208.390], ["M9", 220.436, 212.390], ["M9", 220.436, 216.390], ["M9", 220.436, 284.390], ["M9", 220.436, 288.390], ["M9", 220.436, 292.390], ["M9", 220.436, 296.390], ["M9", 190.436, 4.390], ["M9", 190.436, 8.390], ["M9", 190.436, 12.390], ["M9", 190.436, 16.390], ["M9", 190.436, 84.390], ["M9", 190.436, 88.390], ["M9", 190.436, 92.390], ["M9", 190.436, 96.390], ["M9", 190.436, 164.390], ["M9", 190.436, 168.390], ["M9", 190.436, 172.390], ["M9", 190.436, 176.390], ["M9", 190.436, 244.390], ["M9", 190.436, 248.390], ["M9", 190.436, 252.390], ["M9", 190.436, 256.390], ["M9", 185.436, 4.390], ["M9", 185.436, 8.390], ["M9", 185.436, 12.390], ["M9", 185.436, 16.390], ["M9", 185.436, 84.390], ["M9", 185.436, 88.390], ["M9", 185.436, 92.390], ["M9", 185.436, 96.390], ["M9", 185.436, 164.390], ["M9", 185.436, 168.390], ["M9", 185.436, 172.390], ["M9", 185.436, 176.390], ["M9", 185.436, 244.390], ["M9", 185.436, 248.390], ["M9", 185.436, 252.390], ["M9", 185.436, 256.390], ["M9", 180.436, 4.390], ["M9", 180.436, 8.390], ["M9", 180.436, 12.390], ["M9", 180.436, 16.390], ["M9", 180.436, 84.390], ["M9", 180.436, 88.390], ["M9", 180.436, 92.390], ["M9", 180.436, 96.390], ["M9", 180.436, 164.390], ["M9", 180.436, 168.390], ["M9", 180.436, 172.390], ["M9", 180.436, 176.390], ["M9", 180.436, 244.390], ["M9", 180.436, 248.390], ["M9", 180.436, 252.390], ["M9", 180.436, 256.390], ["M9", 150.436, 44.390], ["M9", 150.436, 48.390], ["M9", 150.436, 52.390], ["M9", 150.436, 56.390], ["M9", 150.436, 124.390], ["M9", 150.436, 128.390], ["M9", 150.436, 132.390], ["M9", 150.436, 136.390], ["M9", 150.436, 204.390], ["M9", 150.436, 208.390], ["M9", 150.436, 212.390], ["M9", 150.436, 216.390], ["M9", 150.436, 284.390], ["M9", 150.436, 288.390], ["M9", 150.436, 292.390], ["M9", 150.436, 296.390], ["M9", 145.436, 44.390], ["M9", 145.436, 48.390], ["M9", 145.436, 52.390], ["M9", 145.436, 56.390], ["M9", 145.436, 124.390], ["M9", 145.436, 128.390], ["M9", 145.436, 132.390], ["M9", 145.436, 136.390], ["M9", 145.436, 204.390], ["M9", 145.436, 208.390], ["M9", 145.436, 212.390], ["M9", 145.436, 216.390], ["M9", 145.436, 284.390], ["M9", 145.436, 288.390], ["M9", 145.436, 292.390], ["M9", 145.436, 296.390], ["M9", 140.436, 44.390], ["M9", 140.436, 48.390], ["M9", 140.436, 52.390], ["M9", 140.436, 56.390], ["M9", 140.436, 124.390], ["M9", 140.436, 128.390], ["M9", 140.436, 132.390], ["M9", 140.436, 136.390], ["M9", 140.436, 204.390], ["M9", 140.436, 208.390], ["M9", 140.436, 212.390], ["M9", 140.436, 216.390], ["M9", 140.436, 284.390], ["M9", 140.436, 288.390], ["M9", 140.436, 292.390], ["M9", 140.436, 296.390], ["M9", 110.436, 4.390], ["M9", 110.436, 8.390], ["M9", 110.436, 12.390], ["M9", 110.436, 16.390], ["M9", 110.436, 84.390], ["M9", 110.436, 88.390], ["M9", 110.436, 92.390], ["M9", 110.436, 96.390], ["M9", 110.436, 164.390], ["M9", 110.436, 168.390], ["M9", 110.436, 172.390], ["M9", 110.436, 176.390], ["M9", 110.436, 244.390], ["M9", 110.436, 248.390], ["M9", 110.436, 252.390], ["M9", 110.436, 256.390], ["M9", 105.436, 4.390], ["M9", 105.436, 8.390], ["M9", 105.436, 12.390], ["M9", 105.436, 16.390], ["M9", 105.436, 84.390], ["M9", 105.436, 88.390], ["M9", 105.436, 92.390], ["M9", 105.436, 96.390], ["M9", 105.436, 164.390], ["M9", 105.436, 168.390], ["M9", 105.436, 172.390], ["M9", 105.436, 176.390], ["M9", 105.436, 244.390], ["M9", 105.436, 248.390], ["M9", 105.436, 252.390], ["M9", 105.436, 256.390], ["M9", 100.436, 4.390], ["M9", 100.436, 8.390], ["M9", 100.436, 12.390], ["M9", 100.436, 16.390], ["M9", 100.436, 84.390], ["M9", 100.436, 88.390], ["M9", 100.436, 92.390], ["M9", 100.436, 96.390], ["M9", 100.436, 164.390], ["M9", 100.436, 168.390], ["M9", 100.436, 172.390], ["M9", 100.436, 176.390], ["M9", 100.436, 244.390], ["M9", 100.436, 248.390], ["M9", 100.436, 252.390], ["M9", 100.436, 256.390], ["M9", 70.436, 44.390], ["M9", 70.436, 48.390], ["M9", 70.436, 52.390], ["M9", 70.436, 56.390], ["M9", 70.436, 124.390], ["M9", 70.436, 128.390], ["M9", 70.436, 132.390], ["M9", 70.436, 136.390], ["M9", 70.436, 204.390], ["M9", 70.436, 208.390], ["M9", 70.436, 212.390], ["M9", 70.436, 216.390], ["M9", 70.436, 284.390], ["M9", 70.436, 288.390], ["M9", 70.436, 292.390], ["M9", 70.436, 296.390], ["M9", 65.436, 44.390], ["M9", 65.436, 48.390], ["M9", 65.436, 52.390], ["M9", 65.436, 56.390], ["M9", 65.436, 124.390], ["M9", 65.436, 128.390], ["M9", 65.436, 132.390], ["M9", 65.436, 136.390], ["M9", 65.436, 204.390], ["M9", 65.436, 208.390], ["M9", 65.436, 212.390], ["M9", 65.436, 216.390], ["M9", 65.436, 284.390], ["M9", 65.436, 288.390], ["M9", 65.436, 292.390], ["M9", 65.436, 296.390], ["M9", 60.436, 44.390], ["M9", 60.436, 48.390], ["M9", 60.436, 52.390], ["M9", 60.436, 56.390], ["M9", 60.436, 124.390], ["M9", 60.436, 128.390], ["M9", 60.436, 132.390], ["M9", 60.436, 136.390], ["M9", 60.436, 204.390], ["M9", 60.436, 208.390], ["M9", 60.436, 212.390], ["M9", 60.436, 216.390], ["M9", 60.436, 284.390], ["M9", 60.436, 288.390], ["M9", 60.436, 292.390], ["M9", 60.436, 296.390], ["M9", 30.436, 4.390], ["M9", 30.436, 8.390], ["M9", 30.436, 12.390], ["M9", 30.436, 16.390], ["M9", 30.436, 84.390], ["M9", 30.436, 88.390], ["M9", 30.436, 92.390], ["M9", 30.436, 96.390], ["M9", 30.436, 164.390], ["M9", 30.436, 168.390], ["M9", 30.436, 172.390], ["M9", 30.436, 176.390], ["M9", 30.436, 244.390], ["M9", 30.436, 248.390], ["M9", 30.436, 252.390], ["M9", 30.436, 256.390], ["M9", 25.436, 4.390], ["M9", 25.436, 8.390], ["M9", 25.436, 12.390], ["M9", 25.436, 16.390], ["M9", 25.436, 84.390], ["M9", 25.436, 88.390], ["M9", 25.436, 92.390], ["M9", 25.436, 96.390], ["M9", 25.436, 164.390], ["M9", 25.436, 168.390], ["M9", 25.436, 172.390], ["M9", 25.436, 176.390], ["M9", 25.436, 244.390], ["M9", 25.436, 248.390], ["M9", 25.436, 252.390], ["M9", 25.436, 256.390], ["M9", 20.436, 4.390], ["M9", 20.436, 8.390], ["M9", 20.436, 12.390], ["M9", 20.436, 16.390], ["M9", 20.436, 84.390], ["M9", 20.436, 88.390], ["M9", 20.436, 92.390], ["M9", 20.436, 96.390], ["M9", 20.436, 164.390], ["M9", 20.436, 168.390], ["M9", 20.436, 172.390], ["M9", 20.436, 176.390], ["M9", 20.436, 244.390], ["M9", 20.436, 248.390], ["M9", 20.436, 252.390], ["M9", 20.436, 256.390]]

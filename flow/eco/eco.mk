@@ -239,7 +239,8 @@ $(ECO_TOP_FINAL)/oct_top.odb: override THREADS := 6
 
 $(ECO_TOP_FINAL)/top.sum: flow/eco/top_eco.tcl flow/eco/patch.tcl $(ECO_TOP_PATCH) $(TOP_LAYOUT_DIR)/scan_chains.txt \
   $(TOP_LAYOUT_DIR)/eco.odb $(TOP_LAYOUT_DIR)/eco.spef $(TOP_FLOW_DIR)/setup.tcl \
-  $(TOP_FLOW_DIR)/figures.tcl $(wildcard tools/hooks/*.tcl) $(TOP_SDC) $(ECO_SLICE_VIEWS)/oct_slice_ss.lib \
+  $(TOP_FLOW_DIR)/settings.tcl $(TOP_FLOW_DIR)/figures.tcl flow/common/flow.tcl flow/common/checks.tcl \
+  $(wildcard tools/hooks/*.tcl) $(TOP_SDC) $(ECO_SLICE_VIEWS)/oct_slice_ss.lib \
   $(ECO_SLICE_VIEWS)/oct_slice_ff.lib FORCE
 	$(top_stamp)
 

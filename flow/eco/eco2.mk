@@ -77,7 +77,8 @@ $(ECO2_TOP_FINAL)/oct_top.odb: override THREADS := 6
 
 $(ECO2_TOP_FINAL)/top.sum: flow/eco/top_eco2.tcl flow/eco/patch.tcl $(ECO2_TOP_PATCH) $(ECO_TOP_FINAL)/scan_chains.txt \
   $(ECO_TOP_FINAL)/oct_top.odb $(ECO_TOP_FINAL)/oct_top.spef $(TOP_FLOW_DIR)/setup.tcl \
-  $(TOP_FLOW_DIR)/figures.tcl $(wildcard tools/hooks/*.tcl) $(TOP_SDC) $(ECO_SLICE_VIEWS)/oct_slice_ss.lib \
+  $(TOP_FLOW_DIR)/settings.tcl $(TOP_FLOW_DIR)/figures.tcl flow/common/flow.tcl flow/common/checks.tcl \
+  $(wildcard tools/hooks/*.tcl) $(TOP_SDC) $(ECO_SLICE_VIEWS)/oct_slice_ss.lib \
   $(ECO_SLICE_VIEWS)/oct_slice_ff.lib FORCE
 	$(top_stamp)
 

@@ -1,7 +1,7 @@
 # Top clock: trunk, root gates, H-tree to the slice taps, and the trees below the spine gate, the
 # always-on buffer and reg_clk
 set corners {ss ff}
-source $::env(TOP_FLOW_DIR)/setup.tcl
+source flow/oct_top/setup.tcl
 source $::env(FLOW_COMMON)/checks.tcl
 
 set block [ord::get_db_block]
@@ -330,7 +330,7 @@ global_connect
 # since the boundary's setup is decided at the first and its hold at the second, and the H-tree
 # and the chains do not scale alike between them. Each round adds half of the buffers that the
 # last round's delay per buffer asks for, until the gap is under half a buffer.
-source $::env(TOP_FLOW_DIR)/figures.tcl
+source flow/oct_top/figures.tcl
 set delay_buffer BUFx2_ASAP7_75t_L
 set delay_width [[[ord::get_db] findMaster $delay_buffer] getWidth]
 

@@ -1,10 +1,11 @@
-# Top ECO round on the routed layout: hold repair on extracted parasitics
+# Top ECO round on the routed layout: pin buffers, and hold repair on extracted parasitics
 set corners {ss ff}
-source $::env(TOP_FLOW_DIR)/setup.tcl
+source flow/oct_top/setup.tcl
 source $::env(FLOW_COMMON)/checks.tcl
-source $::env(TOP_FLOW_DIR)/figures.tcl
+source flow/oct_top/figures.tcl
 
 set block [ord::get_db_block]
+set dbu [$block getDefUnits]
 
 # Timing of the routed layout
 foreach corner $corners {
@@ -23,26 +24,77 @@ foreach corner $corners {
 }
 report_checks -path_delay min -group_path_count 10 -format end -scene ff > $report_dir/eco_hold_before.rpt
 
-if {$hold_miss} {
+# The round changes the layout where hold misses or where the release puts its pin buffers in here.
+set eco_pin_buffers [expr {$pin_buffer_stage eq "eco"}]
+set eco_round [expr {$hold_miss || $eco_pin_buffers}]
+if {$eco_round} {
   # Cells before the round
   set cells_before {}
   foreach inst [$block getInsts] {
     dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
   }
+  remove_fillers
+  global_route -start_incremental
+
+  # Pin buffers
+  # Placement leaves the first cell of an input up to 90 um from its pin, and the top's timing model
+  # gives that wire to the chip as a lumped pin capacitance, so the chip's driver reads up to 15 ps
+  # slower than on the real wire and hold through the model up to 13 ps optimistic. Every input but
+  # the clocks and resets therefore gets a buffer in the spine row next to its pin. A completion
+  # lane's ready input has 407 ps inside the top, and a new buffer there left setup 25 ps short at SS,
+  # so its own port buffer moves to the pin instead. The others get a BUFx4, the constraints' chip driver.
+  if {$eco_pin_buffers} {
+    set clock_ports [lmap clock [all_clocks] { get_full_name [get_property $clock sources] }]
+    set pin_buffer BUFx4_ASAP7_75t_R
+    set core [$block getCoreArea]
+    set row_left [lindex [lsort -integer [lmap row [$block getRows] { [$row getBBox] xMin }]] 0]
+    set row_right [lindex [lsort -integer [lmap row [$block getRows] { [$row getBBox] xMax }]] end]
+    set row_height [[[lindex [$block getRows] 0] getBBox] dy]
+    set pin_buffers {}
+    foreach bterm [$block getBTerms] {
+      set port [$bterm getName]
+      if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND} || $port in $clock_ports ||
+          [string match *_rst_n $port]} continue
+      lassign [$bterm getFirstPinLocation] found x y
+      if {!$found} {
+        flow_error "input $port has no pin shape"
+      }
+      if {[string match cmpl*_ready $port]} {
+        set loads [[$bterm getNet] getITerms]
+        if {[llength $loads] != 1} {
+          flow_error "input $port meets [llength $loads] cells, not its port buffer alone"
+        }
+        set inst [[lindex $loads 0] getInst]
+      } else {
+        set name pin_buffer_[string trim [regsub -all {\W+} $port _] _]
+        set buffer [insert_buffer -buffer_cell $pin_buffer -net [[$bterm getNet] getName] -buffer_name $name \
+          -net_name ${name}_out]
+        set inst [$block findInst [get_full_name $buffer]]
+        $inst rename $name
+      }
+      set width [[$inst getMaster] getWidth]
+      set x [expr {max($row_left, min($x - $width / 2, $row_right - $width))}]
+      set y [expr {$y < ([$core yMin] + [$core yMax]) / 2 ? [$core yMin] : [$core yMax] - $row_height}]
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      lappend pin_buffers [list [$inst getName] $port]
+    }
+    puts $figures "pin_buffers [llength $pin_buffers]"
+  }
 
   # Hold repair
   # Hold cells stay within the share that the repair on the global routes was given.
-  remove_fillers
-  global_route -start_incremental
-  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent [hold_buffer_percent 0.095]
+  if {$hold_miss} {
+    repair_hold -hold_margin $hold_margin -max_buffer_percent [hold_buffer_percent 0.095]
+  }
 
   # Legalizing
-  # Cells that kept their master are locked, so only new and resized cells move.
+  # Cells that kept their master and place are locked, so only new, resized and moved cells move.
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $cells_before $name] && [$inst getPlacementStatus] eq "PLACED" &&
-        [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
+        [lrange [dict get $cells_before $name] 0 1] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -52,6 +104,20 @@ if {$hold_miss} {
     $inst setPlacementStatus PLACED
   }
   check_cells $report_dir/eco_cells.rpt
+
+  # Pin buffer distance
+  if {$eco_pin_buffers} {
+    set worst 0.0
+    foreach entry $pin_buffers {
+      lassign $entry name port
+      lassign [[$block findBTerm $port] getFirstPinLocation] found x y
+      set box [[$block findInst $name] getBBox]
+      set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+      set distance [expr {$distance / double($dbu)}]
+      set worst [expr {max($worst, $distance)}]
+    }
+    puts $figures "pin_buffer_distance_um [format %.2f $worst]"
+  }
 
   # Wires of the touched nets
   # Every signal net on a cell that is new, moved or resized loses its wire and is routed again.
@@ -90,7 +156,7 @@ if {$hold_miss} {
   check_cells $report_dir/eco_fill_cells.rpt
   check_supplies {VDD VSS} $report_dir/eco_supplies.rpt
 } else {
-  # Nothing to repair, so the routed layout goes on as it is, with its router report.
+  # Nothing to change, so the routed layout goes on as it is, with its router report.
   puts $figures "changed_cells 0 touched_nets 0"
   file copy -force $report_dir/route_drc.rpt $report_dir/eco_drc.rpt
 }
@@ -105,7 +171,7 @@ if {[llength $unbuffered] > 0} {
 # The database and the DEF are written before the extraction, which drops the router's patches.
 save_stage $layout_dir eco
 write_verilog -remove_cells {TAPCELL_ASAP7_75t_R FILLER* DECAP*} $layout_dir/eco.v
-if {$hold_miss} {
+if {$eco_round} {
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $layout_dir/eco.spef
   foreach corner $corners {

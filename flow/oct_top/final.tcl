@@ -1,7 +1,7 @@
 # Figures of the routed top from extracted parasitics, at the slow and fast corners
 set corners {ss ff}
-source $::env(TOP_FLOW_DIR)/setup.tcl
-source $::env(TOP_FLOW_DIR)/figures.tcl
+source flow/oct_top/setup.tcl
+source flow/oct_top/figures.tcl
 
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]

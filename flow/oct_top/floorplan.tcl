@@ -1,5 +1,5 @@
 # Top floorplan: die from the slice outline, slices around the spine, rows, root cells, taps and pins
-source $::env(TOP_FLOW_DIR)/setup.tcl
+source flow/oct_top/setup.tcl
 
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]

@@ -13,7 +13,7 @@ SLICE_LIB    ?= build/oct_slice/views/oct_slice_ss.lib
 SLICE_LIB_FF ?= build/oct_slice/views/oct_slice_ff.lib
 SLICE_GDS    ?= build/oct_slice/final/oct_slice.gds
 
-TOP_INPUTS = $(TOP_FLOW_DIR)/setup.tcl flow/common/flow.tcl $(wildcard tools/hooks/*.tcl) \
+TOP_INPUTS = $(TOP_FLOW_DIR)/setup.tcl $(TOP_FLOW_DIR)/settings.tcl flow/common/flow.tcl $(wildcard tools/hooks/*.tcl) \
              $(TOP_NETLIST) $(TOP_SDC) $(SLICE_LEF) $(SLICE_LIB) $(SLICE_LIB_FF)
 TOP_ENV    = FLOW_COMMON=flow/common FLOW_HOOKS=tools/hooks \
              TOP_FLOW_DIR=$(TOP_FLOW_DIR) TOP_LAYOUT_DIR=$(TOP_LAYOUT_DIR) TOP_REPORT_DIR=$(TOP_REPORT_DIR) \

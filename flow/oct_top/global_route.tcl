@@ -1,8 +1,8 @@
 # Top global route, with a last repair on the global routes
 set corners {ss ff}
-source $::env(TOP_FLOW_DIR)/setup.tcl
+source flow/oct_top/setup.tcl
 source $::env(FLOW_COMMON)/checks.tcl
-source $::env(TOP_FLOW_DIR)/figures.tcl
+source flow/oct_top/figures.tcl
 
 estimate_parasitics -placement
 read_tree_constraints
@@ -35,7 +35,7 @@ foreach corner $corners {
 global_route -start_incremental
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent [hold_buffer_percent 0.095]
+repair_hold -hold_margin $hold_margin -max_buffer_percent [hold_buffer_percent 0.095]
 detailed_placement
 check_cells $report_dir/route_cells.rpt
 global_connect

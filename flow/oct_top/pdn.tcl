@@ -1,5 +1,5 @@
 # Top power grid: rails in the spine, an M8 and M9 mesh over the die, vias down to the slices' M5 pins
-source $::env(TOP_FLOW_DIR)/setup.tcl
+source flow/oct_top/setup.tcl
 
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
@@ -13,9 +13,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Bump array
 # Bumps stand on a 40 um grid centred on the die, VDD and VSS alternating as on a checkerboard, each
-# with a 16 um pad. The M8 and M9 straps are 1.5 um wide, 1 um apart as the spacing
-# table asks of wide metal, and repeat every 5 um, so every pad covers at least three straps of its
-# own net on each layer wherever it stands.
+# with a 16 um pad. The M9 straps are the block's supply pins, where a chip lands its bumps. They are
+# 1.5 um wide, 1 um apart and repeated every 5 um, so every pad covers at least three straps of its
+# own net wherever it stands. They cannot grow into the gap between the nets, because the spacing
+# table asks 1 um beside any strap of 1 um or more. M8 takes the straps of the release's settings.
 set bump_pitch 40.0
 set pad_size 16.0
 set mesh_pitch 5.0
@@ -41,8 +42,9 @@ set first_bump_x [lindex $bumps 0 1]
 set first_bump_y [lindex $bumps 0 2]
 proc phase {value pitch} { expr {$value - floor($value / $pitch) * $pitch} }
 set m9_offset [phase [expr {$first_bump_x - 6.0 - $mesh_width / 2 - [um [$core xMin]]}] $mesh_pitch]
-set m8_offset [phase [expr {$first_bump_y - 6.0 - $mesh_width / 2 - [um [$core yMin]]}] $mesh_pitch]
+set m8_offset [phase [expr {$first_bump_y - 6.0 - $m8_width / 2 - [um [$core yMin]]}] $m8_pitch]
 set mesh_spacing [expr {$mesh_pitch / 2 - $mesh_width}]
+set m8_spacing [expr {$m8_pitch / 2 - $m8_width}]
 
 # Spine straps
 # Standard cells stand only in the spine, so its M5 straps are drawn there and nowhere else.
@@ -58,7 +60,7 @@ add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_pitch -offset $m5_offset \
   -number_of_straps $m5_straps
-add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch \
+add_pdn_stripe -grid top -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_pitch \
   -offset $m8_offset -starts_with GROUND -extend_to_boundary
 add_pdn_stripe -grid top -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch \
   -offset $m9_offset -starts_with GROUND -extend_to_boundary

@@ -1,5 +1,5 @@
 # Placement of the top's own cells around the fixed slices and root cells
-source $::env(TOP_FLOW_DIR)/setup.tcl
+source flow/oct_top/setup.tcl
 source $::env(FLOW_COMMON)/checks.tcl
 
 set block [ord::get_db_block]
@@ -93,11 +93,10 @@ puts $figures [format "spine_utilization_pct %.1f" [expr {100 * $cell_area / $ro
 close $figures
 
 # Static IR estimate
-# Each slice counts as its four macros at 3 mW and nothing else, so this is a lower bound of the
-# top's drop. Sign-off takes each slice's power from its own run.
+# Each slice counts as the power that the release's settings give it.
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
-    set_pdnsim_inst_power -inst [$inst getName] -power 0.012
+    set_pdnsim_inst_power -inst [$inst getName] -power $slice_power
   }
 }
 foreach net {VDD VSS} {

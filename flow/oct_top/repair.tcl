@@ -1,8 +1,8 @@
-# Timing repair behind the clock tree, setup and hold at the slow and fast corners
+# Timing repair behind the clock tree, setup and hold at every corner that the release times
 set corners {ss ff}
-source $::env(TOP_FLOW_DIR)/setup.tcl
+source flow/oct_top/setup.tcl
 source $::env(FLOW_COMMON)/checks.tcl
-source $::env(TOP_FLOW_DIR)/figures.tcl
+source flow/oct_top/figures.tcl
 
 estimate_parasitics -placement
 read_tree_constraints
@@ -17,7 +17,7 @@ save_stage $layout_dir repair_setup
 # Hold
 # The specification keeps hold cells under 10% of the standard-cell area. Repair here may take
 # them to 7%, which leaves room for the repair on the global routes.
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent [hold_buffer_percent 0.07]
+repair_hold -hold_margin $hold_margin -max_buffer_percent [hold_buffer_percent 0.07]
 
 # Detailed placement
 detailed_placement

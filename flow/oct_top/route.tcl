@@ -1,8 +1,8 @@
 # Top detailed route and filler cells
 set corners {ss ff}
-source $::env(TOP_FLOW_DIR)/setup.tcl
+source flow/oct_top/setup.tcl
 source $::env(FLOW_COMMON)/checks.tcl
-source $::env(TOP_FLOW_DIR)/figures.tcl
+source flow/oct_top/figures.tcl
 
 # H-tree nets
 # The router keeps the branches' layers and adds turns of wire where a branch is short.

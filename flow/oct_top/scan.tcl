@@ -1,7 +1,7 @@
 # Scan insertion of the top's own flops
-source $::env(TOP_FLOW_DIR)/setup.tcl
+source flow/oct_top/setup.tcl
 
-source $::env(TOP_FLOW_DIR)/scan_swap.tcl
+source flow/oct_top/scan_swap.tcl
 global_connect
 
 # The first placement only orders the chains, so it goes by wire length alone.

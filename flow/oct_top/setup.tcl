@@ -6,18 +6,26 @@ set layout_dir $::env(TOP_LAYOUT_DIR)
 set report_dir $::env(TOP_REPORT_DIR)
 file mkdir $layout_dir $report_dir
 
+# Release settings
+# TOP_FLOW_DIR names the release's folder, which holds its settings and the scripts of its own.
+source $::env(TOP_FLOW_DIR)/settings.tcl
+
 # Timing libraries
-# Placement times the slow corner alone. The stages from the clock tree on set corners to ss ff,
-# so that hold is repaired and reported at the fast corner as well.
+# Placement times the slow corner alone. A stage from the clock tree on asks for several corners and
+# gets those of the release's settings.
 if {![info exists corners]} {
   set corners ss
 }
 if {[llength $corners] > 1} {
+  set corners $tree_corners
   define_corners {*}$corners
 }
 # The kit also holds a later FF view of the RVT simple cells whose arcs differ from those of the
 # other corners, so the earliest file of each group is read, as the platform does.
 set slice_libs [dict create ss $::env(SLICE_LIB) ff $::env(SLICE_LIB_FF)]
+if {"tt" in $corners} {
+  dict set slice_libs tt $::env(SLICE_LIB_TT)
+}
 foreach corner $corners {
   set corner_option [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
   foreach vt {RVT LVT SLVT} {
@@ -94,8 +102,23 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 set hold_margin 10
 
 # Cells kept out of repair
-# SLVT stays out until a path needs it, because the specification caps its share of cells.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4* *_ASAP7_75t_SL}
+# SLVT stays out until a path that LVT leaves short needs it, because the specification caps its
+# share of cells.
+set kept_out {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4* *_ASAP7_75t_SL}
+set_dont_use $kept_out
+
+# Hold repair
+# The cells of hold_kept_out are kept out while it runs and allowed again after.
+proc repair_hold {args} {
+  if {[llength $::hold_kept_out] == 0} {
+    repair_timing -hold {*}$args
+    return
+  }
+  set_dont_use $::hold_kept_out
+  repair_timing -hold {*}$args
+  unset_dont_use $::hold_kept_out
+  set_dont_use $::kept_out
+}
 
 # Port buffers
 # Each signal port must meet exactly one buffer or inverter and nothing else, so that the outside

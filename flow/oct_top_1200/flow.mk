@@ -38,8 +38,10 @@ $(TOP1200_SYNTH)/oct_top.v: $(TOP1200_SYNTH)/oct_top.sum
 	cat $(TOP1200_SYNTH)/summary.rpt
 
 # Layout
+# The stages run the top scripts of flow/oct_top, which read this folder's settings through TOP_FLOW_DIR.
+# The floorplan and the scan stitch are this release's own.
 TOP1200_NETLIST ?= $(TOP1200_SYNTH)/oct_top.v
-TOP1200_INPUTS   = $(TOP1200_FLOW_DIR)/setup.tcl $(TOP1200_FLOW_DIR)/figures.tcl flow/oct_top/figures.tcl \
+TOP1200_INPUTS   = flow/oct_top/setup.tcl $(TOP1200_FLOW_DIR)/settings.tcl flow/oct_top/figures.tcl \
                    flow/common/flow.tcl flow/common/checks.tcl tools/hooks/constraints.tcl \
                    $(wildcard tools/hooks/oct_top_*.tcl) $(TOP1200_NETLIST) $(TOP1200_SDC) $(TOP1200_SLICE_LEF) \
                    $(TOP1200_SLICE_LIBS)
@@ -69,30 +71,30 @@ $(TOP1200_LAYOUT_DIR)/%.odb $(TOP1200_REPORT_DIR)/final.txt: override THREADS :=
 # Stages
 # Each stage has a checksum stamp of its script and inputs, and runs again only when one of them
 # changes. A failed stage removes its database, so that the next run does not take it as up to date.
-# The scan stage, clock tree, detailed route and figures are the 1.x scripts, which read the 2.0 settings through
-# TOP_FLOW_DIR. Arguments: stage, script, database in, other inputs.
-define top1200_stage
-$(TOP1200_LAYOUT_DIR)/$(1).sum: $(2) $(3) $(4) $(TOP1200_INPUTS) FORCE
+# Arguments: prefix of the release's make variables, stage, script, database in, other inputs. A stage
+# reads the database that it is given, so a later release can put a stage of its own between two.
+define top_release_stage
+$($(1)_LAYOUT_DIR)/$(2).sum: $(3) $(4) $(5) $($(1)_INPUTS) FORCE
 	@mkdir -p $$(@D)
 	@md5sum $$(filter-out FORCE,$$^) > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
-$(TOP1200_LAYOUT_DIR)/$(1).odb: $(TOP1200_LAYOUT_DIR)/$(1).sum
-	@mkdir -p $(TOP1200_LOG_DIR)
-	$$(TOP1200_ENV) TOP_DB_IN=$(3) $$(PNR_RUN) $(2) > $(TOP1200_LOG_DIR)/$(1).log 2>&1 \
-	  || { rm -f $$@; tail -20 $(TOP1200_LOG_DIR)/$(1).log; exit 1; }
+$($(1)_LAYOUT_DIR)/$(2).odb: $($(1)_LAYOUT_DIR)/$(2).sum
+	@mkdir -p $($(1)_LOG_DIR)
+	$$($(1)_ENV) TOP_DB_IN=$(4) $$(PNR_RUN) $(3) > $($(1)_LOG_DIR)/$(2).log 2>&1 \
+	  || { rm -f $$@; tail -20 $($(1)_LOG_DIR)/$(2).log; exit 1; }
 endef
 
-$(eval $(call top1200_stage,floorplan,$(TOP1200_FLOW_DIR)/floorplan.tcl,,flow/oct_top/floorplan.tcl))
-$(eval $(call top1200_stage,pdn,$(TOP1200_FLOW_DIR)/pdn.tcl,$(TOP1200_LAYOUT_DIR)/floorplan.odb))
-$(eval $(call top1200_stage,scan,flow/oct_top/scan.tcl,$(TOP1200_LAYOUT_DIR)/pdn.odb,\
-  $(TOP1200_FLOW_DIR)/scan_swap.tcl flow/oct_top/scan_swap.tcl $(TOP1200_FLOW_DIR)/scan_stitch.tcl $(TOP1200_SLICE_CHAINS)))
-$(eval $(call top1200_stage,place,$(TOP1200_FLOW_DIR)/place.tcl,$(TOP1200_LAYOUT_DIR)/scan.odb))
-$(eval $(call top1200_stage,clock,flow/oct_top/clock.tcl,$(TOP1200_LAYOUT_DIR)/place.odb))
-$(eval $(call top1200_stage,repair,$(TOP1200_FLOW_DIR)/repair.tcl,$(TOP1200_LAYOUT_DIR)/clock.odb))
-$(eval $(call top1200_stage,global_route,$(TOP1200_FLOW_DIR)/global_route.tcl,$(TOP1200_LAYOUT_DIR)/repair.odb))
-$(eval $(call top1200_stage,route,flow/oct_top/route.tcl,$(TOP1200_LAYOUT_DIR)/global_route.odb))
-$(eval $(call top1200_stage,eco,$(TOP1200_FLOW_DIR)/eco.tcl,$(TOP1200_LAYOUT_DIR)/route.odb))
+$(eval $(call top_release_stage,TOP1200,floorplan,$(TOP1200_FLOW_DIR)/floorplan.tcl,,flow/oct_top/floorplan.tcl))
+$(eval $(call top_release_stage,TOP1200,pdn,flow/oct_top/pdn.tcl,$(TOP1200_LAYOUT_DIR)/floorplan.odb))
+$(eval $(call top_release_stage,TOP1200,scan,flow/oct_top/scan.tcl,$(TOP1200_LAYOUT_DIR)/pdn.odb,\
+  flow/oct_top/scan_swap.tcl $(TOP1200_FLOW_DIR)/scan_stitch.tcl $(TOP1200_SLICE_CHAINS)))
+$(eval $(call top_release_stage,TOP1200,place,flow/oct_top/place.tcl,$(TOP1200_LAYOUT_DIR)/scan.odb))
+$(eval $(call top_release_stage,TOP1200,clock,flow/oct_top/clock.tcl,$(TOP1200_LAYOUT_DIR)/place.odb))
+$(eval $(call top_release_stage,TOP1200,repair,flow/oct_top/repair.tcl,$(TOP1200_LAYOUT_DIR)/clock.odb))
+$(eval $(call top_release_stage,TOP1200,global_route,flow/oct_top/global_route.tcl,$(TOP1200_LAYOUT_DIR)/repair.odb))
+$(eval $(call top_release_stage,TOP1200,route,flow/oct_top/route.tcl,$(TOP1200_LAYOUT_DIR)/global_route.odb))
+$(eval $(call top_release_stage,TOP1200,eco,flow/oct_top/eco.tcl,$(TOP1200_LAYOUT_DIR)/route.odb))
 
 $(TOP1200_LAYOUT_DIR)/final.sum: flow/oct_top/final.tcl $(TOP1200_LAYOUT_DIR)/eco.odb $(TOP1200_INPUTS) FORCE
 	@md5sum $(filter-out FORCE,$^) > $@.new
@@ -133,7 +135,7 @@ $(TOP1200_BUMPS): $(TOP1200_LAYOUT_DIR)/pdn.odb FORCE
 	@grep -q '^sources.VDD = ' $(TOP1200_REPORT_DIR)/power_sources.toml \
 	  && grep -q '^sources.VSS = ' $(TOP1200_REPORT_DIR)/power_sources.toml \
 	  || { echo "no VDD and VSS feed points in $(TOP1200_REPORT_DIR)/power_sources.toml"; exit 1; }
-	@{ echo "# Bump feed points of the 2.0 top's M8 and M9 mesh, written by $(TOP1200_FLOW_DIR)/pdn.tcl into"; \
+	@{ echo "# Bump feed points of the 2.0 top's M8 and M9 mesh, written by flow/oct_top/pdn.tcl into"; \
 	  echo "# $(TOP1200_REPORT_DIR)/power_sources.toml and copied here by make top1200-bumps."; \
 	  echo "[power]"; cat $(TOP1200_REPORT_DIR)/power_sources.toml; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; echo "$@ matches the layout"; \
