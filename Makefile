@@ -6,10 +6,12 @@ include tools/tools.mk
 include flow/synth.mk
 include flow/oct_slice/flow.mk
 include flow/oct_slice_1200/flow.mk
+include flow/oct_slice_spares/flow.mk
 include flow/oct_top/flow.mk
 include flow/views.mk
 include model/model.mk
 include checks/checks.mk
+include checks/spares.mk
 include flow/signoff.mk
 include checks/release.mk
 include flow/eco/eco.mk
