@@ -9,8 +9,8 @@ import time
 # Steps of make signoff, in the order it runs them. Releases 1.1 and 1.2 build 1.0, apply their ECOs, sign off
 # the ECOs' configurations, and write the hand-off views before the checks, since one check reads them.
 # Release 2.0 builds its own levels, then release 1.2 and its top abstract, which the 2.0 one is compared
-# with. Each 1.x release compares the digests of the files that it ships with its record, and 2.0 those of all
-# three.
+# with, and 2.1 builds 2.0 as well. Each 1.x release compares the digests of the files that it ships with its
+# record, and 2.0 and 2.1 those of every release that their build holds.
 BUILD_STEPS = ["synth_oct_slice", "synth_oct_top", "slice_flow", "slice_views", "top_flow", "top_gds"]
 ECO_BUILD_STEPS = ["eco_synth", "eco_slice", "eco_slice_views", "eco_lef_check", "eco_top", "eco_frozen_tables"]
 CHECK_STEPS = ["check_flat_timing", "check_clock_tree", "check_tap_arrival", "check_utilization", "check_slvt",
@@ -18,6 +18,8 @@ CHECK_STEPS = ["check_flat_timing", "check_clock_tree", "check_tap_arrival", "ch
 ECO2_BUILD_STEPS = ["eco2_synth", "eco2_top", "eco2_frozen_tables"]
 BUILD_1200_STEPS = ["synth_oct_slice_1200", "synth_oct_top_1200", "slice_1200_flow", "slice_1200_views",
                     "top_1200_flow", "top_1200_gds"]
+BUILD_SPARES_STEPS = ["synth_oct_slice_1200", "synth_oct_top_1200", "slice_spares_flow", "slice_spares_views",
+                      "top_spares_flow", "top_spares_gds"]
 REPORT_STEPS = ["handoff_reports"]
 RELEASES = {
     "1.0": {"names": ["oct_slice", "oct_top"], "build": BUILD_STEPS,
@@ -34,7 +36,13 @@ RELEASES = {
             "reference": BUILD_STEPS + ECO_BUILD_STEPS + ECO2_BUILD_STEPS + ["top_abstract_1_2"],
             "checks": ["handoff_views"] + CHECK_STEPS + ["check_timing_models", "check_merge_proof",
                                                          "check_release_digests", "check_top_abstract"],
-            "digests": ["1.0", "1.1", "1.2"], "balanced": True},
+            "digests": ["1.0", "1.1", "1.2", "2.0"], "balanced": True},
+    "2.1": {"names": ["oct_slice_spares", "oct_top_spares"], "build": BUILD_SPARES_STEPS,
+            "reference": BUILD_STEPS + ECO_BUILD_STEPS + ECO2_BUILD_STEPS + BUILD_1200_STEPS + ["top_abstract_1_2"],
+            "checks": ["handoff_views"] + CHECK_STEPS + ["check_timing_models", "check_merge_proof", "check_spares",
+                                                         "check_spares_fault", "check_release_digests",
+                                                         "check_top_abstract"],
+            "digests": ["1.0", "1.1", "1.2", "2.0", "2.1"], "balanced": True},
 }
 
 LEVELS = ["oct_slice", "oct_top"]
@@ -47,12 +55,12 @@ def release_steps(release):
     runs = [f"signoff_{names[0]}", "top_bumps", f"signoff_{names[1]}"]
     parts = [("build", RELEASES[release]["build"])]
     if "reference" in RELEASES[release]:
-        parts.append(("1.2 reference", RELEASES[release]["reference"]))
+        parts.append(("reference builds", RELEASES[release]["reference"]))
     parts += [("sign-off runs", runs), ("checks", RELEASES[release]["checks"]), ("reports", REPORT_STEPS)]
     reports = ([f"signoff_{name}.txt" for name in names] + ["tap_arrival.rpt", "idle_power.rpt"]
                + [f"flat_{mode}_{corner.lower()}.rpt" for mode, corner in FLAT_SESSIONS]
                + [f"clock_tree_{mode}_{corner.lower()}.rpt" for mode, corner in CLOCK_SESSIONS])
-    if release in ("1.1", "1.2", "2.0"):
+    if release in ("1.1", "1.2", "2.0", "2.1"):
         reports += [f"timing_models_{level}_{corner.lower()}.rpt" for level in ("oct_top", "oct_slice")
                     for corner in ("SS", "FF")]
     return parts, reports
@@ -349,11 +357,55 @@ def top_abstract(log):
     return rows
 
 
+# Spare clusters and pin buffers: every item of each level, the slice's log first
+SPARE_ITEMS = {"oct_slice": ["spare_count", "spare_mix", "spare_channels", "spare_reach", "spare_ties", "spare_clock",
+                             "spare_scan"],
+               "oct_top": ["spare_count", "spare_mix", "spare_reach", "spare_ties", "spare_clock", "spare_scan",
+                           "pin_buffers"]}
+SPARE_CASES = ["no_channel", "cluster_broken", "slice_branch", "always_on", "reg_clk", "pin_buffer"]
+
+
+def spares(log):
+    rows = []
+    headers = log.find_all(r"^spare check of (\S+)$")
+    starts = [index for index, line in enumerate(log.lines) if line.startswith("spare check of ")]
+    for position, level in enumerate(SPARE_ITEMS):
+        start = starts[position] if position < len(starts) else None
+        end = starts[position + 1] if position + 1 < len(starts) else None
+        for item in SPARE_ITEMS[level]:
+            match = None
+            if start is not None:
+                _, match = log.find(rf"^(PASS|FAIL) {item} (.*)$", start, end)
+            rows.append(judged(f"spares {level} {item}", match, match.group(2) if match else "", ""))
+        if start is not None:
+            log.find_all(r"^channel of \S+: c\d+$", start, end)
+            log.find_all(r"^\d+ passed, \d+ failed$", start, end)
+    if len(headers) != len(SPARE_ITEMS):
+        rows.append(Row("spares", "", "FAIL", f"{len(headers)} levels checked, not {len(SPARE_ITEMS)}"))
+    return rows
+
+
+def spares_fault(log):
+    rows = []
+    for case in SPARE_CASES:
+        _, match = log.find(rf"^rejected spares_{case}: (.*)$")
+        row = Row(f"spares_fault {case}", match.group(1)[:60] if match else "")
+        if match:
+            row.verdict = "PASS"
+        else:
+            row.reason = "not rejected"
+        rows.append(row)
+    _, whole = log.find(r"^the spare check rejected every bad layout of SLICE TOP$")
+    rows.append(Row("spares_fault", "", "PASS" if whole else "FAIL", "" if whole else "no closing line"))
+    return rows
+
+
 CHECKS = {"check_flat_timing": flat_timing, "check_clock_tree": clock_tree, "check_tap_arrival": tap_arrival,
           "check_utilization": utilization, "check_slvt": slvt, "check_hold_buffers": hold_buffers,
           "check_idle_power": idle_power, "check_scan_shift": scan_shift, "check_xprop": xprop,
           "check_timing_models": timing_models, "check_merge_proof": merge_proof,
-          "check_slice_kept": slice_kept, "check_top_abstract": top_abstract}
+          "check_slice_kept": slice_kept, "check_top_abstract": top_abstract, "check_spares": spares,
+          "check_spares_fault": spares_fault}
 
 
 # Steps
