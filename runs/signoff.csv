@@ -71,6 +71,24 @@ oct_slice_eco2,setup_slack_ns,0.048136
 oct_slice_eco2,synth_cells,10044
 oct_slice_eco2,timed_endpoints,12262
 oct_slice_eco2,wire_length_um,75333.3
+oct_slice_spares,bench_desc_per_cycle,2
+oct_slice_spares,bench_head_latency_cycles,14
+oct_slice_spares,bench_idle_end_ns,3670.9
+oct_slice_spares,bench_idle_start_ns,2419.9
+oct_slice_spares,bench_workload_end_ns,2123.8
+oct_slice_spares,bench_workload_start_ns,455.8
+oct_slice_spares,cell_area_um2,1923.19
+oct_slice_spares,core_area_um2,5747.73
+oct_slice_spares,die_area_um2,5915.92
+oct_slice_spares,excepted_endpoints,0
+oct_slice_spares,exceptions,2
+oct_slice_spares,hold_slack_ns,0.010986
+oct_slice_spares,period_ns,0.833
+oct_slice_spares,power_mw,19.2015
+oct_slice_spares,setup_slack_ns,0.035443
+oct_slice_spares,synth_cells,10680
+oct_slice_spares,timed_endpoints,12326
+oct_slice_spares,wire_length_um,77353.6
 oct_top,bench_desc_per_cycle,2
 oct_top,bench_head_latency_cycles,14
 oct_top,bench_idle_end_ns,4125.8

@@ -29,11 +29,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement, spare flops with them"
 
-[[allow]]
-what = "constant_output"
-names = ["spare_c*"]
-reason = "spare cells for metal-only changes: every spare gate input is tied low through its cluster's tie cell and its output is open until a change takes the gate up"
-
 # Slice port budgets at 833 ps: the outside share keeps the 1.x proportion of the period (400 ps of 943),
 # and the minimum delays, which cover the offset between clock branches, stay as in 1.x.
 [[timing.port]]
