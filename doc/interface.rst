@@ -245,8 +245,10 @@ a command against traffic of its domain or slot the command is processed whole b
                                                 needs a fixed outcome stops the domain's traffic first.
 two records of one domain                       leave in release order, across both lanes (see below)
 register accesses                               one at a time, in order
-a drop and a clearing write to ``SLICE_STATUS`` ``DROP_SEEN`` reads set afterwards. The drop wins, because the
-in the same slice cycle                         write clears only what software has already seen.
+a drop and a clearing write to ``SLICE_STATUS`` each bit that the drop sets reads set afterwards, ``DROP_SEEN``
+in the same slice cycle                         for every drop and ``ERROR_SEEN`` for a drop that sets an error
+                                                flag. The drop wins, because the write clears only what
+                                                software has already seen.
 =============================================== ================================================================
 
 Cross-lane order rule. A record is offered on either release lane only after every earlier record of its domain
@@ -407,7 +409,7 @@ Top registers
 =========== ================ ====== ===========================================================================
 address     name             access content
 =========== ================ ====== ===========================================================================
-0x000       ``ID``           RO     0x4F435401
+0x000       ``ID``           RO     [31:8] 0x4F4354, [7:0] revision of the register map (see below)
 0x001       ``STATUS``       RO     [0] every slice has finished its clear, [15:8] busy flag of each slice
 0x002       ``WINDOW``       RO     [6:0] messages per domain window
 0x004       ``DESC0_COUNT``  RO     descriptors accepted on lane 0, modulo 2^32
@@ -428,7 +430,9 @@ offset      name                    access content
 0x00        ``SLICE_STATUS``        RO/W1C [0] the clear has finished, [1] the slice holds traffic, a
                                            command or an outstanding credit (the read itself is not counted),
                                            [2] ``DROP_SEEN``, the slice has dropped a descriptor since the
-                                           bit was last cleared (release 1.1, see below)
+                                           bit was last cleared, [3] ``ERROR_SEEN``, a drop has set the
+                                           error flag of one of the slice's domains since the bit was last
+                                           cleared, [31:4] zero (see below)
 0x01        ``CMD_ARG``             RW     [15:0] start sequence for ``DOMAIN_INIT``
 0x02        ``CMD``                 RW     [1:0] opcode, [13:8] local domain, [22:16] slot. A write runs
                                            the command, reads return the last word written
@@ -452,11 +456,20 @@ zero above them. ``CMD`` keeps the whole word written.
 
 ``DROP_SEEN`` lets software poll one word per slice instead of its five drop counters. It is set in the cycle in
 which the slice drops a descriptor of any class, that is, whenever one of ``DROP_MALFORMED`` to ``DROP_OVERRUN``
-counts. A write to ``SLICE_STATUS`` with bit [2] of the write data at 1 clears it. The other bits of that write
-are ignored, bits [1:0] stay read-only, and a write with bit [2] at 0 changes nothing. A drop in the same cycle as
-the clearing write leaves the bit set, so a drop is never lost between a read and the clear that follows it. The
-core reset clears the bit and the register reset does not. Bits [31:3] read zero. In release 1.0 bit [2] reads
-zero and the write is ignored. No port, pin or top register differs between the two releases.
+counts.
+
+``ERROR_SEEN`` shows that traffic has set the error flag of one of the slice's domains. A domain reports its flag
+only in its next record, so without this bit the error of a domain whose next message never arrives would stay
+hidden. The bit is set in the cycle in which one of ``DROP_TAG_MISMATCH``, ``DROP_OUT_OF_WINDOW``,
+``DROP_DUPLICATE`` and ``DROP_OVERRUN`` counts, which is the cycle in which that drop also sets ``DROP_SEEN``. A
+malformed drop does not set it, because it sets no error flag. Neither does ``SLOT_FLUSH`` of a required message,
+which sets the domain's error flag on a command that software has issued itself.
+
+A write to ``SLICE_STATUS`` clears each of bits [2] and [3] whose bit in the write data is 1, both in the same
+cycle, so software can clear ``DROP_SEEN`` or ``ERROR_SEEN`` alone or both together. The other bits of the write
+are ignored and bits [1:0] stay read-only. A drop in the same cycle as the clearing write leaves its bits set, so
+a drop is never lost between a read and the clear that follows it. The core reset clears both bits and the
+register reset does not.
 
 Commands
 ~~~~~~~~
@@ -491,3 +504,18 @@ software reads the domain with ``DOMAIN_READ`` first when it needs them. It is r
 messages, because an old context would otherwise complete
 against the new window and mark a position that belongs to another message. Software flushes or completes the open
 slots first.
+
+Register map by release
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The ports and pins are the same in every release. The register map has grown twice, and ``ID`` [7:0] gives its
+revision, so software that reads revision 0x02 knows that ``ERROR_SEEN`` is there. A bit that a release lacks
+reads zero, and a write to it is ignored.
+
+============== ============ ===================== ======================
+release        ``ID``       ``DROP_SEEN`` [2]     ``ERROR_SEEN`` [3]
+============== ============ ===================== ======================
+1.0            0x4F435401   reads zero            reads zero
+1.1 to 2.1     0x4F435401   as described above    reads zero
+2.2            0x4F435402   as described above    as described above
+============== ============ ===================== ======================

@@ -442,6 +442,64 @@ slice configuration, and the ``clear_done`` and ``cfg_we`` ones of the top. The 
 and E8 the slice configuration caught 29 of 30 mutants and 18 of 20 in control logic, and the top 29 of 30 and
 19 of 20 (1.1: 28 of 30 and 19 of 20 at the top).
 
+Release 2.2
+-----------
+
+The bench patch of release 2.2 (``eco/release_2.2/error_seen_bench.patch``, applied by ``make metal-sources`` after
+the 1.1 and 1.2 patches) follows the specification's ``ERROR_SEEN`` and register map revision. The model expects
+``ID`` to read 0x4F435402 in every run and keeps ``ERROR_SEEN`` as it keeps ``DROP_SEEN``: set by each drop of the
+four classes that set an error flag, fixed once the slice's drops have settled, and open after a clearing write
+that raced such a drop. A read of ``SLICE_STATUS`` during which the model took a drop leaves that drop's bits
+unchecked, since the read may have sampled the slice on either side of it. The 2.2 configuration lists one more
+run:
+
+- ``error_seen`` (seed 10): over five rounds, drops of each class in five of the slices, where the four error
+  classes set both bits and a malformed drop sets ``DROP_SEEN`` alone; ``SLOT_FLUSH`` of required messages behind
+  and at the head, which set the domain's error flag (read back with ``DOMAIN_READ`` and in the next record) and
+  neither bit; writes that must leave ``ERROR_SEEN`` set (bit [2] alone, bit [3] at 0 with every other bit at 1,
+  other offsets, the top space) and clears by bit [3] alone, by bits [3:2] and by words with other bits set, one
+  slice at a time; a clear of bit [3] while the slice drops a descriptor in every cycle, from one lane and from
+  both; the register reset alone and in traffic, which leave both bits, and a clear cut off by it; the core reset
+  alone and in traffic, which clears them; an access in the first cycle after each reset; and ``ID`` after
+  power-on and after each reset.
+
+The same-cycle case is checked from the ports. A write of bits [3:2] is swept against a stream of four
+out-of-window drops in one slice, so that the last drop falls in each core cycle from 12 before to 12 after the
+register edge that takes the request, with trials near a core edge repeated as in the busy flag sweep. A drop sets
+both bits in the same cycle and the write clears both in the same cycle, so after every trial they must read equal:
+both clear up to some offset and both set from it on. A clear that wins over a drop leaves one bit clear and the
+other set at that offset. In the RTL both bits read set from offset 0 on, in slices 2 and 5. The sweep also fails
+the 1.1 fault in which the clear wins for ``DROP_SEEN``, by the bench's own check and not only by the RTL's
+assertion.
+
+The twelve runs were run with the simulator on the patched copy, and the ``error_seen`` run on a further copy with
+each planted fault below, which must end in a ``BENCH FAIL`` of the bench's own and not in a crash or an assertion
+alone (run X7). All twelve passed, and each fault failed. The faults name their files under
+``build/metal/src``, so that the 2.2 sign-off configurations can plant them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 36 30
+
+   * - fault in ``tests/cases/``
+     - change
+     - first failing check
+   * - ``metal_error_seen_clear_wins.patch``
+     - a clearing write wins over an error drop in the same cycle, with the flag's assertion taken out
+     - the sweep in slice 2, offset 0
+   * - ``metal_error_seen_malformed.patch``
+     - a malformed drop sets ``ERROR_SEEN``
+     - ``SLICE_STATUS`` after the first round
+   * - ``metal_error_seen_register_reset.patch``
+     - the register reset, taken into the core clock domain, clears the bit in every slice
+     - ``SLICE_STATUS`` in the first cycle after the idle register reset
+
+A variant of the last fault that clears the bit only on a slice clock edge fails the run too, but only at the
+register reset in traffic, because an idle slice's clock is stopped. Built by hand in Verilator, the twelve runs
+passed on the RTL in 12 to 14 s together, about 2 s of it in ``error_seen``, and the clear-wins fault failed there
+as well. These were runs by hand on scratch copies. Sign-off's ``bench``, ``faults``, coverage, mutants and netlist
+runs on the 2.2 configurations have not been run yet.
+
 What is not covered
 -------------------
 

@@ -161,6 +161,21 @@ R12     both     release 1.0 after     +38.0      0       +8.7    none      0   
                  clone of cdec3c3
 C4      both     CI of 2.0 on a clean  n/a        n/a     n/a     n/a       n/a       n/a        ``speed_grade.rst``, 26 of 26
                  clone of 5eb2e44                                                                steps in 1,016 s
+X1      both     locked bench on the   n/a        n/a     n/a     n/a       n/a       n/a        ``spare_trial.rst``, fails only
+                 2.2 RTL patch                                                                   on ID and SLICE_STATUS[3]
+X2      both     2.2 RTL, synthesis    n/a        n/a     n/a     n/a       n/a       n/a        ``spare_trial.rst``, 10,821 and
+                 with 2.0 settings                                                               28,100 cells
+X3      slice    2.2 trial on routed   +18.2      0       +35.6   none      0         n/a        ``spare_trial.rst``, 2.1 places,
+                 2.0, SS                                                                         new paths +69.1 or more
+X4      slice    2.2 trial on routed   +18.2      0       +35.6   none      0         n/a        ``spare_trial.rst``, 20 um grid,
+                 2.0, SS                                                                         new paths +64.9 or more
+X5      top      2.2 trial on routed   -0.02      n/a     +31.8   none      0         n/a        ``spare_trial.rst``, change on
+                 2.0, SS                                                                         rdata's data pins, dropped
+X6      top      2.2 trial on routed   +19.3      0       +31.8   none      0         n/a        ``spare_trial.rst``, change on
+                 2.0, SS                                                                         the local branch
+X7      both     2.2 bench patch on    n/a        n/a     n/a     n/a       n/a       n/a        ``verification.rst`` (doc),
+                 the 2.2 RTL, by hand                                                            12 of 12 runs pass, 3 of 3
+                                                                                                 planted faults fail
 ======= ======== ===================== ========== ======= ======= ========= ========= ========== ==============================
 
 The slice runs S2 to S5 used the synthesized netlist of 10,020 cells. Rows M1 and M2 give the top's figures;

@@ -1,0 +1,90 @@
+{
+  "top": "oct_slice",
+  "files": [
+    "build/metal/src/rtl/common/oct_pkg.sv",
+    "build/metal/src/rtl/common/oct_clock_buffer.sv",
+    "build/metal/src/rtl/common/oct_clock_gate.sv",
+    "build/metal/src/rtl/common/oct_reset_sync.sv",
+    "build/metal/src/rtl/common/oct_sram_1r1w.sv",
+    "build/metal/src/rtl/common/oct_sync_2ff.sv",
+    "build/metal/src/rtl/slice/oct_slice.sv",
+    "build/metal/src/rtl/slice/oct_slice_clear.sv",
+    "build/metal/src/rtl/slice/oct_slice_config.sv",
+    "build/metal/src/rtl/slice/oct_slice_counters.sv",
+    "build/metal/src/rtl/slice/oct_slice_decode.sv",
+    "build/metal/src/rtl/slice/oct_slice_in_queue.sv",
+    "build/metal/src/rtl/slice/oct_slice_out_queue.sv",
+    "build/metal/src/rtl/slice/oct_slice_record.sv",
+    "build/metal/src/rtl/slice/oct_slice_update.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.833,
+      "target_ns": 0.833
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "oct_top_tb",
+    "files": [
+      "build/metal/src/rtl/top/oct_cmpl_merge.sv",
+      "build/metal/src/rtl/top/oct_cmpl_output.sv",
+      "build/metal/src/rtl/top/oct_desc_dispatch.sv",
+      "build/metal/src/rtl/top/oct_desc_input.sv",
+      "build/metal/src/rtl/top/oct_gate_control.sv",
+      "build/metal/src/rtl/top/oct_reg_core.sv",
+      "build/metal/src/rtl/top/oct_reg_host.sv",
+      "build/metal/src/rtl/top/oct_return_station.sv",
+      "build/metal/src/rtl/top/oct_slice_station.sv",
+      "build/metal/src/rtl/top/oct_top.sv",
+      "build/metal/src/tb/oct_ref_model.sv",
+      "build/metal/src/tb/oct_top_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=ordering +seed=1",
+      "+test=backpressure +seed=2",
+      "+test=resets +seed=3",
+      "+test=crossing +seed=4",
+      "+test=drop_seen +seed=5",
+      "+test=fairness +seed=6",
+      "+test=merge_toggle +seed=7",
+      "+test=merge_deep +seed=8",
+      "+test=merge_held +seed=9",
+      "+test=error_seen +seed=10"
+    ],
+    "timescale": "1ns/1ps",
+    "instance": "dut.u_slice0"
+  },
+  "spec": "doc/interface.rst",
+  "model": "build/metal/src/tb/oct_ref_model.sv",
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeregfile_64x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/oct_slice_1200/flow.mk",
+    "sdc": [
+      "constraints/oct_slice_1200/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
