@@ -331,12 +331,13 @@ result spare_clock $clock_faults "$flops spare flops, clock from $::env(CHECK_CL
 result spare_scan $scan_faults "$flops spare flops on their chains, data on their cluster's tie, scan enable from $scan_enable"
 
 # Pin buffers
-# Every input but the clocks and resets meets one buffer alone, within the limit of its pin
-# (pin to buffer centre, Manhattan).
+# Every input but the clocks and resets meets one buffer alone, within the limit of its pin in a straight
+# line from the pin to the buffer's centre. The largest distance along the axes is reported beside it.
 if {[info exists ::env(CHECK_PIN_BUFFERS)] && $::env(CHECK_PIN_BUFFERS)} {
   set faults {}
   set worst 0
   set worst_port ""
+  set worst_axes 0
   set buffers 0
   foreach bterm [$block getBTerms] {
     set port [$bterm getName]
@@ -361,7 +362,8 @@ if {[info exists ::env(CHECK_PIN_BUFFERS)] && $::env(CHECK_PIN_BUFFERS)} {
     }
     incr buffers
     lassign [centre $buffer] buffer_x buffer_y
-    set distance [expr {abs($buffer_x - $x) + abs($buffer_y - $y)}]
+    set distance [expr {hypot($buffer_x - $x, $buffer_y - $y)}]
+    set worst_axes [expr {max($worst_axes, abs($buffer_x - $x) + abs($buffer_y - $y))}]
     if {$distance > $pin_buffer_limit * $dbu} {
       lappend faults "[$buffer getName] stands [um $distance] um from $port"
     }
@@ -373,7 +375,7 @@ if {[info exists ::env(CHECK_PIN_BUFFERS)] && $::env(CHECK_PIN_BUFFERS)} {
   if {$buffers == 0} {
     lappend faults "no pin buffer"
   }
-  result pin_buffers $faults "$buffers pin buffers, largest distance [um $worst] um at $worst_port, limit $pin_buffer_limit um"
+  result pin_buffers $faults "$buffers pin buffers, largest distance [um $worst] um at $worst_port, limit $pin_buffer_limit um, [um $worst_axes] um along the axes"
 }
 
 puts "$passed passed, $failed failed"

@@ -9,7 +9,7 @@ SPARES_TOP_DEF      ?= $(firstword $(wildcard $(SPARES_TOP_BUILD)/layout/eco.def
 SPARES_SLICE_CHAINS ?= $(SPARES_SLICE_BUILD)/layout/scan_chains.txt
 SPARES_TOP_CHAINS   ?= $(SPARES_TOP_BUILD)/layout/scan_chains.txt
 SPARES_SLICE_SETUP  ?= flow/oct_slice_spares/setup.tcl
-SPARES_TOP_SETUP    ?= flow/oct_top_spares/setup.tcl
+SPARES_TOP_SETUP    ?= flow/oct_top_spares/settings.tcl
 SPARES_SLICE_LEF    ?= $(SPARES_SLICE_BUILD)/views/oct_slice.lef
 SPARES_FAULTS       := $(FAULTS)/spares
 

@@ -297,14 +297,30 @@ proc make_cluster {kind x y} {
 # rather than the cell's centre keeps the clusters of cells that a macro covers in part off the
 # macro's edge and the mouth of its pin channel, where the pin wires fan out. A cell that is mostly
 # macro, pin channel or blockage gets none, because the channel clusters serve the channels.
-set core [$block getCoreArea]
-lassign [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] core_x0 core_y0 core_x1 core_y1
+# A level whose rows fill only part of its core gives the box of its rows, in um, as spare_grid_area.
+if {[info exists spare_grid_area]} {
+  lassign [lmap value $spare_grid_area { dbu $value }] core_x0 core_y0 core_x1 core_y1
+} else {
+  set core [$block getCoreArea]
+  lassign [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] core_x0 core_y0 core_x1 core_y1
+}
 set pitch [dbu $spare_grid_pitch]
 set columns [expr {max(1, round(double($core_x1 - $core_x0) / $pitch))}]
 set grid_rows [expr {max(1, round(double($core_y1 - $core_y0) / $pitch))}]
+
+# A grid cell whose corners stand farther than the reach from its centre is cut once more across
+# its longer side. A narrow area, such as a spine two pitches wide, needs this.
+set reach [dbu $spare_reach]
+while {hypot(double($core_x1 - $core_x0) / $columns, double($core_y1 - $core_y0) / $grid_rows) / 2 > $reach} {
+  if {double($core_x1 - $core_x0) / $columns > double($core_y1 - $core_y0) / $grid_rows} {
+    incr columns
+  } else {
+    incr grid_rows
+  }
+}
 set step_x [expr {double($core_x1 - $core_x0) / $columns}]
 set step_y [expr {double($core_y1 - $core_y0) / $grid_rows}]
-puts [format "spare grid %d x %d over the core, pitch %.2f x %.2f um" $columns $grid_rows [um $step_x] [um $step_y]]
+puts [format "spare grid %d x %d, pitch %.2f x %.2f um" $columns $grid_rows [um $step_x] [um $step_y]]
 
 for {set grid_row 0} {$grid_row < $grid_rows} {incr grid_row} {
   for {set column 0} {$column < $columns} {incr column} {
@@ -345,7 +361,6 @@ for {set grid_row 0} {$grid_row < $grid_rows} {incr grid_row} {
 # The grid clusters below a channel already reach its mouth. The channel's own cluster stands at
 # mid-height of the part that they leave unreached, so it reaches the ends of that part alike. At the
 # mid-height of the whole channel it would stand too far from the far end of a tall channel.
-set reach [dbu $spare_reach]
 set clearance [dbu $spare_pin_clearance]
 foreach channel $channels {
   lassign $channel macro edge box

@@ -1,11 +1,10 @@
-# Top ECO round on the routed layout: pin buffers, and hold repair on extracted parasitics
+# Top ECO round on the routed layout: pin buffers, and setup and hold repair on extracted parasitics
 set corners {ss ff}
 source flow/oct_top/setup.tcl
 source $::env(FLOW_COMMON)/checks.tcl
 source flow/oct_top/figures.tcl
 
 set block [ord::get_db_block]
-set dbu [$block getDefUnits]
 
 # Timing of the routed layout
 foreach corner $corners {
@@ -22,11 +21,13 @@ foreach corner $corners {
     set hold_miss 1
   }
 }
+set setup_miss [expr {[sta::worst_slack_scene [sta::find_scene ss] max] < $eco_setup_margin}]
 report_checks -path_delay min -group_path_count 10 -format end -scene ff > $report_dir/eco_hold_before.rpt
 
-# The round changes the layout where hold misses or where the release puts its pin buffers in here.
+# The round changes the layout where setup or hold misses or where the release puts its pin buffers in
+# here.
 set eco_pin_buffers [expr {$pin_buffer_stage eq "eco"}]
-set eco_round [expr {$hold_miss || $eco_pin_buffers}]
+set eco_round [expr {$setup_miss || $hold_miss || $eco_pin_buffers}]
 if {$eco_round} {
   # Cells before the round
   set cells_before {}
@@ -37,49 +38,34 @@ if {$eco_round} {
   global_route -start_incremental
 
   # Pin buffers
-  # Placement leaves the first cell of an input up to 90 um from its pin, and the top's timing model
-  # gives that wire to the chip as a lumped pin capacitance, so the chip's driver reads up to 15 ps
-  # slower than on the real wire and hold through the model up to 13 ps optimistic. Every input but
-  # the clocks and resets therefore gets a buffer in the spine row next to its pin. A completion
-  # lane's ready input has 407 ps inside the top, and a new buffer there left setup 25 ps short at SS,
-  # so its own port buffer moves to the pin instead. The others get a BUFx4, the constraints' chip driver.
+  # Each goes to the spine row next to its pin and is legalized with the round's other cells.
   if {$eco_pin_buffers} {
-    set clock_ports [lmap clock [all_clocks] { get_full_name [get_property $clock sources] }]
-    set pin_buffer BUFx4_ASAP7_75t_R
+    source flow/oct_top/pin_buffers.tcl
     set core [$block getCoreArea]
     set row_left [lindex [lsort -integer [lmap row [$block getRows] { [$row getBBox] xMin }]] 0]
     set row_right [lindex [lsort -integer [lmap row [$block getRows] { [$row getBBox] xMax }]] end]
     set row_height [[[lindex [$block getRows] 0] getBBox] dy]
     set pin_buffers {}
     foreach bterm [$block getBTerms] {
-      set port [$bterm getName]
-      if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND} || $port in $clock_ports ||
-          [string match *_rst_n $port]} continue
+      set inst [pin_buffer_of $bterm]
+      if {$inst eq ""} continue
       lassign [$bterm getFirstPinLocation] found x y
-      if {!$found} {
-        flow_error "input $port has no pin shape"
-      }
-      if {[string match cmpl*_ready $port]} {
-        set loads [[$bterm getNet] getITerms]
-        if {[llength $loads] != 1} {
-          flow_error "input $port meets [llength $loads] cells, not its port buffer alone"
-        }
-        set inst [[lindex $loads 0] getInst]
-      } else {
-        set name pin_buffer_[string trim [regsub -all {\W+} $port _] _]
-        set buffer [insert_buffer -buffer_cell $pin_buffer -net [[$bterm getNet] getName] -buffer_name $name \
-          -net_name ${name}_out]
-        set inst [$block findInst [get_full_name $buffer]]
-        $inst rename $name
-      }
       set width [[$inst getMaster] getWidth]
       set x [expr {max($row_left, min($x - $width / 2, $row_right - $width))}]
       set y [expr {$y < ([$core yMin] + [$core yMax]) / 2 ? [$core yMin] : [$core yMax] - $row_height}]
       $inst setLocation $x $y
       $inst setPlacementStatus PLACED
-      lappend pin_buffers [list [$inst getName] $port]
+      lappend pin_buffers [list [$inst getName] [$bterm getName]]
     }
     puts $figures "pin_buffers [llength $pin_buffers]"
+  }
+
+  # Setup repair
+  # Endpoints under the release's margin are repaired on the extracted wires, so the round touches few
+  # cells.
+  if {$setup_miss} {
+    report_checks -path_delay max -group_path_count 10 -format end -scene ss > $report_dir/eco_setup_before.rpt
+    repair_timing -setup -setup_margin $eco_setup_margin
   }
 
   # Hold repair
@@ -107,16 +93,7 @@ if {$eco_round} {
 
   # Pin buffer distance
   if {$eco_pin_buffers} {
-    set worst 0.0
-    foreach entry $pin_buffers {
-      lassign $entry name port
-      lassign [[$block findBTerm $port] getFirstPinLocation] found x y
-      set box [[$block findInst $name] getBBox]
-      set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
-      set distance [expr {$distance / double($dbu)}]
-      set worst [expr {max($worst, $distance)}]
-    }
-    puts $figures "pin_buffer_distance_um [format %.2f $worst]"
+    puts $figures "pin_buffer_distance_um [format %.2f [lindex [pin_buffer_distance $pin_buffers] 0]]"
   }
 
   # Wires of the touched nets

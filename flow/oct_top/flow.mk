@@ -59,8 +59,8 @@ $(TOP_LAYOUT_DIR)/scan.sum: $(TOP_FLOW_DIR)/scan.tcl $(TOP_FLOW_DIR)/scan_swap.t
   $(TOP_LAYOUT_DIR)/pdn.odb $(TOP_INPUTS) FORCE
 	$(top_stamp)
 
-$(TOP_LAYOUT_DIR)/place.sum: $(TOP_FLOW_DIR)/place.tcl flow/common/checks.tcl $(TOP_LAYOUT_DIR)/scan.odb \
-  $(TOP_INPUTS) FORCE
+$(TOP_LAYOUT_DIR)/place.sum: $(TOP_FLOW_DIR)/place.tcl $(TOP_FLOW_DIR)/pin_buffers.tcl flow/common/checks.tcl \
+  $(TOP_LAYOUT_DIR)/scan.odb $(TOP_INPUTS) FORCE
 	$(top_stamp)
 
 $(TOP_LAYOUT_DIR)/clock.sum: $(TOP_FLOW_DIR)/clock.tcl $(TOP_FLOW_DIR)/figures.tcl flow/common/checks.tcl \
@@ -79,8 +79,8 @@ $(TOP_LAYOUT_DIR)/route.sum: $(TOP_FLOW_DIR)/route.tcl $(TOP_FLOW_DIR)/figures.t
   $(TOP_LAYOUT_DIR)/global_route.odb $(TOP_INPUTS) FORCE
 	$(top_stamp)
 
-$(TOP_LAYOUT_DIR)/eco.sum: $(TOP_FLOW_DIR)/eco.tcl $(TOP_FLOW_DIR)/figures.tcl flow/common/checks.tcl \
-  $(TOP_LAYOUT_DIR)/route.odb $(TOP_INPUTS) FORCE
+$(TOP_LAYOUT_DIR)/eco.sum: $(TOP_FLOW_DIR)/eco.tcl $(TOP_FLOW_DIR)/figures.tcl $(TOP_FLOW_DIR)/pin_buffers.tcl \
+  flow/common/checks.tcl $(TOP_LAYOUT_DIR)/route.odb $(TOP_INPUTS) FORCE
 	$(top_stamp)
 
 $(TOP_LAYOUT_DIR)/final.sum: $(TOP_FLOW_DIR)/final.tcl $(TOP_FLOW_DIR)/figures.tcl $(TOP_LAYOUT_DIR)/eco.odb \

@@ -32,6 +32,117 @@ foreach bterm [unbuffered_ports] {
 }
 puts "port buffers: [llength $port_buffers] [lrange $port_buffers 0 9]"
 
+# Pin buffers
+# A release that places them here finds the first rows under its pins blocked by the floorplan. The
+# blocks are lifted, and the buffers go in order along each edge, each to the free site of those rows
+# nearest its pin. Every buffer stays fixed with its size, and repair may not buffer the wire from
+# the pin to it, since repair otherwise moves and sizes a ready input's own buffer away from the pin
+# to the queue logic that it drives. That buffer takes the size that repair gave it in 2.0 first.
+if {$pin_buffer_stage eq "place"} {
+  source flow/oct_top/pin_buffers.tcl
+  set core [$block getCoreArea]
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set kept_height [expr {$pin_buffer_rows * $row_height}]
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {[$box yMin] == [$core yMin] && [$box dy] == $kept_height ||
+        [$box yMax] == [$core yMax] && [$box dy] == $kept_height} {
+      odb::dbBlockage_destroy $blockage
+    }
+  }
+
+  # Kept rows, nearest the pins first, with the spans that fixed cells and the clock columns take
+  set kept_rows {south {} north {}}
+  set taken {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] < [$core yMin] + $kept_height} {
+      dict lappend kept_rows south $row
+    } elseif {[$box yMax] > [$core yMax] - $kept_height} {
+      dict lappend kept_rows north $row
+    } else {
+      continue
+    }
+    dict set taken [$box yMin] {}
+  }
+  foreach {edge order} {south -increasing north -decreasing} {
+    set rows [lmap row [dict get $kept_rows $edge] { list [[$row getBBox] yMin] $row }]
+    dict set kept_rows $edge [lmap pair [lsort -integer $order -index 0 $rows] { lindex $pair 1 }]
+  }
+
+  # The clock stage puts the first buffer of the core_clk trunk, about 1 um wide, in the row nearest
+  # the pin, so 3 um of that row stay free at each clock pin.
+  foreach port $pin_buffer_clock_ports {
+    lassign [[$block findBTerm $port] getFirstPinLocation] found x y
+    set edge [expr {$y < ([$core yMin] + [$core yMax]) / 2 ? "south" : "north"}]
+    set row_y [[[lindex [dict get $kept_rows $edge] 0] getBBox] yMin]
+    dict lappend taken $row_y [list [expr {$x - 30 * $site_width}] [expr {$x + 30 * $site_width}]]
+  }
+  foreach inst [$block getInsts] {
+    if {![$inst isFixed] || [[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {[dict exists $taken [$box yMin]]} {
+      dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+    }
+  }
+
+  # Buffers along each edge
+  set pending {}
+  foreach bterm [$block getBTerms] {
+    set inst [pin_buffer_of $bterm]
+    if {$inst eq ""} continue
+    if {![string match pin_buffer_* [$inst getName]]} {
+      $inst swapMaster [[ord::get_db] findMaster $ready_buffer]
+    }
+    lassign [$bterm getFirstPinLocation] found x y
+    lappend pending [list $x $y $inst $bterm]
+  }
+  set pin_buffers {}
+  foreach entry [lsort -integer -index 0 $pending] {
+    lassign $entry pin_x pin_y inst bterm
+    set port [$bterm getName]
+    set edge [expr {$pin_y < ([$core yMin] + [$core yMax]) / 2 ? "south" : "north"}]
+    set width [[$inst getMaster] getWidth]
+    set best ""
+    foreach row [dict get $kept_rows $edge] {
+      set box [$row getBBox]
+      set row_y [$box yMin]
+      set rise [expr {abs($row_y + $row_height / 2 - $pin_y)}]
+      set start [expr {[$box xMin] + (($pin_x - $width / 2 - [$box xMin]) / $site_width) * $site_width}]
+      for {set step 0} {$step < 200} {incr step} {
+        set site_x [expr {$start + ($step % 2 ? 1 : -1) * (($step + 1) / 2) * $site_width}]
+        if {$site_x < [$box xMin] || $site_x + $width > [$box xMax]} continue
+        set clear 1
+        foreach span [dict get $taken $row_y] {
+          if {$site_x < [lindex $span 1] && [lindex $span 0] < $site_x + $width} {
+            set clear 0
+            break
+          }
+        }
+        if {!$clear} continue
+        set cost [expr {abs($site_x + $width / 2 - $pin_x) + $rise}]
+        if {$best eq "" || $cost < [lindex $best 0]} {
+          set best [list $cost $site_x $row_y [$row getOrient]]
+        }
+        break
+      }
+    }
+    if {$best eq ""} {
+      flow_error "no free site in the kept rows for the buffer of $port"
+    }
+    lassign $best cost site_x row_y orient
+    $inst setOrient $orient
+    $inst setLocation $site_x $row_y
+    $inst setPlacementStatus FIRM
+    $inst setDoNotTouch 1
+    [$bterm getNet] setDoNotTouch 1
+    dict lappend taken $row_y [list $site_x [expr {$site_x + $width}]]
+    lappend pin_buffers [list [$inst getName] $port]
+  }
+  puts "pin buffers: [llength $pin_buffers]"
+}
+
 # Constraint coverage
 # Every endpoint must be timed before the placer spends effort on timing.
 check_endpoints
@@ -49,7 +160,7 @@ save_stage $layout_dir global_place
 estimate_parasitics -placement
 repair_design
 repair_timing -setup
-save_stage $layout_dir repair
+save_stage $layout_dir place_repair
 
 # Detailed placement
 detailed_placement
@@ -90,6 +201,12 @@ puts $figures [format "slvt_pct %.1f" [expr {100.0 * $slvt / $cells}]]
 puts $figures [format "cell_area_um2 %.1f" [expr {$cell_area / $dbu / $dbu}]]
 puts $figures [format "spine_row_area_um2 %.1f" [expr {$row_area / $dbu / $dbu}]]
 puts $figures [format "spine_utilization_pct %.1f" [expr {100 * $cell_area / $row_area}]]
+if {$pin_buffer_stage eq "place"} {
+  lassign [pin_buffer_distance $pin_buffers] axes straight
+  puts $figures "pin_buffers [llength $pin_buffers]"
+  puts $figures [format "pin_buffer_distance_um %.2f" $axes]
+  puts $figures [format "pin_buffer_straight_um %.2f" $straight]
+}
 close $figures
 
 # Static IR estimate

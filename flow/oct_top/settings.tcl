@@ -22,3 +22,7 @@ set hold_kept_out {}
 # Pin buffers
 # The ECO round places none. Release 1.1 buffers the descriptor inputs in its own ECO.
 set pin_buffer_stage none
+
+# Setup repair in the ECO round
+# The round repairs setup only where the routed layout misses.
+set eco_setup_margin 0.0

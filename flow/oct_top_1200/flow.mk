@@ -89,12 +89,14 @@ $(eval $(call top_release_stage,TOP1200,floorplan,$(TOP1200_FLOW_DIR)/floorplan.
 $(eval $(call top_release_stage,TOP1200,pdn,flow/oct_top/pdn.tcl,$(TOP1200_LAYOUT_DIR)/floorplan.odb))
 $(eval $(call top_release_stage,TOP1200,scan,flow/oct_top/scan.tcl,$(TOP1200_LAYOUT_DIR)/pdn.odb,\
   flow/oct_top/scan_swap.tcl $(TOP1200_FLOW_DIR)/scan_stitch.tcl $(TOP1200_SLICE_CHAINS)))
-$(eval $(call top_release_stage,TOP1200,place,flow/oct_top/place.tcl,$(TOP1200_LAYOUT_DIR)/scan.odb))
+$(eval $(call top_release_stage,TOP1200,place,flow/oct_top/place.tcl,$(TOP1200_LAYOUT_DIR)/scan.odb,\
+  flow/oct_top/pin_buffers.tcl))
 $(eval $(call top_release_stage,TOP1200,clock,flow/oct_top/clock.tcl,$(TOP1200_LAYOUT_DIR)/place.odb))
 $(eval $(call top_release_stage,TOP1200,repair,flow/oct_top/repair.tcl,$(TOP1200_LAYOUT_DIR)/clock.odb))
 $(eval $(call top_release_stage,TOP1200,global_route,flow/oct_top/global_route.tcl,$(TOP1200_LAYOUT_DIR)/repair.odb))
 $(eval $(call top_release_stage,TOP1200,route,flow/oct_top/route.tcl,$(TOP1200_LAYOUT_DIR)/global_route.odb))
-$(eval $(call top_release_stage,TOP1200,eco,flow/oct_top/eco.tcl,$(TOP1200_LAYOUT_DIR)/route.odb))
+$(eval $(call top_release_stage,TOP1200,eco,flow/oct_top/eco.tcl,$(TOP1200_LAYOUT_DIR)/route.odb,\
+  flow/oct_top/pin_buffers.tcl))
 
 $(TOP1200_LAYOUT_DIR)/final.sum: flow/oct_top/final.tcl $(TOP1200_LAYOUT_DIR)/eco.odb $(TOP1200_INPUTS) FORCE
 	@md5sum $(filter-out FORCE,$^) > $@.new

@@ -28,3 +28,7 @@ set hold_kept_out {*_ASAP7_75t_L}
 # Pin buffers
 # Every input but the clocks and resets gets a buffer next to its pin in the ECO round.
 set pin_buffer_stage eco
+
+# Setup repair in the ECO round
+# The round repairs setup only where the routed layout misses.
+set eco_setup_margin 0.0
