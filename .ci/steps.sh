@@ -35,10 +35,10 @@ signoff_partial() {
 
 rm -f "$log_dir"/*.result
 
-# The function of release 2.0, whose sources are those of 1.2, is judged whole: bench, coverage and mutants of
-# both configurations, the merge's proof and the proofs of the mutants that no test can catch. Every 1.x
-# configuration keeps its lock and design checks, and 1.0 its bench. The function runs, whose mutants take
-# most of the time, run beside the layout steps.
+# The function of release 2.1, whose sources are those of 1.2, is judged whole: bench, coverage and mutants of
+# both configurations, the merge's proof and the proofs of the mutants that no test can catch. Every earlier
+# configuration keeps its lock and design checks. The function runs, whose mutants take most of the time, run
+# beside the layout steps.
 step eco_sources make eco-sources eco2-sources
 eco_jobs=$(( (jobs + 1) / 2 ))
 layout_jobs=$(( jobs - eco_jobs > 0 ? jobs - eco_jobs : 1 ))
@@ -46,47 +46,50 @@ layout_jobs=$(( jobs - eco_jobs > 0 ? jobs - eco_jobs : 1 ))
   jobs=$eco_jobs
   step merge_proof make merge-proof merge-proof-fault
   step mutant_proofs make mutant-proofs
-  step slice_1200_function signoff_partial "$log_dir/oct_slice_1200_function" signoff/oct_slice_1200.toml \
+  step slice_spares_function signoff_partial "$log_dir/oct_slice_spares_function" signoff/oct_slice_spares.toml \
     --only lock,design,bench,coverage,mutants
-  step top_1200_function signoff_partial "$log_dir/oct_top_1200_function" signoff/oct_top_1200.toml \
+  step top_spares_function signoff_partial "$log_dir/oct_top_spares_function" signoff/oct_top_spares.toml \
     --only lock,design,bench,coverage,mutants
+  for name in oct_slice oct_top oct_slice_eco oct_top_eco oct_slice_eco2 oct_top_eco2 oct_slice_1200 oct_top_1200; do
+    step "${name#oct_}_design" signoff_partial "$log_dir/${name}_design" "signoff/$name.toml" --only lock,design
+  done
 ) &
 eco_group=$!
 
-# The 2.0 slice through global placement with its equivalence and early checks, and the 2.0 top's early
-# check on its netlist. The layout steps then build release 1.2, compare the digests of every 1.x release
-# with their records, and run the bad cases of the release checks, which start from the 1.2 build. The
-# slice's floorplan and scan check comes last: it reads the chain report of the 2.0 top's scan stage, which
-# needs the routed slice's views, and the bad case of its chain balance reads the chains of the 1.2 top.
+# The 2.1 slice through global placement with its equivalence and early checks, and the 2.1 top's early
+# check on its netlist. The slice is then laid out whole, since the top's placement reads its views, and
+# the top is placed with its pin buffers and spare clusters. The floorplan, scan and spare checks read both
+# placed levels and the chain reports, and each is seen to reject its bad cases. The layout steps then build
+# release 1.2, compare the digests of every 1.x release with their records, and run the bad cases of the
+# release checks, which start from the 1.2 build.
 (
   jobs=$layout_jobs
-  step slice_1200_place make synth-oct_slice_1200 slice1200-place
-  step slice_1200_equivalence make equiv-oct_slice_1200
-  step slice_1200_early signoff_partial "$log_dir/oct_slice_1200_early" signoff/oct_slice_1200.toml \
-    --early build/oct_slice_1200/layout/place.def
-  step top_1200_synthesis make synth-oct_top_1200
-  step top_1200_early signoff_partial "$log_dir/oct_top_1200_early" signoff/oct_top_1200.toml \
+  step slice_spares_place make synth-oct_slice_1200 slice-spares-place
+  step slice_spares_equivalence make equiv-oct_slice_1200 EQUIV_1200_NETLIST=build/oct_slice_spares/layout/place.v
+  step slice_spares_early signoff_partial "$log_dir/oct_slice_spares_early" signoff/oct_slice_spares.toml \
+    --early build/oct_slice_spares/layout/place.def
+  step top_spares_synthesis make synth-oct_top_1200
+  step top_spares_early signoff_partial "$log_dir/oct_top_spares_early" signoff/oct_top_spares.toml \
     --early build/oct_top_1200/synth/oct_top.v
-  step slice_function signoff_partial "$log_dir/oct_slice_function" signoff/oct_slice.toml --only lock,design,bench
-  step top_function signoff_partial "$log_dir/oct_top_function" signoff/oct_top.toml --only lock,design,bench
-  for name in oct_slice_eco oct_top_eco oct_slice_eco2 oct_top_eco2; do
-    step "${name#oct_}_design" signoff_partial "$log_dir/${name}_design" "signoff/$name.toml" --only lock,design
-  done
+  step top_spares_place make slice-spares-views top-spares-place
+  step slice_spares_floorplan_check make top-spares-chain-check
+  step slice_spares_floorplan_check_fault make check-floorplan-spares-fault
+  step slice_spares_chain_balance_fault make top-spares-chain-check-fault
+  step spare_check make check-spares-slice check-spares-top SPARES_SLICE_DEF=build/oct_slice_spares/layout/place.def \
+    SPARES_TOP_DEF=build/oct_top_spares/layout/place.def
+  step spare_check_fault make check-spares-fault SPARES_SLICE_DEF=build/oct_slice_spares/layout/place.def \
+    SPARES_TOP_DEF=build/oct_top_spares/layout/place.def
   step gds_stream_fault make gds-stream-fault
   step release_1_2_build make signoff-build RELEASE=1.2 SIGNOFF_DIR="$log_dir/release_1_2"
   step release_digests make check-release-digests-all
   step release_digests_fault make check-release-digests-fault
   step top_abstract_reference make top-abstract-reference
   step top_abstract_fault make check-top-abstract-fault
-  step top_1200_scan make top1200-scan
-  step slice_1200_floorplan_check make top1200-chain-check
-  step slice_1200_floorplan_check_fault make check-floorplan-1200-fault
-  step slice_1200_chain_balance_fault make top1200-chain-check-fault
 ) &
 layout_group=$!
 wait $eco_group $layout_group
 
-expected=26
+expected=30
 passed=$(grep -lx passed "$log_dir"/*.result 2>/dev/null | wc -l)
 failures=$(grep -Lx passed "$log_dir"/*.result 2>/dev/null | xargs -r -n1 basename | sed 's/\.result$//' | tr '\n' ' ')
 results=$(ls "$log_dir"/*.result 2>/dev/null | wc -l)

@@ -16,6 +16,8 @@ RELEASE_FILES_1.2 := build/eco/oct_slice/final/oct_slice.v build/eco/oct_slice/f
                      build/eco2/oct_top/final/oct_top.v build/eco2/oct_top/final/oct_top.def
 RELEASE_FILES_2.0 := build/oct_slice_1200/final/oct_slice.v build/oct_slice_1200/final/oct_slice.def \
                      build/oct_top_1200/layout/eco.v build/oct_top_1200/layout/eco.def
+RELEASE_FILES_2.1 := build/oct_slice_spares/final/oct_slice.v build/oct_slice_spares/final/oct_slice.def \
+                     build/oct_top_spares/layout/eco.v build/oct_top_spares/layout/eco.def
 
 release_digests = python3 checks/release_digests.py check --release $(1) --record $(RELEASE_DIGESTS)/$(1).sha256
 
@@ -198,4 +200,95 @@ check-floorplan-1200-fault:
 	  if [ $$status -eq 0 ]; then echo "the floorplan check passed a bad layout"; exit 1; fi; \
 	  for fault in macro_orientation pin_sides scan_chains routing_layers keep_outs; do \
 	    grep -q "^FAIL $$fault" $(SLICE1200_LOG_DIR)/check_fault.log || { echo "fault $$fault not found"; exit 1; }; \
+	  done; echo "the floorplan check rejected the bad case"
+
+# Release 2.1
+# The 2.0 netlists laid out afresh with spare clusters. Its views go to a folder of their own as well, and
+# its top abstract is compared with 1.2's, since 2.1 is a drop-in for 1.x and 2.0.
+HANDOFF_SPARES    := build/handoff_spares
+VIEWS_WORK_SPARES := build/views_spares
+
+CHECK_VARS_SPARES = SLICE_FINAL_DEF=$(SLICE_SPARES_FINAL_DIR)/oct_slice.def \
+  SLICE_FINAL_NET=$(SLICE_SPARES_FINAL_DIR)/oct_slice.v SLICE_FINAL_SPEF=$(SLICE_SPARES_FINAL_DIR)/oct_slice.spef \
+  SLICE_VIEW_LEF=$(SLICE_SPARES_VIEW_DIR)/oct_slice.lef SLICE_VIEW_SS=$(SLICE_SPARES_VIEW_DIR)/oct_slice_ss.lib \
+  SLICE_CHAINS=$(SLICE_SPARES_LAYOUT_DIR)/scan_chains.txt SLICE_PLACED_DB=$(SLICE_SPARES_LAYOUT_DIR)/place.odb \
+  SLICE_PLACED_NET=$(SLICE_SPARES_LAYOUT_DIR)/place.v SLICE_SYNTH_NET=$(SLICE1200_NETLIST) \
+  TOP_PLACED_DB=$(TOP_SPARES_LAYOUT_DIR)/place.odb TOP_SYNTH_NET=$(TOP1200_SYNTH)/oct_top.v \
+  TOP_CHAINS=$(TOP_SPARES_LAYOUT_DIR)/scan_chains.txt TOP_FINAL_DEF=$(TOP_SPARES_LAYOUT_DIR)/eco.def \
+  TOP_FINAL_NET=$(TOP_SPARES_LAYOUT_DIR)/eco.v TOP_FINAL_SPEF=$(TOP_SPARES_LAYOUT_DIR)/eco.spef \
+  FLAT_FUNC_SDC=constraints/oct_top_1200/func.sdc FLAT_SHIFT_SDC=constraints/oct_top_1200/shift.sdc \
+  CLOCK_LIMIT_SDCS="$(SDCS_1200)" POWER_SDC=constraints/oct_top_1200/func.sdc \
+  POWER_PLUSARGS="+test=workload +period_ns=0.833" TIMING_VIEWS_TOP=$(HANDOFF_SPARES)/oct_top \
+  TIMING_VIEWS_SLICE=$(HANDOFF_SPARES)/oct_slice TIMING_VIEWS_SDC=checks/timing_models_1200.sdc \
+  SCAN_BALANCE="$(TOP1200_SCAN_BALANCE)"
+
+VIEW_VARS_SPARES = HANDOFF=$(HANDOFF_SPARES) VIEWS_WORK=$(VIEWS_WORK_SPARES) \
+  VIEW_DB_oct_slice=$(SLICE_SPARES_FINAL_DIR)/oct_slice.odb VIEW_DEF_oct_slice=$(SLICE_SPARES_FINAL_DIR)/oct_slice.def \
+  VIEW_SPEF_oct_slice=$(SLICE_SPARES_FINAL_DIR)/oct_slice.spef VIEW_DB_oct_top=$(TOP_SPARES_LAYOUT_DIR)/eco.odb \
+  VIEW_DEF_oct_top=$(TOP_SPARES_LAYOUT_DIR)/eco.def VIEW_SPEF_oct_top=$(TOP_SPARES_LAYOUT_DIR)/eco.spef \
+  VIEW_CONSTRAINTS_oct_slice=constraints/oct_slice_1200 VIEW_CONSTRAINTS_oct_top=constraints/oct_top_1200
+
+.PHONY: views-spares check-timing-models-spares check-top-abstract-spares check-tap-arrival-spares
+
+views-spares:
+	$(MAKE) --no-print-directory views $(VIEW_VARS_SPARES)
+
+check-timing-models-spares:
+	$(MAKE) --no-print-directory check-timing-models $(CHECK_VARS_SPARES)
+
+check-top-abstract-spares:
+	$(MAKE) --no-print-directory check-top-abstract TOP_ABSTRACT=$(HANDOFF_SPARES)/oct_top/oct_top.lef
+
+# Tap arrivals of the 2.1 top's tree, timed with the 2.1 slice views
+check-tap-arrival-spares:
+	@mkdir -p $(TOP_SPARES_REPORT_DIR) $(TOP_SPARES_LOG_DIR)
+	@for file in $(TOP_SPARES_LAYOUT_DIR)/eco.def $(TOP_SPARES_LAYOUT_DIR)/eco.spef $(TOP_SPARES_SLICE_LIBS); do \
+	  test -f $$file || { echo "not run: $$file is missing"; exit 1; }; done
+	CHECK_LEFS="$(TOP_SPARES_LEFS)" CHECK_LIBS_SS="$(call top_libs,SS) $(word 1,$(TOP_SPARES_SLICE_LIBS))" \
+	  CHECK_LIBS_FF="$(call top_libs,FF) $(word 3,$(TOP_SPARES_SLICE_LIBS))" CHECK_SDC=$(TOP_SPARES_SDC) CHECK_LIMIT_PS=10 \
+	  CHECK_DEF=$(TOP_SPARES_LAYOUT_DIR)/eco.def CHECK_SPEF=$(TOP_SPARES_LAYOUT_DIR)/eco.spef \
+	  CHECK_REPORT=$(TOP_SPARES_REPORT_DIR)/tap_arrival.rpt openroad -no_splash -no_init -threads 4 -exit checks/tap_arrival.tcl \
+	  > $(TOP_SPARES_LOG_DIR)/tap_check.log 2>&1; status=$$?; grep -E '^(PASS|FAIL)' $(TOP_SPARES_LOG_DIR)/tap_check.log; exit $$status
+
+# Chain balance across the 2.1 levels, and the bad cases of the floorplan and scan check
+# As for 2.0: the placed 2.1 slice with the 2.1 top's chain report, which must pass, then the same slice with
+# the 1.2 top's chains and a slice with the floorplan faults, which must fail.
+TOP_SPARES_CHAIN_CHECK  = CHECK_TOP_CHAINS=$(TOP_SPARES_LAYOUT_DIR)/scan_chains.txt CHECK_BLOCK_COPIES=8 \
+                          CHECK_BALANCED_CHAINS=0-34
+SLICE_SPARES_PLACED_DEF = $(SLICE_SPARES_LAYOUT_DIR)/place.def
+FLOORPLAN_SPARES_CASE  := $(SLICE_SPARES_BUILD)/cases
+
+.PHONY: top-spares-chain-check top-spares-chain-check-fault check-floorplan-spares-fault
+top-spares-chain-check:
+	@for file in $(SLICE_SPARES_PLACED_DEF) $(TOP_SPARES_LAYOUT_DIR)/scan_chains.txt; do \
+	  test -f $$file || { echo "not run: $$file is missing"; exit 1; }; done
+	@mkdir -p $(TOP_SPARES_LOG_DIR)
+	$(TOP_SPARES_CHAIN_CHECK) CHECK_LEFS="$(SLICE_LEFS)" CHECK_DEF=$(SLICE_SPARES_PLACED_DEF) \
+	  CHECK_SETTINGS=$(SLICE_SPARES_REPORT_DIR)/place_settings.txt \
+	  openroad -no_splash -no_init -threads 4 -exit checks/floorplan_check.tcl 2>&1 | tee $(TOP_SPARES_LOG_DIR)/chain_check.log; \
+	  test $${PIPESTATUS[0]} -eq 0
+
+top-spares-chain-check-fault:
+	@test -f $(SLICE_SPARES_PLACED_DEF) || { echo "not run: $(SLICE_SPARES_PLACED_DEF) is missing"; exit 1; }
+	@mkdir -p $(TOP_SPARES_LOG_DIR)
+	@$(TOP_SPARES_CHAIN_CHECK) CHECK_TOP_CHAINS=$(ECO2_TOP_FINAL)/scan_chains.txt CHECK_LEFS="$(SLICE_LEFS)" \
+	  CHECK_DEF=$(SLICE_SPARES_PLACED_DEF) CHECK_SETTINGS=$(SLICE_SPARES_REPORT_DIR)/place_settings.txt \
+	  openroad -no_splash -no_init -threads 4 -exit checks/floorplan_check.tcl > $(TOP_SPARES_LOG_DIR)/chain_check_fault.log 2>&1; \
+	  status=$$?; line=$$(grep -m1 '^FAIL scan_balance' $(TOP_SPARES_LOG_DIR)/chain_check_fault.log | cut -c1-160); \
+	  if [ $$status -ne 0 ] && [ -n "$$line" ]; then echo "rejected the 1.2 chains: $$line"; \
+	  else echo "NOT REJECTED the 1.2 chains (exit $$status), see $(TOP_SPARES_LOG_DIR)/chain_check_fault.log"; exit 1; fi
+
+check-floorplan-spares-fault:
+	@test -f $(SLICE_SPARES_PLACED_DEF) || { echo "not run: $(SLICE_SPARES_PLACED_DEF) is missing"; exit 1; }
+	@mkdir -p $(SLICE_SPARES_LOG_DIR) $(FLOORPLAN_SPARES_CASE)
+	CASE_LEFS="$(SLICE_LEFS)" CASE_DEF=$(SLICE_SPARES_PLACED_DEF) CASE_OUT=$(FLOORPLAN_SPARES_CASE)/place_bad.def \
+	  openroad -no_splash -no_init -threads 4 -exit tests/cases/floorplan_bad.tcl > $(SLICE_SPARES_LOG_DIR)/check_case.log 2>&1 \
+	  || { tail -20 $(SLICE_SPARES_LOG_DIR)/check_case.log; exit 1; }
+	CHECK_LEFS="$(SLICE_LEFS)" CHECK_DEF=$(FLOORPLAN_SPARES_CASE)/place_bad.def \
+	  CHECK_SETTINGS=tests/cases/floorplan_bad_settings.txt \
+	  openroad -no_splash -no_init -threads 4 -exit checks/floorplan_check.tcl > $(SLICE_SPARES_LOG_DIR)/check_fault.log 2>&1; \
+	  status=$$?; grep -E '^(FAIL|PASS)|passed' $(SLICE_SPARES_LOG_DIR)/check_fault.log; \
+	  if [ $$status -eq 0 ]; then echo "the floorplan check passed a bad layout"; exit 1; fi; \
+	  for fault in macro_orientation pin_sides scan_chains routing_layers keep_outs; do \
+	    grep -q "^FAIL $$fault" $(SLICE_SPARES_LOG_DIR)/check_fault.log || { echo "fault $$fault not found"; exit 1; }; \
 	  done; echo "the floorplan check rejected the bad case"

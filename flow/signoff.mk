@@ -1,9 +1,10 @@
 # Sign-off of both levels from the RTL
-# Release 2.0 builds the 1.2 GHz speed grade from the 1.2 sources, and then release 1.2 as the reference that
+# Release 2.1 lays out the 2.0 netlists afresh with spare clusters, and builds releases 1.2 and 2.0 beside it
+# for the abstract comparison and the digests. Release 2.0 builds the 1.2 GHz speed grade from the 1.2 sources, and then release 1.2 as the reference that
 # its top abstract must match. Release 1.2 builds 1.0, applies the 1.1 ECOs to its layouts and the 1.2 ECO to
 # the 1.1 top, and signs off the 1.2 configurations. RELEASE=1.1 and RELEASE=1.0 sign off the earlier releases
 # as they were handed off.
-RELEASE         ?= 2.0
+RELEASE         ?= 2.1
 SIGNOFF_DIR     := build/signoff
 SIGNOFF_LOGS    := $(SIGNOFF_DIR)/logs
 SIGNOFF_JOBS    := 8
@@ -17,11 +18,14 @@ SIGNOFF_NAMES   := oct_slice_eco2 oct_top_eco2
 else ifeq ($(RELEASE),2.0)
 SIGNOFF_NAMES   := oct_slice_1200 oct_top_1200
 HANDOFF_REPORTS  = $(HANDOFF_1200)/reports
+else ifeq ($(RELEASE),2.1)
+SIGNOFF_NAMES   := oct_slice_spares oct_top_spares
+HANDOFF_REPORTS  = $(HANDOFF_SPARES)/reports
 else
-$(error RELEASE is 2.0, 1.2, 1.1 or 1.0, not $(RELEASE))
+$(error RELEASE is 2.1, 2.0, 1.2, 1.1 or 1.0, not $(RELEASE))
 endif
 ECO_RELEASE     := $(filter 1.1 1.2,$(RELEASE))
-VIEWS_RELEASE   := $(filter 1.1 1.2 2.0,$(RELEASE))
+VIEWS_RELEASE   := $(filter 1.1 1.2 2.0 2.1,$(RELEASE))
 
 # A release run leaves nothing open, so a configuration with rows in signoff/pending is run without the
 # release bars, and its best verdict is SIGNOFF OPEN, which the summary fails.
@@ -62,7 +66,7 @@ signoff:
 	@mkdir -p $(SIGNOFF_LOGS) $(HANDOFF_REPORTS)
 	@touch $(SIGNOFF_LOGS)/signoff.start
 	@if $(SIGNOFF_MAKE) signoff-build; then \
-	  $(if $(filter 2.0,$(RELEASE)),$(SIGNOFF_MAKE) signoff-reference;) \
+	  $(if $(filter 2.0 2.1,$(RELEASE)),$(SIGNOFF_MAKE) signoff-reference;) \
 	  $(SIGNOFF_MAKE) signoff-runs; $(SIGNOFF_MAKE) signoff-checks; $(SIGNOFF_MAKE) signoff-reports; \
 	else echo "the build failed, so neither sign-off nor the checks ran"; fi; true
 	@$(SIGNOFF_MAKE) signoff-summary
@@ -70,7 +74,15 @@ signoff:
 
 # Build
 # Each level from its RTL to GDS, the slice's views from its routed layout, and the top with its ECO round.
-ifeq ($(RELEASE),2.0)
+ifeq ($(RELEASE),2.1)
+signoff-build:
+	$(call signoff_step,synth_oct_slice_1200,$(SIGNOFF_MAKE) eco2-sources synth-oct_slice_1200,,stop)
+	$(call signoff_step,synth_oct_top_1200,$(SIGNOFF_MAKE) synth-oct_top_1200,,stop)
+	$(call signoff_step,slice_spares_flow,$(SIGNOFF_MAKE) slice-spares-gds,,stop)
+	$(call signoff_step,slice_spares_views,$(SIGNOFF_MAKE) slice-spares-views,,stop)
+	$(call signoff_step,top_spares_flow,$(SIGNOFF_MAKE) top-spares-final,,stop)
+	$(call signoff_step,top_spares_gds,$(SIGNOFF_MAKE) top-spares-gds,,stop)
+else ifeq ($(RELEASE),2.0)
 signoff-build:
 	$(call signoff_step,synth_oct_slice_1200,$(SIGNOFF_MAKE) eco2-sources synth-oct_slice_1200,,stop)
 	$(call signoff_step,synth_oct_top_1200,$(SIGNOFF_MAKE) synth-oct_top_1200,,stop)
@@ -108,6 +120,9 @@ endif
 # tree. The same build holds the layouts of 1.0, 1.1 and 1.2, whose digests the checks compare.
 signoff-reference:
 	@$(SIGNOFF_MAKE) signoff-build RELEASE=1.2 || echo "the 1.2 build failed"
+ifeq ($(RELEASE),2.1)
+	@$(SIGNOFF_MAKE) signoff-build RELEASE=2.0 || echo "the 2.0 build failed"
+endif
 	$(call signoff_step,top_abstract_1_2,$(SIGNOFF_MAKE) top-abstract-reference RELEASE=1.2)
 	$(call signoff_part_result,top_abstract_1_2)
 
@@ -130,7 +145,7 @@ $(TOP_BUMPS): $(TOP_LAYOUT_DIR)/pdn.odb FORCE
 SLICE_NAME := $(word 1,$(SIGNOFF_NAMES))
 TOP_NAME   := $(word 2,$(SIGNOFF_NAMES))
 
-BUMPS_TARGET = $(if $(filter 2.0,$(RELEASE)),top1200-bumps,$(TOP_BUMPS))
+BUMPS_TARGET = $(if $(filter 2.0,$(RELEASE)),top1200-bumps,$(if $(filter 2.1,$(RELEASE)),top-spares-bumps,$(TOP_BUMPS)))
 
 signoff-runs:
 	$(call signoff_step,signoff_$(SLICE_NAME),signoff run signoff/$(SLICE_NAME).toml $(call signoff_flags,$(SLICE_NAME)) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/$(SLICE_NAME),$(HANDOFF_REPORTS)/signoff_$(SLICE_NAME).txt)
@@ -147,7 +162,18 @@ signoff-runs:
 SIGNOFF_CHECK_STEPS := check_flat_timing check_clock_tree check_tap_arrival check_utilization check_slvt \
                        check_hold_buffers check_idle_power check_scan_shift check_xprop
 DIGESTS_TARGET      := check-release-digests RELEASE=$(RELEASE)
-ifeq ($(RELEASE),2.0)
+ifeq ($(RELEASE),2.1)
+CHECK_VARS           = $(CHECK_VARS_SPARES)
+CHECK_FINAL_SLICE    = $(SLICE_SPARES_FINAL_DIR)/oct_slice.v
+CHECK_FINAL_TOP      = $(TOP_SPARES_LAYOUT_DIR)/eco.v
+TAP_CHECK_TARGET    := check-tap-arrival-spares
+TAP_REPORT           = $(TOP_SPARES_REPORT_DIR)/tap_arrival.rpt
+VIEWS_TARGET        := views-spares
+TIMING_MODELS_TARGET := check-timing-models-spares
+DIGESTS_TARGET      := check-release-digests-all DIGEST_RELEASES="1.0 1.1 1.2 2.0 2.1"
+SIGNOFF_CHECK_STEPS := handoff_views $(SIGNOFF_CHECK_STEPS) check_timing_models check_merge_proof \
+                       check_spares check_spares_fault check_release_digests check_top_abstract
+else ifeq ($(RELEASE),2.0)
 CHECK_VARS           = $(CHECK_VARS_1200)
 CHECK_FINAL_SLICE    = $(SLICE1200_FINAL_DIR)/oct_slice.v
 CHECK_FINAL_TOP      = $(TOP1200_LAYOUT_DIR)/eco.v
@@ -202,15 +228,22 @@ endif
 ifneq ($(VIEWS_RELEASE),)
 	$(call signoff_step,check_timing_models,$(SIGNOFF_MAKE) $(TIMING_MODELS_TARGET))
 endif
-ifneq ($(filter 1.2 2.0,$(RELEASE)),)
+ifneq ($(filter 1.2 2.0 2.1,$(RELEASE)),)
 	$(call signoff_step,check_merge_proof,$(SIGNOFF_MAKE) merge-proof && $(SIGNOFF_MAKE) -j2 merge-bound-proof && $(SIGNOFF_MAKE) merge-proof-fault)
 endif
 ifeq ($(RELEASE),1.2)
 	$(call signoff_step,check_slice_kept,$(SIGNOFF_MAKE) eco2-slice-kept)
 endif
+ifeq ($(RELEASE),2.1)
+	$(call signoff_step,check_spares,$(SIGNOFF_MAKE) check-spares-slice && $(SIGNOFF_MAKE) check-spares-top)
+	$(call signoff_step,check_spares_fault,$(SIGNOFF_MAKE) check-spares-fault)
+endif
 	$(call signoff_step,check_release_digests,$(SIGNOFF_MAKE) $(DIGESTS_TARGET))
 ifeq ($(RELEASE),2.0)
 	$(call signoff_step,check_top_abstract,$(SIGNOFF_MAKE) check-top-abstract-1200)
+endif
+ifeq ($(RELEASE),2.1)
+	$(call signoff_step,check_top_abstract,$(SIGNOFF_MAKE) check-top-abstract-spares)
 endif
 	$(call signoff_part_result,$(SIGNOFF_CHECK_STEPS))
 
