@@ -165,3 +165,22 @@ oct_top_eco2,setup_slack_ns,0.027435
 oct_top_eco2,synth_cells,28084
 oct_top_eco2,timed_endpoints,41190
 oct_top_eco2,wire_length_um,497837
+oct_top_spares,bench_desc_per_cycle,2
+oct_top_spares,bench_head_latency_cycles,14
+oct_top_spares,bench_idle_end_ns,3670.9
+oct_top_spares,bench_idle_start_ns,2419.9
+oct_top_spares,bench_workload_end_ns,2123.8
+oct_top_spares,bench_workload_start_ns,455.8
+oct_top_spares,cell_area_um2,6382.72
+oct_top_spares,core_area_um2,14145.5
+oct_top_spares,die_area_um2,75006.1
+oct_top_spares,excepted_endpoints,440
+oct_top_spares,exceptions,20
+oct_top_spares,hold_slack_ns,0.00878
+oct_top_spares,max_delays_ns,0.833
+oct_top_spares,period_ns,0.833
+oct_top_spares,power_mw,167.578
+oct_top_spares,setup_slack_ns,0.01198
+oct_top_spares,synth_cells,28770
+oct_top_spares,timed_endpoints,41358
+oct_top_spares,wire_length_um,596280
