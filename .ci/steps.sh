@@ -61,7 +61,7 @@ eco_group=$!
 # the top is placed with its pin buffers and spare clusters. The floorplan, scan and spare checks read both
 # placed levels and the chain reports, and each is seen to reject its bad cases. The layout steps then build
 # release 1.2, compare the digests of every 1.x release with their records, and run the bad cases of the
-# release checks, which start from the 1.2 build.
+# release checks and of the chain balance, which start from the 1.2 build.
 (
   jobs=$layout_jobs
   step slice_spares_place make synth-oct_slice_1200 slice-spares-place
@@ -74,7 +74,6 @@ eco_group=$!
   step top_spares_place make slice-spares-views top-spares-place
   step slice_spares_floorplan_check make top-spares-chain-check
   step slice_spares_floorplan_check_fault make check-floorplan-spares-fault
-  step slice_spares_chain_balance_fault make top-spares-chain-check-fault
   step spare_check make check-spares-slice check-spares-top SPARES_SLICE_DEF=build/oct_slice_spares/layout/place.def \
     SPARES_TOP_DEF=build/oct_top_spares/layout/place.def
   step spare_check_fault make check-spares-fault SPARES_SLICE_DEF=build/oct_slice_spares/layout/place.def \
@@ -85,6 +84,7 @@ eco_group=$!
   step release_digests_fault make check-release-digests-fault
   step top_abstract_reference make top-abstract-reference
   step top_abstract_fault make check-top-abstract-fault
+  step slice_spares_chain_balance_fault make top-spares-chain-check-fault
 ) &
 layout_group=$!
 wait $eco_group $layout_group
