@@ -328,3 +328,72 @@ were corrected as below. Where the covering run has not been made yet, the entry
      - An RTL patch adds no pipeline stage.
      - the locked testbench's ``latency`` run on the 2.0 RTL and synthesized netlists passed in run R8 (sign-off
        ``bench`` and ``gatesim``); no RTL patch was needed
+
+Review of the spare-cell base and metal-only ECO plan
+-----------------------------------------------------
+
+The plan's sections on releases 2.1 and 2.2 were checked against the requirements, the locked 2.0 limits and the
+routed 2.0 databases, by tracing the slice and top netlists and DEF coordinates. The cluster arithmetic, the
+grid's reach outside the pin channels, the chain balance with spare flops, scan shift, equivalence with free
+registers, idle power, the zero goals of the frozen table, hold on the new paths, the set and clear race of the
+new bit, and the SLVT, hold-buffer and drop budgets were found sound. A reading of 2.0 for hand-off found three
+more gaps, which 2.1 answers: no spare cells, pin buffers 21 to 31 um from their pins and placed after the tree
+into full rows, and five top stage scripts that were close copies of 1.x's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 26 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The plan made the 2.2 change by copying resynthesized cones onto spares, the 1.1 method. In the routed 2.0
+       slice the data cone of ``cfg_rdata[3]`` is 71 cells of kinds that a cluster lacks (NOR3, AOI31, AND4,
+       NAND4, OAI31, OR3, OAI22, NOR5), the flush term of the error flag exists only in the second stage's logic
+       behind ``u_ctx_hi``'s read data, with no register and no named net, and the top's ``ID`` is a folded
+       constant whose ``rdata[1:0]`` cones are 91 cells reaching the eight stations over 300 um.
+     - serious
+     - The change is the least logic on named taps (registers, or nets shown equal to an RTL signal).
+       ``ERROR_SEEN`` counts the four error-setting drop classes, whose registers exist, and not the flush,
+       which software issues. The cluster gains AND2, OR2, AO21 and OA21, and the change is mapped by hand onto
+       the routed 2.0 databases before the 2.1 clusters are fixed.
+     - runs X1 to X6 (``runs/spare_trial.rst``): 9 gates and a flop in the slice, 2 gates at the top, taps 2 to
+       12 um from a cluster, new paths +64.9 ps or more at SS, every tap and new net proven equal to its RTL
+       term. The 2.2 sign-off ``frozen``, ``equiv`` and ``rtl`` on ``oct_slice_metal`` and ``oct_top_metal``
+       belong to release 2.2.
+   * - E2
+     - Clusters kept clear of the register files' pin channels, where the read-modify-write logic lies: 109
+       logic cells in ``u_ctx_lo``'s channel lie above y 43 um, at least 16.4 um from any allowed cluster place,
+       and cells in the channels of ``u_done`` and ``u_score`` up to about 26 um, on the slice's worst paths.
+     - serious
+     - A cluster in each pin channel, clear of the macro's pin access. The spare check reports the largest
+       distance from a logic cell to a cluster.
+     - ``make check-spares-slice`` on every 2.1 slice (13.61 um at most, run P1), and ``make check-spares-fault``,
+       which rejects the slice without its channel clusters (no cluster in four channels, 36.3 um), in CI and in
+       ``make signoff``
+   * - E3
+     - "Clocked from the branch around them": at the top the tree builder builds only the spine, always-on and
+       ``reg_clk`` nets, so a spare flop on a slice branch stops the H-tree stage, one on the always-on buffer
+       runs while the block idles, and one on ``reg_clk`` cannot serve a core-clock change.
+     - minor
+     - Spine spare flops are connected to the spine gate's output when they are made.
+     - the H-tree stage and the tap-arrival and idle power checks on the 2.1 top; ``make check-spares-top`` and
+       its bad cases, which reject a spine spare flop on a slice branch, on the always-on buffer and on
+       ``reg_clk``
+   * - E4
+     - The router moves neighbouring wires and clock trunks in an incremental route, and the ``clock_tree`` keep
+       covers cells, places and sinks, not wires, while the taps stand at 6.0 ps of 10.
+     - minor
+     - The top's frozen layers hold M6 to M9, the other nets' wiring is held, and the tap-arrival, clock-tree and
+       timing-model checks run on the 2.2 layouts.
+     - ``make signoff`` of release 2.2, not yet run
+   * - E5
+     - ``ID`` [7:0] as the layout revision reads 0x01 in 2.0 and 2.1, so it names no layout.
+     - minor
+     - ``ID`` [7:0] is the register map's revision: 0x01 up to 2.1, 0x02 in 2.2, which tells software that
+       ``ERROR_SEEN`` is there.
+     - the ``error_seen`` run of the 2.2 bench patch, which reads ``ID`` after power-on and after each reset
+       (run X7)

@@ -129,6 +129,74 @@ What differs for the chip:
    * - hand-off folder
      - ``build/handoff_1200/``, with the same files as 1.x's ``build/handoff/``
 
+Release 2.1
+-----------
+
+Release 2.1 is the 2.0 design laid out afresh with spare cells at both levels, so that a later fault can be
+fixed in metal and via layers alone. It is a drop-in for 2.0 and 1.x: outline, signal pins, obstructions and
+M9 straps equal 1.2's (the abstract comparison), and the function, bench, port budgets and clocks are those of
+2.0. Its sign-off configurations are ``oct_slice_spares`` and ``oct_top_spares``, and ``make signoff`` builds
+and signs it off by default, with its hand-off views and reports in ``build/handoff_spares/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - view
+     - change from 2.0
+   * - GDS, netlists, SPEF, Liberty models of both levels
+     - new layouts. Each holds its spare clusters (below), and the top's input pins each meet their buffer
+       within 9.6 um, so the models give the buffer's pin capacitance with almost no wire before it
+   * - slice timing model
+     - the slice's clock tree is about 10 ps slower at SS (mean insertion 157.6 ps against 147.1 ps), and the
+       top's tree makes up for it, so the block's own figures are those of the sign-off reports
+   * - ready inputs
+     - ``cmpl0_ready`` and ``cmpl1_ready`` meet a BUFx16f at the pin (a BUFx12f 21 um from it in 2.0)
+   * - scan chains
+     - each slice chain holds 8 spare flops more, and the chains are rebalanced (below)
+   * - power
+     - 167.6 mW over the workload test at TT against 167.4 mW in 2.0. The spare gates are tied and do not
+       switch, and the spare flops take clock power with the gated tree that they hang on
+
+The spare cells stand in clusters of 17 with instance names ``spare_c<NN>_<role>``: two NAND2, two NOR2, two
+INV, one each of AND2, OR2, AO21, OA21, AOI21, OAI21 and XNOR2, a BUFx4, two scan flops (``flop_0`` and
+``flop_1``) and a tie-low cell (``tie``), whose net ``spare_c<NN>_low`` ties every gate input. Gate outputs are
+open. Each slice has 16 clusters, 12 on a grid of about 20 um and one in each register file's pin channel, and
+the spine has 42 on a grid of about 20 um over its rows. No logic cell stands farther than 13.6 um (slice) and
+14.9 um (top) from a cluster. The cluster list with each cluster's centre is written by the spare stage to
+``reports/spares.txt`` of each level's build, and the cells to ``reports/spares_cells.txt``. The spare flops
+shift with their chain and hold whatever was shifted in. Their data input is tied low, so in functional mode
+they load 0 on every clock edge of their tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 30 18 12
+
+   * - chains
+     - clock
+     - registers, in shift order
+     - flops per chain
+     - run
+   * - ``4i`` to ``4i+3``
+     - ``core_clk``
+     - chains 0 to 3 of slice ``u_slice<i>`` (726, 726, 724, 724, spare flops included), then 208, 208, 210
+       and 210 spine flops
+     - 934
+     - P6
+   * - 32 to 34
+     - ``core_clk``
+     - spine, spare flops included
+     - 930, 930, 929
+     - P6
+   * - 35
+     - ``reg_clk``
+     - register port, register clock side
+     - 79
+     - P6
+
+A pattern of 2.1 shifts 934 cycles (9.3 us at 100 MHz). The chain report of the top layout
+(``reports/scan_chains.rpt`` of the top's build) gives the order.
+
 Hand-off views
 --------------
 

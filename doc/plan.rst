@@ -628,3 +628,70 @@ like them. The slice's four chains keep their pins, so the slice's own scan is u
 
 The flop counts of 2.0 follow from its own synthesis and may differ by a few flops from 1.2's. The chain
 order and lengths of the built layout go to the integration notes.
+
+Release 2.1: spare cells in the 1.2 GHz base
+---------------------------------------------
+
+Release 2.0 holds no spare cells, so a fault found in it after tape-out could only be fixed with every mask
+again. Release 2.1 lays the 2.0 netlists out afresh with spare cells at both levels, as every later base layout
+of the block will. The function, the testbench, the constraints and budgets, the die and slice outlines, the top
+signal pins and the M9 straps are those of 2.0, so 2.1 is a drop-in for 2.0 and 1.x. Its timing views, power
+and chain contents change. The sign-off configurations are ``oct_slice_spares`` and ``oct_top_spares``, with
+the limits of 2.0, and the flow files are in ``flow/oct_slice_spares`` and ``flow/oct_top_spares``.
+
+Spare clusters
+~~~~~~~~~~~~~~
+
+A cluster holds 17 cells in two rows: two NAND2, two NOR2, two INV, one each of AND2, OR2, AO21, OA21, AOI21,
+OAI21 and XNOR2, a BUFx4, two scan flops and a tie-low cell, about 2 um2. The gates take the smallest size that
+repair itself may use, so a spare that a change takes up drives its wires as the flow's own cells do. The mix
+was checked against a real change before it was fixed: the 2.2 change (``ERROR_SEEN`` and the register map
+revision) was mapped by hand onto the routed 2.0 layouts, and it takes two NAND2, two NOR2, an OR2, an OAI21,
+two OA21 and a flop in the slice, and an AND2 and an AO21 at the top, from two or three clusters (run records,
+*Trial of the 2.2 change on the routed 2.0 layouts*). The INV, AOI21, XNOR2 and buffer are kept for polarity
+and for timing repair with spares.
+
+A grid cell of a by b um leaves its corners sqrt(a^2 + b^2) / 2 from its centre, so a pitch of 20 um keeps
+every logic cell within about 14 um of a cluster, inside the reach of 15 um. The grid is cut over the rows'
+box of each level, and a cell that is mostly macro, channel or blockage gets no cluster.
+
+=============================== ================================== ==================================
+item                            slice                              spine
+=============================== ================================== ==================================
+grid                            5 x 3 cells of 18.5 x 20.7 um      3 x 14 cells of 16.6 x 20.3 um
+grid clusters                   12                                 42
+channel clusters                4, one per register file           none
+spare cells                     272, 2.1% of 12,970                714, 1.9% of 37,541
+farthest logic cell             13.6 um                            14.9 um
+spare flops                     32, on the slice tree              84, on the spine gate's output
+=============================== ================================== ==================================
+
+The register files' pin channels hold the read-modify-write logic, and the grid cells over them are closed, so
+each channel gets a cluster of its own. A channel row holds 5.6 um between its end caps, so the channel cluster
+stands in two rows like the others, at mid-height of the part of the channel that the grid clusters leave
+beyond 15 um, and 2 um clear of the macro's pin access. In the spine, the root cells' column and each slice's tap
+place are closed to clusters, since a cluster there would push a tree buffer off its place.
+
+Clusters are made by a stage of their own after the first global placement (``flow/common/spares.tcl``), by
+query from the rows, macros, blockages and regions. Every gate input is tied low through the cluster's tie
+cell, gate outputs stay open, and the gates and tie nets are dont_touch, so repair neither sizes, buffers nor
+removes them. A slice's spare flops hang on its clock net and join its tree. The spine's are connected to the
+spine gate's output when they are made, never to a slice branch, the always-on buffer or ``reg_clk``. The scan
+stitch then takes every spare flop into a chain at its place, with its data input on the tie, so a flop that a
+change takes up keeps its test. Each slice chain grows by 8 flops and the core-clock chains stay within 1% of
+their mean.
+
+Pin buffers
+~~~~~~~~~~~
+
+In 2.0 the ECO round adds a buffer at every descriptor, register and scan input and moves the ``cmpl*_ready``
+buffers after the tree, into rows that are already full, so they stand 21 to 31 um from their pins. In 2.1 the
+floorplan keeps the four rows under each input pin group free. The south edge has about 300 inputs over the
+spine's 50 um, and a BUFx4 takes 0.38 um of row, so four rows give each pin about one and a half places beside
+it. The placement stage lifts the blockages and puts every buffer at the free site of those rows nearest its
+pin, before the tree, and fixes it. The ready inputs' own port buffers stand at their pins too, as BUFx16f,
+since they now drive the wire of 80 to 100 um to the merge logic that the chip's driver drove in 2.0.
+
+The ECO round of 2.1 adds no buffer. It repairs setup on the extracted wires where an endpoint is under 10 ps,
+so that sign-off's own extraction keeps a margin. 1.x and 2.0 keep a margin of 0, and their rounds are
+unchanged.

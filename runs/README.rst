@@ -176,6 +176,26 @@ X6      top      2.2 trial on routed   +19.3      0       +31.8   none      0   
 X7      both     2.2 bench patch on    n/a        n/a     n/a     n/a       n/a       n/a        ``verification.rst`` (doc),
                  the 2.2 RTL, by hand                                                            12 of 12 runs pass, 3 of 3
                                                                                                  planted faults fail
+R13     both     release 2.0 after     +18.3      0       +9.7    none      0         6,303      ``spares.rst``, both SIGNOFF
+                 one script per stage,                                                           PASS, SUMMARY PASS (51 items),
+                 make signoff                                                                    R9's figures
+                 RELEASE=2.0, clean
+                 clone of 5ebda0a
+P1      slice    2.1 routed, spare     +31.4      0       +11.4   none      0         1,965      ``spares.rst``, 16 clusters,
+                 clusters                                                                        272 spares, reach 13.6 um
+P1-so   slice    2.1 sign-off whole    +35.4 (so) 0       +11.0   none      0         1,923      ``spares.rst``, failed
+                                                                                                 structure and record
+P2-so   slice    2.1 sign-off record   +35.4 (so) 0       +11.0   none      0         1,923      ``spares.rst``, passed,
+                                                                                                 figures recorded
+P3      top      2.1 routed, 2.0       +17.9      0       +10.5   none      0         n/a        ``spares.rst``, pin buffers
+                 slice views                                                                     9.6 um, 42 clusters
+P4      top      2.1 routed, 2.1       -3.6       -10.7   +9.8    none      0         6,311      ``spares.rst``, ready cone
+                 slice views
+P5      top      ECO setup repair,     +1.6       0       +10.1   none      0         6,311      ``spares.rst``, short of the
+                 10 ps margin                                                                    margin
+P6      top      ready buffer BUFx16f  +11.4      0       +9.3    none      0         6,383      ``spares.rst``
+P6-so   top      2.1 sign-off record   +12.0 (so) 0       +8.8    none      0         see record ``spares.rst``, passed,
+                                                                                                 figures recorded
 ======= ======== ===================== ========== ======= ======= ========= ========= ========== ==============================
 
 The slice runs S2 to S5 used the synthesized netlist of 10,020 cells. Rows M1 and M2 give the top's figures;
