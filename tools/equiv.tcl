@@ -46,7 +46,15 @@ try {
   puts -nonewline $channel $text
   close $channel
 
-  file copy $::env(EQUIV_STAGES) $folder/in/stages
+  # Hints
+  # EQUIV_STAGES may name the stages of several syntheses. A metal change keeps the base layout's names and
+  # adds registers of the patched RTL on spare flops, so it takes the hints of both.
+  set hints {}
+  foreach stages $::env(EQUIV_STAGES) {
+    set name [expr {[llength $hints] == 0 ? "stages" : "stages[llength $hints]"}]
+    file copy $stages $folder/in/$name
+    lappend hints 'in/$name'
+  }
 
   # Job
   set quoted {}
@@ -68,7 +76,7 @@ try {
   puts $channel "clock: \[[join $clocks {, }]\]"
   puts $channel "constants: {scan_en: 0}"
   puts $channel "ignored_cells: \['TAPCELL*'\]"
-  puts $channel "hints: \['in/stages'\]"
+  puts $channel "hints: \[[join $hints {, }]\]"
   puts $channel "threads: $threads"
   puts $channel "budget_wall_s: $::env(EQUIV_WALL_SECONDS)"
   puts $channel "report_json: 'report.json'"
