@@ -16,9 +16,9 @@ include flow/signoff.mk
 include checks/release.mk
 include flow/eco/eco.mk
 include flow/eco/eco2.mk
-include flow/eco/metal.mk
 include flow/oct_top_1200/flow.mk
 include flow/oct_top_spares/flow.mk
+include flow/eco/metal.mk
 include formal/formal.mk
 include formal/mutants/mutants.mk
 

@@ -74,7 +74,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/oct_slice_1200/flow.mk",
+    "config": "flow/eco/metal.mk",
     "sdc": [
       "constraints/oct_slice_1200/func.sdc"
     ]

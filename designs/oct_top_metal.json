@@ -86,7 +86,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/oct_top_1200/flow.mk",
+    "config": "flow/eco/metal.mk",
     "sdc": [
       "constraints/oct_top_1200/func.sdc"
     ]

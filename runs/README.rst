@@ -196,6 +196,18 @@ P5      top      ECO setup repair,     +1.6       0       +10.1   none      0   
 P6      top      ready buffer BUFx16f  +11.4      0       +9.3    none      0         6,383      ``spares.rst``
 P6-so   top      2.1 sign-off record   +12.0 (so) 0       +8.8    none      0         see record ``spares.rst``, passed,
                                                                                                  figures recorded
+G1      slice    2.2 metal ECO on      +31.4      0       +11.4   none      0         1,965      ``metal_eco.rst``, 9 spares
+                 routed 2.1, GDS                                                                 taken, 22 nets routed again
+G1-so   slice    G1, sign-off subsets  +35.4      0       +11.0   none      0         1,923      ``metal_eco.rst``, no whole
+                                                                                                 run, mutants not run
+G2      top      2.2 metal ECO on a    +17.9      0       +10.5   none      0         6,353      ``metal_eco.rst``, stopped
+                 stand-in 2.1 top                                                                first on an M6 wire, frozen,
+                                                                                                 equiv and rtl only
+G3      top      2.2 metal ECO on      +11.4      0       +9.3    none      0         6,383      ``metal_eco.rst``, 2 spares
+                 routed 2.1 top, GDS                                                             taken, 8 nets routed again
+G3-so   top      G3, frozen subset     n/a        n/a     n/a     n/a       n/a       6,383      ``metal_eco.rst``, lock,
+                                                                                                 design, frozen, equiv, rtl
+                                                                                                 pass, no whole run
 ======= ======== ===================== ========== ======= ======= ========= ========= ========== ==============================
 
 The slice runs S2 to S5 used the synthesized netlist of 10,020 cells. Rows M1 and M2 give the top's figures;

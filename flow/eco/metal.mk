@@ -121,3 +121,234 @@ $(TRIAL_BUILD)/oct_slice/verify.txt: $(TRIAL_BUILD)/oct_slice/trial.rpt
 $(TRIAL_BUILD)/oct_top/verify.txt: $(TRIAL_BUILD)/oct_top/trial.rpt
 	python3 flow/eco/spare_trial_taps.py --netlist $(@D)/trial.v --module oct_top \
 	  --libs $(TRIAL_LIBRARIES) $(TRIAL_BASE)/oct_slice_1200/views/oct_slice_ss.lib --verify $(@D)/taps.txt --out $@
+
+# Slice ECO on the routed 2.1 slice
+# The change is made of the 2.1 slice's spare cells and wiring. Every 2.1 cell, fill and spares included, keeps
+# its master and place. The taps are found again on the 2.1 netlist, whose net names are its own.
+METAL_SLICE        := build/oct_slice_metal
+METAL_SLICE_LAYOUT := $(METAL_SLICE)/layout
+METAL_SLICE_REPORT := $(METAL_SLICE)/reports
+METAL_SLICE_FINAL  := $(METAL_SLICE)/final
+METAL_SLICE_VIEWS  := $(METAL_SLICE)/views
+METAL_SLICE_LOGS   := $(METAL_SLICE)/logs
+METAL_SLICE_ENV     = FLOW_COMMON=flow/common FLOW_DIR=$(SLICE_SPARES_FLOW_DIR) FLOW_HOOKS=tools/hooks \
+                      SLICE_LAYOUT_DIR=$(METAL_SLICE_LAYOUT) SLICE_REPORT_DIR=$(METAL_SLICE_REPORT) \
+                      SLICE_NETLIST= SLICE_SDC=$(SLICE1200_SDC)
+
+.PHONY: metal-slice-taps metal-slice-eco metal-slice-final metal-slice-gds metal-slice-views metal-slice-verify \
+  metal-slice-equiv metal-slice
+metal-slice-taps: $(METAL_SLICE_REPORT)/taps.txt
+metal-slice-eco: $(METAL_SLICE_LAYOUT)/eco.odb
+metal-slice-final: $(METAL_SLICE_FINAL)/oct_slice.odb
+metal-slice-gds: $(METAL_SLICE_FINAL)/oct_slice.gds
+metal-slice-views: $(METAL_SLICE_VIEWS)/oct_slice.lef \
+  $(foreach corner,ss tt ff,$(METAL_SLICE_VIEWS)/oct_slice_$(corner).lib)
+metal-slice-verify: $(METAL_SLICE_REPORT)/verify.txt
+metal-slice: metal-slice-gds metal-slice-views metal-slice-verify
+
+$(METAL_SLICE_LAYOUT)/%.odb $(METAL_SLICE_FINAL)/% $(METAL_SLICE_VIEWS)/%: override THREADS := 6
+
+define metal_slice_run
+	@mkdir -p $(METAL_SLICE_LOGS)
+	start=$$(date +%s); $(METAL_SLICE_ENV) $(2) $(PNR_RUN) $(1) > $(METAL_SLICE_LOGS)/$(3).log 2>&1 \
+	  || { tail -20 $(METAL_SLICE_LOGS)/$(3).log; exit 1; }; \
+	  echo "wall time $$(( $$(date +%s) - start )) s" >> $(METAL_SLICE_LOGS)/$(3).log
+endef
+
+# Taps, each net shown equal to its RTL term over every value of its registers
+$(METAL_SLICE_REPORT)/taps.sum: flow/eco/spare_trial_taps.py $(SLICE_SPARES_FINAL_DIR)/oct_slice.v FORCE
+	$(synth_stamp)
+
+$(METAL_SLICE_REPORT)/taps.txt: $(METAL_SLICE_REPORT)/taps.sum
+	python3 flow/eco/spare_trial_taps.py --netlist $(SLICE_SPARES_FINAL_DIR)/oct_slice.v --module oct_slice \
+	  --libs $(TRIAL_LIBRARIES) $(SLICE_MACRO_LIBRARIES) --out $@.new > $(METAL_SLICE_REPORT)/taps.log 2>&1 \
+	  || { tail -5 $(METAL_SLICE_REPORT)/taps.log; exit 1; }
+	mv $@.new $@
+
+# Change
+$(METAL_SLICE_LAYOUT)/eco.sum: flow/eco/metal_eco.tcl $(METAL_SLICE_REPORT)/taps.txt \
+  $(SLICE_SPARES_FINAL_DIR)/oct_slice.odb $(SLICE_SPARES_FINAL_DIR)/oct_slice.spef \
+  $(SLICE_SPARES_REPORT_DIR)/spares.txt $(SLICE_SPARES_SCRIPTS) $(SLICE1200_SDC) FORCE
+	$(synth_stamp)
+
+$(METAL_SLICE_LAYOUT)/eco.odb: $(METAL_SLICE_LAYOUT)/eco.sum
+	$(call metal_slice_run,flow/eco/metal_eco.tcl,SLICE_DB_IN=$(SLICE_SPARES_FINAL_DIR)/oct_slice.odb METAL_LEVEL=slice \
+	  METAL_LAYOUT_DIR=$(METAL_SLICE_LAYOUT) METAL_REPORT_DIR=$(METAL_SLICE_REPORT) \
+	  METAL_SPEF_IN=$(SLICE_SPARES_FINAL_DIR)/oct_slice.spef METAL_TAPS=$(METAL_SLICE_REPORT)/taps.txt \
+	  METAL_CLUSTERS=$(SLICE_SPARES_REPORT_DIR)/spares.txt METAL_CHAINS_IN=$(SLICE_SPARES_LAYOUT_DIR)/scan_chains.txt,eco)
+	grep -E '^(taken|spares taken|moved|worst|routing)' $(METAL_SLICE_REPORT)/eco.rpt $(METAL_SLICE_REPORT)/spares_taken.rpt
+
+# Final database, netlist and parasitics, by the slice's final stage
+$(METAL_SLICE_FINAL)/final.sum: $(SLICE_FLOW_DIR)/final.tcl $(METAL_SLICE_LAYOUT)/eco.odb $(SLICE_SPARES_SCRIPTS) \
+  $(SLICE1200_SDC) FORCE
+	$(synth_stamp)
+
+$(METAL_SLICE_FINAL)/oct_slice.odb: $(METAL_SLICE_FINAL)/final.sum
+	$(call metal_slice_run,$(SLICE_FLOW_DIR)/final.tcl,SLICE_DB_IN=$(METAL_SLICE_LAYOUT)/eco.odb \
+	  SLICE_FINAL_DIR=$(METAL_SLICE_FINAL) SLICE_CORNERS="SS TT FF",final)
+	cat $(METAL_SLICE_REPORT)/final.corners
+
+$(METAL_SLICE_FINAL)/oct_slice.def $(METAL_SLICE_FINAL)/oct_slice.v $(METAL_SLICE_FINAL)/oct_slice.spef: \
+  $(METAL_SLICE_FINAL)/oct_slice.odb
+
+# GDS, with the register files as empty cells of their abstract's name
+$(METAL_SLICE_FINAL)/gds.sum: flow/common/stream_gds.py $(METAL_SLICE_FINAL)/oct_slice.def FORCE
+	$(synth_stamp)
+
+$(METAL_SLICE_FINAL)/oct_slice.gds: $(METAL_SLICE_FINAL)/gds.sum
+	@mkdir -p $(METAL_SLICE_LOGS)
+	klayout -zz -r flow/common/stream_gds.py -rd def_file=$(METAL_SLICE_FINAL)/oct_slice.def -rd gds_file=$@ \
+	  -rd lefs="$(SLICE_LEFS)" -rd cell_gds="$(SLICE_CELL_GDS)" -rd allow_empty='fakeregfile_.*' \
+	  -rd tech=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt > $(METAL_SLICE_LOGS)/gds.log 2>&1 \
+	  || { rm -f $@; tail -20 $(METAL_SLICE_LOGS)/gds.log; exit 1; }
+	tail -3 $(METAL_SLICE_LOGS)/gds.log
+
+# Views for the top, one corner a session, from constraints without driving cells
+METAL_SLICE_VIEW_INPUTS = SLICE_DB_IN=$(METAL_SLICE_FINAL)/oct_slice.odb SLICE_SPEF=$(METAL_SLICE_FINAL)/oct_slice.spef \
+                          SLICE_VIEW_DIR=$(METAL_SLICE_VIEWS)
+
+$(METAL_SLICE_VIEWS)/views.sum: $(SLICE_FLOW_DIR)/views.tcl $(METAL_SLICE_FINAL)/oct_slice.odb \
+  $(METAL_SLICE_FINAL)/oct_slice.spef $(SLICE_SPARES_SCRIPTS) $(SLICE1200_SDC) FORCE
+	$(synth_stamp)
+
+$(METAL_SLICE_VIEWS)/oct_slice.lef: $(METAL_SLICE_VIEWS)/views.sum
+	$(call metal_slice_run,$(SLICE_FLOW_DIR)/views.tcl,$(METAL_SLICE_VIEW_INPUTS) SLICE_CORNER=SS,views_ss)
+
+$(METAL_SLICE_VIEWS)/oct_slice_ss.lib: $(METAL_SLICE_VIEWS)/oct_slice.lef
+
+$(METAL_SLICE_VIEWS)/oct_slice_tt.lib: $(METAL_SLICE_VIEWS)/views.sum
+	$(call metal_slice_run,$(SLICE_FLOW_DIR)/views.tcl,$(METAL_SLICE_VIEW_INPUTS) SLICE_CORNER=TT,views_tt)
+
+$(METAL_SLICE_VIEWS)/oct_slice_ff.lib: $(METAL_SLICE_VIEWS)/views.sum
+	$(call metal_slice_run,$(SLICE_FLOW_DIR)/views.tcl,$(METAL_SLICE_VIEW_INPUTS) SLICE_CORNER=FF,views_ff)
+
+# The change's nets in the final netlist against the 2.2 terms, cut at the moved pins' old nets, whose own
+# terms the tap list proves on the 2.1 netlist
+$(METAL_SLICE_REPORT)/verify.txt: $(METAL_SLICE_FINAL)/oct_slice.v $(METAL_SLICE_REPORT)/taps.txt flow/eco/spare_trial_taps.py
+	flag=$$(awk '$$1 == "taken" && $$7 == "error_seen_n" {print $$2}' $(METAL_SLICE_REPORT)/spares_taken.rpt); \
+	test -n "$$flag" || { echo "no flop for error_seen_n in $(METAL_SLICE_REPORT)/spares_taken.rpt"; exit 1; }; \
+	python3 flow/eco/spare_trial_taps.py --netlist $< --module oct_slice --libs $(TRIAL_LIBRARIES) \
+	  $(SLICE_MACRO_LIBRARIES) --verify $(METAL_SLICE_REPORT)/taps.txt --prefix eco_ --flag $$flag --out $@.new
+	mv $@.new $@
+
+# Equivalence of the final netlist with the patched RTL
+# The netlist keeps the names of the 2.0 synthesis and holds the flag on a spare flop, so the checker takes
+# the hints of that synthesis and of the patched one.
+define metal_slice_equiv
+SYNTH_RUN="$(SYNTH_RUN)" EQUIV_RUN="$(EQUIV_RUN)" EQUIV_TOP=oct_slice EQUIV_NETLIST=$(1) EQUIV_FOLDER=$(2) \
+EQUIV_STAGES="$(SLICE1200_SYNTH)/stages $(METAL_SLICE_SYNTH)/stages" EQUIV_THREADS=$(EQUIV_THREADS) \
+EQUIV_WALL_SECONDS=$(EQUIV_WALL_SECONDS) EQUIV_CLOCKS=core_clk \
+EQUIV_LIBS="$(filter-out $(SLICE_MACRO_LIBRARIES),$(call check_libraries,SS))" \
+EQUIV_MACRO_LIBS="$(SLICE_MACRO_LIBRARIES)" EQUIV_MACROS="$(SLICE_MACROS)" EQUIV_MACRO_MODELS="$(SLICE_MACRO_MODELS)" \
+EQUIV_SOURCES="$(METAL_SLICE_SOURCES)" tclsh $(EQUIV_SCRIPT)
+endef
+
+metal-slice-equiv: $(METAL_SLICE_FINAL)/oct_slice.v $(SLICE1200_NETLIST) $(METAL_SLICE_SYNTH)/oct_slice.v
+	$(call metal_slice_equiv,$(METAL_SLICE_FINAL)/oct_slice.v,build/equiv/oct_slice_metal)
+
+# Bad case of the proofs
+# The spare NOR2 that drives the flag's data input becomes an OR2 in a copy of the final netlist. The net proof
+# and the equivalence check must each reject the copy.
+METAL_SLICE_CASE := $(METAL_SLICE)/cases/oct_slice_flag_inverted.v
+
+.PHONY: metal-slice-fault
+metal-slice-fault: $(METAL_SLICE_REPORT)/verify.txt $(SLICE1200_NETLIST) $(METAL_SLICE_SYNTH)/oct_slice.v
+	@mkdir -p $(dir $(METAL_SLICE_CASE))
+	gate=$$(awk '$$1 == "taken" && $$7 == "error_next" {print $$2}' $(METAL_SLICE_REPORT)/spares_taken.rpt); \
+	test -n "$$gate" || { echo "no gate for error_next in $(METAL_SLICE_REPORT)/spares_taken.rpt"; exit 1; }; \
+	sed -E "s/^(\s*)NOR2x1_ASAP7_75t_R(\s+$$gate\s)/\1OR2x2_ASAP7_75t_R\2/" $(METAL_SLICE_FINAL)/oct_slice.v > $(METAL_SLICE_CASE); \
+	test $$(diff $(METAL_SLICE_FINAL)/oct_slice.v $(METAL_SLICE_CASE) | grep -c '^>') -eq 1 \
+	  || { echo "the case does not change exactly one line"; exit 1; }; \
+	flag=$$(awk '$$1 == "taken" && $$7 == "error_seen_n" {print $$2}' $(METAL_SLICE_REPORT)/spares_taken.rpt); \
+	if python3 flow/eco/spare_trial_taps.py --netlist $(METAL_SLICE_CASE) --module oct_slice --libs $(TRIAL_LIBRARIES) \
+	  $(SLICE_MACRO_LIBRARIES) --verify $(METAL_SLICE_REPORT)/taps.txt --prefix eco_ --flag $$flag \
+	  --out $(METAL_SLICE)/cases/verify.txt; then echo "NOT REJECTED: the net proof passed the inverted flag"; exit 1; fi
+	@if ( $(call metal_slice_equiv,$(METAL_SLICE_CASE),build/equiv/oct_slice_metal_fault) ) > $(METAL_SLICE)/cases/equiv.log 2>&1; then \
+	  echo "NOT REJECTED: the equivalence check passed the inverted flag"; exit 1; fi; \
+	  grep -m1 'Verdict' $(METAL_SLICE)/cases/equiv.log; echo "the net proof and the equivalence check rejected the inverted flag"
+
+# Top ECO on the routed 2.1 top
+# The top takes the 2.2 slice's views and GDS, and raises ID [7:0] on its own spare cells. METAL_TOP_BASE is
+# the build folder of the 2.1 top, METAL_TOP_FLOW_DIR its settings.
+METAL_TOP_BASE     ?= build/oct_top_spares
+METAL_TOP_FLOW_DIR ?= flow/oct_top_spares
+METAL_TOP          := build/oct_top_metal
+METAL_TOP_LAYOUT   := $(METAL_TOP)/layout
+METAL_TOP_REPORT   := $(METAL_TOP)/reports
+METAL_TOP_LOGS     := $(METAL_TOP)/logs
+METAL_TOP_SLICE_LIBS = $(foreach corner,ss tt ff,$(METAL_SLICE_VIEWS)/oct_slice_$(corner).lib)
+METAL_TOP_ENV       = FLOW_COMMON=flow/common FLOW_HOOKS=tools/hooks TOP_FLOW_DIR=$(METAL_TOP_FLOW_DIR) \
+                      TOP_LAYOUT_DIR=$(METAL_TOP_LAYOUT) TOP_REPORT_DIR=$(METAL_TOP_REPORT) TOP_NETLIST= \
+                      TOP_SDC=$(TOP1200_SDC) SLICE_LEF=$(METAL_SLICE_VIEWS)/oct_slice.lef \
+                      SLICE_LIB=$(word 1,$(METAL_TOP_SLICE_LIBS)) SLICE_LIB_TT=$(word 2,$(METAL_TOP_SLICE_LIBS)) \
+                      SLICE_LIB_FF=$(word 3,$(METAL_TOP_SLICE_LIBS)) \
+                      SLICE_CHAINS=$(SLICE_SPARES_LAYOUT_DIR)/scan_chains.txt
+
+.PHONY: metal-top-taps metal-top-eco metal-top-final metal-top-gds metal-top-verify metal-top
+metal-top-taps: $(METAL_TOP_REPORT)/taps.txt
+metal-top-eco: $(METAL_TOP_LAYOUT)/eco.odb
+metal-top-final: $(METAL_TOP_REPORT)/final.txt
+metal-top-gds: $(METAL_TOP)/final/oct_top.gds
+metal-top-verify: $(METAL_TOP_REPORT)/verify.txt
+metal-top: metal-top-final metal-top-gds metal-top-verify
+
+$(METAL_TOP_LAYOUT)/eco.odb $(METAL_TOP_REPORT)/final.txt: override THREADS := 6
+
+define metal_top_run
+	@mkdir -p $(METAL_TOP_LOGS)
+	start=$$(date +%s); $(METAL_TOP_ENV) $(2) $(PNR_RUN) $(1) > $(METAL_TOP_LOGS)/$(3).log 2>&1 \
+	  || { tail -20 $(METAL_TOP_LOGS)/$(3).log; exit 1; }; \
+	  echo "wall time $$(( $$(date +%s) - start )) s" >> $(METAL_TOP_LOGS)/$(3).log
+endef
+
+# Taps on the 2.1 top's netlist
+$(METAL_TOP_REPORT)/taps.sum: flow/eco/spare_trial_taps.py $(METAL_TOP_BASE)/layout/eco.v FORCE
+	$(synth_stamp)
+
+$(METAL_TOP_REPORT)/taps.txt: $(METAL_TOP_REPORT)/taps.sum $(METAL_SLICE_VIEWS)/oct_slice_ss.lib
+	python3 flow/eco/spare_trial_taps.py --netlist $(METAL_TOP_BASE)/layout/eco.v --module oct_top \
+	  --libs $(TRIAL_LIBRARIES) $(METAL_SLICE_VIEWS)/oct_slice_ss.lib --out $@.new > $(METAL_TOP_REPORT)/taps.log 2>&1 \
+	  || { tail -5 $(METAL_TOP_REPORT)/taps.log; exit 1; }
+	mv $@.new $@
+
+# Change, routed below M6, with the database, netlist and parasitics that the final figures read
+$(METAL_TOP_LAYOUT)/eco.sum: flow/eco/metal_eco.tcl $(METAL_TOP_REPORT)/taps.txt $(METAL_TOP_BASE)/layout/eco.odb \
+  $(METAL_TOP_BASE)/layout/eco.spef $(METAL_TOP_BASE)/reports/spares.txt flow/oct_top/setup.tcl \
+  flow/oct_top/figures.tcl $(METAL_TOP_FLOW_DIR)/settings.tcl $(TOP1200_SDC) $(METAL_TOP_SLICE_LIBS) FORCE
+	$(synth_stamp)
+
+$(METAL_TOP_LAYOUT)/eco.odb: $(METAL_TOP_LAYOUT)/eco.sum
+	$(call metal_top_run,flow/eco/metal_eco.tcl,TOP_DB_IN=$(METAL_TOP_BASE)/layout/eco.odb METAL_LEVEL=top \
+	  METAL_LAYOUT_DIR=$(METAL_TOP_LAYOUT) METAL_REPORT_DIR=$(METAL_TOP_REPORT) \
+	  METAL_SPEF_IN=$(METAL_TOP_BASE)/layout/eco.spef METAL_TAPS=$(METAL_TOP_REPORT)/taps.txt \
+	  METAL_CLUSTERS=$(METAL_TOP_BASE)/reports/spares.txt METAL_CHAINS_IN=$(METAL_TOP_BASE)/layout/scan_chains.txt,eco)
+	grep -E '^(taken|spares taken|moved|worst|routing)' $(METAL_TOP_REPORT)/eco.rpt $(METAL_TOP_REPORT)/spares_taken.rpt
+
+$(METAL_TOP_LAYOUT)/eco.def $(METAL_TOP_LAYOUT)/eco.v $(METAL_TOP_LAYOUT)/eco.spef: $(METAL_TOP_LAYOUT)/eco.odb
+
+# Figures of the changed top at the slow and fast corners, by the top's final stage
+$(METAL_TOP_REPORT)/final.sum: flow/oct_top/final.tcl $(METAL_TOP_LAYOUT)/eco.odb FORCE
+	$(synth_stamp)
+
+$(METAL_TOP_REPORT)/final.txt: $(METAL_TOP_REPORT)/final.sum
+	$(call metal_top_run,flow/oct_top/final.tcl,TOP_DB_IN=$(METAL_TOP_LAYOUT)/eco.odb,final)
+
+# GDS, merged with the 2.2 slice
+$(METAL_TOP)/final/gds.sum: flow/common/stream_gds.py $(METAL_TOP_LAYOUT)/eco.def $(METAL_SLICE_VIEWS)/oct_slice.lef \
+  $(METAL_SLICE_FINAL)/oct_slice.gds FORCE
+	$(synth_stamp)
+
+$(METAL_TOP)/final/oct_top.gds: $(METAL_TOP)/final/gds.sum
+	@mkdir -p $(METAL_TOP_LOGS)
+	klayout -zz -r flow/common/stream_gds.py -rd def_file=$(METAL_TOP_LAYOUT)/eco.def -rd gds_file=$@ \
+	  -rd lefs="$(filter-out $(SLICE_LEF),$(TOP_LEFS)) $(METAL_SLICE_VIEWS)/oct_slice.lef" \
+	  -rd cell_gds="$(filter-out $(SLICE_GDS),$(TOP_CELL_GDS)) $(METAL_SLICE_FINAL)/oct_slice.gds" \
+	  -rd allow_empty='fakeregfile_.*' -rd tech=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	  > $(METAL_TOP_LOGS)/gds.log 2>&1 || { rm -f $@; tail -20 $(METAL_TOP_LOGS)/gds.log; exit 1; }
+	tail -3 $(METAL_TOP_LOGS)/gds.log
+
+# The change's nets in the top's netlist against the 2.2 terms
+$(METAL_TOP_REPORT)/verify.txt: $(METAL_TOP_LAYOUT)/eco.v $(METAL_TOP_REPORT)/taps.txt flow/eco/spare_trial_taps.py
+	python3 flow/eco/spare_trial_taps.py --netlist $< --module oct_top --libs $(TRIAL_LIBRARIES) \
+	  $(METAL_SLICE_VIEWS)/oct_slice_ss.lib --verify $(METAL_TOP_REPORT)/taps.txt --prefix eco_ --out $@.new
+	mv $@.new $@

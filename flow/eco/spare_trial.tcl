@@ -4,8 +4,8 @@ if {$level eq "slice"} {
   source $::env(FLOW_DIR)/setup.tcl
 } else {
   set corners ss
-  source $::env(TOP_FLOW_DIR)/setup.tcl
-  source $::env(TOP_FLOW_DIR)/figures.tcl
+  source flow/oct_top/setup.tcl
+  source flow/oct_top/figures.tcl
 }
 source $::env(FLOW_COMMON)/checks.tcl
 set block [ord::get_db_block]

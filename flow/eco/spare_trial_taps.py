@@ -138,34 +138,34 @@ MOVES = {
 }
 
 
-# Nets of the change in the trial's netlist against the 2.2 terms: key, net, sources (registers, or a net:KEY cut at
-# the old net of the pins moved under KEY), the 2.2 term, its RTL text
-def error_seen_next(v):
-    error_event = ~v["u_record.malformed"] & any_of(v, ERROR_CLASSES)
-    clear = serve(v) & v["cfg_we_pin"] & word_is(v, SLICE_ADDRESS, 0x00) & v["cfg_wdata_pin[3]"]
-    return v["reset_n_pin"] & (error_event | (v["trial_error_seen_n"] & ~clear))
+# Nets of the change in a changed netlist against the 2.2 terms: key, net, sources (registers, or a net:KEY cut at
+# the old net of the pins moved under KEY), the 2.2 term, its RTL text. The change's nets carry a prefix, and the
+# slice's flag is a register of its own name: trial_error_seen_n in the trial, a spare flop in the ECO.
+def checks(level, prefix, flag):
+    def error_seen_next(v):
+        error_event = ~v["u_record.malformed"] & any_of(v, ERROR_CLASSES)
+        clear = serve(v) & v["cfg_we_pin"] & word_is(v, SLICE_ADDRESS, 0x00) & v["cfg_wdata_pin[3]"]
+        return v["reset_n_pin"] & (error_event | (v[flag] & ~clear))
 
-
-CHECKS = {
-    "slice": [
-        ("error_next", "trial_error_next",
-         ["u_record.malformed"] + ERROR_CLASSES + SLICE_STATE + ["cfg_we_pin", "cfg_wdata_pin[3]", "reset_n_pin",
-                                                                  "trial_error_seen_n"] + SLICE_ADDRESS,
-         error_seen_next, "the next error_seen of u_config in release 2.2"),
-        ("read_data3_n", "trial_read_data3_n",
-         SLICE_ADDRESS + sorted(SLICE_READ_WORDS.values()) + ["trial_error_seen_n"],
-         lambda v: ~(slice_read_data3(v) | (word_is(v, SLICE_ADDRESS, 0x00) & v["trial_error_seen_n"])),
-         "!read_data[3] of u_config in release 2.2"),
-    ],
-    "top": [
-        ("id_bit0", "trial_id_bit0", TOP_ADDRESS + TOP_CLEARED + [f"{name}[0]" for name in TOP_COUNTS],
+    if level == "slice":
+        return [
+            ("error_next", f"{prefix}error_next",
+             ["u_record.malformed"] + ERROR_CLASSES + SLICE_STATE + ["cfg_we_pin", "cfg_wdata_pin[3]", "reset_n_pin",
+                                                                      flag] + SLICE_ADDRESS,
+             error_seen_next, "the next error_seen of u_config in release 2.2"),
+            ("read_data3_n", f"{prefix}read_data3_n",
+             SLICE_ADDRESS + sorted(SLICE_READ_WORDS.values()) + [flag],
+             lambda v: ~(slice_read_data3(v) | (word_is(v, SLICE_ADDRESS, 0x00) & v[flag])),
+             "!read_data[3] of u_config in release 2.2"),
+        ]
+    return [
+        ("id_bit0", f"{prefix}id_bit0", TOP_ADDRESS + TOP_CLEARED + [f"{name}[0]" for name in TOP_COUNTS],
          lambda v: local_word(v, 0, 0x02), "bit 0 of the case over cfg_addr of local_rdata in release 2.2"),
-        ("id_bit1", "trial_id_bit1",
+        ("id_bit1", f"{prefix}id_bit1",
          ["u_reg_core.state_run"] + TOP_HIGH + TOP_ADDRESS + [f"{name}[1]" for name in TOP_COUNTS],
          lambda v: local_load(v) & word_is(v, TOP_HIGH[:3], 0) & local_word(v, 1, 0x02),
          "state_run & ~slice_space & local_rdata[1] in u_reg_core in release 2.2"),
-    ],
-}
+    ]
 
 
 def read_liberty(paths):
@@ -436,6 +436,8 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--verify", metavar="TAPS", help="check the change's nets against the 2.2 terms, with "
                         "the moved pins' old nets of this tap list as cut points")
+    parser.add_argument("--prefix", default="trial_", help="prefix of the change's net names")
+    parser.add_argument("--flag", help="the slice's ERROR_SEEN register (default: PREFIX + error_seen_n)")
     args = parser.parse_args()
 
     directions, functions = read_liberty(args.libs)
@@ -443,7 +445,8 @@ def main():
     level = "slice" if args.module == "oct_slice" else "top"
     if args.verify:
         cuts = {line.split()[1]: line.split()[4] for line in open(args.verify) if line.startswith("pin ")}
-        lines = [verify(netlist, *check, cuts) for check in CHECKS[level]]
+        flag = args.flag or f"{args.prefix}error_seen_n"
+        lines = [verify(netlist, *check, cuts) for check in checks(level, args.prefix, flag)]
         print("\n".join(lines))
         with open(args.out, "w") as out:
             out.write("\n".join(lines) + "\n")
