@@ -362,8 +362,8 @@ into full rows, and five top stage scripts that were close copies of 1.x's.
        the routed 2.0 databases before the 2.1 clusters are fixed.
      - runs X1 to X6 (``runs/spare_trial.rst``): 9 gates and a flop in the slice, 2 gates at the top, taps 2 to
        12 um from a cluster, new paths +64.9 ps or more at SS, every tap and new net proven equal to its RTL
-       term. The 2.2 sign-off ``frozen``, ``equiv`` and ``rtl`` on ``oct_slice_metal`` and ``oct_top_metal``
-       belong to release 2.2.
+       term. Sign-off ``frozen``, ``equiv`` and ``rtl`` on ``oct_slice_metal`` and ``oct_top_metal`` passed in
+       subsets on the 2.2 ECO of the routed 2.1 layouts (runs G1-so and G3-so); whole runs are open.
    * - E2
      - Clusters kept clear of the register files' pin channels, where the read-modify-write logic lies: 109
        logic cells in ``u_ctx_lo``'s channel lie above y 43 um, at least 16.4 um from any allowed cluster place,
@@ -371,25 +371,27 @@ into full rows, and five top stage scripts that were close copies of 1.x's.
      - serious
      - A cluster in each pin channel, clear of the macro's pin access. The spare check reports the largest
        distance from a logic cell to a cluster.
-     - ``make check-spares-slice`` on every 2.1 slice (13.61 um at most, run P1), and ``make check-spares-fault``,
-       which rejects the slice without its channel clusters (no cluster in four channels, 36.3 um), in CI and in
-       ``make signoff``
+     - ``make check-spares-slice`` on the 2.1 slice (a cluster in each of the four channels, 13.61 um at most,
+       runs P1 and R14), and ``make check-spares-fault``, which rejects the slice without its channel clusters,
+       in CI (run C6) and in ``make signoff`` (run R14)
    * - E3
      - "Clocked from the branch around them": at the top the tree builder builds only the spine, always-on and
        ``reg_clk`` nets, so a spare flop on a slice branch stops the H-tree stage, one on the always-on buffer
        runs while the block idles, and one on ``reg_clk`` cannot serve a core-clock change.
      - minor
      - Spine spare flops are connected to the spine gate's output when they are made.
-     - the H-tree stage and the tap-arrival and idle power checks on the 2.1 top; ``make check-spares-top`` and
-       its bad cases, which reject a spine spare flop on a slice branch, on the always-on buffer and on
-       ``reg_clk``
+     - the H-tree stage and the tap-arrival (6.9 ps) and idle power (0.4%) checks on the 2.1 top, and ``make
+       check-spares-top`` (84 spare flops on the spine gate) with its bad cases, which reject a spine spare flop
+       on a slice branch, on the always-on buffer and on ``reg_clk`` (run R14, and CI run C6 on the placed top)
    * - E4
      - The router moves neighbouring wires and clock trunks in an incremental route, and the ``clock_tree`` keep
        covers cells, places and sinks, not wires, while the taps stand at 6.0 ps of 10.
      - minor
      - The top's frozen layers hold M6 to M9, the other nets' wiring is held, and the tap-arrival, clock-tree and
        timing-model checks run on the 2.2 layouts.
-     - ``make signoff`` of release 2.2, not yet run
+     - the top's frozen table holds M6 to M9, and its check passed with 0 changes on them (run G3-so). The
+       tap-arrival, clock-tree and timing-model checks on the 2.2 layouts, in ``make signoff`` of 2.2, have not
+       run yet
    * - E5
      - ``ID`` [7:0] as the layout revision reads 0x01 in 2.0 and 2.1, so it names no layout.
      - minor

@@ -196,6 +196,16 @@ P5      top      ECO setup repair,     +1.6       0       +10.1   none      0   
 P6      top      ready buffer BUFx16f  +11.4      0       +9.3    none      0         6,383      ``spares.rst``
 P6-so   top      2.1 sign-off record   +12.0 (so) 0       +8.8    none      0         see record ``spares.rst``, passed,
                                                                                                  figures recorded
+R14     both     release 2.1, make     +12.0      0       +8.8    none      0         6,383      ``spares.rst``, both SIGNOFF
+                 signoff, clean clone                                                            PASS, SUMMARY PASS (73 items)
+                 of 62fe344
+C5      both     CI of 2.1 on a clean  n/a        n/a     n/a     n/a       n/a       n/a        ``spares.rst``, 29 of 30, the
+                 clone of 62fe344                                                                chain balance's bad case ran
+                                                                                                 before the 1.2 build
+C6      both     CI of 2.1 on a clean  n/a        n/a     n/a     n/a       n/a       n/a        ``spares.rst``, 30 of 30 steps
+                 clone of 1cfe9db                                                                in 1,336 s
+C7      both     CI of 2.1 on a clean  n/a        n/a     n/a     n/a       n/a       n/a        ``spares.rst``, 30 of 30 steps
+                 clone of 877014e                                                                in 1,041 s, alone
 G1      slice    2.2 metal ECO on      +31.4      0       +11.4   none      0         1,965      ``metal_eco.rst``, 9 spares
                  routed 2.1, GDS                                                                 taken, 22 nets routed again
 G1-so   slice    G1, sign-off subsets  +35.4      0       +11.0   none      0         1,923      ``metal_eco.rst``, no whole

@@ -115,6 +115,30 @@ to 10.61 um from their pins: the ``scan_in`` pins west of the spine stand beside
 below the first row's centre, so no site lies within 10 um of them along the axes. The spare check measures in a
 straight line and reports the other figure beside it.
 
+Release run and CI
+------------------
+
+Run R14 was ``make signoff`` on a clean clone of commit 62fe344 with an empty build folder, in 91 minutes on 15
+cores: the 2.1 build, the reference builds of 1.0 to 1.2 and 2.0, both sign-off runs with ``--release``, and the
+checks::
+
+    SIGNOFF PASS oct_slice_spares: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS oct_top_spares: 31 passed; not applicable: frozen, antenna, rebuilt
+    spares oct_top pin_buffers 343 pin buffers, largest distance 9.56 um at scan_in[10], limit 10.0 um, 10.61 um along the axes PASS
+    scan_shift balance       mean 933.6, worst chain 34 at 0.5%           PASS
+    release_digests 2.1      4 of 4 files                                 PASS
+    SUMMARY PASS: 73 items passed
+
+Every figure equals those of the recording runs P2-so and P6-so and of the checks run by hand on the same
+layouts, and the four 2.1 files equal their record, which was written from another build of the same flow.
+
+CI run C5, on a clean clone of commit 62fe344 beside R14, failed one step of 30: the chain balance's bad case
+read the 1.2 top's chain report before the 1.2 build in the same group had made it. The step now follows that
+build, and run C6, on a clean clone of commit 1cfe9db with an empty HOME, passed 30 of 30 steps in 1,336 s, beside
+R14's checks. Its longest group held both function runs, the proofs and eight design checks, so the proofs and
+the design checks were moved beside the layout steps. Run C7, on a clean clone of commit 877014e alone on the
+machine, then passed 30 of 30 steps in 1,041 s, within the aim of 20 minutes.
+
 Not run
 -------
 

@@ -4,15 +4,82 @@ Tolima-OCT is the receive ordered-completion tracker of an AI-fabric NIC. It tak
 lanes from the receive parsers, counts the bytes of each message in 512 ordering domains, and releases messages in
 sequence order on two 96-bit lanes to the host queue engine. It is built in ASAP7 as a top level, `oct_top`, with
 a shared spine and eight instances of one hardened partition, `oct_slice`, each holding four register-file macros
-(32 in all). Releases 1.0 to 1.2 run at 1.06 GHz (943 ps); release 2.0 is the 1.2 GHz speed grade (833 ps) of the
-1.2 design, a drop-in for 1.x.
+(32 in all). Releases 1.0 to 1.2 run at 1.06 GHz (943 ps). Release 2.0 is the 1.2 GHz speed grade (833 ps) of the
+1.2 design, and release 2.1 is 2.0 laid out afresh with spare cells, the base for changes in metal alone. Every
+release is a drop-in for 1.x.
 
-![Routed top level of release 2.0: eight slices beside the spine](doc/images/oct_top_1200_routed.png)
+![Routed top level of release 2.1: eight slices beside the spine](doc/images/oct_top_spares_routed.png)
 
-The picture is the routed top of release 2.0 (the layout of run V2), drawn by `make top1200-routed-image`. The
-output queues sit in the two regions at the north pins. Release 1.2's top is `doc/images/oct_top_eco2_routed.png`,
-1.1's `doc/images/oct_top_eco_routed.png`, 1.0's `doc/images/oct_top_routed.png`, and the 1.x slice alone is in
+The picture is the routed top of release 2.1 (the layout of runs P6 and R14), drawn by `make
+top-spares-routed-image`. The output queues sit in the two regions at the north pins, and the pin buffers in the
+rows under the south and north pins. The 2.1 slice is `doc/images/oct_slice_spares_routed.png`. Release 2.0's
+top is `doc/images/oct_top_1200_routed.png`, 1.2's `doc/images/oct_top_eco2_routed.png`, 1.1's
+`doc/images/oct_top_eco_routed.png`, 1.0's `doc/images/oct_top_routed.png`, and the 1.x slice alone is in
 `doc/images/oct_slice_routed.png`.
+
+## Release 2.1: spare cells in the 1.2 GHz base
+
+Release 2.1 lays the 2.0 netlists out afresh with spare cells at both levels (`flow/oct_slice_spares`,
+`flow/oct_top_spares`), so that a fault found after tape-out can be fixed in metal and via layers alone. A
+cluster holds 17 cells (two NAND2, two NOR2, two INV, AND2, OR2, AO21, OA21, AOI21, OAI21, XNOR2, BUFx4, two
+scan flops and a tie-low cell), with every gate input tied low and every output open. Each slice has 16
+clusters, one of them in each register file's pin channel, and the spine 42. The mix was set by mapping the
+2.2 change (`ERROR_SEEN` and the register map revision) by hand onto the routed 2.0 layouts
+(`runs/spare_trial.rst`). The top's pin buffers are placed with the design, before the clock tree, in rows kept
+free under the pins. Each top stage is one script with the release's settings, and every 1.x and 2.0 digest
+stayed equal on a clean build (`doc/plan.rst`, Release 2.1; `doc/integration.rst`, Release 2.1;
+`runs/spares.rst`).
+
+**State of sign-off: release 2.1 is signed off at both levels.** Run R14, `make signoff` on a clean clone of
+commit 62fe344 with an empty build folder (91 minutes on 15 cores), gave
+
+    SIGNOFF PASS oct_slice_spares: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS oct_top_spares: 31 passed; not applicable: frozen, antenna, rebuilt
+    SUMMARY PASS: 73 items passed
+
+Both configurations ran with `--release`, and every project check passed on the 2.1 layouts: flat timing at SS
+and FF in both modes, clock tree, taps, utilization and channels, SLVT, hold buffers, idle power, scan shift
+through all 36 chains with the balance bar, the four-state reset run, the timing models, the merge proof, the
+spare check of both levels with its six bad layouts, the digests of 1.0, 1.1, 1.2, 2.0 and 2.1, and the
+comparison of the 2.1 top abstract with 1.2's. After the script change, run R13, `make signoff RELEASE=2.0` on a
+clean clone of commit 5ebda0a, gave SIGNOFF PASS at both levels and SUMMARY PASS (51 items) with every figure of
+run R9. Releases 1.0 to 1.2 were not signed off again after the change: their final netlists and DEFs are equal
+to their records on the clean builds of runs R13 and R14 (commits 5ebda0a and 62fe344) and of commit ec73248, with unchanged sign-off configurations.
+
+Targets of 2.1 against measured figures. "Sign-off" marks a figure of the sign-off command, "check" one of the
+project's scripts in `checks/`. Every figure is from run R14 (commit 62fe344).
+
+| target | 2.1 | measured | source |
+|---|---|---|---|
+| core clock, setup at SS, 5% OCV, 28 ps | 833 ps | slice +35.4 ps, top +12.0 ps, flat +19.0 ps | sign-off `slack`, check `flat_timing` |
+| hold at SS and FF, 8 ps | met | slice +11.0 ps, top +8.8 ps, flat +9.3 ps (all at FF) | sign-off `slack`, check `flat_timing` |
+| port budgets, crossings, shift mode | as 2.0 | met; flat shift setup +592.8 ps | sign-off `slack`, `crossings`, check `flat_timing` |
+| function | the 1.2 bench, 2 descriptors a cycle, head 12 after acceptance | bench and gate-level runs pass at both levels, 3 of 3 planted faults fail the bench at the top; 2.0 a cycle, 14 cycles (12 while awake) | sign-off `bench`, `gatesim`, `faults` |
+| spare clusters | 17 cells, about 2% of each level's cells, one in each pin channel | slice 16 clusters, 272 cells (2.10%), 4 of 4 channels; top 42, 714 cells (1.90%) | check `spares` |
+| reach | no logic cell farther than 15 um from a cluster | slice 13.61 um, top 14.91 um | check `spares` |
+| spare connections | inputs tied low, outputs open, flops on their tree and on chains | slice 464 inputs, 32 flops on the slice tree; top 1,218 inputs, 84 flops on the spine gate | check `spares` |
+| pin buffers | within 10 um of their pins, placed before the tree | 343, at most 9.56 um in a straight line (10.61 um along the axes) | check `spares` |
+| scan | 36 chains, core-clock chains within 10% of their mean | 929 to 934 flops (0.5%), 79 on `reg_clk` | check `scan_shift` |
+| timing models against flat timing | 3 ps optimistic, 10 ps pessimistic | passed at SS and FF at both levels | check `timing_models` |
+| outline, pins, M9 straps | those of 1.2 | equal to 1.2's | check `abstract_compare` |
+| static IR drop at 3.4 mW per macro | top 2%, slice 1% | top 1.60%, slice 0.56% | sign-off `ir` |
+| SLVT share | at most 28% per level | 0% at both levels | check `slvt_share` |
+| insertion, skew, taps | 595, 100, 10 ps | 415.2 ps and 26.1 ps at SS, 238.5 ps and 20.2 ps at FF; taps 6.9 ps at SS, 3.5 ps at FF | checks `clock_tree`, `tap_arrival` |
+| hold buffers, RVT | under 10% of cell area | slice 2.75%, top 0.58% | check `hold_buffers` |
+| idle power | at most 15% of workload power | 0.4% (0.265 of 66.020 mW of cell power); block 167.6 mW | check `idle_power`, sign-off `power` |
+| utilization, channels | 53% per slice, at most 12 um | 52.1%, 10.26 um | check `utilization` |
+| coverage and mutants | the limits' bars | top lines 100%, branches 99.2%, mutants 96.7% (95% control); slice 100%, 98.7%, 96.7% (90%) | sign-off `coverage`, `mutants` |
+| cells, planned size | 20,000 per slice, 30,000 top | 10,680 per slice, 28,770 top (synthesized), 114,122 at all levels; 12,970 and 37,541 placed | sign-off `size`, `levels` |
+
+Every figure on a path through the register files rests on their typical-only timing view and is an estimate, and
+so do the power and drop figures.
+
+Release 2.2, the metal-only change on this base, is under way and not signed off. Its specification, RTL and
+bench patches are in the tree (`doc/interface.rst`, `eco/release_2.2`), and a scripted ECO stage makes the
+change on the routed 2.1 layouts of both levels from spare cells alone, with every 2.1 cell keeping its master
+and place (`make metal-slice`, `make metal-top`, `runs/metal_eco.rst`). Sign-off ran only in subsets, which
+passed: at the slice every check but mutants and record, at the top lock, design, frozen (M6 to M9 held, every
+cell count 0), equivalence and RTL.
 
 ## Release 2.0: the 1.2 GHz speed grade
 
@@ -142,16 +209,25 @@ and so do the power and drop figures, which take the specification's 3 mW per re
 
 ## Open items and weaknesses
 
-- 2.0: setup at the top is +18.3 ps at SS on the completion ready cone, the thinnest margin of the block; TT and
-  FF keep over 100 ps. Moving the merge north to shorten the cone was tried twice and dropped for the congestion of
-  the record buses (`runs/speed_grade.rst`).
+- 2.2 is not signed off. Open: whole sign-off runs of `oct_slice_metal` and `oct_top_metal` and their record
+  rows, the top's timing, power and physical checks, the project checks on the 2.2 layouts (flat timing, timing
+  models, taps, scan shift, four-state reset run, spare check, abstract comparison), the 2.2 hand-off views, and
+  `make signoff` and CI for 2.2. The spare check as it stands would flag the spares that 2.2 takes up.
+- 2.1: top setup is +12.0 ps at SS on the completion ready cone, reached with a BUFx16f ready buffer at the pin
+  and a setup repair in the ECO round (`runs/spares.rst`). Its hold is +8.8 ps at FF, 0.9 ps less than 2.0 and
+  under the flow's 10 ps repair margin.
+- 2.1: 13 of the top's pin buffers, at the `scan_in` pins west of the spine's rows, stand 10.06 to 10.61 um from
+  their pins along the axes, though within 9.56 um in a straight line, which the spare check measures.
+- 2.1: the farthest logic cell of the top stands 14.91 um from a cluster, against the reach of 15 um.
+- 2.1: the cluster mix was checked against one change, the 2.2 trial on the 2.0 layouts, which timed its new
+  paths at SS only.
+- 2.0: setup at the top is +18.3 ps at SS on the completion ready cone. Moving the merge north to shorten the cone
+  was tried twice and dropped for the congestion of the record buses (`runs/speed_grade.rst`).
 - 2.0: top hold is +9.7 ps at FF, under the flow's 10 ps repair margin, as in 1.x.
 - 2.0: the pin buffers of the top's data inputs stand 21 to 31 um from their pins, because the spine rows under
-  the pins are full; the timing-model comparison still passes with 2 ps to spare. Placing the port buffers at
-  the pins before the clock tree would treat the cause at the next base layout.
+  the pins are full; the timing-model comparison still passes with 2 ps to spare. 2.1 places them at the pins.
 - 2.0: the slice's short-branch hold rule has placed no cell in a real run, since no register file input missed
   hold with too little setup slack to pay for its own delay cell.
-- 2.0: five of the top's stage scripts are close copies of the 1.x ones, which must stay byte for byte.
 - 1.2: top hold at FF is +8.9 ps, under the flow's 10 ps repair margin.
 - 1.2: the top's scan chains hold about 3,130 flops each against 718 in a slice chain, so every pattern shifts
   3,132 cycles. An ECO keeps the pins, so 1.2 does not rebalance; 2.0 does (`doc/integration.rst`, Scan).
@@ -178,25 +254,26 @@ and so do the power and drop figures, which take the specification's 3 mW per re
 
 ## Building
 
-The test command, which CI runs, is `make ci`. It judges release 2.0's function whole (lock, design, bench,
-coverage and mutants of `oct_slice_1200` and `oct_top_1200`, the merge proof and the mutant proofs on the 1.2
-sources, which 2.0 builds from), takes the 2.0 slice through placement with its equivalence check and early
-sign-off, synthesizes the 2.0 top for its early sign-off, runs the 2.0 top's scan stage and the slice's floorplan
-and chain-balance check with their bad cases, builds release 1.2 and compares the digests of 1.0, 1.1 and 1.2 with
-their records, runs the bad cases of the digest and abstract checks, and checks the lock and design of every 1.x
-configuration (and the 1.0 bench). Run C3 took 22 minutes on 15 cores with CI_JOBS=6, beside a whole `make signoff`;
-run C4, alone on the machine with a fresh clone of commit 5eb2e44, passed 26 of 26 steps in 17 minutes.
+The test command, which CI runs, is `make ci`. It judges release 2.1's function whole (lock, design, bench,
+coverage and mutants of `oct_slice_spares` and `oct_top_spares`, the merge proof and the mutant proofs on the 1.2
+sources, which 2.0 and 2.1 build from), takes the 2.1 slice through placement with its equivalence check and early
+sign-off, synthesizes the top for its early sign-off, lays out the 2.1 slice and places the 2.1 top, runs the
+floorplan, chain-balance and spare checks on both placed levels with their bad cases, builds release 1.2 and
+compares the digests of 1.0, 1.1 and 1.2 with their records, runs the bad cases of the digest and abstract
+checks, and checks the lock and design of every 1.x and 2.0 configuration. Run C7, alone on the machine with a fresh clone of commit
+877014e and an empty HOME, passed 30 of 30 steps in 17 minutes (run C6, beside a release run, took 22).
 
-`make signoff` builds release 2.0 from the committed files into `build/`: both levels from synthesis to GDS and
-views, then release 1.2 as the reference for the abstract comparison. It signs off `oct_slice_1200` and
-`oct_top_1200`, runs the project checks on the 2.0 layouts (flat timing, clock tree, taps, utilization, SLVT, hold
-buffers, idle power, scan shift through all 36 chains with the 10% balance bar, the four-state reset run, the
-timing models, the merge proof, the 1.x digests and the abstract comparison), and writes the 2.0 hand-off views
-and reports into `build/handoff_1200/`. `make signoff RELEASE=1.2`, `1.1` and `1.0` sign off the earlier releases
-into `build/handoff/`, each with its digest check. A configuration with rows in `signoff/pending` runs without
-`--release`. `make merge-proof merge-proof-fault` runs the merge proof alone (under two minutes), `make
-merge-bound-proof` the proof that six passes are exact (8 minutes, in `make signoff`, outside CI), and `make
-model` the protocol models (outside CI).
+`make signoff` builds release 2.1 from the committed files into `build/`: both levels from synthesis to GDS and
+views, then releases 1.2 and 2.0 as the references for the abstract comparison and the digests. It signs off
+`oct_slice_spares` and `oct_top_spares`, runs the project checks on the 2.1 layouts (flat timing, clock tree,
+taps, utilization, SLVT, hold buffers, idle power, scan shift through all 36 chains with the 10% balance bar, the
+four-state reset run, the timing models, the merge proof, the spare check with its bad layouts, the digests of
+every release and the abstract comparison), and writes the 2.1 hand-off views and reports into
+`build/handoff_spares/`. `make signoff RELEASE=2.0` signs off 2.0 into `build/handoff_1200/`, and `RELEASE=1.2`,
+`1.1` and `1.0` the earlier releases into `build/handoff/`, each with its digest check. A configuration with rows
+in `signoff/pending` runs without `--release`. `make merge-proof merge-proof-fault` runs the merge proof alone
+(under two minutes), `make merge-bound-proof` the proof that six passes are exact (8 minutes, in `make signoff`,
+outside CI), and `make model` the protocol models (outside CI).
 
 The specification is in `doc/interface.rst`, the plan with its floorplan and clocking in `doc/plan.rst`, the
 integration notes and the hand-off folder in `doc/integration.rst`, the review findings in `doc/design_review.rst`,
