@@ -218,6 +218,9 @@ G3      top      2.2 metal ECO on      +11.4      0       +9.3    none      0   
 G3-so   top      G3, frozen subset     n/a        n/a     n/a     n/a       n/a       6,383      ``metal_eco.rst``, lock,
                                                                                                  design, frozen, equiv, rtl
                                                                                                  pass, no whole run
+G4-so   slice    2.2 sign-off whole,   +35.4 (so) 0       +11.0   none      0         1,923      ``metal_eco.rst``, SIGNOFF PASS,
+                 record                                                                          frozen and goals 0, figures
+                                                                                                 recorded
 ======= ======== ===================== ========== ======= ======= ========= ========= ========== ==============================
 
 The slice runs S2 to S5 used the synthesized netlist of 10,020 cells. Rows M1 and M2 give the top's figures;

@@ -141,3 +141,19 @@ nor did flat timing across both levels, the timing models, the project's tap-arr
 the top's chains and the four-state reset run on the 2.2 top. The tap spread above is the final stage's own
 figure. The spare check of 2.1 (``check-spares-slice``, ``check-spares-top``) was not run on the 2.2 layouts,
 where it would list the taken spares.
+
+Whole run of the slice
+----------------------
+
+Run G4-so was the first whole sign-off run of ``oct_slice_metal``, with ``--record``, on the layout of G1 built
+again in the working tree of commit 369c60a. It passed every check and wrote the figures to the run table::
+
+    PASS  frozen       6 of 6 items passed
+    PASS  goals        6 of 6 items passed
+    PASS  faults       3 of 3 items passed
+    SIGNOFF PASS oct_slice_metal: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+``cells_added``, ``cells_removed``, ``cells_resized`` and ``cells_moved`` are 0 and 23 nets were routed again.
+Setup is +35.4 ps at SS and hold +11.0 ps at FF, as in 2.1, the IR drop 0.56% and the mutants 96.7% (90% of
+control mutants). A run with ``--release`` and the top's whole run are still to come.
+

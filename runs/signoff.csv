@@ -71,6 +71,24 @@ oct_slice_eco2,setup_slack_ns,0.048136
 oct_slice_eco2,synth_cells,10044
 oct_slice_eco2,timed_endpoints,12262
 oct_slice_eco2,wire_length_um,75333.3
+oct_slice_metal,bench_desc_per_cycle,2
+oct_slice_metal,bench_head_latency_cycles,14
+oct_slice_metal,bench_idle_end_ns,3670.9
+oct_slice_metal,bench_idle_start_ns,2419.9
+oct_slice_metal,bench_workload_end_ns,2123.8
+oct_slice_metal,bench_workload_start_ns,455.8
+oct_slice_metal,cell_area_um2,1923.19
+oct_slice_metal,core_area_um2,5747.73
+oct_slice_metal,die_area_um2,5915.92
+oct_slice_metal,excepted_endpoints,0
+oct_slice_metal,exceptions,2
+oct_slice_metal,hold_slack_ns,0.010959
+oct_slice_metal,period_ns,0.833
+oct_slice_metal,power_mw,19.2015
+oct_slice_metal,setup_slack_ns,0.035443
+oct_slice_metal,synth_cells,10817
+oct_slice_metal,timed_endpoints,12328
+oct_slice_metal,wire_length_um,77511.4
 oct_slice_spares,bench_desc_per_cycle,2
 oct_slice_spares,bench_head_latency_cycles,14
 oct_slice_spares,bench_idle_end_ns,3670.9
