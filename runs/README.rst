@@ -221,6 +221,9 @@ G3-so   top      G3, frozen subset     n/a        n/a     n/a     n/a       n/a 
 G4-so   slice    2.2 sign-off whole,   +35.4 (so) 0       +11.0   none      0         1,923      ``metal_eco.rst``, SIGNOFF PASS,
                  record                                                                          frozen and goals 0, figures
                                                                                                  recorded
+G5-so   top      2.2 sign-off whole,   +12.0 (so) 0       +8.8    none      0         6,383      ``metal_eco.rst``, SIGNOFF PASS,
+                 record                                                                          frozen 13 of 13, goals 0,
+                                                                                                 figures recorded
 ======= ======== ===================== ========== ======= ======= ========= ========= ========== ==============================
 
 The slice runs S2 to S5 used the synthesized netlist of 10,020 cells. Rows M1 and M2 give the top's figures;

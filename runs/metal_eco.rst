@@ -155,5 +155,14 @@ again in the working tree of commit 369c60a. It passed every check and wrote the
 
 ``cells_added``, ``cells_removed``, ``cells_resized`` and ``cells_moved`` are 0 and 23 nets were routed again.
 Setup is +35.4 ps at SS and hold +11.0 ps at FF, as in 2.1, the IR drop 0.56% and the mutants 96.7% (90% of
-control mutants). A run with ``--release`` and the top's whole run are still to come.
+control mutants).
+
+Run G5-so was the top's first whole run, with ``--record``, on the layout of G3 built in the same tree and the
+slice of G4-so. It passed every check: frozen 13 of 13 (the six keeps and M6 to M9 with their vias, 0 changes),
+goals 8 of 8 with every cell count at 0 and 8 nets routed again, setup +12.0 ps at SS and hold +8.8 ps at FF as
+in 2.1, IR drop 1.60%::
+
+    SIGNOFF PASS oct_top_metal: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+Runs with ``--release``, the project checks on the 2.2 layouts and ``make signoff`` of 2.2 are still to come.
 

@@ -183,6 +183,25 @@ oct_top_eco2,setup_slack_ns,0.027435
 oct_top_eco2,synth_cells,28084
 oct_top_eco2,timed_endpoints,41190
 oct_top_eco2,wire_length_um,497837
+oct_top_metal,bench_desc_per_cycle,2
+oct_top_metal,bench_head_latency_cycles,14
+oct_top_metal,bench_idle_end_ns,3670.9
+oct_top_metal,bench_idle_start_ns,2419.9
+oct_top_metal,bench_workload_end_ns,2123.8
+oct_top_metal,bench_workload_start_ns,455.8
+oct_top_metal,cell_area_um2,6382.72
+oct_top_metal,core_area_um2,14145.5
+oct_top_metal,die_area_um2,75006.1
+oct_top_metal,excepted_endpoints,440
+oct_top_metal,exceptions,20
+oct_top_metal,hold_slack_ns,0.00878
+oct_top_metal,max_delays_ns,0.833
+oct_top_metal,period_ns,0.833
+oct_top_metal,power_mw,167.578
+oct_top_metal,setup_slack_ns,0.01198
+oct_top_metal,synth_cells,28092
+oct_top_metal,timed_endpoints,41358
+oct_top_metal,wire_length_um,596319
 oct_top_spares,bench_desc_per_cycle,2
 oct_top_spares,bench_head_latency_cycles,14
 oct_top_spares,bench_idle_end_ns,3670.9

@@ -79,8 +79,8 @@ bench patches are in the tree (`doc/interface.rst`, `eco/release_2.2`), and a sc
 change on the routed 2.1 layouts of both levels from spare cells alone, with every 2.1 cell keeping its master
 and place (`make metal-slice`, `make metal-top`, `runs/metal_eco.rst`). The slice's first whole sign-off run,
 with `--record` (run G4-so), gave SIGNOFF PASS for `oct_slice_metal` with the frozen check and every cell count
-at 0. At the top only a subset ran, which passed: lock, design, frozen (M6 to M9 held, every cell count 0),
-equivalence and RTL.
+at 0, and so did the top's (run G5-so), with M6 to M9 held and every cell count at 0. Neither ran with
+`--release`, and the project checks have not run on the 2.2 layouts.
 
 ## Release 2.0: the 1.2 GHz speed grade
 
@@ -210,7 +210,7 @@ and so do the power and drop figures, which take the specification's 3 mW per re
 
 ## Open items and weaknesses
 
-- 2.2 is not signed off. Open: a release run of `oct_slice_metal`, the whole runs of `oct_top_metal`, the project checks on the 2.2 layouts (flat timing, timing
+- 2.2 is not signed off. Open: release runs of `oct_slice_metal` and `oct_top_metal`, the project checks on the 2.2 layouts (flat timing, timing
   models, taps, scan shift, four-state reset run, spare check, abstract comparison), the 2.2 hand-off views, and
   `make signoff` and CI for 2.2. The spare check as it stands would flag the spares that 2.2 takes up.
 - 2.1: top setup is +12.0 ps at SS on the completion ready cone, reached with a BUFx16f ready buffer at the pin
