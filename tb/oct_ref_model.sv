@@ -135,8 +135,10 @@ package oct_ref_model;
     bit        end_known;
     bit [8:0]  domain;
     bit [15:0] seq;
-    bit [31:0] bytes;
-    bit [31:0] message_end;
+    // The end is the last packet's offset plus its length in full, so a message may end past 2^32. The count
+    // wraps at 2^32 only while the end is unknown.
+    bit [32:0] bytes;
+    bit [32:0] message_end;
     bit [23:0] cookie;
   endclass
 
@@ -280,8 +282,8 @@ package oct_ref_model;
         snapshot.value[2] = context_state.end_known;
         snapshot.value[13:8] = context_state.domain[8:3];
         snapshot.value[31:16] = context_state.seq;
-        snapshot.value[63:32] = context_state.bytes;
-        snapshot.value[95:64] = context_state.message_end;
+        snapshot.value[63:32] = context_state.bytes[31:0];
+        snapshot.value[95:64] = context_state.message_end[31:0];
         snapshot.value[119:96] = context_state.cookie;
         snapshot.mask[2:1] = '1;
         snapshot.mask[13:8] = '1;
@@ -398,7 +400,7 @@ package oct_ref_model;
         drop = DROP_OUT_OF_WINDOW;
       end else if (opens && state.done.exists(descriptor.seq)) begin
         drop = DROP_DUPLICATE;
-      end else if (end_known && bytes_after > 33'(context_state.message_end)) begin
+      end else if (end_known && bytes_after > context_state.message_end) begin
         drop = DROP_OVERRUN;
       end else if (!end_known && descriptor.last && bytes_after > packet_end) begin
         drop = DROP_OVERRUN;
@@ -428,14 +430,15 @@ package oct_ref_model;
       end
 
       // Byte count and end
-      context_state.bytes = bytes_after[31:0];
+      context_state.bytes = bytes_after;
       if (descriptor.last && !context_state.end_known) begin
         context_state.end_known = 1;
-        context_state.message_end = packet_end[31:0];
+        context_state.message_end = packet_end;
       end
+      if (!context_state.end_known) context_state.bytes[32] = 1'b0;
 
       if (context_state.end_known && context_state.bytes == context_state.message_end) begin
-        close_message(slice * SLOTS + int'(descriptor.slot), context_state.message_end, released, record);
+        close_message(slice * SLOTS + int'(descriptor.slot), context_state.message_end[31:0], released, record);
       end
       note_watched();
       return DROP_NONE;
@@ -497,7 +500,7 @@ package oct_ref_model;
             registers.cmd_status = STATUS_NO_MATCH;
           end else begin
             if (context_state.required) state.error = 1;
-            close_message(slice * SLOTS + slot, context_state.end_known ? context_state.message_end : 32'd0,
+            close_message(slice * SLOTS + slot, context_state.end_known ? context_state.message_end[31:0] : 32'd0,
                           released, record);
           end
         end
