@@ -143,8 +143,8 @@ bits       field      meaning
 24:9       first_seq  sequence number of the first message released
 31:25      count      number of consecutive messages released, 1 to ``WINDOW``
 38:32      slot       slot of the first message
-70:39      bytes      length of the first message (its end, fixed by its last packet), or 0 for a
-                      flushed message whose last packet never arrived
+70:39      bytes      the end of the first message modulo 2^32, or 0 for a flushed message whose last
+                      packet never arrived
 94:71      cookie     cookie of the first message
 95         error      the domain saw a drop or a flushed required message since its previous record
 ========== ========== ==============================================================================
@@ -215,7 +215,9 @@ once is released as soon as every earlier message of its domain is done.
 The cookie and the required flag of a message are those of the packet that opened its context.
 
 A packet with ``last`` set for a message whose end is already known is counted like any other packet, and its own
-end is ignored. The end is taken modulo 2^32, as is the byte count.
+end is ignored. The end is the packet's offset plus its length in full, so a message may end past 2^32, and the
+overrun and done tests compare the byte count with it in full. Before the end is known the count wraps at 2^32.
+``SLOT_READ`` and the record's ``bytes`` give the end and the count modulo 2^32.
 
 Flushing a message
 ------------------
@@ -236,10 +238,14 @@ Ordering where requests meet
 case                                            outcome
 =============================================== ================================================================
 packets of one message back to back on a lane   processed in lane order, with no bubble between them
-packets of one domain on both lanes, same cycle both are accepted over two cycles. The order between the two
-                                                lanes is free, each is processed whole before the next.
-two lanes to one slice                          one per cycle, by round robin. The other lane waits.
+packets of one domain on both lanes, same cycle both are transferred in that cycle. The slice processes them
+                                                one after the other, in either order, each whole.
+two lanes to one slice                          the slice takes one descriptor a cycle from the two lanes, by
+                                                round robin. Each lane holds two descriptors, and its ready is
+                                                low while both places are full.
 two lanes to different slices                   both accepted in the same cycle
+descriptors on the two lanes in different       each lane keeps its own order, and the order between the lanes
+cycles                                          is free
 a command against traffic of its domain or slot the command is processed whole between two descriptors. Which
                                                 descriptors in flight come before it is free. Software that
                                                 needs a fixed outcome stops the domain's traffic first.
@@ -324,8 +330,11 @@ What each release meets:
   behind its port, and it is why 1.0 was said to fail the bound with both lanes ready.
 * Release 1.1 added pass counts, urgency and bars to the merge. It meets the order rule and conservation, and it
   fails work conservation: a lane barred from the slices it could take takes nothing for two cycles while their
-  records wait, with both lanes ready and three busy stations.
-* Release 1.2 returns the merge to the round robin of 1.0 and meets all four rules.
+  records wait, with both lanes ready and three busy stations. It also misses two descriptors a cycle to
+  different slices: with both hosts ready and the two lanes offering to random pairs of different slices in
+  every cycle, the two descriptors are in some cycles not both accepted.
+* Release 1.2 returns the merge to the round robin of 1.0, meets all four rules and accepts two descriptors a
+  cycle in such patterns, so it repairs both misses of 1.1.
 
 Throughput
 ----------
@@ -347,10 +356,11 @@ Clocks and idle
 ---------------
 
 When no descriptor, record, credit or register access is in flight, the block stops the clocks of its slices and
-spine. It does so within 64 cycles of the last transfer on any port once nothing else is pending. While the spine
-is stopped, ``desc0_ready`` and ``desc1_ready`` are low. A descriptor offered in that state
-wakes the block and is accepted after two cycles. No transfer is lost by this, and the release lanes keep their
-records valid across it.
+spine. Once no record is valid on either release lane and no register access is open, it does so within 64
+cycles of the later of the last transfer on any port, the fall of ``reg_ack`` and the end of a core reset's
+clear, and it drops ``desc0_ready`` and ``desc1_ready`` first. While the spine is stopped, ``desc0_ready`` and
+``desc1_ready`` are low. A descriptor offered in that state wakes the block and is accepted after two cycles. No
+transfer is lost by this, and the release lanes keep their records valid across it.
 
 Resets
 ------
@@ -398,7 +408,8 @@ The port uses a four-phase handshake on ``reg_clk``. The host raises ``reg_req``
 ``reg_wdata`` and holds them until ``reg_ack`` rises. ``reg_rdata`` is valid while ``reg_ack`` is high. The host
 then drops ``reg_req``, and ``reg_ack`` falls after it. A new request may be raised once ``reg_ack`` is low. An
 access takes about ten ``reg_clk`` cycles, more while the core is in its clear. Reads of unmapped addresses return
-zero and writes to them are ignored, and both are acknowledged.
+zero and writes to them are ignored, and both are acknowledged. ``reg_clk`` may stop while no access is open
+(``reg_req`` and ``reg_ack`` low).
 
 Addresses are word addresses. ``reg_addr[11]`` = 0 selects the top registers. ``reg_addr[11]`` = 1 selects slice
 ``reg_addr[10:8]``, and ``reg_addr[7:0]`` is the register within it.
@@ -491,7 +502,8 @@ opcode command           effect                           result
                                                           positions 31 to 0, ``RESULT2`` 63 to 32
 2      ``SLOT_READ``     none                             ``RESULT0`` [0] open, [1] required, [2] end known,
                                                           [13:8] local domain, [31:16] seq. ``RESULT1``
-                                                          bytes received. ``RESULT2`` end. ``RESULT3`` [23:0]
+                                                          bytes received. ``RESULT2`` end (0 until a last
+                                                          packet fixes it). ``RESULT3`` [23:0]
                                                           cookie. Fields other than [0] are those of the last
                                                           message of the slot when it is not open
 3      ``SLOT_FLUSH``    if the slot is open for the      status 0, or status 2 (no match) and nothing

@@ -139,7 +139,9 @@ Release 1.2 corrects the completion merge of release 1.1 by a second functional 
   conservation, work conservation with no exception, and at most 7 passes over a slice that the lane could take,
   derived from the round robin. Under these rules 1.0's plain round robin meets every rule, and 1.1's pass
   counts, urgency and bars break work conservation and the bound (review cases M1 to M5,
-  `doc/design_review.rst`).
+  `doc/design_review.rst`). Release 1.1 also misses two descriptors a cycle: with both hosts ready and the two
+  lanes offering to random pairs of different slices in every cycle, the two descriptors are in some cycles not
+  both accepted. Release 1.2 repairs both.
 - `eco/release_1.2/merge_rules_rtl.patch`, applied after the 1.1 patches, returns the merge to the round robin.
   The ECO on the routed 1.1 top added 442 cells (406 of the patch, 36 of repair), removed 1,000 (the 76
   pass-count registers among them) and moved none. Top setup is +27.4 ps and hold +8.9 ps at sign-off (1.1: +27.3
