@@ -55,14 +55,23 @@ proc um {value} {
 }
 
 # Change
-# A gate is a kind, a name and its inputs in pin order. An input is a tap with its polarity, another gate of
-# the change, or moved:KEY:POLARITY, the register input that the gate takes over, whose old net it then reads
-# and must carry the key's term in that polarity.
+# A gate is a kind, a name, its inputs in pin order and, for a gate that drives pins of the tap list without
+# reading their old net, the keys of those pins. An input is a tap with its polarity, another gate of the
+# change, or moved:KEY:POLARITY, the register input that the gate takes over, whose old net it then reads and
+# must carry the key's term in that polarity.
 # The slice's flag is set by a counted error drop, kept unless cleared, and cleared by the core reset:
 #   error_seen_next = !reset & (error_event | error_seen & !clear)
 #   error_event = !malformed & (tag_mismatch | out_of_window | duplicate | overrun)
 #   clear = serve & write & address == SLICE_STATUS & write_data[3]
-# and it joins bit 3 of the read word at SLICE_STATUS, which reads 0 in 2.1. At the top, ID is read through
+# and it joins bit 3 of the read word at SLICE_STATUS, which reads 0 in 2.1.
+# A descriptor issues on a flop of its own, set while the output queue's count and the valid stages P0 to P2
+# sum to less than 5:
+#   descriptor_next = !reset & clear_done & (count + valid0 + valid1 + valid2 < 5)
+# and a command issues while issue_enable is set or it is no SLOT_FLUSH. The pop pins of issue_enable read the
+# new flop instead, and the take pins read !(issue_enable | !flush). For the sum, with valid stages v:
+#   count 0 or 1 always, 2 unless all three v, 3 unless two v, 4 with no v, 5 and over never
+# which reads count3 low and, for count2 low, count1 low or the count0 choice between the two v terms, or
+# for count2 high, count1 and count0 low and no v. At the top, ID is read through
 # the local branch of rdata's input, where bit 0 of the address case loses the ID term and bit 1 gains it, so
 # the slices' read data, the late arrival at rdata, keeps its path.
 set changes(slice) {
@@ -75,6 +84,22 @@ set changes(slice) {
   {nor2 error_next {reset:true error_kept_n}}
   {flop error_seen_n {error_next}}
   {oa21 read_data3_n {status_address:complement error_seen_n moved:read_data3:complement}}
+  {nor2 valid_both {valid0:complement valid1:complement}}
+  {nand2 valid_either {valid0:complement valid1:complement}}
+  {aoi21 valid_two_n {valid2:true valid_either valid_both}}
+  {nand2 valid_three_n {valid_both valid2:true}}
+  {nor2 valid_none {valid_either valid2:true}}
+  {ao21 room_low {count0:complement valid_three_n valid_two_n}}
+  {oa21 room_below_four {count1:complement room_low count3:complement}}
+  {nor2 count_low_zero {count1:true count0:true}}
+  {and2 room_four_low {count_low_zero valid_none}}
+  {and2 room_four {room_four_low count3:complement}}
+  {aoi21 room_n {count2:complement room_below_four room_four}}
+  {nand2 running_n {reset:complement clear_done:true}}
+  {nor2 descriptor_next {room_n running_n}}
+  {flop descriptor_enable_n {descriptor_next} {pop}}
+  {nor2 command_flush {command_word0:complement command_word1:complement}}
+  {and2 take_enable_n {moved:take:complement command_flush}}
 }
 set changes(top) {
   {and2 id_bit0 {moved:local_word0:true id_address:complement}}
@@ -288,11 +313,23 @@ dict for {kind cells} $free {
 # Gate places
 # Each gate starts at the mean of the pins that it connects to, found again a few times so that gates that
 # see only each other settle between the taps.
+proc driven_pins {key} {
+  if {![dict exists $::moves $key]} {
+    flow_error "no pins moved by $key in $::env(METAL_TAPS)"
+  }
+  moved_pins moved:$key:[lindex [dict get $::moves $key] 0 3]
+}
+
 proc connection_points {name} {
   set points {}
   foreach gate $::change {
-    lassign $gate kind other sources
+    lassign $gate kind other sources drives
     if {$other eq $name} {
+      foreach key $drives {
+        foreach iterm [driven_pins $key] {
+          lappend points [inst_center [$iterm getInst]]
+        }
+      }
       foreach source $sources {
         if {[string match moved:* $source]} {
           set pins [moved_pins $source]
@@ -408,9 +445,20 @@ foreach name $names {
 }
 
 foreach gate $change {
-  lassign $gate kind name sources
+  lassign $gate kind name sources drives
   set inst $taken($name)
   set center [inst_center $inst]
+  foreach key $drives {
+    foreach iterm [driven_pins $key] {
+      set net [$iterm getNet]
+      set moved_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+      set slack_before($moved_pin) "setup [path_slack max $moved_pin] ps, hold [path_slack min $moved_pin] ps"
+      $iterm disconnect
+      $iterm connect $output_net($name)
+      lappend touched_nets $net
+      lappend moved "$moved_pin [$net getName] [$output_net($name) getName]"
+    }
+  }
   foreach source $sources pin [dict get $input_pins $kind] {
     if {[string match moved:* $source]} {
       set pins [moved_pins $source]

@@ -50,6 +50,27 @@ SLICE_READ_WORDS = {
 }
 
 
+# Record room
+OUT_COUNT = bits("u_out_queue.count", 4)
+STAGE_VALID = ["u_decode.p0_valid", "u_decode.p1_valid", "u_record.push_valid"]
+COMMAND_STATE = ["u_config.state[0]", "u_config.state[1]"]
+
+
+def reserved_below(values, names, limit):
+    """Cases in which the output queue's count plus the valid stages is below limit."""
+    result = 0
+    for case in range(1 << len(names)):
+        value = {name: (values[name] >> case) & 1 for name in names}
+        count = sum(value[name] << bit for bit, name in enumerate(OUT_COUNT))
+        if count + sum(value[name] for name in STAGE_VALID) < limit:
+            result |= 1 << case
+    return result
+
+
+def command_request(values):
+    return values["u_config.state[1]"] & ~values["u_config.state[0]"] & values["_ones"]
+
+
 def serve(values):
     return values["u_config.state[0]"] & ~values["u_config.state[1]"] & values["u_clear.clear_done"]
 
@@ -115,6 +136,19 @@ TAPS = {
          "serve && write && address == SLICE_STATUS in u_config"),
         ("read_data3", SLICE_ADDRESS + sorted(SLICE_READ_WORDS.values()), slice_read_data3,
          "read_data[3] of u_config in release 2.0"),
+        ("clear_done", ["u_clear.clear_done"], lambda v: v["u_clear.clear_done"], "u_clear.clear_done"),
+        ("count0", [OUT_COUNT[0]], lambda v: v[OUT_COUNT[0]], OUT_COUNT[0]),
+        ("count1", [OUT_COUNT[1]], lambda v: v[OUT_COUNT[1]], OUT_COUNT[1]),
+        ("count2", [OUT_COUNT[2]], lambda v: v[OUT_COUNT[2]], OUT_COUNT[2]),
+        ("count3", [OUT_COUNT[3]], lambda v: v[OUT_COUNT[3]], OUT_COUNT[3]),
+        ("valid0", [STAGE_VALID[0]], lambda v: v[STAGE_VALID[0]], STAGE_VALID[0]),
+        ("valid1", [STAGE_VALID[1]], lambda v: v[STAGE_VALID[1]], STAGE_VALID[1]),
+        ("valid2", [STAGE_VALID[2]], lambda v: v[STAGE_VALID[2]], STAGE_VALID[2] + " (p2_valid)"),
+        ("command_word0", ["u_config.command_word[0]"], lambda v: v["u_config.command_word[0]"],
+         "u_config.command_word[0]"),
+        ("command_word1", ["u_config.command_word[1]"], lambda v: v["u_config.command_word[1]"],
+         "u_config.command_word[1]"),
+        ("issue_enable", ["issue_enable"], lambda v: v["issue_enable"], "issue_enable"),
     ],
     "top": [
         ("id_address", TOP_ADDRESS, lambda v: word_is(v, TOP_ADDRESS, 0x00), "cfg_addr == 8'h00 in u_reg_core"),
@@ -157,6 +191,15 @@ def checks(level, prefix, flag):
              SLICE_ADDRESS + sorted(SLICE_READ_WORDS.values()) + [flag],
              lambda v: ~(slice_read_data3(v) | (word_is(v, SLICE_ADDRESS, 0x00) & v[flag])),
              "!read_data[3] of u_config in release 2.2"),
+            ("descriptor_next", f"{prefix}descriptor_next",
+             OUT_COUNT + STAGE_VALID + ["u_clear.clear_done", "reset_n_pin"],
+             lambda v: v["reset_n_pin"] & v["u_clear.clear_done"]
+             & reserved_below(v, OUT_COUNT + STAGE_VALID + ["u_clear.clear_done", "reset_n_pin"], 5),
+             "the next descriptor_enable of oct_slice in release 2.2"),
+            ("take_enable_n", f"{prefix}take_enable_n",
+             ["issue_enable", "u_config.command_word[0]", "u_config.command_word[1]"],
+             lambda v: ~v["issue_enable"] & v["u_config.command_word[0]"] & v["u_config.command_word[1]"] & v["_ones"],
+             "!(issue_enable || !command_flush) of u_decode in release 2.2"),
         ]
     return [
         ("id_bit0", f"{prefix}id_bit0", TOP_ADDRESS + TOP_CLEARED + [f"{name}[0]" for name in TOP_COUNTS],
@@ -339,6 +382,42 @@ class Netlist:
         return cone
 
 
+def issue_loads(netlist):
+    """Functional loads of issue_enable, as take or pop pins.
+
+    In 2.2 a descriptor issues on descriptor_enable and a command on issue_enable or when it is no SLOT_FLUSH,
+    which is the 2.1 netlist with issue_enable read as command_request ? (issue_enable || !flush) :
+    descriptor_enable. A load whose output does not depend on issue_enable while a command is requested is a
+    pop pin and reads descriptor_enable. Every other load is a take pin and reads the command's enable, which
+    is right where the load's effect is masked by command_request further on, as the equivalence check of the
+    final netlist shows.
+    """
+    register, net, inverted = netlist.register("issue_enable")
+    polarity = "complement" if inverted else "true"
+    lines = []
+    for cell, pin in sorted(netlist.loads.get(net, [])):
+        if netlist.sequential(cell):
+            if pin != "SI":
+                fail(f"issue_enable drives {cell}/{pin}")
+            continue
+        outputs = [output for output, (driver, _) in netlist.driver.items() if driver == cell]
+        if len(outputs) != 1:
+            fail(f"{cell} has {len(outputs)} outputs")
+        names = ["issue_enable"] + COMMAND_STATE
+        values, ones = vectors(names)
+        sources = {}
+        for name in names:
+            source, source_inverted = netlist.source(name)
+            sources[source] = (~values[name] & ones) if source_inverted else values[name]
+        low = netlist.value(outputs[0], {**sources, net: ones if inverted else 0}, {}, ones)
+        high = netlist.value(outputs[0], {**sources, net: 0 if inverted else ones}, {}, ones)
+        kind = "pop" if (low ^ high) & command_request(values) == 0 else "take"
+        lines.append(f"pin {kind} {cell} {pin} {net} {polarity}")
+    if not any(line.startswith("pin take") for line in lines) or not any(line.startswith("pin pop") for line in lines):
+        fail("issue_enable has no take pin or no pop pin")
+    return lines
+
+
 def moved_pins(netlist, key, tap_lines, register_name):
     """Pins of the register's data cone that read the tap's nets, or the register's data pin."""
     register, _, _ = netlist.register(register_name)
@@ -461,6 +540,10 @@ def main():
     lines.append("# pin KEY INSTANCE PIN NET true|complement: register inputs that the change takes over")
     for key, tap, register in MOVES[level]:
         pins = moved_pins(netlist, key, found[tap] if tap else None, register)
+        print("\n".join(pins))
+        lines.extend(pins)
+    if level == "slice":
+        pins = issue_loads(netlist)
         print("\n".join(pins))
         lines.extend(pins)
     with open(args.out, "w") as out:
