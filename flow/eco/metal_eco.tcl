@@ -65,13 +65,13 @@ proc um {value} {
 #   clear = serve & write & address == SLICE_STATUS & write_data[3]
 # and it joins bit 3 of the read word at SLICE_STATUS, which reads 0 in 2.1.
 # A descriptor issues on a flop of its own, set while the output queue's count and the valid stages P0 to P2
-# sum to less than 5:
-#   descriptor_next = !reset & clear_done & (count + valid0 + valid1 + valid2 < 5)
+# sum to less than 5 in four bits, as the RTL's sum does:
+#   descriptor_next = !reset & clear_done & ((count + valid0 + valid1 + valid2) % 16 < 5)
 # and a command issues while issue_enable is set or it is no SLOT_FLUSH. The pop pins of issue_enable read the
-# new flop instead, and the take pins read !(issue_enable | !flush). For the sum, with valid stages v:
-#   count 0 or 1 always, 2 unless all three v, 3 unless two v, 4 with no v, 5 and over never
-# which reads count3 low and, for count2 low, count1 low or the count0 choice between the two v terms, or
-# for count2 high, count1 and count0 low and no v. At the top, ID is read through
+# new flop instead, and the take pins read !(issue_enable | !flush). With t = 2 * count1 + count0 + the valid
+# stages, the sum is below 5 for count3 and count2 low when t <= 4, for count2 alone when t = 0, and for both
+# high when t >= 4, where the sum wraps. Counts over 8 never occur, but the equivalence check compares every
+# state. At the top, ID is read through
 # the local branch of rdata's input, where bit 0 of the address case loses the ID term and bit 1 gains it, so
 # the slices' read data, the late arrival at rdata, keeps its path.
 set changes(slice) {
@@ -94,7 +94,13 @@ set changes(slice) {
   {nor2 count_low_zero {count1:true count0:true}}
   {and2 room_four_low {count_low_zero valid_none}}
   {and2 room_four {room_four_low count3:complement}}
-  {aoi21 room_n {count2:complement room_below_four room_four}}
+  {ao21 wrap_low {count0:complement valid_two_n valid_none}}
+  {or2 wrap_odd {count0:complement valid_three_n}}
+  {oa21 wrap_n {count1:complement wrap_low wrap_odd}}
+  {nor2 wrap_high {count3:complement wrap_n}}
+  {and2 wrap {wrap_high count2:true}}
+  {or2 room_high {room_four wrap}}
+  {aoi21 room_n {count2:complement room_below_four room_high}}
   {nand2 running_n {reset:complement clear_done:true}}
   {nor2 descriptor_next {room_n running_n}}
   {flop descriptor_enable_n {descriptor_next} {pop}}

@@ -57,12 +57,12 @@ COMMAND_STATE = ["u_config.state[0]", "u_config.state[1]"]
 
 
 def reserved_below(values, names, limit):
-    """Cases in which the output queue's count plus the valid stages is below limit."""
+    """Cases in which the output queue's count plus the valid stages, a four-bit sum, is below limit."""
     result = 0
     for case in range(1 << len(names)):
         value = {name: (values[name] >> case) & 1 for name in names}
         count = sum(value[name] << bit for bit, name in enumerate(OUT_COUNT))
-        if count + sum(value[name] for name in STAGE_VALID) < limit:
+        if (count + sum(value[name] for name in STAGE_VALID)) % 16 < limit:
             result |= 1 << case
     return result
 
