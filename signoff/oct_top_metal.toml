@@ -69,7 +69,7 @@ reason = "four-phase handshake levels, each through a two-flop synchronizer in t
 [[crossing]]
 scheme = "qualified"
 from = ["u_reg_host.held_we", "u_reg_host.held_addr", "u_reg_host.held_wdata"]
-reason = "request fields held stable by the register side from before the request level rises until the acknowledge falls; the core side takes them only behind the synchronized request level"
+reason = "request fields loaded on the reg_clk edge that raises the request level and held until the acknowledge falls; the core side takes them only after its two-flop synchronizer has seen the level, and the maximum delay of one core period on paths from reg_clk to core_clk has them settled by then"
 
 [[crossing]]
 scheme = "qualified"

@@ -37,7 +37,7 @@ puts "port buffers: [llength $port_buffers] [lrange $port_buffers 0 9]"
 # blocks are lifted, and the buffers go in order along each edge, each to the free site of those rows
 # nearest its pin. Every buffer stays fixed with its size, and repair may not buffer the wire from
 # the pin to it, since repair otherwise moves and sizes a ready input's own buffer away from the pin
-# to the queue logic that it drives. That buffer takes the size that repair gave it in 2.0 first.
+# to the queue logic that it drives. That buffer is placed as a BUFx16f, the size of ready_buffer.
 if {$pin_buffer_stage eq "place"} {
   source flow/oct_top/pin_buffers.tcl
   set core [$block getCoreArea]

@@ -9,8 +9,8 @@ source flow/oct_top_1200/settings.tcl
 set pin_buffer_stage place
 set pin_buffer_rows 4
 
-# A ready input's own port buffer stands at its pin too and keeps its size there. BUFx12f is the size
-# that repair gave it in 2.0 for the queue logic that it drives.
+# A ready input's own port buffer stands at its pin too and keeps its size there, a BUFx16f, which drives
+# the queue logic behind it.
 set ready_buffer BUFx16f_ASAP7_75t_L
 
 # Spare clusters
