@@ -61,7 +61,7 @@
       "+test=merge_toggle +seed=7",
       "+test=merge_deep +seed=8",
       "+test=merge_held +seed=9",
-      "+test=error_seen +seed=10"
+      "+test=register_port +seed=10"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_slice0"

@@ -74,12 +74,16 @@ max = 0
 # The 2.2 sources are patched copies under build/metal/src, so the faults patch that copy.
 [[fault]]
 patch = "tests/cases/metal_error_seen_clear_wins.patch"
-fails = "bench:run/test=error_seen,seed=10"
+fails = "bench:run/test=register_port,seed=10"
 
 [[fault]]
 patch = "tests/cases/metal_error_seen_malformed.patch"
-fails = "bench:run/test=error_seen,seed=10"
+fails = "bench:run/test=register_port,seed=10"
 
 [[fault]]
 patch = "tests/cases/metal_error_seen_register_reset.patch"
-fails = "bench:run/test=error_seen,seed=10"
+fails = "bench:run/test=register_port,seed=10"
+
+[[fault]]
+patch = "tests/cases/metal_record_room_waits.patch"
+fails = "bench:run/test=register_port,seed=10"

@@ -118,4 +118,4 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# The bench faults of ERROR_SEEN are planted in the slice's configuration, whose bench is this one.
+# The bench faults of release 2.2 are planted in the slice's configuration, whose bench is this one.
