@@ -199,14 +199,16 @@ check-xprop: $(CHECKS_BUILD)/cells/kit.v
 # Idle power
 # The testbench's workload runs on both levels' netlists in the simulator, and the power of its steady
 # window and its idle tail is read at the typical corner in the functional mode.
-# Release 2.0 names its own constraints and clock period.
+# Release 2.0 names its own constraints and clock period, and 2.2 its patched testbench, whose model reads the
+# new register map revision.
 POWER_SDC      ?= constraints/oct_top/func.sdc
 POWER_PLUSARGS ?= +test=workload +period_ns=0.943
+POWER_BENCH    ?= tb/oct_ref_model.sv tb/oct_top_tb.sv
 
 define power_run
 	@mkdir -p $(CHECKS_BUILD)/power/$(1)
 	@printf '%s\n' $(CHECKS_BUILD)/cells/kit.v $(MACRO_MODELS) $(TOP_NET_$(1)) $(SLICE_NET_$(1)) \
-	  tb/oct_ref_model.sv tb/oct_top_tb.sv checks/power_window.sv > $(CHECKS_BUILD)/power/$(1)/files.f
+	  $(POWER_BENCH) checks/power_window.sv > $(CHECKS_BUILD)/power/$(1)/files.f
 	@$(FLAT_ENV) FLAT_LIBS="$(call check_libraries,TT)" FLAT_MODE=func FLAT_CORNER=TT FLAT_STAGE=$(1) \
 	  FLAT_SDC=$(POWER_SDC) FLAT_TOP_NETLIST=$(TOP_NET_$(1)) FLAT_BLOCK_NETLIST=$(SLICE_NET_$(1)) \
 	  FLAT_TOP_SPEF=$(TOP_SPEF_$(1)) FLAT_BLOCK_SPEF=$(SLICE_SPEF_$(1)) python3 checks/idle_power.py $(2) \

@@ -7,7 +7,7 @@ RELEASE         ?= 1.2
 # The final netlist and DEF of each level, as the release's sign-off configurations and ECO rules name them.
 # The 1.0 top's last layout step is its ECO round in the layout folder; its final folder holds only the GDS.
 # Release 1.2 ships the 1.1 slice unchanged. The 2.0 top, like the 1.0 top, ends with its ECO round in the
-# layout folder.
+# layout folder, and so do the 2.1 top and the metal change of 2.2 on it.
 RELEASE_FILES_1.0 := build/oct_slice/final/oct_slice.v build/oct_slice/final/oct_slice.def \
                      build/oct_top/layout/eco.v build/oct_top/layout/eco.def
 RELEASE_FILES_1.1 := build/eco/oct_slice/final/oct_slice.v build/eco/oct_slice/final/oct_slice.def \
@@ -18,6 +18,8 @@ RELEASE_FILES_2.0 := build/oct_slice_1200/final/oct_slice.v build/oct_slice_1200
                      build/oct_top_1200/layout/eco.v build/oct_top_1200/layout/eco.def
 RELEASE_FILES_2.1 := build/oct_slice_spares/final/oct_slice.v build/oct_slice_spares/final/oct_slice.def \
                      build/oct_top_spares/layout/eco.v build/oct_top_spares/layout/eco.def
+RELEASE_FILES_2.2 := build/oct_slice_metal/final/oct_slice.v build/oct_slice_metal/final/oct_slice.def \
+                     build/oct_top_metal/layout/eco.v build/oct_top_metal/layout/eco.def
 
 release_digests = python3 checks/release_digests.py check --release $(1) --record $(RELEASE_DIGESTS)/$(1).sha256
 
@@ -28,7 +30,7 @@ check-release-digests:
 	$(call release_digests,$(RELEASE)) $(RELEASE_FILES_$(RELEASE))
 
 # A build of 1.2 holds the layouts of 1.0, 1.1 and 1.2. A 2.0 sign-off builds 1.2 beside 2.0, so its build holds
-# every release: DIGEST_RELEASES="1.0 1.1 1.2 2.0".
+# every release: DIGEST_RELEASES="1.0 1.1 1.2 2.0". Sign-off of 2.1 and 2.2 builds 2.0 as well.
 DIGEST_RELEASES ?= 1.0 1.1 1.2
 
 check-release-digests-all:
@@ -292,3 +294,56 @@ check-floorplan-spares-fault:
 	  for fault in macro_orientation pin_sides scan_chains routing_layers keep_outs; do \
 	    grep -q "^FAIL $$fault" $(SLICE_SPARES_LOG_DIR)/check_fault.log || { echo "fault $$fault not found"; exit 1; }; \
 	  done; echo "the floorplan check rejected the bad case"
+
+# Release 2.2
+# The metal change on the routed 2.1 layouts. The final layouts, netlists, parasitics and views are the
+# change's, and the synthesized netlists and the workload's testbench those of the patched sources, since the
+# register map revision reads 0x02 from 2.2 on. The change keeps every chain and places no cell, so the chain
+# reports and placed databases are those of 2.1. The views go to a folder of their own, and the top abstract
+# is compared with 1.2's, since 2.2 keeps the 2.1 pins and outline.
+HANDOFF_METAL    := build/handoff_metal
+VIEWS_WORK_METAL := build/views_metal
+METAL_TOP_LEFS    = $(filter-out $(SLICE_LEF),$(TOP_LEFS)) $(METAL_SLICE_VIEWS)/oct_slice.lef
+
+CHECK_VARS_METAL = SLICE_FINAL_DEF=$(METAL_SLICE_FINAL)/oct_slice.def \
+  SLICE_FINAL_NET=$(METAL_SLICE_FINAL)/oct_slice.v SLICE_FINAL_SPEF=$(METAL_SLICE_FINAL)/oct_slice.spef \
+  SLICE_VIEW_LEF=$(METAL_SLICE_VIEWS)/oct_slice.lef SLICE_VIEW_SS=$(METAL_SLICE_VIEWS)/oct_slice_ss.lib \
+  SLICE_CHAINS=$(SLICE_SPARES_LAYOUT_DIR)/scan_chains.txt SLICE_PLACED_DB=$(SLICE_SPARES_LAYOUT_DIR)/place.odb \
+  SLICE_PLACED_NET=$(SLICE_SPARES_LAYOUT_DIR)/place.v SLICE_SYNTH_NET=$(METAL_SLICE_SYNTH)/oct_slice.v \
+  TOP_PLACED_DB=$(TOP_SPARES_LAYOUT_DIR)/place.odb TOP_SYNTH_NET=$(METAL_TOP_SYNTH)/oct_top.v \
+  TOP_CHAINS=$(TOP_SPARES_LAYOUT_DIR)/scan_chains.txt TOP_FINAL_DEF=$(METAL_TOP_LAYOUT)/eco.def \
+  TOP_FINAL_NET=$(METAL_TOP_LAYOUT)/eco.v TOP_FINAL_SPEF=$(METAL_TOP_LAYOUT)/eco.spef \
+  FLAT_FUNC_SDC=constraints/oct_top_1200/func.sdc FLAT_SHIFT_SDC=constraints/oct_top_1200/shift.sdc \
+  CLOCK_LIMIT_SDCS="$(SDCS_1200)" POWER_SDC=constraints/oct_top_1200/func.sdc \
+  POWER_PLUSARGS="+test=workload +period_ns=0.833" \
+  POWER_BENCH="$(METAL_SOURCES)/tb/oct_ref_model.sv $(METAL_SOURCES)/tb/oct_top_tb.sv" \
+  TIMING_VIEWS_TOP=$(HANDOFF_METAL)/oct_top TIMING_VIEWS_SLICE=$(HANDOFF_METAL)/oct_slice \
+  TIMING_VIEWS_SDC=checks/timing_models_1200.sdc SCAN_BALANCE="$(TOP1200_SCAN_BALANCE)"
+
+VIEW_VARS_METAL = HANDOFF=$(HANDOFF_METAL) VIEWS_WORK=$(VIEWS_WORK_METAL) \
+  VIEW_DB_oct_slice=$(METAL_SLICE_FINAL)/oct_slice.odb VIEW_DEF_oct_slice=$(METAL_SLICE_FINAL)/oct_slice.def \
+  VIEW_SPEF_oct_slice=$(METAL_SLICE_FINAL)/oct_slice.spef VIEW_DB_oct_top=$(METAL_TOP_LAYOUT)/eco.odb \
+  VIEW_DEF_oct_top=$(METAL_TOP_LAYOUT)/eco.def VIEW_SPEF_oct_top=$(METAL_TOP_LAYOUT)/eco.spef \
+  VIEW_CONSTRAINTS_oct_slice=constraints/oct_slice_1200 VIEW_CONSTRAINTS_oct_top=constraints/oct_top_1200
+
+.PHONY: views-metal check-timing-models-metal check-top-abstract-metal check-tap-arrival-metal
+
+views-metal:
+	$(MAKE) --no-print-directory views $(VIEW_VARS_METAL)
+
+check-timing-models-metal:
+	$(MAKE) --no-print-directory check-timing-models $(CHECK_VARS_METAL)
+
+check-top-abstract-metal:
+	$(MAKE) --no-print-directory check-top-abstract TOP_ABSTRACT=$(HANDOFF_METAL)/oct_top/oct_top.lef
+
+# Tap arrivals of the 2.2 top's tree, timed with the 2.2 slice views
+check-tap-arrival-metal:
+	@mkdir -p $(METAL_TOP_REPORT) $(METAL_TOP_LOGS)
+	@for file in $(METAL_TOP_LAYOUT)/eco.def $(METAL_TOP_LAYOUT)/eco.spef $(METAL_TOP_SLICE_LIBS); do \
+	  test -f $$file || { echo "not run: $$file is missing"; exit 1; }; done
+	CHECK_LEFS="$(METAL_TOP_LEFS)" CHECK_LIBS_SS="$(call top_libs,SS) $(word 1,$(METAL_TOP_SLICE_LIBS))" \
+	  CHECK_LIBS_FF="$(call top_libs,FF) $(word 3,$(METAL_TOP_SLICE_LIBS))" CHECK_SDC=$(TOP1200_SDC) CHECK_LIMIT_PS=10 \
+	  CHECK_DEF=$(METAL_TOP_LAYOUT)/eco.def CHECK_SPEF=$(METAL_TOP_LAYOUT)/eco.spef \
+	  CHECK_REPORT=$(METAL_TOP_REPORT)/tap_arrival.rpt openroad -no_splash -no_init -threads 4 -exit checks/tap_arrival.tcl \
+	  > $(METAL_TOP_LOGS)/tap_check.log 2>&1; status=$$?; grep -E '^(PASS|FAIL)' $(METAL_TOP_LOGS)/tap_check.log; exit $$status

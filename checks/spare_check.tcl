@@ -46,6 +46,22 @@ while {[gets $channel line] >= 0} {
 }
 close $channel
 
+# Spares that a metal change took
+# CHECK_TAKEN names the change's report, whose lines "taken INSTANCE CLUSTER MASTER ..." list the spares
+# wired into the logic. Those cells leave the tie and open-output rules and are held to their own.
+set taken {}
+set taken_source ""
+if {[info exists ::env(CHECK_TAKEN)] && $::env(CHECK_TAKEN) ne ""} {
+  set taken_source $::env(CHECK_TAKEN)
+  set channel [open $taken_source]
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^taken\s+(\S+)\s+(c\d\d)\s+(\S+)} $line -> name cluster master]} {
+      dict set taken $name [list $cluster $master]
+    }
+  }
+  close $channel
+}
+
 set passed 0
 set failed 0
 proc result {name faults figure} {
@@ -238,7 +254,7 @@ result spare_reach $faults "[llength $logic] logic cells, largest distance [um $
 
 # Ties and open outputs
 # Each cluster's tie cell drives spare_c<NN>_low, which reaches every gate input and flop data input
-# of its own cluster and nothing else.
+# of its own cluster that no change took, and nothing else.
 set faults {}
 set inputs 0
 dict for {index members} $clusters {
@@ -253,7 +269,7 @@ dict for {index members} $clusters {
     }
   }
   dict for {role inst} $members {
-    if {[string match flop* $role] || $role eq "tie"} {
+    if {[string match flop* $role] || $role eq "tie" || [dict exists $taken [$inst getName]]} {
       continue
     }
     foreach iterm [$inst getITerms] {
@@ -275,7 +291,8 @@ dict for {index members} $clusters {
 if {$inputs == 0} {
   lappend faults "no spare gate"
 }
-result spare_ties $faults "$inputs gate inputs on their cluster's tie, gate outputs open"
+set gate_figure [expr {$taken_source eq "" ? "gate outputs open" : "outputs of the gates not taken open"}]
+result spare_ties $faults "$inputs gate inputs on their cluster's tie, $gate_figure"
 
 # Spare flops
 # Clock, scan enable, data and chain of each flop. The chain report gives each flop's place in its
@@ -284,6 +301,7 @@ set scan_enable scan_en
 set clock_faults {}
 set scan_faults {}
 set flops 0
+set flops_taken 0
 dict for {index members} $clusters {
   dict for {role inst} $members {
     if {![string match flop* $role]} {
@@ -300,7 +318,9 @@ dict for {index members} $clusters {
       lappend scan_faults "$name SE comes from $enable"
     }
     set data [[$inst findITerm D] getNet]
-    if {$data eq "NULL" || [$data getName] ne "spare_c${index}_low"} {
+    if {[dict exists $taken $name]} {
+      incr flops_taken
+    } elseif {$data eq "NULL" || [$data getName] ne "spare_c${index}_low"} {
       lappend scan_faults "$name D is [expr {$data eq "NULL" ? "open" : "on [$data getName]"}]"
     }
     if {![dict exists $chains $name]} {
@@ -328,7 +348,54 @@ if {$flops == 0} {
   lappend scan_faults "no spare flop"
 }
 result spare_clock $clock_faults "$flops spare flops, clock from $::env(CHECK_CLOCK_SOURCE)"
-result spare_scan $scan_faults "$flops spare flops on their chains, data on their cluster's tie, scan enable from $scan_enable"
+set data_figure [expr {$taken_source eq "" ? "data" : "data of the [expr {$flops - $flops_taken}] not taken"}]
+result spare_scan $scan_faults "$flops spare flops on their chains, $data_figure on their cluster's tie, scan enable from $scan_enable"
+
+# Taken spares
+# Each cell on the list must be a spare of its cluster with the listed master, every input driven and
+# its output loaded. A flop's data input must have left the tie, since its output always drives the chain.
+if {$taken_source ne ""} {
+  set faults {}
+  set taken_clusters {}
+  dict for {name entry} $taken {
+    lassign $entry cluster master
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      lappend faults "$name is not in the layout"
+      continue
+    }
+    if {![regexp {^spare_c(\d\d)_(\w+)$} $name -> index role] || "c$index" ne $cluster} {
+      lappend faults "$name is not a spare of $cluster"
+      continue
+    }
+    dict set taken_clusters $cluster 1
+    if {[[$inst getMaster] getName] ne $master} {
+      lappend faults "$name is [[$inst getMaster] getName], not $master"
+    }
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] ni {SIGNAL CLOCK}} {
+        continue
+      }
+      set net [$iterm getNet]
+      set pin [[$iterm getMTerm] getName]
+      if {[$iterm isInputSignal]} {
+        if {$net eq "NULL"} {
+          lappend faults "$name $pin is open"
+        } elseif {[lindex [source_of $iterm] 0] in {undriven open}} {
+          lappend faults "$name $pin is on [$net getName], which nothing drives"
+        } elseif {$pin eq "D" && [$net getName] eq "spare_c${index}_low"} {
+          lappend faults "$name D is still on its cluster's tie"
+        }
+      } elseif {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+        lappend faults "$name $pin drives nothing"
+      }
+    }
+  }
+  if {[dict size $taken] == 0} {
+    lappend faults "no taken line in $taken_source"
+  }
+  result spare_taken $faults "[dict size $taken] cells as listed, from clusters [lsort [dict keys $taken_clusters]], inputs driven, outputs loaded"
+}
 
 # Pin buffers
 # Every input but the clocks and resets meets one buffer alone, within the limit of its pin in a straight

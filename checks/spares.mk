@@ -1,6 +1,8 @@
-# Spare clusters and pin buffers of release 2.1
+# Spare clusters and pin buffers of releases 2.1 and 2.2
 # Each level is judged on its latest DEF (the routed one once it exists), with its chain report and the
-# spare mix of its setup. The check reads the files and builds nothing.
+# spare mix of its setup. The check reads the files and builds nothing. A metal change's list of the
+# spares that it took (SPARES_SLICE_TAKEN, SPARES_TOP_TAKEN) exempts those from the tie rules and holds
+# them to the rules of used cells.
 SPARES_SLICE_BUILD  ?= build/oct_slice_spares
 SPARES_TOP_BUILD    ?= build/oct_top_spares
 SPARES_SLICE_DEF    ?= $(firstword $(wildcard $(SPARES_SLICE_BUILD)/final/oct_slice.def) \
@@ -11,16 +13,19 @@ SPARES_TOP_CHAINS   ?= $(SPARES_TOP_BUILD)/layout/scan_chains.txt
 SPARES_SLICE_SETUP  ?= flow/oct_slice_spares/setup.tcl
 SPARES_TOP_SETUP    ?= flow/oct_top_spares/settings.tcl
 SPARES_SLICE_LEF    ?= $(SPARES_SLICE_BUILD)/views/oct_slice.lef
+SPARES_SLICE_TAKEN  ?=
+SPARES_TOP_TAKEN    ?=
 SPARES_FAULTS       := $(FAULTS)/spares
 
 # The slice's clusters must fill the register files' pin channels and its spare flops hang on its own
 # tree. The top's spare flops hang on the spine gate, and every input but the clocks and resets meets
 # its pin buffer.
 SPARES_SLICE_VARS = CHECK_LEFS="$(CHECK_LEFS)" CHECK_CHAINS=$(SPARES_SLICE_CHAINS) CHECK_SETUP=$(SPARES_SLICE_SETUP) \
-                    CHECK_CHANNEL_MACROS='fakeregfile_*' CHECK_CLOCK_SOURCE="port core_clk"
+                    CHECK_CHANNEL_MACROS='fakeregfile_*' CHECK_CLOCK_SOURCE="port core_clk" \
+                    CHECK_TAKEN=$(SPARES_SLICE_TAKEN)
 SPARES_TOP_VARS   = CHECK_LEFS="$(CHECK_LEFS) $(SPARES_SLICE_LEF)" CHECK_CHAINS=$(SPARES_TOP_CHAINS) \
                     CHECK_SETUP=$(SPARES_TOP_SETUP) CHECK_CLOCK_SOURCE="u_spine_gate.u_gate GCLK" CHECK_PIN_BUFFERS=1 \
-                    CHECK_CLOCK_PORTS="core_clk reg_clk"
+                    CHECK_CLOCK_PORTS="core_clk reg_clk" CHECK_TAKEN=$(SPARES_TOP_TAKEN)
 
 # Arguments: variables of the level, DEF
 spare_check = $(1) CHECK_DEF=$(2) openroad -no_splash -no_init -threads 4 -exit checks/spare_check.tcl
@@ -89,7 +94,47 @@ define spare_faults_TOP
 	$(call spare_reject,pin_buffer,TOP,^FAIL pin_buffers .* stands [0-9.]+ um from desc0_valid,pin_buffers)
 endef
 
+# Bad lists of taken spares
+# With a change's list, the good layout is checked again against a copy of the list made by
+# tests/cases/spare_taken_list.py: a taken cell left out must fail the tie or scan rule, and a whole
+# cluster's cell added must fail the taken rule. Arguments: case, level, script case, expected line, item.
+define spare_list_reject
+	@python3 tests/cases/spare_taken_list.py $(SPARES_$(2)_TAKEN) $(SPARES_FAULTS)/$(1)_taken.rpt $(3) \
+	  > $(SPARES_FAULTS)/$(1)_cell.txt || { echo "the bad list $(1) was not made"; exit 1; }
+	$(call expect_fail,spares_$(1),$(call spare_check,$(SPARES_$(2)_VARS) CHECK_TAKEN=$(SPARES_FAULTS)/$(1)_taken.rpt,$(SPARES_$(2)_DEF)),$(4))
+	@cell=$$(cat $(SPARES_FAULTS)/$(1)_cell.txt); grep -q "^FAIL $(5) .*$$cell " $(FAULTS)/spares_$(1).log && \
+	  grep -q "^PASS $(5) " $(SPARES_FAULTS)/$(2)_good.log \
+	  || { echo "NOT REJECTED $(1): $(5) does not pass on the good list and fail on $$cell"; exit 1; }
+endef
+
+define spare_list_faults_SLICE
+	$(call spare_list_reject,slice_unlisted,SLICE,leave-out-flop,^FAIL spare_scan .* D is on ,spare_scan)
+	$(call spare_list_reject,slice_unused,SLICE,add-unused,^FAIL spare_taken .* drives nothing,spare_taken)
+endef
+
+define spare_list_faults_TOP
+	$(call spare_list_reject,top_unlisted,TOP,leave-out-gate,^FAIL spare_ties .* is on ,spare_ties)
+endef
+
 check-spares-fault:
 	$(if $(filter SLICE,$(SPARES_FAULT_LEVELS)),$(spare_faults_SLICE))
+	$(if $(and $(filter SLICE,$(SPARES_FAULT_LEVELS)),$(SPARES_SLICE_TAKEN)),$(spare_list_faults_SLICE))
 	$(if $(filter TOP,$(SPARES_FAULT_LEVELS)),$(spare_faults_TOP))
+	$(if $(and $(filter TOP,$(SPARES_FAULT_LEVELS)),$(SPARES_TOP_TAKEN)),$(spare_list_faults_TOP))
 	@echo "the spare check rejected every bad layout of $(SPARES_FAULT_LEVELS)"
+
+# Release 2.2
+# The metal change's final layouts, with the 2.1 chain reports and setups, since the change keeps every
+# chain and cluster, and the change's lists of the spares that it took.
+SPARES_VARS_METAL = SPARES_SLICE_DEF=$(METAL_SLICE_FINAL)/oct_slice.def SPARES_TOP_DEF=$(METAL_TOP_LAYOUT)/eco.def \
+  SPARES_SLICE_CHAINS=$(SLICE_SPARES_LAYOUT_DIR)/scan_chains.txt \
+  SPARES_TOP_CHAINS=$(TOP_SPARES_LAYOUT_DIR)/scan_chains.txt SPARES_SLICE_LEF=$(METAL_SLICE_VIEWS)/oct_slice.lef \
+  SPARES_SLICE_TAKEN=$(METAL_SLICE_REPORT)/spares_taken.rpt SPARES_TOP_TAKEN=$(METAL_TOP_REPORT)/spares_taken.rpt
+
+.PHONY: check-spares-metal check-spares-metal-fault
+check-spares-metal:
+	$(MAKE) --no-print-directory check-spares-slice $(SPARES_VARS_METAL) && \
+	  $(MAKE) --no-print-directory check-spares-top $(SPARES_VARS_METAL)
+
+check-spares-metal-fault:
+	$(MAKE) --no-print-directory check-spares-fault $(SPARES_VARS_METAL)

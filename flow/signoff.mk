@@ -1,10 +1,11 @@
 # Sign-off of both levels from the RTL
-# Release 2.1 lays out the 2.0 netlists afresh with spare clusters, and builds releases 1.2 and 2.0 beside it
-# for the abstract comparison and the digests. Release 2.0 builds the 1.2 GHz speed grade from the 1.2 sources, and then release 1.2 as the reference that
-# its top abstract must match. Release 1.2 builds 1.0, applies the 1.1 ECOs to its layouts and the 1.2 ECO to
-# the 1.1 top, and signs off the 1.2 configurations. RELEASE=1.1 and RELEASE=1.0 sign off the earlier releases
-# as they were handed off.
-RELEASE         ?= 2.1
+# Release 2.2 builds 2.1 and makes its metal change on the routed 2.1 layouts of both levels. Release 2.1 lays
+# out the 2.0 netlists afresh with spare clusters. Both build releases 1.2 and 2.0 beside them for the abstract
+# comparison and the digests. Release 2.0 builds the 1.2 GHz speed grade from the 1.2 sources, and then release
+# 1.2 as the reference that its top abstract must match. Release 1.2 builds 1.0, applies the 1.1 ECOs to its
+# layouts and the 1.2 ECO to the 1.1 top, and signs off the 1.2 configurations. RELEASE=1.1 and RELEASE=1.0
+# sign off the earlier releases as they were handed off.
+RELEASE         ?= 2.2
 SIGNOFF_DIR     := build/signoff
 SIGNOFF_LOGS    := $(SIGNOFF_DIR)/logs
 SIGNOFF_JOBS    := 8
@@ -21,11 +22,14 @@ HANDOFF_REPORTS  = $(HANDOFF_1200)/reports
 else ifeq ($(RELEASE),2.1)
 SIGNOFF_NAMES   := oct_slice_spares oct_top_spares
 HANDOFF_REPORTS  = $(HANDOFF_SPARES)/reports
+else ifeq ($(RELEASE),2.2)
+SIGNOFF_NAMES   := oct_slice_metal oct_top_metal
+HANDOFF_REPORTS  = $(HANDOFF_METAL)/reports
 else
-$(error RELEASE is 2.1, 2.0, 1.2, 1.1 or 1.0, not $(RELEASE))
+$(error RELEASE is 2.2, 2.1, 2.0, 1.2, 1.1 or 1.0, not $(RELEASE))
 endif
 ECO_RELEASE     := $(filter 1.1 1.2,$(RELEASE))
-VIEWS_RELEASE   := $(filter 1.1 1.2 2.0 2.1,$(RELEASE))
+VIEWS_RELEASE   := $(filter 1.1 1.2 2.0 2.1 2.2,$(RELEASE))
 
 # A release run leaves nothing open, so a configuration with rows in signoff/pending is run without the
 # release bars, and its best verdict is SIGNOFF OPEN, which the summary fails.
@@ -66,7 +70,7 @@ signoff:
 	@mkdir -p $(SIGNOFF_LOGS) $(HANDOFF_REPORTS)
 	@touch $(SIGNOFF_LOGS)/signoff.start
 	@if $(SIGNOFF_MAKE) signoff-build; then \
-	  $(if $(filter 2.0 2.1,$(RELEASE)),$(SIGNOFF_MAKE) signoff-reference;) \
+	  $(if $(filter 2.0 2.1 2.2,$(RELEASE)),$(SIGNOFF_MAKE) signoff-reference;) \
 	  $(SIGNOFF_MAKE) signoff-runs; $(SIGNOFF_MAKE) signoff-checks; $(SIGNOFF_MAKE) signoff-reports; \
 	else echo "the build failed, so neither sign-off nor the checks ran"; fi; true
 	@$(SIGNOFF_MAKE) signoff-summary
@@ -74,7 +78,9 @@ signoff:
 
 # Build
 # Each level from its RTL to GDS, the slice's views from its routed layout, and the top with its ECO round.
-ifeq ($(RELEASE),2.1)
+# Release 2.2 then synthesizes its patched sources, which the change's proofs are taken against, and makes
+# the change on the 2.1 slice and top, each with its final figures, GDS and net proof.
+ifneq ($(filter 2.1 2.2,$(RELEASE)),)
 signoff-build:
 	$(call signoff_step,synth_oct_slice_1200,$(SIGNOFF_MAKE) eco2-sources synth-oct_slice_1200,,stop)
 	$(call signoff_step,synth_oct_top_1200,$(SIGNOFF_MAKE) synth-oct_top_1200,,stop)
@@ -82,6 +88,14 @@ signoff-build:
 	$(call signoff_step,slice_spares_views,$(SIGNOFF_MAKE) slice-spares-views,,stop)
 	$(call signoff_step,top_spares_flow,$(SIGNOFF_MAKE) top-spares-final,,stop)
 	$(call signoff_step,top_spares_gds,$(SIGNOFF_MAKE) top-spares-gds,,stop)
+ifeq ($(RELEASE),2.2)
+	$(call signoff_step,metal_synth,$(SIGNOFF_MAKE) metal-sources metal-slice-synth metal-top-synth,,stop)
+	$(call signoff_step,metal_slice,$(SIGNOFF_MAKE) metal-slice-final metal-slice-gds,,stop)
+	$(call signoff_step,metal_slice_views,$(SIGNOFF_MAKE) metal-slice-views,,stop)
+	$(call signoff_step,metal_slice_verify,$(SIGNOFF_MAKE) metal-slice-verify,,stop)
+	$(call signoff_step,metal_top,$(SIGNOFF_MAKE) metal-top-final metal-top-gds,,stop)
+	$(call signoff_step,metal_top_verify,$(SIGNOFF_MAKE) metal-top-verify,,stop)
+endif
 else ifeq ($(RELEASE),2.0)
 signoff-build:
 	$(call signoff_step,synth_oct_slice_1200,$(SIGNOFF_MAKE) eco2-sources synth-oct_slice_1200,,stop)
@@ -117,10 +131,11 @@ endif
 # The 2.0 top abstract is compared with the one that 1.2 hands off, so a 2.0 run builds release 1.2 with its
 # own steps and writes its top abstract to build/handoff. The 1.2 build adds a few minutes to a run, and the
 # comparison then reads the abstract that 1.2 ships, whose digest is recorded, with no copy of it kept in the
-# tree. The same build holds the layouts of 1.0, 1.1 and 1.2, whose digests the checks compare.
+# tree. The same build holds the layouts of 1.0, 1.1 and 1.2, whose digests the checks compare. Releases 2.1
+# and 2.2 build 2.0 as well.
 signoff-reference:
 	@$(SIGNOFF_MAKE) signoff-build RELEASE=1.2 || echo "the 1.2 build failed"
-ifeq ($(RELEASE),2.1)
+ifneq ($(filter 2.1 2.2,$(RELEASE)),)
 	@$(SIGNOFF_MAKE) signoff-build RELEASE=2.0 || echo "the 2.0 build failed"
 endif
 	$(call signoff_step,top_abstract_1_2,$(SIGNOFF_MAKE) top-abstract-reference RELEASE=1.2)
@@ -141,11 +156,12 @@ $(TOP_BUMPS): $(TOP_LAYOUT_DIR)/pdn.odb FORCE
 
 # Sign-off runs
 # One level after the other, never side by side, since a whole run of the top takes most of the machine's
-# memory. The top's run waits for its bump file, which must match the layout.
+# memory. The top's run waits for its bump file, which must match the layout. The 2.2 top keeps the 2.1 grid
+# and reads the 2.1 bump file.
 SLICE_NAME := $(word 1,$(SIGNOFF_NAMES))
 TOP_NAME   := $(word 2,$(SIGNOFF_NAMES))
 
-BUMPS_TARGET = $(if $(filter 2.0,$(RELEASE)),top1200-bumps,$(if $(filter 2.1,$(RELEASE)),top-spares-bumps,$(TOP_BUMPS)))
+BUMPS_TARGET = $(if $(filter 2.0,$(RELEASE)),top1200-bumps,$(if $(filter 2.1 2.2,$(RELEASE)),top-spares-bumps,$(TOP_BUMPS)))
 
 signoff-runs:
 	$(call signoff_step,signoff_$(SLICE_NAME),signoff run signoff/$(SLICE_NAME).toml $(call signoff_flags,$(SLICE_NAME)) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/$(SLICE_NAME),$(HANDOFF_REPORTS)/signoff_$(SLICE_NAME).txt)
@@ -158,7 +174,9 @@ signoff-runs:
 # There and in 2.0 the hand-off views are written first, since the timing models are compared with flat
 # timing. In 1.2 and 2.0, whose sources are those of 1.2, the merge's proof runs as well. Each release
 # compares the digests of its shipped netlists and DEFs with its record, and 2.0, whose build holds every
-# 1.x layout as well, those of all four releases. 2.0 also compares its top abstract with 1.2's.
+# 1.x layout as well, those of all four releases. 2.0 also compares its top abstract with 1.2's. 2.1 and 2.2
+# add the spare check, 2.2 with the lists of the spares that its change took, and compare the digests of
+# every release before them.
 SIGNOFF_CHECK_STEPS := check_flat_timing check_clock_tree check_tap_arrival check_utilization check_slvt \
                        check_hold_buffers check_idle_power check_scan_shift check_xprop
 DIGESTS_TARGET      := check-release-digests RELEASE=$(RELEASE)
@@ -173,6 +191,17 @@ TIMING_MODELS_TARGET := check-timing-models-spares
 DIGESTS_TARGET      := check-release-digests-all DIGEST_RELEASES="1.0 1.1 1.2 2.0 2.1"
 SIGNOFF_CHECK_STEPS := handoff_views $(SIGNOFF_CHECK_STEPS) check_timing_models check_merge_proof \
                        check_spares check_spares_fault check_release_digests check_top_abstract
+else ifeq ($(RELEASE),2.2)
+CHECK_VARS           = $(CHECK_VARS_METAL)
+CHECK_FINAL_SLICE    = $(METAL_SLICE_FINAL)/oct_slice.v
+CHECK_FINAL_TOP      = $(METAL_TOP_LAYOUT)/eco.v
+TAP_CHECK_TARGET    := check-tap-arrival-metal
+TAP_REPORT           = $(METAL_TOP_REPORT)/tap_arrival.rpt
+VIEWS_TARGET        := views-metal
+TIMING_MODELS_TARGET := check-timing-models-metal
+DIGESTS_TARGET      := check-release-digests-all DIGEST_RELEASES="1.0 1.1 1.2 2.0 2.1"
+SIGNOFF_CHECK_STEPS := handoff_views $(SIGNOFF_CHECK_STEPS) check_timing_models check_merge_proof \
+                       check_spares check_spares_fault check_masks check_release_digests check_top_abstract
 else ifeq ($(RELEASE),2.0)
 CHECK_VARS           = $(CHECK_VARS_1200)
 CHECK_FINAL_SLICE    = $(SLICE1200_FINAL_DIR)/oct_slice.v
@@ -228,7 +257,7 @@ endif
 ifneq ($(VIEWS_RELEASE),)
 	$(call signoff_step,check_timing_models,$(SIGNOFF_MAKE) $(TIMING_MODELS_TARGET))
 endif
-ifneq ($(filter 1.2 2.0 2.1,$(RELEASE)),)
+ifneq ($(filter 1.2 2.0 2.1 2.2,$(RELEASE)),)
 	$(call signoff_step,check_merge_proof,$(SIGNOFF_MAKE) merge-proof && $(SIGNOFF_MAKE) -j2 merge-bound-proof && $(SIGNOFF_MAKE) merge-proof-fault)
 endif
 ifeq ($(RELEASE),1.2)
@@ -238,12 +267,20 @@ ifeq ($(RELEASE),2.1)
 	$(call signoff_step,check_spares,$(SIGNOFF_MAKE) check-spares-slice && $(SIGNOFF_MAKE) check-spares-top)
 	$(call signoff_step,check_spares_fault,$(SIGNOFF_MAKE) check-spares-fault)
 endif
+ifeq ($(RELEASE),2.2)
+	$(call signoff_step,check_spares,$(SIGNOFF_MAKE) check-spares-metal)
+	$(call signoff_step,check_spares_fault,$(SIGNOFF_MAKE) check-spares-metal-fault)
+	$(call signoff_step,check_masks,$(SIGNOFF_MAKE) metal-mask-check && $(SIGNOFF_MAKE) metal-mask-check-fault)
+endif
 	$(call signoff_step,check_release_digests,$(SIGNOFF_MAKE) $(DIGESTS_TARGET))
 ifeq ($(RELEASE),2.0)
 	$(call signoff_step,check_top_abstract,$(SIGNOFF_MAKE) check-top-abstract-1200)
 endif
 ifeq ($(RELEASE),2.1)
 	$(call signoff_step,check_top_abstract,$(SIGNOFF_MAKE) check-top-abstract-spares)
+endif
+ifeq ($(RELEASE),2.2)
+	$(call signoff_step,check_top_abstract,$(SIGNOFF_MAKE) check-top-abstract-metal)
 endif
 	$(call signoff_part_result,$(SIGNOFF_CHECK_STEPS))
 

@@ -9,8 +9,9 @@ import time
 # Steps of make signoff, in the order it runs them. Releases 1.1 and 1.2 build 1.0, apply their ECOs, sign off
 # the ECOs' configurations, and write the hand-off views before the checks, since one check reads them.
 # Release 2.0 builds its own levels, then release 1.2 and its top abstract, which the 2.0 one is compared
-# with, and 2.1 builds 2.0 as well. Each 1.x release compares the digests of the files that it ships with its
-# record, and 2.0 and 2.1 those of every release that their build holds.
+# with, and 2.1 builds 2.0 as well. Release 2.2 builds 2.1 and makes its metal change on both levels, with the
+# references of 2.1. Each 1.x release compares the digests of the files that it ships with its record, and 2.0,
+# 2.1 and 2.2 those of every earlier release that their build holds.
 BUILD_STEPS = ["synth_oct_slice", "synth_oct_top", "slice_flow", "slice_views", "top_flow", "top_gds"]
 ECO_BUILD_STEPS = ["eco_synth", "eco_slice", "eco_slice_views", "eco_lef_check", "eco_top", "eco_frozen_tables"]
 CHECK_STEPS = ["check_flat_timing", "check_clock_tree", "check_tap_arrival", "check_utilization", "check_slvt",
@@ -20,6 +21,8 @@ BUILD_1200_STEPS = ["synth_oct_slice_1200", "synth_oct_top_1200", "slice_1200_fl
                     "top_1200_flow", "top_1200_gds"]
 BUILD_SPARES_STEPS = ["synth_oct_slice_1200", "synth_oct_top_1200", "slice_spares_flow", "slice_spares_views",
                       "top_spares_flow", "top_spares_gds"]
+METAL_BUILD_STEPS = ["metal_synth", "metal_slice", "metal_slice_views", "metal_slice_verify", "metal_top",
+                     "metal_top_verify"]
 REPORT_STEPS = ["handoff_reports"]
 RELEASES = {
     "1.0": {"names": ["oct_slice", "oct_top"], "build": BUILD_STEPS,
@@ -43,6 +46,12 @@ RELEASES = {
                                                          "check_spares_fault", "check_release_digests",
                                                          "check_top_abstract"],
             "digests": ["1.0", "1.1", "1.2", "2.0", "2.1"], "balanced": True},
+    "2.2": {"names": ["oct_slice_metal", "oct_top_metal"], "build": BUILD_SPARES_STEPS + METAL_BUILD_STEPS,
+            "reference": BUILD_STEPS + ECO_BUILD_STEPS + ECO2_BUILD_STEPS + BUILD_1200_STEPS + ["top_abstract_1_2"],
+            "checks": ["handoff_views"] + CHECK_STEPS + ["check_timing_models", "check_merge_proof", "check_spares",
+                                                         "check_spares_fault", "check_masks",
+                                                         "check_release_digests", "check_top_abstract"],
+            "digests": ["1.0", "1.1", "1.2", "2.0", "2.1"], "balanced": True, "spares_taken": True},
 }
 
 LEVELS = ["oct_slice", "oct_top"]
@@ -60,7 +69,7 @@ def release_steps(release):
     reports = ([f"signoff_{name}.txt" for name in names] + ["tap_arrival.rpt", "idle_power.rpt"]
                + [f"flat_{mode}_{corner.lower()}.rpt" for mode, corner in FLAT_SESSIONS]
                + [f"clock_tree_{mode}_{corner.lower()}.rpt" for mode, corner in CLOCK_SESSIONS])
-    if release in ("1.1", "1.2", "2.0", "2.1"):
+    if release in ("1.1", "1.2", "2.0", "2.1", "2.2"):
         reports += [f"timing_models_{level}_{corner.lower()}.rpt" for level in ("oct_top", "oct_slice")
                     for corner in ("SS", "FF")]
     return parts, reports
@@ -363,16 +372,19 @@ SPARE_ITEMS = {"oct_slice": ["spare_count", "spare_mix", "spare_channels", "spar
                "oct_top": ["spare_count", "spare_mix", "spare_reach", "spare_ties", "spare_clock", "spare_scan",
                            "pin_buffers"]}
 SPARE_CASES = ["no_channel", "cluster_broken", "slice_branch", "always_on", "reg_clk", "pin_buffer"]
+# A metal change's lists of taken spares: the taken cells' own item at each level, and the lists with a taken
+# cell left out or a cell of a whole cluster added
+SPARE_TAKEN_CASES = ["slice_unlisted", "slice_unused", "top_unlisted"]
 
 
-def spares(log):
+def spares(log, taken=False):
     rows = []
     headers = log.find_all(r"^spare check of (\S+)$")
     starts = [index for index, line in enumerate(log.lines) if line.startswith("spare check of ")]
     for position, level in enumerate(SPARE_ITEMS):
         start = starts[position] if position < len(starts) else None
         end = starts[position + 1] if position + 1 < len(starts) else None
-        for item in SPARE_ITEMS[level]:
+        for item in SPARE_ITEMS[level] + (["spare_taken"] if taken else []):
             match = None
             if start is not None:
                 _, match = log.find(rf"^(PASS|FAIL) {item} (.*)$", start, end)
@@ -385,9 +397,9 @@ def spares(log):
     return rows
 
 
-def spares_fault(log):
+def spares_fault(log, taken=False):
     rows = []
-    for case in SPARE_CASES:
+    for case in SPARE_CASES + (SPARE_TAKEN_CASES if taken else []):
         _, match = log.find(rf"^rejected spares_{case}: (.*)$")
         row = Row(f"spares_fault {case}", match.group(1)[:60] if match else "")
         if match:
@@ -400,12 +412,29 @@ def spares_fault(log):
     return rows
 
 
+def masks(log):
+    rows = []
+    for cell in LEVELS:
+        _, match = log.find(rf"^(PASS|FAIL) masks: .*\b{cell}\b.*$")
+        changed = re.search(r"changed (.*?);", match.group(0)) if match else None
+        rows.append(judged(f"masks {cell}", match, changed.group(1) if changed else "", ""))
+    for case in ("extra_m1", "same"):
+        _, match = log.find(rf"^rejected {case}: (.*)$")
+        row = Row(f"masks_fault {case}", match.group(1)[:44] if match else "")
+        if match:
+            row.verdict = "PASS"
+        else:
+            row.reason = "not rejected"
+        rows.append(row)
+    return rows
+
+
 CHECKS = {"check_flat_timing": flat_timing, "check_clock_tree": clock_tree, "check_tap_arrival": tap_arrival,
           "check_utilization": utilization, "check_slvt": slvt, "check_hold_buffers": hold_buffers,
           "check_idle_power": idle_power, "check_scan_shift": scan_shift, "check_xprop": xprop,
           "check_timing_models": timing_models, "check_merge_proof": merge_proof,
           "check_slice_kept": slice_kept, "check_top_abstract": top_abstract, "check_spares": spares,
-          "check_spares_fault": spares_fault}
+          "check_spares_fault": spares_fault, "check_masks": masks}
 
 
 # Steps
@@ -461,6 +490,8 @@ def step_rows(step, logs, reports, result, handoff_reports, release):
         check = lambda log: release_digests(log, RELEASES[release]["digests"])
     elif step == "check_scan_shift":
         check = lambda log: scan_shift(log, RELEASES[release].get("balanced", False))
+    elif step in ("check_spares", "check_spares_fault"):
+        check = lambda log: CHECKS[step](log, RELEASES[release].get("spares_taken", False))
     elif step in CHECKS:
         check = CHECKS[step]
     else:

@@ -352,3 +352,37 @@ $(METAL_TOP_REPORT)/verify.txt: $(METAL_TOP_LAYOUT)/eco.v $(METAL_TOP_REPORT)/ta
 	python3 flow/eco/spare_trial_taps.py --netlist $< --module oct_top --libs $(TRIAL_LIBRARIES) \
 	  $(METAL_SLICE_VIEWS)/oct_slice_ss.lib --verify $(METAL_TOP_REPORT)/taps.txt --prefix eco_ --out $@.new
 	mv $@.new $@
+
+# Masks of 2.2 against 2.1
+# Each level's GDS is compared with 2.1's layer by layer, the top's without its slices, which the slice's own
+# comparison covers. Only the layers that the change reroutes, V1 to M5, may differ.
+METAL_MASKS      := V1 M2 V2 M3 V3 M4 V4 M5
+METAL_MASK_LAYERS = $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp
+METAL_MASK_CASES := $(METAL_BUILD)/mask_cases
+
+.PHONY: metal-mask-check metal-mask-check-fault
+metal-mask-check: $(METAL_SLICE_FINAL)/oct_slice.gds $(METAL_TOP)/final/oct_top.gds \
+  $(SLICE_SPARES_FINAL_DIR)/oct_slice.gds $(TOP_SPARES_BUILD)/final/oct_top.gds
+	$$PYTHON_EXE checks/mask_diff.py --before $(SLICE_SPARES_FINAL_DIR)/oct_slice.gds \
+	  --after $(METAL_SLICE_FINAL)/oct_slice.gds --cell oct_slice --layers $(METAL_MASK_LAYERS) \
+	  --may-change $(METAL_MASKS) | tee $(METAL_SLICE_REPORT)/masks.rpt; test $${PIPESTATUS[0]} -eq 0
+	$$PYTHON_EXE checks/mask_diff.py --before $(TOP_SPARES_BUILD)/final/oct_top.gds \
+	  --after $(METAL_TOP)/final/oct_top.gds --cell oct_top --skip oct_slice --layers $(METAL_MASK_LAYERS) \
+	  --may-change $(METAL_MASKS) | tee $(METAL_TOP_REPORT)/masks.rpt; test $${PIPESTATUS[0]} -eq 0
+
+# The comparison must reject a copy of the 2.2 slice with one M1 rectangle more, and the 2.2 slice against
+# itself, where no mask differs.
+metal-mask-check-fault: $(METAL_SLICE_FINAL)/oct_slice.gds
+	@mkdir -p $(METAL_MASK_CASES)
+	$$PYTHON_EXE tests/cases/mask_diff_extra_shape.py $(METAL_SLICE_FINAL)/oct_slice.gds oct_slice \
+	  $(METAL_MASK_CASES)/extra_m1.gds
+	@$$PYTHON_EXE checks/mask_diff.py --before $(METAL_SLICE_FINAL)/oct_slice.gds --after $(METAL_MASK_CASES)/extra_m1.gds \
+	  --cell oct_slice --layers $(METAL_MASK_LAYERS) --may-change $(METAL_MASKS) > $(METAL_MASK_CASES)/extra_m1.log; \
+	  status=$$?; line=$$(grep -m1 '^FAIL masks: M1 ' $(METAL_MASK_CASES)/extra_m1.log); \
+	  if [ $$status -ne 0 ] && [ -n "$$line" ]; then echo "rejected extra_m1: $$line"; \
+	  else echo "NOT REJECTED extra_m1 (exit $$status)"; exit 1; fi
+	@$$PYTHON_EXE checks/mask_diff.py --before $(METAL_SLICE_FINAL)/oct_slice.gds --after $(METAL_SLICE_FINAL)/oct_slice.gds \
+	  --cell oct_slice --layers $(METAL_MASK_LAYERS) --may-change $(METAL_MASKS) > $(METAL_MASK_CASES)/same.log; \
+	  status=$$?; line=$$(grep -m1 '^FAIL masks: no mask' $(METAL_MASK_CASES)/same.log); \
+	  if [ $$status -ne 0 ] && [ -n "$$line" ]; then echo "rejected same: $$line"; \
+	  else echo "NOT REJECTED same (exit $$status)"; exit 1; fi

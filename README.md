@@ -214,7 +214,8 @@ and so do the power and drop figures, which take the specification's 3 mW per re
 
 - 2.2 is not signed off. Open: release runs of `oct_slice_metal` and `oct_top_metal`, the project checks on the 2.2 layouts (flat timing, timing
   models, taps, scan shift, four-state reset run, spare check, abstract comparison), the 2.2 hand-off views, and
-  `make signoff` and CI for 2.2. The spare check as it stands would flag the spares that 2.2 takes up.
+  `make signoff` and CI for 2.2. The spare check reads the change's lists of the spares that it took, and
+  holds those cells to the rules of used cells instead of the tie rules.
 - 2.1: top setup is +12.0 ps at SS on the completion ready cone, reached with a BUFx16f ready buffer at the pin
   and a setup repair in the ECO round (`runs/spares.rst`). Its hold is +8.8 ps at FF, 0.9 ps less than 2.0 and
   under the flow's 10 ps repair margin.
@@ -265,13 +266,16 @@ compares the digests of 1.0, 1.1 and 1.2 with their records, runs the bad cases 
 checks, and checks the lock and design of every 1.x and 2.0 configuration. Run C7, alone on the machine with a fresh clone of commit
 877014e and an empty HOME, passed 30 of 30 steps in 17 minutes (run C6, beside a release run, took 22).
 
-`make signoff` builds release 2.1 from the committed files into `build/`: both levels from synthesis to GDS and
-views, then releases 1.2 and 2.0 as the references for the abstract comparison and the digests. It signs off
-`oct_slice_spares` and `oct_top_spares`, runs the project checks on the 2.1 layouts (flat timing, clock tree,
-taps, utilization, SLVT, hold buffers, idle power, scan shift through all 36 chains with the 10% balance bar, the
-four-state reset run, the timing models, the merge proof, the spare check with its bad layouts, the digests of
-every release and the abstract comparison), and writes the 2.1 hand-off views and reports into
-`build/handoff_spares/`. `make signoff RELEASE=2.0` signs off 2.0 into `build/handoff_1200/`, and `RELEASE=1.2`,
+`make signoff` builds release 2.2 from the committed files into `build/`: release 2.1 at both levels from
+synthesis to GDS and views, the synthesis of the 2.2 sources, and the metal change on the routed 2.1 slice and
+top with their final figures, GDS, the slice's views and the net proofs. It then builds releases 1.2 and 2.0 as
+the references for the abstract comparison and the digests, signs off `oct_slice_metal` and `oct_top_metal`,
+runs the project checks on the 2.2 layouts (flat timing, clock tree, taps, utilization, SLVT, hold buffers, idle
+power, scan shift through all 36 chains with the 10% balance bar, the four-state reset run, the timing models,
+the merge proof, the spare check with the change's lists of taken spares and its bad layouts and lists, the
+digests of 1.0 to 2.1 and the abstract comparison), and writes the 2.2 hand-off views and reports into
+`build/handoff_metal/`. `make signoff RELEASE=2.1` signs off 2.1 into `build/handoff_spares/`, `RELEASE=2.0`
+signs off 2.0 into `build/handoff_1200/`, and `RELEASE=1.2`,
 `1.1` and `1.0` the earlier releases into `build/handoff/`, each with its digest check. A configuration with rows
 in `signoff/pending` runs without `--release`. `make merge-proof merge-proof-fault` runs the merge proof alone
 (under two minutes), `make merge-bound-proof` the proof that six passes are exact (8 minutes, in `make signoff`,
