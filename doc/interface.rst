@@ -411,6 +411,17 @@ access takes about ten ``reg_clk`` cycles, more while the core is in its clear. 
 zero and writes to them are ignored, and both are acknowledged. ``reg_clk`` may stop while no access is open
 (``reg_req`` and ``reg_ack`` low).
 
+An access does not wait for the release lanes, whatever the hosts' ready, with one exception. Each slice has an
+output queue of eight places for its records, which fills while the hosts hold ready low, and its traffic alone
+never takes the last two places. ``DOMAIN_INIT``, ``DOMAIN_READ`` and ``SLOT_READ`` form no record and need no
+place, and a ``SLOT_FLUSH`` needs one for the record that it may form. A ``SLOT_FLUSH`` therefore waits for the
+hosts only when records of earlier flushes of its slice, which the hosts have not yet taken, and the slice's
+traffic fill seven places. It is then acknowledged once the hosts take a record from that slice, and every
+access behind it waits as well. This holds from release 2.2. In
+releases 1.0 to 2.1 every command waits until its slice has a free place for a record from each operation in
+flight, so a command to a slice whose records the hosts hold back, and every access behind it, waits until the
+hosts take records.
+
 Addresses are word addresses. ``reg_addr[11]`` = 0 selects the top registers. ``reg_addr[11]`` = 1 selects slice
 ``reg_addr[10:8]``, and ``reg_addr[7:0]`` is the register within it.
 

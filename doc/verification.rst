@@ -445,15 +445,18 @@ and E8 the slice configuration caught 29 of 30 mutants and 18 of 20 in control l
 Release 2.2
 -----------
 
-The bench patch of release 2.2 (``eco/release_2.2/error_seen_bench.patch``, applied by ``make metal-sources`` after
-the 1.1 and 1.2 patches) follows the specification's ``ERROR_SEEN`` and register map revision. The model expects
+The bench patches of release 2.2 (``eco/release_2.2/error_seen_bench.patch`` and ``record_room_bench.patch``,
+applied by ``make metal-sources`` after the 1.1 and 1.2 patches) follow the specification's ``ERROR_SEEN``, the
+register map revision and the rule that register accesses do not wait for the release lanes. The model expects
 ``ID`` to read 0x4F435402 in every run and keeps ``ERROR_SEEN`` as it keeps ``DROP_SEEN``: set by each drop of the
 four classes that set an error flag, fixed once the slice's drops have settled, and open after a clearing write
 that raced such a drop. A read of ``SLICE_STATUS`` during which the model took a drop leaves that drop's bits
 unchecked, since the read may have sampled the slice on either side of it. The 2.2 configuration lists one more
-run:
+run than 2.1, ``register_port`` (seed 10), which runs ``error_seen``, a core reset and ``held_records`` one
+after the other, since the sign-off command takes at most twelve runs. Each case can also be run alone by its own
+name.
 
-- ``error_seen`` (seed 10): over five rounds, drops of each class in five of the slices, where the four error
+- ``error_seen``: over five rounds, drops of each class in five of the slices, where the four error
   classes set both bits and a malformed drop sets ``DROP_SEEN`` alone; ``SLOT_FLUSH`` of required messages behind
   and at the head, which set the domain's error flag (read back with ``DOMAIN_READ`` and in the next record) and
   neither bit; writes that must leave ``ERROR_SEEN`` set (bit [2] alone, bit [3] at 0 with every other bit at 1,
@@ -462,6 +465,15 @@ run:
   both; the register reset alone and in traffic, which leave both bits, and a clear cut off by it; the core reset
   alone and in traffic, which clears them; an access in the first cycle after each reset; and ``ID`` after
   power-on and after each reset.
+- ``held_records``: both hosts hold ready low. Slice 4 gets two open heads (local domains 1 and 2, slots 60
+  and 61, last packet missing) and then 40 single-packet heads of their own domains on alternating lanes, until
+  the release lanes, its station and its output queue are full and the descriptor lanes stop. A watch times
+  every access from the rise of ``reg_req`` to the rise of ``reg_ack`` and fails one that takes over 20
+  ``reg_clk`` cycles: a ``DOMAIN_READ`` of another slice, reads of ``ID``, ``STATUS`` and ``DESC0_COUNT``, and on
+  slice 4 a ``DOMAIN_READ``, a ``SLOT_READ``, a ``DOMAIN_INIT`` and the ``SLOT_FLUSH`` of the head on slot 60,
+  each checked against the model. The ``SLOT_FLUSH`` of the head on slot 61 must then wait past the bound, the
+  case that the specification leaves, and be acknowledged within 20 cycles once the hosts are ready. Every
+  record, the flushed heads' included, is then checked as it leaves.
 
 The same-cycle case is checked from the ports. A write of bits [3:2] is swept against a stream of four
 out-of-window drops in one slice, so that the last drop falls in each core cycle from 12 before to 12 after the
@@ -472,9 +484,13 @@ other set at that offset. In the RTL both bits read set from offset 0 on, in sli
 the 1.1 fault in which the clear wins for ``DROP_SEEN``, by the bench's own check and not only by the RTL's
 assertion.
 
-The twelve runs were run with the simulator on the patched copy, and the ``error_seen`` run on a further copy with
-each planted fault below, which must end in a ``BENCH FAIL`` of the bench's own and not in a crash or an assertion
-alone (run X7). All twelve passed, and each fault failed. The faults name their files under
+The ``error_seen`` case was first run with the simulator on the patched copy and on a further copy with each of
+its planted faults below, which must end in a ``BENCH FAIL`` of the bench's own and not in a crash or an
+assertion alone (run X7). All runs passed, and each fault failed. The ``held_records`` case passed on the 2.2
+sources (slice 4 took 29 of the 40 heads, the 23 timed accesses took at most 4 register cycles, and the second
+flush was acknowledged 4 cycles after the hosts became ready) and failed on the same sources without
+``record_room_rtl.patch``: "no reg_ack 20 register cycles after the request" at the ``DOMAIN_READ`` of slice 4
+(run B1). Sign-off's ``bench`` passed all twelve runs of the top configuration on the 2.2 sources in 447 s. The faults name their files under
 ``build/metal/src``, so that the 2.2 sign-off configurations can plant them.
 
 .. list-table::
@@ -493,12 +509,14 @@ alone (run X7). All twelve passed, and each fault failed. The faults name their 
    * - ``metal_error_seen_register_reset.patch``
      - the register reset, taken into the core clock domain, clears the bit in every slice
      - ``SLICE_STATUS`` in the first cycle after the idle register reset
+   * - ``metal_record_room_waits.patch``
+     - every command and descriptor waits for room for a record, as in 2.1
+     - the ``DOMAIN_READ`` of slice 4 with the records held
 
 A variant of the last fault that clears the bit only on a slice clock edge fails the run too, but only at the
 register reset in traffic, because an idle slice's clock is stopped. Built by hand in Verilator, the twelve runs
 passed on the RTL in 12 to 14 s together, about 2 s of it in ``error_seen``, and the clear-wins fault failed there
-as well. These were runs by hand on scratch copies. Sign-off's ``bench``, ``faults``, coverage, mutants and netlist
-runs on the 2.2 configurations have not been run yet.
+as well. These were runs by hand on scratch copies.
 
 What is not covered
 -------------------

@@ -1,0 +1,82 @@
+Commands against held records, repaired in release 2.2
+======================================================
+
+A slice command waited for room in the slice's output queue for a record from every operation in flight, although
+only a ``SLOT_FLUSH`` forms a record. With both hosts holding ready low, a slice's queue stays full, so a
+``DOMAIN_READ`` to that slice was never acknowledged, and every register access behind it waited as well. Every
+release from 1.0 to 2.1 has this fault, since they all build from the same slice RTL.
+
+Cause and change
+----------------
+
+``oct_slice`` registers ``issue_enable`` while the queue's count plus the valid bits of P0 to P2 is below 7, and
+``oct_slice_decode`` took a command only with it. The enable is registered, so one more operation may issue in
+the cycle that computes it. ``eco/release_2.2/record_room_rtl.patch`` keeps ``issue_enable`` for ``SLOT_FLUSH``,
+lets the other commands issue at once, and issues descriptors on a second register, ``descriptor_enable``, set
+while the sum is below 5. Traffic alone then holds at most 4 + 2 = 6 places, and a flush that issues with at most
+6 reserved ends with at most 8, so a flush at position 0 always finds its place. A second flush whose slice
+still holds the first one's record waits for the hosts, which the interface document now states.
+
+The change is made in metal on the routed 2.1 slice (``flow/eco/metal_eco.tcl``), beside ``ERROR_SEEN``. The
+tap list (``flow/eco/spare_trial_taps.py``) finds ``issue_enable``'s output ``_02861_`` (its QN) with two
+functional loads and sorts them by whether they read the enable while a command is requested:
+
+=============== ======= ======================================================= =====================================
+pin             kind    what it computes in 2.1                                 now reads
+=============== ======= ======================================================= =====================================
+``_12462_/B``   pop     ``issue_enable & !command_request``, for the queue pop  the spare flop ``descriptor_enable``
+``_13499_/B``   take    ``!state[0] & issue_enable``, masked by ``state[1]``    ``!(issue_enable | !flush)``
+=============== ======= ======================================================= =====================================
+
+The descriptor enable's data input takes 19 spare gates in clusters c00, c01, c05 and c06, and its flop
+(``spare_c00_flop_0``) keeps its clock leaf and its place on chain 0 (position 700). The take pin's term takes a
+NOR2 of ``command_word[1:0]`` and an AND2, both in cluster c00.
+
+Runs
+----
+
+G6, the first try, summed the count and the valid stages as unbounded integers, and its net proof agreed, since
+it used the same term. Sign-off's ``equiv`` and ``rtl`` (run as ``--only``) then failed::
+
+    FAIL  equiv        5 of 6 items passed, 64 s
+            fail registers: 849 of 2886 registers' next states differ from the synthesised netlist
+            note: 1 registers of the final netlist have no partner: spare_c01_flop_0
+
+The RTL's sum is four bits wide, so counts of 13 to 15, which never occur, wrap below 5, and the checkers compare
+every state. Comparing the patched synthesis's ``descriptor_enable`` data cone with the ECO's over all 512 values
+of its nine sources found the 12 wrapped cases. G7 adds six spare gates for them (``t = 2 * count[1] + count[0] +``
+the valid stages: below 5 when count[3:2] is 0 and t <= 4, when only count[2] is set and t = 0, and when both are
+set and t >= 4), and the net proof now takes the four-bit sum. On G7 both checks passed::
+
+    PASS  rtl          6 of 6 items passed, 39 s
+    PASS  equiv        6 of 6 items passed, 50 s
+
+========================================= ============== ==============
+G7 on the routed 2.1 slice                before         after
+========================================= ============== ==============
+spares taken (with ``ERROR_SEEN``'s 9)    0              31 of 256
+nets routed again                         n/a            62
+routing rule markers                      n/a            0
+worst setup, SS, ECO stage                +31.4 ps       +31.4 ps
+take pin ``_13499_/B`` setup              +189.7 ps      +52.9 ps
+pop pin ``_12462_/B`` setup               +209.5 ps      +181.0 ps
+``descriptor_enable`` data input setup    n/a            +115.6 ps
+========================================= ============== ==============
+
+The 2.1 top was built again for the corrected comments of its ready buffer, and its final netlist and DEF, like
+the 2.1 slice's, equal the 2.1 digest record. G8 is the top's change (``ID`` [7:0]) on it with the G7 slice views:
+2 spares, no marker, worst setup +11.1 ps before and +11.2 ps after.
+
+B1 is the bench case ``held_records`` (``eco/release_2.2/record_room_bench.patch``). On the 2.2 sources slice 4
+took 29 of the 40 heads before the lanes stopped, 23 accesses were acknowledged in at most 4 ``reg_clk`` cycles,
+and the second flush waited and was acknowledged 4 cycles after the hosts became ready. On the same sources
+without the RTL patch it failed::
+
+    BENCH FAIL at 1919.800 ns, core cycle 2302: held records, DOMAIN_READ of local domain 3 of slice 4: no reg_ack
+    20 register cycles after the request, with both release lanes held
+
+The sign-off command takes at most twelve bench runs, and a thirteenth failed its ``design`` check, so the 2.2 run
+``register_port`` runs ``error_seen``, a core reset and ``held_records``. A first order, ``held_records`` before
+``error_seen`` without a reset, failed, because the model and the bench's senders kept the released domains of
+slice 4 (domain 388 at seq 1). With the reset between, the top configuration's ``bench`` passed all twelve runs
+in 447 s.
