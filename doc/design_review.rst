@@ -399,3 +399,29 @@ into full rows, and five top stage scripts that were close copies of 1.x's.
        ``ERROR_SEEN`` is there.
      - the ``error_seen`` run of the 2.2 bench patch, which reads ``ID`` after power-on and after each reset
        (run X7)
+
+Faults found after release
+--------------------------
+
+These faults were found in released layouts. Each was worked through cycle by cycle at the ports, and the fix
+went through the same review as a plan change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 26 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - Both hosts hold ready low, and slice 4 takes 40 single-packet heads until its output queue is full. A
+       ``DOMAIN_READ`` to slice 4 is then never acknowledged, nor is any register access behind it, because
+       every command waited for room for a record from each operation in flight. Releases 1.0 to 2.1.
+     - serious
+     - Release 2.2: commands that form no record issue at once, descriptors stop two places short of a full
+       queue, and a ``SLOT_FLUSH`` issues while there is room for its record. The one wait that is left, a
+       flush behind an earlier flush's record, is stated in the interface document.
+     - ``held_records`` in the 2.2 run ``register_port``, which fails without the change (run B1), and the
+       planted fault ``metal_record_room_waits``

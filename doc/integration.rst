@@ -197,6 +197,63 @@ they load 0 on every clock edge of their tree.
 A pattern of 2.1 shifts 934 cycles (9.3 us at 100 MHz). The chain report of the top layout
 (``reports/scan_chains.rpt`` of the top's build) gives the order.
 
+Release 2.2
+-----------
+
+Release 2.2 is a metal-only revision of 2.1. Every cell of 2.1, fill and spares included, keeps its master and
+place, and the change is made of 2.1's spare cells and new wiring at both levels. Its sign-off configurations are
+``oct_slice_metal`` and ``oct_top_metal``, each with a frozen table that starts from the routed 2.1 layout, and
+``make signoff`` builds and signs it off by default, with its hand-off views and reports in
+``build/handoff_metal/``.
+
+What software sees:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - in 2.2
+   * - ``ID``
+     - 0x4F435402: the register map's revision is 0x02
+   * - ``SLICE_STATUS`` [3]
+     - ``ERROR_SEEN``, set by a drop that sets a domain's error flag (interface document, *Slice registers*)
+   * - register accesses against held records
+     - ``DOMAIN_INIT``, ``DOMAIN_READ`` and ``SLOT_READ`` are acknowledged whatever the hosts' ready, and so is a
+       ``SLOT_FLUSH`` unless earlier flushes' records of its slice still wait for the hosts (interface document,
+       *Register port*)
+
+Releases 1.0 to 2.1 keep a fault of the register port that 2.2 repairs. In them every slice command waits until
+its slice's output queue has room for a record from each operation in flight. While the hosts hold
+``cmpl0_ready`` and ``cmpl1_ready`` low, a busy slice's queue stays full, so a command to that slice, even a
+``DOMAIN_READ``, is acknowledged only after the hosts take records, and every register access behind it waits as
+well. A driver for those releases must take records before it reads a slice that may be back-pressured.
+
+What changes for the chip:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - view
+     - change from 2.1
+   * - masks
+     - V1, M2, V2, M3, V3, M4, V4 and M5 at both levels. Every other layer, from the wells to M1 and, at the top,
+       V5 to M9, is equal to 2.1's (``make metal-mask-check``, run G9)
+   * - outline, pins, M9 straps, clock tree
+     - unchanged (sign-off ``frozen``, and the abstract comparison with 1.2)
+   * - GDS, netlists, SPEF, Liberty models of both levels
+     - new. The slice's netlist has 31 spares connected, the top's 2; the models move only where the new wires
+       do
+   * - scan chains
+     - unchanged in length and order. The two spare flops that the slice's change uses stay on their chains
+   * - hand-off folder
+     - ``build/handoff_metal/``, with the same files as 2.1's
+
+The change takes 31 of the 256 spare cells of each slice (9 for ``ERROR_SEEN``, 22 for the command issue) and 2
+of the top's 672, listed with their clusters and wires in ``reports/spares_taken.rpt`` of each level's 2.2 build.
+The cells left are the ones that a later metal change can use.
+
 Hand-off views
 --------------
 

@@ -224,6 +224,24 @@ G4-so   slice    2.2 sign-off whole,   +35.4 (so) 0       +11.0   none      0   
 G5-so   top      2.2 sign-off whole,   +12.0 (so) 0       +8.8    none      0         6,383      ``metal_eco.rst``, SIGNOFF PASS,
                  record                                                                          frozen 13 of 13, goals 0,
                                                                                                  figures recorded
+G6      slice    2.2 record-room       +31.4      0       n/a     none      0         1,923      ``record_room.rst``, equiv and
+                 change, unbounded sum                                                           rtl fail: 849 registers, the
+                                                                                                 descriptor flop unpaired
+G7      slice    2.2 record-room       +31.4      0       n/a     none      0         1,923      ``record_room.rst``, 31 spares
+                 change, four-bit sum                                                            taken, 62 nets routed again,
+                                                                                                 equiv and rtl pass
+G8      top      2.2 ID change on the  +11.2      0       n/a     none      0         6,383      ``record_room.rst``, 2 spares,
+                 rebuilt 2.1 top, G7                                                             2.1 digests equal
+                 views
+G9      both     masks of G7 and G8    n/a        n/a     n/a     n/a       n/a       n/a        ``record_room.rst``, V1 to M5
+                 against 2.1                                                                     differ, every other layer
+                                                                                                 equal, 2 bad cases rejected
+B1      both     bench, held_records   n/a        n/a     n/a     n/a       n/a       n/a        ``record_room.rst``, passes on
+                                                                                                 2.2, fails without the RTL
+                                                                                                 patch
+G10-so  slice    G7 sign-off whole,    +35.4 (so) 0       +10.9   none      0         1,923      ``record_room.rst``, SIGNOFF PASS
+                 --release                                                                       31, faults 4 of 4, record
+                                                                                                 20 of 20
 ======= ======== ===================== ========== ======= ======= ========= ========= ========== ==============================
 
 The slice runs S2 to S5 used the synthesized netlist of 10,020 cells. Rows M1 and M2 give the top's figures;

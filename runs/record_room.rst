@@ -80,3 +80,33 @@ The sign-off command takes at most twelve bench runs, and a thirteenth failed it
 ``error_seen`` without a reset, failed, because the model and the bench's senders kept the released domains of
 slice 4 (domain 388 at seq 1). With the reset between, the top configuration's ``bench`` passed all twelve runs
 in 447 s.
+
+Masks
+-----
+
+G9 compares each level's GDS with 2.1's layer by layer as merged geometry (``make metal-mask-check``,
+``checks/mask_diff.py``), the top without its slice cells, which the slice's comparison covers::
+
+    PASS masks: oct_slice changed M2 V1 V2 M3 V3 M4 V4 M5; unchanged well fin Gate GCut Active Nselect
+      Pselect LIG LISD V0 M1 SDT LVT BOUNDARY
+    PASS masks: oct_top changed M2 V1 V2 M3 V3 M4 V4 M5; unchanged well fin Gate GCut Active Nselect
+      Pselect LIG LISD V0 M1 V5 M6 V6 M7 V7 M8 V8 SDT M9 LVT BOUNDARY
+
+M1 holds more shapes in 2.2 (the via cells' landing pads), but its merged geometry is equal to 2.1's. The check
+rejects a copy of the 2.2 slice with one more M1 rectangle and the 2.2 slice against itself
+(``make metal-mask-check-fault``).
+
+Sign-off
+--------
+
+G10-so, ``signoff run signoff/oct_slice_metal.toml --release`` on G7, 30 minutes beside other runs::
+
+    PASS  frozen       6 of 6 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  faults       4 of 4 items passed, 546 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS oct_slice_metal: 31 passed; not applicable: antenna, rebuilt, levels
+
+The cell goals read 0 added, removed, resized and moved. Setup is +35.4 ps at SS and hold +10.9 ps at FF, IR
+drop 0.56%, as in 2.1. The mutants that survive are the three of 2.1 (``out_rec`` bit 21, ``out_rec`` loaded in
+every cycle, the capture of ``cfg_addr`` inverted), which the mutant proofs cover.
