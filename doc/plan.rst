@@ -695,3 +695,36 @@ since they now drive the wire of 80 to 100 um to the merge logic that the chip's
 The ECO round of 2.1 adds no buffer. It repairs setup on the extracted wires where an endpoint is under 10 ps,
 so that sign-off's own extraction keeps a margin. 1.x and 2.0 keep a margin of 0, and their rounds are
 unchanged.
+
+Release 2.2: a metal-only revision
+----------------------------------
+
+Release 2.2 changes 2.1 in metal and via layers alone, on the routed 2.1 layouts of both levels. Every cell of
+2.1, fill and spares included, keeps its master and place, and the change is made of spare cells and new wires.
+The sign-off configurations are ``oct_slice_metal`` and ``oct_top_metal``, with the limits of 2.0 and frozen
+tables that start from the routed 2.1 layouts, with goals of 0 cells added, removed, resized and moved. The top
+also holds M6 to M9, where the H-tree, the flights over the slices and the grid run.
+
+============================= ============================================================================
+change                        made of
+============================= ============================================================================
+``SLICE_STATUS`` [3]          9 slice spares on the drop-class, address and write-data registers, one of
+``ERROR_SEEN``                them a spare flop that keeps its place on its chain
+``ID`` [7:0] = 0x02           2 top spares on the read-state and address registers
+record room                   22 slice spares: a second issue enable for descriptors and the command's
+                              take term
+============================= ============================================================================
+
+The record room change repairs the register port of every earlier release, where each slice command waited
+for room in the slice's output queue for a record from every operation in flight. The queue has eight places,
+and its count plus the valid stages P0 to P2 is the number that is taken or promised. Both issue enables are
+registered, so one more operation can issue in the cycle that computes them. Descriptors issue while that
+number is below 5, so traffic alone promises at most 4 + 1 + 1 = 6 places. A ``SLOT_FLUSH`` issues while it is
+below 7 and then finds its place within the 8, and the other commands form no record and issue at once. A flush
+waits for the hosts only behind an earlier flush's record that they have not taken.
+
+The change is written on named taps, each net shown equal to its RTL term over every value of its registers
+(``flow/eco/spare_trial_taps.py``), and ``flow/eco/metal_eco.tcl`` places each gate on the free spare of its
+kind that gives the least wire, moves the changed register inputs and routes the touched nets again below M6
+while every other net keeps its wires. Sign-off's ``equiv`` and ``rtl`` prove each final netlist against the
+synthesis of the patched sources and the patched RTL, and the mask comparison holds the change to V1 to M5.
