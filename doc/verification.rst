@@ -490,7 +490,9 @@ assertion alone (run X7). All runs passed, and each fault failed. The ``held_rec
 sources (slice 4 took 29 of the 40 heads, the 23 timed accesses took at most 4 register cycles, and the second
 flush was acknowledged 4 cycles after the hosts became ready) and failed on the same sources without
 ``record_room_rtl.patch``: "no reg_ack 20 register cycles after the request" at the ``DOMAIN_READ`` of slice 4
-(run B1). Sign-off's ``bench`` passed all twelve runs of the top configuration on the 2.2 sources in 447 s. The faults name their files under
+(run B1). Sign-off's ``bench`` passed all twelve runs of the top configuration on the 2.2 sources in 447 s. In the
+slice's release run G10-so, ``bench``, ``gatesim``, ``coverage`` and ``mutants`` (96.7%, 90% in control logic)
+passed, and each of the four planted faults below failed the ``register_port`` run. The faults name their files under
 ``build/metal/src``, so that the 2.2 sign-off configurations can plant them.
 
 .. list-table::
