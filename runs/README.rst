@@ -242,6 +242,9 @@ B1      both     bench, held_records   n/a        n/a     n/a     n/a       n/a 
 G10-so  slice    G7 sign-off whole,    +35.4 (so) 0       +10.9   none      0         1,923      ``record_room.rst``, SIGNOFF PASS
                  --release                                                                       31, faults 4 of 4, record
                                                                                                  20 of 20
+G11-so  top      G8 sign-off whole,    +12.0 (so) 0       +8.8    none      0         6,383      ``record_room.rst``, SIGNOFF PASS
+                 --release                                                                       31, frozen 13 of 13, goals 0,
+                                                                                                 record 21 of 21
 ======= ======== ===================== ========== ======= ======= ========= ========= ========== ==============================
 
 The slice runs S2 to S5 used the synthesized netlist of 10,020 cells. Rows M1 and M2 give the top's figures;

@@ -110,3 +110,15 @@ G10-so, ``signoff run signoff/oct_slice_metal.toml --release`` on G7, 30 minutes
 The cell goals read 0 added, removed, resized and moved. Setup is +35.4 ps at SS and hold +10.9 ps at FF, IR
 drop 0.56%, as in 2.1. The mutants that survive are the three of 2.1 (``out_rec`` bit 21, ``out_rec`` loaded in
 every cycle, the capture of ``cfg_addr`` inverted), which the mutant proofs cover.
+
+G11-so, ``signoff run signoff/oct_top_metal.toml --release`` on G8 with the G10-so slice run, 65 minutes beside
+CI and the start of a release run::
+
+    PASS  frozen       13 of 13 items passed, 293 s
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS oct_top_metal: 31 passed; not applicable: antenna, rebuilt, faults
+
+The top's figures are those of 2.1: setup +12.0 ps at SS, hold +8.8 ps at FF, IR drop 1.60%, 167.6 mW, with 8
+nets routed again and no cell added, removed, resized or moved. Two mutants survive at the top, the two of 2.1
+that the mutant proofs cover (the table clear's end test in one slice, the capture of ``cfg_we`` inverted).
