@@ -245,6 +245,9 @@ G10-so  slice    G7 sign-off whole,    +35.4 (so) 0       +10.9   none      0   
 G11-so  top      G8 sign-off whole,    +12.0 (so) 0       +8.8    none      0         6,383      ``record_room.rst``, SIGNOFF PASS
                  --release                                                                       31, frozen 13 of 13, goals 0,
                                                                                                  record 21 of 21
+C8      both     CI of 2.2 on a clean  n/a        n/a     n/a     n/a       n/a       n/a        ``record_room.rst``, 32 of 32
+                 clone of 96ea626                                                                steps in 3,410 s, beside
+                                                                                                 sign-off runs
 ======= ======== ===================== ========== ======= ======= ========= ========= ========== ==============================
 
 The slice runs S2 to S5 used the synthesized netlist of 10,020 cells. Rows M1 and M2 give the top's figures;

@@ -122,3 +122,15 @@ CI and the start of a release run::
 The top's figures are those of 2.1: setup +12.0 ps at SS, hold +8.8 ps at FF, IR drop 1.60%, 167.6 mW, with 8
 nets routed again and no cell added, removed, resized or moved. Two mutants survive at the top, the two of 2.1
 that the mutant proofs cover (the table clear's end test in one slice, the capture of ``cfg_we`` inverted).
+
+CI
+--
+
+C8 ran ``make ci`` through ``.ci/run`` on a fresh clone of commit 96ea626 with an empty HOME, while G11-so and the
+build of a release run shared the machine::
+
+    CI: 32 passed, 0 failed, of 32 steps (32 expected)
+    ci exit 0 in 3410 s
+
+The function group, whose mutants dominate, took 1,473 s for the slice configuration and 1,934 s for the top.
+CI of 2.1 took 1,041 s alone (C7). CI of 2.2 has not run alone, so whether it keeps the 20-minute aim is not known.
