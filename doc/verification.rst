@@ -531,4 +531,7 @@ never sends an offset near 2^32, where the end of a message would not fit in 32 
 at 2^32 is not reached. In the 1.0 and 1.1 benches, merge fairness is checked only with one release lane ready and
 every slice backlogged, and with both lanes ready in 1.1 under the old pass count. Records with ``WINDOW`` below 64 are predicted by the model but have only been run with the
 default of 64. The fill of each slice checks the records that follow, not how many descriptors the slice holds,
-because the specification does not give its queue depths.
+because the specification does not give its queue depths. Register accesses against held records are timed in
+one slice, with one pattern of traffic and the lanes full, and only in the 2.2 bench. The bound of 20
+``reg_clk`` cycles is the bench's reading of "about ten", and no other run times an access. A flush that waits
+behind two or more earlier flushes' records is not sent.
