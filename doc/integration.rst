@@ -204,7 +204,9 @@ Release 2.2 is a metal-only revision of 2.1. Every cell of 2.1, fill and spares 
 place, and the change is made of 2.1's spare cells and new wiring at both levels. Its sign-off configurations are
 ``oct_slice_metal`` and ``oct_top_metal``, each with a frozen table that starts from the routed 2.1 layout, and
 ``make signoff`` builds and signs it off by default, with its hand-off views and reports in
-``build/handoff_metal/``.
+``build/handoff_metal/``. Run R15, ``make signoff`` from a clean checkout of commit e68d772, gave SIGNOFF PASS for
+both with ``--release`` and every cell goal at 0, and every project check passed on the 2.2 layouts (82 items).
+The final netlists and DEFs of both levels are recorded in ``flow/release_digests/2.2.sha256``.
 
 What software sees:
 

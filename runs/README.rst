@@ -248,6 +248,9 @@ G11-so  top      G8 sign-off whole,    +12.0 (so) 0       +8.8    none      0   
 C8      both     CI of 2.2 on a clean  n/a        n/a     n/a     n/a       n/a       n/a        ``record_room.rst``, 32 of 32
                  clone of 96ea626                                                                steps in 3,410 s, beside
                                                                                                  sign-off runs
+R15     both     make signoff of 2.2,  +12.0 (so) 0       +8.8    none      0         6,383      ``record_room.rst``, SIGNOFF PASS
+                 clean clone of                                                                  at both levels, SUMMARY PASS,
+                 e68d772                                                                         82 items, 223 min
 ======= ======== ===================== ========== ======= ======= ========= ========= ========== ==============================
 
 The slice runs S2 to S5 used the synthesized netlist of 10,020 cells. Rows M1 and M2 give the top's figures;

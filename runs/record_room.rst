@@ -134,3 +134,21 @@ build of a release run shared the machine::
 
 The function group, whose mutants dominate, took 1,473 s for the slice configuration and 1,934 s for the top.
 CI of 2.1 took 1,041 s alone (C7). CI of 2.2 has not run alone, so whether it keeps the 20-minute aim is not known.
+
+Release run
+-----------
+
+R15 ran ``make signoff`` (release 2.2 by default) on a clean clone of commit e68d772 with an empty build folder, in
+223 minutes on 15 cores, the first 90 of them beside C8 and G11-so::
+
+    SIGNOFF PASS oct_slice_metal: 31 passed; not applicable: antenna, rebuilt, levels
+    SIGNOFF PASS oct_top_metal: 31 passed; not applicable: antenna, rebuilt, faults
+    SUMMARY PASS: 82 items passed
+
+Its final netlists and DEFs equal those of G7 and G8 byte for byte, so G10-so and G11-so judged the same layouts.
+Every project check passed on them: flat timing (func SS setup +19.2 ps, func FF hold +9.3 ps, shift SS setup
++592.8 ps), clock tree (415.2 ps insertion and 25.4 ps skew at SS), taps (6.9 ps at SS, 3.5 ps at FF), scan shift
+through all 36 chains (929 to 934 flops, 0.5%), the four-state reset run, the timing models, the merge proof, the
+spare check (31 slice and 2 top spares taken, as listed, with nine bad layouts and lists rejected), the mask
+comparison and its two bad cases, the digests of 1.0 to 2.1 and the abstract comparison with 1.2. Its four files
+are recorded as the 2.2 digests (``flow/release_digests/2.2.sha256``).

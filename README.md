@@ -5,17 +5,77 @@ lanes from the receive parsers, counts the bytes of each message in 512 ordering
 sequence order on two 96-bit lanes to the host queue engine. It is built in ASAP7 as a top level, `oct_top`, with
 a shared spine and eight instances of one hardened partition, `oct_slice`, each holding four register-file macros
 (32 in all). Releases 1.0 to 1.2 run at 1.06 GHz (943 ps). Release 2.0 is the 1.2 GHz speed grade (833 ps) of the
-1.2 design, and release 2.1 is 2.0 laid out afresh with spare cells, the base for changes in metal alone. Every
-release is a drop-in for 1.x.
+1.2 design, and release 2.1 is 2.0 laid out afresh with spare cells, the base for changes in metal alone.
+Release 2.2 is a metal-only revision of 2.1: it adds the `ERROR_SEEN` status bit and the register map revision,
+and repairs a fault of the register port that every earlier release has. Every release is a drop-in for 1.x.
 
 ![Routed top level of release 2.1: eight slices beside the spine](doc/images/oct_top_spares_routed.png)
 
 The picture is the routed top of release 2.1 (the layout of runs P6 and R14), drawn by `make
-top-spares-routed-image`. The output queues sit in the two regions at the north pins, and the pin buffers in the
-rows under the south and north pins. The 2.1 slice is `doc/images/oct_slice_spares_routed.png`. Release 2.0's
+top-spares-routed-image`; the 2.2 top differs from it only in a few wires on M2 to M5. The output queues sit in
+the two regions at the north pins, and the pin buffers in the rows under the south and north pins. The 2.1 slice is `doc/images/oct_slice_spares_routed.png`. Release 2.0's
 top is `doc/images/oct_top_1200_routed.png`, 1.2's `doc/images/oct_top_eco2_routed.png`, 1.1's
 `doc/images/oct_top_eco_routed.png`, 1.0's `doc/images/oct_top_routed.png`, and the 1.x slice alone is in
 `doc/images/oct_slice_routed.png`.
+
+## Release 2.2: a metal-only revision of 2.1
+
+Release 2.2 changes the routed 2.1 layouts of both levels in metal and via layers alone (`doc/plan.rst`,
+Release 2.2; `doc/integration.rst`, Release 2.2). Every 2.1 cell, fill and spares included, keeps its master and
+place, and the change is made of spare cells and new wires by a scripted stage on each routed database
+(`flow/eco/metal_eco.tcl`, `make metal-slice`, `make metal-top`):
+
+- `SLICE_STATUS` [3] `ERROR_SEEN`, set by a drop that sets a domain's error flag (9 slice spares), and `ID`
+  [7:0] = 0x02, the register map's revision (2 top spares; `runs/metal_eco.rst`).
+- The register port no longer waits for the release lanes. Releases 1.0 to 2.1 keep this fault: a slice command
+  waits until the slice's output queue has room for a record from every operation in flight, so while the hosts
+  hold their ready low, a command to a busy slice, even a `DOMAIN_READ`, and every register access behind it
+  wait until the hosts take records. In 2.2 `DOMAIN_INIT`, `DOMAIN_READ` and `SLOT_READ` issue at once,
+  descriptors leave two places of the queue free, and a `SLOT_FLUSH` finds one (22 slice spares;
+  `runs/record_room.rst`). The bench case `held_records` fails without the change.
+
+Only V1 to M5 differ from 2.1 at either level. The wells to M1 and the top's V5 to M9 are equal
+(`make metal-mask-check`, run G9). `doc/images/oct_slice_metal_changes.png` draws the slice's changed wires and
+the spares taken (`make metal-slice-image`).
+
+**State of sign-off: release 2.2 is signed off at both levels.** Run R15, `make signoff` on a clean clone of
+commit e68d772 with an empty build folder (223 minutes on 15 cores, the first 90 of them beside CI run C8 and
+sign-off run G11-so), gave
+
+    SIGNOFF PASS oct_slice_metal: 31 passed; not applicable: antenna, rebuilt, levels
+    SIGNOFF PASS oct_top_metal: 31 passed; not applicable: antenna, rebuilt, faults
+    SUMMARY PASS: 82 items passed
+
+Both configurations ran with `--release`, with their frozen checks (6 of 6 and 13 of 13, the top holding M6 to
+M9) and every cell count goal at 0, and every project check passed on the 2.2 layouts: flat timing at SS and FF
+in both modes, clock tree, taps, utilization and channels, SLVT, hold buffers, idle power, scan shift through all
+36 chains with the balance bar, the four-state reset run, the timing models, the merge proof, the spare check
+with the change's lists of taken spares and its bad layouts and lists, the mask comparison with 2.1 and its bad
+cases, the digests of 1.0 to 2.1 and the comparison of the 2.2 top abstract with 1.2's. Runs G10-so and G11-so,
+on the same layouts (equal digests), gave the same verdicts before it.
+
+Targets of 2.2 against measured figures. "Sign-off" marks a figure of the sign-off command, "check" one of the
+project's scripts in `checks/`. Every figure is from run R15 (commit e68d772).
+
+| target | 2.2 | measured | source |
+|---|---|---|---|
+| metal-only change | every 2.1 cell keeps its master and place | cells added, removed, resized and moved 0 at both levels; slice 63 and top 8 nets routed again | sign-off `frozen`, `goals` |
+| masks | the change's layers only | V1, M2, V2, M3, V3, M4, V4 and M5 differ at both levels, every other layer equal to 2.1's | check `masks` |
+| function | the 1.2 bench with the 2.2 patches, 2 descriptors a cycle, head 12 after acceptance | 12 of 12 bench runs and the gate-level runs pass at both levels, 4 of 4 planted faults fail the slice configuration's bench; 2.0 a cycle, 14 cycles (12 while awake) | sign-off `bench`, `gatesim`, `faults` |
+| register accesses against held records | no wait but the stated flush | 23 accesses within 4 `reg_clk` cycles, the second flush answered 4 cycles after the hosts took records (run B1) | testbench `held_records` |
+| core clock, setup at SS, 5% OCV, 28 ps | 833 ps | slice +35.4 ps, top +12.0 ps, flat +19.2 ps | sign-off `slack`, check `flat_timing` |
+| hold at SS and FF, 8 ps | met | slice +10.9 ps, top +8.8 ps, flat +9.3 ps (all at FF) | sign-off `slack`, check `flat_timing` |
+| spares | taken from 2.1's clusters | slice 31 of 256 taken, top 2 of 672 | check `spares` |
+| scan | 36 chains, core-clock chains within 10% of their mean | 929 to 934 flops (0.5%), 79 on `reg_clk`, as in 2.1 | check `scan_shift` |
+| timing models against flat timing | 3 ps optimistic, 10 ps pessimistic | passed at SS and FF at both levels | check `timing_models` |
+| static IR drop at 3.4 mW per macro | top 2%, slice 1% | top 1.60%, slice 0.56% | sign-off `ir` |
+| insertion, skew, taps | 595, 100, 10 ps | 415.2 ps and 25.4 ps at SS, 238.5 ps and 20.2 ps at FF; taps 6.9 ps at SS, 3.5 ps at FF | checks `clock_tree`, `tap_arrival` |
+| SLVT, hold buffers, utilization | 28%, 10%, 53% | 0%; slice 2.75%, top 0.58%; 52.1%, channels 10.26 um | checks `slvt_share`, `hold_buffers`, `utilization` |
+| idle power | at most 15% of workload power | 0.4% (0.265 of 66.150 mW of cell power); block 167.6 mW | check `idle_power`, sign-off `power` |
+| coverage and mutants | the limits' bars | top lines 100%, branches 99.6%, mutants 96.7% (95% control); slice 100%, 99.4%, 96.7% (90%) | sign-off `coverage`, `mutants` |
+
+Every figure on a path through the register files rests on their typical-only timing view and is an estimate, and
+so do the power and drop figures.
 
 ## Release 2.1: spare cells in the 1.2 GHz base
 
@@ -73,14 +133,6 @@ project's scripts in `checks/`. Every figure is from run R14 (commit 62fe344).
 
 Every figure on a path through the register files rests on their typical-only timing view and is an estimate, and
 so do the power and drop figures.
-
-Release 2.2, the metal-only change on this base, is under way and not signed off. Its specification, RTL and
-bench patches are in the tree (`doc/interface.rst`, `eco/release_2.2`), and a scripted ECO stage makes the
-change on the routed 2.1 layouts of both levels from spare cells alone, with every 2.1 cell keeping its master
-and place (`make metal-slice`, `make metal-top`, `runs/metal_eco.rst`). The slice's first whole sign-off run,
-with `--record` (run G4-so), gave SIGNOFF PASS for `oct_slice_metal` with the frozen check and every cell count
-at 0, and so did the top's (run G5-so), with M6 to M9 held and every cell count at 0. Neither ran with
-`--release`, and the project checks have not run on the 2.2 layouts.
 
 ## Release 2.0: the 1.2 GHz speed grade
 
@@ -212,10 +264,13 @@ and so do the power and drop figures, which take the specification's 3 mW per re
 
 ## Open items and weaknesses
 
-- 2.2 is not signed off. Open: release runs of `oct_slice_metal` and `oct_top_metal`, the project checks on the 2.2 layouts (flat timing, timing
-  models, taps, scan shift, four-state reset run, spare check, abstract comparison), the 2.2 hand-off views, and
-  `make signoff` and CI for 2.2. The spare check reads the change's lists of the spares that it took, and
-  holds those cells to the rules of used cells instead of the tie rules.
+- 2.2: CI has not run alone on the machine. Beside two sign-off runs it took 57 minutes (run C8), so its
+  20-minute aim is not shown for 2.2.
+- 2.2: the one register access that still waits for the hosts is a `SLOT_FLUSH` behind an earlier flush's record
+  that they have not taken (interface document, *Register port*).
+- 2.2: the descriptor enable's logic is 19 spare gates spread over four slice clusters, and the take pin of the
+  command issue lost 137 ps of setup slack to its two spares (+52.9 ps at the ECO stage); the slice's worst path
+  is elsewhere (`runs/record_room.rst`).
 - 2.1: top setup is +12.0 ps at SS on the completion ready cone, reached with a BUFx16f ready buffer at the pin
   and a setup repair in the ECO round (`runs/spares.rst`). Its hold is +8.8 ps at FF, 0.9 ps less than 2.0 and
   under the flow's 10 ps repair margin.
@@ -257,14 +312,16 @@ and so do the power and drop figures, which take the specification's 3 mW per re
 
 ## Building
 
-The test command, which CI runs, is `make ci`. It judges release 2.1's function whole (lock, design, bench,
-coverage and mutants of `oct_slice_spares` and `oct_top_spares`, the merge proof and the mutant proofs on the 1.2
-sources, which 2.0 and 2.1 build from), takes the 2.1 slice through placement with its equivalence check and early
-sign-off, synthesizes the top for its early sign-off, lays out the 2.1 slice and places the 2.1 top, runs the
-floorplan, chain-balance and spare checks on both placed levels with their bad cases, builds release 1.2 and
-compares the digests of 1.0, 1.1 and 1.2 with their records, runs the bad cases of the digest and abstract
-checks, and checks the lock and design of every 1.x and 2.0 configuration. Run C7, alone on the machine with a fresh clone of commit
-877014e and an empty HOME, passed 30 of 30 steps in 17 minutes (run C6, beside a release run, took 22).
+The test command, which CI runs, is `make ci`. It judges release 2.2's function whole (lock, design, bench,
+coverage and mutants of `oct_slice_metal` and `oct_top_metal` on the patched 2.2 sources, the merge proof and
+the mutant proofs), takes the 2.1 slice through placement with its equivalence check and early sign-off,
+synthesizes the top for its early sign-off, lays out the 2.1 slice and places the 2.1 top, runs the floorplan,
+chain-balance and spare checks on both placed levels with their bad cases, builds release 1.2 and compares the
+digests of 1.0, 1.1 and 1.2 with their records, runs the bad cases of the digest and abstract checks, and checks
+the lock and design of every 1.x, 2.0 and 2.1 configuration. The 2.2 layouts are metal changes of the routed 2.1
+layouts, which CI does not route. Run C8, on a fresh clone of commit 96ea626 with an empty HOME, passed 32 of 32
+steps in 57 minutes, beside two sign-off runs and a release build; the function of 2.2 took 25 and 32 minutes
+of it. Alone on the machine, CI of 2.1 took 17 minutes (run C7); CI of 2.2 has not run alone.
 
 `make signoff` builds release 2.2 from the committed files into `build/`: release 2.1 at both levels from
 synthesis to GDS and views, the synthesis of the 2.2 sources, and the metal change on the routed 2.1 slice and
