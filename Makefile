@@ -19,6 +19,7 @@ include flow/eco/eco2.mk
 include flow/oct_top_1200/flow.mk
 include flow/oct_top_spares/flow.mk
 include flow/eco/metal.mk
+include flow/eco/eco3.mk
 include formal/formal.mk
 include formal/mutants/mutants.mk
 

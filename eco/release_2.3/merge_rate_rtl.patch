@@ -1,0 +1,348 @@
+diff -ruN a/rtl/top/oct_cmpl_merge.sv b/rtl/top/oct_cmpl_merge.sv
+--- a/rtl/top/oct_cmpl_merge.sv
++++ b/rtl/top/oct_cmpl_merge.sv
+@@ -2,11 +2,13 @@
+ //
+ // Each lane picks one station a cycle by its own round robin, lane 0 first, and registers the grant. The
+ // granted heads move into the lanes' output queues in the next cycle, so the arbitration and the record
+-// select each have a cycle of their own across the spine. A station is offered to a lane only while the
+-// other lane neither holds nor is granted one of its records, so a domain's records leave in order across
+-// both lanes. Such a station stays on offer until a lane takes it, and every grant moves the pointer past
+-// the granted station, so a lane takes at most seven records of other slices while it could take one of
+-// the slice.
++// select each have a cycle of their own across the spine. Either lane may take any station that holds a
++// record, but the two lanes never take one station in the same cycle, so a slice that forms a record in
++// every cycle can spread them over both lanes. Each grant carries the number of the slice's records that
++// the other lane still holds, and the output queue offers the record only once the other lane has
++// transferred them, so a domain's records leave in order across both lanes. A station stays on offer until
++// a lane takes it, and every grant moves the pointer past the granted station, so a lane takes at most
++// seven records of other slices while it could take one of the slice.
+ module oct_cmpl_merge (
+   input  logic             clk,
+   input  logic             rst_n,
+@@ -16,14 +18,18 @@
+   output logic [7:0]       station_pop,
+   input  logic [1:0]       lane0_backlog,
+   input  logic             lane0_transfer,
++  input  logic             lane0_host_ready,
+   input  logic [2:0]       lane0_head_slice,
+   output logic             lane0_push,
+   output logic [95:0]      lane0_record,
++  output logic [1:0]       lane0_ahead,
+   input  logic [1:0]       lane1_backlog,
+   input  logic             lane1_transfer,
++  input  logic             lane1_host_ready,
+   input  logic [2:0]       lane1_head_slice,
+   output logic             lane1_push,
+   output logic [95:0]      lane1_record,
++  output logic [1:0]       lane1_ahead,
+   output logic             holding
+ );
+ 
+@@ -33,8 +39,16 @@
+   logic [2:0] pointer1;
+   logic [1:0] lane0_count [8];
+   logic [1:0] lane1_count [8];
++  logic       ready0_q;
++  logic       ready1_q;
+   logic [7:0] lane0_holds;
+   logic [7:0] lane1_holds;
++  logic [7:0] lane0_head;
++  logic [7:0] lane1_head;
++  logic [1:0] held0;
++  logic [1:0] held1;
++  logic [1:0] ahead0;
++  logic [1:0] ahead1;
+   logic [7:0] ready_station;
+   logic       space0;
+   logic       space1;
+@@ -67,12 +81,13 @@
+   assign ready_station = station_deep | (station_valid & ~(grant0_q | grant1_q));
+ 
+   // A lane takes a grant while it holds two records or fewer, counting the
+-  // grant still to move. The head register is full whenever records queue
+-  // behind it. Host ready is left out, so it never reaches
+-  // the arbitration.
++  // grant still to move. Host ready is left out, so it never reaches the
++  // arbitration.
+   assign space0 = (lane0_backlog == 2'd0) | ((lane0_backlog == 2'd1) & ~lane0_push);
+   assign space1 = (lane1_backlog == 2'd0) | ((lane1_backlog == 2'd1) & ~lane1_push);
+ 
++  // A lane takes a slice that the other lane holds only while the other lane's host was ready in the cycle
++  // before, so that a held host stops the other lane only behind a record taken as it dropped ready.
+   always_comb begin
+     for (int s = 0; s < 8; s++) begin
+       lane0_holds[s] = lane0_count[s] != 2'd0;
+@@ -81,17 +96,41 @@
+   end
+ 
+   // Lane arbitration
+-  assign eligible0 = ready_station & ~lane1_holds & {8{space0}};
++  assign eligible0 = ready_station & ~(lane1_holds & {8{~ready1_q}}) & {8{space0}};
+   assign grant0 = round_robin(eligible0, pointer0);
+-  assign eligible1 = ready_station & ~lane0_holds & ~grant0 & {8{space1}};
++  assign eligible1 = ready_station & ~(lane0_holds & {8{~ready0_q}}) & ~grant0 & {8{space1}};
+   assign grant1 = round_robin(eligible1, pointer1);
+ 
++  // Records of the granted slice that the other lane holds after this cycle's transfer. Host ready arrives
++  // late, so it only selects between counts formed from registers.
++  always_comb begin
++    held0 = 2'd0;
++    held1 = 2'd0;
++    for (int s = 0; s < 8; s++) begin
++      lane0_head[s] = lane0_head_slice == 3'(s);
++      lane1_head[s] = lane1_head_slice == 3'(s);
++      if (grant0[s]) begin
++        held0 = lane1_count[s];
++      end
++      if (grant1[s]) begin
++        held1 = lane0_count[s];
++      end
++    end
++  end
++
++  assign ahead0 = (lane1_transfer & |(grant0 & lane1_head)) ? held0 - 2'd1 : held0;
++  assign ahead1 = (lane0_transfer & |(grant1 & lane0_head)) ? held1 - 2'd1 : held1;
++
+   always_ff @(posedge clk) begin
+     if (!rst_n) begin
+       grant0_q <= 8'd0;
+       grant1_q <= 8'd0;
+       lane0_push <= 1'b0;
+       lane1_push <= 1'b0;
++      lane0_ahead <= 2'd0;
++      lane1_ahead <= 2'd0;
++      ready0_q <= 1'b0;
++      ready1_q <= 1'b0;
+       pointer0 <= 3'd0;
+       pointer1 <= 3'd0;
+     end else begin
+@@ -99,6 +138,10 @@
+       grant1_q <= grant1;
+       lane0_push <= |grant0;
+       lane1_push <= |grant1;
++      lane0_ahead <= ahead0;
++      lane1_ahead <= ahead1;
++      ready0_q <= lane0_host_ready;
++      ready1_q <= lane1_host_ready;
+       if (|grant0) begin
+         pointer0 <= next_pointer(grant0);
+       end
+@@ -117,8 +160,16 @@
+       end
+     end else begin
+       for (int s = 0; s < 8; s++) begin
+-        lane0_count[s] <= lane0_count[s] + 2'(grant0[s]) - 2'(lane0_transfer & (lane0_head_slice == 3'(s)));
+-        lane1_count[s] <= lane1_count[s] + 2'(grant1[s]) - 2'(lane1_transfer & (lane1_head_slice == 3'(s)));
++        if (lane0_transfer & lane0_head[s]) begin
++          lane0_count[s] <= lane0_count[s] + 2'(grant0[s]) - 2'd1;
++        end else begin
++          lane0_count[s] <= lane0_count[s] + 2'(grant0[s]);
++        end
++        if (lane1_transfer & lane1_head[s]) begin
++          lane1_count[s] <= lane1_count[s] + 2'(grant1[s]) - 2'd1;
++        end else begin
++          lane1_count[s] <= lane1_count[s] + 2'(grant1[s]);
++        end
+       end
+     end
+   end
+@@ -135,9 +186,9 @@
+ 
+   assign station_pop = grant0_q | grant1_q;
+ 
+-  // Order across the lanes
++  // One lane a station in each cycle
+   lanes_apart: assert property (@(posedge clk) disable iff (!rst_n)
+-    (grant0 & (lane1_holds | grant1)) == 8'd0 && (grant1 & lane0_holds) == 8'd0);
++    (grant0 & grant1) == 8'd0);
+ 
+   assign holding = lane0_push | lane1_push;
+ 
+diff -ruN a/rtl/top/oct_cmpl_output.sv b/rtl/top/oct_cmpl_output.sv
+--- a/rtl/top/oct_cmpl_output.sv
++++ b/rtl/top/oct_cmpl_output.sv
+@@ -4,6 +4,9 @@
+   input  logic        rst_n,
+   input  logic        push,
+   input  logic [95:0] push_record,
++  input  logic [1:0]  push_ahead,
++  input  logic        other_transfer,
++  input  logic [2:0]  other_slice,
+   output logic        head_valid,
+   output logic [2:0]  head_slice,
+   output logic [1:0]  backlog,
+@@ -16,22 +19,55 @@
+   // merge grants a cycle ahead of the move without seeing the host ready, so
+   // the lane holds three records. Host ready reaches only the head and the
+   // queue pointers, since the queue entries are written on every push.
++  // A record comes with the number of its slice's records that the other lane
++  // still holds ahead of it, and it waits behind the head until the other
++  // lane has transferred them. Only a record that may leave enters the head.
+   logic [95:0] head_record;
+   logic [95:0] queue [2];
++  logic [1:0]  queue_ahead [2];
++  logic [1:0]  queue_left [2];
++  logic [1:0]  queue_after [2];
++  logic [1:0]  queue_met;
++  logic [1:0]  queue_met_on_transfer;
++  logic [1:0]  push_left;
++  logic [1:0]  push_after;
++  logic        push_met;
++  logic        push_met_on_transfer;
+   logic        write_pointer;
+   logic        read_pointer;
+   logic        head_load;
+   logic        queued;
++  logic        queue_free;
++  logic        push_free;
+   logic        bypass;
+   logic        queue_push;
+   logic        queue_pop;
+ 
++  // Records still ahead after this cycle's transfer on the other lane. Host ready arrives late, so the
++  // terms are formed from registers and the other lane's transfer only selects between them.
++  always_comb begin
++    for (int e = 0; e < 2; e++) begin
++      queue_after[e] = (queue_ahead[e] != 2'd0) && (other_slice == queue[e][2:0]) ? queue_ahead[e] - 2'd1
++                                                                                 : queue_ahead[e];
++      queue_left[e] = other_transfer ? queue_after[e] : queue_ahead[e];
++      queue_met[e] = queue_ahead[e] == 2'd0;
++      queue_met_on_transfer[e] = queue_after[e] == 2'd0;
++    end
++  end
++
++  assign push_after = (push_ahead != 2'd0) && (other_slice == push_record[2:0]) ? push_ahead - 2'd1 : push_ahead;
++  assign push_left = other_transfer ? push_after : push_ahead;
++  assign push_met = push_ahead == 2'd0;
++  assign push_met_on_transfer = push_after == 2'd0;
++  assign push_free = push_met | (other_transfer & push_met_on_transfer);
++  assign queue_free = queue_met[read_pointer] | (other_transfer & queue_met_on_transfer[read_pointer]);
++
+   assign transfer = head_valid & cmpl_ready;
+   assign head_load = ~head_valid | transfer;
+   assign queued = backlog != 2'd0;
+-  assign bypass = head_load & ~queued;
++  assign bypass = head_load & ~queued & push_free;
+   assign queue_push = push & ~bypass;
+-  assign queue_pop = head_load & queued;
++  assign queue_pop = head_load & queued & queue_free;
+ 
+   // Valids and pointers
+   always_ff @(posedge clk) begin
+@@ -42,7 +78,7 @@
+       read_pointer <= 1'b0;
+     end else begin
+       if (head_load) begin
+-        head_valid <= queued | push;
++        head_valid <= queued ? queue_free : push & push_free;
+       end
+       if (queue_push) begin
+         write_pointer <= ~write_pointer;
+@@ -64,6 +100,22 @@
+     end
+   end
+ 
++  // Records of the other lane still ahead of each queued record
++  always_ff @(posedge clk) begin
++    if (!rst_n) begin
++      queue_ahead[0] <= 2'd0;
++      queue_ahead[1] <= 2'd0;
++    end else begin
++      for (int e = 0; e < 2; e++) begin
++        if (push && write_pointer == 1'(e)) begin
++          queue_ahead[e] <= push_left;
++        end else begin
++          queue_ahead[e] <= queue_left[e];
++        end
++      end
++    end
++  end
++
+   assign head_slice = head_record[2:0];
+   assign cmpl_data = head_record;
+ 
+diff -ruN a/rtl/top/oct_top.sv b/rtl/top/oct_top.sv
+--- a/rtl/top/oct_top.sv
++++ b/rtl/top/oct_top.sv
+@@ -100,6 +100,8 @@
+   logic        merge1_push;
+   logic [95:0] merge0_record;
+   logic [95:0] merge1_record;
++  logic [1:0]  merge0_ahead;
++  logic [1:0]  merge1_ahead;
+   logic        merge_holding;
+   logic        cmpl0_head_valid;
+   logic        cmpl1_head_valid;
+@@ -530,41 +532,51 @@
+     .station_pop      (return_pop),
+     .lane0_backlog    (cmpl0_backlog),
+     .lane0_transfer   (cmpl0_transfer),
++    .lane0_host_ready (cmpl0_ready),
+     .lane0_head_slice (cmpl0_head_slice),
+     .lane0_push       (merge0_push),
+     .lane0_record     (merge0_record),
++    .lane0_ahead      (merge0_ahead),
+     .lane1_backlog    (cmpl1_backlog),
+     .lane1_transfer   (cmpl1_transfer),
++    .lane1_host_ready (cmpl1_ready),
+     .lane1_head_slice (cmpl1_head_slice),
+     .lane1_push       (merge1_push),
+     .lane1_record     (merge1_record),
++    .lane1_ahead      (merge1_ahead),
+     .holding          (merge_holding)
+   );
+ 
+   oct_cmpl_output u_cmpl0_output (
+-    .clk         (spine_clk),
+-    .rst_n       (core_rst_sync_n),
+-    .push        (merge0_push),
+-    .push_record (merge0_record),
+-    .head_valid  (cmpl0_head_valid),
+-    .head_slice  (cmpl0_head_slice),
+-    .backlog     (cmpl0_backlog),
+-    .cmpl_data   (cmpl0_data),
+-    .cmpl_ready  (cmpl0_ready),
+-    .transfer    (cmpl0_transfer)
++    .clk            (spine_clk),
++    .rst_n          (core_rst_sync_n),
++    .push           (merge0_push),
++    .push_record    (merge0_record),
++    .push_ahead     (merge0_ahead),
++    .other_transfer (cmpl1_transfer),
++    .other_slice    (cmpl1_head_slice),
++    .head_valid     (cmpl0_head_valid),
++    .head_slice     (cmpl0_head_slice),
++    .backlog        (cmpl0_backlog),
++    .cmpl_data      (cmpl0_data),
++    .cmpl_ready     (cmpl0_ready),
++    .transfer       (cmpl0_transfer)
+   );
+ 
+   oct_cmpl_output u_cmpl1_output (
+-    .clk         (spine_clk),
+-    .rst_n       (core_rst_sync_n),
+-    .push        (merge1_push),
+-    .push_record (merge1_record),
+-    .head_valid  (cmpl1_head_valid),
+-    .head_slice  (cmpl1_head_slice),
+-    .backlog     (cmpl1_backlog),
+-    .cmpl_data   (cmpl1_data),
+-    .cmpl_ready  (cmpl1_ready),
+-    .transfer    (cmpl1_transfer)
++    .clk            (spine_clk),
++    .rst_n          (core_rst_sync_n),
++    .push           (merge1_push),
++    .push_record    (merge1_record),
++    .push_ahead     (merge1_ahead),
++    .other_transfer (cmpl0_transfer),
++    .other_slice    (cmpl0_head_slice),
++    .head_valid     (cmpl1_head_valid),
++    .head_slice     (cmpl1_head_slice),
++    .backlog        (cmpl1_backlog),
++    .cmpl_data      (cmpl1_data),
++    .cmpl_ready     (cmpl1_ready),
++    .transfer       (cmpl1_transfer)
+   );
+ 
+   // Lane handshake outputs

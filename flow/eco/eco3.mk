@@ -1,0 +1,65 @@
+# Release 2.3: the completion merge at two records a cycle, a functional ECO on the routed 2.2 top
+ECO3_BUILD   := build/eco3
+ECO3_SOURCES := $(ECO3_BUILD)/src
+ECO3_PATCHES := $(sort $(wildcard eco/release_2.3/*_rtl.patch)) \
+                $(sort $(filter-out %_rtl.patch,$(wildcard eco/release_2.3/*.patch)))
+
+.PHONY: eco3-sources
+
+# Patched sources
+# The 2.3 patches apply after those of 1.1, 1.2 and 2.2, to a copy of rtl/ and tb/ of its own.
+eco3-sources: $(ECO3_SOURCES)/patches.sum
+
+# Each make compares through a stamp file of its own, because CI runs makes side by side.
+$(ECO3_SOURCES)/patches.sum: $(ECO_PATCHES) $(ECO2_PATCHES) $(METAL_PATCHES) $(ECO3_PATCHES) \
+  $(wildcard rtl/*/*.sv tb/*.sv) FORCE
+	@mkdir -p $(@D); new=$@.new.$$$$; sha256sum $(filter-out FORCE,$^) > $$new; \
+	if cmp -s $$new $@; then rm $$new; else \
+	  rm -rf $(ECO3_SOURCES)/rtl $(ECO3_SOURCES)/tb && cp -r rtl tb $(ECO3_SOURCES)/ && \
+	  for patch in $(ECO_PATCHES) $(ECO2_PATCHES) $(METAL_PATCHES) $(ECO3_PATCHES); do echo "applying $$patch"; \
+	    patch -p1 -s -d $(ECO3_SOURCES) < $$patch || exit 1; done && \
+	  mv $$new $@; fi
+
+ECO3_TOP_SOURCES = $(patsubst %,$(ECO3_SOURCES)/%,$(TOP_SOURCES) $(SLICE_DECLARATION))
+
+$(ECO3_TOP_SOURCES): $(ECO3_SOURCES)/patches.sum ;
+
+# Synthesis of the patched top
+# The 2.0 script and settings, with the 2.0 slice's synthesized view, as for the 2.2 top.
+ECO3_TOP_SYNTH := $(ECO3_BUILD)/oct_top/synth
+
+.PHONY: eco3-top-synth
+eco3-top-synth: $(ECO3_TOP_SYNTH)/oct_top.v
+
+$(ECO3_TOP_SYNTH)/oct_top.sum: $(ECO3_TOP_SOURCES) $(TOP1200_SLICE_VIEW) $(TOP1200_SDC) $(SYNTH_SCRIPT) FORCE
+	$(synth_stamp)
+
+$(ECO3_TOP_SYNTH)/oct_top.v: $(ECO3_TOP_SYNTH)/oct_top.sum
+	rm -rf $(ECO3_TOP_SYNTH)/stages
+	SYNTH_TOP=oct_top SYNTH_OUT=$(ECO3_TOP_SYNTH) SYNTH_THREADS=$(SYNTH_THREADS) \
+	SYNTH_LIBS="$(TOP1200_SYNTH_LIBS)" SYNTH_MACRO_LIBS="$(TOP1200_SLICE_VIEW)" \
+	SYNTH_BLACKBOXES=oct_slice SYNTH_SOURCES="$(ECO3_TOP_SOURCES)" SYNTH_SDC=$(TOP1200_SDC) \
+	$(SYNTH_RUN) $(SYNTH_SCRIPT) > $(ECO3_TOP_SYNTH)/synth.log 2>&1 || (tail -20 $(ECO3_TOP_SYNTH)/synth.log; exit 1)
+	$(SYNTH_LOG_SUMMARY) $(ECO3_TOP_SYNTH)/synth.log
+	cat $(ECO3_TOP_SYNTH)/summary.rpt
+
+# Functional patch
+# From the 2.2 top's synthesis to the patched one, with the slices taken as hardened blocks. The 2.2 top's
+# netlist keeps the register names of that synthesis, and its metal change left every register's cone as the
+# 2.2 RTL has it.
+ECO3_TOP        := $(ECO3_BUILD)/oct_top
+ECO3_TOP_PATCH  := $(ECO3_TOP)/patch.txt
+ECO3_TOP_REPORT := $(ECO3_TOP)/reports
+ECO3_LIBRARIES   = $(call asap7_libraries,SS)
+
+.PHONY: eco3-top-patch
+eco3-top-patch: $(ECO3_TOP_PATCH)
+
+$(ECO3_TOP)/patch.sum: flow/eco/cone_patch.py $(METAL_TOP_SYNTH)/oct_top.v $(ECO3_TOP_SYNTH)/oct_top.v FORCE
+	$(synth_stamp)
+
+$(ECO3_TOP_PATCH): $(ECO3_TOP)/patch.sum $(METAL_SLICE_VIEWS)/oct_slice.lef
+	@mkdir -p $(ECO3_TOP_REPORT)
+	python3 flow/eco/cone_patch.py --old $(METAL_TOP_SYNTH)/oct_top.v --new $(ECO3_TOP_SYNTH)/oct_top.v \
+	  --module oct_top --lefs $(ECO_LEFS) $(METAL_SLICE_VIEWS)/oct_slice.lef --libs $(ECO3_LIBRARIES) \
+	  --blocks oct_slice --prefix eco_rate_ --out $@ --report $(ECO3_TOP_REPORT)/patch.rpt
