@@ -39,7 +39,7 @@ diff -ruN a/rtl/top/oct_cmpl_merge.sv b/rtl/top/oct_cmpl_merge.sv
    output logic             holding
  );
  
-@@ -33,8 +39,16 @@
+@@ -33,8 +39,22 @@
    logic [2:0] pointer1;
    logic [1:0] lane0_count [8];
    logic [1:0] lane1_count [8];
@@ -51,12 +51,18 @@ diff -ruN a/rtl/top/oct_cmpl_merge.sv b/rtl/top/oct_cmpl_merge.sv
 +  logic [7:0] lane1_head;
 +  logic [1:0] held0;
 +  logic [1:0] held1;
++  logic       passed0;
++  logic       passed1;
 +  logic [1:0] ahead0;
 +  logic [1:0] ahead1;
++  logic [1:0] lane0_stay [8];
++  logic [1:0] lane1_stay [8];
++  logic [7:0] lane0_leaves;
++  logic [7:0] lane1_leaves;
    logic [7:0] ready_station;
    logic       space0;
    logic       space1;
-@@ -67,12 +81,13 @@
+@@ -67,12 +87,13 @@
    assign ready_station = station_deep | (station_valid & ~(grant0_q | grant1_q));
  
    // A lane takes a grant while it holds two records or fewer, counting the
@@ -73,7 +79,7 @@ diff -ruN a/rtl/top/oct_cmpl_merge.sv b/rtl/top/oct_cmpl_merge.sv
    always_comb begin
      for (int s = 0; s < 8; s++) begin
        lane0_holds[s] = lane0_count[s] != 2'd0;
-@@ -81,17 +96,41 @@
+@@ -81,17 +102,43 @@
    end
  
    // Lane arbitration
@@ -85,7 +91,7 @@ diff -ruN a/rtl/top/oct_cmpl_merge.sv b/rtl/top/oct_cmpl_merge.sv
    assign grant1 = round_robin(eligible1, pointer1);
  
 +  // Records of the granted slice that the other lane holds after this cycle's transfer. Host ready arrives
-+  // late, so it only selects between counts formed from registers.
++  // late, so it enters each count last, as the borrow of a decrement.
 +  always_comb begin
 +    held0 = 2'd0;
 +    held1 = 2'd0;
@@ -101,8 +107,10 @@ diff -ruN a/rtl/top/oct_cmpl_merge.sv b/rtl/top/oct_cmpl_merge.sv
 +    end
 +  end
 +
-+  assign ahead0 = (lane1_transfer & |(grant0 & lane1_head)) ? held0 - 2'd1 : held0;
-+  assign ahead1 = (lane0_transfer & |(grant1 & lane0_head)) ? held1 - 2'd1 : held1;
++  assign passed0 = lane1_transfer & |(grant0 & lane1_head);
++  assign passed1 = lane0_transfer & |(grant1 & lane0_head);
++  assign ahead0 = {held0[1] ^ (passed0 & ~held0[0]), held0[0] ^ passed0};
++  assign ahead1 = {held1[1] ^ (passed1 & ~held1[0]), held1[0] ^ passed1};
 +
    always_ff @(posedge clk) begin
      if (!rst_n) begin
@@ -117,7 +125,7 @@ diff -ruN a/rtl/top/oct_cmpl_merge.sv b/rtl/top/oct_cmpl_merge.sv
        pointer0 <= 3'd0;
        pointer1 <= 3'd0;
      end else begin
-@@ -99,6 +138,10 @@
+@@ -99,6 +146,10 @@
        grant1_q <= grant1;
        lane0_push <= |grant0;
        lane1_push <= |grant1;
@@ -128,26 +136,34 @@ diff -ruN a/rtl/top/oct_cmpl_merge.sv b/rtl/top/oct_cmpl_merge.sv
        if (|grant0) begin
          pointer0 <= next_pointer(grant0);
        end
-@@ -117,8 +160,16 @@
+@@ -109,6 +160,15 @@
+   end
+ 
+   // Records of each slice granted to or queued in each lane
++  always_comb begin
++    for (int s = 0; s < 8; s++) begin
++      lane0_stay[s] = lane0_count[s] + 2'(grant0[s]);
++      lane1_stay[s] = lane1_count[s] + 2'(grant1[s]);
++      lane0_leaves[s] = lane0_transfer & lane0_head[s];
++      lane1_leaves[s] = lane1_transfer & lane1_head[s];
++    end
++  end
++
+   always_ff @(posedge clk) begin
+     if (!rst_n) begin
+       for (int s = 0; s < 8; s++) begin
+@@ -117,8 +177,8 @@
        end
      end else begin
        for (int s = 0; s < 8; s++) begin
 -        lane0_count[s] <= lane0_count[s] + 2'(grant0[s]) - 2'(lane0_transfer & (lane0_head_slice == 3'(s)));
 -        lane1_count[s] <= lane1_count[s] + 2'(grant1[s]) - 2'(lane1_transfer & (lane1_head_slice == 3'(s)));
-+        if (lane0_transfer & lane0_head[s]) begin
-+          lane0_count[s] <= lane0_count[s] + 2'(grant0[s]) - 2'd1;
-+        end else begin
-+          lane0_count[s] <= lane0_count[s] + 2'(grant0[s]);
-+        end
-+        if (lane1_transfer & lane1_head[s]) begin
-+          lane1_count[s] <= lane1_count[s] + 2'(grant1[s]) - 2'd1;
-+        end else begin
-+          lane1_count[s] <= lane1_count[s] + 2'(grant1[s]);
-+        end
++        lane0_count[s] <= {lane0_stay[s][1] ^ (lane0_leaves[s] & ~lane0_stay[s][0]), lane0_stay[s][0] ^ lane0_leaves[s]};
++        lane1_count[s] <= {lane1_stay[s][1] ^ (lane1_leaves[s] & ~lane1_stay[s][0]), lane1_stay[s][0] ^ lane1_leaves[s]};
        end
      end
    end
-@@ -135,9 +186,9 @@
+@@ -135,9 +195,9 @@
  
    assign station_pop = grant0_q | grant1_q;
  
@@ -172,7 +188,7 @@ diff -ruN a/rtl/top/oct_cmpl_output.sv b/rtl/top/oct_cmpl_output.sv
    output logic        head_valid,
    output logic [2:0]  head_slice,
    output logic [1:0]  backlog,
-@@ -16,22 +19,55 @@
+@@ -16,22 +19,62 @@
    // merge grants a cycle ahead of the move without seeing the host ready, so
    // the lane holds three records. Host ready reaches only the head and the
    // queue pointers, since the queue entries are written on every push.
@@ -182,11 +198,9 @@ diff -ruN a/rtl/top/oct_cmpl_output.sv b/rtl/top/oct_cmpl_output.sv
    logic [95:0] head_record;
    logic [95:0] queue [2];
 +  logic [1:0]  queue_ahead [2];
-+  logic [1:0]  queue_left [2];
 +  logic [1:0]  queue_after [2];
 +  logic [1:0]  queue_met;
 +  logic [1:0]  queue_met_on_transfer;
-+  logic [1:0]  push_left;
 +  logic [1:0]  push_after;
 +  logic        push_met;
 +  logic        push_met_on_transfer;
@@ -194,52 +208,76 @@ diff -ruN a/rtl/top/oct_cmpl_output.sv b/rtl/top/oct_cmpl_output.sv
    logic        read_pointer;
    logic        head_load;
    logic        queued;
-+  logic        queue_free;
-+  logic        push_free;
-   logic        bypass;
-   logic        queue_push;
-   logic        queue_pop;
- 
-+  // Records still ahead after this cycle's transfer on the other lane. Host ready arrives late, so the
-+  // terms are formed from registers and the other lane's transfer only selects between them.
+-  logic        bypass;
+-  logic        queue_push;
+-  logic        queue_pop;
++  logic        queue_free [2];
++  logic        push_free [2];
++  logic        head_fill [2];
++  logic        queue_push [2][2];
++  logic        queue_pop [2][2];
++  logic [1:0]  backlog_next [2][2];
++
++  // Records still ahead after a transfer of the other lane
 +  always_comb begin
 +    for (int e = 0; e < 2; e++) begin
 +      queue_after[e] = (queue_ahead[e] != 2'd0) && (other_slice == queue[e][2:0]) ? queue_ahead[e] - 2'd1
 +                                                                                 : queue_ahead[e];
-+      queue_left[e] = other_transfer ? queue_after[e] : queue_ahead[e];
 +      queue_met[e] = queue_ahead[e] == 2'd0;
 +      queue_met_on_transfer[e] = queue_after[e] == 2'd0;
 +    end
 +  end
 +
 +  assign push_after = (push_ahead != 2'd0) && (other_slice == push_record[2:0]) ? push_ahead - 2'd1 : push_ahead;
-+  assign push_left = other_transfer ? push_after : push_ahead;
 +  assign push_met = push_ahead == 2'd0;
 +  assign push_met_on_transfer = push_after == 2'd0;
-+  assign push_free = push_met | (other_transfer & push_met_on_transfer);
-+  assign queue_free = queue_met[read_pointer] | (other_transfer & queue_met_on_transfer[read_pointer]);
-+
+ 
    assign transfer = head_valid & cmpl_ready;
    assign head_load = ~head_valid | transfer;
    assign queued = backlog != 2'd0;
 -  assign bypass = head_load & ~queued;
-+  assign bypass = head_load & ~queued & push_free;
-   assign queue_push = push & ~bypass;
+-  assign queue_push = push & ~bypass;
 -  assign queue_pop = head_load & queued;
-+  assign queue_pop = head_load & queued & queue_free;
++
++  // Next state for each head load and each transfer of the other lane
++  // Both hosts' ready arrive late, so everything is formed from registers for each of the four cases, and
++  // the head load and the other lane's transfer only select the result.
++  always_comb begin
++    for (int moved = 0; moved < 2; moved++) begin
++      queue_free[moved] = moved ? queue_met_on_transfer[read_pointer] : queue_met[read_pointer];
++      push_free[moved] = moved ? push_met_on_transfer : push_met;
++      head_fill[moved] = queued ? queue_free[moved] : push & push_free[moved];
++      for (int load = 0; load < 2; load++) begin
++        queue_push[load][moved] = push & ~(load & ~queued & push_free[moved]);
++        queue_pop[load][moved] = load & queued & queue_free[moved];
++        backlog_next[load][moved] = backlog + 2'(queue_push[load][moved]) - 2'(queue_pop[load][moved]);
++      end
++    end
++  end
  
    // Valids and pointers
    always_ff @(posedge clk) begin
-@@ -42,7 +78,7 @@
+@@ -42,15 +85,15 @@
        read_pointer <= 1'b0;
      end else begin
        if (head_load) begin
 -        head_valid <= queued | push;
-+        head_valid <= queued ? queue_free : push & push_free;
++        head_valid <= head_fill[other_transfer];
        end
-       if (queue_push) begin
+-      if (queue_push) begin
++      if (queue_push[head_load][other_transfer]) begin
          write_pointer <= ~write_pointer;
-@@ -64,6 +100,22 @@
+       end
+-      if (queue_pop) begin
++      if (queue_pop[head_load][other_transfer]) begin
+         read_pointer <= ~read_pointer;
+       end
+-      backlog <= backlog + 2'(queue_push) - 2'(queue_pop);
++      backlog <= backlog_next[head_load][other_transfer];
+     end
+   end
+ 
+@@ -64,11 +107,27 @@
      end
    end
  
@@ -251,9 +289,9 @@ diff -ruN a/rtl/top/oct_cmpl_output.sv b/rtl/top/oct_cmpl_output.sv
 +    end else begin
 +      for (int e = 0; e < 2; e++) begin
 +        if (push && write_pointer == 1'(e)) begin
-+          queue_ahead[e] <= push_left;
++          queue_ahead[e] <= other_transfer ? push_after : push_ahead;
 +        end else begin
-+          queue_ahead[e] <= queue_left[e];
++          queue_ahead[e] <= other_transfer ? queue_after[e] : queue_ahead[e];
 +        end
 +      end
 +    end
@@ -262,6 +300,12 @@ diff -ruN a/rtl/top/oct_cmpl_output.sv b/rtl/top/oct_cmpl_output.sv
    assign head_slice = head_record[2:0];
    assign cmpl_data = head_record;
  
+   // Queue space
+   no_overflow: assert property (@(posedge clk) disable iff (!rst_n)
+-    push |-> (bypass || backlog != 2'd2 || queue_pop));
++    push |-> (!queue_push[head_load][other_transfer] || backlog != 2'd2 || queue_pop[head_load][other_transfer]));
+ 
+ endmodule
 diff -ruN a/rtl/top/oct_top.sv b/rtl/top/oct_top.sv
 --- a/rtl/top/oct_top.sv
 +++ b/rtl/top/oct_top.sv

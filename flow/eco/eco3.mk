@@ -63,3 +63,61 @@ $(ECO3_TOP_PATCH): $(ECO3_TOP)/patch.sum $(METAL_SLICE_VIEWS)/oct_slice.lef
 	python3 flow/eco/cone_patch.py --old $(METAL_TOP_SYNTH)/oct_top.v --new $(ECO3_TOP_SYNTH)/oct_top.v \
 	  --module oct_top --lefs $(ECO_LEFS) $(METAL_SLICE_VIEWS)/oct_slice.lef --libs $(ECO3_LIBRARIES) \
 	  --blocks oct_slice --prefix eco_rate_ --out $@ --report $(ECO3_TOP_REPORT)/patch.rpt
+
+# Layout
+# The routed 2.2 top with the 2.2 slice's views, at six threads so that the run repeats. The 2.2 change in
+# metal left the 2.1 chains as they were.
+ECO3_TOP_LAYOUT := $(ECO3_TOP)/layout
+ECO3_TOP_LOGS   := $(ECO3_TOP)/logs
+ECO3_TOP_CHAINS_IN = $(METAL_TOP_BASE)/layout/scan_chains.txt
+ECO3_TOP_ENV     = $(METAL_TOP_ENV) TOP_LAYOUT_DIR=$(ECO3_TOP_LAYOUT) TOP_REPORT_DIR=$(ECO3_TOP_REPORT)
+
+.PHONY: eco3-top-eco eco3-top-final eco3-top-gds eco3-top
+eco3-top-eco: $(ECO3_TOP_LAYOUT)/eco.odb
+eco3-top-final: $(ECO3_TOP_REPORT)/final.txt
+eco3-top-gds: $(ECO3_TOP)/final/oct_top.gds
+eco3-top: eco3-top-final eco3-top-gds
+
+$(ECO3_TOP_LAYOUT)/eco.odb $(ECO3_TOP_REPORT)/final.txt: override THREADS := 6
+
+define eco3_top_run
+	@mkdir -p $(ECO3_TOP_LOGS)
+	start=$$(date +%s); $(ECO3_TOP_ENV) $(2) $(PNR_RUN) $(1) > $(ECO3_TOP_LOGS)/$(3).log 2>&1 \
+	  || { tail -20 $(ECO3_TOP_LOGS)/$(3).log; exit 1; }; \
+	  echo "wall time $$(( $$(date +%s) - start )) s" >> $(ECO3_TOP_LOGS)/$(3).log
+endef
+
+$(ECO3_TOP_LAYOUT)/eco.sum: flow/eco/top_eco3.tcl flow/eco/patch.tcl $(ECO3_TOP_PATCH) $(ECO3_TOP_CHAINS_IN) \
+  $(METAL_TOP_LAYOUT)/eco.odb $(METAL_TOP_LAYOUT)/eco.spef flow/oct_top/setup.tcl flow/oct_top/figures.tcl \
+  $(METAL_TOP_FLOW_DIR)/settings.tcl flow/common/flow.tcl flow/common/checks.tcl $(wildcard tools/hooks/*.tcl) \
+  $(TOP1200_SDC) $(METAL_TOP_SLICE_LIBS) FORCE
+	$(synth_stamp)
+
+$(ECO3_TOP_LAYOUT)/eco.odb: $(ECO3_TOP_LAYOUT)/eco.sum
+	$(call eco3_top_run,flow/eco/top_eco3.tcl,TOP_DB_IN=$(METAL_TOP_LAYOUT)/eco.odb \
+	  TOP_SPEF_IN=$(METAL_TOP_LAYOUT)/eco.spef ECO_PATCH=$(ECO3_TOP_PATCH) ECO_CHAINS_IN=$(ECO3_TOP_CHAINS_IN),eco)
+	cat $(ECO3_TOP_REPORT)/eco.txt
+
+$(ECO3_TOP_LAYOUT)/eco.def $(ECO3_TOP_LAYOUT)/eco.v $(ECO3_TOP_LAYOUT)/eco.spef \
+  $(ECO3_TOP_LAYOUT)/scan_chains.txt: $(ECO3_TOP_LAYOUT)/eco.odb
+
+# Figures of the changed top at the slow and fast corners, by the top's final stage
+$(ECO3_TOP_REPORT)/final.sum: flow/oct_top/final.tcl $(ECO3_TOP_LAYOUT)/eco.odb FORCE
+	$(synth_stamp)
+
+$(ECO3_TOP_REPORT)/final.txt: $(ECO3_TOP_REPORT)/final.sum
+	$(call eco3_top_run,flow/oct_top/final.tcl,TOP_DB_IN=$(ECO3_TOP_LAYOUT)/eco.odb,final)
+
+# GDS, merged with the 2.2 slice
+$(ECO3_TOP)/final/gds.sum: flow/common/stream_gds.py $(ECO3_TOP_LAYOUT)/eco.def $(METAL_SLICE_VIEWS)/oct_slice.lef \
+  $(METAL_SLICE_FINAL)/oct_slice.gds FORCE
+	$(synth_stamp)
+
+$(ECO3_TOP)/final/oct_top.gds: $(ECO3_TOP)/final/gds.sum
+	@mkdir -p $(ECO3_TOP_LOGS)
+	klayout -zz -r flow/common/stream_gds.py -rd def_file=$(ECO3_TOP_LAYOUT)/eco.def -rd gds_file=$@ \
+	  -rd lefs="$(filter-out $(SLICE_LEF),$(TOP_LEFS)) $(METAL_SLICE_VIEWS)/oct_slice.lef" \
+	  -rd cell_gds="$(filter-out $(SLICE_GDS),$(TOP_CELL_GDS)) $(METAL_SLICE_FINAL)/oct_slice.gds" \
+	  -rd allow_empty='fakeregfile_.*' -rd tech=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	  > $(ECO3_TOP_LOGS)/gds.log 2>&1 || { rm -f $@; tail -20 $(ECO3_TOP_LOGS)/gds.log; exit 1; }
+	tail -3 $(ECO3_TOP_LOGS)/gds.log
