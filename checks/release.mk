@@ -7,7 +7,8 @@ RELEASE         ?= 1.2
 # The final netlist and DEF of each level, as the release's sign-off configurations and ECO rules name them.
 # The 1.0 top's last layout step is its ECO round in the layout folder; its final folder holds only the GDS.
 # Release 1.2 ships the 1.1 slice unchanged. The 2.0 top, like the 1.0 top, ends with its ECO round in the
-# layout folder, and so do the 2.1 top and the metal change of 2.2 on it.
+# layout folder, and so do the 2.1 top, the metal change of 2.2 on it and the 2.3 patch on that. Release 2.3
+# ships the 2.2 slice unchanged.
 RELEASE_FILES_1.0 := build/oct_slice/final/oct_slice.v build/oct_slice/final/oct_slice.def \
                      build/oct_top/layout/eco.v build/oct_top/layout/eco.def
 RELEASE_FILES_1.1 := build/eco/oct_slice/final/oct_slice.v build/eco/oct_slice/final/oct_slice.def \
@@ -20,6 +21,8 @@ RELEASE_FILES_2.1 := build/oct_slice_spares/final/oct_slice.v build/oct_slice_sp
                      build/oct_top_spares/layout/eco.v build/oct_top_spares/layout/eco.def
 RELEASE_FILES_2.2 := build/oct_slice_metal/final/oct_slice.v build/oct_slice_metal/final/oct_slice.def \
                      build/oct_top_metal/layout/eco.v build/oct_top_metal/layout/eco.def
+RELEASE_FILES_2.3 := build/oct_slice_metal/final/oct_slice.v build/oct_slice_metal/final/oct_slice.def \
+                     build/eco3/oct_top/layout/eco.v build/eco3/oct_top/layout/eco.def
 
 release_digests = python3 checks/release_digests.py check --release $(1) --record $(RELEASE_DIGESTS)/$(1).sha256
 
@@ -347,3 +350,42 @@ check-tap-arrival-metal:
 	  CHECK_DEF=$(METAL_TOP_LAYOUT)/eco.def CHECK_SPEF=$(METAL_TOP_LAYOUT)/eco.spef \
 	  CHECK_REPORT=$(METAL_TOP_REPORT)/tap_arrival.rpt openroad -no_splash -no_init -threads 4 -exit checks/tap_arrival.tcl \
 	  > $(METAL_TOP_LOGS)/tap_check.log 2>&1; status=$$?; grep -E '^(PASS|FAIL)' $(METAL_TOP_LOGS)/tap_check.log; exit $$status
+
+# Release 2.3
+# The merge patch on the routed 2.2 top, with the 2.2 slice unchanged. The top's final layout, netlist,
+# parasitics, chain report and synthesized netlist are the patch's, the workload's testbench that of the 2.3
+# sources. The patch places cells, but the placed database that the estimates read stays 2.1's, as in 2.2.
+HANDOFF_ECO3    := build/handoff_eco3
+VIEWS_WORK_ECO3 := build/views_eco3
+
+CHECK_VARS_ECO3 = $(CHECK_VARS_METAL) TOP_SYNTH_NET=$(ECO3_TOP_SYNTH)/oct_top.v \
+  TOP_CHAINS=$(ECO3_TOP_LAYOUT)/scan_chains.txt TOP_FINAL_DEF=$(ECO3_TOP_LAYOUT)/eco.def \
+  TOP_FINAL_NET=$(ECO3_TOP_LAYOUT)/eco.v TOP_FINAL_SPEF=$(ECO3_TOP_LAYOUT)/eco.spef \
+  POWER_BENCH="$(ECO3_SOURCES)/tb/oct_ref_model.sv $(ECO3_SOURCES)/tb/oct_top_tb.sv" \
+  TIMING_VIEWS_TOP=$(HANDOFF_ECO3)/oct_top TIMING_VIEWS_SLICE=$(HANDOFF_ECO3)/oct_slice
+
+VIEW_VARS_ECO3 = $(VIEW_VARS_METAL) HANDOFF=$(HANDOFF_ECO3) VIEWS_WORK=$(VIEWS_WORK_ECO3) \
+  VIEW_DB_oct_top=$(ECO3_TOP_LAYOUT)/eco.odb VIEW_DEF_oct_top=$(ECO3_TOP_LAYOUT)/eco.def \
+  VIEW_SPEF_oct_top=$(ECO3_TOP_LAYOUT)/eco.spef
+
+.PHONY: views-eco3 check-timing-models-eco3 check-top-abstract-eco3 check-tap-arrival-eco3
+
+views-eco3:
+	$(MAKE) --no-print-directory views $(VIEW_VARS_ECO3)
+
+check-timing-models-eco3:
+	$(MAKE) --no-print-directory check-timing-models $(CHECK_VARS_ECO3)
+
+check-top-abstract-eco3:
+	$(MAKE) --no-print-directory check-top-abstract TOP_ABSTRACT=$(HANDOFF_ECO3)/oct_top/oct_top.lef
+
+# Tap arrivals of the 2.3 top's tree, timed with the 2.2 slice views
+check-tap-arrival-eco3:
+	@mkdir -p $(ECO3_TOP_REPORT) $(ECO3_TOP_LOGS)
+	@for file in $(ECO3_TOP_LAYOUT)/eco.def $(ECO3_TOP_LAYOUT)/eco.spef $(METAL_TOP_SLICE_LIBS); do \
+	  test -f $$file || { echo "not run: $$file is missing"; exit 1; }; done
+	CHECK_LEFS="$(METAL_TOP_LEFS)" CHECK_LIBS_SS="$(call top_libs,SS) $(word 1,$(METAL_TOP_SLICE_LIBS))" \
+	  CHECK_LIBS_FF="$(call top_libs,FF) $(word 3,$(METAL_TOP_SLICE_LIBS))" CHECK_SDC=$(TOP1200_SDC) CHECK_LIMIT_PS=10 \
+	  CHECK_DEF=$(ECO3_TOP_LAYOUT)/eco.def CHECK_SPEF=$(ECO3_TOP_LAYOUT)/eco.spef \
+	  CHECK_REPORT=$(ECO3_TOP_REPORT)/tap_arrival.rpt openroad -no_splash -no_init -threads 4 -exit checks/tap_arrival.tcl \
+	  > $(ECO3_TOP_LOGS)/tap_check.log 2>&1; status=$$?; grep -E '^(PASS|FAIL)' $(ECO3_TOP_LOGS)/tap_check.log; exit $$status

@@ -138,3 +138,17 @@ check-spares-metal:
 
 check-spares-metal-fault:
 	$(MAKE) --no-print-directory check-spares-fault $(SPARES_VARS_METAL)
+
+# Release 2.3
+# The 2.3 top, whose patch takes no spare and moves no cell, with the 2.2 lists of the spares taken and the
+# patch's chain report. The slice is the 2.2 slice.
+SPARES_VARS_ECO3 = $(SPARES_VARS_METAL) SPARES_TOP_DEF=$(ECO3_TOP_LAYOUT)/eco.def \
+  SPARES_TOP_CHAINS=$(ECO3_TOP_LAYOUT)/scan_chains.txt
+
+.PHONY: check-spares-eco3 check-spares-eco3-fault
+check-spares-eco3:
+	$(MAKE) --no-print-directory check-spares-slice $(SPARES_VARS_ECO3) && \
+	  $(MAKE) --no-print-directory check-spares-top $(SPARES_VARS_ECO3)
+
+check-spares-eco3-fault:
+	$(MAKE) --no-print-directory check-spares-fault $(SPARES_VARS_ECO3)

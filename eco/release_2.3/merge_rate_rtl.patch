@@ -12,17 +12,19 @@ diff -ruN a/rtl/top/oct_cmpl_merge.sv b/rtl/top/oct_cmpl_merge.sv
 -// the slice.
 +// select each have a cycle of their own across the spine. Either lane may take any station that holds a
 +// record, but the two lanes never take one station in the same cycle, so a slice that forms a record in
-+// every cycle can spread them over both lanes. Each grant carries the number of the slice's records that
-+// the other lane still holds, and the output queue offers the record only once the other lane has
-+// transferred them, so a domain's records leave in order across both lanes. A station stays on offer until
-+// a lane takes it, and every grant moves the pointer past the granted station, so a lane takes at most
-+// seven records of other slices while it could take one of the slice.
++// every cycle can spread them over both lanes. A grant of a slice that the other lane holds carries the
++// number of records that the other lane holds in all, and the output queue offers the record only once the
++// other lane has transferred that many, so a domain's records leave in order across both lanes. A station
++// stays on offer until a lane takes it, and every grant moves the pointer past the granted station, so a
++// lane takes at most seven records of other slices while it could take one of the slice.
  module oct_cmpl_merge (
    input  logic             clk,
    input  logic             rst_n,
-@@ -16,14 +18,18 @@
+@@ -15,15 +17,21 @@
+   input  logic [7:0][92:0] station_rec,
    output logic [7:0]       station_pop,
    input  logic [1:0]       lane0_backlog,
++  input  logic             lane0_head_valid,
    input  logic             lane0_transfer,
 +  input  logic             lane0_host_ready,
    input  logic [2:0]       lane0_head_slice,
@@ -30,6 +32,7 @@ diff -ruN a/rtl/top/oct_cmpl_merge.sv b/rtl/top/oct_cmpl_merge.sv
    output logic [95:0]      lane0_record,
 +  output logic [1:0]       lane0_ahead,
    input  logic [1:0]       lane1_backlog,
++  input  logic             lane1_head_valid,
    input  logic             lane1_transfer,
 +  input  logic             lane1_host_ready,
    input  logic [2:0]       lane1_head_slice,
@@ -39,30 +42,28 @@ diff -ruN a/rtl/top/oct_cmpl_merge.sv b/rtl/top/oct_cmpl_merge.sv
    output logic             holding
  );
  
-@@ -33,8 +39,22 @@
+@@ -33,8 +41,20 @@
    logic [2:0] pointer1;
    logic [1:0] lane0_count [8];
    logic [1:0] lane1_count [8];
++  logic       transfer0_q;
++  logic       transfer1_q;
++  logic [2:0] head0_q;
++  logic [2:0] head1_q;
 +  logic       ready0_q;
 +  logic       ready1_q;
++  logic [1:0] held0 [8];
++  logic [1:0] held1 [8];
    logic [7:0] lane0_holds;
    logic [7:0] lane1_holds;
-+  logic [7:0] lane0_head;
-+  logic [7:0] lane1_head;
-+  logic [1:0] held0;
-+  logic [1:0] held1;
-+  logic       passed0;
-+  logic       passed1;
-+  logic [1:0] ahead0;
-+  logic [1:0] ahead1;
-+  logic [1:0] lane0_stay [8];
-+  logic [1:0] lane1_stay [8];
-+  logic [7:0] lane0_leaves;
-+  logic [7:0] lane1_leaves;
++  logic [1:0] total0;
++  logic [1:0] total1;
++  logic [1:0] ahead0_q;
++  logic [1:0] ahead1_q;
    logic [7:0] ready_station;
    logic       space0;
    logic       space1;
-@@ -67,12 +87,13 @@
+@@ -67,31 +87,53 @@
    assign ready_station = station_deep | (station_valid & ~(grant0_q | grant1_q));
  
    // A lane takes a grant while it holds two records or fewer, counting the
@@ -74,43 +75,38 @@ diff -ruN a/rtl/top/oct_cmpl_merge.sv b/rtl/top/oct_cmpl_merge.sv
    assign space0 = (lane0_backlog == 2'd0) | ((lane0_backlog == 2'd1) & ~lane0_push);
    assign space1 = (lane1_backlog == 2'd0) | ((lane1_backlog == 2'd1) & ~lane1_push);
  
-+  // A lane takes a slice that the other lane holds only while the other lane's host was ready in the cycle
-+  // before, so that a held host stops the other lane only behind a record taken as it dropped ready.
++  // Records of each slice that each lane holds
++  // The counts take a transfer a cycle late, from registers, so that host ready reaches none of them. The
++  // records held at the start of a cycle are the count less the transfer of the cycle before.
    always_comb begin
      for (int s = 0; s < 8; s++) begin
-       lane0_holds[s] = lane0_count[s] != 2'd0;
-@@ -81,17 +102,43 @@
+-      lane0_holds[s] = lane0_count[s] != 2'd0;
+-      lane1_holds[s] = lane1_count[s] != 2'd0;
++      held0[s] = lane0_count[s] - 2'(transfer0_q & (head0_q == 3'(s)));
++      held1[s] = lane1_count[s] - 2'(transfer1_q & (head1_q == 3'(s)));
++      lane0_holds[s] = held0[s] != 2'd0;
++      lane1_holds[s] = held1[s] != 2'd0;
+     end
    end
  
-   // Lane arbitration
+-  // Lane arbitration
 -  assign eligible0 = ready_station & ~lane1_holds & {8{space0}};
++  // A lane takes a slice that the other lane holds only while the other lane's host was ready in the cycle
++  // before, so that a held host stops the other lane only behind a record taken as it dropped ready.
 +  assign eligible0 = ready_station & ~(lane1_holds & {8{~ready1_q}}) & {8{space0}};
    assign grant0 = round_robin(eligible0, pointer0);
 -  assign eligible1 = ready_station & ~lane0_holds & ~grant0 & {8{space1}};
 +  assign eligible1 = ready_station & ~(lane0_holds & {8{~ready0_q}}) & ~grant0 & {8{space1}};
    assign grant1 = round_robin(eligible1, pointer1);
  
-+  // Records of the granted slice that the other lane holds after this cycle's transfer. Host ready arrives
-+  // late, so it enters each count last, as the borrow of a decrement.
-+  always_comb begin
-+    held0 = 2'd0;
-+    held1 = 2'd0;
-+    for (int s = 0; s < 8; s++) begin
-+      lane0_head[s] = lane0_head_slice == 3'(s);
-+      lane1_head[s] = lane1_head_slice == 3'(s);
-+      if (grant0[s]) begin
-+        held0 = lane1_count[s];
-+      end
-+      if (grant1[s]) begin
-+        held1 = lane0_count[s];
-+      end
-+    end
-+  end
-+
-+  assign passed0 = lane1_transfer & |(grant0 & lane1_head);
-+  assign passed1 = lane0_transfer & |(grant1 & lane0_head);
-+  assign ahead0 = {held0[1] ^ (passed0 & ~held0[0]), held0[0] ^ passed0};
-+  assign ahead1 = {held1[1] ^ (passed1 & ~held1[0]), held1[0] ^ passed1};
++  // Records to wait for
++  // A grant of a slice that the other lane holds waits for every record that the other lane holds at the
++  // start of the cycle. The output queue learns of this cycle's transfer of the other lane a cycle late,
++  // through the registered transfer below.
++  assign total0 = 2'(lane0_head_valid) + lane0_backlog + 2'(lane0_push);
++  assign total1 = 2'(lane1_head_valid) + lane1_backlog + 2'(lane1_push);
++  assign lane0_ahead = ahead0_q - 2'((ahead0_q != 2'd0) & transfer1_q);
++  assign lane1_ahead = ahead1_q - 2'((ahead1_q != 2'd0) & transfer0_q);
 +
    always_ff @(posedge clk) begin
      if (!rst_n) begin
@@ -118,52 +114,52 @@ diff -ruN a/rtl/top/oct_cmpl_merge.sv b/rtl/top/oct_cmpl_merge.sv
        grant1_q <= 8'd0;
        lane0_push <= 1'b0;
        lane1_push <= 1'b0;
-+      lane0_ahead <= 2'd0;
-+      lane1_ahead <= 2'd0;
++      ahead0_q <= 2'd0;
++      ahead1_q <= 2'd0;
++      transfer0_q <= 1'b0;
++      transfer1_q <= 1'b0;
++      head0_q <= 3'd0;
++      head1_q <= 3'd0;
 +      ready0_q <= 1'b0;
 +      ready1_q <= 1'b0;
        pointer0 <= 3'd0;
        pointer1 <= 3'd0;
      end else begin
-@@ -99,6 +146,10 @@
+@@ -99,6 +141,14 @@
        grant1_q <= grant1;
        lane0_push <= |grant0;
        lane1_push <= |grant1;
-+      lane0_ahead <= ahead0;
-+      lane1_ahead <= ahead1;
++      ahead0_q <= |(grant0 & lane1_holds) ? total1 : 2'd0;
++      ahead1_q <= |(grant1 & lane0_holds) ? total0 : 2'd0;
++      transfer0_q <= lane0_transfer;
++      transfer1_q <= lane1_transfer;
++      head0_q <= lane0_head_slice;
++      head1_q <= lane1_head_slice;
 +      ready0_q <= lane0_host_ready;
 +      ready1_q <= lane1_host_ready;
        if (|grant0) begin
          pointer0 <= next_pointer(grant0);
        end
-@@ -109,6 +160,15 @@
+@@ -108,7 +158,6 @@
+     end
    end
  
-   // Records of each slice granted to or queued in each lane
-+  always_comb begin
-+    for (int s = 0; s < 8; s++) begin
-+      lane0_stay[s] = lane0_count[s] + 2'(grant0[s]);
-+      lane1_stay[s] = lane1_count[s] + 2'(grant1[s]);
-+      lane0_leaves[s] = lane0_transfer & lane0_head[s];
-+      lane1_leaves[s] = lane1_transfer & lane1_head[s];
-+    end
-+  end
-+
+-  // Records of each slice granted to or queued in each lane
    always_ff @(posedge clk) begin
      if (!rst_n) begin
        for (int s = 0; s < 8; s++) begin
-@@ -117,8 +177,8 @@
+@@ -117,8 +166,8 @@
        end
      end else begin
        for (int s = 0; s < 8; s++) begin
 -        lane0_count[s] <= lane0_count[s] + 2'(grant0[s]) - 2'(lane0_transfer & (lane0_head_slice == 3'(s)));
 -        lane1_count[s] <= lane1_count[s] + 2'(grant1[s]) - 2'(lane1_transfer & (lane1_head_slice == 3'(s)));
-+        lane0_count[s] <= {lane0_stay[s][1] ^ (lane0_leaves[s] & ~lane0_stay[s][0]), lane0_stay[s][0] ^ lane0_leaves[s]};
-+        lane1_count[s] <= {lane1_stay[s][1] ^ (lane1_leaves[s] & ~lane1_stay[s][0]), lane1_stay[s][0] ^ lane1_leaves[s]};
++        lane0_count[s] <= held0[s] + 2'(grant0[s]);
++        lane1_count[s] <= held1[s] + 2'(grant1[s]);
        end
      end
    end
-@@ -135,9 +195,9 @@
+@@ -135,9 +184,9 @@
  
    assign station_pop = grant0_q | grant1_q;
  
@@ -178,23 +174,22 @@ diff -ruN a/rtl/top/oct_cmpl_merge.sv b/rtl/top/oct_cmpl_merge.sv
 diff -ruN a/rtl/top/oct_cmpl_output.sv b/rtl/top/oct_cmpl_output.sv
 --- a/rtl/top/oct_cmpl_output.sv
 +++ b/rtl/top/oct_cmpl_output.sv
-@@ -4,6 +4,9 @@
+@@ -4,6 +4,8 @@
    input  logic        rst_n,
    input  logic        push,
    input  logic [95:0] push_record,
 +  input  logic [1:0]  push_ahead,
 +  input  logic        other_transfer,
-+  input  logic [2:0]  other_slice,
    output logic        head_valid,
    output logic [2:0]  head_slice,
    output logic [1:0]  backlog,
-@@ -16,22 +19,62 @@
+@@ -16,22 +18,61 @@
    // merge grants a cycle ahead of the move without seeing the host ready, so
    // the lane holds three records. Host ready reaches only the head and the
    // queue pointers, since the queue entries are written on every push.
-+  // A record comes with the number of its slice's records that the other lane
-+  // still holds ahead of it, and it waits behind the head until the other
-+  // lane has transferred them. Only a record that may leave enters the head.
++  // A record comes with the number of records that the other lane must still
++  // transfer before it, and it waits behind the head until the other lane has
++  // done so. Only a record that may leave enters the head.
    logic [95:0] head_record;
    logic [95:0] queue [2];
 +  logic [1:0]  queue_ahead [2];
@@ -221,16 +216,15 @@ diff -ruN a/rtl/top/oct_cmpl_output.sv b/rtl/top/oct_cmpl_output.sv
 +  // Records still ahead after a transfer of the other lane
 +  always_comb begin
 +    for (int e = 0; e < 2; e++) begin
-+      queue_after[e] = (queue_ahead[e] != 2'd0) && (other_slice == queue[e][2:0]) ? queue_ahead[e] - 2'd1
-+                                                                                 : queue_ahead[e];
++      queue_after[e] = queue_ahead[e] - 2'(queue_ahead[e] != 2'd0);
 +      queue_met[e] = queue_ahead[e] == 2'd0;
-+      queue_met_on_transfer[e] = queue_after[e] == 2'd0;
++      queue_met_on_transfer[e] = queue_ahead[e][1] == 1'b0;
 +    end
 +  end
 +
-+  assign push_after = (push_ahead != 2'd0) && (other_slice == push_record[2:0]) ? push_ahead - 2'd1 : push_ahead;
++  assign push_after = push_ahead - 2'(push_ahead != 2'd0);
 +  assign push_met = push_ahead == 2'd0;
-+  assign push_met_on_transfer = push_after == 2'd0;
++  assign push_met_on_transfer = push_ahead[1] == 1'b0;
  
    assign transfer = head_valid & cmpl_ready;
    assign head_load = ~head_valid | transfer;
@@ -257,7 +251,7 @@ diff -ruN a/rtl/top/oct_cmpl_output.sv b/rtl/top/oct_cmpl_output.sv
  
    // Valids and pointers
    always_ff @(posedge clk) begin
-@@ -42,15 +85,15 @@
+@@ -42,15 +83,15 @@
        read_pointer <= 1'b0;
      end else begin
        if (head_load) begin
@@ -277,7 +271,7 @@ diff -ruN a/rtl/top/oct_cmpl_output.sv b/rtl/top/oct_cmpl_output.sv
      end
    end
  
-@@ -64,11 +107,27 @@
+@@ -64,11 +105,27 @@
      end
    end
  
@@ -318,9 +312,11 @@ diff -ruN a/rtl/top/oct_top.sv b/rtl/top/oct_top.sv
    logic        merge_holding;
    logic        cmpl0_head_valid;
    logic        cmpl1_head_valid;
-@@ -530,41 +532,51 @@
+@@ -529,42 +531,52 @@
+     .station_rec      (return_rec),
      .station_pop      (return_pop),
      .lane0_backlog    (cmpl0_backlog),
++    .lane0_head_valid (cmpl0_head_valid),
      .lane0_transfer   (cmpl0_transfer),
 +    .lane0_host_ready (cmpl0_ready),
      .lane0_head_slice (cmpl0_head_slice),
@@ -328,6 +324,7 @@ diff -ruN a/rtl/top/oct_top.sv b/rtl/top/oct_top.sv
      .lane0_record     (merge0_record),
 +    .lane0_ahead      (merge0_ahead),
      .lane1_backlog    (cmpl1_backlog),
++    .lane1_head_valid (cmpl1_head_valid),
      .lane1_transfer   (cmpl1_transfer),
 +    .lane1_host_ready (cmpl1_ready),
      .lane1_head_slice (cmpl1_head_slice),
@@ -354,7 +351,6 @@ diff -ruN a/rtl/top/oct_top.sv b/rtl/top/oct_top.sv
 +    .push_record    (merge0_record),
 +    .push_ahead     (merge0_ahead),
 +    .other_transfer (cmpl1_transfer),
-+    .other_slice    (cmpl1_head_slice),
 +    .head_valid     (cmpl0_head_valid),
 +    .head_slice     (cmpl0_head_slice),
 +    .backlog        (cmpl0_backlog),
@@ -380,7 +376,6 @@ diff -ruN a/rtl/top/oct_top.sv b/rtl/top/oct_top.sv
 +    .push_record    (merge1_record),
 +    .push_ahead     (merge1_ahead),
 +    .other_transfer (cmpl0_transfer),
-+    .other_slice    (cmpl0_head_slice),
 +    .head_valid     (cmpl1_head_valid),
 +    .head_slice     (cmpl1_head_slice),
 +    .backlog        (cmpl1_backlog),

@@ -72,13 +72,14 @@ ECO3_TOP_LOGS   := $(ECO3_TOP)/logs
 ECO3_TOP_CHAINS_IN = $(METAL_TOP_BASE)/layout/scan_chains.txt
 ECO3_TOP_ENV     = $(METAL_TOP_ENV) TOP_LAYOUT_DIR=$(ECO3_TOP_LAYOUT) TOP_REPORT_DIR=$(ECO3_TOP_REPORT)
 
-.PHONY: eco3-top-eco eco3-top-final eco3-top-gds eco3-top
+.PHONY: eco3-top-patched eco3-top-eco eco3-top-final eco3-top-gds eco3-top
+eco3-top-patched: $(ECO3_TOP_LAYOUT)/eco_patch.odb
 eco3-top-eco: $(ECO3_TOP_LAYOUT)/eco.odb
 eco3-top-final: $(ECO3_TOP_REPORT)/final.txt
 eco3-top-gds: $(ECO3_TOP)/final/oct_top.gds
 eco3-top: eco3-top-final eco3-top-gds
 
-$(ECO3_TOP_LAYOUT)/eco.odb $(ECO3_TOP_REPORT)/final.txt: override THREADS := 6
+$(ECO3_TOP_LAYOUT)/eco_patch.odb $(ECO3_TOP_LAYOUT)/eco.odb $(ECO3_TOP_REPORT)/final.txt: override THREADS := 6
 
 define eco3_top_run
 	@mkdir -p $(ECO3_TOP_LOGS)
@@ -87,19 +88,32 @@ define eco3_top_run
 	  echo "wall time $$(( $$(date +%s) - start )) s" >> $(ECO3_TOP_LOGS)/$(3).log
 endef
 
-$(ECO3_TOP_LAYOUT)/eco.sum: flow/eco/top_eco3.tcl flow/eco/patch.tcl $(ECO3_TOP_PATCH) $(ECO3_TOP_CHAINS_IN) \
+$(ECO3_TOP_LAYOUT)/eco_patch.sum: flow/eco/top_eco3.tcl flow/eco/patch.tcl $(ECO3_TOP_PATCH) $(ECO3_TOP_CHAINS_IN) \
   $(METAL_TOP_LAYOUT)/eco.odb $(METAL_TOP_LAYOUT)/eco.spef flow/oct_top/setup.tcl flow/oct_top/figures.tcl \
   $(METAL_TOP_FLOW_DIR)/settings.tcl flow/common/flow.tcl flow/common/checks.tcl $(wildcard tools/hooks/*.tcl) \
   $(TOP1200_SDC) $(METAL_TOP_SLICE_LIBS) FORCE
 	$(synth_stamp)
 
-$(ECO3_TOP_LAYOUT)/eco.odb: $(ECO3_TOP_LAYOUT)/eco.sum
+$(ECO3_TOP_LAYOUT)/eco_patch.odb: $(ECO3_TOP_LAYOUT)/eco_patch.sum
 	$(call eco3_top_run,flow/eco/top_eco3.tcl,TOP_DB_IN=$(METAL_TOP_LAYOUT)/eco.odb \
-	  TOP_SPEF_IN=$(METAL_TOP_LAYOUT)/eco.spef ECO_PATCH=$(ECO3_TOP_PATCH) ECO_CHAINS_IN=$(ECO3_TOP_CHAINS_IN),eco)
+	  TOP_SPEF_IN=$(METAL_TOP_LAYOUT)/eco.spef ECO_PATCH=$(ECO3_TOP_PATCH) ECO_CHAINS_IN=$(ECO3_TOP_CHAINS_IN),eco_patch)
+	cat $(ECO3_TOP_REPORT)/eco_patch.txt
+
+$(ECO3_TOP_LAYOUT)/eco_patch.def $(ECO3_TOP_LAYOUT)/eco_patch.spef $(ECO3_TOP_LAYOUT)/scan_chains.txt: \
+  $(ECO3_TOP_LAYOUT)/eco_patch.odb
+
+# Repair on the extracted wires, a stage of its own on the patched database
+$(ECO3_TOP_LAYOUT)/eco.sum: flow/eco/top_eco3_repair.tcl $(ECO3_TOP_LAYOUT)/eco_patch.odb flow/oct_top/setup.tcl \
+  flow/oct_top/figures.tcl $(METAL_TOP_FLOW_DIR)/settings.tcl flow/common/flow.tcl flow/common/checks.tcl \
+  $(wildcard tools/hooks/*.tcl) $(TOP1200_SDC) $(METAL_TOP_SLICE_LIBS) FORCE
+	$(synth_stamp)
+
+$(ECO3_TOP_LAYOUT)/eco.odb: $(ECO3_TOP_LAYOUT)/eco.sum
+	$(call eco3_top_run,flow/eco/top_eco3_repair.tcl,TOP_DB_IN=$(ECO3_TOP_LAYOUT)/eco_patch.odb \
+	  ECO_SPEF_IN=$(ECO3_TOP_LAYOUT)/eco_patch.spef ECO_CHANGES_IN=$(ECO3_TOP_REPORT)/eco_patch_changes.rpt,eco)
 	cat $(ECO3_TOP_REPORT)/eco.txt
 
-$(ECO3_TOP_LAYOUT)/eco.def $(ECO3_TOP_LAYOUT)/eco.v $(ECO3_TOP_LAYOUT)/eco.spef \
-  $(ECO3_TOP_LAYOUT)/scan_chains.txt: $(ECO3_TOP_LAYOUT)/eco.odb
+$(ECO3_TOP_LAYOUT)/eco.def $(ECO3_TOP_LAYOUT)/eco.v $(ECO3_TOP_LAYOUT)/eco.spef: $(ECO3_TOP_LAYOUT)/eco.odb
 
 # Figures of the changed top at the slow and fast corners, by the top's final stage
 $(ECO3_TOP_REPORT)/final.sum: flow/oct_top/final.tcl $(ECO3_TOP_LAYOUT)/eco.odb FORCE
@@ -121,3 +135,15 @@ $(ECO3_TOP)/final/oct_top.gds: $(ECO3_TOP)/final/gds.sum
 	  -rd allow_empty='fakeregfile_.*' -rd tech=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
 	  > $(ECO3_TOP_LOGS)/gds.log 2>&1 || { rm -f $@; tail -20 $(ECO3_TOP_LOGS)/gds.log; exit 1; }
 	tail -3 $(ECO3_TOP_LOGS)/gds.log
+
+# Frozen table
+# As in 1.2, a difference rewrites the committed table and fails, so that the new table is seen and committed.
+.PHONY: eco3-frozen-tables
+eco3-frozen-tables: $(ECO3_TOP_LAYOUT)/eco.odb
+	@python3 flow/eco/frozen_table.py --level top_rate --changes $(ECO3_TOP_REPORT)/eco_changes.rpt \
+	  --start $(METAL_TOP_LAYOUT)/eco.def --final $(ECO3_TOP_LAYOUT)/eco.def --target eco3-frozen-tables \
+	  --out $(ECO3_BUILD)/oct_top_eco3_frozen.toml
+	@if cmp -s $(ECO3_BUILD)/oct_top_eco3_frozen.toml signoff/oct_top_eco3_frozen.toml; then \
+	  echo "signoff/oct_top_eco3_frozen.toml matches the ECO"; \
+	else cp $(ECO3_BUILD)/oct_top_eco3_frozen.toml signoff/oct_top_eco3_frozen.toml; \
+	  echo "FAIL signoff/oct_top_eco3_frozen.toml did not match the ECO's changes and was written again"; exit 1; fi

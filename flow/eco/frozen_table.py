@@ -239,21 +239,88 @@ def top_merge_table(args, out):
               'router moved wires of the listed neighbouring nets. Every other cell, net and wire is as in 1.1."\n')
 
 
+def top_rate_table(args, out):
+    added = []
+    added_registers = []
+    removed = []
+    patch_rewired = []
+    chain_rewired = []
+    with open(args.changes) as report:
+        for line in report:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "patch_added":
+                (added_registers if words[2].startswith("SDF") else added).append(unescape(words[1]))
+            elif words[0] == "patch_removed":
+                removed.append(unescape(words[1]))
+            elif words[0] == "patch_rewired":
+                patch_rewired.append(unescape(words[1]))
+            elif words[0] == "chain_rewired":
+                chain_rewired.append(unescape(words[1]))
+    if not added_registers:
+        fail(f"{args.changes} lists no added register of the merge patch")
+    start = def_nets(args.start)
+    final = def_nets(args.final)
+    removed_nets = sorted(unescape(name) for name in set(start) - set(final) if start[name]["routing"])
+    new_nets = sorted(unescape(name) for name in set(final) - set(start))
+    changed = sorted(unescape(name) for name in final
+                     if name in start and start[name]["routing"] != final[name]["routing"])
+    start_pins = instance_pins(start)
+    final_pins = instance_pins(final)
+    listed = set(patch_rewired) | set(chain_rewired) | set(removed)
+    reconnected = sorted(unescape(inst) for inst in start_pins
+                         if inst in final_pins and start_pins[inst] != final_pins[inst]
+                         and unescape(inst) not in listed)
+    patterned = ("eco_rate_",)
+    out.write('keep = ["netlist", "placement", "clock_tree", "pins", "pin_order", "outline"]\n')
+    out.write("layers = [" + ", ".join(f'"{layer}"' for layer in LAYERS) + "]\n")
+    out.write("except = [\n")
+    out.write("  # the patch's gates and nets\n")
+    out.write('  "eco_rate_*",\n')
+    out.write(f"  # the {len(added_registers)} new registers, new sinks on the nearest leaves of the tree\n")
+    out.write(names(added_registers))
+    out.write("  # buffers and gates that the repair of the patch's logic added\n")
+    out.write(names(name for name in added if not name.startswith(patterned)))
+    out.write("  # gates of the 2.2 cones, which nothing reads after the change\n")
+    out.write(names(name for name in removed if not name.startswith(patterned)))
+    out.write("  # the merge and output queue registers whose inputs now take the new cones\n")
+    out.write(names(patch_rewired))
+    out.write("  # chain flops whose scan input now comes from a new register\n")
+    out.write(names(chain_rewired))
+    out.write("  # cells of 2.2 whose inputs now take a buffer of the repair or a new gate\n")
+    out.write(names(name for name in reconnected if not name.startswith(patterned)))
+    out.write("  # nets that are gone, and new nets of the repair\n")
+    out.write(names(name for name in removed_nets + new_nets if not name.startswith(patterned)))
+    out.write("  # nets whose wires changed: the patch's boundary nets, and neighbours whose wires the router moved to\n")
+    out.write("  # make room\n")
+    out.write(names(name for name in changed if not name.startswith(patterned)))
+    out.write("]\n")
+    out.write(f'reason = "The top ECO of 2.3 lets either release lane take any waiting record, in order by a count '
+              f"of the other lane's records of the slice: it adds {len(added_registers)} registers (the counts "
+              "of records ahead and the registered host ready), new sinks on the nearest leaves of the tree and "
+              "flops on the nearest scan chains of their modules; copies the cones of the merge's and the output "
+              "queues' changed registers from the resynthesised netlist with the buffers and sizes of their "
+              "repair; and removes the dead gates of the 2.2 cones. The touched nets are routed again and the "
+              'router moved wires of the listed neighbouring nets. Every other cell, net and wire is as in 2.2."\n')
+
+
 LAYERS = [f"M{index}" for index in range(1, 10)] + [f"V{index}" for index in range(1, 9)]
 
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--level", choices=["slice", "slice_release", "top", "top_merge"], required=True)
+    parser.add_argument("--level", choices=["slice", "slice_release", "top", "top_merge", "top_rate"], required=True)
     parser.add_argument("--changes", required=True, help="the ECO's change report")
     parser.add_argument("--start", required=True)
     parser.add_argument("--final", help="final DEF, for the top")
     parser.add_argument("--out", required=True)
     parser.add_argument("--target", default="eco-frozen-tables", help="the make target that writes the table")
     args = parser.parse_args()
-    if args.level in ("top", "top_merge") and not args.final:
+    if args.level in ("top", "top_merge", "top_rate") and not args.final:
         fail("the top's table needs --final")
-    tables = {"slice": slice_table, "slice_release": slice_table, "top": top_table, "top_merge": top_merge_table}
+    tables = {"slice": slice_table, "slice_release": slice_table, "top": top_table, "top_merge": top_merge_table,
+              "top_rate": top_rate_table}
 
     with open(args.out, "w") as out:
         level = args.level.split("_")[0]

@@ -335,8 +335,9 @@ proc place_at_targets {new_cells} {
 
 # Scan of the new registers: each goes on the chain ahead of the nearest chain flop of its own module, which
 # is on the module's clock, and takes that flop's scan enable and clock net, the nearest leaf of the tree.
-# Returns the chain inserts and the chain flops whose scan input changed.
-proc stitch_new_flops {new_flops chains_path chains_out} {
+# With per_leaf above 0, a leaf takes at most that many new registers, and a register goes to the nearest
+# chain flop on a leaf with room. Returns the chain inserts and the chain flops whose scan input changed.
+proc stitch_new_flops {new_flops chains_path chains_out {per_leaf 0}} {
   set block [ord::get_db_block]
   set dbu [$block getDefUnits]
   set chains {}
@@ -350,6 +351,7 @@ proc stitch_new_flops {new_flops chains_path chains_out} {
 
   set inserts {}
   set neighbours {}
+  set leaf_loads [dict create]
   foreach name $new_flops {
     set flop [$block findInst $name]
     set module [string range $name 0 [string last . $name]]
@@ -366,6 +368,12 @@ proc stitch_new_flops {new_flops chains_path chains_out} {
       if {$neighbour eq "NULL"} {
         flow_error "chain flop $neighbour_name is not in the database"
       }
+      if {$per_leaf > 0} {
+        set leaf [[[find_iterm $neighbour CLK] getNet] getName]
+        if {[dict exists $leaf_loads $leaf] && [dict get $leaf_loads $leaf] >= $per_leaf} {
+          continue
+        }
+      }
       set nx [[$neighbour getBBox] xMin]
       set ny [[$neighbour getBBox] yMin]
       set gap [expr {abs($fx - $nx) + abs($fy - $ny)}]
@@ -379,6 +387,7 @@ proc stitch_new_flops {new_flops chains_path chains_out} {
     }
     lassign $nearest chain position neighbour_name
     set neighbour [$block findInst $neighbour_name]
+    dict incr leaf_loads [[[find_iterm $neighbour CLK] getNet] getName]
     foreach pin {SE CLK} {
       set net [[find_iterm $neighbour $pin] getNet]
       [find_iterm $flop $pin] connect $net

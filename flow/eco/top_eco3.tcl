@@ -1,4 +1,4 @@
-# Top ECO of release 2.3: the completion merge at two records a cycle, on the routed 2.2 top
+# Top ECO of release 2.3: the completion merge at two records a cycle, on the routed 2.2 top, first stage
 set corners {ss ff}
 source flow/oct_top/setup.tcl
 source $::env(FLOW_COMMON)/checks.tcl
@@ -11,7 +11,7 @@ foreach corner $corners {
   read_spef -corner $corner $::env(TOP_SPEF_IN)
 }
 read_tree_constraints
-set figures [open $report_dir/eco.txt w]
+set figures [open $report_dir/eco_patch.txt w]
 foreach corner $corners {
   dict for {name value} [timing_figures $corner] {
     puts $figures "$corner before $name $value"
@@ -85,14 +85,17 @@ foreach inst $locked {
 check_old_places "the legalization of the new cells"
 
 # Scan and clock of the new registers
-lassign [stitch_new_flops $cone_flops $layout_dir/scan_chains_kept.txt $layout_dir/scan_chains.txt] chain_inserts chain_neighbours
+# Six new registers on one leaf of the tree made it 5 ps slower in the first trial, and hold on a chain path
+# into one of its old flops fell from +11.9 to +4.3 ps at FF. Each leaf takes two new registers at most.
+lassign [stitch_new_flops $cone_flops $layout_dir/scan_chains_kept.txt $layout_dir/scan_chains.txt 2] chain_inserts chain_neighbours
 global_connect
 check_cells $report_dir/eco_cells.rpt
 
 # Repair of the new logic
 # Cells and nets that the patch did not touch are do-not-touch, and the cells of 2.2 are locked, so that the
 # repair sizes only new cells and buffers only the patch's nets. The completion ready cones are the top's
-# worst paths, so the new cones on them are repaired to the same margin as the 1.2 merge patch.
+# worst paths, and the estimated wires read the new cones about 30 ps better than the extracted ones in the
+# first trials, so the repair aims 20 ps above the period.
 set new_names [dict create]
 foreach name $cone_cells {
   dict set new_names $name 1
@@ -121,7 +124,7 @@ puts "estimated worst setup slack at ss before the repair: [sta::format_time [st
 report_checks -path_delay max -group_path_count 20 -format end -scene ss > $report_dir/eco_setup_before.rpt
 repair_design
 check_old_places "the repair of the design rules"
-repair_timing -setup -setup_margin 0.050 -repair_tns 100
+repair_timing -setup -setup_margin 20 -repair_tns 100
 check_old_places "the repair of setup"
 repair_hold -hold_margin $hold_margin
 check_old_places "the repair of hold"
@@ -207,7 +210,7 @@ if {[info exists ::env(ECO_STOP)] && $::env(ECO_STOP) eq "global_route"} {
 set htree_root_nets [htree_nets root]
 set htree_leg_nets [htree_nets leg]
 run_hook oct_top_htree
-detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
+detailed_route -output_drc $report_dir/eco_patch_drc.rpt -verbose 1
 
 # Fill
 place_fillers
@@ -223,14 +226,14 @@ if {[llength $unbuffered] > 0} {
 
 # Results
 # The database and the DEF are written before the extraction, which drops the router's patches.
-drt::check_drc -output_file $report_dir/eco_final_drc.rpt
-set channel [open $report_dir/eco_final_drc.rpt]
+drt::check_drc -output_file $report_dir/eco_patch_final_drc.rpt
+set channel [open $report_dir/eco_patch_final_drc.rpt]
 set markers [regexp -all -line {^violation type} [read $channel]]
 close $channel
 if {$markers > 0} {
-  flow_error "$markers routing rule markers (see $report_dir/eco_final_drc.rpt)"
+  flow_error "$markers routing rule markers (see $report_dir/eco_patch_final_drc.rpt)"
 }
-set channel [open $report_dir/eco_changes.rpt w]
+set channel [open $report_dir/eco_patch_changes.rpt w]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set master [[$inst getMaster] getName]
@@ -254,12 +257,11 @@ foreach name [lsort [dict keys $touched]] {
   puts $channel "rerouted $name"
 }
 close $channel
-save_stage $layout_dir eco
-write_verilog -remove_cells {TAPCELL_ASAP7_75t_R FILLER* DECAP*} $layout_dir/eco.v
+save_stage $layout_dir eco_patch
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $layout_dir/eco.spef
+write_spef $layout_dir/eco_patch.spef
 foreach corner $corners {
-  read_spef -corner $corner $layout_dir/eco.spef
+  read_spef -corner $corner $layout_dir/eco_patch.spef
 }
 read_tree_constraints
 foreach corner $corners {
@@ -268,8 +270,8 @@ foreach corner $corners {
   }
 }
 close $figures
-report_checks -path_delay min -group_path_count 10 -format end -scene ff > $report_dir/eco_hold.rpt
-report_checks -path_delay max -group_path_count 10 -format end -scene ss > $report_dir/eco_setup.rpt
-report_checks -path_delay max -group_path_count 3 -fields {fanout cap slew} -digits 1 -scene ss \
-  > $report_dir/eco_setup_paths.rpt
-print_file $report_dir/eco.txt
+report_checks -path_delay min -group_path_count 10 -format end -scene ff > $report_dir/eco_patch_hold.rpt
+report_checks -path_delay max -group_path_count 10 -format end -scene ss > $report_dir/eco_patch_setup.rpt
+report_checks -path_delay max -group_path_count 3 -path_group core_clk -fields {fanout cap slew} -digits 1 \
+  -scene ss > $report_dir/eco_patch_setup_paths.rpt
+print_file $report_dir/eco_patch.txt

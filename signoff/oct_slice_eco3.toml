@@ -1,0 +1,71 @@
+include = "signoff/oct_slice_metal.limits.toml"
+design = "designs/oct_slice_eco3.json"
+
+# Release 2.3 changes only the top, so the slice is the routed 2.2 slice, and equivalence compares it with the
+# synthesis of the 2.2 sources, whose slice the 2.3 patch leaves as it is. The bench runs the 2.3 sources.
+[files]
+synth = "build/metal/oct_slice/synth/oct_slice.v"
+def = "build/oct_slice_metal/final/oct_slice.def"
+gds = "build/oct_slice_metal/final/oct_slice.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/oct_slice_1200/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/oct_slice_1200/shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["macros/fakeregfile_64x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement, spare flops with them; the ERROR_SEEN register is a spare flop that keeps its place on its chain"
+
+# Slice port budgets at 833 ps, as in release 2.0
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [-0.020, 0.353]
+output_ns = [-0.050, 0.353]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [-0.020, 4.0]
+output_ns = [-0.050, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+# Unchanged slice
+# Every cell, wire and via of the 2.2 slice stays as it is.
+[frozen]
+start = "build/oct_slice_metal/final/oct_slice.def"
+keep = ["netlist", "placement", "clock_tree", "pins", "pin_order", "outline", "ports"]
+layers = ["M1", "M2", "M3", "M4", "M5", "V1", "V2", "V3", "V4"]
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
