@@ -35,19 +35,19 @@ signoff_partial() {
 
 rm -f "$log_dir"/*.result
 
-# The function of release 2.2, whose sources are those of 1.2 with the 2.2 patches, is judged whole: bench,
-# coverage and mutants of both configurations, the merge's proof and the proofs of the mutants that no test
-# can catch. Every earlier configuration keeps its lock and design checks. The function runs, whose mutants
-# take most of the time, run beside the layout steps, which end with the proofs and the earlier
-# configurations' checks. The 2.2 layouts are metal changes of the routed 2.1 layouts, so CI places 2.1.
-step eco_sources make eco-sources eco2-sources metal-sources
+# The function of release 2.3, whose sources are those of 1.2 with the 2.2 and 2.3 patches, is judged whole:
+# bench, coverage and mutants of both configurations, the merge's proof and the proofs of the mutants that no
+# test can catch. Every earlier configuration keeps its lock and design checks. The function runs, whose
+# mutants take most of the time, run beside the layout steps, which end with the proofs and the earlier
+# configurations' checks. The 2.2 and 2.3 layouts are changes of the routed 2.1 layouts, so CI places 2.1.
+step eco_sources make eco-sources eco2-sources metal-sources eco3-sources
 eco_jobs=$(( (jobs + 1) / 2 ))
 layout_jobs=$(( jobs - eco_jobs > 0 ? jobs - eco_jobs : 1 ))
 (
   jobs=$eco_jobs
-  step slice_metal_function signoff_partial "$log_dir/oct_slice_metal_function" signoff/oct_slice_metal.toml \
+  step slice_eco3_function signoff_partial "$log_dir/oct_slice_eco3_function" signoff/oct_slice_eco3.toml \
     --only lock,design,bench,coverage,mutants
-  step top_metal_function signoff_partial "$log_dir/oct_top_metal_function" signoff/oct_top_metal.toml \
+  step top_eco3_function signoff_partial "$log_dir/oct_top_eco3_function" signoff/oct_top_eco3.toml \
     --only lock,design,bench,coverage,mutants
 ) &
 eco_group=$!
@@ -84,14 +84,14 @@ eco_group=$!
   step merge_proof make merge-proof merge-proof-fault
   step mutant_proofs make mutant-proofs
   for name in oct_slice oct_top oct_slice_eco oct_top_eco oct_slice_eco2 oct_top_eco2 oct_slice_1200 oct_top_1200 \
-    oct_slice_spares oct_top_spares; do
+    oct_slice_spares oct_top_spares oct_slice_metal oct_top_metal; do
     step "${name#oct_}_design" signoff_partial "$log_dir/${name}_design" "signoff/$name.toml" --only lock,design
   done
 ) &
 layout_group=$!
 wait $eco_group $layout_group
 
-expected=32
+expected=34
 passed=$(grep -lx passed "$log_dir"/*.result 2>/dev/null | wc -l)
 failures=$(grep -Lx passed "$log_dir"/*.result 2>/dev/null | xargs -r -n1 basename | sed 's/\.result$//' | tr '\n' ' ')
 results=$(ls "$log_dir"/*.result 2>/dev/null | wc -l)

@@ -92,3 +92,17 @@ scheme = "static"
 from = ["scan_in"]
 modes = ["func"]
 reason = "scan inputs reach only the scan pins of the chain heads, which functional mode leaves unselected with scan_en held at 0; shift mode times them on the chains' clocks"
+
+# Bench faults
+# The 2.3 sources are patched copies under build/eco3/src, so the faults patch that copy.
+[[fault]]
+patch = "tests/cases/eco3_merge_lanes_apart.patch"
+fails = "bench:run/test=workload"
+
+[[fault]]
+patch = "tests/cases/eco3_order_ignored.patch"
+fails = "bench:run/test=backpressure,seed=2"
+
+[[fault]]
+patch = "tests/cases/eco3_ahead_stale.patch"
+fails = "bench:run/test=workload"
