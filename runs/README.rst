@@ -251,6 +251,28 @@ C8      both     CI of 2.2 on a clean  n/a        n/a     n/a     n/a       n/a 
 R15     both     make signoff of 2.2,  +12.0 (so) 0       +8.8    none      0         6,383      ``record_room.rst``, SIGNOFF PASS
                  clean clone of                                                                  at both levels, SUMMARY PASS,
                  e68d772                                                                         82 items, 223 min
+G12     top      2.3 merge ECO on      -28.9      -65.3   +3.0    none      0         n/a        ``merge_rate.rst``, slice compare
+                 routed 2.2 top                                                                  against the other lane's head
+G13     top      2.3 ECO, wait for     -23.4      -107.1  +3.8    none      0         n/a        ``merge_rate.rst``, ready into
+                 all the other lane's                                                            early-clocked counts
+                 records
+G14     top      2.3 ECO, counts a     +12.4      0       +4.3    none      0         n/a        ``merge_rate.rst``, six new
+                 cycle late                                                                      registers on one leaf
+G15     top      2.3 ECO, two new      +19.6      0       +4.3    none      0         n/a        ``merge_rate.rst``
+                 registers a leaf
+G16     top      2.3 ECO with repair   +19.6      0       +10.0   none      0         6,378      ``merge_rate.rst``, the 2.3 top
+                 stage on extracted                                                              layout
+                 wires
+G16-so  top      G16, slack and        +24.8 (so) 0       +9.2    n/a       n/a       6,378      ``merge_rate.rst``, 42 of 42
+                 electrical only                                                                 and 13 of 13
+B2      both     2.3 bench, workload   n/a        n/a     n/a     n/a       n/a       n/a        ``merge_rate.rst``, rate phases
+                 run with the rate                                                               fail on 2.2, pass on 2.3
+                 phases
+B3      both     2.3 bench, fairness   n/a        n/a     n/a     n/a       n/a       n/a        ``merge_rate.rst``, rate phases
+                 run on each                                                                     on the RTL of 1.0 to 2.3
+                 release's RTL
+G17-so  slice    2.3 sign-off whole,   +35.4 (so) 0       +10.9   none      0         1,923      ``merge_rate.rst``, SIGNOFF PASS
+                 --release                                                                       29, record 20 of 20
 ======= ======== ===================== ========== ======= ======= ========= ========= ========== ==============================
 
 The slice runs S2 to S5 used the synthesized netlist of 10,020 cells. Rows M1 and M2 give the top's figures;

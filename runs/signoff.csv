@@ -71,6 +71,24 @@ oct_slice_eco2,setup_slack_ns,0.048136
 oct_slice_eco2,synth_cells,10044
 oct_slice_eco2,timed_endpoints,12262
 oct_slice_eco2,wire_length_um,75333.3
+oct_slice_eco3,bench_desc_per_cycle,2
+oct_slice_eco3,bench_head_latency_cycles,14
+oct_slice_eco3,bench_idle_end_ns,3670.9
+oct_slice_eco3,bench_idle_start_ns,2419.9
+oct_slice_eco3,bench_workload_end_ns,2123.8
+oct_slice_eco3,bench_workload_start_ns,455.8
+oct_slice_eco3,cell_area_um2,1923.19
+oct_slice_eco3,core_area_um2,5747.73
+oct_slice_eco3,die_area_um2,5915.92
+oct_slice_eco3,excepted_endpoints,0
+oct_slice_eco3,exceptions,2
+oct_slice_eco3,hold_slack_ns,0.010931
+oct_slice_eco3,period_ns,0.833
+oct_slice_eco3,power_mw,19.2026
+oct_slice_eco3,setup_slack_ns,0.035443
+oct_slice_eco3,synth_cells,10740
+oct_slice_eco3,timed_endpoints,12330
+oct_slice_eco3,wire_length_um,78178
 oct_slice_metal,bench_desc_per_cycle,2
 oct_slice_metal,bench_head_latency_cycles,14
 oct_slice_metal,bench_idle_end_ns,3670.9
@@ -183,6 +201,25 @@ oct_top_eco2,setup_slack_ns,0.027435
 oct_top_eco2,synth_cells,28084
 oct_top_eco2,timed_endpoints,41190
 oct_top_eco2,wire_length_um,497837
+oct_top_eco3,bench_desc_per_cycle,2
+oct_top_eco3,bench_head_latency_cycles,14
+oct_top_eco3,bench_idle_end_ns,3670.9
+oct_top_eco3,bench_idle_start_ns,2419.9
+oct_top_eco3,bench_workload_end_ns,2123.8
+oct_top_eco3,bench_workload_start_ns,455.8
+oct_top_eco3,cell_area_um2,6378.39
+oct_top_eco3,core_area_um2,14145.5
+oct_top_eco3,die_area_um2,75006.1
+oct_top_eco3,excepted_endpoints,440
+oct_top_eco3,exceptions,20
+oct_top_eco3,hold_slack_ns,0.009166
+oct_top_eco3,max_delays_ns,0.833
+oct_top_eco3,period_ns,0.833
+oct_top_eco3,power_mw,167.736
+oct_top_eco3,setup_slack_ns,0.024758
+oct_top_eco3,synth_cells,28995
+oct_top_eco3,timed_endpoints,41446
+oct_top_eco3,wire_length_um,598974
 oct_top_metal,bench_desc_per_cycle,2
 oct_top_metal,bench_head_latency_cycles,14
 oct_top_metal,bench_idle_end_ns,3670.9

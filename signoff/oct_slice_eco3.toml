@@ -2,7 +2,9 @@ include = "signoff/oct_slice_metal.limits.toml"
 design = "designs/oct_slice_eco3.json"
 
 # Release 2.3 changes only the top, so the slice is the routed 2.2 slice, and equivalence compares it with the
-# synthesis of the 2.2 sources, whose slice the 2.3 patch leaves as it is. The bench runs the 2.3 sources.
+# synthesis of the 2.2 sources, whose slice the 2.3 patch leaves as it is. The bench runs the 2.3 sources. The
+# slice's files are those of 2.2 byte for byte, which the digest comparison of make signoff shows, so there is
+# no frozen table: its start would be the final layout itself.
 [files]
 synth = "build/metal/oct_slice/synth/oct_slice.v"
 def = "build/oct_slice_metal/final/oct_slice.def"
@@ -46,26 +48,3 @@ input_ns = [-0.020, 4.0]
 output_ns = [-0.050, 4.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
-
-# Unchanged slice
-# Every cell, wire and via of the 2.2 slice stays as it is.
-[frozen]
-start = "build/oct_slice_metal/final/oct_slice.def"
-keep = ["netlist", "placement", "clock_tree", "pins", "pin_order", "outline", "ports"]
-layers = ["M1", "M2", "M3", "M4", "M5", "V1", "V2", "V3", "V4"]
-
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0

@@ -97,7 +97,7 @@ reason = "scan inputs reach only the scan pins of the chain heads, which functio
 # The 2.3 sources are patched copies under build/eco3/src, so the faults patch that copy.
 [[fault]]
 patch = "tests/cases/eco3_merge_lanes_apart.patch"
-fails = "bench:run/test=workload"
+fails = "bench:run/test=fairness,seed=6"
 
 [[fault]]
 patch = "tests/cases/eco3_order_ignored.patch"
@@ -105,4 +105,4 @@ fails = "bench:run/test=backpressure,seed=2"
 
 [[fault]]
 patch = "tests/cases/eco3_ahead_stale.patch"
-fails = "bench:run/test=workload"
+fails = "bench:run/test=fairness,seed=6"

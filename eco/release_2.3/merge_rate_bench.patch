@@ -258,16 +258,7 @@
      end
  
      drain("workload");
-@@ -1143,6 +1337,8 @@
-     $display("FIGURE idle_end_ns %0.1f", $realtime);
-     if (sleeps_seen != 0) $display("descriptor lanes not ready after the idle period");
-     else $display("descriptor lanes still ready after the idle period");
-+
-+    rate_phases();
-   endtask
- 
-   // Busy flag against one record
-@@ -2779,11 +2975,12 @@
+@@ -2779,11 +2973,12 @@
      check_counters("DROP_SEEN");
    endtask
  
@@ -281,7 +272,7 @@
        merge_records[lane].delete();
      end
      merge_judge_from = NEVER;
-@@ -2813,18 +3010,46 @@
+@@ -2813,18 +3008,46 @@
    // port was empty, less one, after the take of record k - 1, and after the transfer of record k - 3, because
    // a lane holds at most three records. It lies at least two cycles before the record is shown, since the
    // record moves into the lane's queue in the cycle after the take.
@@ -329,7 +320,7 @@
          scan++;
        end
        earliest = last_empty - 1;
-@@ -2854,21 +3079,38 @@
+@@ -2854,21 +3077,38 @@
      end
    endfunction
  
@@ -374,7 +365,7 @@
    endfunction
  
    // We count a pass of lane L over slice C only where the specification must count one. The take lies in its
-@@ -2888,6 +3130,7 @@
+@@ -2888,6 +3128,7 @@
      int most_slice;
      int most_index;
      int idle;
@@ -382,7 +373,7 @@
      int could_take;
      int could_slice;
      longint could_cycle;
-@@ -2946,16 +3189,19 @@
+@@ -2946,16 +3187,19 @@
        end
      end
  
@@ -404,7 +395,7 @@
        take_cycle = u - 2;
        due = 0;
        could = 0;
-@@ -3016,14 +3262,20 @@
+@@ -3016,14 +3260,20 @@
        if (seen) merge_waiting_slices.push_back(s);
      end
  
@@ -427,7 +418,7 @@
      judge_lane(label, 0);
      judge_lane(label, 1);
    endfunction
-@@ -3755,6 +4007,7 @@
+@@ -3755,6 +4005,7 @@
      foreach (expected_per_slice[slice]) expected_per_slice[slice] = 0;
      foreach (drop_quiet[slice]) drop_quiet[slice] = 0;
      merge_window = 0;
@@ -435,3 +426,18 @@
      merge_pattern_on = 0;
      merge_split = NEVER;
      fairness_window = 0;
+@@ -3851,7 +4102,13 @@
+         settle("register port, core reset between the cases");
+         test_held_records();
+       end
+-      "fairness", "merge_toggle", "merge_deep", "merge_held": test_merge_rules();
++      // The rate phases run after the merge cases of the run with both hosts ready, so that the workload run,
++      // whose activity gives the power figures, stays as it was.
++      "fairness": begin
++        test_merge_rules();
++        rate_phases();
++      end
++      "merge_toggle", "merge_deep", "merge_held": test_merge_rules();
+       default: fail($sformatf("unknown test %s", test_name));
+     endcase
+ 
