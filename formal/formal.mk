@@ -73,3 +73,39 @@ merge-proof-fault: eco-sources
 	@mkdir -p $(FORMAL_BUILD)/merge_1.1
 	@cp $(FORMAL_BUILD)/search_1_1/trace_table.txt $(FORMAL_BUILD)/merge_1.1/counterexample.txt
 	@echo "counterexample of the 1.1 merge in $(FORMAL_BUILD)/merge_1.1/counterexample.txt"
+
+# Bounded searches on the 2.3 merge
+# The 2.3 merge lets either lane take a slice that the other lane holds, behind the record count that its output
+# queue waits for. rules_2_3 searches eight cycles from reset for a break of the order, conservation, work
+# conservation, rate and valid rules, and must find none. The pass searches must reach eight passes on each lane,
+# more than the round robin's seven, which the specification's pass bound allows for. The 2.2 merge must fail
+# the rate rule, and the 2.3 merge with the output queue's wait taken out (tests/cases/eco3_order_ignored.patch)
+# the order rules. A search is no proof, so make signoff and CI leave these out.
+MERGE_SBY_2_3 := formal/merge/merge_2_3.sby
+
+define merge_search
+	@mkdir -p $(FORMAL_BUILD)
+	@sby -f -d $(FORMAL_BUILD)/$(1) $(MERGE_SBY_2_3) $(1) > $(FORMAL_BUILD)/$(1).log 2>&1; \
+	  done_line=$$(grep -m1 'DONE (' $(FORMAL_BUILD)/$(1).log); \
+	  failed=$$(grep -m1 'summary: *failed assertion' $(FORMAL_BUILD)/$(1).log); \
+	  if [ "$(2)" = PASS ]; then \
+	    if echo "$$done_line" | grep -q 'DONE (PASS'; then echo "PASS merge_search $(1): no break within the search depth"; \
+	    else echo "FAIL merge_search $(1): $${done_line:-no result} $${failed:+($$failed)}, see $(FORMAL_BUILD)/$(1).log"; exit 1; fi; \
+	  elif echo "$$done_line" | grep -q 'DONE (FAIL' && echo "$$failed" | grep -Eq 'merge_proof_2_3\.($(2)) '; then \
+	    name=$$(echo "$$failed" | sed -n 's/.*merge_proof_2_3\.\([a-z_0-9]*\) .*/\1/p'); \
+	    step=$$(echo "$$failed" | sed -n 's/.* step \([0-9]*\)$$/\1/p'); \
+	    echo "PASS merge_search $(1): $$name fails in cycle $$step as expected"; \
+	  else echo "FAIL merge_search $(1): no expected failure, $${done_line:-no result} $${failed:+($$failed)}"; exit 1; fi
+endef
+
+.PHONY: merge-search-2-3
+merge-search-2-3: eco3-sources metal-sources
+	$(call merge_search,rules_2_3,PASS)
+	$(call merge_search,reach_lane0_2_3,reach_passes_lane0)
+	$(call merge_search,reach_lane1_2_3,reach_passes_lane1)
+	$(call merge_search,rate_2_2,rate_both_lanes)
+	@rm -rf $(FORMAL_BUILD)/order_fault_rtl && mkdir -p $(FORMAL_BUILD)/order_fault_rtl/rtl/top && \
+	  cp $(ECO3_SOURCES)/rtl/top/oct_cmpl_merge.sv $(ECO3_SOURCES)/rtl/top/oct_cmpl_output.sv \
+	    $(FORMAL_BUILD)/order_fault_rtl/rtl/top/ && \
+	  patch -s -p4 -d $(FORMAL_BUILD)/order_fault_rtl < tests/cases/eco3_order_ignored.patch
+	$(call merge_search,order_fault,order_[a-z_0-9]+|valid_[a-z_0-9]+)
