@@ -425,3 +425,15 @@ went through the same review as a plan change.
        flush behind an earlier flush's record, is stated in the interface document.
      - ``held_records`` in the 2.2 run ``register_port``, which fails without the change (run B1), and the
        planted fault ``metal_record_room_waits``
+   * - F2
+     - Both hosts hold ready high. Lane 0 sends a whole message at the head of one domain of slice 0 in every
+       cycle, and lane 1 one of slice 1 and one of slice 2 in turn. Slice 0 forms a record in every cycle, but
+       lane 1 may never take it while lane 0 holds slice 0's records, and lane 0 takes slice 0 only in every
+       other cycle. Slice 0's station fills and the descriptor lanes accept 1.5 descriptors a cycle. Releases
+       1.0 to 2.2.
+     - serious
+     - Release 2.3: either lane may take any waiting record, a record waits behind its lane's port for the
+       other lane's records that it must follow, and a held host stops the other lane only behind a record
+       taken in the first cycle of the hold.
+     - the rate phases of the 2.3 run ``fairness``, which fail without the change (run B3), and the planted
+       faults of the 2.3 top configuration

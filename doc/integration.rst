@@ -135,8 +135,8 @@ Release 2.1
 Release 2.1 is the 2.0 design laid out afresh with spare cells at both levels, so that a later fault can be
 fixed in metal and via layers alone. It is a drop-in for 2.0 and 1.x: outline, signal pins, obstructions and
 M9 straps equal 1.2's (the abstract comparison), and the function, bench, port budgets and clocks are those of
-2.0. Its sign-off configurations are ``oct_slice_spares`` and ``oct_top_spares``, and ``make signoff`` builds
-and signs it off by default, with its hand-off views and reports in ``build/handoff_spares/``.
+2.0. Its sign-off configurations are ``oct_slice_spares`` and ``oct_top_spares``, and ``make signoff
+RELEASE=2.1`` builds and signs it off, with its hand-off views and reports in ``build/handoff_spares/``.
 
 .. list-table::
    :header-rows: 1
@@ -203,7 +203,7 @@ Release 2.2
 Release 2.2 is a metal-only revision of 2.1. Every cell of 2.1, fill and spares included, keeps its master and
 place, and the change is made of 2.1's spare cells and new wiring at both levels. Its sign-off configurations are
 ``oct_slice_metal`` and ``oct_top_metal``, each with a frozen table that starts from the routed 2.1 layout, and
-``make signoff`` builds and signs it off by default, with its hand-off views and reports in
+``make signoff RELEASE=2.2`` builds and signs it off, with its hand-off views and reports in
 ``build/handoff_metal/``. Run R15, ``make signoff`` from a clean checkout of commit e68d772, gave SIGNOFF PASS for
 both with ``--release`` and every cell goal at 0, and every project check passed on the 2.2 layouts (82 items).
 The final netlists and DEFs of both levels are recorded in ``flow/release_digests/2.2.sha256``.
@@ -255,6 +255,76 @@ What changes for the chip:
 The change takes 31 of the 256 spare cells of each slice (9 for ``ERROR_SEEN``, 22 for the command issue) and 2
 of the top's 672, listed with their clusters and wires in ``reports/spares_taken.rpt`` of each level's 2.2 build.
 The cells left are the ones that a later metal change can use.
+
+Release 2.3
+-----------
+
+Release 2.3 repairs the release lanes' throughput. Its slice is the 2.2 slice, unchanged, and its top is the
+routed 2.2 top with a functional ECO of the completion merge and the two output queues: new cells placed among
+the 2.2 cells, which all keep their masters and places, and the touched nets routed again. Its sign-off
+configurations are ``oct_slice_eco3`` and ``oct_top_eco3``, and ``make signoff`` builds and signs it off by
+default, with its hand-off views and reports in ``build/handoff_eco3/``. The slice configuration gave SIGNOFF PASS
+with ``--release`` (run G17-so). The top passed every check in runs limited by ``--only`` (runs G16-so, G18 and
+G19-fn), and the whole release run R16 had not ended when these notes were written. The 2.3 digests are not yet
+recorded.
+
+What software and the queue engine see:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - in 2.3
+   * - throughput with both hosts ready
+     - two descriptors in every cycle to different slices, whatever records the slices form, since one slice's
+       records can go to both release lanes (interface document, *Throughput*)
+   * - order across the lanes
+     - as before, a record is offered only after every earlier record of its domain has been transferred. A
+       record can now wait behind its lane's port for records on the other lane, and the lane's later records
+       wait behind it (interface document, *Completion merge*)
+   * - one host holding ready low
+     - the other lane keeps taking and transferring records of slices that the held lane does not hold, unless
+       it took one in the first cycle of the hold, behind which it then stops until the held host is ready. The
+       queue engine must never hold one lane's ready low until a record arrives on the other lane, which
+       releases up to 2.2 allowed
+   * - registers, ``ID``
+     - unchanged from 2.2 (``ID`` = 0x4F435402)
+
+Every earlier release keeps a fault of the release lanes that 2.3 repairs. With both hosts ready, a slice whose
+records one lane holds can be served only by that lane, so when one slice forms a record in every cycle the
+descriptor lanes drop ready. With lane 0 sending whole messages at the head of one domain of slice 0 in every
+cycle and lane 1 those of slices 1 and 2 in turn, releases 1.0 and 1.2 to 2.2 accept about 1.5 descriptors a
+cycle (1.504 to 1.505 in run B3, 3,000 cycles each). With lane 0 on one slice and lane 1 on random other slices,
+lane 0's ready is low in about 40% of cycles in release 1.1 (1,171 of 3,000 in run B3), and in a few cycles in
+the other releases (1 to 3 of 3,000 in run B3). Releases 2.0 and 2.1 lay out the 1.2 RTL and behave as 1.2.
+
+What changes for the chip:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - view
+     - change from 2.2
+   * - slice
+     - none: its GDS, LEF, Liberty models, netlist and SPEF are the 2.2 slice's
+   * - top cells
+     - 976 added (22 registers, 844 gates of the patch's cones, 102 buffers and gates of its repair and 8 hold
+       buffers) and 964 gates of the 2.2 cones removed; every other cell keeps its master and place, and 1,200
+       nets are routed again (``reports/eco_changes.rpt`` of the top's 2.3 build)
+   * - outline, pins, M9 straps
+     - unchanged (sign-off ``frozen`` holds the pins, pin order and outline, and the abstract comparison with 1.2)
+   * - clock tree
+     - the same buffers and wires above the leaves; the 22 new registers hang on leaves of the spine's tree, at
+       most two on one leaf
+   * - scan chains
+     - the 22 new registers are on the top's chains, each ahead of its nearest chain flop, so the top's chains
+       grow by 22 flops in all (``reports/`` of the top's 2.3 build, ``scan_chains.txt`` in its layout folder)
+   * - spares
+     - none taken; the 2.2 lists stand, and the spare check passes on the 2.3 top
+   * - hand-off folder
+     - ``build/handoff_eco3/``, with the same files as 2.2's
 
 Hand-off views
 --------------

@@ -17,7 +17,7 @@ fall at any time and does not wait for valid.
 =================== ===== ======= ==========================================================================
 port                dir   width   description
 =================== ===== ======= ==========================================================================
-``core_clk``        in    1       core clock, 943 ps in releases 1.0 to 1.2, 833 ps in release 2.0
+``core_clk``        in    1       core clock, 943 ps in releases 1.0 to 1.2, 833 ps from release 2.0
 ``core_rst_n``      in    1       core reset, active low, asynchronous assertion
 ``desc0_valid``     in    1       descriptor lane 0 valid
 ``desc0_data``      in    128     descriptor lane 0 data
@@ -51,7 +51,7 @@ Port timing
 -----------
 
 The block comes in two speed grades with the same ports, pins and function: releases 1.0 to 1.2 for a core clock
-of 943 ps (1.06 GHz), and release 2.0 for 833 ps (1.2 GHz). Each budget below is the share of the period that the
+of 943 ps (1.06 GHz), and releases 2.0 to 2.3 for 833 ps (1.2 GHz). Each budget below is the share of the period that the
 chip may use outside the block, counted from the mean clock arrival at the block's own port registers on the
 rising edge of the port's clock. An input budget is how late after that edge an input may arrive, and an output
 budget how much of the period before the next edge the chip needs after an output. Every top port also has a minimum
@@ -259,17 +259,29 @@ in the same slice cycle                         for every drop and ``ERROR_SEEN`
 
 Cross-lane order rule. A record is offered on either release lane only after every earlier record of its domain
 has been transferred. Records of different domains carry no order between them, so the queue engine may take the
-two lanes independently. The completion merge below keeps this rule and spreads the slices' records over both
-lanes.
+two lanes independently, but from release 2.3 it must not make ready on one lane wait for a record on the other
+(see below). The completion merge below keeps this rule and spreads the slices' records over both lanes.
 
 Completion merge
 ~~~~~~~~~~~~~~~~
 
 Each slice's return station holds up to eight of the slice's records in order. In each cycle the merge may move
-one record from a station into each release lane. A lane holds up to three records, the one at its port and two
-behind it, and transfers them in the order it took them. A lane *takes* a record in the cycle in which the merge
-grants it the record's station. The record enters the lane's queue in the next cycle and, in an empty lane, is
-valid at the port one cycle after that. The merge's rules use these terms, each for one cycle:
+one record from a station into each release lane, never from one station into both. A lane holds up to three
+records, the one at its port and two in its queue behind it, and transfers them in the order it took them. A
+lane *takes* a record in the cycle in which the merge grants it the record's station. The record enters the
+lane's queue in the next cycle and, in an empty lane, is valid at the port one cycle after that.
+
+Either lane may take records of any slice, so a slice that forms a record in every cycle can use both lanes. To
+keep a slice's records in order, a record that a lane takes while the other lane holds records of the same slice
+waits in the lane's queue until the other lane has transferred every record that it held at the start of that
+cycle, whatever their slices. Only then does it move to the port, and the lane's later records wait behind it.
+A record at a port therefore never has to wait, and its valid stays high until the transfer. For example, lane 0
+takes a record of slice 2 in cycle 10 and lane 1 the next one of slice 2 in cycle 11. Lane 0 holds one record
+at the start of cycle 11, so lane 1's record waits for one transfer on lane 0. With both hosts ready, lane 0
+transfers its record in cycle 12, lane 1's record moves to its port in the same edge and is transferred in
+cycle 13, one cycle after the first, as in an empty lane.
+
+The merge's rules use these terms, each for one cycle:
 
 .. list-table::
    :header-rows: 1
@@ -282,66 +294,72 @@ valid at the port one cycle after that. The merge's rules use these terms, each 
    * - holds
      - A lane holds a record from the cycle after it took it up to the cycle in which the host transfers it.
    * - space
-     - A lane has space while it holds at most two records, counting a record that it took in the cycle before
-       and a record that the host transfers in this cycle. Host ready never reaches the merge.
+     - A lane has space while at most one of its records is in its queue behind the port, counting a record
+       that it took in the cycle before. Host ready never reaches the merge.
    * - may take
-     - Lane 0 may take a record of C while lane 1 holds none of C's records. Lane 1 may take one while lane 0
-       holds none and does not take one in the same cycle.
+     - Lane 0 may take a record of C unless lane 1 holds records of C and lane 1's host had ready low in the
+       cycle before. Lane 1 may take one on the same terms with the lanes swapped, and not in a cycle in which
+       lane 0 takes one.
    * - could take
      - Lane L could take C when a record of C waits, L has space, and L may take C.
    * - pass
      - Lane L passes over C when it takes a record of another slice in a cycle in which it could take C. The
        passes of L over C are counted from the last cycle in which either lane took a record of C.
 
-The merge meets four rules, for any pattern of host ready on either lane:
+The merge meets five rules, for any pattern of host ready on either lane:
 
-1. Order. A lane takes a record only where it may. The records of a slice are therefore never held by both lanes,
-   and they are transferred in the order in which they entered the station.
+1. Order. The records of a slice are transferred in the order in which they entered its station, across both
+   lanes.
 2. Conservation. Every record that enters a station is transferred exactly once, on one lane.
-3. Work conservation. In every cycle in which a lane could take a record of some slice, it takes one. There is no
-   exception: a lane with space never waits while a record that it may take waits.
-4. Pass bound. A lane passes over a slice at most 7 times before a record of the slice is taken. The
-   specification's bound is 16.
+3. Work conservation. In every cycle in which a lane could take a record of some slice, it takes one.
+4. Pass bound. A lane passes over a slice at most 13 times before a record of the slice is taken, and at most
+   seven times in a stretch of cycles in which it may take the slice throughout. The specification's bound is
+   16.
+5. Rate. While both hosts hold ready high, no record waits in a queue, each lane has space in every cycle, and
+   the lanes take records of two slices in every cycle in which records of two or more slices wait.
 
-The bound follows from the round robin. Each lane has a pointer, takes the first station at or after it that it
-could take, and then moves the pointer to the station after the one it took. Once lane L could take C, it can
-until a record of C is taken, because the record keeps waiting and the other lane starts to hold C's records only
-by taking one. A cycle in which L has no space is no pass. Each pass moves L's pointer past the station taken but
-never past C, so after at most seven passes the pointer is at C. For example, with L's pointer at station 3 and
-a record of slice 2 that L could take, L can take at most stations 3, 4, 5, 6, 7, 0 and 1 before it comes to 2.
-Seven passes are not reached, though. The merge proof shows that neither lane passes over a slice a seventh time,
-while a search reaches six on each lane. We read the cause from the traces: to keep the other lane from taking C
-all that time, that lane must hold records of a station that L then cannot take. Six is therefore the exact figure of this merge, and 7 the bound that
-the rule states. A lane transfers its records in the order it took them, so the count is also one of
-the lane's own transfers, whatever the host's ready does. A pass is only counted where the lane could take the
-slice: while the other lane holds a record of C, the order rule keeps L from C, and C is being served.
+The rate rule follows from the timing above. With both hosts ready, a record taken in cycle t is transferred in
+cycle t + 2, so at the start of cycle t the other lane holds only the records that it took in cycles t - 2 and
+t - 1, and the last of them is transferred in cycle t + 1, the edge at which the new record moves to its port. A
+lane therefore holds at most the two records that it took in the two cycles before, and has space.
 
-The rules also bound what the host sees. A lane whose host has been ready for two cycles holds at most two
-records, the ones it took in the two cycles before. So once both hosts have been ready for two cycles, and while
-records of four or more slices wait, lane 0 may take a slice that lane 1 does not hold, lane 1 one that lane 0
-neither holds nor takes, and each lane takes a record in every cycle and transfers one in every cycle two cycles
-later.
+The "may take" term keeps a host that holds ready low from stopping the other lane. While lane 1's host is
+held, lane 0 takes no record of a slice that lane 1 holds, so none of its records waits behind lane 1. Only in
+the first cycle of the hold can lane 0 still take one, and lane 0 then stops behind that record until lane 1's
+host is ready again. The queue engine must therefore never hold one lane's ready low until a record arrives on
+the other lane, since that record can wait for the held lane.
 
-What each release meets:
+The bound comes from the round robin. Each lane has a pointer, takes the first station at or after it that it
+could take, and then moves the pointer to the station after the one it took. While lane L may take C, a record of
+C keeps waiting until a lane takes it, so L can take C until then. A cycle in which L has no space is no pass.
+Each pass moves L's pointer past the station taken but never past C, so after at most seven passes the pointer
+is at C. For example, with L's pointer at station 3 and a record of slice 2 that L could take, L can take at most
+stations 3, 4, 5, 6, 7, 0 and 1 before it comes to 2. The "may take" term breaks such a stretch only while the
+other lane holds records of C, all of them taken before the count began, and then L's pointer can pass C. The
+other lane holds at most three records and transfers those old ones first. A pass in a cycle in which it holds
+records of C needs its host to have been ready in the cycle before, so in that cycle the other lane either
+transferred one of its old records, which happens at most three times, or its port was empty. Its port is empty
+only while its oldest record waits for records that L took before it. L holds at most three records, those old
+ones leave first, and each take needs a free place, so L takes at most three records while any of them is left.
+Once the other lane holds no record of C, L may take C in every cycle and passes over it at most seven more times.
+That gives at most 3 + 3 + 7 = 13 passes. The merge proof's search finds eight on each lane, and a proof of the
+bound by the proof tools has not finished for this merge. A lane transfers its records in the order it took them,
+so the count is also one of the lane's own transfers, whatever the host's ready does.
 
-* Release 1.0 uses the plain round robin and meets all four rules. This section used to count a pass whenever the
-  lane transferred a record of another slice and the other lane's port did not show one of the slice. That count
-  took in records that the order rule kept from the lane, for example a record of C queued in the other lane
-  behind its port, and it is why 1.0 was said to fail the bound with both lanes ready.
-* Release 1.1 added pass counts, urgency and bars to the merge. It meets the order rule and conservation, and it
-  fails work conservation: a lane barred from the slices it could take takes nothing for two cycles while their
-  records wait, with both lanes ready and three busy stations. It also misses two descriptors a cycle to
-  different slices: with both hosts ready and the two lanes offering to random pairs of different slices in
-  every cycle, the two descriptors are in some cycles not both accepted.
-* Release 1.2 returns the merge to the round robin of 1.0, meets all four rules and accepts two descriptors a
-  cycle in such patterns, so it repairs both misses of 1.1.
+These are the rules of release 2.3. Releases 1.0 and 1.2 to 2.2 let a lane take a record of C only while the
+other lane holds none of C's records, and no record waits in a queue. They meet rules 1 to 4, with a bound of
+seven passes, but not rule 5, since a slice whose records one lane holds can be served only by that lane.
+Release 1.1 added pass counts, urgency and bars to that merge, and it meets the order rule and conservation only.
+The integration notes give what each release loses.
 
 Throughput
 ----------
 
-The block accepts two descriptors in every cycle when they go to different slices, and one descriptor per slice
-per cycle, with no bubble between back-to-back descriptors of one domain. Each slice forms at most one record per
-cycle, and the two release lanes carry up to two records a cycle.
+While both hosts hold ready high, the block accepts two descriptors in every cycle when they go to different
+slices, and one descriptor per slice per cycle, with no bubble between back-to-back descriptors of one domain,
+whatever records the slices form. Each slice forms at most one record per cycle, and the release lanes carry the
+records at the rate at which they are formed, up to two a cycle, one slice's records on both lanes in turn where
+it forms one in every cycle (rule 5 of *Completion merge*). This holds from release 2.3.
 
 Latency
 -------
@@ -540,5 +558,5 @@ release        ``ID``       ``DROP_SEEN`` [2]     ``ERROR_SEEN`` [3]
 ============== ============ ===================== ======================
 1.0            0x4F435401   reads zero            reads zero
 1.1 to 2.1     0x4F435401   as described above    reads zero
-2.2            0x4F435402   as described above    as described above
+2.2 and 2.3    0x4F435402   as described above    as described above
 ============== ============ ===================== ======================

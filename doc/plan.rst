@@ -728,3 +728,43 @@ The change is written on named taps, each net shown equal to its RTL term over e
 kind that gives the least wire, moves the changed register inputs and routes the touched nets again below M6
 while every other net keeps its wires. Sign-off's ``equiv`` and ``rtl`` prove each final netlist against the
 synthesis of the patched sources and the patched RTL, and the mask comparison holds the change to V1 to M5.
+
+Release 2.3: the release lanes at two records a cycle
+-----------------------------------------------------
+
+Release 2.3 changes the completion merge and the two output queues so that one slice's records can go to both
+release lanes, and makes the change as a functional ECO on the routed 2.2 top. The slice is the 2.2 slice. The
+sign-off configurations are ``oct_slice_eco3``, with a frozen table that holds the whole 2.2 slice, and
+``oct_top_eco3``, whose frozen table keeps the 2.2 top except the patch's cells and nets
+(``make eco3-frozen-tables``). Both take the limits of 2.0.
+
+Up to 2.2, a lane takes a slice's record only while the other lane holds none of the slice's records, which
+keeps a domain's records in order but caps a slice that the other lane holds at one take every two cycles in
+some patterns, and then the descriptor lanes drop ready. In 2.3 either lane may take any waiting record, never
+both lanes the same station in a cycle, and the order is kept at the lanes' ports:
+
+============================= ============================================================================
+part                          in 2.3
+============================= ============================================================================
+may take                      any waiting station, and a slice that the other lane holds only while the
+                              other lane's host was ready in the cycle before
+records to wait for           for a grant of a slice that the other lane holds, the number of records that
+                              the other lane holds at the start of the cycle, two bits, carried with the
+                              record into the output queue
+output queue                  a record waits behind the port until the other lane has transferred that
+                              many, and only a record that may leave enters the port register
+per-slice counts              take a transfer a cycle late, from registers
+============================= ============================================================================
+
+With both hosts ready a record is transferred two cycles after it is taken, and the other lane's records that it
+waits for were taken one or two cycles before it, so they are gone by the edge at which it moves to its port and
+no record waits. A held host cannot stop the other lane except behind a record that the other lane took in the
+first cycle of the hold. The interface document's *Completion merge* states the rules, among them the rate rule
+and the pass bound against the specification's 16.
+
+Host ready arrives 426 ps into the period at the input, at flops that the tree clocks about 60 ps before the port
+registers that the budget counts from, and the 2.2 top met timing there by 12 ps. The change therefore keeps
+ready out of the merge entirely, and in the output queues ready only selects between next states formed from
+registers. The ECO is ``flow/eco/cone_patch.py`` on the 2.2 and 2.3 synthesis, ``flow/eco/top_eco3.tcl`` for the
+patch, placement and route with every 2.2 cell locked, and ``flow/eco/top_eco3_repair.tcl`` for a repair round on
+the extracted wires (run record *Release lanes at two records a cycle, repaired in release 2.3*).

@@ -368,6 +368,23 @@ The counterexample of the 1.1 merge, as ``make merge-proof-fault`` writes it and
 In cycle 10 lane 0 has space, and station 6 holds a record that lane 0 may take, since lane 1 holds slices 0 and 3
 only. The 1.1 bars keep lane 0 from slice 6, so it takes nothing and lane 1 takes slice 6 instead.
 
+The 2.3 merge has a harness of its own (``formal/merge/merge_harness_2_3.sv``), since its output queues take the
+count of records to wait for and the other lane's transfer. It drives the merge and both queues as the top does,
+from eight stations of two entries each, with free pushes and free host ready. Every record carries the number
+of its slice's records that entered the station before it, so order is checked on every slice, and passes are
+counted on one watched slice with the 2.3 terms of *may take* and *space*. Its rules are the order of each slice's
+records across both lanes and one lane a slice at the ports, conservation of every record, lanes apart, work
+conservation, the rate rule, valid held until the transfer and no queued record behind two empty ports.
+
+Only bounded searches have finished on it (``make merge-search-2-3``, under two minutes, run P9), so none of these
+rules is proved for 2.3. From reset, eight cycles deep, no rule breaks. The pass searches reach eight passes on
+lane 0 in cycle 15 and on lane 1 in cycle 14, which is why the specification's bound for 2.3 is 13 and not the
+round robin's seven. The 2.2 merge breaks the rate rule in cycle 3, and the 2.3 merge with the output queue's wait
+taken out (``tests/cases/eco3_order_ignored.patch``) breaks the one-lane-a-slice order rule in cycle 5. Searches
+of the separate rule groups found no break up to 10 cycles for order and conservation and 12 for work
+conservation before they were stopped (run P7), and PDR on the bound of 16 passes had not finished after 14
+minutes on either lane when it was stopped (run P8). The target runs outside ``make signoff`` and CI.
+
 Mutants
 ~~~~~~~
 
@@ -520,6 +537,62 @@ register reset in traffic, because an idle slice's clock is stopped. Built by ha
 passed on the RTL in 12 to 14 s together, about 2 s of it in ``error_seen``, and the clear-wins fault failed there
 as well. These were runs by hand on scratch copies.
 
+Release 2.3
+-----------
+
+The bench patch of release 2.3 (``eco/release_2.3/merge_rate_bench.patch``, applied by ``make eco3-sources``
+after the RTL patch) adds rate phases to the ``fairness`` run, after its merge cases, and brings the merge checks
+to the 2.3 terms of the specification's *Completion merge*. No run is added, since the sign-off command takes at
+most twelve. The phases are sustained workloads at two descriptors a cycle, and they stay out of the ``workload``
+run so that its activity, which gives the sign-off's power and drop figures, is that of 2.2. In every phase both hosts are
+ready and each lane offers a descriptor in every cycle, lane 0 to one slice and lane 1 to another. Every
+descriptor is a whole message at its domain's head, so the slices form two records a cycle and the release lanes
+must carry them at that rate. Lane 0 uses local domain 5 of a slice and lane 1 local domain 10. The phases, 3,000
+cycles each, are:
+
+- slice 0 on lane 0 against slices 1 and 2 in turn on lane 1 (domains 40, 81 and 82), then slice 2 against 5 and
+  7, then slice 4 against 1 and 6;
+- one slice on lane 0 against a random other slice on lane 1 in every cycle;
+- both lanes on random different slices in every cycle;
+- lane 0 sending messages of one to four packets of one domain, each message's packets in random order, against
+  head messages to random other slices on lane 1. Here only the packet that completes a message forms a record.
+
+Each window opens in the cycle after both lanes have transferred their first descriptor of the phase, because the
+block may be asleep before it. A phase fails if ``desc0_ready`` or ``desc1_ready`` is low in any cycle of its
+window, or if it takes fewer than two descriptors a cycle, and it prints its rate in a ``NOTE`` line. The figure
+``desc_per_cycle`` of the ``workload`` run is measured as before, and a value below two now fails that run as well.
+Every record is checked by the model and the scoreboard.
+
+The merge checks keep their 1.2 form with the 2.3 terms. A lane is kept from a slice by the other lane only in a
+cycle in which the other lane may hold a record of the slice and its host had ready low in the cycle before, and
+lane 1 is still kept from a station that lane 0 may take in the same cycle. A record can wait behind an empty
+port until the other lane has transferred every record that it held when the record was taken. The bench does
+not see the take itself, so where the other lane transferred a record of the same slice before the record was
+shown, an empty port up to the other lane's last transfer before it no longer bounds the take or counts as an
+idle lane.
+
+Run B3, the ``fairness`` run (seed 6) in the simulator: on the 2.2 RTL the first three phases read 1.504
+descriptors a cycle, with ``desc0_ready`` low in 1,486 of 3,000 cycles, and the random-partner phase has it low
+in 3 cycles, so the run fails. On the 2.3 RTL every phase reads 2.000 and all twelve runs pass. The 2.3 top
+configuration plants three faults, each run on a patched copy of the 2.3 sources:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - fault
+     - change
+     - run that fails
+   * - ``eco3_merge_lanes_apart.patch``
+     - the merge's 2.2 rule, a lane never takes a slice that the other lane holds
+     - ``fairness`` (seed 6), at its merge cases and its first rate phase
+   * - ``eco3_order_ignored.patch``
+     - the output queue moves a record to the port without waiting for the other lane's records
+     - ``backpressure`` (seed 2), on record order
+   * - ``eco3_ahead_stale.patch``
+     - the count of records to wait for keeps the other lane's transfer in the grant cycle
+     - ``fairness`` (seed 6), on records that never arrive within the drain's 20,000 cycles
+
 What is not covered
 -------------------
 
@@ -534,4 +607,10 @@ default of 64. The fill of each slice checks the records that follow, not how ma
 because the specification does not give its queue depths. Register accesses against held records are timed in
 one slice, with one pattern of traffic and the lanes full, and only in the 2.2 bench. The bound of 20
 ``reg_clk`` cycles is the bench's reading of "about ten", and no other run times an access. A flush that waits
-behind two or more earlier flushes' records is not sent.
+behind two or more earlier flushes' records is not sent. The rate phases run only with both hosts
+always ready, and the rule that no record then waits behind a port is seen only through descriptor ready, since
+the ports do not show the merge. Their random phases run once, at the fairness run's seed; on the 2.2 RTL the
+random-pairs and packet phases passed at that seed, so only the directed phases and the random-partner phase are
+known to catch the 2.2 merge. They send no drops, commands or resets. The 2.3 merge checks excuse an empty
+port up to the other lane's last transfer wherever that lane transferred a record of the same slice before, which
+is looser than the specification's rule where the take came after that transfer.

@@ -273,6 +273,24 @@ B3      both     2.3 bench, fairness   n/a        n/a     n/a     n/a       n/a 
                  release's RTL
 G17-so  slice    2.3 sign-off whole,   +35.4 (so) 0       +10.9   none      0         1,923      ``merge_rate.rst``, SIGNOFF PASS
                  --release                                                                       29, record 20 of 20
+G16-ir  top      G16, power and drop   n/a        n/a     n/a     n/a       n/a       6,378      ``merge_rate.rst``, drop 2.45%
+                 with the rate phases                                                            failed, the phases moved out
+                 in the workload run                                                             of the workload run
+G17-win slice    power over the        n/a        n/a     n/a     n/a       n/a       1,923      ``merge_rate.rst``, 34.2 mW
+                 workload's throughput                                                           against 19.2 mW over the run
+                 window
+P7      top      2.3 merge searches    n/a        n/a     n/a     n/a       n/a       n/a        ``merge_rate.rst``, 8 passes
+                 by rule group                                                                   on each lane, no rule break
+                                                                                                 to 10 cycles
+P8      top      2.3 pass bound, PDR   n/a        n/a     n/a     n/a       n/a       n/a        ``merge_rate.rst``, stopped
+                                                                                                 unfinished after 14 minutes
+P9      top      make merge-search-2-3 n/a        n/a     n/a     n/a       n/a       n/a        ``merge_rate.rst``, 5 of 5 as
+                                                                                                 expected
+C9      both     CI of 2.3 on a clean  n/a        n/a     n/a     n/a       n/a       n/a        ``merge_rate.rst``, 34 of 34
+                 clone of 7dd9f1f                                                                steps in 65 min, beside R16
+P10     top      induction on the      n/a        n/a     n/a     n/a       n/a       n/a        ``merge_rate.rst``, all rules
+                 first form of the                                                               but the pass bound proved;
+                 2.3 merge, 4dbf547                                                              not carried to the final form
 ======= ======== ===================== ========== ======= ======= ========= ========= ========== ==============================
 
 The slice runs S2 to S5 used the synthesized netlist of 10,020 cells. Rows M1 and M2 give the top's figures;

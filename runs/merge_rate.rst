@@ -118,3 +118,31 @@ quarter of the 2.2 workload run carries traffic, the rest being the idle phase a
 average understates the power at the sustained rate. Over the run's own throughput window alone
 (``workload_start_ns`` to ``workload_end_ns``, run G17-win) the slice reads 34.2 mW, above the 29.4 mW at which
 the top's drop already failed. A grid for the sustained rate needs a new top layout, which an ECO cannot give.
+
+Merge proof
+-----------
+
+A harness for the 2.3 merge with its output queues (``formal/merge/merge_harness_2_3.sv``) holds the order,
+conservation, work conservation, rate and valid rules and counts passes in the 2.3 terms. Searches from reset
+(run P7) found the pass bound of seven broken: a lane passes over a slice eight times, lane 0 in cycle 15 and lane
+1 in cycle 14. In the trace the other lane holds the slice's record while its host's ready toggles, and in each
+cycle after a low ready the lane takes stations beyond the slice, so its pointer wraps past it. The specification
+therefore derives a bound of 13 for 2.3 by hand, within its 16. PDR on "fewer than 16 passes" ran 14 minutes on
+each lane without an answer and was stopped (run P8), so the bound is not proved by the tools. The same searches
+found no break of the other rules up to 10 cycles from reset.
+
+``make merge-search-2-3`` (run P9, 97 s) keeps the searches that finish: the rules to eight cycles, eight passes
+on each lane, the 2.2 merge failing the rate rule in cycle 3 and the 2.3 merge without the output queue's wait
+failing the order rule in cycle 5::
+
+    PASS merge_search rules_2_3: no break within the search depth
+    PASS merge_search reach_lane0_2_3: reach_passes_lane0 fails in cycle 15 as expected
+    PASS merge_search reach_lane1_2_3: reach_passes_lane1 fails in cycle 14 as expected
+    PASS merge_search rate_2_2: rate_both_lanes fails in cycle 3 as expected
+    PASS merge_search order_fault: order_one_lane fails in cycle 5 as expected
+
+On the change's first form (commit 4dbf547), in which a record waited only for the other lane's records of its
+own slice, a fuller harness with invariants on the queues proved every rule but the pass bound by induction in
+groups of under half a minute each (run P10), and PDR found lane 1's eighth pass in cycle 45. Its invariants tie
+a queued record's count to the other lane's records of its slice, which the final form no longer counts, so
+that proof was not carried over and its harness is not in the tree.

@@ -6,17 +6,69 @@ sequence order on two 96-bit lanes to the host queue engine. It is built in ASAP
 a shared spine and eight instances of one hardened partition, `oct_slice`, each holding four register-file macros
 (32 in all). Releases 1.0 to 1.2 run at 1.06 GHz (943 ps). Release 2.0 is the 1.2 GHz speed grade (833 ps) of the
 1.2 design, and release 2.1 is 2.0 laid out afresh with spare cells, the base for changes in metal alone.
-Release 2.2 is a metal-only revision of 2.1: it adds the `ERROR_SEEN` status bit and the register map revision,
-and repairs a fault of the register port that every earlier release has. Every release is a drop-in for 1.x.
+Release 2.2 is a metal-only revision of 2.1 that adds the `ERROR_SEEN` status bit and the register map revision
+and repairs a fault of the register port. Release 2.3 repairs a fault of the release lanes, which every earlier
+release has, by a functional ECO on the 2.2 top. Every release is a drop-in for 1.x.
 
-![Routed top level of release 2.1: eight slices beside the spine](doc/images/oct_top_spares_routed.png)
+![Routed top level of release 2.3: eight slices beside the spine](doc/images/oct_top_eco3_routed.png)
 
-The picture is the routed top of release 2.1 (the layout of runs P6 and R14), drawn by `make
-top-spares-routed-image`; the 2.2 top differs from it only in a few wires on M2 to M5. The output queues sit in
-the two regions at the north pins, and the pin buffers in the rows under the south and north pins. The 2.1 slice is `doc/images/oct_slice_spares_routed.png`. Release 2.0's
-top is `doc/images/oct_top_1200_routed.png`, 1.2's `doc/images/oct_top_eco2_routed.png`, 1.1's
-`doc/images/oct_top_eco_routed.png`, 1.0's `doc/images/oct_top_routed.png`, and the 1.x slice alone is in
+The picture is the routed top of release 2.3 (run G16), drawn by `make eco3-top-routed-image`. The output queues
+sit in the two regions at the north pins, and the pin buffers in the rows under the south and north pins. The
+2.1 top is `doc/images/oct_top_spares_routed.png`, the 2.2 slice's metal change
+`doc/images/oct_slice_metal_changes.png`, the 2.1 slice `doc/images/oct_slice_spares_routed.png`, release 2.0's
+top `doc/images/oct_top_1200_routed.png`, 1.2's `doc/images/oct_top_eco2_routed.png`, 1.1's
+`doc/images/oct_top_eco_routed.png`, 1.0's `doc/images/oct_top_routed.png`, and the 1.x slice alone
 `doc/images/oct_slice_routed.png`.
+
+## Release 2.3: the release lanes at two records a cycle
+
+Release 2.3 repairs a fault of the release lanes that every earlier release has. With both hosts ready, the
+merge gave a slice's records to one lane at a time, so a slice that formed a record in every cycle could get one
+take every two cycles, its return station filled, and the descriptor lanes dropped ready. In 2.3 either lane may
+take any waiting record. A record that must follow records of its slice on the other lane waits behind its port
+until the other lane has transferred every record that it held when the record was taken, so a domain's records
+still leave in order, and a host that holds ready low stops the other lane only behind a record taken in the
+first cycle of the hold (`doc/interface.rst`, *Completion merge* and *Throughput*; `doc/plan.rst`, Release 2.3).
+
+Run B3 ran the 2.3 bench's `fairness` run (seed 6), which holds its rate phases, in the simulator on each
+release's RTL. The phases, 3,000 cycles each with both hosts ready, read:
+
+| RTL | slice 0 against slices 1 and 2 in turn | slice 7 against a random other slice |
+|---|---|---|
+| 1.0, and 1.2 (whose RTL 2.0 and 2.1 lay out) | 1.505 descriptors a cycle, `desc0_ready` low in 1,485 cycles | 1.999, low in 1 cycle |
+| 1.1 | 1.513, low in 1,459 cycles | 1.609, low in 1,171 cycles (39%) |
+| 2.2 | 1.504, low in 1,486 cycles | 1.999, low in 3 cycles |
+| 2.3 | 2.000, never low | 2.000, never low |
+
+The slice is the 2.2 slice, unchanged. The top's change is a functional ECO on the routed 2.2 top
+(`flow/eco/eco3.mk`): the cones of the changed registers from the synthesis of the patched sources, 22 new
+registers on the top's chains and tree leaves, every 2.2 cell in its place with its master, and a repair stage on
+the extracted wires (`runs/merge_rate.rst`).
+
+**State of sign-off: the 2.3 slice is signed off, and the 2.3 top has passed every check in runs limited by
+`--only`; the whole release run is in progress.** Run G17-so, `signoff run signoff/oct_slice_eco3.toml
+--release`, gave
+
+    SIGNOFF PASS oct_slice_eco3: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+on the 2.2 slice with the 2.3 bench. The 2.3 top passed slack and electrical (run G16-so), design, size,
+placement, routing, exceptions, constrained, bench, power and drop (runs G18, which recorded its figures), and
+lock, design, bench, coverage, mutants and its three planted faults (run G19-fn). Run R16, `make signoff` on the
+working build of commit 7dd9f1f, has given SIGNOFF PASS for the slice and passed the top's checks up to its drop,
+gate-level, DRC and mutant checks; its end is not recorded here.
+
+| target | 2.3 | measured | source |
+|---|---|---|---|
+| two descriptors a cycle whatever records the slices form | every rate phase at 2.000, ready never low | 2.000 in all six phases; 2.2 reads 1.504 | testbench `fairness` (B3) |
+| function | the 2.2 bench with the 2.3 patch, head 12 after acceptance | 12 of 12 bench runs pass at both levels; 3 of 3 planted faults fail their runs; 2.0 a cycle, 14 cycles (12 while awake) | sign-off `bench`, `faults` (G17-so, G19-fn) |
+| merge rules | order, conservation, work conservation, rate, pass bound 16 | no break within 8 cycles of reset; 8 passes reached; not proved | `make merge-search-2-3` (P9) |
+| core clock, setup at SS, 5% OCV, 28 ps | 833 ps | slice +35.4 ps, top +24.8 ps | sign-off `slack` (G17-so, G16-so) |
+| hold at SS and FF, 8 ps | met | slice +10.9 ps, top +9.2 ps (at FF) | sign-off `slack` |
+| top change | every 2.2 cell in place with its master | 976 cells added, 964 removed, 66 register inputs and 22 scan inputs rewired, 1,200 nets routed again | ECO change report, sign-off `frozen` table |
+| taps | 10 ps | 7.1 ps at SS, 3.6 ps at FF | check `tap_arrival` (G16) |
+| spares | the 2.2 clusters kept | 8 of 8 spare checks pass on the 2.3 top, reach 14.91 um | check `spares` (G16) |
+| static IR drop at 3.4 mW per macro | top 2%, slice 1% | top 1.60%, slice 0.56% (the 2.2 basis, see the open items) | sign-off `ir` (G18, G17-so) |
+| coverage and mutants | the limits' bars | both pass at both levels; the two known top survivors of 1.2 stand | sign-off `coverage`, `mutants` |
 
 ## Release 2.2: a metal-only revision of 2.1
 
@@ -264,6 +316,23 @@ and so do the power and drop figures, which take the specification's 3 mW per re
 
 ## Open items and weaknesses
 
+- 2.3: the pass bound of the new merge (at most 13 passes, against the specification's 16) is derived by hand
+  in the interface document. Searches of the merge proof found eight passes on each lane (run P7), and the proof
+  of the bound by the proof tools did not finish (run P8), so it is not proved. The 2.3 merge proof's other
+  rules are listed in `doc/verification.rst` with what ran.
+- 2.3: a record can wait behind its lane's port for records on the other lane, so the queue engine must never
+  hold one lane's ready low until a record arrives on the other lane, which releases up to 2.2 allowed. A host
+  that holds ready low stops the other lane when the other lane took a record of a slice that the held lane holds
+  in the first cycle of the hold.
+- The sign-off's power and drop figures average the whole `workload` run, of which about a quarter carries
+  traffic, as in every release. Over the run's throughput window alone the slice reads 34.2 mW against 19.2 mW
+  (run G17-win), and with the 2.3 rate phases in that run the top's drop read 2.45% against its 2% share (run
+  G16-ir). The drop at the sustained rate is therefore not signed off in any release, and the top's grid would
+  need a new layout for it (`runs/merge_rate.rst`, Bench).
+- 2.3: the rate phases run once each, at the `fairness` run's seed, and only with both hosts always ready; the
+  bench's merge checks excuse an empty port more widely than the specification's wait (`doc/verification.rst`).
+- 2.3: top hold at FF is +9.2 ps at sign-off (run G16-so), under the flow's 10 ps repair margin. The 22 new
+  registers hang on leaves of the spine's tree, at most two a leaf, which moved those leaves' arrivals by a few ps.
 - 2.2: CI has not run alone on the machine. Beside two sign-off runs it took 57 minutes (run C8), so its
   20-minute aim is not shown for 2.2.
 - 2.2: the one register access that still waits for the hosts is a `SLOT_FLUSH` behind an earlier flush's record
@@ -312,31 +381,34 @@ and so do the power and drop figures, which take the specification's 3 mW per re
 
 ## Building
 
-The test command, which CI runs, is `make ci`. It judges release 2.2's function whole (lock, design, bench,
-coverage and mutants of `oct_slice_metal` and `oct_top_metal` on the patched 2.2 sources, the merge proof and
+The test command, which CI runs, is `make ci`. It judges release 2.3's function whole (lock, design, bench,
+coverage and mutants of `oct_slice_eco3` and `oct_top_eco3` on the patched 2.3 sources, the merge proof and
 the mutant proofs), takes the 2.1 slice through placement with its equivalence check and early sign-off,
 synthesizes the top for its early sign-off, lays out the 2.1 slice and places the 2.1 top, runs the floorplan,
 chain-balance and spare checks on both placed levels with their bad cases, builds release 1.2 and compares the
 digests of 1.0, 1.1 and 1.2 with their records, runs the bad cases of the digest and abstract checks, and checks
-the lock and design of every 1.x, 2.0 and 2.1 configuration. The 2.2 layouts are metal changes of the routed 2.1
-layouts, which CI does not route. Run C8, on a fresh clone of commit 96ea626 with an empty HOME, passed 32 of 32
-steps in 57 minutes, beside two sign-off runs and a release build; the function of 2.2 took 25 and 32 minutes
-of it. Alone on the machine, CI of 2.1 took 17 minutes (run C7); CI of 2.2 has not run alone.
+the lock and design of every 1.x, 2.0, 2.1 and 2.2 configuration. The 2.2 and 2.3 layouts are changes of the
+routed 2.1 layouts, which CI does not route. Run C9, on a fresh clone of commit 7dd9f1f with an empty HOME, passed
+34 of 34 steps in 65 minutes, beside the sign-off run R16 and the merge searches; the function of 2.3 took 28 and
+37 minutes of it. CI has not run alone since 2.1, which took 17 minutes (run C7), so the 20-minute aim is not
+shown for 2.2 and 2.3.
 
-`make signoff` builds release 2.2 from the committed files into `build/`: release 2.1 at both levels from
-synthesis to GDS and views, the synthesis of the 2.2 sources, and the metal change on the routed 2.1 slice and
-top with their final figures, GDS, the slice's views and the net proofs. It then builds releases 1.2 and 2.0 as
-the references for the abstract comparison and the digests, signs off `oct_slice_metal` and `oct_top_metal`,
-runs the project checks on the 2.2 layouts (flat timing, clock tree, taps, utilization, SLVT, hold buffers, idle
-power, scan shift through all 36 chains with the 10% balance bar, the four-state reset run, the timing models,
-the merge proof, the spare check with the change's lists of taken spares and its bad layouts and lists, the
-digests of 1.0 to 2.1 and the abstract comparison), and writes the 2.2 hand-off views and reports into
-`build/handoff_metal/`. `make signoff RELEASE=2.1` signs off 2.1 into `build/handoff_spares/`, `RELEASE=2.0`
+`make signoff` builds release 2.3 from the committed files into `build/`: release 2.1 at both levels from
+synthesis to GDS and views, the synthesis of the 2.2 sources and the metal change on the routed 2.1 slice and
+top, then the synthesis of the 2.3 sources, the functional patch on the routed 2.2 top with its repair stage,
+final figures and GDS, and the top's frozen table. It then builds releases 1.2 and 2.0 as the references for the
+abstract comparison and the digests, signs off `oct_slice_eco3` and `oct_top_eco3`, runs the project checks on
+the 2.3 layouts (flat timing, clock tree, taps, utilization, SLVT, hold buffers, idle power, scan shift through
+all 36 chains with the 10% balance bar, the four-state reset run, the timing models, the merge proof, the spare
+check with the 2.2 lists of taken spares and its bad layouts and lists, the digests of 1.0 to 2.2 and the
+abstract comparison), and writes the 2.3 hand-off views and reports into `build/handoff_eco3/`.
+`make signoff RELEASE=2.2` signs off 2.2 into `build/handoff_metal/` with its mask comparison, `RELEASE=2.1` signs off 2.1 into `build/handoff_spares/`, `RELEASE=2.0`
 signs off 2.0 into `build/handoff_1200/`, and `RELEASE=1.2`,
 `1.1` and `1.0` the earlier releases into `build/handoff/`, each with its digest check. A configuration with rows
 in `signoff/pending` runs without `--release`. `make merge-proof merge-proof-fault` runs the merge proof alone
-(under two minutes), `make merge-bound-proof` the proof that six passes are exact (8 minutes, in `make signoff`,
-outside CI), and `make model` the protocol models (outside CI).
+(under two minutes), `make merge-bound-proof` the proof that six passes are exact for the 1.2 merge (8 minutes, in
+`make signoff`, outside CI), `make merge-search-2-3` the bounded searches on the 2.3 merge (under two minutes,
+outside `make signoff` and CI), and `make model` the protocol models (outside CI).
 
 The specification is in `doc/interface.rst`, the plan with its floorplan and clocking in `doc/plan.rst`, the
 integration notes and the hand-off folder in `doc/integration.rst`, the review findings in `doc/design_review.rst`,
