@@ -1710,7 +1710,6 @@ except = [
   "_28987_",
   "_28988_",
   "_28989_",
-  "_28990_",
   "_28991_",
   "_28993_",
   "_28994_",

@@ -262,7 +262,13 @@ def top_rate_table(args, out):
         fail(f"{args.changes} lists no added register of the merge patch")
     start = def_nets(args.start)
     final = def_nets(args.final)
-    removed_nets = sorted(unescape(name) for name in set(start) - set(final) if start[name]["routing"])
+    # A net that is gone counts only where its wires are gone too: the sign-off compares wires, not net names,
+    # so a net whose every wire another net now carries is no change.
+    final_wires = set()
+    for net in final.values():
+        final_wires |= net["routing"]
+    removed_nets = sorted(unescape(name) for name in set(start) - set(final)
+                          if start[name]["routing"] and not start[name]["routing"] <= final_wires)
     new_nets = sorted(unescape(name) for name in set(final) - set(start))
     changed = sorted(unescape(name) for name in final
                      if name in start and start[name]["routing"] != final[name]["routing"])
