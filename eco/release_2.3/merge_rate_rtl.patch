@@ -1,7 +1,7 @@
 diff -ruN a/rtl/top/oct_cmpl_merge.sv b/rtl/top/oct_cmpl_merge.sv
 --- a/rtl/top/oct_cmpl_merge.sv
 +++ b/rtl/top/oct_cmpl_merge.sv
-@@ -2,11 +2,13 @@
+@@ -2,10 +2,14 @@
  //
  // Each lane picks one station a cycle by its own round robin, lane 0 first, and registers the grant. The
  // granted heads move into the lanes' output queues in the next cycle, so the arbitration and the record
@@ -9,18 +9,18 @@ diff -ruN a/rtl/top/oct_cmpl_merge.sv b/rtl/top/oct_cmpl_merge.sv
 -// other lane neither holds nor is granted one of its records, so a domain's records leave in order across
 -// both lanes. Such a station stays on offer until a lane takes it, and every grant moves the pointer past
 -// the granted station, so a lane takes at most seven records of other slices while it could take one of
--// the slice.
-+// select each have a cycle of their own across the spine. Either lane may take any station that holds a
++// select each have a cycle of their own across the spine. Either lane may take a station that holds a
 +// record, but the two lanes never take one station in the same cycle, so a slice that forms a record in
-+// every cycle can spread them over both lanes. A grant of a slice that the other lane holds carries the
-+// number of records that the other lane holds in all, and the output queue offers the record only once the
-+// other lane has transferred that many, so a domain's records leave in order across both lanes. A station
-+// stays on offer until a lane takes it, and every grant moves the pointer past the granted station, so a
-+// lane takes at most seven records of other slices while it could take one of the slice.
++// every cycle can spread them over both lanes. A lane takes a slice that the other lane holds only while the
++// other lane's host was ready in the cycle before. Such a grant carries the number of records that the other
++// lane holds in all, and the output queue offers the record only once the other lane has transferred that
++// many, so a domain's records leave in order across both lanes. A station stays on offer until a lane takes
++// it, and every grant moves the pointer past the granted station, so in a stretch of cycles in which a lane
++// may take a slice throughout, it takes at most seven records of other slices while it could take one of
+ // the slice.
  module oct_cmpl_merge (
    input  logic             clk,
-   input  logic             rst_n,
-@@ -15,15 +17,21 @@
+@@ -15,15 +19,21 @@
    input  logic [7:0][92:0] station_rec,
    output logic [7:0]       station_pop,
    input  logic [1:0]       lane0_backlog,
@@ -42,7 +42,7 @@ diff -ruN a/rtl/top/oct_cmpl_merge.sv b/rtl/top/oct_cmpl_merge.sv
    output logic             holding
  );
  
-@@ -33,8 +41,20 @@
+@@ -33,8 +43,20 @@
    logic [2:0] pointer1;
    logic [1:0] lane0_count [8];
    logic [1:0] lane1_count [8];
@@ -63,7 +63,7 @@ diff -ruN a/rtl/top/oct_cmpl_merge.sv b/rtl/top/oct_cmpl_merge.sv
    logic [7:0] ready_station;
    logic       space0;
    logic       space1;
-@@ -67,31 +87,53 @@
+@@ -67,31 +89,53 @@
    assign ready_station = station_deep | (station_valid & ~(grant0_q | grant1_q));
  
    // A lane takes a grant while it holds two records or fewer, counting the
@@ -125,7 +125,7 @@ diff -ruN a/rtl/top/oct_cmpl_merge.sv b/rtl/top/oct_cmpl_merge.sv
        pointer0 <= 3'd0;
        pointer1 <= 3'd0;
      end else begin
-@@ -99,6 +141,14 @@
+@@ -99,6 +143,14 @@
        grant1_q <= grant1;
        lane0_push <= |grant0;
        lane1_push <= |grant1;
@@ -140,7 +140,7 @@ diff -ruN a/rtl/top/oct_cmpl_merge.sv b/rtl/top/oct_cmpl_merge.sv
        if (|grant0) begin
          pointer0 <= next_pointer(grant0);
        end
-@@ -108,7 +158,6 @@
+@@ -108,7 +160,6 @@
      end
    end
  
@@ -148,7 +148,7 @@ diff -ruN a/rtl/top/oct_cmpl_merge.sv b/rtl/top/oct_cmpl_merge.sv
    always_ff @(posedge clk) begin
      if (!rst_n) begin
        for (int s = 0; s < 8; s++) begin
-@@ -117,8 +166,8 @@
+@@ -117,8 +168,8 @@
        end
      end else begin
        for (int s = 0; s < 8; s++) begin
@@ -159,7 +159,7 @@ diff -ruN a/rtl/top/oct_cmpl_merge.sv b/rtl/top/oct_cmpl_merge.sv
        end
      end
    end
-@@ -135,9 +184,9 @@
+@@ -135,9 +186,9 @@
  
    assign station_pop = grant0_q | grant1_q;
  
