@@ -261,12 +261,11 @@ Release 2.3
 
 Release 2.3 repairs the release lanes' throughput. Its slice is the 2.2 slice, unchanged, and its top is the
 routed 2.2 top with a functional ECO of the completion merge and the two output queues: new cells placed among
-the 2.2 cells, which all keep their masters and places, and the touched nets routed again. Its sign-off
+the 2.2 cells that stay, each with its 2.2 master and place, and the touched nets routed again. Its sign-off
 configurations are ``oct_slice_eco3`` and ``oct_top_eco3``, and ``make signoff`` builds and signs it off by
-default, with its hand-off views and reports in ``build/handoff_eco3/``. The slice configuration gave SIGNOFF PASS
-with ``--release`` (run G17-so). The top passed every check in runs limited by ``--only`` (runs G16-so, G18 and
-G19-fn), and the whole release run R16 had not ended when these notes were written. The 2.3 digests are not yet
-recorded.
+default, with its hand-off views and reports in ``build/handoff_eco3/``. Both configurations gave SIGNOFF PASS
+with ``--release`` in run R18, ``make signoff`` on a clean clone of commit d270bc7, and the final netlist and DEF
+of each level are recorded as the 2.3 digests (``flow/release_digests/2.3.sha256``).
 
 What software and the queue engine see:
 

@@ -291,6 +291,27 @@ C9      both     CI of 2.3 on a clean  n/a        n/a     n/a     n/a       n/a 
 P10     top      induction on the      n/a        n/a     n/a     n/a       n/a       n/a        ``merge_rate.rst``, all rules
                  first form of the                                                               but the pass bound proved;
                  2.3 merge, 4dbf547                                                              not carried to the final form
+G18     top      G16, sign-off checks  +24.8 (so) 0       +9.2    none      0         6,378      ``merge_rate.rst``, figures
+                 of the build and                                                                recorded
+                 bench, --record
+G19-fn  top      G16, function checks  n/a        n/a     n/a     n/a       n/a       6,378      ``merge_rate.rst``, bench,
+                                                                                                 coverage, mutants, 3 of 3
+                                                                                                 faults
+R16     both     make signoff on the   +24.8 (so) 0       +9.2    none      0         6,378      ``merge_rate.rst``, slice PASS,
+                 working build of                                                                top FAIL on frozen alone
+                 7dd9f1f
+G20     top      frozen check alone    n/a        n/a     n/a     n/a       n/a       6,378      ``merge_rate.rst``, 24 of 24
+                 after 279b643
+R17     both     make signoff on a     +35.4 (so) 0       +10.9   none      0         1,923      ``merge_rate.rst``, slice PASS;
+                 clean clone of                                                                  the top run was cut off by a
+                 d270bc7                                                                         machine stop
+C10     both     CI of 2.3 on a clean  n/a        n/a     n/a     n/a       n/a       n/a        ``merge_rate.rst``, 34 of 34
+                 clone of d270bc7                                                                steps in 39 min, beside R17
+C11     both     CI of 2.3 on a clean  n/a        n/a     n/a     n/a       n/a       n/a        ``merge_rate.rst``, 34 of 34
+                 clone of d270bc7                                                                steps in 36 min, beside R18
+R18     both     make signoff of 2.3,  +24.8 (so) 0       +9.2    none      0         6,378      ``merge_rate.rst``, SIGNOFF PASS
+                 clean clone of                                                                  at both levels, SUMMARY PASS
+                 d270bc7, --release                                                              79
 ======= ======== ===================== ========== ======= ======= ========= ========= ========== ==============================
 
 The slice runs S2 to S5 used the synthesized netlist of 10,020 cells. Rows M1 and M2 give the top's figures;

@@ -146,3 +146,71 @@ own slice, a fuller harness with invariants on the queues proved every rule but 
 groups of under half a minute each (run P10), and PDR found lane 1's eighth pass in cycle 45. Its invariants tie
 a queued record's count to the other lane's records of its slice, which the final form no longer counts, so
 that proof was not carried over and its harness is not in the tree.
+
+Release runs
+------------
+
+R16 ran ``make signoff`` on the working build of commit 7dd9f1f, which held the layouts of G16 and the slice of
+G17-so, beside CI run C9. The slice gave SIGNOFF PASS with ``--release``; the top failed its frozen check on one
+item of its table alone, the name of a net that the patch removed and whose wires another net now carries, which
+the frozen check therefore does not see as changed. Every other check of the top and every project check passed.
+The session stopped before R16's end was recorded. The frozen table no longer lists such nets (commit 279b643),
+and the frozen check alone on the same layout then passed 24 of 24 items (run G20).
+
+R17 ran ``make signoff`` on a clean clone of commit d270bc7 beside CI run C10, which passed 34 of 34 steps in 39
+minutes. Its build and the slice's sign-off ended (SIGNOFF PASS, 28 passed, the lock not applicable since the lock
+was not at hand in the clone's location); a machine stop cut its top sign-off off, and nothing of it was kept.
+
+R18 ran ``make signoff`` on a clean clone of commit d270bc7, where the lock was at hand, with an empty build
+folder, in 120 minutes on 15 cores, the first 36 of them beside CI run C11 (34 of 34 steps in 36 minutes)::
+
+    SIGNOFF PASS oct_slice_eco3: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS oct_top_eco3: 32 passed; not applicable: antenna, rebuilt
+    SUMMARY PASS: 79 items passed
+
+From its reports: top setup +24.8 ps at SS and hold +9.2 ps at FF, slice +35.4 and +10.9 ps; flat timing func SS
+setup +9.5 ps, func FF hold +10.0 ps, shift SS setup +579.7 ps; frozen 24 of 24; drop 1.60% at the top and 0.56%
+in the slice; power 167.7 mW at the top and 19.2 mW a slice on the 2.2 workload run; mutants 29 of 30 and 19 of 20
+caught at the top; planted faults 3 of 3; insertion 429.5 ps and skew 39.8 ps at SS; taps 7.1 ps at SS and 3.6 ps
+at FF; scan shift through 36 chains of 934.3 flops on average, the worst 0.8% off; the spare check with the 2.2
+lists of taken spares and its nine bad cases; the digests of 1.0 to 2.2 and the abstract comparison with 1.2.
+Its final netlists and DEFs are recorded as the 2.3 digests (``flow/release_digests/2.3.sha256``); the slice's
+equal the 2.2 record. The searches of ``make merge-search-2-3`` are outside ``make signoff``.
+
+The groups of the top's run, in the order of the report (``reports/signoff_oct_top_eco3.txt`` of the hand-off,
+notes and times left out)::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed
+    PASS  size         2 of 2 items passed
+    PASS  structure    6 of 6 items passed
+    PASS  crossings    8 of 8 items passed
+    PASS  grid         7 of 7 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  design       14 of 14 items passed
+    PASS  parasitics   3 of 3 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        42 of 42 items passed
+    PASS  corners      11 of 11 items passed
+    PASS  frozen       24 of 24 items passed
+    PASS  macros       7 of 7 items passed
+    PASS  rtl          6 of 6 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  constrained  19 of 19 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  exceptions   3 of 3 items passed
+    PASS  sdc          23 of 23 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  bench        16 of 16 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  power        4 of 4 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  levels       1 of 1 items passed
+    PASS  goals        4 of 4 items passed
+    PASS  faults       3 of 3 items passed
+    PASS  record       21 of 21 items passed

@@ -42,33 +42,38 @@ release's RTL. The phases, 3,000 cycles each with both hosts ready, read:
 
 The slice is the 2.2 slice, unchanged. The top's change is a functional ECO on the routed 2.2 top
 (`flow/eco/eco3.mk`): the cones of the changed registers from the synthesis of the patched sources, 22 new
-registers on the top's chains and tree leaves, every 2.2 cell in its place with its master, and a repair stage on
-the extracted wires (`runs/merge_rate.rst`).
+registers on the top's chains and tree leaves, every 2.2 cell that stays in its place with its master, and a
+repair stage on the extracted wires (`runs/merge_rate.rst`).
 
-**State of sign-off: the 2.3 slice is signed off, and the 2.3 top has passed every check in runs limited by
-`--only`; the whole release run is in progress.** Run G17-so, `signoff run signoff/oct_slice_eco3.toml
---release`, gave
+**State of sign-off: release 2.3 is signed off at both levels.** Run R18, `make signoff` on a clean clone of
+commit d270bc7 with an empty build folder, 120 minutes on 15 cores (the first 36 beside CI run C11), gave
 
     SIGNOFF PASS oct_slice_eco3: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS oct_top_eco3: 32 passed; not applicable: antenna, rebuilt
+    SUMMARY PASS: 79 items passed
 
-on the 2.2 slice with the 2.3 bench. The 2.3 top passed slack and electrical (run G16-so), design, size,
-placement, routing, exceptions, constrained, bench, power and drop (runs G18, which recorded its figures), and
-lock, design, bench, coverage, mutants and its three planted faults (run G19-fn). Run R16, `make signoff` on the
-working build of commit 7dd9f1f, has given SIGNOFF PASS for the slice and passed the top's checks up to its drop,
-gate-level, DRC and mutant checks; its end is not recorded here.
+both with `--release`. The top's frozen table held the 2.2 top's netlist, placement, clock tree, pins and outline
+but for the patch's own cells and nets and the 22 new registers, and its M8, M9, V7 and V8 whole (24 of 24 items).
+The project checks of `make signoff` all passed on the 2.3 layouts, and the final netlist and DEF of each level
+are recorded as the 2.3 digests (`flow/release_digests/2.3.sha256`). The 2.3 layouts are changes of the routed 2.1
+layouts through the 2.2 metal change, so every earlier ECO and metal stage is still part of the build, and no
+script or patch became unneeded.
 
 | target | 2.3 | measured | source |
 |---|---|---|---|
 | two descriptors a cycle whatever records the slices form | every rate phase at 2.000, ready never low | 2.000 in all six phases; 2.2 reads 1.504 | testbench `fairness` (B3) |
-| function | the 2.2 bench with the 2.3 patch, head 12 after acceptance | 12 of 12 bench runs pass at both levels; 3 of 3 planted faults fail their runs; 2.0 a cycle, 14 cycles (12 while awake) | sign-off `bench`, `faults` (G17-so, G19-fn) |
+| function | the 2.2 bench with the 2.3 patch, head 12 after acceptance | 12 of 12 bench runs and the gate-level runs pass at both levels; 3 of 3 planted faults fail their runs; 2.0 a cycle, 14 cycles (12 while awake) | sign-off `bench`, `gatesim`, `faults` (R18) |
 | merge rules | order, conservation, work conservation, rate, pass bound 16 | no break within 8 cycles of reset; 8 passes reached; not proved | `make merge-search-2-3` (P9) |
-| core clock, setup at SS, 5% OCV, 28 ps | 833 ps | slice +35.4 ps, top +24.8 ps | sign-off `slack` (G17-so, G16-so) |
-| hold at SS and FF, 8 ps | met | slice +10.9 ps, top +9.2 ps (at FF) | sign-off `slack` |
-| top change | every 2.2 cell in place with its master | 976 cells added, 964 removed, 66 register inputs and 22 scan inputs rewired, 1,200 nets routed again | ECO change report, sign-off `frozen` table |
-| taps | 10 ps | 7.1 ps at SS, 3.6 ps at FF | check `tap_arrival` (G16) |
-| spares | the 2.2 clusters kept | 8 of 8 spare checks pass on the 2.3 top, reach 14.91 um | check `spares` (G16) |
-| static IR drop at 3.4 mW per macro | top 2%, slice 1% | top 1.60%, slice 0.56% (the 2.2 basis, see the open items) | sign-off `ir` (G18, G17-so) |
-| coverage and mutants | the limits' bars | both pass at both levels; the two known top survivors of 1.2 stand | sign-off `coverage`, `mutants` |
+| core clock, setup at SS, 5% OCV, 28 ps | 833 ps | slice +35.4 ps, top +24.8 ps, flat +9.5 ps | sign-off `slack`, check `flat_timing` (R18) |
+| hold at SS and FF, 8 ps | met | slice +10.9 ps, top +9.2 ps, flat +10.0 ps (all at FF) | sign-off `slack`, check `flat_timing` (R18) |
+| top change | every 2.2 cell that stays in place with its master | 976 cells added, 964 removed, 66 register inputs and 22 scan inputs rewired, 1,200 nets routed again | ECO change report, sign-off `frozen` table |
+| insertion, skew, taps | 595, 100, 10 ps | 429.5 ps and 39.8 ps at SS, 248.1 ps and 29.8 ps at FF; taps 7.1 ps at SS, 3.6 ps at FF | checks `clock_tree`, `tap_arrival` (R18) |
+| spares | the 2.2 clusters kept | 8 of 8 spare checks pass on the 2.3 top with the 2.2 lists of taken spares, reach 14.91 um | check `spares` (R18) |
+| static IR drop at 3.4 mW per macro | top 2%, slice 1% | top 1.60%, slice 0.56% (the 2.2 basis, see the open items) | sign-off `ir` (R18) |
+| scan | 36 chains, core-clock chains within 10% of their mean | chains 0 to 34 at 934.3 flops on average, the longest 942 (0.8%); 32,778 scan flops shift | check `scan_shift` (R18) |
+| SLVT, hold buffers, utilization | 28%, 10%, 53% | 0%; slice 2.75%, top 0.59%; 52.1%, channels 10.26 um | checks `slvt_share`, `hold_buffers`, `utilization` (R18) |
+| idle power, timing models | 15%; 3 ps optimistic, 10 ps pessimistic | 0.4% (0.265 of 66.590 mW); models pass at SS and FF at both levels | checks `idle_power`, `timing_models` (R18) |
+| coverage and mutants | the limits' bars | both pass at both levels; the two known top survivors of 1.2 stand | sign-off `coverage`, `mutants` (R18) |
 
 ## Release 2.2: a metal-only revision of 2.1
 
@@ -331,7 +336,7 @@ and so do the power and drop figures, which take the specification's 3 mW per re
   need a new layout for it (`runs/merge_rate.rst`, Bench).
 - 2.3: the rate phases run once each, at the `fairness` run's seed, and only with both hosts always ready; the
   bench's merge checks excuse an empty port more widely than the specification's wait (`doc/verification.rst`).
-- 2.3: top hold at FF is +9.2 ps at sign-off (run G16-so), under the flow's 10 ps repair margin. The 22 new
+- 2.3: top hold at FF is +9.2 ps at sign-off (runs G16-so and R18), under the flow's 10 ps repair margin. The 22 new
   registers hang on leaves of the spine's tree, at most two a leaf, which moved those leaves' arrivals by a few ps.
 - 2.2: CI has not run alone on the machine. Beside two sign-off runs it took 57 minutes (run C8), so its
   20-minute aim is not shown for 2.2.
@@ -388,9 +393,9 @@ synthesizes the top for its early sign-off, lays out the 2.1 slice and places th
 chain-balance and spare checks on both placed levels with their bad cases, builds release 1.2 and compares the
 digests of 1.0, 1.1 and 1.2 with their records, runs the bad cases of the digest and abstract checks, and checks
 the lock and design of every 1.x, 2.0, 2.1 and 2.2 configuration. The 2.2 and 2.3 layouts are changes of the
-routed 2.1 layouts, which CI does not route. Run C9, on a fresh clone of commit 7dd9f1f with an empty HOME, passed
-34 of 34 steps in 65 minutes, beside the sign-off run R16 and the merge searches; the function of 2.3 took 28 and
-37 minutes of it. CI has not run alone since 2.1, which took 17 minutes (run C7), so the 20-minute aim is not
+routed 2.1 layouts, which CI does not route. Run C11, on a fresh clone of commit d270bc7 with an empty HOME,
+passed 34 of 34 steps in 36 minutes beside the build of the release run R18; the function of 2.3 took 16 and 20
+minutes of it. CI has not run alone since 2.1, which took 17 minutes (run C7), so the 20-minute aim is not
 shown for 2.2 and 2.3.
 
 `make signoff` builds release 2.3 from the committed files into `build/`: release 2.1 at both levels from
