@@ -376,14 +376,21 @@ counted on one watched slice with the 2.3 terms of *may take* and *space*. Its r
 records across both lanes and one lane a slice at the ports, conservation of every record, lanes apart, work
 conservation, the rate rule, valid held until the transfer and no queued record behind two empty ports.
 
-Only bounded searches have finished on it (``make merge-search-2-3``, under two minutes, run P9), so none of these
-rules is proved for 2.3. From reset, eight cycles deep, no rule breaks. The pass searches reach eight passes on
-lane 0 in cycle 15 and on lane 1 in cycle 14, which is why the specification's bound for 2.3 is 13 and not the
-round robin's seven. The 2.2 merge breaks the rate rule in cycle 3, and the 2.3 merge with the output queue's wait
-taken out (``tests/cases/eco3_order_ignored.patch``) breaks the one-lane-a-slice order rule in cycle 5. Searches
-of the separate rule groups found no break up to 10 cycles for order and conservation and 12 for work
-conservation before they were stopped (run P7), and PDR on the bound of 16 passes had not finished after 14
-minutes on either lane when it was stopped (run P8). The target runs outside ``make signoff`` and CI.
+PDR proves two groups of these rules on the 2.3 merge from reset, with no invariant of ours (``make
+merge-proof-2-3``, five minutes, run P11): lanes apart, work conservation of both lanes and the rate rule in one
+task, and valid held and no queued record behind two empty ports in another. The same proof of the first group
+fails on the 2.2 merge, whose rate rule breaks in cycle 3. The order, conservation and pass rules are not proved
+for 2.3: PDR on each of them, and on all rules at once, was stopped unfinished after 70 minutes (run P11),
+and on the pass bound of 13 on either lane, and of 16 on lane 0, likewise.
+
+The bounded searches (``make merge-search-2-3``, under two minutes, run P9) find no break of any rule within
+eight cycles of reset. The pass searches reach eight passes on lane 0 in cycle 15 and on lane 1 in cycle 14, which
+is why the specification's bound for 2.3 is 13 and not the round robin's seven. The 2.2 merge breaks the rate rule
+in cycle 3, and the 2.3 merge with the output queue's wait taken out (``tests/cases/eco3_order_ignored.patch``)
+breaks the one-lane-a-slice order rule in cycle 5. Searches of the separate rule groups found no break up to 10
+cycles for order and conservation and 12 for work conservation before they were stopped (run P7), and PDR on the
+bound of 16 passes had not finished after 14 minutes on either lane when it was stopped (run P8). Both targets run
+outside ``make signoff`` and CI.
 
 Mutants
 ~~~~~~~

@@ -98,6 +98,26 @@ define merge_search
 	  else echo "FAIL merge_search $(1): no expected failure, $${done_line:-no result} $${failed:+($$failed)}"; exit 1; fi
 endef
 
+# Proofs on the 2.3 merge
+# PDR proves lanes apart, work conservation and the rate rule, and the valid rules, on the 2.3 merge from reset
+# with no invariant of ours, so a proof rests on the harness alone (5 minutes in all for the target). The same
+# proof of the work rules must fail on the 2.2 merge, which breaks the rate rule. A proof passes only with its
+# DONE (PASS) line, so a timeout (half an hour a task) fails. The order, conservation and pass rules of 2.3 are
+# not proved. The target runs outside make signoff and CI.
+define merge_prove
+	@mkdir -p $(FORMAL_BUILD)
+	@sby -f -d $(FORMAL_BUILD)/$(1) $(MERGE_SBY_2_3) $(1) > $(FORMAL_BUILD)/$(1).log 2>&1; \
+	  done_line=$$(grep -m1 'DONE (' $(FORMAL_BUILD)/$(1).log); \
+	  if echo "$$done_line" | grep -q 'DONE (PASS'; then echo "PASS merge_proof $(1): $$(grep -m1 'returned PASS' $(FORMAL_BUILD)/$(1).log | sed 's/.*summary: //')"; \
+	  else echo "FAIL merge_proof $(1): not proved, $${done_line:-no result}, see $(FORMAL_BUILD)/$(1).log"; exit 1; fi
+endef
+
+.PHONY: merge-proof-2-3
+merge-proof-2-3: eco3-sources metal-sources
+	$(call merge_prove,prove_work_2_3)
+	$(call merge_prove,prove_valid_2_3)
+	$(call merge_search,prove_work_2_2,rate_both_lanes)
+
 .PHONY: merge-search-2-3
 merge-search-2-3: eco3-sources metal-sources
 	$(call merge_search,rules_2_3,PASS)

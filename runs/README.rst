@@ -312,6 +312,13 @@ C11     both     CI of 2.3 on a clean  n/a        n/a     n/a     n/a       n/a 
 R18     both     make signoff of 2.3,  +24.8 (so) 0       +9.2    none      0         6,378      ``merge_rate.rst``, SIGNOFF PASS
                  clean clone of                                                                  at both levels, SUMMARY PASS
                  d270bc7, --release                                                              79
+C12     both     CI of 2.3 on a clean  n/a        n/a     n/a     n/a       n/a       n/a        ``merge_rate.rst``, 34 of 34
+                 clone of cd86d81,                                                               steps in 33 min
+                 alone
+P11     top      2.3 merge, PDR on     n/a        n/a     n/a     n/a       n/a       n/a        ``merge_rate.rst``, work and
+                 the final form                                                                  valid rules proved; order,
+                                                                                                 conservation, pass bound
+                                                                                                 stopped unfinished
 ======= ======== ===================== ========== ======= ======= ========= ========= ========== ==============================
 
 The slice runs S2 to S5 used the synthesized netlist of 10,020 cells. Rows M1 and M2 give the top's figures;

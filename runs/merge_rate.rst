@@ -147,6 +147,19 @@ groups of under half a minute each (run P10), and PDR found lane 1's eighth pass
 a queued record's count to the other lane's records of its slice, which the final form no longer counts, so
 that proof was not carried over and its harness is not in the tree.
 
+PDR on the final form (run P11, eight tasks side by side, one thread each, with no invariant of ours) proved the
+work rules, lanes apart, work conservation of both lanes and the rate rule, in 129 s, and the valid rules in 14
+minutes. The order rules, the conservation rules, all rules at once, and the pass bound of 13 on each lane and of
+16 on lane 0 had not finished after 70 minutes and were stopped. ``make merge-proof-2-3`` keeps the two proofs
+that finish and the work proof on the 2.2 merge, which must fail. On a clean clone of commit cd86d81 with this
+target added it took five minutes, the two proofs 241 s and 53 s::
+
+    PASS merge_proof prove_work_2_3: engine_0 (abc pdr) returned PASS
+    PASS merge_proof prove_valid_2_3: engine_0 (abc pdr) returned PASS
+    PASS merge_search prove_work_2_2: rate_both_lanes fails in cycle 3 as expected
+
+Its proof rule, run by hand on the 2.2 work task, reports ``FAIL merge_proof prove_work_2_2: not proved``.
+
 Release runs
 ------------
 
@@ -176,6 +189,10 @@ at FF; scan shift through 36 chains of 934.3 flops on average, the worst 0.8% of
 lists of taken spares and its nine bad cases; the digests of 1.0 to 2.2 and the abstract comparison with 1.2.
 Its final netlists and DEFs are recorded as the 2.3 digests (``flow/release_digests/2.3.sha256``); the slice's
 equal the 2.2 record. The searches of ``make merge-search-2-3`` are outside ``make signoff``.
+
+CI alone on the machine, run C12 on a fresh clone of commit cd86d81 with an empty HOME, passed 34 of 34 steps in
+33 minutes: the slice's function run took 886 s and the top's 1,089 s, one after the other, beside the layout
+steps.
 
 The groups of the top's run, in the order of the report (``reports/signoff_oct_top_eco3.txt`` of the hand-off,
 notes and times left out)::

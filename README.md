@@ -63,7 +63,7 @@ script or patch became unneeded.
 |---|---|---|---|
 | two descriptors a cycle whatever records the slices form | every rate phase at 2.000, ready never low | 2.000 in all six phases; 2.2 reads 1.504 | testbench `fairness` (B3) |
 | function | the 2.2 bench with the 2.3 patch, head 12 after acceptance | 12 of 12 bench runs and the gate-level runs pass at both levels; 3 of 3 planted faults fail their runs; 2.0 a cycle, 14 cycles (12 while awake) | sign-off `bench`, `gatesim`, `faults` (R18) |
-| merge rules | order, conservation, work conservation, rate, pass bound 16 | no break within 8 cycles of reset; 8 passes reached; not proved | `make merge-search-2-3` (P9) |
+| merge rules | order, conservation, work conservation, rate, pass bound 16 | work conservation, lanes apart, rate and valid proved; order, conservation and the pass bound not proved, no break within 8 cycles of reset, 8 passes reached | `make merge-proof-2-3` (P11), `make merge-search-2-3` (P9) |
 | core clock, setup at SS, 5% OCV, 28 ps | 833 ps | slice +35.4 ps, top +24.8 ps, flat +9.5 ps | sign-off `slack`, check `flat_timing` (R18) |
 | hold at SS and FF, 8 ps | met | slice +10.9 ps, top +9.2 ps, flat +10.0 ps (all at FF) | sign-off `slack`, check `flat_timing` (R18) |
 | top change | every 2.2 cell that stays in place with its master | 976 cells added, 964 removed, 66 register inputs and 22 scan inputs rewired, 1,200 nets routed again | ECO change report, sign-off `frozen` table |
@@ -321,10 +321,11 @@ and so do the power and drop figures, which take the specification's 3 mW per re
 
 ## Open items and weaknesses
 
-- 2.3: the pass bound of the new merge (at most 13 passes, against the specification's 16) is derived by hand
-  in the interface document. Searches of the merge proof found eight passes on each lane (run P7), and the proof
-  of the bound by the proof tools did not finish (run P8), so it is not proved. The 2.3 merge proof's other
-  rules are listed in `doc/verification.rst` with what ran.
+- 2.3: the order and conservation rules and the pass bound of the new merge (at most 13 passes, against the
+  specification's 16, derived by hand in the interface document) are not proved: PDR on each was stopped
+  unfinished (runs P8 and P11), and only bounded searches back them (no break within eight cycles of reset; eight
+  passes reached on each lane, runs P7 and P9). Work conservation, lanes apart, the rate rule and the valid
+  rules are proved (run P11; `doc/verification.rst`).
 - 2.3: a record can wait behind its lane's port for records on the other lane, so the queue engine must never
   hold one lane's ready low until a record arrives on the other lane, which releases up to 2.2 allowed. A host
   that holds ready low stops the other lane when the other lane took a record of a slice that the held lane holds
@@ -394,9 +395,9 @@ chain-balance and spare checks on both placed levels with their bad cases, build
 digests of 1.0, 1.1 and 1.2 with their records, runs the bad cases of the digest and abstract checks, and checks
 the lock and design of every 1.x, 2.0, 2.1 and 2.2 configuration. The 2.2 and 2.3 layouts are changes of the
 routed 2.1 layouts, which CI does not route. Run C11, on a fresh clone of commit d270bc7 with an empty HOME,
-passed 34 of 34 steps in 36 minutes beside the build of the release run R18; the function of 2.3 took 16 and 20
-minutes of it. CI has not run alone since 2.1, which took 17 minutes (run C7), so the 20-minute aim is not
-shown for 2.2 and 2.3.
+passed 34 of 34 steps in 36 minutes beside the build of the release run R18. Alone on the machine, run C12 on
+commit cd86d81 passed 34 of 34 in 33 minutes, since the two function runs of 2.3 (15 and 18 minutes) ran one
+after the other, so the 20-minute aim is not met.
 
 `make signoff` builds release 2.3 from the committed files into `build/`: release 2.1 at both levels from
 synthesis to GDS and views, the synthesis of the 2.2 sources and the metal change on the routed 2.1 slice and
@@ -412,7 +413,7 @@ signs off 2.0 into `build/handoff_1200/`, and `RELEASE=1.2`,
 `1.1` and `1.0` the earlier releases into `build/handoff/`, each with its digest check. A configuration with rows
 in `signoff/pending` runs without `--release`. `make merge-proof merge-proof-fault` runs the merge proof alone
 (under two minutes), `make merge-bound-proof` the proof that six passes are exact for the 1.2 merge (8 minutes, in
-`make signoff`, outside CI), `make merge-search-2-3` the bounded searches on the 2.3 merge (under two minutes,
+`make signoff`, outside CI), `make merge-proof-2-3` the proofs on the 2.3 merge (five minutes, outside `make signoff` and CI), `make merge-search-2-3` the bounded searches on it (under two minutes,
 outside `make signoff` and CI), and `make model` the protocol models (outside CI).
 
 The specification is in `doc/interface.rst`, the plan with its floorplan and clocking in `doc/plan.rst`, the
