@@ -40,6 +40,9 @@ rm -f "$log_dir"/*.result
 # test can catch. Every earlier configuration keeps its lock and design checks. The function runs, whose
 # mutants take most of the time, run beside the layout steps, which end with the proofs and the earlier
 # configurations' checks. The 2.2 and 2.3 layouts are changes of the routed 2.1 layouts, so CI places 2.1.
+# The two function runs take longest, the top's about a fifth more than the slice's, so each runs in a group
+# of its own beside the layout group. Each of the three groups has half the jobs, one and a half times the
+# jobs in all, since the function runs spend much of their time in single-threaded simulation.
 step eco_sources make eco-sources eco2-sources metal-sources eco3-sources
 eco_jobs=$(( (jobs + 1) / 2 ))
 layout_jobs=$(( jobs - eco_jobs > 0 ? jobs - eco_jobs : 1 ))
@@ -47,10 +50,14 @@ layout_jobs=$(( jobs - eco_jobs > 0 ? jobs - eco_jobs : 1 ))
   jobs=$eco_jobs
   step slice_eco3_function signoff_partial "$log_dir/oct_slice_eco3_function" signoff/oct_slice_eco3.toml \
     --only lock,design,bench,coverage,mutants
+) &
+slice_group=$!
+(
+  jobs=$eco_jobs
   step top_eco3_function signoff_partial "$log_dir/oct_top_eco3_function" signoff/oct_top_eco3.toml \
     --only lock,design,bench,coverage,mutants
 ) &
-eco_group=$!
+top_group=$!
 
 # The 2.1 slice through global placement with its equivalence and early checks, and the 2.1 top's early
 # check on its netlist. The slice is then laid out whole, since the top's placement reads its views, and
@@ -82,6 +89,7 @@ eco_group=$!
   step top_abstract_fault make check-top-abstract-fault
   step slice_spares_chain_balance_fault make top-spares-chain-check-fault
   step merge_proof make merge-proof merge-proof-fault
+  step merge_proof_2_3 make merge-proof-2-3
   step mutant_proofs make mutant-proofs
   for name in oct_slice oct_top oct_slice_eco oct_top_eco oct_slice_eco2 oct_top_eco2 oct_slice_1200 oct_top_1200 \
     oct_slice_spares oct_top_spares oct_slice_metal oct_top_metal; do
@@ -89,9 +97,9 @@ eco_group=$!
   done
 ) &
 layout_group=$!
-wait $eco_group $layout_group
+wait $slice_group $top_group $layout_group
 
-expected=34
+expected=35
 passed=$(grep -lx passed "$log_dir"/*.result 2>/dev/null | wc -l)
 failures=$(grep -Lx passed "$log_dir"/*.result 2>/dev/null | xargs -r -n1 basename | sed 's/\.result$//' | tr '\n' ' ')
 results=$(ls "$log_dir"/*.result 2>/dev/null | wc -l)

@@ -389,8 +389,8 @@ is why the specification's bound for 2.3 is 13 and not the round robin's seven. 
 in cycle 3, and the 2.3 merge with the output queue's wait taken out (``tests/cases/eco3_order_ignored.patch``)
 breaks the one-lane-a-slice order rule in cycle 5. Searches of the separate rule groups found no break up to 10
 cycles for order and conservation and 12 for work conservation before they were stopped (run P7), and PDR on the
-bound of 16 passes had not finished after 14 minutes on either lane when it was stopped (run P8). Both targets run
-outside ``make signoff`` and CI.
+bound of 16 passes had not finished after 14 minutes on either lane when it was stopped (run P8). CI runs the
+proofs and not the searches, and ``make signoff`` runs neither.
 
 Mutants
 ~~~~~~~

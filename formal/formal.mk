@@ -103,7 +103,7 @@ endef
 # with no invariant of ours, so a proof rests on the harness alone (5 minutes in all for the target). The same
 # proof of the work rules must fail on the 2.2 merge, which breaks the rate rule. A proof passes only with its
 # DONE (PASS) line, so a timeout (half an hour a task) fails. The order, conservation and pass rules of 2.3 are
-# not proved. The target runs outside make signoff and CI.
+# not proved. CI runs the target; make signoff does not.
 define merge_prove
 	@mkdir -p $(FORMAL_BUILD)
 	@sby -f -d $(FORMAL_BUILD)/$(1) $(MERGE_SBY_2_3) $(1) > $(FORMAL_BUILD)/$(1).log 2>&1; \

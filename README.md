@@ -388,8 +388,8 @@ and so do the power and drop figures, which take the specification's 3 mW per re
 ## Building
 
 The test command, which CI runs, is `make ci`. It judges release 2.3's function whole (lock, design, bench,
-coverage and mutants of `oct_slice_eco3` and `oct_top_eco3` on the patched 2.3 sources, the merge proof and
-the mutant proofs), takes the 2.1 slice through placement with its equivalence check and early sign-off,
+coverage and mutants of `oct_slice_eco3` and `oct_top_eco3` on the patched 2.3 sources, the merge proofs of
+1.x and 2.3 and the mutant proofs), takes the 2.1 slice through placement with its equivalence check and early sign-off,
 synthesizes the top for its early sign-off, lays out the 2.1 slice and places the 2.1 top, runs the floorplan,
 chain-balance and spare checks on both placed levels with their bad cases, builds release 1.2 and compares the
 digests of 1.0, 1.1 and 1.2 with their records, runs the bad cases of the digest and abstract checks, and checks
@@ -397,7 +397,7 @@ the lock and design of every 1.x, 2.0, 2.1 and 2.2 configuration. The 2.2 and 2.
 routed 2.1 layouts, which CI does not route. Run C11, on a fresh clone of commit d270bc7 with an empty HOME,
 passed 34 of 34 steps in 36 minutes beside the build of the release run R18. Alone on the machine, run C12 on
 commit cd86d81 passed 34 of 34 in 33 minutes, since the two function runs of 2.3 (15 and 18 minutes) ran one
-after the other, so the 20-minute aim is not met.
+after the other. The two function runs now run side by side, each in a group of its own beside the layout steps.
 
 `make signoff` builds release 2.3 from the committed files into `build/`: release 2.1 at both levels from
 synthesis to GDS and views, the synthesis of the 2.2 sources and the metal change on the routed 2.1 slice and
@@ -413,7 +413,7 @@ signs off 2.0 into `build/handoff_1200/`, and `RELEASE=1.2`,
 `1.1` and `1.0` the earlier releases into `build/handoff/`, each with its digest check. A configuration with rows
 in `signoff/pending` runs without `--release`. `make merge-proof merge-proof-fault` runs the merge proof alone
 (under two minutes), `make merge-bound-proof` the proof that six passes are exact for the 1.2 merge (8 minutes, in
-`make signoff`, outside CI), `make merge-proof-2-3` the proofs on the 2.3 merge (five minutes, outside `make signoff` and CI), `make merge-search-2-3` the bounded searches on it (under two minutes,
+`make signoff`, outside CI), `make merge-proof-2-3` the proofs on the 2.3 merge (five minutes, in CI, outside `make signoff`), `make merge-search-2-3` the bounded searches on it (under two minutes,
 outside `make signoff` and CI), and `make model` the protocol models (outside CI).
 
 The specification is in `doc/interface.rst`, the plan with its floorplan and clocking in `doc/plan.rst`, the
