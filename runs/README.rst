@@ -319,6 +319,10 @@ P11     top      2.3 merge, PDR on     n/a        n/a     n/a     n/a       n/a 
                  the final form                                                                  valid rules proved; order,
                                                                                                  conservation, pass bound
                                                                                                  stopped unfinished
+C13     both     CI on a clean clone   n/a        n/a     n/a     n/a       n/a       n/a        ``merge_rate.rst``, 35 of 35
+                 of 6e1696e, alone,                                                              steps in 23 min
+                 function runs side
+                 by side
 ======= ======== ===================== ========== ======= ======= ========= ========= ========== ==============================
 
 The slice runs S2 to S5 used the synthesized netlist of 10,020 cells. Rows M1 and M2 give the top's figures;

@@ -192,7 +192,9 @@ equal the 2.2 record. The searches of ``make merge-search-2-3`` are outside ``ma
 
 CI alone on the machine, run C12 on a fresh clone of commit cd86d81 with an empty HOME, passed 34 of 34 steps in
 33 minutes: the slice's function run took 886 s and the top's 1,089 s, one after the other, beside the layout
-steps.
+steps. With the two function runs side by side and ``make merge-proof-2-3`` added to the layout steps
+(commit 6e1696e), run C13, alone on a fresh clone, passed 35 of 35 steps in 23 minutes: the slice's function run
+took 1,079 s, the top's 1,372 s and the 2.3 merge proofs 108 s.
 
 The groups of the top's run, in the order of the report (``reports/signoff_oct_top_eco3.txt`` of the hand-off,
 notes and times left out)::

@@ -339,8 +339,8 @@ and so do the power and drop figures, which take the specification's 3 mW per re
   bench's merge checks excuse an empty port more widely than the specification's wait (`doc/verification.rst`).
 - 2.3: top hold at FF is +9.2 ps at sign-off (runs G16-so and R18), under the flow's 10 ps repair margin. The 22 new
   registers hang on leaves of the spine's tree, at most two a leaf, which moved those leaves' arrivals by a few ps.
-- 2.2: CI has not run alone on the machine. Beside two sign-off runs it took 57 minutes (run C8), so its
-  20-minute aim is not shown for 2.2.
+- CI alone on the machine takes 23 minutes (run C13) against its 20-minute aim: the top's function run of 2.3,
+  whose mutants take most of it, sets the time beside the slice's function run and the layout steps.
 - 2.2: the one register access that still waits for the hosts is a `SLOT_FLUSH` behind an earlier flush's record
   that they have not taken (interface document, *Register port*).
 - 2.2: the descriptor enable's logic is 19 spare gates spread over four slice clusters, and the take pin of the
@@ -397,7 +397,9 @@ the lock and design of every 1.x, 2.0, 2.1 and 2.2 configuration. The 2.2 and 2.
 routed 2.1 layouts, which CI does not route. Run C11, on a fresh clone of commit d270bc7 with an empty HOME,
 passed 34 of 34 steps in 36 minutes beside the build of the release run R18. Alone on the machine, run C12 on
 commit cd86d81 passed 34 of 34 in 33 minutes, since the two function runs of 2.3 (15 and 18 minutes) ran one
-after the other. The two function runs now run side by side, each in a group of its own beside the layout steps.
+after the other. They now run side by side, each in a group of its own beside the layout steps, and run C13,
+alone on a fresh clone of commit 6e1696e, passed 35 of 35 steps in 23 minutes, the top's function run taking
+all of it. The 20-minute aim is therefore still missed by three minutes.
 
 `make signoff` builds release 2.3 from the committed files into `build/`: release 2.1 at both levels from
 synthesis to GDS and views, the synthesis of the 2.2 sources and the metal change on the routed 2.1 slice and
