@@ -166,9 +166,9 @@ Release runs
 R16 ran ``make signoff`` on the working build of commit 7dd9f1f, which held the layouts of G16 and the slice of
 G17-so, beside CI run C9. The slice gave SIGNOFF PASS with ``--release``; the top failed its frozen check on one
 item of its table alone, the name of a net that the patch removed and whose wires another net now carries, which
-the frozen check therefore does not see as changed. Every other check of the top and every project check passed.
-The session stopped before R16's end was recorded. The frozen table no longer lists such nets (commit 279b643),
-and the frozen check alone on the same layout then passed 24 of 24 items (run G20).
+the frozen check therefore does not see as changed. Every other group of the top and every project check passed;
+the run's closing summary line was not kept. The frozen table no longer lists such nets (commit 279b643), and the
+frozen check alone on the same layout then passed 24 of 24 items (run G20).
 
 R17 ran ``make signoff`` on a clean clone of commit d270bc7 beside CI run C10, which passed 34 of 34 steps in 39
 minutes. Its build and the slice's sign-off ended (SIGNOFF PASS, 28 passed, the lock not applicable since the lock
