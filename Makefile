@@ -20,6 +20,7 @@ include flow/oct_top_1200/flow.mk
 include flow/oct_top_spares/flow.mk
 include flow/eco/metal.mk
 include flow/eco/eco3.mk
+include flow/eco/eco4.mk
 include formal/formal.mk
 include formal/mutants/mutants.mk
 
