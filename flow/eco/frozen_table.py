@@ -239,7 +239,7 @@ def top_merge_table(args, out):
               'router moved wires of the listed neighbouring nets. Every other cell, net and wire is as in 1.1."\n')
 
 
-def top_rate_table(args, out):
+def top_patch_table(args, out, prefix, base, registers_text, reason):
     added = []
     added_registers = []
     removed = []
@@ -258,8 +258,10 @@ def top_rate_table(args, out):
                 patch_rewired.append(unescape(words[1]))
             elif words[0] == "chain_rewired":
                 chain_rewired.append(unescape(words[1]))
-    if not added_registers:
+    if registers_text and not added_registers:
         fail(f"{args.changes} lists no added register of the merge patch")
+    if not registers_text and added_registers:
+        fail(f"{args.changes} lists {len(added_registers)} added registers, and this patch adds none")
     start = def_nets(args.start)
     final = def_nets(args.final)
     # A net that is gone counts only where its wires are gone too: the sign-off compares wires, not net names,
@@ -278,23 +280,24 @@ def top_rate_table(args, out):
     reconnected = sorted(unescape(inst) for inst in start_pins
                          if inst in final_pins and start_pins[inst] != final_pins[inst]
                          and unescape(inst) not in listed)
-    patterned = ("eco_rate_",)
+    patterned = (prefix,)
     out.write('keep = ["netlist", "placement", "clock_tree", "pins", "pin_order", "outline"]\n')
     out.write("layers = [" + ", ".join(f'"{layer}"' for layer in LAYERS) + "]\n")
     out.write("except = [\n")
     out.write("  # the patch's gates and nets\n")
-    out.write('  "eco_rate_*",\n')
-    out.write(f"  # the {len(added_registers)} new registers, new sinks on the nearest leaves of the tree\n")
-    out.write(names(added_registers))
+    out.write(f'  "{prefix}*",\n')
+    if registers_text:
+        out.write(f"  # the {len(added_registers)} new registers, {registers_text}\n")
+        out.write(names(added_registers))
     out.write("  # buffers and gates that the repair of the patch's logic added\n")
     out.write(names(name for name in added if not name.startswith(patterned)))
-    out.write("  # gates of the 2.2 cones, which nothing reads after the change\n")
+    out.write(f"  # gates of the {base} cones, which nothing reads after the change\n")
     out.write(names(name for name in removed if not name.startswith(patterned)))
     out.write("  # the merge and output queue registers whose inputs now take the new cones\n")
     out.write(names(patch_rewired))
     out.write("  # chain flops whose scan input now comes from a new register\n")
     out.write(names(chain_rewired))
-    out.write("  # cells of 2.2 whose inputs now take a buffer of the repair or a new gate\n")
+    out.write(f"  # cells of {base} whose inputs now take a buffer of the repair or a new gate\n")
     out.write(names(name for name in reconnected if not name.startswith(patterned)))
     out.write("  # nets that are gone, and new nets of the repair\n")
     out.write(names(name for name in removed_nets + new_nets if not name.startswith(patterned)))
@@ -302,13 +305,30 @@ def top_rate_table(args, out):
     out.write("  # make room\n")
     out.write(names(name for name in changed if not name.startswith(patterned)))
     out.write("]\n")
-    out.write(f'reason = "The top ECO of 2.3 lets either release lane take any waiting record, in order by a count '
-              f"of the other lane's records of the slice: it adds {len(added_registers)} registers (the counts "
-              "of records ahead and the registered host ready), new sinks on the nearest leaves of the tree and "
-              "flops on the nearest scan chains of their modules; copies the cones of the merge's and the output "
-              "queues' changed registers from the resynthesised netlist with the buffers and sizes of their "
-              "repair; and removes the dead gates of the 2.2 cones. The touched nets are routed again and the "
-              'router moved wires of the listed neighbouring nets. Every other cell, net and wire is as in 2.2."\n')
+    out.write(reason(len(added_registers)))
+
+
+def top_rate_table(args, out):
+    def reason(registers):
+        return (f'reason = "The top ECO of 2.3 lets either release lane take any waiting record, in order by a count '
+                f"of the other lane's records of the slice: it adds {registers} registers (the counts "
+                "of records ahead and the registered host ready), new sinks on the nearest leaves of the tree and "
+                "flops on the nearest scan chains of their modules; copies the cones of the merge's and the output "
+                "queues' changed registers from the resynthesised netlist with the buffers and sizes of their "
+                "repair; and removes the dead gates of the 2.2 cones. The touched nets are routed again and the "
+                'router moved wires of the listed neighbouring nets. Every other cell, net and wire is as in 2.2."\n')
+    top_patch_table(args, out, "eco_rate_", "2.2", "new sinks on the nearest leaves of the tree", reason)
+
+
+def top_step_table(args, out):
+    def reason(registers):
+        return ('reason = "The top ECO of 2.4 lets a release lane take a slice that the other lane holds only while '
+                "the other lane is in step, so that no record waits for one that waits itself: it copies the cones "
+                "of the merge's changed registers from the resynthesised netlist with the buffers and sizes of their "
+                "repair, adds no register, and removes the dead gates of the 2.3 cones. The touched nets are routed "
+                'again and the router moved wires of the listed neighbouring nets. Every other cell, net and wire is '
+                'as in 2.3."\n')
+    top_patch_table(args, out, "eco_step_", "2.3", "", reason)
 
 
 LAYERS = [f"M{index}" for index in range(1, 10)] + [f"V{index}" for index in range(1, 9)]
@@ -316,17 +336,17 @@ LAYERS = [f"M{index}" for index in range(1, 10)] + [f"V{index}" for index in ran
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--level", choices=["slice", "slice_release", "top", "top_merge", "top_rate"], required=True)
+    parser.add_argument("--level", choices=["slice", "slice_release", "top", "top_merge", "top_rate", "top_step"], required=True)
     parser.add_argument("--changes", required=True, help="the ECO's change report")
     parser.add_argument("--start", required=True)
     parser.add_argument("--final", help="final DEF, for the top")
     parser.add_argument("--out", required=True)
     parser.add_argument("--target", default="eco-frozen-tables", help="the make target that writes the table")
     args = parser.parse_args()
-    if args.level in ("top", "top_merge", "top_rate") and not args.final:
+    if args.level in ("top", "top_merge", "top_rate", "top_step") and not args.final:
         fail("the top's table needs --final")
     tables = {"slice": slice_table, "slice_release": slice_table, "top": top_table, "top_merge": top_merge_table,
-              "top_rate": top_rate_table}
+              "top_rate": top_rate_table, "top_step": top_step_table}
 
     with open(args.out, "w") as out:
         level = args.level.split("_")[0]

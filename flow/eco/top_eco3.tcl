@@ -1,4 +1,5 @@
-# Top ECO of release 2.3: the completion merge at two records a cycle, on the routed 2.2 top, first stage
+# Functional ECO on a routed top, first stage: the patch, its placement, repair and wires
+# Release 2.3 runs it on the routed 2.2 top and release 2.4 on the routed 2.3 top, the base below.
 set corners {ss ff}
 source flow/oct_top/setup.tcl
 source $::env(FLOW_COMMON)/checks.tcl
@@ -18,7 +19,7 @@ foreach corner $corners {
   }
 }
 
-# No cell of 2.2 may move: each placement step is followed by this check.
+# No cell of the base may move: each placement step is followed by this check.
 set cells_before {}
 foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
@@ -32,7 +33,7 @@ proc check_old_places {step} {
     }
   }
   if {[llength $moved] > 0} {
-    flow_error "$step moved [llength $moved] cells of 2.2, such as [lrange $moved 0 4]"
+    flow_error "$step moved [llength $moved] cells of the base, such as [lrange $moved 0 4]"
   }
 }
 
@@ -40,7 +41,7 @@ remove_fillers
 global_route -start_incremental
 
 # Patch
-# The new cones feed the merge's and the output queues' registers of 2.2, and the new registers go on the
+# The new cones feed the merge's and the output queues' registers of the base, and the new registers go on the
 # chain ahead of their nearest chain flop of the same module, on that flop's clock net.
 set touched_nets {}
 lassign [apply_patch $::env(ECO_PATCH)] cone_cells cone_flops cone_rewired removed_names
@@ -92,7 +93,7 @@ global_connect
 check_cells $report_dir/eco_cells.rpt
 
 # Repair of the new logic
-# Cells and nets that the patch did not touch are do-not-touch, and the cells of 2.2 are locked, so that the
+# Cells and nets that the patch did not touch are do-not-touch, and the cells of the base are locked, so that the
 # repair sizes only new cells and buffers only the patch's nets. The completion ready cones are the top's
 # worst paths, and the estimated wires read the new cones about 30 ps better than the extracted ones in the
 # first trials, so the repair aims 20 ps above the period.
@@ -141,7 +142,7 @@ foreach net [$block getNets] {
   $net setDoNotTouch 0
 }
 
-# Cells of 2.2 keep their masters, and only the removed registers and the swept gates are gone.
+# Cells of the base keep their masters, and only the removed registers and the swept gates are gone.
 set gone_names [dict create]
 foreach entry [concat $swept $removed] {
   dict set gone_names [lindex $entry 0] 1
@@ -158,7 +159,7 @@ dict for {name entry} $cells_before {
   }
 }
 if {[llength $changed_old] > 0} {
-  flow_error "the repair changed [llength $changed_old] cells of 2.2, such as [lrange $changed_old 0 4]"
+  flow_error "the repair changed [llength $changed_old] cells of the base, such as [lrange $changed_old 0 4]"
 }
 
 # A first look on estimated wires

@@ -1,4 +1,4 @@
-# Top ECO of release 2.3, second stage: repair of the patch's logic on the extracted wires
+# Functional ECO on a routed top, second stage: repair of the patch's logic on the extracted wires
 set corners {ss ff}
 source flow/oct_top/setup.tcl
 source $::env(FLOW_COMMON)/checks.tcl
@@ -23,8 +23,8 @@ foreach corner $corners {
 report_checks -path_delay max -group_path_count 20 -path_group core_clk -format end -scene ss \
   > $report_dir/eco_repair_setup_before.rpt
 
-# Cells of 2.2 and of the patch
-# The patch stage's change report names the cells that it added, so every other cell is one of 2.2 and stays
+# Cells of the base and of the patch
+# The patch stage's change report names the cells that it added, so every other cell is one of the base and stays
 # do-not-touch and locked, as in the first stage.
 set patch_cells [dict create]
 set channel [open $::env(ECO_CHANGES_IN)]
@@ -48,7 +48,7 @@ proc check_old_places {step} {
     }
   }
   if {[llength $moved] > 0} {
-    flow_error "$step moved [llength $moved] cells of 2.2, such as [lrange $moved 0 4]"
+    flow_error "$step moved [llength $moved] cells of the base, such as [lrange $moved 0 4]"
   }
 }
 
@@ -150,7 +150,7 @@ if {$setup_miss || $hold_miss} {
 }
 puts $figures "repair_touched_nets [dict size $touched]"
 
-# Cells of 2.2 keep their masters and places.
+# Cells of the base keep their masters and places.
 set changed_old {}
 dict for {name entry} $cells_before {
   if {[dict exists $patch_cells $name] || [regexp {^(FILLER|DECAP)} [lindex $entry 0]]} {
@@ -164,7 +164,7 @@ dict for {name entry} $cells_before {
   }
 }
 if {[llength $changed_old] > 0} {
-  flow_error "the repair round changed [llength $changed_old] cells of 2.2, such as [lrange $changed_old 0 4]"
+  flow_error "the repair round changed [llength $changed_old] cells of the base, such as [lrange $changed_old 0 4]"
 }
 set unbuffered [lmap bterm [unbuffered_ports] { $bterm getName }]
 if {[llength $unbuffered] > 0} {
