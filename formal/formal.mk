@@ -82,17 +82,24 @@ merge-proof-fault: eco-sources
 # the rate rule, and the 2.3 merge with the output queue's wait taken out (tests/cases/eco3_order_ignored.patch)
 # the order rules. A search is no proof, so make signoff and CI leave these out.
 MERGE_SBY_2_3 := formal/merge/merge_2_3.sby
+MERGE_SBY_2_4 := formal/merge/merge_2_4.sby
+
+# Each target names its release's task file and proof module.
+merge-proof-2-3 merge-search-2-3: MERGE_SBY = $(MERGE_SBY_2_3)
+merge-proof-2-3 merge-search-2-3: MERGE_MODULE = merge_proof_2_3
+merge-proof-2-4 merge-search-2-4: MERGE_SBY = $(MERGE_SBY_2_4)
+merge-proof-2-4 merge-search-2-4: MERGE_MODULE = merge_proof_2_4
 
 define merge_search
 	@mkdir -p $(FORMAL_BUILD)
-	@sby -f -d $(FORMAL_BUILD)/$(1) $(MERGE_SBY_2_3) $(1) > $(FORMAL_BUILD)/$(1).log 2>&1; \
+	@sby -f -d $(FORMAL_BUILD)/$(1) $(MERGE_SBY) $(1) > $(FORMAL_BUILD)/$(1).log 2>&1; \
 	  done_line=$$(grep -m1 'DONE (' $(FORMAL_BUILD)/$(1).log); \
 	  failed=$$(grep -m1 'summary: *failed assertion' $(FORMAL_BUILD)/$(1).log); \
 	  if [ "$(2)" = PASS ]; then \
 	    if echo "$$done_line" | grep -q 'DONE (PASS'; then echo "PASS merge_search $(1): no break within the search depth"; \
 	    else echo "FAIL merge_search $(1): $${done_line:-no result} $${failed:+($$failed)}, see $(FORMAL_BUILD)/$(1).log"; exit 1; fi; \
-	  elif echo "$$done_line" | grep -q 'DONE (FAIL' && echo "$$failed" | grep -Eq 'merge_proof_2_3\.($(2)) '; then \
-	    name=$$(echo "$$failed" | sed -n 's/.*merge_proof_2_3\.\([a-z_0-9]*\) .*/\1/p'); \
+	  elif echo "$$done_line" | grep -q 'DONE (FAIL' && echo "$$failed" | grep -Eq '$(MERGE_MODULE)\.($(2)) '; then \
+	    name=$$(echo "$$failed" | sed -n 's/.*$(MERGE_MODULE)\.\([a-z_0-9]*\) .*/\1/p'); \
 	    step=$$(echo "$$failed" | sed -n 's/.* step \([0-9]*\)$$/\1/p'); \
 	    echo "PASS merge_search $(1): $$name fails in cycle $$step as expected"; \
 	  else echo "FAIL merge_search $(1): no expected failure, $${done_line:-no result} $${failed:+($$failed)}"; exit 1; fi
@@ -106,7 +113,7 @@ endef
 # not proved. CI runs the target; make signoff does not.
 define merge_prove
 	@mkdir -p $(FORMAL_BUILD)
-	@sby -f -d $(FORMAL_BUILD)/$(1) $(MERGE_SBY_2_3) $(1) > $(FORMAL_BUILD)/$(1).log 2>&1; \
+	@sby -f -d $(FORMAL_BUILD)/$(1) $(MERGE_SBY) $(1) > $(FORMAL_BUILD)/$(1).log 2>&1; \
 	  done_line=$$(grep -m1 'DONE (' $(FORMAL_BUILD)/$(1).log); \
 	  if echo "$$done_line" | grep -q 'DONE (PASS'; then echo "PASS merge_proof $(1): $$(grep -m1 'returned PASS' $(FORMAL_BUILD)/$(1).log | sed 's/.*summary: //')"; \
 	  else echo "FAIL merge_proof $(1): not proved, $${done_line:-no result}, see $(FORMAL_BUILD)/$(1).log"; exit 1; fi
@@ -129,3 +136,25 @@ merge-search-2-3: eco3-sources metal-sources
 	    $(FORMAL_BUILD)/order_fault_rtl/rtl/top/ && \
 	  patch -s -p4 -d $(FORMAL_BUILD)/order_fault_rtl < tests/cases/eco3_order_ignored.patch
 	$(call merge_search,order_fault,order_[a-z_0-9]+|valid_[a-z_0-9]+)
+
+# Proofs and searches on the 2.4 merge
+# The 2.4 harness takes the "may take" term of 2.4, in which a lane takes a slice that the other lane holds only
+# while the other lane is in step. PDR proves the work and valid rules as for 2.3, and the recovery rule: after
+# four cycles in which both hosts held ready high, both lanes are in step and take records of two slices
+# whenever two or more slices have records waiting. The rule with two cycles must fail, as must the 2.3 merge in
+# the 2.4 harness, whose lanes can stay out of step. PDR proved the rule with three cycles once in 400 s and ran
+# out of its half hour on the same model under more load, so the target proves four, which takes seconds. The searches check every rule eight cycles
+# deep and must reach seven passes on each lane, the round robin's own bound. A search for eight passes had
+# found none 16 cycles deep when it was stopped. CI runs the proofs; make signoff does not.
+.PHONY: merge-proof-2-4 merge-search-2-4
+merge-proof-2-4: eco4-sources eco3-sources
+	$(call merge_prove,prove_work_2_4)
+	$(call merge_prove,prove_valid_2_4)
+	$(call merge_prove,prove_recovery_2_4)
+	$(call merge_search,recovery_short_2_4,recovery_in_step)
+	$(call merge_search,recovery_2_3,recovery_in_step)
+
+merge-search-2-4: eco4-sources
+	$(call merge_search,rules_2_4,PASS)
+	$(call merge_search,reach_lane0_2_4,reach_passes_lane0)
+	$(call merge_search,reach_lane1_2_4,reach_passes_lane1)
