@@ -35,26 +35,26 @@ signoff_partial() {
 
 rm -f "$log_dir"/*.result
 
-# The function of release 2.3, whose sources are those of 1.2 with the 2.2 and 2.3 patches, is judged whole:
-# bench, coverage and mutants of both configurations, the merge's proof and the proofs of the mutants that no
+# The function of release 2.4, whose sources are those of 1.2 with the 2.2, 2.3 and 2.4 patches, is judged whole:
+# bench, coverage and mutants of both configurations, the merge's proofs and the proofs of the mutants that no
 # test can catch. Every earlier configuration keeps its lock and design checks. The function runs, whose
 # mutants take most of the time, run beside the layout steps, which end with the proofs and the earlier
-# configurations' checks. The 2.2 and 2.3 layouts are changes of the routed 2.1 layouts, so CI places 2.1.
+# configurations' checks. The 2.2, 2.3 and 2.4 layouts are changes of the routed 2.1 layouts, so CI places 2.1.
 # The two function runs take longest, the top's about a fifth more than the slice's, so each runs in a group
 # of its own beside the layout group. Each of the three groups has half the jobs, one and a half times the
 # jobs in all, since the function runs spend much of their time in single-threaded simulation.
-step eco_sources make eco-sources eco2-sources metal-sources eco3-sources
+step eco_sources make eco-sources eco2-sources metal-sources eco3-sources eco4-sources
 eco_jobs=$(( (jobs + 1) / 2 ))
 layout_jobs=$(( jobs - eco_jobs > 0 ? jobs - eco_jobs : 1 ))
 (
   jobs=$eco_jobs
-  step slice_eco3_function signoff_partial "$log_dir/oct_slice_eco3_function" signoff/oct_slice_eco3.toml \
+  step slice_eco4_function signoff_partial "$log_dir/oct_slice_eco4_function" signoff/oct_slice_eco4.toml \
     --only lock,design,bench,coverage,mutants
 ) &
 slice_group=$!
 (
   jobs=$eco_jobs
-  step top_eco3_function signoff_partial "$log_dir/oct_top_eco3_function" signoff/oct_top_eco3.toml \
+  step top_eco4_function signoff_partial "$log_dir/oct_top_eco4_function" signoff/oct_top_eco4.toml \
     --only lock,design,bench,coverage,mutants
 ) &
 top_group=$!
@@ -90,16 +90,17 @@ top_group=$!
   step slice_spares_chain_balance_fault make top-spares-chain-check-fault
   step merge_proof make merge-proof merge-proof-fault
   step merge_proof_2_3 make merge-proof-2-3
+  step merge_proof_2_4 make merge-proof-2-4
   step mutant_proofs make mutant-proofs
   for name in oct_slice oct_top oct_slice_eco oct_top_eco oct_slice_eco2 oct_top_eco2 oct_slice_1200 oct_top_1200 \
-    oct_slice_spares oct_top_spares oct_slice_metal oct_top_metal; do
+    oct_slice_spares oct_top_spares oct_slice_metal oct_top_metal oct_slice_eco3 oct_top_eco3; do
     step "${name#oct_}_design" signoff_partial "$log_dir/${name}_design" "signoff/$name.toml" --only lock,design
   done
 ) &
 layout_group=$!
 wait $slice_group $top_group $layout_group
 
-expected=35
+expected=38
 passed=$(grep -lx passed "$log_dir"/*.result 2>/dev/null | wc -l)
 failures=$(grep -Lx passed "$log_dir"/*.result 2>/dev/null | xargs -r -n1 basename | sed 's/\.result$//' | tr '\n' ' ')
 results=$(ls "$log_dir"/*.result 2>/dev/null | wc -l)

@@ -7,8 +7,8 @@ RELEASE         ?= 1.2
 # The final netlist and DEF of each level, as the release's sign-off configurations and ECO rules name them.
 # The 1.0 top's last layout step is its ECO round in the layout folder; its final folder holds only the GDS.
 # Release 1.2 ships the 1.1 slice unchanged. The 2.0 top, like the 1.0 top, ends with its ECO round in the
-# layout folder, and so do the 2.1 top, the metal change of 2.2 on it and the 2.3 patch on that. Release 2.3
-# ships the 2.2 slice unchanged.
+# layout folder, and so do the 2.1 top, the metal change of 2.2 on it, the 2.3 patch on that and the 2.4 patch
+# on the 2.3 top. Releases 2.3 and 2.4 ship the 2.2 slice unchanged.
 RELEASE_FILES_1.0 := build/oct_slice/final/oct_slice.v build/oct_slice/final/oct_slice.def \
                      build/oct_top/layout/eco.v build/oct_top/layout/eco.def
 RELEASE_FILES_1.1 := build/eco/oct_slice/final/oct_slice.v build/eco/oct_slice/final/oct_slice.def \
@@ -23,6 +23,8 @@ RELEASE_FILES_2.2 := build/oct_slice_metal/final/oct_slice.v build/oct_slice_met
                      build/oct_top_metal/layout/eco.v build/oct_top_metal/layout/eco.def
 RELEASE_FILES_2.3 := build/oct_slice_metal/final/oct_slice.v build/oct_slice_metal/final/oct_slice.def \
                      build/eco3/oct_top/layout/eco.v build/eco3/oct_top/layout/eco.def
+RELEASE_FILES_2.4 := build/oct_slice_metal/final/oct_slice.v build/oct_slice_metal/final/oct_slice.def \
+                     build/eco4/oct_top/layout/eco.v build/eco4/oct_top/layout/eco.def
 
 release_digests = python3 checks/release_digests.py check --release $(1) --record $(RELEASE_DIGESTS)/$(1).sha256
 
@@ -389,3 +391,40 @@ check-tap-arrival-eco3:
 	  CHECK_DEF=$(ECO3_TOP_LAYOUT)/eco.def CHECK_SPEF=$(ECO3_TOP_LAYOUT)/eco.spef \
 	  CHECK_REPORT=$(ECO3_TOP_REPORT)/tap_arrival.rpt openroad -no_splash -no_init -threads 4 -exit checks/tap_arrival.tcl \
 	  > $(ECO3_TOP_LOGS)/tap_check.log 2>&1; status=$$?; grep -E '^(PASS|FAIL)' $(ECO3_TOP_LOGS)/tap_check.log; exit $$status
+
+# Release 2.4
+# The merge patch on the routed 2.3 top, with the 2.2 slice unchanged, read as the 2.3 top is.
+HANDOFF_ECO4    := build/handoff_eco4
+VIEWS_WORK_ECO4 := build/views_eco4
+
+CHECK_VARS_ECO4 = $(CHECK_VARS_METAL) TOP_SYNTH_NET=$(ECO4_TOP_SYNTH)/oct_top.v \
+  TOP_CHAINS=$(ECO4_TOP_LAYOUT)/scan_chains.txt TOP_FINAL_DEF=$(ECO4_TOP_LAYOUT)/eco.def \
+  TOP_FINAL_NET=$(ECO4_TOP_LAYOUT)/eco.v TOP_FINAL_SPEF=$(ECO4_TOP_LAYOUT)/eco.spef \
+  POWER_BENCH="$(ECO4_SOURCES)/tb/oct_ref_model.sv $(ECO4_SOURCES)/tb/oct_top_tb.sv" \
+  TIMING_VIEWS_TOP=$(HANDOFF_ECO4)/oct_top TIMING_VIEWS_SLICE=$(HANDOFF_ECO4)/oct_slice
+
+VIEW_VARS_ECO4 = $(VIEW_VARS_METAL) HANDOFF=$(HANDOFF_ECO4) VIEWS_WORK=$(VIEWS_WORK_ECO4) \
+  VIEW_DB_oct_top=$(ECO4_TOP_LAYOUT)/eco.odb VIEW_DEF_oct_top=$(ECO4_TOP_LAYOUT)/eco.def \
+  VIEW_SPEF_oct_top=$(ECO4_TOP_LAYOUT)/eco.spef
+
+.PHONY: views-eco4 check-timing-models-eco4 check-top-abstract-eco4 check-tap-arrival-eco4
+
+views-eco4:
+	$(MAKE) --no-print-directory views $(VIEW_VARS_ECO4)
+
+check-timing-models-eco4:
+	$(MAKE) --no-print-directory check-timing-models $(CHECK_VARS_ECO4)
+
+check-top-abstract-eco4:
+	$(MAKE) --no-print-directory check-top-abstract TOP_ABSTRACT=$(HANDOFF_ECO4)/oct_top/oct_top.lef
+
+# Tap arrivals of the 2.4 top's tree, timed with the 2.2 slice views
+check-tap-arrival-eco4:
+	@mkdir -p $(ECO4_TOP_REPORT) $(ECO4_TOP_LOGS)
+	@for file in $(ECO4_TOP_LAYOUT)/eco.def $(ECO4_TOP_LAYOUT)/eco.spef $(METAL_TOP_SLICE_LIBS); do \
+	  test -f $$file || { echo "not run: $$file is missing"; exit 1; }; done
+	CHECK_LEFS="$(METAL_TOP_LEFS)" CHECK_LIBS_SS="$(call top_libs,SS) $(word 1,$(METAL_TOP_SLICE_LIBS))" \
+	  CHECK_LIBS_FF="$(call top_libs,FF) $(word 3,$(METAL_TOP_SLICE_LIBS))" CHECK_SDC=$(TOP1200_SDC) CHECK_LIMIT_PS=10 \
+	  CHECK_DEF=$(ECO4_TOP_LAYOUT)/eco.def CHECK_SPEF=$(ECO4_TOP_LAYOUT)/eco.spef \
+	  CHECK_REPORT=$(ECO4_TOP_REPORT)/tap_arrival.rpt openroad -no_splash -no_init -threads 4 -exit checks/tap_arrival.tcl \
+	  > $(ECO4_TOP_LOGS)/tap_check.log 2>&1; status=$$?; grep -E '^(PASS|FAIL)' $(ECO4_TOP_LOGS)/tap_check.log; exit $$status

@@ -152,3 +152,17 @@ check-spares-eco3:
 
 check-spares-eco3-fault:
 	$(MAKE) --no-print-directory check-spares-fault $(SPARES_VARS_ECO3)
+
+# Release 2.4
+# The 2.4 top, whose patch, like that of 2.3, takes no spare and moves no cell, with the 2.2 lists of the spares
+# taken and the chain report. The slice is the 2.2 slice.
+SPARES_VARS_ECO4 = $(SPARES_VARS_METAL) SPARES_TOP_DEF=$(ECO4_TOP_LAYOUT)/eco.def \
+  SPARES_TOP_CHAINS=$(ECO4_TOP_LAYOUT)/scan_chains.txt
+
+.PHONY: check-spares-eco4 check-spares-eco4-fault
+check-spares-eco4:
+	$(MAKE) --no-print-directory check-spares-slice $(SPARES_VARS_ECO4) && \
+	  $(MAKE) --no-print-directory check-spares-top $(SPARES_VARS_ECO4)
+
+check-spares-eco4-fault:
+	$(MAKE) --no-print-directory check-spares-fault $(SPARES_VARS_ECO4)

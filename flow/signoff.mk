@@ -1,11 +1,12 @@
 # Sign-off of both levels from the RTL
-# Release 2.3 builds 2.2 and makes its merge patch on the routed 2.2 top. Release 2.2 builds 2.1 and makes its metal change on the routed 2.1 layouts of both levels. Release 2.1 lays
+# Release 2.4 builds 2.3 and makes its merge patch on the routed 2.3 top. Release 2.3 builds 2.2 and makes its
+# merge patch on the routed 2.2 top. Release 2.2 builds 2.1 and makes its metal change on the routed 2.1 layouts of both levels. Release 2.1 lays
 # out the 2.0 netlists afresh with spare clusters. Both build releases 1.2 and 2.0 beside them for the abstract
 # comparison and the digests. Release 2.0 builds the 1.2 GHz speed grade from the 1.2 sources, and then release
 # 1.2 as the reference that its top abstract must match. Release 1.2 builds 1.0, applies the 1.1 ECOs to its
 # layouts and the 1.2 ECO to the 1.1 top, and signs off the 1.2 configurations. RELEASE=1.1 and RELEASE=1.0
 # sign off the earlier releases as they were handed off.
-RELEASE         ?= 2.3
+RELEASE         ?= 2.4
 SIGNOFF_DIR     := build/signoff
 SIGNOFF_LOGS    := $(SIGNOFF_DIR)/logs
 SIGNOFF_JOBS    := 8
@@ -28,11 +29,14 @@ HANDOFF_REPORTS  = $(HANDOFF_METAL)/reports
 else ifeq ($(RELEASE),2.3)
 SIGNOFF_NAMES   := oct_slice_eco3 oct_top_eco3
 HANDOFF_REPORTS  = $(HANDOFF_ECO3)/reports
+else ifeq ($(RELEASE),2.4)
+SIGNOFF_NAMES   := oct_slice_eco4 oct_top_eco4
+HANDOFF_REPORTS  = $(HANDOFF_ECO4)/reports
 else
-$(error RELEASE is 2.3, 2.2, 2.1, 2.0, 1.2, 1.1 or 1.0, not $(RELEASE))
+$(error RELEASE is 2.4, 2.3, 2.2, 2.1, 2.0, 1.2, 1.1 or 1.0, not $(RELEASE))
 endif
 ECO_RELEASE     := $(filter 1.1 1.2,$(RELEASE))
-VIEWS_RELEASE   := $(filter 1.1 1.2 2.0 2.1 2.2 2.3,$(RELEASE))
+VIEWS_RELEASE   := $(filter 1.1 1.2 2.0 2.1 2.2 2.3 2.4,$(RELEASE))
 
 # A release run leaves nothing open, so a configuration with rows in signoff/pending is run without the
 # release bars, and its best verdict is SIGNOFF OPEN, which the summary fails.
@@ -73,7 +77,7 @@ signoff:
 	@mkdir -p $(SIGNOFF_LOGS) $(HANDOFF_REPORTS)
 	@touch $(SIGNOFF_LOGS)/signoff.start
 	@if $(SIGNOFF_MAKE) signoff-build; then \
-	  $(if $(filter 2.0 2.1 2.2 2.3,$(RELEASE)),$(SIGNOFF_MAKE) signoff-reference;) \
+	  $(if $(filter 2.0 2.1 2.2 2.3 2.4,$(RELEASE)),$(SIGNOFF_MAKE) signoff-reference;) \
 	  $(SIGNOFF_MAKE) signoff-runs; $(SIGNOFF_MAKE) signoff-checks; $(SIGNOFF_MAKE) signoff-reports; \
 	else echo "the build failed, so neither sign-off nor the checks ran"; fi; true
 	@$(SIGNOFF_MAKE) signoff-summary
@@ -83,8 +87,9 @@ signoff:
 # Each level from its RTL to GDS, the slice's views from its routed layout, and the top with its ECO round.
 # Release 2.2 then synthesizes its patched sources, which the change's proofs are taken against, and makes
 # the change on the 2.1 slice and top, each with its final figures, GDS and net proof. Release 2.3 then
-# synthesizes its own patched top, makes the patch on the routed 2.2 top and writes its frozen table.
-ifneq ($(filter 2.1 2.2 2.3,$(RELEASE)),)
+# synthesizes its own patched top, makes the patch on the routed 2.2 top and writes its frozen table, and
+# release 2.4 does the same on the routed 2.3 top.
+ifneq ($(filter 2.1 2.2 2.3 2.4,$(RELEASE)),)
 signoff-build:
 	$(call signoff_step,synth_oct_slice_1200,$(SIGNOFF_MAKE) eco2-sources synth-oct_slice_1200,,stop)
 	$(call signoff_step,synth_oct_top_1200,$(SIGNOFF_MAKE) synth-oct_top_1200,,stop)
@@ -92,7 +97,7 @@ signoff-build:
 	$(call signoff_step,slice_spares_views,$(SIGNOFF_MAKE) slice-spares-views,,stop)
 	$(call signoff_step,top_spares_flow,$(SIGNOFF_MAKE) top-spares-final,,stop)
 	$(call signoff_step,top_spares_gds,$(SIGNOFF_MAKE) top-spares-gds,,stop)
-ifneq ($(filter 2.2 2.3,$(RELEASE)),)
+ifneq ($(filter 2.2 2.3 2.4,$(RELEASE)),)
 	$(call signoff_step,metal_synth,$(SIGNOFF_MAKE) metal-sources metal-slice-synth metal-top-synth,,stop)
 	$(call signoff_step,metal_slice,$(SIGNOFF_MAKE) metal-slice-final metal-slice-gds,,stop)
 	$(call signoff_step,metal_slice_views,$(SIGNOFF_MAKE) metal-slice-views,,stop)
@@ -100,10 +105,15 @@ ifneq ($(filter 2.2 2.3,$(RELEASE)),)
 	$(call signoff_step,metal_top,$(SIGNOFF_MAKE) metal-top-final metal-top-gds,,stop)
 	$(call signoff_step,metal_top_verify,$(SIGNOFF_MAKE) metal-top-verify,,stop)
 endif
-ifeq ($(RELEASE),2.3)
+ifneq ($(filter 2.3 2.4,$(RELEASE)),)
 	$(call signoff_step,eco3_synth,$(SIGNOFF_MAKE) eco3-sources eco3-top-synth eco3-top-patch,,stop)
 	$(call signoff_step,eco3_top,$(SIGNOFF_MAKE) eco3-top-final eco3-top-gds,,stop)
 	$(call signoff_step,eco3_frozen_tables,$(SIGNOFF_MAKE) eco3-frozen-tables,,stop)
+endif
+ifeq ($(RELEASE),2.4)
+	$(call signoff_step,eco4_synth,$(SIGNOFF_MAKE) eco4-sources eco4-top-synth eco4-top-patch,,stop)
+	$(call signoff_step,eco4_top,$(SIGNOFF_MAKE) eco4-top-final eco4-top-gds,,stop)
+	$(call signoff_step,eco4_frozen_tables,$(SIGNOFF_MAKE) eco4-frozen-tables,,stop)
 endif
 else ifeq ($(RELEASE),2.0)
 signoff-build:
@@ -141,10 +151,10 @@ endif
 # own steps and writes its top abstract to build/handoff. The 1.2 build adds a few minutes to a run, and the
 # comparison then reads the abstract that 1.2 ships, whose digest is recorded, with no copy of it kept in the
 # tree. The same build holds the layouts of 1.0, 1.1 and 1.2, whose digests the checks compare. Releases 2.1
-# to 2.3 build 2.0 as well.
+# to 2.4 build 2.0 as well.
 signoff-reference:
 	@$(SIGNOFF_MAKE) signoff-build RELEASE=1.2 || echo "the 1.2 build failed"
-ifneq ($(filter 2.1 2.2 2.3,$(RELEASE)),)
+ifneq ($(filter 2.1 2.2 2.3 2.4,$(RELEASE)),)
 	@$(SIGNOFF_MAKE) signoff-build RELEASE=2.0 || echo "the 2.0 build failed"
 endif
 	$(call signoff_step,top_abstract_1_2,$(SIGNOFF_MAKE) top-abstract-reference RELEASE=1.2)
@@ -165,12 +175,12 @@ $(TOP_BUMPS): $(TOP_LAYOUT_DIR)/pdn.odb FORCE
 
 # Sign-off runs
 # One level after the other, never side by side, since a whole run of the top takes most of the machine's
-# memory. The top's run waits for its bump file, which must match the layout. The 2.2 and 2.3 tops keep the
-# 2.1 grid and read the 2.1 bump file.
+# memory. The top's run waits for its bump file, which must match the layout. The 2.2, 2.3 and 2.4 tops keep
+# the 2.1 grid and read the 2.1 bump file.
 SLICE_NAME := $(word 1,$(SIGNOFF_NAMES))
 TOP_NAME   := $(word 2,$(SIGNOFF_NAMES))
 
-BUMPS_TARGET = $(if $(filter 2.0,$(RELEASE)),top1200-bumps,$(if $(filter 2.1 2.2 2.3,$(RELEASE)),top-spares-bumps,$(TOP_BUMPS)))
+BUMPS_TARGET = $(if $(filter 2.0,$(RELEASE)),top1200-bumps,$(if $(filter 2.1 2.2 2.3 2.4,$(RELEASE)),top-spares-bumps,$(TOP_BUMPS)))
 
 signoff-runs:
 	$(call signoff_step,signoff_$(SLICE_NAME),signoff run signoff/$(SLICE_NAME).toml $(call signoff_flags,$(SLICE_NAME)) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/$(SLICE_NAME),$(HANDOFF_REPORTS)/signoff_$(SLICE_NAME).txt)
@@ -186,7 +196,8 @@ signoff-runs:
 # 1.x layout as well, those of all four releases. 2.0 also compares its top abstract with 1.2's. 2.1 and 2.2
 # add the spare check, 2.2 with the lists of the spares that its change took, and compare the digests of
 # every release before them. 2.3 runs the spare check on its top with the 2.2 lists, since its patch takes no
-# spare and moves no cell, and compares the digests of 1.0 to 2.2.
+# spare and moves no cell, and compares the digests of 1.0 to 2.2. 2.4 does the same on its top and compares
+# those of 1.0 to 2.3.
 SIGNOFF_CHECK_STEPS := check_flat_timing check_clock_tree check_tap_arrival check_utilization check_slvt \
                        check_hold_buffers check_idle_power check_scan_shift check_xprop
 DIGESTS_TARGET      := check-release-digests RELEASE=$(RELEASE)
@@ -221,6 +232,17 @@ TAP_REPORT           = $(ECO3_TOP_REPORT)/tap_arrival.rpt
 VIEWS_TARGET        := views-eco3
 TIMING_MODELS_TARGET := check-timing-models-eco3
 DIGESTS_TARGET      := check-release-digests-all DIGEST_RELEASES="1.0 1.1 1.2 2.0 2.1 2.2"
+SIGNOFF_CHECK_STEPS := handoff_views $(SIGNOFF_CHECK_STEPS) check_timing_models check_merge_proof \
+                       check_spares check_spares_fault check_release_digests check_top_abstract
+else ifeq ($(RELEASE),2.4)
+CHECK_VARS           = $(CHECK_VARS_ECO4)
+CHECK_FINAL_SLICE    = $(METAL_SLICE_FINAL)/oct_slice.v
+CHECK_FINAL_TOP      = $(ECO4_TOP_LAYOUT)/eco.v
+TAP_CHECK_TARGET    := check-tap-arrival-eco4
+TAP_REPORT           = $(ECO4_TOP_REPORT)/tap_arrival.rpt
+VIEWS_TARGET        := views-eco4
+TIMING_MODELS_TARGET := check-timing-models-eco4
+DIGESTS_TARGET      := check-release-digests-all DIGEST_RELEASES="1.0 1.1 1.2 2.0 2.1 2.2 2.3"
 SIGNOFF_CHECK_STEPS := handoff_views $(SIGNOFF_CHECK_STEPS) check_timing_models check_merge_proof \
                        check_spares check_spares_fault check_release_digests check_top_abstract
 else ifeq ($(RELEASE),2.0)
@@ -278,7 +300,7 @@ endif
 ifneq ($(VIEWS_RELEASE),)
 	$(call signoff_step,check_timing_models,$(SIGNOFF_MAKE) $(TIMING_MODELS_TARGET))
 endif
-ifneq ($(filter 1.2 2.0 2.1 2.2 2.3,$(RELEASE)),)
+ifneq ($(filter 1.2 2.0 2.1 2.2 2.3 2.4,$(RELEASE)),)
 	$(call signoff_step,check_merge_proof,$(SIGNOFF_MAKE) merge-proof && $(SIGNOFF_MAKE) -j2 merge-bound-proof && $(SIGNOFF_MAKE) merge-proof-fault)
 endif
 ifeq ($(RELEASE),1.2)
@@ -297,6 +319,10 @@ ifeq ($(RELEASE),2.3)
 	$(call signoff_step,check_spares,$(SIGNOFF_MAKE) check-spares-eco3)
 	$(call signoff_step,check_spares_fault,$(SIGNOFF_MAKE) check-spares-eco3-fault)
 endif
+ifeq ($(RELEASE),2.4)
+	$(call signoff_step,check_spares,$(SIGNOFF_MAKE) check-spares-eco4)
+	$(call signoff_step,check_spares_fault,$(SIGNOFF_MAKE) check-spares-eco4-fault)
+endif
 	$(call signoff_step,check_release_digests,$(SIGNOFF_MAKE) $(DIGESTS_TARGET))
 ifeq ($(RELEASE),2.0)
 	$(call signoff_step,check_top_abstract,$(SIGNOFF_MAKE) check-top-abstract-1200)
@@ -309,6 +335,9 @@ ifeq ($(RELEASE),2.2)
 endif
 ifeq ($(RELEASE),2.3)
 	$(call signoff_step,check_top_abstract,$(SIGNOFF_MAKE) check-top-abstract-eco3)
+endif
+ifeq ($(RELEASE),2.4)
+	$(call signoff_step,check_top_abstract,$(SIGNOFF_MAKE) check-top-abstract-eco4)
 endif
 	$(call signoff_part_result,$(SIGNOFF_CHECK_STEPS))
 

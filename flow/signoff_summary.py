@@ -10,9 +10,9 @@ import time
 # the ECOs' configurations, and write the hand-off views before the checks, since one check reads them.
 # Release 2.0 builds its own levels, then release 1.2 and its top abstract, which the 2.0 one is compared
 # with, and 2.1 builds 2.0 as well. Release 2.2 builds 2.1 and makes its metal change on both levels, with the
-# references of 2.1, and 2.3 builds 2.2 and makes its merge patch on the 2.2 top. Each 1.x release compares the
-# digests of the files that it ships with its record, and 2.0 to 2.3 those of every earlier release that their
-# build holds.
+# references of 2.1, 2.3 builds 2.2 and makes its merge patch on the 2.2 top, and 2.4 builds 2.3 and makes its
+# merge patch on the 2.3 top. Each 1.x release compares the digests of the files that it ships with its record,
+# and 2.0 to 2.4 those of every earlier release that their build holds.
 BUILD_STEPS = ["synth_oct_slice", "synth_oct_top", "slice_flow", "slice_views", "top_flow", "top_gds"]
 ECO_BUILD_STEPS = ["eco_synth", "eco_slice", "eco_slice_views", "eco_lef_check", "eco_top", "eco_frozen_tables"]
 CHECK_STEPS = ["check_flat_timing", "check_clock_tree", "check_tap_arrival", "check_utilization", "check_slvt",
@@ -25,6 +25,7 @@ BUILD_SPARES_STEPS = ["synth_oct_slice_1200", "synth_oct_top_1200", "slice_spare
 METAL_BUILD_STEPS = ["metal_synth", "metal_slice", "metal_slice_views", "metal_slice_verify", "metal_top",
                      "metal_top_verify"]
 ECO3_BUILD_STEPS = ["eco3_synth", "eco3_top", "eco3_frozen_tables"]
+ECO4_BUILD_STEPS = ["eco4_synth", "eco4_top", "eco4_frozen_tables"]
 REPORT_STEPS = ["handoff_reports"]
 RELEASES = {
     "1.0": {"names": ["oct_slice", "oct_top"], "build": BUILD_STEPS,
@@ -61,6 +62,13 @@ RELEASES = {
                                                          "check_spares_fault", "check_release_digests",
                                                          "check_top_abstract"],
             "digests": ["1.0", "1.1", "1.2", "2.0", "2.1", "2.2"], "balanced": True, "spares_taken": True},
+    "2.4": {"names": ["oct_slice_eco4", "oct_top_eco4"],
+            "build": BUILD_SPARES_STEPS + METAL_BUILD_STEPS + ECO3_BUILD_STEPS + ECO4_BUILD_STEPS,
+            "reference": BUILD_STEPS + ECO_BUILD_STEPS + ECO2_BUILD_STEPS + BUILD_1200_STEPS + ["top_abstract_1_2"],
+            "checks": ["handoff_views"] + CHECK_STEPS + ["check_timing_models", "check_merge_proof", "check_spares",
+                                                         "check_spares_fault", "check_release_digests",
+                                                         "check_top_abstract"],
+            "digests": ["1.0", "1.1", "1.2", "2.0", "2.1", "2.2", "2.3"], "balanced": True, "spares_taken": True},
 }
 
 LEVELS = ["oct_slice", "oct_top"]
@@ -78,7 +86,7 @@ def release_steps(release):
     reports = ([f"signoff_{name}.txt" for name in names] + ["tap_arrival.rpt", "idle_power.rpt"]
                + [f"flat_{mode}_{corner.lower()}.rpt" for mode, corner in FLAT_SESSIONS]
                + [f"clock_tree_{mode}_{corner.lower()}.rpt" for mode, corner in CLOCK_SESSIONS])
-    if release in ("1.1", "1.2", "2.0", "2.1", "2.2", "2.3"):
+    if release in ("1.1", "1.2", "2.0", "2.1", "2.2", "2.3", "2.4"):
         reports += [f"timing_models_{level}_{corner.lower()}.rpt" for level in ("oct_top", "oct_slice")
                     for corner in ("SS", "FF")]
     return parts, reports
