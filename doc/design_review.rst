@@ -434,6 +434,17 @@ went through the same review as a plan change.
      - serious
      - Release 2.3: either lane may take any waiting record, a record waits behind its lane's port for the
        other lane's records that it must follow, and a held host stops the other lane only behind a record
-       taken in the first cycle of the hold.
+       taken in the first cycle of the hold or in the cycle before it.
      - the rate phases of the 2.3 run ``fairness``, which fail without the change (run B3), and the planted
        faults of the 2.3 top configuration
+   * - F3
+     - The traffic of F2, with ``cmpl0_ready`` low in one odd cycle. Lane 1's next record of slice 0 waits a
+       cycle longer for lane 0, lane 0's next one waits for lane 1's late records, and the empty port passes
+       from lane to lane. Each lane transfers two records in three cycles and the descriptor lanes accept 1.33
+       descriptors a cycle for good. Release 2.3.
+     - serious
+     - Release 2.4: a lane takes a slice that the other lane holds only while the other lane is in step, so no
+       record is taken to wait for a record that waits itself, and both lanes are in step four cycles after
+       both hosts are ready again.
+     - the recovery cases of the 2.4 run ``merge_held``, which fail without the change (run B4), the recovery
+       rule of ``make merge-proof-2-4`` (run P12) and the planted fault ``eco4_step_ready_only``

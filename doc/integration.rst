@@ -262,8 +262,8 @@ Release 2.3
 Release 2.3 repairs the release lanes' throughput. Its slice is the 2.2 slice, unchanged, and its top is the
 routed 2.2 top with a functional ECO of the completion merge and the two output queues: new cells placed among
 the 2.2 cells that stay, each with its 2.2 master and place, and the touched nets routed again. Its sign-off
-configurations are ``oct_slice_eco3`` and ``oct_top_eco3``, and ``make signoff`` builds and signs it off by
-default, with its hand-off views and reports in ``build/handoff_eco3/``. Both configurations gave SIGNOFF PASS
+configurations are ``oct_slice_eco3`` and ``oct_top_eco3``, and ``make signoff RELEASE=2.3`` builds and signs
+it off, with its hand-off views and reports in ``build/handoff_eco3/``. Both configurations gave SIGNOFF PASS
 with ``--release`` in run R18, ``make signoff`` on a clean clone of commit d270bc7, and the final netlist and DEF
 of each level are recorded as the 2.3 digests (``flow/release_digests/2.3.sha256``).
 
@@ -284,9 +284,11 @@ What software and the queue engine see:
        wait behind it (interface document, *Completion merge*)
    * - one host holding ready low
      - the other lane keeps taking and transferring records of slices that the held lane does not hold, unless
-       it took one in the first cycle of the hold, behind which it then stops until the held host is ready. The
-       queue engine must never hold one lane's ready low until a record arrives on the other lane, which
-       releases up to 2.2 allowed
+       it took a record of a slice that the held lane holds in the first cycle of the hold or in the cycle before
+       it, behind which it then stops until the held host is ready. The queue engine must never hold one lane's
+       ready low until a record arrives on the other lane, which releases up to 2.2 allowed
+   * - after a host held ready low
+     - the lanes can stay out of step with both hosts ready, the fault that 2.4 repairs (Release 2.4)
    * - registers, ``ID``
      - unchanged from 2.2 (``ID`` = 0x4F435402)
 
@@ -324,6 +326,61 @@ What changes for the chip:
      - none taken; the 2.2 lists stand, and the spare check passes on the 2.3 top
    * - hand-off folder
      - ``build/handoff_eco3/``, with the same files as 2.2's
+
+Release 2.4
+-----------
+
+Release 2.4 repairs a fault of release 2.3's completion merge. Its slice is the 2.2 slice, unchanged, and its top
+is the routed 2.3 top with a functional ECO of the merge alone: new gates placed among the 2.3 cells that stay,
+each with its 2.3 master and place, and the touched nets routed again. Its sign-off configurations are
+``oct_slice_eco4`` and ``oct_top_eco4``, and ``make signoff`` builds and signs it off by default, with its hand-off
+views and reports in ``build/handoff_eco4/``.
+
+Release 2.3 keeps this fault. After a host has held ready low, a lane can take a record that waits for a record of
+the other lane that is late itself, and the lanes can then stay out of step with both hosts ready, each with an
+empty port in one cycle of three. With lane 0 sending whole messages at the head of one domain of slice 0 in every
+cycle and lane 1 those of slices 1 and 2 in turn, one cycle of ``cmpl0_ready`` low in an odd cycle leaves 2.3 at
+1.33 descriptors a cycle for good (1.339 over the 3,000 cycles after the hold in run B4). Holds of ``cmpl0_ready``
+from odd cycles and of ``cmpl1_ready`` of two cycles or more from even cycles do the same. The records stay right.
+
+What software and the queue engine see:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - in 2.4
+   * - throughput with both hosts ready
+     - two descriptors in every cycle to different slices, as in 2.3
+   * - after a host held ready low
+     - the release lanes are back at two records a cycle four cycles after both hosts are ready again. The
+       records that the hold left drain only in cycles in which the slices form fewer records, so in the
+       throughput case above the descriptor lanes are ready in every cycle from 96 cycles after both hosts are
+       ready (interface document, *Throughput*)
+   * - one host holding ready low
+     - as in 2.3: the other lane stops only behind a record of a slice that the held lane holds, taken in the
+       first cycle of the hold or in the cycle before it, and the queue engine must never hold one lane's ready
+       low until a record arrives on the other lane
+   * - order across the lanes, registers, ``ID``
+     - unchanged from 2.3 (``ID`` = 0x4F435402)
+
+What changes for the chip:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - view
+     - change from 2.3
+   * - slice
+     - none: its GDS, LEF, Liberty models, netlist and SPEF are the 2.2 slice's
+   * - top cells
+     - 576 added (551 gates of the patch's cones and 25 buffers and gates of its repair) and 684 gates of the 2.3
+       cones removed; no register is added or removed, every other cell keeps its master and place, and 713 nets
+       are routed again (``reports/eco_changes.rpt`` of the top's 2.4 build)
+   * - outline, pins, M9 straps, clock tree, scan chains, spares
+     - unchanged from 2.3
 
 Hand-off views
 --------------

@@ -51,7 +51,7 @@ Port timing
 -----------
 
 The block comes in two speed grades with the same ports, pins and function: releases 1.0 to 1.2 for a core clock
-of 943 ps (1.06 GHz), and releases 2.0 to 2.3 for 833 ps (1.2 GHz). Each budget below is the share of the period that the
+of 943 ps (1.06 GHz), and releases 2.0 to 2.4 for 833 ps (1.2 GHz). Each budget below is the share of the period that the
 chip may use outside the block, counted from the mean clock arrival at the block's own port registers on the
 rising edge of the port's clock. An input budget is how late after that edge an input may arrive, and an output
 budget how much of the period before the next edge the chip needs after an output. Every top port also has a minimum
@@ -296,10 +296,13 @@ The merge's rules use these terms, each for one cycle:
    * - space
      - A lane has space while at most one of its records is in its queue behind the port, counting a record
        that it took in the cycle before. Host ready never reaches the merge.
+   * - in step
+     - A lane is in step while its host had ready high in the cycle before, no record is in its queue but the
+       one that it took in the cycle before, and that one waits for no record of the other lane but the one
+       at the other lane's port.
    * - may take
-     - Lane 0 may take a record of C unless lane 1 holds records of C and lane 1's host had ready low in the
-       cycle before. Lane 1 may take one on the same terms with the lanes swapped, and not in a cycle in which
-       lane 0 takes one.
+     - Lane 0 may take a record of C unless lane 1 holds records of C and lane 1 is not in step. Lane 1 may
+       take one on the same terms with the lanes swapped, and not in a cycle in which lane 0 takes one.
    * - could take
      - Lane L could take C when a record of C waits, L has space, and L may take C.
    * - pass
@@ -315,40 +318,52 @@ The merge meets five rules, for any pattern of host ready on either lane:
 4. Pass bound. A lane passes over a slice at most 13 times before a record of the slice is taken, and at most
    seven times in a stretch of cycles in which it may take the slice throughout. The specification's bound is
    16.
-5. Rate. While both hosts hold ready high, no record waits in a queue, each lane has space in every cycle, and
-   the lanes take records of two slices in every cycle in which records of two or more slices wait.
+5. Rate. In every cycle that follows four cycles in which both hosts held ready high, both lanes are in step,
+   so each has space, and the lanes take records of two slices if records of two or more slices wait. This
+   holds after any pattern of host ready before those four cycles.
 
-The rate rule follows from the timing above. With both hosts ready, a record taken in cycle t is transferred in
-cycle t + 2, so at the start of cycle t the other lane holds only the records that it took in cycles t - 2 and
-t - 1, and the last of them is transferred in cycle t + 1, the edge at which the new record moves to its port. A
-lane therefore holds at most the two records that it took in the two cycles before, and has space.
+The rate rule follows from the "in step" term. A lane in step holds at most the record at its port and the one
+that it took in the cycle before, and with its host ready it transfers the first in this cycle and the second in
+the next. A record that the other lane takes of one of its slices therefore has nothing left to wait for by the
+edge at which it would move to its own port, and moves there as in an empty lane, two cycles after its take. A
+record that has to wait longer puts its lane out of step, and the other lane then takes no record of a slice that
+it holds, so no record is taken to wait for one that waits itself. Once both hosts are ready, each lane transfers
+the record at its port in every cycle, the records that a hold left behind reach the ports, and both lanes are in
+step from the fifth cycle on and stay so. The merge proof shows this for every pattern of host ready and every
+order in which the slices form records.
 
-The "may take" term keeps a host that holds ready low from stopping the other lane. While lane 1's host is
-held, lane 0 takes no record of a slice that lane 1 holds, so none of its records waits behind lane 1. Only in
-the first cycle of the hold can lane 0 still take one, and lane 0 then stops behind that record until lane 1's
-host is ready again. The queue engine must therefore never hold one lane's ready low until a record arrives on
-the other lane, since that record can wait for the held lane.
+The "may take" term also keeps a host that holds ready low from stopping the other lane. While lane 1's host is
+held, lane 0 takes no record of a slice that lane 1 holds, so no record that it takes after the first cycle of the
+hold waits behind lane 1. A record of such a slice that lane 0 took in the first cycle of the hold or in the cycle
+before it can still wait for a record that the hold keeps on lane 1, and lane 0 then stops behind it until lane
+1's host is ready again. The queue engine must therefore never hold one lane's ready low until a record arrives
+on the other lane, since that record can wait for the held lane.
 
 The bound comes from the round robin. Each lane has a pointer, takes the first station at or after it that it
 could take, and then moves the pointer to the station after the one it took. While lane L may take C, a record of
 C keeps waiting until a lane takes it, so L can take C until then. A cycle in which L has no space is no pass.
-Each pass moves L's pointer past the station taken but never past C, so after at most seven passes the pointer
-is at C. For example, with L's pointer at station 3 and a record of slice 2 that L could take, L can take at most
+Each pass moves L's pointer past the station taken but never past C, so after at most seven passes the pointer is
+at C. For example, with L's pointer at station 3 and a record of slice 2 that L could take, L can take at most
 stations 3, 4, 5, 6, 7, 0 and 1 before it comes to 2. The "may take" term breaks such a stretch only while the
 other lane holds records of C, all of them taken before the count began, and then L's pointer can pass C. The
 other lane holds at most three records and transfers those old ones first. A pass in a cycle in which it holds
-records of C needs its host to have been ready in the cycle before, so in that cycle the other lane either
-transferred one of its old records, which happens at most three times, or its port was empty. Its port is empty
-only while its oldest record waits for records that L took before it. L holds at most three records, those old
-ones leave first, and each take needs a free place, so L takes at most three records while any of them is left.
-Once the other lane holds no record of C, L may take C in every cycle and passes over it at most seven more times.
-That gives at most 3 + 3 + 7 = 13 passes. The merge proof's search finds eight on each lane, and a proof of the
-bound by the proof tools has not finished for this merge. A lane transfers its records in the order it took them,
-so the count is also one of the lane's own transfers, whatever the host's ready does.
+records of C needs it to be in step, so its host was ready in the cycle before, and in that cycle the other lane
+either transferred one of its old records, which happens at most three times, or its port was empty. Its port is
+empty only while its oldest record waits for records that L took before it. L holds at most three records, those
+old ones leave first, and each take needs a free place, so L takes at most three records while any of them is
+left. Once the other lane holds no record of C, L may take C in every cycle and passes over it at most seven more
+times. That gives at most 3 + 3 + 7 = 13 passes. In release 2.3 the merge proof's search finds eight on each lane,
+and in 2.4 seven, with no eighth within 16 cycles of reset. A proof of the bound by the proof tools has not
+finished for either. A lane transfers its records in the order it took them, so the count is also one of the
+lane's own transfers, whatever the host's ready does.
 
-These are the rules of release 2.3. Releases 1.0 and 1.2 to 2.2 let a lane take a record of C only while the
-other lane holds none of C's records, and no record waits in a queue. They meet rules 1 to 4, with a bound of
-seven passes, but not rule 5, since a slice whose records one lane holds can be served only by that lane.
+These are the rules of release 2.4. Release 2.3 has no "in step" term: there lane 0 may take a record of C
+unless lane 1 holds records of C and lane 1's host had ready low in the cycle before. It meets rules 1 to 4 and
+rule 5 while both hosts have held ready high since reset, but after a host has held ready low its lanes can stay
+out of step with both hosts ready, each with an empty port in one cycle of three. Releases 1.0 and 1.2 to 2.2
+let a lane take a record of C only while the other lane holds none of C's records, and no record waits in a
+queue. They meet rules 1 to 4, with a bound of seven passes, but not rule 5, since a slice whose records one lane
+holds can be served only by that lane.
 Release 1.1 added pass counts, urgency and bars to that merge, and it meets the order rule and conservation only.
 The integration notes give what each release loses.
 
@@ -359,7 +374,19 @@ While both hosts hold ready high, the block accepts two descriptors in every cyc
 slices, and one descriptor per slice per cycle, with no bubble between back-to-back descriptors of one domain,
 whatever records the slices form. Each slice forms at most one record per cycle, and the release lanes carry the
 records at the rate at which they are formed, up to two a cycle, one slice's records on both lanes in turn where
-it forms one in every cycle (rule 5 of *Completion merge*). This holds from release 2.3.
+it forms one in every cycle (rule 5 of *Completion merge*).
+
+After a host has held ready low, the release lanes are back at that rate four cycles after both hosts are ready
+again (rule 5). The records that the hold left in the return stations and in the slices' queues then drain only in
+cycles in which the slices form fewer records than the lanes carry, so a descriptor lane that sends to one slice in
+every cycle sees ready low now and then until that slice's queues are below their limits. In the throughput case
+of one slice that takes a descriptor in every cycle on lane 0, beside two slices that take one every other cycle
+in turn on lane 1, both descriptor lanes are ready in every cycle from 96 cycles after both hosts are ready again,
+whatever the length of the hold.
+
+Both paragraphs hold from release 2.4. Release 2.3 meets the first only while both hosts have held ready high
+since reset. After a hold its lanes can stay out of step, and in the throughput case the block then accepts 1.33
+descriptors a cycle for good.
 
 Latency
 -------
@@ -558,5 +585,5 @@ release        ``ID``       ``DROP_SEEN`` [2]     ``ERROR_SEEN`` [3]
 ============== ============ ===================== ======================
 1.0            0x4F435401   reads zero            reads zero
 1.1 to 2.1     0x4F435401   as described above    reads zero
-2.2 and 2.3    0x4F435402   as described above    as described above
+2.2 to 2.4     0x4F435402   as described above    as described above
 ============== ============ ===================== ======================

@@ -756,10 +756,11 @@ output queue                  a record waits behind the port until the other lan
 per-slice counts              take a transfer a cycle late, from registers
 ============================= ============================================================================
 
-With both hosts ready a record is transferred two cycles after it is taken, and the other lane's records that it
-waits for were taken one or two cycles before it, so they are gone by the edge at which it moves to its port and
-no record waits. A held host cannot stop the other lane except behind a record that the other lane took in the
-first cycle of the hold. The interface document's *Completion merge* states the rules, among them the rate rule
+While both hosts have been ready since reset, a record is transferred two cycles after it is taken, and the other
+lane's records that it waits for were taken one or two cycles before it, so they are gone by the edge at which it
+moves to its port and no record waits. After a hold this state need not come back, which release 2.4 repairs. A
+held host cannot stop the other lane except behind a record of a slice that the held lane holds, taken in the
+first cycle of the hold or in the cycle before it. The interface document's *Completion merge* states the rules, among them the rate rule
 and the pass bound against the specification's 16.
 
 Host ready arrives 426 ps into the period at the input, at flops that the tree clocks about 60 ps before the port
@@ -768,3 +769,37 @@ ready out of the merge entirely, and in the output queues ready only selects bet
 registers. The ECO is ``flow/eco/cone_patch.py`` on the 2.2 and 2.3 synthesis, ``flow/eco/top_eco3.tcl`` for the
 patch, placement and route with every 2.2 cell locked, and ``flow/eco/top_eco3_repair.tcl`` for a repair round on
 the extracted wires (run record *Release lanes at two records a cycle, repaired in release 2.3*).
+
+Release 2.4: the release lanes back in step after a held host
+--------------------------------------------------------------
+
+Release 2.4 adds one term to the 2.3 merge and makes the change as a functional ECO on the routed 2.3 top. The
+slice is the 2.2 slice. The sign-off configurations are ``oct_slice_eco4`` and ``oct_top_eco4``, whose frozen
+table keeps the 2.3 top except the patch's cells and nets (``make eco4-frozen-tables``). Both take the limits of
+2.0.
+
+In 2.3, after a host had held ready low, a lane could take a record that waited for a late record of the other
+lane, whose own wait had made it late, and the lateness then passed from lane to lane with every take. In 2.4 a
+lane takes a slice that the other lane holds only while the other lane is in step:
+
+============================= ============================================================================
+part                          in 2.4
+============================= ============================================================================
+in step                       the lane's host was ready in the cycle before, its queue holds no record but
+                              the one moving in, and that one waits for at most the other lane's port
+may take                      any waiting station, and a slice that the other lane holds only while the
+                              other lane is in step
+records to wait for, output   as in 2.3
+queue, per-slice counts
+============================= ============================================================================
+
+A lane in step transfers every record that it holds by the next cycle if its host stays ready, so a record taken
+behind it waits no longer than in an empty lane. A record that waits longer puts its lane out of step, and no
+record is taken to wait for it. With both hosts ready, the lanes are therefore in step again within four cycles
+after any hold, which PDR proves on the merge and its queues (``make merge-proof-2-4``). The term is formed from
+registers that the merge already reads (the queue backlog, the count of records ahead, the other port's valid and
+the registered host ready), so no port or register is added, and host ready still reaches no part of the merge.
+It lies on the top's worst path, from the count of records ahead through both grants into the slice counts, which
+the repair stage on the extracted wires brings to +9.5 ps by the flow's timing. The ECO is
+``flow/eco/cone_patch.py`` on the 2.3 and 2.4 synthesis and the two stage scripts of 2.3 on the routed 2.3 top,
+with every 2.3 cell locked (run record *Release lanes back in step after a held host, repaired in release 2.4*).

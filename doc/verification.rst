@@ -392,6 +392,19 @@ cycles for order and conservation and 12 for work conservation before they were 
 bound of 16 passes had not finished after 14 minutes on either lane when it was stopped (run P8). CI runs the
 proofs and not the searches, and ``make signoff`` runs neither.
 
+The 2.3 proof of the rate rule asks for two takes only in cycles in which both lanes have space, so it leaves out
+whether two takes a cycle come back after a host has held ready low, which they need not in 2.3. The 2.4 harness
+(``formal/merge/merge_harness_2_4.sv``) is the 2.3 one with the 2.4 *may take* term, written from the harness's own
+record of each held record's wait, and a recovery rule: in every cycle after four in which both hosts held ready
+high, both lanes are in step and take records of two slices whenever two or more slices have records waiting.
+``make merge-proof-2-4`` (72 s, run P12) proves the work rules, the valid rules and the recovery rule by PDR from
+reset, with no invariant of ours. The recovery rule after two cycles fails in cycle 7, and the 2.3 merge in the
+same harness fails it in cycle 9, as they must. The rule after three cycles was proved once in 400 s and timed out
+after half an hour on the same model under heavier load, so the target proves four. ``make merge-search-2-4``
+(45 s) finds no break of any rule within eight cycles of reset and reaches seven passes on lane 0 in cycle 10 and
+on lane 1 in cycle 13. A search for eight passes found none within 16 cycles and was stopped. The order,
+conservation and pass rules of 2.4 are not proved.
+
 Mutants
 ~~~~~~~
 
@@ -600,6 +613,41 @@ configuration plants three faults, each run on a patched copy of the 2.3 sources
      - the count of records to wait for keeps the other lane's transfer in the grant cycle
      - ``fairness`` (seed 6), on records that never arrive within the drain's 20,000 cycles
 
+Release 2.4
+-----------
+
+The bench patch of release 2.4 (``eco/release_2.4/merge_step_bench.patch``) adds the recovery cases at the end of
+the ``merge_held`` run (seed 9), since the sign-off command takes no thirteenth run. Each case sends the stream of
+the throughput case: lane 0 a whole message at the head of one domain of slice 0 in every cycle, lane 1 those of
+slices 1 and 2 in turn, both lanes from the same cycle and with ``required`` clear. Cycle 0 is the one in which the
+first two descriptors transfer, and the bench fails if they do not transfer together. One host then holds ready
+low for an exact stretch, and the bench watches the 3,000 cycles after it. A case fails if either descriptor ready
+is low before the hold, or later than ``RECOVERY_CYCLES`` (96) after its last cycle, or if a lane runs out of
+descriptors. Every record is checked by the model and the scoreboard. Each case ends with the drain and lets the
+block fall asleep, so that every case starts as the first does after the power-on clear. The cases are
+``cmpl0_ready`` low in cycle 301 alone, and holds of each host for 1, 2, 3, 5, 8, 13, 21, 34 and 60 cycles from
+cycles 300, 301, 302 and 303, 73 in all. Each prints its recovery, the cycles of low ready on each lane and the
+rate after the recovery time in a ``NOTE`` line.
+
+Run B4 ran the cases, one run for each held host, in the simulator. On the 2.3 RTL 35 of them fail: the single low
+cycle, every hold of ``cmpl0_ready`` from an odd cycle and every hold of ``cmpl1_ready`` of two cycles or more from
+an even cycle, each at 1.337 to 1.339 descriptors a cycle to the end of its window. A single low cycle of
+``cmpl1_ready`` did not set the fault off from any start. On the 2.4 RTL all pass, the latest low ready falling 79
+cycles after holds of 34 and 60 cycles (75 for ``cmpl1_ready`` from even cycles), so the stated 96 leaves 17 cycles.
+A wider sweep in scratch runs, not in the bench, took holds of 1 to 64 cycles and of 80 to 2,000 from cycles 300
+to 307 on both hosts: the recovery grows by about three cycles for each held cycle and stops at 79 from holds of
+23 cycles on, because the slices' queues are then full.
+
+The merge checks take the 2.4 *may take* term. The bench cannot see from the ports whether a lane is in step, so it
+takes rule 5 as the bound: the other lane keeps lane L from slice C in a cycle t in which it may hold a record of C
+and either host had ready low in some cycle from t - 4 to t - 1. This excuses more than the 2.3 checks did. With
+both hosts always ready nothing changes, but under toggling or random ready a lane is now excused in the second to
+fourth cycles after the other host's ready low and in the first to fourth after its own host's. With one host
+ready every other cycle, the other lane's takes are never judged for a slice that the toggling lane may hold. The
+2.4 top configuration plants four faults on patched copies of the 2.4 sources: the three of 2.3 and
+``eco4_step_ready_only.patch``, the 2.3 term, which must fail the ``merge_held`` run. All twelve runs take 17.9 s
+together in the simulator, 9.0 s of them in ``merge_held``.
+
 What is not covered
 -------------------
 
@@ -620,4 +668,10 @@ the ports do not show the merge. Their random phases run once, at the fairness r
 random-pairs and packet phases passed at that seed, so only the directed phases and the random-partner phase are
 known to catch the 2.2 merge. They send no drops, commands or resets. The 2.3 merge checks excuse an empty
 port up to the other lane's last transfer wherever that lane transferred a record of the same slice before, which
-is looser than the specification's rule where the take came after that transfer.
+is looser than the specification's rule where the take came after that transfer. The 2.4 recovery cases run the one traffic
+pattern of the throughput case and hold one host at a time. Holds of both hosts at once, holds under other traffic
+and the recovery of the merge alone, which only the proof covers, are not run in the bench. The bench cannot
+see whether a lane is in step, so a merge that refuses a slice held by a lane in step within four cycles of a low
+ready is caught by the proof alone. The pass check compares with seven a count that runs on across cycles in which
+the other lane may keep the lane from the slice, where the specification allows 13, so a correct merge could in
+principle fail it; no run has done so.

@@ -323,6 +323,24 @@ C13     both     CI on a clean clone   n/a        n/a     n/a     n/a       n/a 
                  of 6e1696e, alone,                                                              steps in 23 min
                  function runs side
                  by side
+G21     top      2.4 merge ECO on      +9.5       0       +10.7   none      0         6,372      ``merge_step.rst``, the 2.4 top
+                 routed 2.3 top, with                                                            layout
+                 repair stage
+G21-so  top      G21, slack and        +17.8 (so) 0       +10.4   n/a       n/a       6,372      ``merge_step.rst``, 42 of 42
+                 electrical only                                                                 and 13 of 13
+P12     top      2.4 merge proofs and  n/a        n/a     n/a     n/a       n/a       n/a        ``merge_step.rst``, recovery
+                 searches                                                                        after four ready cycles
+                                                                                                 proved, fails on 2.3
+B4      both     2.4 recovery cases    n/a        n/a     n/a     n/a       n/a       n/a        ``merge_step.rst``, 35 of 73
+                 on the 2.3 and 2.4                                                              fail on 2.3, all pass on 2.4,
+                 RTL                                                                             latest low ready 79 cycles
+G24     both     make signoff-checks   +9.5       0       +10.7   none      0         6,372      ``merge_step.rst``, every
+                 of 2.4 on the                                                                   project check passed
+                 working build
+G22     slice    2.4 sign-off whole,   +35.4 (so) 0       +10.9   none      0         1,923      ``merge_step.rst``, SIGNOFF PASS
+                 --record                                                                        28, figures recorded
+C14     both     CI of 2.4 on a clean  n/a        n/a     n/a     n/a       n/a       n/a        ``merge_step.rst``, 38 of 38
+                 clone of 5ee2cd2                                                                steps in 1,334 s
 ======= ======== ===================== ========== ======= ======= ========= ========= ========== ==============================
 
 The slice runs S2 to S5 used the synthesized netlist of 10,020 cells. Rows M1 and M2 give the top's figures;

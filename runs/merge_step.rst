@@ -1,0 +1,140 @@
+Release lanes back in step after a held host, repaired in release 2.4
+=====================================================================
+
+Release 2.3 carries two records a cycle while both hosts have been ready since reset, but not always after a host
+has held ready low. In the throughput case (lane 0 sending whole messages at the head of domain 40, slice 0, in
+every cycle, lane 1 those of domains 81 and 82, slices 1 and 2, in turn), one cycle of ``cmpl0_ready`` low in cycle
+301 left each release lane with an empty port in one cycle of three from cycle 303 on. ``desc0_ready`` then fell
+in five cycles of nine and ``desc1_ready`` in one of nine, 1.33 descriptors a cycle, for good. The records stayed
+right, only late.
+
+Cause
+-----
+
+In 2.3 a lane takes a slice that the other lane holds whenever the other lane's host was ready in the cycle
+before, and the new record waits for every record that the other lane holds at the start of the cycle, of any
+slice. In the case above each take of slice 0 or slice 2 counts the other lane's two records, which leave just in
+time while nothing is late. The held cycle keeps lane 0's record a cycle longer. Lane 1's take of slice 0 in that
+cycle counted it, so lane 1's record waits a cycle too and lane 1's port is empty in cycle 303. Lane 0's next take
+of slice 0 counts lane 1's two records, both now a cycle late, so lane 0's port is empty in cycle 305, and so on:
+every record counts records of the other lane that are late, and nothing brings the lanes back to a state in
+which no record waits. The argument for the rate rule holds only in a state in which no record waits, and the 2.3
+proof of the rate rule asks for two takes only when both lanes have space, which leaves this out.
+
+Change
+------
+
+``eco/release_2.4/merge_step_rtl.patch`` adds one term to ``oct_cmpl_merge``. A lane is in step while its host was
+ready in the cycle before, its queue holds no record but the one moving in, and that one waits for at most the
+record at the other lane's port. A lane takes a slice that the other lane holds only while the other lane is in
+step. A lane in step transfers every record that it holds by the next cycle if its host stays ready, so a record
+taken behind it leaves two cycles after its take, as in an empty lane. A record that waits longer puts its lane
+out of step, and no record is taken to wait for it. The term uses the queue's backlog, the count of records ahead
+of the record moving in, the other port's valid and the registered host ready, all registers that the merge
+already reads. The count of records to wait for, the output queues and the slice counts are those of 2.3.
+
+Proofs
+------
+
+The 2.4 harness takes the new *may take* term from its own record of each held record's wait, and adds a
+recovery rule: in every cycle after four in which both hosts held ready high, both lanes are in step and take two
+slices whenever two or more slices have records waiting. Run P12, ``make merge-proof-2-4`` (72 s) and ``make
+merge-search-2-4`` (45 s)::
+
+    PASS merge_proof prove_work_2_4: engine_0 (abc pdr) returned PASS
+    PASS merge_proof prove_valid_2_4: engine_0 (abc pdr) returned PASS
+    PASS merge_proof prove_recovery_2_4: engine_0 (abc pdr) returned PASS
+    PASS merge_search recovery_short_2_4: recovery_in_step fails in cycle 7 as expected
+    PASS merge_search recovery_2_3: recovery_in_step fails in cycle 9 as expected
+    PASS merge_search rules_2_4: no break within the search depth
+    PASS merge_search reach_lane0_2_4: reach_passes_lane0 fails in cycle 10 as expected
+    PASS merge_search reach_lane1_2_4: reach_passes_lane1 fails in cycle 13 as expected
+
+The rule after three cycles was proved once by PDR in 400 s, and a second run of the same model under heavier
+load timed out at its half hour, which the target reported as ``FAIL merge_proof prove_recovery_2_4: not proved,
+... DONE (TIMEOUT, rc=8)``. The target therefore proves four cycles, and the specification states four. A bounded
+search of the rule after three cycles found no break within 24 cycles. A search for eight passes on lane 0 found
+none within 16 cycles and was stopped after 23 minutes, and the seven-pass searches replaced it.
+
+Bench
+-----
+
+The recovery cases run at the end of the ``merge_held`` run (verification document, Release 2.4). Run B4 ran them
+as two runs, one for each held host, in the simulator on the 2.3 RTL and on the 2.4 RTL:
+
+==================================== ======================================== ==============================
+run                                  2.3 RTL                                  2.4 RTL
+==================================== ======================================== ==============================
+``cmpl0_ready`` held, 37 cases       19 fail: the single low cycle and every  pass, latest low ready 79
+                                     odd start, 1.337 to 1.339 a cycle        cycles after the hold
+``cmpl1_ready`` held, 36 cases       16 fail: every even start, holds of 2    pass, latest 79 (odd starts)
+                                     cycles or more                           and 75 (even starts)
+==================================== ======================================== ==============================
+
+A failing 2.3 case reads::
+
+    BENCH FAIL at 3125.467 ns, core cycle 3748: recovery, cmpl0_ready low in cycle 301 after the power-on clear:
+      desc0_ready low in 1613 cycles and desc1_ready in 308 past 96 after the hold, the last 2999
+
+and over the 3,000 cycles after the hold ``desc0_ready`` was low in 1,658 and ``desc1_ready`` in 308, 1.339
+descriptors a cycle. On the 2.4 RTL the latest low ready by hold length, on either host from odd starts, is:
+
+========================= === === === === === === === === ===
+hold, cycles              1   2   3   5   8   13  21  34  60
+latest low ready, cycles  0   0   19  25  31  49  73  79  79
+========================= === === === === === === === === ===
+
+The recovery depends on the slices' queues, not on the merge: slice 0 takes a descriptor in every cycle and its
+station feeds one lane a cycle, so the records that the hold left drain only in cycles in which ``desc0_ready`` is
+low. Scratch runs with holds of up to 2,000 cycles stopped at 79, so the stated 96 leaves 17 cycles. The figure is
+for this traffic. Where the slices are kept at the full rate, the backlog drains only through low ready, and no
+one figure holds for every pattern of traffic. Two readings differ from the fault report: a single low cycle of
+``cmpl1_ready`` did not set the fault off in 2.3 from any start of 300 to 307, and over 20,000 cycles from cycle 318
+of the first case ``desc0_ready`` was low in 11,102 cycles and ``desc1_ready`` in 2,197, against 11,112 and 2,199,
+which may come from the bench's start from a sleeping block. With the patch, the ``fairness`` and ``workload`` runs
+pass on the 2.4 RTL, and on the 2.3 RTL they print what the 2.3 sign-off printed.
+
+Layout: a functional ECO on the routed 2.3 top
+----------------------------------------------
+
+``flow/eco/eco4.mk`` runs the cone patch from the 2.3 synthesis to the 2.4 one, 566 gates, no register and 60
+register inputs, and the two stage scripts of 2.3 on the routed 2.3 top, whose wording now names the base layout
+instead of 2.2. After the wording change the 2.3 stages ran again and gave the recorded 2.3 digests. Run G21, read
+on extracted wires (``reports/eco_patch.txt`` and ``reports/eco.txt`` of the top's 2.4 build):
+
+===================================== ========== ===========
+stage                                 setup, SS  hold, FF
+===================================== ========== ===========
+2.3 top, before                       +19.6      +10.0
+patch, placement and route            -4.9       +10.0
+repair round on the extracted wires   +9.5       +10.7
+===================================== ========== ===========
+
+576 cells were added and 684 gates of the 2.3 cones removed, 60 register inputs rewired and 713 nets routed
+again, with no router marker. The worst path runs from the count of records ahead through the in-step term, a
+gate with a fanout of 23 into the eligibility of every station, and both grants into lane 1's slice counts::
+
+    u_merge.ahead1_q[1]/QN -> eco_step_14 -> ... -> eco_step_21 (INVx4, fanout 23) -> ... -> u_merge.lane1_count[6][1]/D
+    slack 9.5 ps at SS
+
+Sign-off of G21's top, ``signoff run signoff/oct_top_eco4.toml --only slack,electrical`` (run G21-so): setup
++17.8 ps and hold +10.4 ps, 42 of 42 slack items and 13 of 13 electrical items passed.
+
+Sign-off
+--------
+
+On the working build, ``make signoff-checks`` ran every project check of 2.4 on the 2.4 layouts (run G24, 27
+minutes): flat timing at SS and FF in both modes (setup +9.5 ps at SS, hold +10.7 ps at FF), clock tree, taps (7.1
+ps at SS, 3.6 ps at FF), utilization, SLVT, hold buffers (top 0.59%), idle power (0.4%), scan shift through all 36
+chains, the four-state reset run, the timing models, the merge proof, the spare check and its bad cases, the
+digests of 1.0 to 2.3 and the abstract comparison with 1.2, all with exit 0.
+
+Run G22, ``signoff run signoff/oct_slice_eco4.toml --record`` on the same build::
+
+    SIGNOFF PASS oct_slice_eco4: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+It wrote the slice's 18 figures to ``runs/signoff.csv``, all equal to those of 2.3, since the slice and the
+workload run are unchanged. The mutants' three known survivors of the slice stand.
+
+CI run C14, ``make ci`` on a fresh clone of commit 5ee2cd2 with an empty HOME, partly beside G22, passed 38 of 38
+steps in 1,334 s: the slice's function run took 1,063 s and the top's 1,306 s, with the longer ``merge_held`` run.

@@ -8,17 +8,69 @@ a shared spine and eight instances of one hardened partition, `oct_slice`, each 
 1.2 design, and release 2.1 is 2.0 laid out afresh with spare cells, the base for changes in metal alone.
 Release 2.2 is a metal-only revision of 2.1 that adds the `ERROR_SEEN` status bit and the register map revision
 and repairs a fault of the register port. Release 2.3 repairs a fault of the release lanes, which every earlier
-release has, by a functional ECO on the 2.2 top. Every release is a drop-in for 1.x.
+release has, by a functional ECO on the 2.2 top, and release 2.4 repairs a fault of 2.3's merge by a functional
+ECO on the 2.3 top. Every release is a drop-in for 1.x.
 
-![Routed top level of release 2.3: eight slices beside the spine](doc/images/oct_top_eco3_routed.png)
+![Routed top level of release 2.4: eight slices beside the spine](doc/images/oct_top_eco4_routed.png)
 
-The picture is the routed top of release 2.3 (run G16), drawn by `make eco3-top-routed-image`. The output queues
+The picture is the routed top of release 2.4 (run G21), drawn by `make eco4-top-routed-image`. The output queues
 sit in the two regions at the north pins, and the pin buffers in the rows under the south and north pins. The
-2.1 top is `doc/images/oct_top_spares_routed.png`, the 2.2 slice's metal change
+2.3 top is `doc/images/oct_top_eco3_routed.png`, the 2.1 top is `doc/images/oct_top_spares_routed.png`, the 2.2 slice's metal change
 `doc/images/oct_slice_metal_changes.png`, the 2.1 slice `doc/images/oct_slice_spares_routed.png`, release 2.0's
 top `doc/images/oct_top_1200_routed.png`, 1.2's `doc/images/oct_top_eco2_routed.png`, 1.1's
 `doc/images/oct_top_eco_routed.png`, 1.0's `doc/images/oct_top_routed.png`, and the 1.x slice alone
 `doc/images/oct_slice_routed.png`.
+
+## Release 2.4: the release lanes back in step after a held host
+
+Release 2.4 repairs a fault of release 2.3's merge. In 2.3 a lane took a slice that the other lane held whenever
+the other lane's host had been ready in the cycle before, and the new record waited for every record that the
+other lane held. After a host had held ready low, records came to wait for records of the other lane that were
+late themselves, and the lanes could stay out of step for good. In the throughput case (lane 0 sending whole
+messages at the head of one domain of slice 0 in every cycle, lane 1 those of slices 1 and 2 in turn), one cycle
+of `cmpl0_ready` low in an odd cycle left 2.3 at 1.33 descriptors a cycle with both hosts ready again: over the
+3,000 cycles after the hold `desc0_ready` was low in 1,658 and `desc1_ready` in 308, 1.339 descriptors a cycle
+(run B4). Holds of `cmpl0_ready` of 1 to 60 cycles from odd cycles, and of `cmpl1_ready` of 2 to 60 cycles from
+even cycles, did the same, while the records stayed right.
+
+In 2.4 a lane takes a slice that the other lane holds only while the other lane is *in step*: its host was
+ready in the cycle before, no record is in its queue but the one that it took in the cycle before, and that one
+waits at most for the record at this lane's port. A record that waits longer puts its lane out of step, so no
+record is taken to wait for it. In every cycle that follows four cycles in which both hosts held ready high, both
+lanes are in step and take records of two slices whenever two or more slices have records waiting, whatever host
+ready did before (rule 5 of *Completion merge* in `doc/interface.rst`, proved by `make merge-proof-2-4`). A host
+that holds ready low stops the other lane only behind a record of a slice that the held lane holds, which the other
+lane took in the first cycle of the hold or in the cycle before it.
+
+The records that a hold leaves in the return stations and the slices' queues drain only in cycles in which the
+slices form fewer records than the lanes carry, so where a lane keeps sending to one slice in every cycle its
+descriptor ready can be low for a while after the hold. In the throughput case the descriptor lanes are ready in
+every cycle from 96 cycles after both hosts are ready again (*Throughput*). The 2.4 bench holds each host for 1,
+2, 3, 5, 8, 13, 21, 34 and 60 cycles from four consecutive cycles of that case, each hold followed by 3,000 cycles
+with both hosts ready, at the end of its `merge_held` run (seed 9). Run B4 ran the same cases in the simulator on
+the 2.3 and 2.4 RTL, one run for each held host:
+
+| RTL | holds that leave the block below two descriptors a cycle | latest low ready after a hold |
+|---|---|---|
+| 2.3 | 35 of 73: `cmpl0_ready` from odd cycles and the single low cycle of the case, `cmpl1_ready` of 2 cycles or more from even cycles; 1.337 to 1.339 descriptors a cycle to the end | 3,000 cycles (the end of the window) |
+| 2.4 | none; 2.000 descriptors a cycle past 96 cycles after every hold | 79 cycles, after holds of 34 and 60 cycles |
+
+The slice is the 2.2 slice, unchanged. The top's change is a functional ECO on the routed 2.3 top
+(`flow/eco/eco4.mk`, by the 2.3 stage scripts): the cones of the merge's changed registers from the synthesis of
+the patched sources, no new register, every 2.3 cell that stays in its place with its master, and the repair
+stage on the extracted wires (`runs/merge_step.rst`).
+
+**State of sign-off: release 2.4 is not yet signed off.** Its configurations are `oct_slice_eco4` and
+`oct_top_eco4`, and `make signoff` builds and signs them off by default. Sign-off's slack check on the routed
+top (run G21-so) reads setup +17.8 ps and hold +10.4 ps.
+
+| target | 2.4 | measured | source |
+|---|---|---|---|
+| two descriptors a cycle after a host held ready | 2.000 from 96 cycles after every hold in the throughput case | 73 of 73 holds pass; latest low ready 79 cycles after the hold; 2.3 fails 35 | testbench `merge_held` (B4) |
+| merge rules | order, conservation, work conservation, rate after four ready cycles, pass bound 16 | work conservation, lanes apart, valid and the rate rule after four ready cycles proved; the rule after two cycles fails, and so does 2.3's merge; order, conservation and the pass bound not proved, no break within 8 cycles of reset, 7 passes reached | `make merge-proof-2-4`, `make merge-search-2-4` (P12) |
+| top change | every 2.3 cell that stays in place with its master | 576 cells added, 684 removed, 60 register inputs rewired, no register added, 713 nets routed again | ECO change report (G21) |
+| core clock, setup at SS, 5% OCV, 28 ps | 833 ps | top +17.8 ps (+9.5 ps by the flow's own timing) | sign-off `slack` (G21-so) |
+| hold at SS and FF, 8 ps | met | top +10.4 ps (+10.7 ps by the flow) | sign-off `slack` (G21-so) |
 
 ## Release 2.3: the release lanes at two records a cycle
 
@@ -28,7 +80,8 @@ take every two cycles, its return station filled, and the descriptor lanes dropp
 take any waiting record. A record that must follow records of its slice on the other lane waits behind its port
 until the other lane has transferred every record that it held when the record was taken, so a domain's records
 still leave in order, and a host that holds ready low stops the other lane only behind a record taken in the
-first cycle of the hold (`doc/interface.rst`, *Completion merge* and *Throughput*; `doc/plan.rst`, Release 2.3).
+first cycle of the hold or in the cycle before it (`doc/plan.rst`, Release 2.3). Release 2.3 keeps the fault of its
+merge that 2.4 repairs (Release 2.4 above): after a host has held ready low, its lanes can stay out of step.
 
 Run B3 ran the 2.3 bench's `fairness` run (seed 6), which holds its rate phases, in the simulator on each
 release's RTL. The phases, 3,000 cycles each with both hosts ready, read:
@@ -63,7 +116,7 @@ script or patch became unneeded.
 |---|---|---|---|
 | two descriptors a cycle whatever records the slices form | every rate phase at 2.000, ready never low | 2.000 in all six phases; 2.2 reads 1.504 | testbench `fairness` (B3) |
 | function | the 2.2 bench with the 2.3 patch, head 12 after acceptance | 12 of 12 bench runs and the gate-level runs pass at both levels; 3 of 3 planted faults fail their runs; 2.0 a cycle, 14 cycles (12 while awake) | sign-off `bench`, `gatesim`, `faults` (R18) |
-| merge rules | order, conservation, work conservation, rate, pass bound 16 | work conservation, lanes apart, rate and valid proved; order, conservation and the pass bound not proved, no break within 8 cycles of reset, 8 passes reached | `make merge-proof-2-3` (P11), `make merge-search-2-3` (P9) |
+| merge rules | order, conservation, work conservation, rate, pass bound 16 | work conservation, lanes apart and valid proved, and two takes a cycle only in cycles in which both lanes have space, which leaves out the return to two a cycle after a hold; order, conservation and the pass bound not proved, no break within 8 cycles of reset, 8 passes reached | `make merge-proof-2-3` (P11), `make merge-search-2-3` (P9) |
 | core clock, setup at SS, 5% OCV, 28 ps | 833 ps | slice +35.4 ps, top +24.8 ps, flat +9.5 ps | sign-off `slack`, check `flat_timing` (R18) |
 | hold at SS and FF, 8 ps | met | slice +10.9 ps, top +9.2 ps, flat +10.0 ps (all at FF) | sign-off `slack`, check `flat_timing` (R18) |
 | top change | every 2.2 cell that stays in place with its master | 976 cells added, 964 removed, 66 register inputs and 22 scan inputs rewired, 1,200 nets routed again | ECO change report, sign-off `frozen` table |
@@ -321,26 +374,39 @@ and so do the power and drop figures, which take the specification's 3 mW per re
 
 ## Open items and weaknesses
 
-- 2.3: the order and conservation rules and the pass bound of the new merge (at most 13 passes, against the
-  specification's 16, derived by hand in the interface document) are not proved: PDR on each was stopped
-  unfinished (runs P8 and P11), and only bounded searches back them (no break within eight cycles of reset; eight
-  passes reached on each lane, runs P7 and P9). Work conservation, lanes apart, the rate rule and the valid
-  rules are proved (run P11; `doc/verification.rst`).
-- 2.3: a record can wait behind its lane's port for records on the other lane, so the queue engine must never
-  hold one lane's ready low until a record arrives on the other lane, which releases up to 2.2 allowed. A host
-  that holds ready low stops the other lane when the other lane took a record of a slice that the held lane holds
-  in the first cycle of the hold.
+- 2.4: the order and conservation rules and the pass bound of the merge (at most 13 passes, against the
+  specification's 16, derived by hand in the interface document) are not proved, as in 2.3, where PDR on each was
+  stopped unfinished (runs P8 and P11). Bounded searches back them: no break within eight cycles of reset, and
+  seven passes reached on each lane, with no eighth within 16 cycles (run P12). Work conservation, lanes apart,
+  the valid rules and the rate rule after four ready cycles are proved (run P12; `doc/verification.rst`). The
+  rate rule after three ready cycles was proved once in 400 s and timed out once, so the specification states
+  four.
+- 2.4: after a hold the descriptor lanes need up to 79 cycles in the throughput case to be ready in every cycle
+  again, against the 96 that the interface document states for that case (run B4). The records that a hold leaves
+  drain only in cycles in which the slices form fewer records than the lanes carry, so for traffic that keeps the
+  slices at the full rate no such figure holds for every pattern, and none is stated. The merge itself is back in
+  step after four cycles for any traffic.
+- 2.3 and 2.4: a record can wait behind its lane's port for records on the other lane, so the queue engine must
+  never hold one lane's ready low until a record arrives on the other lane, which releases up to 2.2 allowed. A
+  host that holds ready low stops the other lane when the other lane took a record of a slice that the held lane
+  holds in the first cycle of the hold or in the cycle before it.
+- 2.3 keeps the fault that 2.4 repairs: after a host has held ready low, its lanes can stay out of step, at 1.33
+  descriptors a cycle in the throughput case (Release 2.4 above).
 - The sign-off's power and drop figures average the whole `workload` run, of which about a quarter carries
   traffic, as in every release. Over the run's throughput window alone the slice reads 34.2 mW against 19.2 mW
   (run G17-win), and with the 2.3 rate phases in that run the top's drop read 2.45% against its 2% share (run
   G16-ir). The drop at the sustained rate is therefore not signed off in any release, and the top's grid would
   need a new layout for it (`runs/merge_rate.rst`, Bench).
-- 2.3: the rate phases run once each, at the `fairness` run's seed, and only with both hosts always ready; the
-  bench's merge checks excuse an empty port more widely than the specification's wait (`doc/verification.rst`).
+- 2.3 and 2.4: the rate phases run once each, at the `fairness` run's seed, and only with both hosts always
+  ready; the recovery cases run one traffic pattern, with holds of one host at a time; the bench's merge checks
+  excuse an empty port more widely than the specification's wait (`doc/verification.rst`).
 - 2.3: top hold at FF is +9.2 ps at sign-off (runs G16-so and R18), under the flow's 10 ps repair margin. The 22 new
   registers hang on leaves of the spine's tree, at most two a leaf, which moved those leaves' arrivals by a few ps.
-- CI alone on the machine takes 23 minutes (run C13) against its 20-minute aim: the top's function run of 2.3,
-  whose mutants take most of it, sets the time beside the slice's function run and the layout steps.
+  The 2.4 top reads +10.4 ps (run G21-so).
+- 2.4: top setup is +17.8 ps at sign-off (run G21-so), 7 ps less than 2.3, on a path from the count of records
+  ahead through the new in-step term and both grants into the slice counts (`runs/merge_step.rst`).
+- CI takes 22 minutes (run C14, partly beside a sign-off run) against its 20-minute aim: the top's function run of
+  2.4, whose mutants take most of it, sets the time beside the slice's function run and the layout steps.
 - 2.2: the one register access that still waits for the hosts is a `SLOT_FLUSH` behind an earlier flush's record
   that they have not taken (interface document, *Register port*).
 - 2.2: the descriptor enable's logic is 19 spare gates spread over four slice clusters, and the take pin of the
@@ -387,36 +453,40 @@ and so do the power and drop figures, which take the specification's 3 mW per re
 
 ## Building
 
-The test command, which CI runs, is `make ci`. It judges release 2.3's function whole (lock, design, bench,
-coverage and mutants of `oct_slice_eco3` and `oct_top_eco3` on the patched 2.3 sources, the merge proofs of
-1.x and 2.3 and the mutant proofs), takes the 2.1 slice through placement with its equivalence check and early sign-off,
+The test command, which CI runs, is `make ci`. It judges release 2.4's function whole (lock, design, bench,
+coverage and mutants of `oct_slice_eco4` and `oct_top_eco4` on the patched 2.4 sources, the merge proofs of
+1.x, 2.3 and 2.4 and the mutant proofs), takes the 2.1 slice through placement with its equivalence check and early sign-off,
 synthesizes the top for its early sign-off, lays out the 2.1 slice and places the 2.1 top, runs the floorplan,
 chain-balance and spare checks on both placed levels with their bad cases, builds release 1.2 and compares the
 digests of 1.0, 1.1 and 1.2 with their records, runs the bad cases of the digest and abstract checks, and checks
-the lock and design of every 1.x, 2.0, 2.1 and 2.2 configuration. The 2.2 and 2.3 layouts are changes of the
-routed 2.1 layouts, which CI does not route. Run C11, on a fresh clone of commit d270bc7 with an empty HOME,
+the lock and design of every 1.x, 2.0, 2.1, 2.2 and 2.3 configuration. The 2.2 to 2.4 layouts are changes of the
+routed 2.1 layouts, which CI does not route. Run C14, on a fresh clone of commit 5ee2cd2 with an empty HOME,
+passed 38 of 38 steps in 22 minutes (1,334 s), the top's function run of 2.4 taking 1,306 s of it. The runs
+below were of release 2.3. Run C11, on a fresh clone of commit d270bc7 with an empty HOME,
 passed 34 of 34 steps in 36 minutes beside the build of the release run R18. Alone on the machine, run C12 on
 commit cd86d81 passed 34 of 34 in 33 minutes, since the two function runs of 2.3 (15 and 18 minutes) ran one
 after the other. They now run side by side, each in a group of its own beside the layout steps, and run C13,
 alone on a fresh clone of commit 6e1696e, passed 35 of 35 steps in 23 minutes, the top's function run taking
-all of it. The 20-minute aim is therefore still missed by three minutes.
+all of it.
 
-`make signoff` builds release 2.3 from the committed files into `build/`: release 2.1 at both levels from
+`make signoff` builds release 2.4 from the committed files into `build/`: release 2.1 at both levels from
 synthesis to GDS and views, the synthesis of the 2.2 sources and the metal change on the routed 2.1 slice and
-top, then the synthesis of the 2.3 sources, the functional patch on the routed 2.2 top with its repair stage,
-final figures and GDS, and the top's frozen table. It then builds releases 1.2 and 2.0 as the references for the
-abstract comparison and the digests, signs off `oct_slice_eco3` and `oct_top_eco3`, runs the project checks on
-the 2.3 layouts (flat timing, clock tree, taps, utilization, SLVT, hold buffers, idle power, scan shift through
-all 36 chains with the 10% balance bar, the four-state reset run, the timing models, the merge proof, the spare
-check with the 2.2 lists of taken spares and its bad layouts and lists, the digests of 1.0 to 2.2 and the
-abstract comparison), and writes the 2.3 hand-off views and reports into `build/handoff_eco3/`.
-`make signoff RELEASE=2.2` signs off 2.2 into `build/handoff_metal/` with its mask comparison, `RELEASE=2.1` signs off 2.1 into `build/handoff_spares/`, `RELEASE=2.0`
+top, then the synthesis of the 2.3 sources and the functional patch on the routed 2.2 top with its repair stage
+and frozen table, and then the same for the 2.4 sources on the routed 2.3 top, with final figures and GDS. It
+then builds releases 1.2 and 2.0 as the references for the abstract comparison and the digests, signs off
+`oct_slice_eco4` and `oct_top_eco4`, runs the project checks on the 2.4 layouts (flat timing, clock tree, taps,
+utilization, SLVT, hold buffers, idle power, scan shift through all 36 chains with the 10% balance bar, the
+four-state reset run, the timing models, the merge proof, the spare check with the 2.2 lists of taken spares and
+its bad layouts and lists, the digests of 1.0 to 2.3 and the abstract comparison), and writes the 2.4 hand-off
+views and reports into `build/handoff_eco4/`. `make signoff RELEASE=2.3` signs off 2.3 into
+`build/handoff_eco3/`, `make signoff RELEASE=2.2` signs off 2.2 into `build/handoff_metal/` with its mask comparison, `RELEASE=2.1` signs off 2.1 into `build/handoff_spares/`, `RELEASE=2.0`
 signs off 2.0 into `build/handoff_1200/`, and `RELEASE=1.2`,
 `1.1` and `1.0` the earlier releases into `build/handoff/`, each with its digest check. A configuration with rows
 in `signoff/pending` runs without `--release`. `make merge-proof merge-proof-fault` runs the merge proof alone
 (under two minutes), `make merge-bound-proof` the proof that six passes are exact for the 1.2 merge (8 minutes, in
 `make signoff`, outside CI), `make merge-proof-2-3` the proofs on the 2.3 merge (five minutes, in CI, outside `make signoff`), `make merge-search-2-3` the bounded searches on it (under two minutes,
-outside `make signoff` and CI), and `make model` the protocol models (outside CI).
+outside `make signoff` and CI), `make merge-proof-2-4` and `make merge-search-2-4` the same on the 2.4 merge (72
+and 45 s), and `make model` the protocol models (outside CI).
 
 The specification is in `doc/interface.rst`, the plan with its floorplan and clocking in `doc/plan.rst`, the
 integration notes and the hand-off folder in `doc/integration.rst`, the review findings in `doc/design_review.rst`,
