@@ -89,6 +89,24 @@ oct_slice_eco3,setup_slack_ns,0.035443
 oct_slice_eco3,synth_cells,10740
 oct_slice_eco3,timed_endpoints,12330
 oct_slice_eco3,wire_length_um,78178
+oct_slice_eco4,bench_desc_per_cycle,2
+oct_slice_eco4,bench_head_latency_cycles,14
+oct_slice_eco4,bench_idle_end_ns,3670.9
+oct_slice_eco4,bench_idle_start_ns,2419.9
+oct_slice_eco4,bench_workload_end_ns,2123.8
+oct_slice_eco4,bench_workload_start_ns,455.8
+oct_slice_eco4,cell_area_um2,1923.19
+oct_slice_eco4,core_area_um2,5747.73
+oct_slice_eco4,die_area_um2,5915.92
+oct_slice_eco4,excepted_endpoints,0
+oct_slice_eco4,exceptions,2
+oct_slice_eco4,hold_slack_ns,0.010931
+oct_slice_eco4,period_ns,0.833
+oct_slice_eco4,power_mw,19.2026
+oct_slice_eco4,setup_slack_ns,0.035443
+oct_slice_eco4,synth_cells,10740
+oct_slice_eco4,timed_endpoints,12330
+oct_slice_eco4,wire_length_um,78178
 oct_slice_metal,bench_desc_per_cycle,2
 oct_slice_metal,bench_head_latency_cycles,14
 oct_slice_metal,bench_idle_end_ns,3670.9
@@ -220,6 +238,25 @@ oct_top_eco3,setup_slack_ns,0.024758
 oct_top_eco3,synth_cells,28995
 oct_top_eco3,timed_endpoints,41446
 oct_top_eco3,wire_length_um,598974
+oct_top_eco4,bench_desc_per_cycle,2
+oct_top_eco4,bench_head_latency_cycles,14
+oct_top_eco4,bench_idle_end_ns,3670.9
+oct_top_eco4,bench_idle_start_ns,2419.9
+oct_top_eco4,bench_workload_end_ns,2123.8
+oct_top_eco4,bench_workload_start_ns,455.8
+oct_top_eco4,cell_area_um2,6371.65
+oct_top_eco4,core_area_um2,14145.5
+oct_top_eco4,die_area_um2,75006.1
+oct_top_eco4,excepted_endpoints,440
+oct_top_eco4,exceptions,20
+oct_top_eco4,hold_slack_ns,0.010413
+oct_top_eco4,max_delays_ns,0.833
+oct_top_eco4,period_ns,0.833
+oct_top_eco4,power_mw,167.734
+oct_top_eco4,setup_slack_ns,0.017771
+oct_top_eco4,synth_cells,28763
+oct_top_eco4,timed_endpoints,41446
+oct_top_eco4,wire_length_um,598835
 oct_top_metal,bench_desc_per_cycle,2
 oct_top_metal,bench_head_latency_cycles,14
 oct_top_metal,bench_idle_end_ns,3670.9

@@ -58,7 +58,8 @@ the 2.3 and 2.4 RTL, one run for each held host:
 The slice is the 2.2 slice, unchanged. The top's change is a functional ECO on the routed 2.3 top
 (`flow/eco/eco4.mk`, by the 2.3 stage scripts): the cones of the merge's changed registers from the synthesis of
 the patched sources, no new register, every 2.3 cell that stays in its place with its master, and the repair
-stage on the extracted wires (`runs/merge_step.rst`).
+stage on the extracted wires (`runs/merge_step.rst`). The 2.4 top is a change of the routed 2.3 top, so every
+earlier ECO and metal stage is still part of the build, and no script or patch became unneeded.
 
 **State of sign-off: release 2.4 is not yet signed off.** Its configurations are `oct_slice_eco4` and
 `oct_top_eco4`, and `make signoff` builds and signs them off by default. Sign-off's slack check on the routed
