@@ -341,6 +341,9 @@ G22     slice    2.4 sign-off whole,   +35.4 (so) 0       +10.9   none      0   
                  --record                                                                        28, figures recorded
 C14     both     CI of 2.4 on a clean  n/a        n/a     n/a     n/a       n/a       n/a        ``merge_step.rst``, 38 of 38
                  clone of 5ee2cd2                                                                steps in 1,334 s
+G23     top      2.4 sign-off whole,   +17.8 (so) 0       +10.4   none      0         6,372      ``merge_step.rst``, SIGNOFF PASS
+                 --record                                                                        31, frozen 24 of 24, faults
+                                                                                                 4 of 4
 ======= ======== ===================== ========== ======= ======= ========= ========= ========== ==============================
 
 The slice runs S2 to S5 used the synthesized netlist of 10,020 cells. Rows M1 and M2 give the top's figures;

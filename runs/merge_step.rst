@@ -134,7 +134,15 @@ Run G22, ``signoff run signoff/oct_slice_eco4.toml --record`` on the same build:
     SIGNOFF PASS oct_slice_eco4: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 It wrote the slice's 18 figures to ``runs/signoff.csv``, all equal to those of 2.3, since the slice and the
-workload run are unchanged. The mutants' three known survivors of the slice stand.
+workload run are unchanged. The mutants' three known survivors of the slice stand. Run G23, ``signoff run
+signoff/oct_top_eco4.toml --record`` after it::
+
+    SIGNOFF PASS oct_top_eco4: 31 passed; not applicable: antenna, rebuilt, record
+
+with frozen 24 of 24 items against the routed 2.3 top, faults 4 of 4, and the figures setup +17.8 ps, hold
++10.4 ps, 167.73 mW, 28,763 synthesized cells and 6,371.6 um2 of cells (commit e2e5be6). The two known top
+survivors of the mutants stand. The sign-off command refuses ``--record`` together with ``--release``, so these
+two runs recorded the figures without the release bars.
 
 CI run C14, ``make ci`` on a fresh clone of commit 5ee2cd2 with an empty HOME, partly beside G22, passed 38 of 38
 steps in 1,334 s: the slice's function run took 1,063 s and the top's 1,306 s, with the longer ``merge_held`` run.

@@ -61,17 +61,28 @@ the patched sources, no new register, every 2.3 cell that stays in its place wit
 stage on the extracted wires (`runs/merge_step.rst`). The 2.4 top is a change of the routed 2.3 top, so every
 earlier ECO and metal stage is still part of the build, and no script or patch became unneeded.
 
-**State of sign-off: release 2.4 is not yet signed off.** Its configurations are `oct_slice_eco4` and
-`oct_top_eco4`, and `make signoff` builds and signs them off by default. Sign-off's slack check on the routed
-top (run G21-so) reads setup +17.8 ps and hold +10.4 ps.
+**State of sign-off: both levels of release 2.4 gave SIGNOFF PASS on the working build; the release run on a
+clean clone is open.** Its configurations are `oct_slice_eco4` and `oct_top_eco4`, and `make signoff` builds and
+signs them off by default. Runs G22 and G23, whole sign-off runs that wrote the 2.4 figures to `runs/signoff.csv`
+(commit e2e5be6), and therefore ran without `--release`, which the sign-off command refuses beside `--record`,
+gave
+
+    SIGNOFF PASS oct_slice_eco4: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS oct_top_eco4: 31 passed; not applicable: antenna, rebuilt, record
+
+The top's frozen table held the routed 2.3 top but for the patch's cells and nets (24 of 24 items), and the four
+planted faults failed their runs. Every project check of `make signoff` passed on the 2.4 layouts of the same
+build (run G24).
 
 | target | 2.4 | measured | source |
 |---|---|---|---|
 | two descriptors a cycle after a host held ready | 2.000 from 96 cycles after every hold in the throughput case | 73 of 73 holds pass; latest low ready 79 cycles after the hold; 2.3 fails 35 | testbench `merge_held` (B4) |
 | merge rules | order, conservation, work conservation, rate after four ready cycles, pass bound 16 | work conservation, lanes apart, valid and the rate rule after four ready cycles proved; the rule after two cycles fails, and so does 2.3's merge; order, conservation and the pass bound not proved, no break within 8 cycles of reset, 7 passes reached | `make merge-proof-2-4`, `make merge-search-2-4` (P12) |
 | top change | every 2.3 cell that stays in place with its master | 576 cells added, 684 removed, 60 register inputs rewired, no register added, 713 nets routed again | ECO change report (G21) |
-| core clock, setup at SS, 5% OCV, 28 ps | 833 ps | top +17.8 ps (+9.5 ps by the flow's own timing) | sign-off `slack` (G21-so) |
-| hold at SS and FF, 8 ps | met | top +10.4 ps (+10.7 ps by the flow) | sign-off `slack` (G21-so) |
+| core clock, setup at SS, 5% OCV, 28 ps | 833 ps | slice +35.4 ps, top +17.8 ps, flat +9.5 ps | sign-off `slack` (G22, G23), check `flat_timing` (G24) |
+| hold at SS and FF, 8 ps | met | slice +10.9 ps, top +10.4 ps, flat +10.7 ps | sign-off `slack` (G22, G23), check `flat_timing` (G24) |
+| insertion, skew, taps | 595, 100, 10 ps | 429.6 ps and 39.8 ps at SS, 248.2 ps and 29.9 ps at FF; taps 7.1 ps at SS, 3.6 ps at FF | checks `clock_tree`, `tap_arrival` (G24) |
+| power, idle power | 15% idle | block 167.7 mW under the 2.2 workload basis; idle 0.4% (0.265 of 66.580 mW) | sign-off `power` (G23), check `idle_power` (G24) |
 
 ## Release 2.3: the release lanes at two records a cycle
 
