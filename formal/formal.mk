@@ -139,13 +139,14 @@ merge-search-2-3: eco3-sources metal-sources
 
 # Proofs and searches on the 2.4 merge
 # The 2.4 harness takes the "may take" term of 2.4, in which a lane takes a slice that the other lane holds only
-# while the other lane is in step. PDR proves the work and valid rules as for 2.3, and the recovery rule: after
-# four cycles in which both hosts held ready high, both lanes are in step and take records of two slices
-# whenever two or more slices have records waiting. The rule with two cycles must fail, as must the 2.3 merge in
-# the 2.4 harness, whose lanes can stay out of step. PDR proved the rule with three cycles once in 400 s and ran
-# out of its half hour on the same model under more load, so the target proves four, which takes seconds. The searches check every rule eight cycles
-# deep and must reach seven passes on each lane, the round robin's own bound. A search for eight passes had
-# found none 16 cycles deep when it was stopped. CI runs the proofs; make signoff does not.
+# while the other lane is in step. PDR proves the work rules with the 2.3 rate rule and the valid rules as for
+# 2.3, and the recovery rule: after four cycles in which both hosts held ready high, both lanes are in step and
+# take records of two slices whenever two or more slices have records waiting. The rule with two cycles must
+# fail, as must the 2.3 merge in the 2.4 harness, whose lanes can stay out of step. PDR proved the rule with
+# three cycles once in 400 s and ran out of its half hour on the same model under more load, so the target
+# proves four, which takes seconds. The searches check the order, conservation, work, rate, valid and recovery
+# rules eight cycles deep and must reach seven passes on each lane, the round robin's own bound. CI runs the
+# proofs; make signoff does not.
 .PHONY: merge-proof-2-4 merge-search-2-4
 merge-proof-2-4: eco4-sources eco3-sources
 	$(call merge_prove,prove_work_2_4)

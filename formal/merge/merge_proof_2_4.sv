@@ -88,10 +88,10 @@ module merge_proof_2_4 (
   end
 
   // Rules and invariants in groups
-  // A prove task checks one group and assumes that the core groups held in the cycle before. The first
-  // failure of any core rule or invariant would then be a failure of its own task, so the core tasks
-  // together prove the whole core, and each task stays small enough for the solver. The stay and pass
-  // groups rest on the core and are left out of the assumption.
+  // With MERGE_CORE_BEFORE a task assumes that the core groups held in the cycle before, so that tasks of
+  // one group each would together prove the whole core. No task of the 2.4 file sets it, so each proof
+  // there runs from reset on its own group alone. Of the stay and pass groups only the pass counts are
+  // searched. The groups keep their 2.3 names.
   wire order_rules = &take_allowed && &slice_order && slice_single;
   wire conservation_rules = take_waiting && pop_taken && record_count && &take_single && &take_space
                             && &push_follows_take;
