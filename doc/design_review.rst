@@ -433,8 +433,8 @@ went through the same review as a plan change.
        1.0 to 2.2.
      - serious
      - Release 2.3: either lane may take any waiting record, a record waits behind its lane's port for the
-       other lane's records that it must follow, and a held host stops the other lane only behind a record
-       taken in the first cycle of the hold or in the cycle before it.
+       other lane's records that it must follow, and where no record waited before, a held host stops the
+       other lane only behind a record taken in the first cycle of the hold or in the cycle before it.
      - the rate phases of the 2.3 run ``fairness``, which fail without the change (run B3), and the planted
        faults of the 2.3 top configuration
    * - F3

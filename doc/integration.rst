@@ -285,8 +285,9 @@ What software and the queue engine see:
    * - one host holding ready low
      - the other lane keeps taking and transferring records of slices that the held lane does not hold, unless
        it took a record of a slice that the held lane holds in the first cycle of the hold or in the cycle before
-       it, behind which it then stops until the held host is ready. The queue engine must never hold one lane's
-       ready low until a record arrives on the other lane, which releases up to 2.2 allowed
+       it, behind which it then stops until the held host is ready. Where records already waited when the hold
+       began, one taken earlier can stop it too. The queue engine must never hold one lane's ready low until a
+       record arrives on the other lane, which releases up to 2.2 allowed
    * - after a host held ready low
      - the lanes can stay out of step with both hosts ready, the fault that 2.4 repairs (Release 2.4)
    * - registers, ``ID``
@@ -340,7 +341,8 @@ Release 2.3 keeps this fault. After a host has held ready low, a lane can take a
 the other lane that is late itself, and the lanes can then stay out of step with both hosts ready, each with an
 empty port in one cycle of three. With lane 0 sending whole messages at the head of one domain of slice 0 in every
 cycle and lane 1 those of slices 1 and 2 in turn, one cycle of ``cmpl0_ready`` low in an odd cycle leaves 2.3 at
-1.33 descriptors a cycle for good (1.339 over the 3,000 cycles after the hold in run B4). Holds of ``cmpl0_ready``
+1.33 descriptors a cycle for good (1.338 from 96 cycles after the hold to the end of a 3,000-cycle window in run
+B4). Holds of ``cmpl0_ready``
 from odd cycles and of ``cmpl1_ready`` of two cycles or more from even cycles do the same. The records stay right.
 
 What software and the queue engine see:
@@ -359,9 +361,10 @@ What software and the queue engine see:
        throughput case above the descriptor lanes are ready in every cycle from 96 cycles after both hosts are
        ready (interface document, *Throughput*)
    * - one host holding ready low
-     - as in 2.3: the other lane stops only behind a record of a slice that the held lane holds, taken in the
-       first cycle of the hold or in the cycle before it, and the queue engine must never hold one lane's ready
-       low until a record arrives on the other lane
+     - where the other lane's own host was ready before the hold, it stops only behind a record of a slice that
+       the held lane holds, taken in the first cycle of the hold or in the cycle before it (interface document,
+       *Completion merge*). The queue engine must never hold one lane's ready low until a record arrives on the
+       other lane
    * - order across the lanes, registers, ``ID``
      - unchanged from 2.3 (``ID`` = 0x4F435402)
 

@@ -297,9 +297,9 @@ The merge's rules use these terms, each for one cycle:
      - A lane has space while at most one of its records is in its queue behind the port, counting a record
        that it took in the cycle before. Host ready never reaches the merge.
    * - in step
-     - A lane is in step while its host had ready high in the cycle before, no record is in its queue but the
-       one that it took in the cycle before, and that one waits for no record of the other lane but the one
-       at the other lane's port.
+     - A lane is in step while its host had ready high in the cycle before, its queue holds no record but the
+       one that it took in the cycle before, and that one is held back behind its port for no record of the
+       other lane but the one at the other lane's port.
    * - may take
      - Lane 0 may take a record of C unless lane 1 holds records of C and lane 1 is not in step. Lane 1 may
        take one on the same terms with the lanes swapped, and not in a cycle in which lane 0 takes one.
@@ -322,22 +322,26 @@ The merge meets five rules, for any pattern of host ready on either lane:
    so each has space, and the lanes take records of two slices if records of two or more slices wait. This
    holds after any pattern of host ready before those four cycles.
 
-The rate rule follows from the "in step" term. A lane in step holds at most the record at its port and the one
-that it took in the cycle before, and with its host ready it transfers the first in this cycle and the second in
-the next. A record that the other lane takes of one of its slices therefore has nothing left to wait for by the
-edge at which it would move to its own port, and moves there as in an empty lane, two cycles after its take. A
-record that has to wait longer puts its lane out of step, and the other lane then takes no record of a slice that
-it holds, so no record is taken to wait for one that waits itself. Once both hosts are ready, each lane transfers
-the record at its port in every cycle, the records that a hold left behind reach the ports, and both lanes are in
-step from the fifth cycle on and stay so. The merge proof shows this for every pattern of host ready and every
-order in which the slices form records.
+The rate rule rests on the "in step" term. A lane in step holds at most the record at its port and the one that
+it took in the cycle before. While both hosts stay ready, it transfers the first in this cycle, and the second
+moves to its port at the same edge, since the one record of the other lane that it may wait for is at that
+lane's port, and it is transferred in the next cycle. A record that the other lane takes of one of its slices
+therefore has nothing left to wait for by the edge at which it would move to its own port, and moves there as in
+an empty lane, two cycles after its take. A record that is held back longer puts its lane out of step, and the
+other lane then takes no record of a slice that it holds. A new record thus waits only for records that reach
+their ports in time, and every chain of waits ends at a record at a port, which never waits. The four cycles
+after which both lanes are in step again come from the merge proof, which shows rule 5 for every pattern of
+host ready and every order in which the slices form records. A bound of two cycles is broken, and three was not
+proved.
 
-The "may take" term also keeps a host that holds ready low from stopping the other lane. While lane 1's host is
-held, lane 0 takes no record of a slice that lane 1 holds, so no record that it takes after the first cycle of the
-hold waits behind lane 1. A record of such a slice that lane 0 took in the first cycle of the hold or in the cycle
-before it can still wait for a record that the hold keeps on lane 1, and lane 0 then stops behind it until lane
-1's host is ready again. The queue engine must therefore never hold one lane's ready low until a record arrives
-on the other lane, since that record can wait for the held lane.
+The "may take" term also keeps a host that holds ready low from stopping the other lane. From the second cycle of
+a hold of lane 1's host on, lane 0 takes no record of a slice that lane 1 holds, so no record that it takes after
+the first cycle of the hold waits behind lane 1. A record of such a slice that lane 0 took in the first cycle of
+the hold or in the cycle before it can still wait for a record that the hold keeps on lane 1, and lane 0 then
+stops behind it until lane 1's host is ready again. This holds where lane 0's own host had ready high before the
+hold. If it had ready low in the cycles just before, lane 1's records can be late already, and a record that
+lane 0 took earlier can wait for the held lane in the same way. The queue engine must therefore never hold one
+lane's ready low until a record arrives on the other lane, since that record can wait for the held lane.
 
 The bound comes from the round robin. Each lane has a pointer, takes the first station at or after it that it
 could take, and then moves the pointer to the station after the one it took. While lane L may take C, a record of
@@ -381,8 +385,7 @@ again (rule 5). The records that the hold left in the return stations and in the
 cycles in which the slices form fewer records than the lanes carry, so a descriptor lane that sends to one slice in
 every cycle sees ready low now and then until that slice's queues are below their limits. In the throughput case
 of one slice that takes a descriptor in every cycle on lane 0, beside two slices that take one every other cycle
-in turn on lane 1, both descriptor lanes are ready in every cycle from 96 cycles after both hosts are ready again,
-whatever the length of the hold.
+in turn on lane 1, both descriptor lanes are ready in every cycle from 96 cycles after both hosts are ready again.
 
 Both paragraphs hold from release 2.4. Release 2.3 meets the first only while both hosts have held ready high
 since reset. After a hold its lanes can stay out of step, and in the throughput case the block then accepts 1.33

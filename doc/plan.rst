@@ -758,10 +758,10 @@ per-slice counts              take a transfer a cycle late, from registers
 
 While both hosts have been ready since reset, a record is transferred two cycles after it is taken, and the other
 lane's records that it waits for were taken one or two cycles before it, so they are gone by the edge at which it
-moves to its port and no record waits. After a hold this state need not come back, which release 2.4 repairs. A
-held host cannot stop the other lane except behind a record of a slice that the held lane holds, taken in the
-first cycle of the hold or in the cycle before it. The interface document's *Completion merge* states the rules, among them the rate rule
-and the pass bound against the specification's 16.
+moves to its port and no record waits. After a hold this state need not come back, which release 2.4 repairs. From
+that state, a held host cannot stop the other lane except behind a record of a slice that the held lane holds,
+taken in the first cycle of the hold or in the cycle before it. The interface document's *Completion merge* states
+the rules, among them the rate rule and the pass bound against the specification's 16.
 
 Host ready arrives 426 ps into the period at the input, at flops that the tree clocks about 60 ps before the port
 registers that the budget counts from, and the 2.2 top met timing there by 12 ps. The change therefore keeps
@@ -785,20 +785,20 @@ lane takes a slice that the other lane holds only while the other lane is in ste
 ============================= ============================================================================
 part                          in 2.4
 ============================= ============================================================================
-in step                       the lane's host was ready in the cycle before, its queue holds no record but
-                              the one moving in, and that one waits for at most the other lane's port
+in step                       as the interface document defines it, from the queue backlog, the count of
+                              records ahead, the other port's valid and the registered host ready
 may take                      any waiting station, and a slice that the other lane holds only while the
                               other lane is in step
 records to wait for, output   as in 2.3
 queue, per-slice counts
 ============================= ============================================================================
 
-A lane in step transfers every record that it holds by the next cycle if its host stays ready, so a record taken
-behind it waits no longer than in an empty lane. A record that waits longer puts its lane out of step, and no
-record is taken to wait for it. With both hosts ready, the lanes are therefore in step again within four cycles
-after any hold, which PDR proves on the merge and its queues (``make merge-proof-2-4``). The term is formed from
-registers that the merge already reads (the queue backlog, the count of records ahead, the other port's valid and
-the registered host ready), so no port or register is added, and host ready still reaches no part of the merge.
+While both hosts stay ready, a lane in step transfers every record that it holds by the next cycle, so a record
+taken behind it waits no longer than in an empty lane. A record that is held back longer puts its lane out of
+step, and the other lane then takes none of its slices. PDR proves on the merge and its queues that in every cycle
+after four in which both hosts held ready high both lanes are in step (``make merge-proof-2-4``). The term is
+formed from registers that the merge already reads, so no port or register is added, and host ready still
+reaches no part of the merge.
 It lies on the top's worst path, from the count of records ahead through both grants into the slice counts, which
 the repair stage on the extracted wires brings to +9.5 ps by the flow's timing. The ECO is
 ``flow/eco/cone_patch.py`` on the 2.3 and 2.4 synthesis and the two stage scripts of 2.3 on the routed 2.3 top,

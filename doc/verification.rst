@@ -397,12 +397,14 @@ whether two takes a cycle come back after a host has held ready low, which they 
 (``formal/merge/merge_harness_2_4.sv``) is the 2.3 one with the 2.4 *may take* term, written from the harness's own
 record of each held record's wait, and a recovery rule: in every cycle after four in which both hosts held ready
 high, both lanes are in step and take records of two slices whenever two or more slices have records waiting.
-``make merge-proof-2-4`` (72 s, run P12) proves the work rules, the valid rules and the recovery rule by PDR from
-reset, with no invariant of ours. The recovery rule after two cycles fails in cycle 7, and the 2.3 merge in the
+``make merge-proof-2-4`` (run P12) proves the work rules with the 2.3 rate rule, the valid rules and the
+recovery rule by PDR from reset, with no invariant of ours. The recovery rule after two cycles fails in cycle 7, and the 2.3 merge in the
 same harness fails it in cycle 9, as they must. The rule after three cycles was proved once in 400 s and timed out
-after half an hour on the same model under heavier load, so the target proves four. ``make merge-search-2-4``
-(45 s) finds no break of any rule within eight cycles of reset and reaches seven passes on lane 0 in cycle 10 and
-on lane 1 in cycle 13. A search for eight passes found none within 16 cycles and was stopped. The order,
+after half an hour on the same model under heavier load, so the target proves four. The four-cycle proof takes
+seconds on the committed files, but with one comment line fewer in the proof file, which renumbers its cells, it
+ran for more than four minutes before it was stopped. ``make merge-search-2-4``
+finds no break of the order, conservation, work, rate, valid and recovery rules within eight cycles of reset and
+reaches seven passes on lane 0 in cycle 10 and on lane 1 in cycle 13. A search for eight passes found none within 16 cycles and was stopped. The order,
 conservation and pass rules of 2.4 are not proved.
 
 Mutants
@@ -634,9 +636,9 @@ cycle, every hold of ``cmpl0_ready`` from an odd cycle and every hold of ``cmpl1
 an even cycle, each at 1.337 to 1.339 descriptors a cycle to the end of its window. A single low cycle of
 ``cmpl1_ready`` did not set the fault off from any start. On the 2.4 RTL all pass, the latest low ready falling 79
 cycles after holds of 34 and 60 cycles (75 for ``cmpl1_ready`` from even cycles), so the stated 96 leaves 17 cycles.
-A wider sweep in scratch runs, not in the bench, took holds of 1 to 64 cycles and of 80 to 2,000 from cycles 300
-to 307 on both hosts: the recovery grows by about three cycles for each held cycle and stops at 79 from holds of
-23 cycles on, because the slices' queues are then full.
+A wider sweep in scratch runs, whose logs were not kept, took holds of 1 to 64 cycles and of 80 to 2,000 from
+cycles 300 to 307 on both hosts. There the recovery grew by about three cycles for each held cycle and stopped at
+79 from holds of 23 cycles on, because the slices' queues are then full.
 
 The merge checks take the 2.4 *may take* term. The bench cannot see from the ports whether a lane is in step, so it
 takes rule 5 as the bound: the other lane keeps lane L from slice C in a cycle t in which it may hold a record of C
@@ -666,7 +668,7 @@ behind two or more earlier flushes' records is not sent. The rate phases run onl
 always ready, and the rule that no record then waits behind a port is seen only through descriptor ready, since
 the ports do not show the merge. Their random phases run once, at the fairness run's seed; on the 2.2 RTL the
 random-pairs and packet phases passed at that seed, so only the directed phases and the random-partner phase are
-known to catch the 2.2 merge. They send no drops, commands or resets. The 2.3 merge checks excuse an empty
+known to catch the 2.2 merge. They send no drops, commands or resets. The 2.3 and 2.4 merge checks excuse an empty
 port up to the other lane's last transfer wherever that lane transferred a record of the same slice before, which
 is looser than the specification's rule where the take came after that transfer. The 2.4 recovery cases run the one traffic
 pattern of the throughput case and hold one host at a time. Holds of both hosts at once, holds under other traffic

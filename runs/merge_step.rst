@@ -27,19 +27,21 @@ Change
 ``eco/release_2.4/merge_step_rtl.patch`` adds one term to ``oct_cmpl_merge``. A lane is in step while its host was
 ready in the cycle before, its queue holds no record but the one moving in, and that one waits for at most the
 record at the other lane's port. A lane takes a slice that the other lane holds only while the other lane is in
-step. A lane in step transfers every record that it holds by the next cycle if its host stays ready, so a record
-taken behind it leaves two cycles after its take, as in an empty lane. A record that waits longer puts its lane
-out of step, and no record is taken to wait for it. The term uses the queue's backlog, the count of records ahead
-of the record moving in, the other port's valid and the registered host ready, all registers that the merge
-already reads. The count of records to wait for, the output queues and the slice counts are those of 2.3.
+step. While both hosts stay ready, a lane in step transfers every record that it holds by the next cycle, so a
+record taken behind it leaves two cycles after its take, as in an empty lane. A record that is held back longer
+puts its lane out of step, and the other lane then takes none of its slices. The term uses the queue's backlog,
+the count of records ahead of the record moving in, the other port's valid and the registered host ready, all
+registers that the merge already reads. The count of records to wait for, the output queues and the slice counts
+are those of 2.3.
 
 Proofs
 ------
 
 The 2.4 harness takes the new *may take* term from its own record of each held record's wait, and adds a
 recovery rule: in every cycle after four in which both hosts held ready high, both lanes are in step and take two
-slices whenever two or more slices have records waiting. Run P12, ``make merge-proof-2-4`` (72 s) and ``make
-merge-search-2-4`` (45 s)::
+slices whenever two or more slices have records waiting. The work task also holds the 2.3 rate rule, two takes
+whenever both lanes have space and two slices may be taken by both. Run P12, ``make merge-proof-2-4`` (186 s) and
+``make merge-search-2-4`` (107 s) on the committed files, beside the release run R19::
 
     PASS merge_proof prove_work_2_4: engine_0 (abc pdr) returned PASS
     PASS merge_proof prove_valid_2_4: engine_0 (abc pdr) returned PASS
@@ -54,7 +56,10 @@ The rule after three cycles was proved once by PDR in 400 s, and a second run of
 load timed out at its half hour, which the target reported as ``FAIL merge_proof prove_recovery_2_4: not proved,
 ... DONE (TIMEOUT, rc=8)``. The target therefore proves four cycles, and the specification states four. A bounded
 search of the rule after three cycles found no break within 24 cycles. A search for eight passes on lane 0 found
-none within 16 cycles and was stopped after 23 minutes, and the seven-pass searches replaced it.
+none within 16 cycles and was stopped after 23 minutes, and the seven-pass searches replaced it. The same
+four-cycle proof ran for more than four minutes, and was stopped, on a proof file with one comment line fewer,
+whose cells are numbered differently. With the committed file its model equals that of the first run, which
+took 8 s.
 
 Bench
 -----
@@ -76,8 +81,9 @@ A failing 2.3 case reads::
     BENCH FAIL at 3125.467 ns, core cycle 3748: recovery, cmpl0_ready low in cycle 301 after the power-on clear:
       desc0_ready low in 1613 cycles and desc1_ready in 308 past 96 after the hold, the last 2999
 
-and over the 3,000 cycles after the hold ``desc0_ready`` was low in 1,658 and ``desc1_ready`` in 308, 1.339
-descriptors a cycle. On the 2.4 RTL the latest low ready by hold length, on either host from odd starts, is:
+and over the 3,000 cycles after the hold ``desc0_ready`` was low in 1,658 and ``desc1_ready`` in 308. From 96
+cycles after the hold to the end of the window the bench counts 1,613 and 308, 1.338 descriptors a cycle. On the
+2.4 RTL the latest low ready by hold length, on either host from odd starts, is:
 
 ========================= === === === === === === === === ===
 hold, cycles              1   2   3   5   8   13  21  34  60
@@ -86,21 +92,23 @@ latest low ready, cycles  0   0   19  25  31  49  73  79  79
 
 The recovery depends on the slices' queues, not on the merge: slice 0 takes a descriptor in every cycle and its
 station feeds one lane a cycle, so the records that the hold left drain only in cycles in which ``desc0_ready`` is
-low. Scratch runs with holds of up to 2,000 cycles stopped at 79, so the stated 96 leaves 17 cycles. The figure is
-for this traffic. Where the slices are kept at the full rate, the backlog drains only through low ready, and no
-one figure holds for every pattern of traffic. Two readings differ from the fault report: a single low cycle of
-``cmpl1_ready`` did not set the fault off in 2.3 from any start of 300 to 307, and over 20,000 cycles from cycle 318
-of the first case ``desc0_ready`` was low in 11,102 cycles and ``desc1_ready`` in 2,197, against 11,112 and 2,199,
-which may come from the bench's start from a sleeping block. With the patch, the ``fairness`` and ``workload`` runs
-pass on the 2.4 RTL, and on the 2.3 RTL they print what the 2.3 sign-off printed.
+low. Scratch runs with holds of up to 2,000 cycles, whose logs were not kept, stopped at 79, so the stated 96
+leaves 17 cycles. The bench's own cases go to 60 cycles. The figure is for this traffic. Where the slices are kept
+at the full rate, the backlog drains only through low ready, and no one figure holds for every pattern of traffic.
+Two readings differ from the figures first given for this case: a single low cycle of ``cmpl1_ready`` did not set
+the fault off in 2.3 from any start of 300 to 307, and over 20,000 cycles from cycle 318 of the first case
+``desc0_ready`` was low in 11,102 cycles and ``desc1_ready`` in 2,197, against 11,112 and 2,199, which may come
+from the bench's start from a sleeping block. With the patch, the ``fairness`` and ``workload`` runs pass on the
+2.4 RTL, and on the 2.3 RTL they print what the 2.3 sign-off printed.
 
 Layout: a functional ECO on the routed 2.3 top
 ----------------------------------------------
 
-``flow/eco/eco4.mk`` runs the cone patch from the 2.3 synthesis to the 2.4 one, 566 gates, no register and 60
-register inputs, and the two stage scripts of 2.3 on the routed 2.3 top, whose wording now names the base layout
-instead of 2.2. After the wording change the 2.3 stages ran again and gave the recorded 2.3 digests. Run G21, read
-on extracted wires (``reports/eco_patch.txt`` and ``reports/eco.txt`` of the top's 2.4 build):
+``flow/eco/eco4.mk`` runs the cone patch from the 2.3 synthesis to the 2.4 one, 566 gates (551 of them are left
+after the repair remapped some), no register and 60 register inputs, and the two stage scripts of 2.3 on the
+routed 2.3 top, whose wording now names the base layout instead of 2.2. After the wording change the 2.3 stages
+ran again and gave the recorded 2.3 digests. Run G21, read on extracted wires (``reports/eco_patch.txt`` and
+``reports/eco.txt`` of the top's 2.4 build):
 
 ===================================== ========== ===========
 stage                                 setup, SS  hold, FF

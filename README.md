@@ -28,19 +28,18 @@ the other lane's host had been ready in the cycle before, and the new record wai
 other lane held. After a host had held ready low, records came to wait for records of the other lane that were
 late themselves, and the lanes could stay out of step for good. In the throughput case (lane 0 sending whole
 messages at the head of one domain of slice 0 in every cycle, lane 1 those of slices 1 and 2 in turn), one cycle
-of `cmpl0_ready` low in an odd cycle left 2.3 at 1.33 descriptors a cycle with both hosts ready again: over the
-3,000 cycles after the hold `desc0_ready` was low in 1,658 and `desc1_ready` in 308, 1.339 descriptors a cycle
-(run B4). Holds of `cmpl0_ready` of 1 to 60 cycles from odd cycles, and of `cmpl1_ready` of 2 to 60 cycles from
-even cycles, did the same, while the records stayed right.
+of `cmpl0_ready` low in an odd cycle left 2.3 at 1.33 descriptors a cycle with both hosts ready again. From 96
+cycles after the hold to the end of the 3,000-cycle window, `desc0_ready` was low in 1,613 cycles and
+`desc1_ready` in 308, 1.338 descriptors a cycle (run B4). Holds of `cmpl0_ready` of 1 to 60 cycles from odd
+cycles, and of `cmpl1_ready` of 2 to 60 cycles from even cycles, did the same, while the records stayed right.
 
-In 2.4 a lane takes a slice that the other lane holds only while the other lane is *in step*: its host was
-ready in the cycle before, no record is in its queue but the one that it took in the cycle before, and that one
-waits at most for the record at this lane's port. A record that waits longer puts its lane out of step, so no
-record is taken to wait for it. In every cycle that follows four cycles in which both hosts held ready high, both
-lanes are in step and take records of two slices whenever two or more slices have records waiting, whatever host
-ready did before (rule 5 of *Completion merge* in `doc/interface.rst`, proved by `make merge-proof-2-4`). A host
-that holds ready low stops the other lane only behind a record of a slice that the held lane holds, which the other
-lane took in the first cycle of the hold or in the cycle before it.
+In 2.4 a lane takes a slice that the other lane holds only while the other lane is *in step*, a term of the
+interface document (`doc/interface.rst`, *Completion merge*). A record that is held back longer puts its lane out
+of step, so a new record waits only for records that reach their ports in time. In every cycle that follows four
+cycles in which both hosts held ready high, both lanes are in step and take records of two slices whenever two or
+more slices have records waiting, whatever host ready did before (rule 5, proved by `make merge-proof-2-4`). A
+host that holds ready low stops a lane whose own host was ready only behind a record of a slice that the held
+lane holds, taken in the first cycle of the hold or in the cycle before it.
 
 The records that a hold leaves in the return stations and the slices' queues drain only in cycles in which the
 slices form fewer records than the lanes carry, so where a lane keeps sending to one slice in every cycle its
@@ -63,9 +62,9 @@ earlier ECO and metal stage is still part of the build, and no script or patch b
 
 **State of sign-off: both levels of release 2.4 gave SIGNOFF PASS on the working build; the release run on a
 clean clone is open.** Its configurations are `oct_slice_eco4` and `oct_top_eco4`, and `make signoff` builds and
-signs them off by default. Runs G22 and G23, whole sign-off runs that wrote the 2.4 figures to `runs/signoff.csv`
-(commit e2e5be6), and therefore ran without `--release`, which the sign-off command refuses beside `--record`,
-gave
+signs them off by default. Runs G22 and G23 were whole sign-off runs that wrote the 2.4 figures to
+`runs/signoff.csv` (commit e2e5be6). The sign-off command refuses `--release` beside `--record`, so they ran
+without the release bars. They gave
 
     SIGNOFF PASS oct_slice_eco4: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS oct_top_eco4: 31 passed; not applicable: antenna, rebuilt, record
@@ -77,7 +76,7 @@ build (run G24).
 | target | 2.4 | measured | source |
 |---|---|---|---|
 | two descriptors a cycle after a host held ready | 2.000 from 96 cycles after every hold in the throughput case | 73 of 73 holds pass; latest low ready 79 cycles after the hold; 2.3 fails 35 | testbench `merge_held` (B4) |
-| merge rules | order, conservation, work conservation, rate after four ready cycles, pass bound 16 | work conservation, lanes apart, valid and the rate rule after four ready cycles proved; the rule after two cycles fails, and so does 2.3's merge; order, conservation and the pass bound not proved, no break within 8 cycles of reset, 7 passes reached | `make merge-proof-2-4`, `make merge-search-2-4` (P12) |
+| merge rules | order, conservation, work conservation, rate after four ready cycles, pass bound 16 | work conservation, lanes apart, the 2.3 rate rule, valid and the rate rule after four ready cycles proved; the rule after two cycles fails, and so does 2.3's merge; order, conservation and the pass bound not proved, no break within 8 cycles of reset, 7 passes reached | `make merge-proof-2-4`, `make merge-search-2-4` (P12) |
 | top change | every 2.3 cell that stays in place with its master | 576 cells added, 684 removed, 60 register inputs rewired, no register added, 713 nets routed again | ECO change report (G21) |
 | core clock, setup at SS, 5% OCV, 28 ps | 833 ps | slice +35.4 ps, top +17.8 ps, flat +9.5 ps | sign-off `slack` (G22, G23), check `flat_timing` (G24) |
 | hold at SS and FF, 8 ps | met | slice +10.9 ps, top +10.4 ps, flat +10.7 ps | sign-off `slack` (G22, G23), check `flat_timing` (G24) |
@@ -91,8 +90,9 @@ merge gave a slice's records to one lane at a time, so a slice that formed a rec
 take every two cycles, its return station filled, and the descriptor lanes dropped ready. In 2.3 either lane may
 take any waiting record. A record that must follow records of its slice on the other lane waits behind its port
 until the other lane has transferred every record that it held when the record was taken, so a domain's records
-still leave in order, and a host that holds ready low stops the other lane only behind a record taken in the
-first cycle of the hold or in the cycle before it (`doc/plan.rst`, Release 2.3). Release 2.3 keeps the fault of its
+still leave in order, and where no record waited before, a host that holds ready low stops a lane whose host was
+ready only behind a record taken in the first cycle of the hold or in the cycle before it (`doc/plan.rst`,
+Release 2.3). Release 2.3 keeps the fault of its
 merge that 2.4 repairs (Release 2.4 above): after a host has held ready low, its lanes can stay out of step.
 
 Run B3 ran the 2.3 bench's `fairness` run (seed 6), which holds its rate phases, in the simulator on each
@@ -388,11 +388,14 @@ and so do the power and drop figures, which take the specification's 3 mW per re
 
 - 2.4: the order and conservation rules and the pass bound of the merge (at most 13 passes, against the
   specification's 16, derived by hand in the interface document) are not proved, as in 2.3, where PDR on each was
-  stopped unfinished (runs P8 and P11). Bounded searches back them: no break within eight cycles of reset, and
-  seven passes reached on each lane, with no eighth within 16 cycles (run P12). Work conservation, lanes apart,
-  the valid rules and the rate rule after four ready cycles are proved (run P12; `doc/verification.rst`). The
-  rate rule after three ready cycles was proved once in 400 s and timed out once, so the specification states
-  four.
+  stopped unfinished (runs P8 and P11). Bounded searches back the order and conservation rules (no break within
+  eight cycles of reset) and reach seven passes on each lane (run P12). A search for an eighth found none within
+  16 cycles before it was stopped, and no search or proof checks the bound of 13 itself. Work conservation, lanes
+  apart, the 2.3 rate rule, the valid rules and the rate rule after four ready cycles are proved (run P12;
+  `doc/verification.rst`). The rate rule after three ready cycles was proved once in 400 s and timed out once, so
+  the specification states four. PDR's time on the recovery rule depends on the form of the model: with one
+  comment line fewer in the proof file, which renumbers its cells, the four-cycle proof ran for more than four
+  minutes instead of seconds, so a change of the harness can make the CI step time out.
 - 2.4: after a hold the descriptor lanes need up to 79 cycles in the throughput case to be ready in every cycle
   again, against the 96 that the interface document states for that case (run B4). The records that a hold leaves
   drain only in cycles in which the slices form fewer records than the lanes carry, so for traffic that keeps the
@@ -401,7 +404,9 @@ and so do the power and drop figures, which take the specification's 3 mW per re
 - 2.3 and 2.4: a record can wait behind its lane's port for records on the other lane, so the queue engine must
   never hold one lane's ready low until a record arrives on the other lane, which releases up to 2.2 allowed. A
   host that holds ready low stops the other lane when the other lane took a record of a slice that the held lane
-  holds in the first cycle of the hold or in the cycle before it.
+  holds in the first cycle of the hold or in the cycle before it, or earlier where the other lane's own host had
+  ready low just before (interface document, *Completion merge*). In 2.3 a record taken earlier can also wait
+  where the lanes were out of step when the hold began.
 - 2.3 keeps the fault that 2.4 repairs: after a host has held ready low, its lanes can stay out of step, at 1.33
   descriptors a cycle in the throughput case (Release 2.4 above).
 - The sign-off's power and drop figures average the whole `workload` run, of which about a quarter carries
@@ -497,8 +502,8 @@ signs off 2.0 into `build/handoff_1200/`, and `RELEASE=1.2`,
 in `signoff/pending` runs without `--release`. `make merge-proof merge-proof-fault` runs the merge proof alone
 (under two minutes), `make merge-bound-proof` the proof that six passes are exact for the 1.2 merge (8 minutes, in
 `make signoff`, outside CI), `make merge-proof-2-3` the proofs on the 2.3 merge (five minutes, in CI, outside `make signoff`), `make merge-search-2-3` the bounded searches on it (under two minutes,
-outside `make signoff` and CI), `make merge-proof-2-4` and `make merge-search-2-4` the same on the 2.4 merge (72
-and 45 s), and `make model` the protocol models (outside CI).
+outside `make signoff` and CI), `make merge-proof-2-4` and `make merge-search-2-4` the same on the 2.4 merge (186
+and 107 s beside a release run), and `make model` the protocol models (outside CI).
 
 The specification is in `doc/interface.rst`, the plan with its floorplan and clocking in `doc/plan.rst`, the
 integration notes and the hand-off folder in `doc/integration.rst`, the review findings in `doc/design_review.rst`,
