@@ -154,3 +154,5 @@ two runs recorded the figures without the release bars.
 
 CI run C14, ``make ci`` on a fresh clone of commit 5ee2cd2 with an empty HOME, partly beside G22, passed 38 of 38
 steps in 1,334 s: the slice's function run took 1,063 s and the top's 1,306 s, with the longer ``merge_held`` run.
+Run C15, the same on commit 167342a beside the release run R19, passed 38 of 38 in 1,976 s, ``make
+merge-proof-2-4`` taking 221 s of it.

@@ -478,8 +478,9 @@ chain-balance and spare checks on both placed levels with their bad cases, build
 digests of 1.0, 1.1 and 1.2 with their records, runs the bad cases of the digest and abstract checks, and checks
 the lock and design of every 1.x, 2.0, 2.1, 2.2 and 2.3 configuration. The 2.2 to 2.4 layouts are changes of the
 routed 2.1 layouts, which CI does not route. Run C14, on a fresh clone of commit 5ee2cd2 with an empty HOME,
-passed 38 of 38 steps in 22 minutes (1,334 s), the top's function run of 2.4 taking 1,306 s of it. The runs
-below were of release 2.3. Run C11, on a fresh clone of commit d270bc7 with an empty HOME,
+passed 38 of 38 steps in 22 minutes (1,334 s), the top's function run of 2.4 taking 1,306 s of it. Run C15, on
+a fresh clone of commit 167342a beside the release run R19, passed 38 of 38 in 33 minutes. The runs below were of
+release 2.3. Run C11, on a fresh clone of commit d270bc7 with an empty HOME,
 passed 34 of 34 steps in 36 minutes beside the build of the release run R18. Alone on the machine, run C12 on
 commit cd86d81 passed 34 of 34 in 33 minutes, since the two function runs of 2.3 (15 and 18 minutes) ran one
 after the other. They now run side by side, each in a group of its own beside the layout steps, and run C13,
