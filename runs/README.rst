@@ -346,6 +346,9 @@ G23     top      2.4 sign-off whole,   +17.8 (so) 0       +10.4   none      0   
                                                                                                  4 of 4
 C15     both     CI of 2.4 on a clean  n/a        n/a     n/a     n/a       n/a       n/a        ``merge_step.rst``, 38 of 38
                  clone of 167342a                                                                steps in 1,976 s, beside R19
+R19     both     make signoff of 2.4,  +17.8 (so) 0       +10.4   none      0         6,372      ``merge_step.rst``, SIGNOFF PASS
+                 clean clone of                                                                  at both levels; the project
+                 e2e5be6, --release                                                              checks were cut off
 ======= ======== ===================== ========== ======= ======= ========= ========= ========== ==============================
 
 The slice runs S2 to S5 used the synthesized netlist of 10,020 cells. Rows M1 and M2 give the top's figures;

@@ -156,3 +156,15 @@ CI run C14, ``make ci`` on a fresh clone of commit 5ee2cd2 with an empty HOME, p
 steps in 1,334 s: the slice's function run took 1,063 s and the top's 1,306 s, with the longer ``merge_held`` run.
 Run C15, the same on commit 167342a beside the release run R19, passed 38 of 38 in 1,976 s, ``make
 merge-proof-2-4`` taking 221 s of it.
+
+Run R19, ``make signoff`` on a clean clone of commit e2e5be6 with an empty build folder, its first 40 minutes
+beside C15. The clean build gave the recorded 2.3 digests and the working build's 2.4 netlist and DEF, from which
+the 2.4 digests are recorded (``flow/release_digests/2.4.sha256``). Its sign-off runs, both with ``--release``,
+gave::
+
+    SIGNOFF PASS oct_slice_eco4: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS oct_top_eco4: 32 passed; not applicable: antenna, rebuilt
+
+with the record check 21 of 21 at the top against G23's figures. The slice's run took 1,633 s and the top's 3,611
+s. Its project checks had not ended when the work stopped, so the run has no summary. G24 ran the same
+checks on the same layouts.

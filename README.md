@@ -60,18 +60,22 @@ the patched sources, no new register, every 2.3 cell that stays in its place wit
 stage on the extracted wires (`runs/merge_step.rst`). The 2.4 top is a change of the routed 2.3 top, so every
 earlier ECO and metal stage is still part of the build, and no script or patch became unneeded.
 
-**State of sign-off: both levels of release 2.4 gave SIGNOFF PASS on the working build; the release run on a
-clean clone is open.** Its configurations are `oct_slice_eco4` and `oct_top_eco4`, and `make signoff` builds and
-signs them off by default. Runs G22 and G23 were whole sign-off runs that wrote the 2.4 figures to
-`runs/signoff.csv` (commit e2e5be6). The sign-off command refuses `--release` beside `--record`, so they ran
-without the release bars. They gave
+**State of sign-off: release 2.4 is signed off at both levels by the sign-off command; the project checks of its
+release run were cut off.** Its configurations are `oct_slice_eco4` and `oct_top_eco4`, and `make signoff` builds
+and signs them off by default. Run R19, `make signoff` on a clean clone of commit e2e5be6 with an empty build
+folder (its first 40 minutes beside CI run C15), gave
 
-    SIGNOFF PASS oct_slice_eco4: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
-    SIGNOFF PASS oct_top_eco4: 31 passed; not applicable: antenna, rebuilt, record
+    SIGNOFF PASS oct_slice_eco4: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS oct_top_eco4: 32 passed; not applicable: antenna, rebuilt
 
-The top's frozen table held the routed 2.3 top but for the patch's cells and nets (24 of 24 items), and the four
-planted faults failed their runs. Every project check of `make signoff` passed on the 2.4 layouts of the same
-build (run G24).
+both with `--release`. Its project checks had not ended when the work stopped, so it has no summary. The same
+checks passed on the same layouts of the working build (run G24), whose final netlists and DEFs equal R19's.
+The top's frozen table held the routed 2.3 top but for the patch's cells and nets (24 of 24 items), the four
+planted faults failed their runs, and the figures lay within 2% of those that runs G22 and G23 had recorded on the
+working build. The final netlist and DEF of each level are recorded as the 2.4 digests
+(`flow/release_digests/2.4.sha256`), equal to the working build's. R19 signed off the tree of e2e5be6. The later
+commits change the merge patch's comments alone, with the synthesized netlist unchanged, the proof tasks, the
+documents and the run records.
 
 | target | 2.4 | measured | source |
 |---|---|---|---|
