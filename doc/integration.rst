@@ -335,9 +335,9 @@ Release 2.4 repairs a fault of release 2.3's completion merge. Its slice is the 
 is the routed 2.3 top with a functional ECO of the merge alone: new gates placed among the 2.3 cells that stay,
 each with its 2.3 master and place, and the touched nets routed again. Its sign-off configurations are
 ``oct_slice_eco4`` and ``oct_top_eco4``, and ``make signoff`` builds and signs it off by default, with its hand-off
-views and reports in ``build/handoff_eco4/``. Both configurations gave SIGNOFF PASS with ``--release`` in run R19,
-``make signoff`` on a clean clone of commit e2e5be6, and the final netlist and DEF of each level are recorded as
-the 2.4 digests (``flow/release_digests/2.4.sha256``).
+views and reports in ``build/handoff_eco4/``. Both configurations gave SIGNOFF PASS with ``--release`` in run R20,
+``make signoff`` on a clean clone of commit 5d41b58, whose project checks all passed (SUMMARY PASS, 80 items), and
+the final netlist and DEF of each level equal the 2.4 digests (``flow/release_digests/2.4.sha256``).
 
 Release 2.3 keeps this fault. After a host has held ready low, a lane can take a record that waits for a record of
 the other lane that is late itself, and the lanes can then stay out of step with both hosts ready, each with an

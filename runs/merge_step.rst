@@ -168,3 +168,36 @@ gave::
 with the record check 21 of 21 at the top against G23's figures. The slice's run took 1,633 s and the top's 3,611
 s. Its project checks had not ended when the work stopped, so the run has no summary. G24 ran the same
 checks on the same layouts.
+
+Run G25, ``signoff run signoff/oct_top_eco4.toml --only faults -j 4`` on the working build of commit 5d41b58, after
+the planted faults ``eco4_merge_lanes_apart`` and ``eco4_step_ready_only`` were made again against the 2.4
+sources as the current patches give them::
+
+    PASS  faults       4 of 4 items passed, 937 s
+    SIGNOFF PARTIAL oct_top_eco4 (not signed off): 1 passed
+
+Each fault failed its run: ``eco4_merge_lanes_apart`` and ``eco4_ahead_stale`` the ``fairness`` run (seed 6),
+``eco4_order_ignored`` the ``backpressure`` run (seed 2), and ``eco4_step_ready_only`` the ``merge_held`` run
+(seed 9), at its first recovery case with ``desc0_ready`` low in 1,613 cycles and ``desc1_ready`` in 308 past 96
+cycles after the hold.
+
+Run R20, ``make signoff`` on a clean clone of commit 5d41b58 with an empty build folder, alone on the machine, in
+137 minutes (the slice's sign-off run 1,366 s, the top's 3,346 s). The clean build gave the recorded digests of
+1.0 to 2.3, and its final netlist and DEF of each 2.4 level equal the 2.4 digest record (``python3
+checks/release_digests.py check --release 2.4``: 4 of 4 files equal). From its log::
+
+    SIGNOFF PASS oct_slice_eco4: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS oct_top_eco4: 32 passed; not applicable: antenna, rebuilt
+    flat_timing func SS      setup WNS 9.5 ps, hold WNS 24.1 ps           PASS
+    flat_timing func FF      setup WNS 183.2 ps, hold WNS 10.7 ps         PASS
+    clock_tree func SS       insertion 429.6 ps, skew 39.8 ps             PASS
+    tap_arrival SS           spread 7.1 ps                                PASS
+    tap_arrival FF           spread 3.6 ps                                PASS
+    idle_power               0.4% (0.265 of 66.580 mW)                    PASS
+    scan_shift oct_top       36 chains, 32778 of 32778 scan flops         PASS
+    release_digests 2.3      4 of 4 files                                 PASS
+    SUMMARY PASS: 80 items passed
+
+Both sign-off runs were with ``--release``. At the top, frozen 24 of 24, faults 4 of 4 and record 21 of 21; at the
+slice, record 20 of 20. Setup +35.4 ps at the slice and +17.8 ps at the top, hold +10.9 and +10.4 ps (FF), 167.73
+mW, static drop 1.60% at the top and 0.56% at the slice: the figures of G22 and G23.

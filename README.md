@@ -60,32 +60,30 @@ the patched sources, no new register, every 2.3 cell that stays in its place wit
 stage on the extracted wires (`runs/merge_step.rst`). The 2.4 top is a change of the routed 2.3 top, so every
 earlier ECO and metal stage is still part of the build, and no script or patch became unneeded.
 
-**State of sign-off: release 2.4 is signed off at both levels by the sign-off command; the project checks of its
-release run were cut off.** Its configurations are `oct_slice_eco4` and `oct_top_eco4`, and `make signoff` builds
-and signs them off by default. Run R19, `make signoff` on a clean clone of commit e2e5be6 with an empty build
-folder (its first 40 minutes beside CI run C15), gave
+**State of sign-off: release 2.4 is signed off at both levels.** Its configurations are `oct_slice_eco4` and
+`oct_top_eco4`, and `make signoff` builds and signs them off by default. Run R20, `make signoff` on a clean clone
+of commit 5d41b58 with an empty build folder, gave
 
     SIGNOFF PASS oct_slice_eco4: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS oct_top_eco4: 32 passed; not applicable: antenna, rebuilt
+    SUMMARY PASS: 80 items passed
 
-both with `--release`. Its project checks had not ended when the work stopped, so it has no summary. The same
-checks passed on the same layouts of the working build (run G24), whose final netlists and DEFs equal R19's.
-The top's frozen table held the routed 2.3 top but for the patch's cells and nets (24 of 24 items), the four
-planted faults failed their runs, and the figures lay within 2% of those that runs G22 and G23 had recorded on the
-working build. The final netlist and DEF of each level are recorded as the 2.4 digests
-(`flow/release_digests/2.4.sha256`), equal to the working build's. R19 signed off the tree of e2e5be6. The later
-commits change the merge patch's comments alone, with the synthesized netlist unchanged, the proof tasks, the
-documents and the run records.
+both sign-off runs with `--release`, and the summary over every project check on the 2.4 layouts. The top's
+frozen table held the routed 2.3 top but for the patch's cells and nets (24 of 24 items), the four planted
+faults failed their runs (4 of 4), and the record check found the figures within 2% of those that runs G22 and
+G23 had recorded on the working build (20 of 20 at the slice, 21 of 21 at the top). The clean build gave the
+recorded digests of 1.0 to 2.3, and the final netlist and DEF of each 2.4 level equal the 2.4 digest record
+(`flow/release_digests/2.4.sha256`), written from the clean build of the earlier release run R19.
 
 | target | 2.4 | measured | source |
 |---|---|---|---|
 | two descriptors a cycle after a host held ready | 2.000 from 96 cycles after every hold in the throughput case | 73 of 73 holds pass; latest low ready 79 cycles after the hold; 2.3 fails 35 | testbench `merge_held` (B4) |
 | merge rules | order, conservation, work conservation, rate after four ready cycles, pass bound 16 | work conservation, lanes apart, the 2.3 rate rule, valid and the rate rule after four ready cycles proved; the rule after two cycles fails, and so does 2.3's merge; order, conservation and the pass bound not proved, no break within 8 cycles of reset, 7 passes reached | `make merge-proof-2-4`, `make merge-search-2-4` (P12) |
 | top change | every 2.3 cell that stays in place with its master | 576 cells added, 684 removed, 60 register inputs rewired, no register added, 713 nets routed again | ECO change report (G21) |
-| core clock, setup at SS, 5% OCV, 28 ps | 833 ps | slice +35.4 ps, top +17.8 ps, flat +9.5 ps | sign-off `slack` (G22, G23), check `flat_timing` (G24) |
-| hold at SS and FF, 8 ps | met | slice +10.9 ps, top +10.4 ps, flat +10.7 ps | sign-off `slack` (G22, G23), check `flat_timing` (G24) |
-| insertion, skew, taps | 595, 100, 10 ps | 429.6 ps and 39.8 ps at SS, 248.2 ps and 29.9 ps at FF; taps 7.1 ps at SS, 3.6 ps at FF | checks `clock_tree`, `tap_arrival` (G24) |
-| power, idle power | 15% idle | block 167.7 mW under the 2.2 workload basis; idle 0.4% (0.265 of 66.580 mW) | sign-off `power` (G23), check `idle_power` (G24) |
+| core clock, setup at SS, 5% OCV, 28 ps | 833 ps | slice +35.4 ps, top +17.8 ps, flat +9.5 ps | sign-off `slack`, check `flat_timing` (R20) |
+| hold at SS and FF, 8 ps | met | slice +10.9 ps, top +10.4 ps, flat +10.7 ps | sign-off `slack`, check `flat_timing` (R20) |
+| insertion, skew, taps | 595, 100, 10 ps | 429.6 ps and 39.8 ps at SS, 248.2 ps and 29.9 ps at FF; taps 7.1 ps at SS, 3.6 ps at FF | checks `clock_tree`, `tap_arrival` (R20) |
+| power, idle power | 15% idle | block 167.7 mW under the 2.2 workload basis; idle 0.4% (0.265 of 66.580 mW) | sign-off `power`, check `idle_power` (R20) |
 
 ## Release 2.3: the release lanes at two records a cycle
 
