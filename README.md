@@ -424,6 +424,9 @@ and so do the power and drop figures, which take the specification's 3 mW per re
   The 2.4 top reads +10.4 ps (run G21-so).
 - 2.4: top setup is +17.8 ps at sign-off (run G21-so), 7 ps less than 2.3, on a path from the count of records
   ahead through the new in-step term and both grants into the slice counts (`runs/merge_step.rst`).
+- CI runs the function groups of the 2.4 configurations without their fault group, so a planted fault whose
+  patch no longer applies to the patched sources, or no longer fails its run, shows only in a whole sign-off run
+  (`make signoff`) or in `signoff run signoff/oct_top_eco4.toml --only faults` (about 16 minutes, run G25).
 - CI takes 22 minutes (run C14, partly beside a sign-off run) against its 20-minute aim: the top's function run of
   2.4, whose mutants take most of it, sets the time beside the slice's function run and the layout steps.
 - 2.2: the one register access that still waits for the hosts is a `SLOT_FLUSH` behind an earlier flush's record
