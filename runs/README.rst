@@ -355,6 +355,9 @@ G25     top      faults group of 2.4   n/a        n/a     n/a     n/a       n/a 
 R20     both     make signoff of 2.4,  +17.8 (so) 0       +10.4   none      0         6,372      ``merge_step.rst``, SIGNOFF PASS
                  clean clone of                                                                  at both levels, SUMMARY PASS
                  5d41b58, --release                                                              80 items
+C16     both     CI of 2.4 on a clean  n/a        n/a     n/a     n/a       n/a       n/a        ``merge_step.rst``, 38 of 38
+                 clone of 39e6453,                                                               steps in 1,396 s
+                 alone
 ======= ======== ===================== ========== ======= ======= ========= ========= ========== ==============================
 
 The slice runs S2 to S5 used the synthesized netlist of 10,020 cells. Rows M1 and M2 give the top's figures;

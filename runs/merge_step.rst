@@ -201,3 +201,6 @@ checks/release_digests.py check --release 2.4``: 4 of 4 files equal). From its l
 Both sign-off runs were with ``--release``. At the top, frozen 24 of 24, faults 4 of 4 and record 21 of 21; at the
 slice, record 20 of 20. Setup +35.4 ps at the slice and +17.8 ps at the top, hold +10.9 and +10.4 ps (FF), 167.73
 mW, static drop 1.60% at the top and 0.56% at the slice: the figures of G22 and G23.
+
+CI run C16, ``.ci/run`` (``make ci``) on a fresh clone of commit 39e6453 with an empty HOME, alone on the machine,
+passed 38 of 38 steps in 1,396 s by the clock: the slice's function run took 1,145 s and the top's 1,378 s.

@@ -427,7 +427,7 @@ and so do the power and drop figures, which take the specification's 3 mW per re
 - CI runs the function groups of the 2.4 configurations without their fault group, so a planted fault whose
   patch no longer applies to the patched sources, or no longer fails its run, shows only in a whole sign-off run
   (`make signoff`) or in `signoff run signoff/oct_top_eco4.toml --only faults` (about 16 minutes, run G25).
-- CI takes 22 minutes (run C14, partly beside a sign-off run) against its 20-minute aim: the top's function run of
+- CI takes 22 to 23 minutes (run C14, partly beside a sign-off run, and run C16 alone) against its 20-minute aim: the top's function run of
   2.4, whose mutants take most of it, sets the time beside the slice's function run and the layout steps.
 - 2.2: the one register access that still waits for the hosts is a `SLOT_FLUSH` behind an earlier flush's record
   that they have not taken (interface document, *Register port*).
@@ -484,7 +484,9 @@ digests of 1.0, 1.1 and 1.2 with their records, runs the bad cases of the digest
 the lock and design of every 1.x, 2.0, 2.1, 2.2 and 2.3 configuration. The 2.2 to 2.4 layouts are changes of the
 routed 2.1 layouts, which CI does not route. Run C14, on a fresh clone of commit 5ee2cd2 with an empty HOME,
 passed 38 of 38 steps in 22 minutes (1,334 s), the top's function run of 2.4 taking 1,306 s of it. Run C15, on
-a fresh clone of commit 167342a beside the release run R19, passed 38 of 38 in 33 minutes. The runs below were of
+a fresh clone of commit 167342a beside the release run R19, passed 38 of 38 in 33 minutes. Run C16, alone on the
+machine on a fresh clone of commit 39e6453 with an empty HOME, passed 38 of 38 in 23 minutes (1,396 s by the
+clock), the top's function run taking 1,378 s of it. The runs below were of
 release 2.3. Run C11, on a fresh clone of commit d270bc7 with an empty HOME,
 passed 34 of 34 steps in 36 minutes beside the build of the release run R18. Alone on the machine, run C12 on
 commit cd86d81 passed 34 of 34 in 33 minutes, since the two function runs of 2.3 (15 and 18 minutes) ran one
